@@ -1,0 +1,177 @@
+Corvo-BFW interface
+===================
+
+Corvo-BFW has two AXI4-Stream interfaces on ``clk``, a register ring on
+``ring_clk``, and scan ports. This document gives what you see at every port
+and register, including what happens during and right after each reset.
+
+Ports
+-----
+
+==================== ===== ====== ========== =========================================
+Port                 Dir   Width  Clock      Function
+==================== ===== ====== ========== =========================================
+clk                  in    1                 core clock, 1.0 GHz
+ring_clk             in    1                 ring clock, 100 MHz, asynchronous
+rst_n                in    1      async      core reset, active low
+ring_rst_n           in    1      async      ring reset, active low
+sounding_tdata       in    64     clk        two antenna samples
+sounding_tvalid      in    1      clk        beat valid
+sounding_tready      out   1      clk        beat accepted when high with tvalid
+sounding_tlast       in    1      clk        last beat of a sounding symbol
+sounding_tuser       in    2      clk        bit 0 slot start, bit 1 last symbol
+weight_tdata         out   64     clk        two weight samples
+weight_tvalid        out   1      clk        beat valid
+weight_tready        in    1      clk        beat accepted when high with tvalid
+weight_tlast         out   1      clk        last beat of an eigenvector
+weight_tuser         out   6      clk        user, subband and eigenvector index
+ring_in_valid        in    1      ring_clk   ring word valid
+ring_in_data         in    16     ring_clk   ring word
+ring_out_valid       out   1      ring_clk   ring word valid
+ring_out_data        out   16     ring_clk   ring word
+scan_en              in    1                 scan shift enable
+test_mode            in    1                 bypasses the reset synchronizers
+scan_in              in    17                scan chain inputs
+scan_out             out   17                scan chain outputs
+==================== ===== ====== ========== =========================================
+
+Sounding stream
+---------------
+
+A beat carries antennas ``2p`` and ``2p+1`` of one resource element (RE).
+Each 32-bit sample has I in the low half and Q in the high half, both 16-bit
+two's complement.
+
+========== =========================
+Bits       Content
+========== =========================
+15:0       antenna 2p, I
+31:16      antenna 2p, Q
+47:32      antenna 2p+1, I
+63:48      antenna 2p+1, Q
+========== =========================
+
+Eight beats (``p = 0..7``) make one RE, and REs come in subcarrier order, so
+a symbol is ``96 * n_prb`` beats. ``sounding_tlast`` marks the symbol's last
+beat. ``sounding_tuser[0]`` marks the first beat of a slot, and
+``sounding_tuser[1]``, together with ``sounding_tlast``, marks the last beat of
+the slot's last sounding symbol. A slot has ``n_sym`` sounding symbols, as
+configured.
+
+The receiver keeps the REs whose index ``k`` within the symbol satisfies
+``k mod 4 = comb``. The other beats are accepted and dropped.
+
+Framing and malformed slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Outside a slot the receiver drops beats until one carries ``tuser[0]``. That
+beat starts a slot, even in the middle of another one, which is then
+dropped. A slot is dropped, with no weights for it, when:
+
+- ``tlast`` arrives at a beat count other than ``96 * n_prb``, or the count
+  is reached without ``tlast``,
+- the ``n_sym``-th symbol ends without ``tuser[1]``, or a symbol before it
+  ends with ``tuser[1]``.
+
+The receiver then drops every beat up to the next ``tuser[0]`` and counts
+the slot in the status register's dropped-slot field.
+
+``sounding_tready`` is low while the core is in reset, until a configuration
+has been copied into the core after the reset, while a committed
+configuration waits to be copied at a slot boundary, and while both sample
+buffer halves are busy.
+
+Weight stream
+-------------
+
+Eight beats carry one eigenvector of 16 weights in the sample layout above
+(weights ``2b`` and ``2b+1`` in beat ``b``). Each weight is Q1.14, so the
+vector has a norm of 2^14. ``weight_tlast`` marks beat 7.
+
+================= ==============================
+weight_tuser bits Content
+================= ==============================
+3:0               user (cyclic shift), 0 to 11
+4                 subband
+5                 eigenvector, 0 dominant, 1 second
+================= ==============================
+
+For each user of the mask, in increasing order, the vectors leave as subband
+0 first, subband 1 first, subband 0 second, subband 1 second.
+``weight_tvalid`` is low while the core is in reset. A core reset in the
+middle of a vector leaves a partial vector, so reset the beamformer's input
+with the core.
+
+Register ring
+-------------
+
+The ring carries 16-bit words on ``ring_in_data`` when ``ring_in_valid`` is
+high. Two valid words form a packet, a header and then a data word; they
+need not be on consecutive cycles. A node forwards every word one
+``ring_clk`` cycle later on ``ring_out_*``.
+
+====== =============================================
+Header Content
+====== =============================================
+15     done: the packet has been served
+14     write (1) or read (0)
+13:8   hop count
+7:0    register address
+====== =============================================
+
+A node serves a header with done 0 and hop count 0: it forwards the header
+with done set and, on the data word, writes the register or replaces the
+data word with the register's value. A header with done 0 and a non-zero hop
+count leaves with the count decremented. A served packet passes unchanged.
+A ring master therefore reaches the n-th node with hop count n - 1 and reads
+the response at the end of the chain.
+
+Registers
+~~~~~~~~~
+
+======= ========== ====== ================================================
+Address Name       Access Content
+======= ========== ====== ================================================
+0x00    id         R      0xC0B1
+0x01    prb        RW     bits 2:0, n_prb / 8 - 1
+0x02    symbols    RW     bits 1:0, n_sym - 1
+0x03    comb       RW     bits 1:0, comb offset
+0x04    root       RW     bits 7:0, Zadoff-Chu root q (taken mod N)
+0x05    users      RW     bits 11:0, user mask, bit u for cyclic shift u
+0x06    commit     RW     write: commit; read bit 0: a commit in flight
+0x07    status     R      last status word from the core
+======= ========== ====== ================================================
+
+Registers 0x01 to 0x05 are shadow registers: writing them changes nothing
+in the core. A write to ``commit`` copies them into the committed set and
+sends it to the core, which takes it at the next slot boundary. A commit
+written while another is in flight is sent when the first is acknowledged,
+with the shadow values of that moment. Unused bits read 0, and unmapped
+addresses read 0 and ignore writes.
+
+============ ==========================================
+status bits  Content
+============ ==========================================
+15:12        configurations copied into the core, mod 16
+11:8         dropped slots, mod 16
+7:0          well-formed slots received, mod 256
+============ ==========================================
+
+Resets
+------
+
+================ ============================================================
+Reset            Effect
+================ ============================================================
+rst_n alone      The core's data path restarts empty. ``sounding_tready``,
+                 ``weight_tvalid`` go low. The ring keeps its registers and
+                 sends the committed set again once the core is out of
+                 reset; the core then raises ``sounding_tready`` and drops
+                 beats until a slot start.
+ring_rst_n alone Shadow and committed registers clear, ``ring_out_valid``
+                 goes low. The core keeps its configuration and data path.
+                 No transfer is started or completed by either side while
+                 the other is in reset.
+both             Power-up state: no configuration, ``sounding_tready`` low
+                 until the first commit has been copied.
+================ ============================================================

@@ -1,0 +1,241 @@
+Corvo-BFW design specification
+==============================
+
+Corvo-BFW turns one slot of uplink sounding into downlink beam weights for
+16 antennas. It takes the receive FFT output for up to 64 PRBs, separates up
+to 12 users by cyclic shift, accumulates a 16x16 Hermitian covariance matrix
+for every user and subband, and after the slot's last sounding symbol
+computes the two dominant eigenvectors of each matrix with a fixed
+five-pass power method ("Baseband Processor for RF-MIMO WLAN", Section IV,
+Steps A and B). The block is hardened flat in ASAP7 at a 1.0 GHz core clock.
+
+The fixed-point model in ``model/corvo_model.py`` defines every output bit.
+This document gives the formats, the order of operations and the hardware
+that carries them out. Port-level behaviour is in the interface
+specification (``doc/interface.rst``).
+
+Data flow
+---------
+
+===================== ============================================= ==================
+Unit                  Job                                           Rate
+===================== ============================================= ==================
+sounding receiver     framing, comb extraction, slot bookkeeping    1 beat a cycle
+Zadoff-Chu generator  windowed descrambling coefficient per comb RE 1 per comb RE
+descrambler           sample times coefficient                      2 samples a cycle
+sample buffer         ``fakeram_256x64``, two halves of 96 words    1 access a cycle
+windowed IDFT         12-point transform across one group           2 antennas a cycle
+estimate buffer       ``fakeram_256x64``, two halves of 96 words    1 access a cycle
+vector loader         one user's 16-antenna vector per update       8 cycles a vector
+MAC lanes (L = 4)     complex multiply-accumulate                   L entries a cycle
+Hermitian shuffle     bank words to lanes and lane results back     both directions
+covariance banks      eight ``fakeram_256x128``                     1 access a bank
+exponent tracker      magnitude bits of each matrix                 at write-back
+vector store          v, y, start column and first eigenvector      two matrices
+normalizer            Gram-Schmidt, norm, reciprocal square root    between passes
+weight transmitter    two-vector FIFO and AXI4-Stream master        1 beat a cycle
+ring node             register ring, shadow and commit registers    ``ring_clk``
+===================== ============================================= ==================
+
+Numerics
+--------
+
+All samples are complex with 16-bit signed I and Q. ``rne(x, s)`` is a shift
+right by ``s`` bits that rounds half to even, and ``sat(x, n)`` clamps to the
+n-bit signed range. Every requantization in the design is ``sat(rne(...))``.
+Sums are exact: every accumulator is wide enough that the order of additions
+does not matter.
+
+Zadoff-Chu reference
+~~~~~~~~~~~~~~~~~~~~
+
+A symbol has ``M = 3 * n_prb`` comb REs, numbered ``m`` in subcarrier order.
+The base sequence length ``N`` is the largest prime below ``M``:
+
+====== == == == == === === === ===
+n_prb  8  16 24 32 40  48  56  64
+N      23 47 71 89 113 139 167 191
+====== == == == == === === === ===
+
+The sequence index is ``n = m mod N`` and the root is ``q = root mod N``.
+The phase numerator ``p(n) = q n (n+1) / 2 mod N`` is kept incrementally:
+``p(0) = 0``, ``d(0) = q``, ``p(n+1) = (p(n) + d(n)) mod N`` and
+``d(n+1) = (d(n) + q) mod N``, restarting at ``n = 0``. The phase in
+1/1024 turns is ``ph = rne(p * G_N, 16) mod 1024`` with
+``G_N = round(2^26 / N)``. A quarter-wave table ``S[k] = round(32767
+sin(2 pi k / 1024))``, ``k = 0..256``, gives ``cos`` and ``sin`` of ``ph``.
+The descrambling coefficient of comb RE ``m`` is the conjugate sequence
+value times the window tap of its position ``r = m mod 12`` in its group::
+
+    c_re = rne(cos(ph) * W[r], 15)
+    c_im = rne(sin(ph) * W[r], 15)
+
+with ``W[r] = round(32767 (0.75 - 0.25 cos(2 pi (r + 0.5) / 12)))``.
+
+Descrambling
+~~~~~~~~~~~~
+
+Each comb sample ``s`` becomes ``d = s * c``:
+``d_re = sat(rne(s_re c_re - s_im c_im, 15), 16)`` and
+``d_im = sat(rne(s_re c_im + s_im c_re, 15), 16)``.
+
+Windowed IDFT and user order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A group is 12 consecutive comb REs (4 PRBs). With the NR cyclic shift
+``e^{+j 2 pi n m / 12}``, user ``n`` lands in bin ``(12 - n) mod 12`` of the
+inverse DFT, so the estimate of user ``u`` at antenna ``a`` is computed
+directly as::
+
+    A = sum over r of 2 * d[r][a] * e^{-j 2 pi u r / 12}
+    est[u][a] = sat(rne(A, 5), 16)
+
+The twiddles take the values 0, 1/2, sqrt(3)/2 and 1. The products are
+formed at twice their value: ``2x``, ``x``, ``R3(x) = rne(x * 28378, 14)``
+or 0, with signs as the twiddle gives. The sums are exact.
+
+Covariance accumulation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+n_prb is a multiple of 8, so a symbol has ``G = n_prb / 4`` groups (2 to
+16). Groups ``0 .. G/2 - 1`` are subband 0, the rest subband 1. Matrix
+``2u + subband`` belongs to user ``u``. For every group and every user in
+the user mask, in user order, the 136 upper-triangle entries ``(i, j)``,
+``i <= j``, are updated with::
+
+    P = h[i] * conj(h[j])              (exact, 33 bits)
+    Q = rne(P, 6)                      (each component)
+    R[i][j] = Q                        first update of the matrix in the slot
+    R[i][j] = sat(R[i][j] + Q, 32)     otherwise
+
+One full-scale product is 2^31 and a matrix receives at most 4 x 8 = 32
+updates, so the 6-bit shift keeps every entry below 2^30 and the saturation
+never acts on legal input.
+
+Exponent and rounded entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each matrix the exponent tracker ORs the magnitude bits
+(``x XOR sign``, 31 bits) of every component written back in the slot; the
+first update of the slot restarts it. With ``B`` the bit length of that
+OR, the matrix exponent is ``e = max(0, B - 15)``. In the eigen phase every
+entry component is read as ``sat(rne(x, e), 16)``. A lower-triangle entry is
+the conjugate of its stored upper entry, with the negated imaginary part
+saturated to 16 bits.
+
+Power method
+~~~~~~~~~~~~
+
+Each matrix starts from the column ``c`` of its largest rounded diagonal
+(lowest index on ties); ``v0[i] = R[i][c]``. The first eigenvector ``u1`` is
+five passes of ``v = normalize(block(R v))`` from ``v0``. The second is five
+passes of ``v = normalize(block(orth(block(R v), u1)))``, again from ``v0``.
+
+``R v`` is exact (37-bit components). ``block(y)`` finds the bit length
+``B`` of the largest component magnitude and returns
+``sat(rne(y, max(0, B - 15)), 16)``.
+
+``orth(y, u)`` removes the projection on ``u`` (norm 2^14)::
+
+    p = rne(sum over i of conj(u[i]) * y[i], 14)
+    z[i] = y[i] - rne(p * u[i], 14)
+
+``normalize(y)`` scales ``y`` to a norm of 2^14 (Q1.14)::
+
+    n  = sum over i of |y[i]|^2                 (36 bits, unsigned)
+    k  = (35 - msb(n)) div 2                    (even left shift 2k)
+    t  = min(rne(n * 4^k, 20), 65535)           (t in [2^14, 2^16))
+    r0 = T[t >> 10]                             (seed table, Q2.14)
+    a  = rne(r0 * r0, 14)
+    b  = rne(t * a, 16)
+    r1 = min(rne(r0 * (49152 - b), 15), 65535)  (one Newton step)
+    v[i] = sat(rne(y[i] * r1, 18 - k), 16)
+
+with ``T[i] = round(16384 / sqrt((i + 0.5) / 64))`` for ``i = 16..63``. A
+zero ``n`` gives a zero vector.
+
+Sizing
+------
+
+The number of MAC lanes ``L`` is the package parameter ``LANES``. A rank-one
+update takes ``ceil(136 / L)`` cycles and a matrix-vector pass ``256 / L``.
+The deadline from the last sounding beat to the last weight beat is
+``6,000 + 61,440 / L`` cycles.
+
+== ====== ==== ========
+L  update pass deadline
+== ====== ==== ========
+3  46     86   26,480
+4  34     64   21,360
+5  28     52   18,288
+6  23     43   16,240
+== ====== ==== ========
+
+Bank map and schedules
+----------------------
+
+A bank word holds two entries of 64 bits (I in the low 32 bits). Matrix
+``m`` owns addresses ``9m .. 9m + 8`` of every bank, 216 of 256. The map of
+entries to words, banks and offsets, and the accumulation and eigen
+schedules, are generated and proved by ``scripts/bank_schedule.py`` for every
+L from 3 to 6. It writes ``rtl/corvo_schedule_pkg.sv``.
+
+Accumulation reads ``L`` entries a cycle and writes them back ``D = 9``
+cycles later. The banks form an even and an odd set. The words read in the
+k-th cycle of an update lie in set ``k mod 2``, ``D`` is odd, and every update
+starts on a cycle of the same parity as the one before it (an odd idle gap
+gets one more idle cycle), so reads and write-backs always use opposite
+sets.
+
+Read latency
+------------
+
+============================================== =====
+Stage                                          Cycle
+============================================== =====
+read address register                          0
+SRAM access                                    1
+bank-side output register                      2
+shuffle network register (16 sources, conj)    3
+rounded operand register at the lane           4
+============================================== =====
+
+The bound is 5 cycles from read address to multiplier operand, with no
+multicycle path. The lane multiplies in three stages and adds in a fourth;
+the write-back register follows, and the write address leaves at cycle 9.
+
+Eigen phase
+-----------
+
+After the slot's last update is written back, the eigen sequencer takes the
+users of the mask in order, two matrices at a time: subband 0 (A) and
+subband 1 (B) of one user. For each it searches the diagonal and loads the
+rounded start column into the vector store, then runs the passes
+``A1 B1 A2 B2 ... A10 B10``. While the lanes run a pass of one matrix the
+normalizer works on the other, so a turnaround must fit in ``256/L - 4``
+cycles (60 at L = 4). The weights leave in the order A first, B first,
+A second, B second.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs the data path at 1.0 GHz; ``ring_clk`` runs the ring node at
+100 MHz, asynchronous to ``clk``. ``rst_n`` and ``ring_rst_n`` are asserted
+asynchronously and released through a two-stage synchronizer in their own
+domain. ``test_mode`` bypasses the synchronizers. Every other register uses
+its synchronized reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset.
+
+Configuration moves from ring to core, and status from core to ring, by a
+request and acknowledge toggle handshake. Each domain's synchronized reset is
+synchronized into the other domain and resets that side's end of both
+handshakes, so a reset of one domain alone makes no false transfer. The
+core copies the committed configuration only at a slot boundary, when the
+receiver has finished a slot and the back end is idle.
+
+The modes are ``func`` and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1,
+both clocks at 10 ns). Clock gates, each an ASAP7 ``ICG`` cell behind
+``corvo_clock_gate`` with its test enable on ``scan_en``, stop the IDFT when
+both of its buffers are empty and it is idle, the lanes when idle, and the
+normalizer outside the eigen phase. Every SRAM chip enable is forced low while
+``scan_en`` is high.
