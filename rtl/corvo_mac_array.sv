@@ -1,0 +1,429 @@
+// MAC array
+module corvo_mac_array
+  import corvo_pkg::*;
+  import corvo_schedule_pkg::*;
+  import corvo_array_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      reset,
+  input  logic                      scan_en,
+
+  input  logic [USERS-1:0]          cfg_users,
+
+  input  logic                      upd_valid,
+  output logic                      upd_ready,
+  input  logic                      upd_slot_end,
+  input  logic                      upd_slot_start,
+  input  logic [4:0]                upd_matrix,
+  input  logic [3:0]                upd_user,
+  input  logic [511:0]              upd_vector,
+
+  output logic                      start_valid,
+  output logic                      start_slot,
+  output logic [3:0]                start_index,
+  output logic [31:0]               start_value,
+
+  output logic [LANES-1:0]          y_valid,
+  output logic [LANES-1:0][3:0]     y_index,
+  output logic [LANES-1:0]          y_first,
+  output logic [LANES-1:0][75:0]    y_value,
+  output logic                      y_slot,
+
+  output logic                      pass_done,
+  output logic                      pass_slot,
+  output logic                      pass_run,
+  output logic                      pass_last,
+  output logic [3:0]                pass_user,
+
+  input  logic [1:0][511:0]         v_vector,
+  input  logic                      norm_done,
+  input  logic                      norm_slot,
+  input  logic                      weight_fifo_full,
+
+  output logic                      array_idle
+);
+
+  // Stage n holds an operation n cycles after its bank read address was
+  // registered: SRAM at 1, bank register at 2, shuffle at 3, operand at 4,
+  // multiplier at 5 to 7, sum at 8 and write-back or y at 9.
+  localparam int LAST_STAGE = 10;
+  localparam int LANE_STAGES = 8;
+
+  array_tag_t                       tag_stage [0:LAST_STAGE];
+  lane_op_t [LANES-1:0]             op_stage [0:LANE_STAGES];
+  logic [LANES-1:0]                 store_write_stage [0:LANE_STAGES];
+
+  // operand register and update sequencer
+  logic                             head_valid;
+  logic                             head_slot_end;
+  logic                             head_slot_start;
+  logic [4:0]                       head_matrix;
+  logic                             head_buffer;
+  logic                             head_take;
+  logic                             operand_empty;
+  logic [511:0]                     vector_h;
+  logic                             release_valid;
+  logic                             write_back_pending;
+  logic                             eigen_start;
+  logic                             eigen_done;
+  logic                             accumulate_idle;
+  array_tag_t                       accumulate_tag;
+  lane_op_t [LANES-1:0]             accumulate_op_issue;
+
+  assign release_valid = tag_stage[3].valid && tag_stage[3].kind == KIND_ACCUMULATE
+                         && tag_stage[3].update_end;
+
+  corvo_operand_register u_operand_register (
+    .clk             (clk),
+    .reset           (reset),
+    .upd_valid       (upd_valid),
+    .upd_ready       (upd_ready),
+    .upd_slot_end    (upd_slot_end),
+    .upd_slot_start  (upd_slot_start),
+    .upd_matrix      (upd_matrix),
+    .upd_vector      (upd_vector),
+    .head_valid      (head_valid),
+    .head_slot_end   (head_slot_end),
+    .head_slot_start (head_slot_start),
+    .head_matrix     (head_matrix),
+    .head_buffer     (head_buffer),
+    .head_take       (head_take),
+    .release_valid   (release_valid),
+    .release_buffer  (tag_stage[3].buffer),
+    .read_buffer     (tag_stage[3].buffer),
+    .read_vector     (vector_h),
+    .empty           (operand_empty)
+  );
+
+  corvo_accumulate_sequencer u_accumulate_sequencer (
+    .clk                (clk),
+    .reset              (reset),
+    .head_valid         (head_valid),
+    .head_slot_end      (head_slot_end),
+    .head_slot_start    (head_slot_start),
+    .head_matrix        (head_matrix),
+    .head_buffer        (head_buffer),
+    .head_take          (head_take),
+    .write_back_pending (write_back_pending),
+    .eigen_start        (eigen_start),
+    .eigen_done         (eigen_done),
+    .issue_tag          (accumulate_tag),
+    .issue_op           (accumulate_op_issue),
+    .idle               (accumulate_idle)
+  );
+
+  // eigen sequencer
+  logic [4:0]                       exponent_matrix;
+  logic [4:0]                       exponent_value;
+  logic                             diagonal_valid;
+  logic                             column_valid;
+  logic                             pipeline_empty;
+  logic                             eigen_idle;
+  array_tag_t                       eigen_tag;
+  lane_op_t [LANES-1:0]             eigen_op_issue;
+  logic [LANES-1:0]                 eigen_store_write_issue;
+  logic signed [15:0]               operand_real [LANES];
+  logic signed [15:0]               operand_imag [LANES];
+
+  assign diagonal_valid = tag_stage[4].valid && tag_stage[4].kind == KIND_DIAGONAL && op_stage[4][0].valid;
+  assign column_valid = tag_stage[4].valid && tag_stage[4].kind == KIND_COLUMN && op_stage[4][0].valid;
+
+  corvo_eigen_sequencer u_eigen_sequencer (
+    .clk               (clk),
+    .reset             (reset),
+    .cfg_users         (cfg_users),
+    .eigen_start       (eigen_start),
+    .eigen_done        (eigen_done),
+    .exponent_matrix   (exponent_matrix),
+    .exponent_value    (exponent_value),
+    .diagonal_valid    (diagonal_valid),
+    .diagonal_slot     (tag_stage[4].slot),
+    .diagonal_index    (op_stage[4][0].row),
+    .diagonal_value    (operand_real[0]),
+    .column_valid      (column_valid),
+    .column_slot       (tag_stage[4].slot),
+    .column_index      (op_stage[4][0].row),
+    .norm_done         (norm_done),
+    .norm_slot         (norm_slot),
+    .weight_fifo_full  (weight_fifo_full),
+    .pipeline_empty    (pipeline_empty),
+    .issue_tag         (eigen_tag),
+    .issue_op          (eigen_op_issue),
+    .issue_store_write (eigen_store_write_issue),
+    .idle              (eigen_idle)
+  );
+
+  // issue, one sequencer at a time
+  array_tag_t                       issue_tag;
+  lane_op_t [LANES-1:0]             issue_op;
+  logic [LANES-1:0]                 issue_store_write;
+
+  always_comb begin
+    if (accumulate_tag.valid) begin
+      issue_tag = accumulate_tag;
+      issue_op = accumulate_op_issue;
+      issue_store_write = '0;
+    end else begin
+      issue_tag = eigen_tag;
+      issue_op = eigen_op_issue;
+      issue_store_write = eigen_store_write_issue;
+    end
+  end
+
+  // pipeline tags
+  always_ff @(posedge clk) begin
+    tag_stage[0] <= issue_tag;
+    for (int stage = 1; stage <= LAST_STAGE; stage++) begin
+      tag_stage[stage] <= tag_stage[stage - 1];
+    end
+    if (reset) begin
+      for (int stage = 0; stage <= LAST_STAGE; stage++) begin
+        tag_stage[stage].valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op_stage[0] <= issue_op;
+    store_write_stage[0] <= issue_store_write;
+    for (int stage = 1; stage <= LANE_STAGES; stage++) begin
+      op_stage[stage] <= op_stage[stage - 1];
+      store_write_stage[stage] <= store_write_stage[stage - 1];
+    end
+  end
+
+  // work in flight
+  always_comb begin
+    pipeline_empty = !issue_tag.valid;
+    write_back_pending = issue_tag.valid && issue_tag.kind == KIND_ACCUMULATE;
+    for (int stage = 0; stage <= LAST_STAGE; stage++) begin
+      if (tag_stage[stage].valid) begin
+        pipeline_empty = 1'b0;
+        if (tag_stage[stage].kind == KIND_ACCUMULATE && stage <= 9) begin
+          write_back_pending = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      array_idle <= 1'b0;
+    end else begin
+      array_idle <= operand_empty && accumulate_idle && eigen_idle && pipeline_empty;
+    end
+  end
+
+  // bank read requests
+  logic [BANKS-1:0]                 read_request;
+  logic [BANKS-1:0][7:0]            read_address;
+  logic [BANKS-1:0]                 write_request;
+  logic [BANKS-1:0][7:0]            write_address;
+  logic [BANKS-1:0][127:0]          write_data;
+  logic [BANKS-1:0][127:0]          bank_data;
+  logic [BANKS-1:0][7:0]            bank_data_address;
+  logic [BANKS-1:0]                 bank_data_fresh;
+
+  always_comb begin
+    read_request = '0;
+    read_address = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (issue_tag.valid && issue_op[lane].valid && issue_op[lane].bank == 3'(bank)) begin
+          read_request[bank] = 1'b1;
+          read_address[bank] = issue_tag.base + 8'(issue_op[lane].offset);
+        end
+      end
+    end
+  end
+
+  corvo_bank_array u_bank_array (
+    .clk               (clk),
+    .reset             (reset),
+    .scan_en           (scan_en),
+    .read_request      (read_request),
+    .read_address      (read_address),
+    .write_request     (write_request),
+    .write_address     (write_address),
+    .write_data        (write_data),
+    .bank_data         (bank_data),
+    .bank_data_address (bank_data_address),
+    .bank_data_fresh   (bank_data_fresh)
+  );
+
+  // forward shuffle
+  logic [LANES-1:0][2:0]            source_bank;
+  logic [LANES-1:0]                 source_half;
+  logic [LANES-1:0][63:0]           lane_entry;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      source_bank[lane] = op_stage[2][lane].bank;
+      source_half[lane] = op_stage[2][lane].half;
+    end
+  end
+
+  corvo_shuffle_forward u_shuffle_forward (
+    .clk         (clk),
+    .bank_data   (bank_data),
+    .source_bank (source_bank),
+    .source_half (source_half),
+    .entry       (lane_entry)
+  );
+
+  // lane clock
+  logic lane_enable;
+  logic lane_clock;
+
+  always_comb begin
+    lane_enable = reset;
+    for (int stage = 3; stage <= 7; stage++) begin
+      lane_enable |= tag_stage[stage].valid;
+    end
+  end
+
+  corvo_clock_gate u_lane_clock_gate (
+    .clk       (clk),
+    .enable    (lane_enable),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clock)
+  );
+
+  // lanes
+  logic [511:0]                     vector_v;
+  logic [LANES-1:0]                 sum_enable;
+  logic [LANES-1:0]                 sum_first;
+  logic [LANES-1:0][75:0]           lane_result;
+  logic [LANES-1:0][63:0]           lane_entry_result;
+
+  assign vector_v = v_vector[tag_stage[3].slot];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      sum_enable[lane] = tag_stage[7].valid && op_stage[7][lane].valid
+                         && (tag_stage[7].kind == KIND_ACCUMULATE || tag_stage[7].kind == KIND_PASS);
+      sum_first[lane] = tag_stage[7].kind == KIND_ACCUMULATE ? tag_stage[7].first_update
+                                                             : op_stage[7][lane].first;
+      lane_entry_result[lane] = {lane_result[lane][69:38], lane_result[lane][31:0]};
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    corvo_mac_lane u_lane (
+      .clk          (lane_clock),
+      .entry        (lane_entry[lane]),
+      .vector_h     (vector_h),
+      .vector_v     (vector_v),
+      .row          (op_stage[3][lane].row),
+      .col          (op_stage[3][lane].col),
+      .conj         (op_stage[3][lane].conj),
+      .accumulate   (tag_stage[3].kind == KIND_ACCUMULATE),
+      .exponent     (tag_stage[3].exponent),
+      .sum_enable   (sum_enable[lane]),
+      .sum_first    (sum_first[lane]),
+      .operand_real (operand_real[lane]),
+      .operand_imag (operand_imag[lane]),
+      .result       (lane_result[lane])
+    );
+  end
+
+  // write-back
+  logic                             write_valid;
+  logic [LANES-1:0]                 write_lane_valid;
+
+  assign write_valid = tag_stage[8].valid && tag_stage[8].kind == KIND_ACCUMULATE;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_lane_valid[lane] = op_stage[8][lane].valid;
+    end
+  end
+
+  corvo_shuffle_reverse u_shuffle_reverse (
+    .clk           (clk),
+    .reset         (reset),
+    .write_valid   (write_valid),
+    .base          (tag_stage[8].base),
+    .op            (op_stage[8]),
+    .result        (lane_entry_result),
+    .write_request (write_request),
+    .write_address (write_address),
+    .write_data    (write_data)
+  );
+
+  corvo_exponent_tracker u_exponent_tracker (
+    .clk            (clk),
+    .write_valid    (write_valid),
+    .write_matrix   (tag_stage[8].matrix),
+    .write_restart  (tag_stage[8].first_update && tag_stage[8].update_start),
+    .lane_valid     (write_lane_valid),
+    .lane_result    (lane_entry_result),
+    .query_matrix   (exponent_matrix),
+    .query_exponent (exponent_value)
+  );
+
+  // start column
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_valid <= 1'b0;
+    end else begin
+      start_valid <= column_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_slot <= tag_stage[4].slot;
+    start_index <= op_stage[4][0].row;
+    start_value[15:0] <= operand_real[0];
+    start_value[31:16] <= op_stage[4][0].conj ? -operand_imag[0] : operand_imag[0];
+  end
+
+  // y and pass completion
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      y_valid <= '0;
+      pass_done <= 1'b0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        y_valid[lane] <= tag_stage[8].valid && tag_stage[8].kind == KIND_PASS
+                         && op_stage[8][lane].valid && op_stage[8][lane].last;
+      end
+      pass_done <= tag_stage[9].valid && tag_stage[9].kind == KIND_PASS && tag_stage[9].pass_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      y_index[lane] <= op_stage[8][lane].row;
+      y_first[lane] <= store_write_stage[8][lane];
+      y_value[lane] <= lane_result[lane];
+    end
+    y_slot <= tag_stage[8].slot;
+    pass_slot <= tag_stage[9].slot;
+    pass_run <= tag_stage[9].run;
+    pass_last <= tag_stage[9].pass_last;
+    pass_user <= tag_stage[9].user;
+  end
+
+  // Every lane operand must come from the word its own op read two cycles
+  // earlier, and two lanes may share a bank only on the same word.
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!(accumulate_tag.valid && eigen_tag.valid));
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (tag_stage[2].valid && op_stage[2][lane].valid) begin
+          assert (bank_data_fresh[op_stage[2][lane].bank]);
+          assert (bank_data_address[op_stage[2][lane].bank]
+                  == tag_stage[2].base + 8'(op_stage[2][lane].offset));
+        end
+        for (int other = 0; other < lane; other++) begin
+          if (issue_tag.valid && issue_op[lane].valid && issue_op[other].valid
+              && issue_op[lane].bank == issue_op[other].bank) begin
+            assert (issue_op[lane].offset == issue_op[other].offset);
+          end
+        end
+      end
+    end
+  end
+
+endmodule
