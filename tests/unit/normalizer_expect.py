@@ -1,0 +1,206 @@
+#!/usr/bin/env python3
+"""Expected vectors and weight beats for the normalizer testbench."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+
+import corvo_model as model  # noqa: E402
+
+Y_BITS = 38
+
+
+def hermitian(upper):
+    """Full matrix from upper entries (i, j) -> (re, im), stored like the banks."""
+    full = [[None] * 16 for _ in range(16)]
+    for (i, j), (re, im) in upper.items():
+        full[i][j] = (re, im)
+        full[j][i] = (re, model.sat(-im, 16)) if i != j else (re, im)
+    return full
+
+
+def covariance_matrix(rng, updates, scale):
+    cov = model.Covariance()
+    cov.start_slot()
+    for _ in range(updates):
+        h = [(rng.randint(-scale, scale - 1), rng.randint(-scale, scale - 1)) for _ in range(16)]
+        cov.update(0, h)
+    entries = cov.entries[0]
+    magnitude = cov.magnitude[0]
+    exponent = model.matrix_exponent(magnitude)
+    return model.rounded_matrix(entries, exponent), (entries, magnitude)
+
+
+def constant_modulus_matrix(rng):
+    amplitude = rng.randint(2000, 30000)
+    cov = model.Covariance()
+    cov.start_slot()
+    for _ in range(4):
+        h = []
+        for _ in range(16):
+            quadrant = rng.randrange(4)
+            h.append([(amplitude, 0), (0, amplitude), (-amplitude, 0), (0, -amplitude)][quadrant])
+        cov.update(0, h)
+    entries = cov.entries[0]
+    magnitude = cov.magnitude[0]
+    exponent = model.matrix_exponent(magnitude)
+    return model.rounded_matrix(entries, exponent), (entries, magnitude)
+
+
+def random_matrix(rng, low, high, real_diagonal=True):
+    upper = {}
+    for i, j in model.upper_entries():
+        re = rng.randint(low, high)
+        im = 0 if (i == j and real_diagonal) else rng.randint(low, high)
+        upper[(i, j)] = (re, im)
+    return hermitian(upper)
+
+
+def scaled_identity(value):
+    upper = {(i, j): ((value, 0) if i == j else (0, 0)) for i, j in model.upper_entries()}
+    return hermitian(upper)
+
+
+def zero_matrix():
+    return scaled_identity(0)
+
+
+def rank_one_matrix(rng):
+    h = [(rng.randint(-181, 181), rng.randint(-181, 181)) for _ in range(16)]
+    upper = {}
+    for i, j in model.upper_entries():
+        ar, ai = h[i]
+        br, bi = h[j]
+        upper[(i, j)] = (ar * br + ai * bi, ai * br - ar * bi)
+    return hermitian(upper)
+
+
+def start_column(full):
+    diag = [full[i][i][0] for i in range(16)]
+    column = diag.index(max(diag))
+    return [full[i][column] for i in range(16)]
+
+
+def matrix_passes(full):
+    """y of every pass and v after it, for the runs of one matrix."""
+    start = start_column(full)
+    passes = []
+    v = start
+    for _ in range(model.PASSES):
+        y = model.matvec(full, v)
+        v = model.normalize(model.block_shift(y))
+        passes.append((y, v))
+    first = v
+    v = start
+    for _ in range(model.PASSES):
+        y = model.matvec(full, v)
+        y16 = model.block_shift(y)
+        v = model.normalize(model.block_shift(model.orthogonalize(y16, first)))
+        passes.append((y, v))
+    return start, passes, first, v
+
+
+def synthetic_y(rng, kind):
+    """A y vector with a chosen corner of the block shift."""
+    width = rng.randint(1, 37)
+    shift = max(0, width - 15)
+    top = (1 << width) - 1
+    y = [(rng.randint(-top - 1, top) >> rng.randint(0, 8), rng.randint(-top - 1, top) >> rng.randint(0, 8))
+         for _ in range(16)]
+    if kind == "zero":
+        return [(0, 0)] * 16
+    if kind == "tie" and shift > 0:
+        half = 1 << (shift - 1)
+        y = [((2 * rng.randint(-2 ** 14, 2 ** 14 - 1) + 1) * half, (2 * rng.randint(-2 ** 14, 2 ** 14 - 1) + 1) * half)
+             for _ in range(16)]
+    if kind == "saturate" and shift > 0:
+        y[rng.randrange(16)] = ((2 ** 15 - 1) * (1 << shift) + (1 << (shift - 1)), -(1 << (width - 1)))
+    if kind == "extreme":
+        y[rng.randrange(16)] = (-(1 << 36), (1 << 36) - 1)
+    if kind == "single":
+        y = [(0, 0)] * 16
+        y[rng.randrange(16)] = (0, rng.choice([1, -1, 3, -(1 << 20)]))
+    return y
+
+
+def synthetic_passes(rng):
+    start = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(16)]
+    kinds = ["random", "tie", "saturate", "extreme", "single", "zero", "random", "tie", "saturate", "random"]
+    passes = []
+    first = None
+    for index in range(2 * model.PASSES):
+        y = synthetic_y(rng, kinds[index])
+        y16 = model.block_shift(y)
+        if index < model.PASSES:
+            v = model.normalize(y16)
+        else:
+            v = model.normalize(model.block_shift(model.orthogonalize(y16, first)))
+        passes.append((y, v))
+        if index == model.PASSES - 1:
+            first = v
+    return start, passes, first, passes[-1][1]
+
+
+def word(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    rng = random.Random(args.seed)
+
+    # Matrix pairs: (name, user, subband 0, subband 1)
+    pairs = []
+    full, check = covariance_matrix(rng, 32, 32768)
+    pairs.append(("covariance", 3, (full, check), covariance_matrix(rng, 8, 4096)))
+    pairs.append(("zero and covariance", 0, (zero_matrix(), None), covariance_matrix(rng, 2, 32768)))
+    pairs.append(("equal diagonals", 11, constant_modulus_matrix(rng), (scaled_identity(rng.randint(1, 32767)), None)))
+    pairs.append(("rank one and full scale", 5, (rank_one_matrix(rng), None), (random_matrix(rng, -32768, 32767, False), None)))
+    pairs.append(("small entries", 7, (random_matrix(rng, -1, 1), None), (random_matrix(rng, 0, 2), None)))
+    pairs.append(("synthetic y", 9, None, None))
+    pairs.append(("full scale", 1, (random_matrix(rng, 20000, 32767), None), (random_matrix(rng, -32768, 32767), None)))
+
+    lines = [str(len(pairs))]
+    weights = []
+    for name, user, first_matrix, second_matrix in pairs:
+        results = []
+        for matrix in (first_matrix, second_matrix):
+            if matrix is None:
+                start, passes, first, second = synthetic_passes(rng)
+            else:
+                full, check = matrix
+                start, passes, first, second = matrix_passes(full)
+                if check is not None:
+                    reference = model.eigenvectors(*check)
+                    assert reference[0] == first and reference[1] == second
+            results.append((start, passes, first, second))
+        lines.append(f"{user:x}")
+        for start, _, _, _ in results:
+            lines.append(" ".join(f"{model.pack_sample(z):08x}" for z in start))
+        for index in range(2 * model.PASSES):
+            for start, passes, _, _ in results:
+                y, v = passes[index]
+                lines.append(" ".join(f"{word(c, Y_BITS):010x}" for z in y for c in z))
+                lines.append(" ".join(f"{model.pack_sample(z):08x}" for z in v))
+        for eigen in (0, 1):
+            for subband in (0, 1):
+                weights.append((user, subband, eigen, results[subband][2 + eigen]))
+        print(f"pair {name}: user {user}")
+
+    beats = model.weight_beats(weights)
+    lines.append(str(len(beats)))
+    for data, last, user_bits in beats:
+        lines.append(f"{data:016x} {last} {user_bits:02x}")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"wrote {len(pairs)} pairs and {len(beats)} beats to {args.out}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,492 @@
+// Vector store, normalizer and weight transmitter testbench
+
+`timescale 1ns / 1ps
+
+module normalizer_tb;
+  import corvo_pkg::*;
+
+  localparam int PASSES = 10;
+  localparam int BUDGET = 48;
+  localparam int PASS_LENGTH = 64;
+  localparam int LANE_DELAY = 6;
+
+  logic clk = 1'b0;
+  logic reset = 1'b1;
+  int   cycle = 0;
+
+  always #0.5 clk = ~clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Array side
+  logic                   eigen_active = 1'b0;
+  logic                   start_valid = 1'b0;
+  logic                   start_slot = 1'b0;
+  logic [3:0]             start_index = '0;
+  logic [31:0]            start_value = '0;
+  logic [LANES-1:0]       y_valid = '0;
+  logic [LANES-1:0][3:0]  y_index = '0;
+  logic [LANES-1:0]       y_first = '0;
+  logic [LANES-1:0][75:0] y_value = '0;
+  logic                   y_slot = 1'b0;
+  logic                   pass_done = 1'b0;
+  logic                   pass_slot = 1'b0;
+  logic                   pass_run = 1'b0;
+  logic                   pass_last = 1'b0;
+  logic [3:0]             pass_user = '0;
+  logic                   norm_done;
+  logic                   norm_slot;
+  logic [1:0][511:0]      v_vector;
+  logic                   eigen_busy;
+  logic                   weight_fifo_full;
+
+  // Between the eigen units
+  logic [1:0][1215:0] y_vector;
+  logic [1:0][511:0]  eigen_vector;
+  logic               norm_write_valid;
+  logic               norm_write_slot;
+  logic               norm_write_eigen;
+  logic               norm_write_half;
+  logic [255:0]       norm_write_value;
+  logic               norm_restart_valid;
+  logic               norm_restart_slot;
+  logic               wtx_valid;
+  logic               wtx_ready;
+  logic [511:0]       wtx_vector;
+  logic [3:0]         wtx_user;
+  logic               wtx_subband;
+  logic               wtx_index;
+  logic               wtx_empty;
+
+  // Weight stream
+  logic [63:0] weight_tdata;
+  logic        weight_tvalid;
+  logic        weight_tready = 1'b0;
+  logic        weight_tlast;
+  logic [5:0]  weight_tuser;
+
+  corvo_vector_store u_store (
+    .clk                (clk),
+    .start_valid        (start_valid),
+    .start_slot         (start_slot),
+    .start_index        (start_index),
+    .start_value        (start_value),
+    .y_valid            (y_valid),
+    .y_index            (y_index),
+    .y_first            (y_first),
+    .y_value            (y_value),
+    .y_slot             (y_slot),
+    .norm_write_valid   (norm_write_valid),
+    .norm_write_slot    (norm_write_slot),
+    .norm_write_eigen   (norm_write_eigen),
+    .norm_write_half    (norm_write_half),
+    .norm_write_value   (norm_write_value),
+    .norm_restart_valid (norm_restart_valid),
+    .norm_restart_slot  (norm_restart_slot),
+    .v_vector           (v_vector),
+    .y_vector           (y_vector),
+    .eigen_vector       (eigen_vector)
+  );
+
+  corvo_normalizer u_normalizer (
+    .clk                (clk),
+    .reset              (reset),
+    .scan_en            (1'b0),
+    .eigen_active       (eigen_active),
+    .pass_done          (pass_done),
+    .pass_slot          (pass_slot),
+    .pass_run           (pass_run),
+    .pass_last          (pass_last),
+    .pass_user          (pass_user),
+    .norm_done          (norm_done),
+    .norm_slot          (norm_slot),
+    .y_vector           (y_vector),
+    .eigen_vector       (eigen_vector),
+    .norm_write_valid   (norm_write_valid),
+    .norm_write_slot    (norm_write_slot),
+    .norm_write_eigen   (norm_write_eigen),
+    .norm_write_half    (norm_write_half),
+    .norm_write_value   (norm_write_value),
+    .norm_restart_valid (norm_restart_valid),
+    .norm_restart_slot  (norm_restart_slot),
+    .wtx_valid          (wtx_valid),
+    .wtx_ready          (wtx_ready),
+    .wtx_vector         (wtx_vector),
+    .wtx_user           (wtx_user),
+    .wtx_subband        (wtx_subband),
+    .wtx_index          (wtx_index),
+    .wtx_empty          (wtx_empty),
+    .eigen_busy         (eigen_busy),
+    .weight_fifo_full   (weight_fifo_full)
+  );
+
+  corvo_weight_tx u_weight_tx (
+    .clk           (clk),
+    .reset         (reset),
+    .wtx_valid     (wtx_valid),
+    .wtx_ready     (wtx_ready),
+    .wtx_vector    (wtx_vector),
+    .wtx_user      (wtx_user),
+    .wtx_subband   (wtx_subband),
+    .wtx_index     (wtx_index),
+    .wtx_empty     (wtx_empty),
+    .weight_tdata  (weight_tdata),
+    .weight_tvalid (weight_tvalid),
+    .weight_tready (weight_tready),
+    .weight_tlast  (weight_tlast),
+    .weight_tuser  (weight_tuser)
+  );
+
+  // Expected data from the fixed-point model
+  int          pair_count;
+  int          beat_count;
+  logic [3:0]  pair_user [];
+  logic [31:0] start_word [];
+  logic [37:0] y_word [];
+  logic [31:0] v_word [];
+  logic [63:0] beat_data [];
+  logic        beat_last [];
+  logic [5:0]  beat_user [];
+
+  task automatic read_cases(input string path);
+    int    fd;
+    int    count;
+    logic [63:0] value;
+    int    last;
+
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("FAIL: cannot open %s", path);
+      $finish;
+    end
+    count = $fscanf(fd, "%d", pair_count);
+    pair_user = new[pair_count];
+    start_word = new[pair_count * 32];
+    y_word = new[pair_count * 2 * PASSES * 32];
+    v_word = new[pair_count * 2 * PASSES * 16];
+    for (int pair = 0; pair < pair_count; pair++) begin
+      count = $fscanf(fd, "%h", value);
+      pair_user[pair] = value[3:0];
+      for (int i = 0; i < 32; i++) begin
+        count = $fscanf(fd, "%h", value);
+        start_word[pair * 32 + i] = value[31:0];
+      end
+      for (int pass = 0; pass < 2 * PASSES; pass++) begin
+        for (int i = 0; i < 32; i++) begin
+          count = $fscanf(fd, "%h", value);
+          y_word[(pair * 2 * PASSES + pass) * 32 + i] = value[37:0];
+        end
+        for (int i = 0; i < 16; i++) begin
+          count = $fscanf(fd, "%h", value);
+          v_word[(pair * 2 * PASSES + pass) * 16 + i] = value[31:0];
+        end
+      end
+    end
+    count = $fscanf(fd, "%d", beat_count);
+    beat_data = new[beat_count];
+    beat_last = new[beat_count];
+    beat_user = new[beat_count];
+    for (int beat = 0; beat < beat_count; beat++) begin
+      count = $fscanf(fd, "%h %d %h", beat_data[beat], last, value);
+      beat_last[beat] = last[0];
+      beat_user[beat] = value[5:0];
+    end
+    $fclose(fd);
+    $display("cases: %0d pairs, %0d beats from %s", pair_count, beat_count, path);
+  endtask
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("%0d: ERROR %s", cycle, message);
+  endtask
+
+  function automatic logic [511:0] expected_vector(input int pair, input int pass);
+    logic [511:0] vector;
+    for (int i = 0; i < 16; i++) begin
+      vector[32 * i +: 32] = v_word[(pair * 2 * PASSES + pass) * 16 + i];
+    end
+    return vector;
+  endfunction
+
+  function automatic logic [511:0] start_vector(input int pair, input int slot);
+    logic [511:0] vector;
+    for (int i = 0; i < 16; i++) begin
+      vector[32 * i +: 32] = start_word[pair * 32 + slot * 16 + i];
+    end
+    return vector;
+  endfunction
+
+  // Pass bookkeeping per slot
+  int  current_pair = 0;
+  int  slot_pass [2];
+  bit  slot_ready [2];
+  int  done_cycle [2];
+  bit  full_seen [2];
+  int  turnarounds = 0;
+  int  longest = 0;
+  int  stalled = 0;
+  int  vectors_checked = 0;
+
+  // Start column loads, one entry a cycle
+  task automatic load_start(input int pair);
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int i = 0; i < 16; i++) begin
+        @(posedge clk);
+        start_valid <= 1'b1;
+        start_slot <= slot[0];
+        start_index <= 4'(i);
+        start_value <= start_word[pair * 32 + slot * 16 + i];
+      end
+    end
+    @(posedge clk);
+    start_valid <= 1'b0;
+  endtask
+
+  task automatic advance(input int cycles, inout int offset);
+    repeat (cycles) @(posedge clk);
+    offset += cycles;
+  endtask
+
+  // One pass as the lanes deliver it: a block row every 16 cycles, some rows in two partial sums
+  task automatic lane_pass(input int pair, input int pass);
+    int           slot;
+    int           index;
+    int           split_rows;
+    logic [75:0]  row_value [16];
+    logic [75:0]  partial [16];
+    int           offset;
+
+    slot = pass % 2;
+    index = pass / 2;
+    split_rows = $urandom;
+    offset = 0;
+    for (int row = 0; row < 16; row++) begin
+      row_value[row][37:0] = y_word[(pair * 2 * PASSES + pass) * 32 + 2 * row];
+      row_value[row][75:38] = y_word[(pair * 2 * PASSES + pass) * 32 + 2 * row + 1];
+      partial[row] = {$urandom, $urandom, $urandom};
+    end
+    for (int block_row = 0; block_row < 4; block_row++) begin
+      advance(16 * block_row + LANE_DELAY + 7 - offset, offset);
+      for (int lane = 0; lane < LANES; lane++) begin
+        y_valid[lane] <= split_rows[4 * block_row + lane];
+        y_index[lane] <= 4'(4 * block_row + lane);
+        y_first[lane] <= 1'b1;
+        y_value[lane] <= partial[4 * block_row + lane];
+      end
+      y_slot <= slot[0];
+      advance(1, offset);
+      y_valid <= '0;
+      advance(16 * block_row + LANE_DELAY + 15 - offset, offset);
+      for (int lane = 0; lane < LANES; lane++) begin
+        y_valid[lane] <= 1'b1;
+        y_index[lane] <= 4'(4 * block_row + lane);
+        y_first[lane] <= !split_rows[4 * block_row + lane];
+        if (split_rows[4 * block_row + lane]) begin
+          y_value[lane][37:0] <= row_value[4 * block_row + lane][37:0] - partial[4 * block_row + lane][37:0];
+          y_value[lane][75:38] <= row_value[4 * block_row + lane][75:38] - partial[4 * block_row + lane][75:38];
+        end else begin
+          y_value[lane] <= row_value[4 * block_row + lane];
+        end
+      end
+      y_slot <= slot[0];
+      advance(1, offset);
+      y_valid <= '0;
+    end
+    advance(PASS_LENGTH + LANE_DELAY - offset, offset);
+
+    // Report the pass one cycle after its last row is stored
+    pass_done <= 1'b1;
+    pass_slot <= slot[0];
+    pass_run <= index >= PASSES / 2;
+    pass_last <= index % (PASSES / 2) == PASSES / 2 - 1;
+    pass_user <= pair_user[pair];
+    done_cycle[slot] = cycle + 1;
+    full_seen[slot] = 1'b0;
+    @(posedge clk);
+    pass_done <= 1'b0;
+  endtask
+
+  // Array schedule A1 B1 A2 B2 ... for one pair
+  task automatic run_pair(input int pair);
+    current_pair = pair;
+    eigen_active <= 1'b1;
+
+    // Hold the weight stream in every other pair, so the second pushes wait for room
+    if (pair % 2 == 1) begin
+      stall_until = cycle + 1600;
+    end
+    load_start(pair);
+    slot_pass[0] = 0;
+    slot_pass[1] = 0;
+    slot_ready[0] = 1'b1;
+    slot_ready[1] = 1'b1;
+    for (int pass = 0; pass < 2 * PASSES; pass++) begin
+      while (!slot_ready[pass % 2]) begin
+        @(posedge clk);
+      end
+      slot_ready[pass % 2] = 1'b0;
+      fork
+        lane_pass(pair, pass);
+      join_none
+      repeat (PASS_LENGTH) @(posedge clk);
+    end
+    while (!slot_ready[0] || !slot_ready[1]) begin
+      @(posedge clk);
+    end
+    eigen_active <= 1'b0;
+    repeat ($urandom_range(1, 20)) @(posedge clk);
+  endtask
+
+  // Check every normalized vector and the turnaround
+  always @(posedge clk) begin
+    if (!reset) begin
+      // A pass that waited behind a blocked weight push is exempt from the budget
+      if (wtx_valid && !wtx_ready) begin
+        full_seen[0] = 1'b1;
+        full_seen[1] = 1'b1;
+        if (!weight_fifo_full) begin
+          fail("push blocked without weight_fifo_full");
+        end
+      end
+      if (norm_done) begin
+        int slot;
+        int index;
+        int pass;
+        int latency;
+        logic [511:0] expected;
+
+        slot = int'(norm_slot);
+        index = slot_pass[slot];
+        pass = 2 * index + slot;
+        latency = cycle - done_cycle[slot];
+        expected = expected_vector(current_pair, pass);
+        if (index == PASSES / 2 - 1) begin
+          if (eigen_vector[slot] !== expected) begin
+            fail($sformatf("pair %0d slot %0d: first eigenvector\n  got      %h\n  expected %h", current_pair, slot,
+                           eigen_vector[slot], expected));
+          end
+          if (v_vector[slot] !== start_vector(current_pair, slot)) begin
+            fail($sformatf("pair %0d slot %0d: v not reset to the start column", current_pair, slot));
+          end
+        end else if (index == PASSES - 1) begin
+          if (eigen_vector[slot] !== expected) begin
+            fail($sformatf("pair %0d slot %0d: second eigenvector\n  got      %h\n  expected %h", current_pair, slot,
+                           eigen_vector[slot], expected));
+          end
+        end else if (v_vector[slot] !== expected) begin
+          fail($sformatf("pair %0d slot %0d pass %0d: v\n  got      %h\n  expected %h", current_pair, slot, index + 1,
+                         v_vector[slot], expected));
+        end
+        vectors_checked++;
+        if (full_seen[slot]) begin
+          stalled++;
+        end else begin
+          turnarounds++;
+          if (latency > longest) begin
+            longest = latency;
+          end
+          if (latency > BUDGET) begin
+            fail($sformatf("pair %0d slot %0d pass %0d: turnaround %0d cycles", current_pair, slot, index + 1, latency));
+          end
+        end
+        slot_pass[slot] = index + 1;
+        slot_ready[slot] = 1'b1;
+      end
+    end
+  end
+
+  // Weight stream sink with a random ready
+  int   beats_seen = 0;
+  int   ready_percent = 100;
+  int   stall_until = 0;
+  logic held_valid = 1'b0;
+  logic [63:0] held_data;
+  logic held_last;
+  logic [5:0] held_user;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      if (weight_tvalid) begin
+        fail("weight_tvalid high in reset");
+      end
+    end else begin
+      if (held_valid && (!weight_tvalid || weight_tdata !== held_data || weight_tlast !== held_last
+                         || weight_tuser !== held_user)) begin
+        fail("weight beat changed before it was accepted");
+      end
+      if (weight_tvalid && weight_tready) begin
+        if (beats_seen >= beat_count) begin
+          fail("more weight beats than expected");
+        end else if (weight_tdata !== beat_data[beats_seen] || weight_tlast !== beat_last[beats_seen]
+                     || weight_tuser !== beat_user[beats_seen]) begin
+          fail($sformatf("beat %0d: %h last %b user %h, expected %h last %b user %h", beats_seen, weight_tdata,
+                         weight_tlast, weight_tuser, beat_data[beats_seen], beat_last[beats_seen],
+                         beat_user[beats_seen]));
+        end
+        beats_seen++;
+      end
+      held_valid <= weight_tvalid && !weight_tready;
+      held_data <= weight_tdata;
+      held_last <= weight_tlast;
+      held_user <= weight_tuser;
+    end
+    if (cycle % 300 == 0) begin
+      case ($urandom_range(0, 5))
+        0: ready_percent <= 0;
+        1: ready_percent <= 5;
+        2: ready_percent <= 60;
+        default: ready_percent <= 100;
+      endcase
+    end
+    weight_tready <= cycle >= stall_until && $urandom_range(0, 99) < ready_percent;
+  end
+
+  initial begin
+    string path;
+
+    if (!$value$plusargs("cases=%s", path)) begin
+      path = "normalizer_cases.txt";
+    end
+    read_cases(path);
+
+    $display("reset");
+    repeat (10) @(posedge clk);
+    reset <= 1'b0;
+    repeat (5) @(posedge clk);
+
+    for (int pair = 0; pair < pair_count; pair++) begin
+      $display("pair %0d: user %0d", pair, pair_user[pair]);
+      run_pair(pair);
+    end
+
+    while (beats_seen < beat_count || eigen_busy) begin
+      @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
+    if (beats_seen != beat_count) begin
+      fail($sformatf("%0d weight beats, expected %0d", beats_seen, beat_count));
+    end
+
+    $display("vectors: %0d checked, turnaround longest %0d cycles over %0d passes, %0d passes waited for the FIFO",
+             vectors_checked, longest, turnarounds, stalled);
+    $display("beats: %0d checked", beats_seen);
+    if (errors == 0) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Stop a hung run
+  initial begin
+    #2ms;
+    $display("FAIL: timeout");
+    $finish;
+  end
+
+endmodule
