@@ -169,18 +169,45 @@ module corvo_idft (
     end
   end
 
-  // Decode the twiddles of every bin
-  logic [1:0] cosine_select [BINS];
-  logic       cosine_negative [BINS];
-  logic [1:0] sine_select [BINS];
-  logic       sine_negative [BINS];
+  // Combine the two products of every twiddle
+  // The cosine and sine terms of one twiddle always share a pair of operands, so six sums per
+  // antenna cover all twelve twiddles up to sign and each bin then needs a single add.
+  logic               combined_valid;
+  logic [3:0]         combined_position;
+  logic signed [17:0] term [2][6];
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      combined_valid <= 1'b0;
+    end else begin
+      combined_valid <= scaled_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    combined_position <= scaled_position;
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      term[antenna][0] <= twice(scaled_word[32*antenna +: 16]);
+      term[antenna][1] <= widen(root3_value[2*antenna]) + extend(scaled_word[32*antenna+16 +: 16]);
+      term[antenna][2] <= extend(scaled_word[32*antenna +: 16]) + widen(root3_value[2*antenna+1]);
+      term[antenna][3] <= twice(scaled_word[32*antenna+16 +: 16]);
+      term[antenna][4] <= widen(root3_value[2*antenna+1]) - extend(scaled_word[32*antenna +: 16]);
+      term[antenna][5] <= extend(scaled_word[32*antenna+16 +: 16]) - widen(root3_value[2*antenna]);
+    end
+  end
+
+  // Decode the twiddle of every bin
+  logic [2:0] real_select [BINS];
+  logic       real_negative [BINS];
+  logic [2:0] imag_select [BINS];
+  logic       imag_negative [BINS];
 
   always_ff @(posedge gated_clk) begin
     for (int bin = 0; bin < BINS; bin++) begin
-      cosine_select[bin] <= cosine_magnitude(twiddle_index(bin, product_position));
-      cosine_negative[bin] <= cosine_sign(twiddle_index(bin, product_position));
-      sine_select[bin] <= sine_magnitude(twiddle_index(bin, product_position));
-      sine_negative[bin] <= sine_sign(twiddle_index(bin, product_position));
+      real_select[bin] <= real_term(twiddle_index(bin, scaled_position));
+      real_negative[bin] <= real_sign(twiddle_index(bin, scaled_position));
+      imag_select[bin] <= imag_term(twiddle_index(bin, scaled_position));
+      imag_negative[bin] <= imag_sign(twiddle_index(bin, scaled_position));
     end
   end
 
@@ -191,8 +218,8 @@ module corvo_idft (
   logic signed [21:0] sum_real [BINS][2];
   logic signed [21:0] sum_imag [BINS][2];
 
-  assign accumulate_first = scaled_position == 4'd0;
-  assign accumulate_last = scaled_valid & (scaled_position == 4'd11);
+  assign accumulate_first = combined_position == 4'd0;
+  assign accumulate_last = combined_valid & (combined_position == 4'd11);
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -204,34 +231,20 @@ module corvo_idft (
 
   for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
     for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
-      logic signed [15:0] sample_real;
-      logic signed [15:0] sample_imag;
-      logic signed [16:0] real_root3;
-      logic signed [16:0] imag_root3;
-      logic signed [17:0] real_cosine;
-      logic signed [17:0] imag_sine;
-      logic signed [17:0] imag_cosine;
-      logic signed [17:0] real_sine;
+      logic signed [21:0] real_term_value;
+      logic signed [21:0] imag_term_value;
       logic signed [21:0] base_real;
       logic signed [21:0] base_imag;
 
-      assign sample_real = scaled_word[32*antenna +: 16];
-      assign sample_imag = scaled_word[32*antenna+16 +: 16];
-      assign real_root3 = root3_value[2*antenna];
-      assign imag_root3 = root3_value[2*antenna+1];
-
-      assign real_cosine = twiddle_term(sample_real, real_root3, cosine_select[bin], cosine_negative[bin]);
-      assign imag_sine = twiddle_term(sample_imag, imag_root3, sine_select[bin], sine_negative[bin]);
-      assign imag_cosine = twiddle_term(sample_imag, imag_root3, cosine_select[bin], cosine_negative[bin]);
-      assign real_sine = twiddle_term(sample_real, real_root3, sine_select[bin], ~sine_negative[bin]);
-
+      assign real_term_value = 22'(term[antenna][real_select[bin]]);
+      assign imag_term_value = 22'(term[antenna][imag_select[bin]]);
       assign base_real = accumulate_first ? 22'sd0 : sum_real[bin][antenna];
       assign base_imag = accumulate_first ? 22'sd0 : sum_imag[bin][antenna];
 
       always_ff @(posedge gated_clk) begin
-        if (scaled_valid) begin
-          sum_real[bin][antenna] <= base_real + 22'(real_cosine) + 22'(imag_sine);
-          sum_imag[bin][antenna] <= base_imag + 22'(imag_cosine) + 22'(real_sine);
+        if (combined_valid) begin
+          sum_real[bin][antenna] <= real_negative[bin] ? base_real - real_term_value : base_real + real_term_value;
+          sum_imag[bin][antenna] <= imag_negative[bin] ? base_imag - imag_term_value : base_imag + imag_term_value;
         end
       end
     end
@@ -323,58 +336,41 @@ module corvo_idft (
     twiddle_index = 4'((bin * int'(position)) % 12);
   endfunction
 
-  // Magnitude codes: 0 zero, 1 x, 2 twice x, 3 root three times x
-  function automatic logic [1:0] cosine_magnitude(input logic [3:0] index);
-    case (index)
-      4'd0: cosine_magnitude = 2'd2;
-      4'd1: cosine_magnitude = 2'd3;
-      4'd2: cosine_magnitude = 2'd1;
-      4'd3: cosine_magnitude = 2'd0;
-      4'd4: cosine_magnitude = 2'd1;
-      4'd5: cosine_magnitude = 2'd3;
-      4'd6: cosine_magnitude = 2'd2;
-      4'd7: cosine_magnitude = 2'd3;
-      4'd8: cosine_magnitude = 2'd1;
-      4'd9: cosine_magnitude = 2'd0;
-      4'd10: cosine_magnitude = 2'd1;
-      default: cosine_magnitude = 2'd3;
+  // Real part: 2x, R3(x)+y, x+R3(y), 2y, R3(y)-x, y-R3(x), negated from index 6 on
+  function automatic logic [2:0] real_term(input logic [3:0] index);
+    real_term = (index >= 4'd6) ? 3'(index - 4'd6) : index[2:0];
+  endfunction
+
+  function automatic logic real_sign(input logic [3:0] index);
+    real_sign = index >= 4'd6;
+  endfunction
+
+  // Imaginary part: 2y, R3(y)-x, y-R3(x), -2x, -(R3(x)+y), -(x+R3(y)), negated from index 6 on
+  function automatic logic [2:0] imag_term(input logic [3:0] index);
+    case (real_term(index))
+      3'd0: imag_term = 3'd3;
+      3'd1: imag_term = 3'd4;
+      3'd2: imag_term = 3'd5;
+      3'd3: imag_term = 3'd0;
+      3'd4: imag_term = 3'd1;
+      default: imag_term = 3'd2;
     endcase
   endfunction
 
-  function automatic logic cosine_sign(input logic [3:0] index);
-    cosine_sign = (index >= 4'd4) & (index <= 4'd8);
+  function automatic logic imag_sign(input logic [3:0] index);
+    imag_sign = (index >= 4'd6) ^ (real_term(index) >= 3'd3);
   endfunction
 
-  function automatic logic [1:0] sine_magnitude(input logic [3:0] index);
-    case (index)
-      4'd0: sine_magnitude = 2'd0;
-      4'd1: sine_magnitude = 2'd1;
-      4'd2: sine_magnitude = 2'd3;
-      4'd3: sine_magnitude = 2'd2;
-      4'd4: sine_magnitude = 2'd3;
-      4'd5: sine_magnitude = 2'd1;
-      4'd6: sine_magnitude = 2'd0;
-      4'd7: sine_magnitude = 2'd1;
-      4'd8: sine_magnitude = 2'd3;
-      4'd9: sine_magnitude = 2'd2;
-      4'd10: sine_magnitude = 2'd3;
-      default: sine_magnitude = 2'd1;
-    endcase
+  function automatic logic signed [17:0] widen(input logic signed [16:0] value);
+    widen = {value[16], value};
   endfunction
 
-  function automatic logic sine_sign(input logic [3:0] index);
-    sine_sign = index >= 4'd7;
+  function automatic logic signed [17:0] extend(input logic [15:0] value);
+    extend = {{2{value[15]}}, value};
   endfunction
 
-  function automatic logic signed [17:0] twiddle_term(input logic signed [15:0] value, input logic signed [16:0] value_root3, input logic [1:0] select, input logic negative);
-    logic signed [17:0] magnitude;
-    case (select)
-      2'd0: magnitude = 18'sd0;
-      2'd1: magnitude = {{2{value[15]}}, value};
-      2'd2: magnitude = {value[15], value, 1'b0};
-      default: magnitude = {value_root3[16], value_root3};
-    endcase
-    twiddle_term = negative ? -magnitude : magnitude;
+  function automatic logic signed [17:0] twice(input logic signed [15:0] value);
+    twice = {value[15], value, 1'b0};
   endfunction
 
   function automatic logic [15:0] round_estimate(input logic [21:0] sum);

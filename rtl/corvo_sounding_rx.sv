@@ -114,6 +114,41 @@ module corvo_sounding_rx (
   assign zc_symbol_start = accept & in_slot & first_beat;
   assign zc_advance = accept & re_end;
 
+  // Work out the state after this cycle
+  logic        active_next;
+  logic        owned_next;
+  logic        write_half_next;
+  logic [12:0] beat_count_next;
+  logic [3:0]  position_next;
+  logic [3:0]  group_next;
+
+  always_comb begin
+    active_next = active;
+    owned_next = owned;
+    write_half_next = write_half;
+    beat_count_next = beat_count;
+    position_next = position;
+    group_next = group;
+    if (accept) begin
+      active_next = in_slot & ~frame_error & ~slot_done;
+      owned_next = (owned | open_group) & ~seal & ~discard;
+      write_half_next = write_half ^ seal;
+      if (symbol_end) begin
+        beat_count_next = 13'd0;
+        position_next = 4'd0;
+        group_next = 4'd0;
+      end else begin
+        beat_count_next = beat_index + 13'd1;
+        position_next = position_now;
+        group_next = group_now;
+        if (re_end) begin
+          position_next = (position_now == 4'd11) ? 4'd0 : position_now + 4'd1;
+          group_next = (position_now == 4'd11) ? group_now + 4'd1 : group_now;
+        end
+      end
+    end
+  end
+
   // Update the framing state
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -125,29 +160,16 @@ module corvo_sounding_rx (
       owned <= 1'b0;
       write_half <= 1'b0;
       first_group <= 1'b0;
-    end else if (accept) begin
-      active <= in_slot & ~frame_error & ~slot_done;
-      owned <= (owned | open_group) & ~seal & ~discard;
-      first_group <= first_group_now & ~seal;
-      if (seal) begin
-        write_half <= ~write_half;
-      end
-
-      if (symbol_end) begin
-        beat_count <= 13'd0;
-        symbol_count <= symbol_index + 2'd1;
-        position <= 4'd0;
-        group <= 4'd0;
-      end else begin
-        beat_count <= beat_index + 13'd1;
-        symbol_count <= symbol_index;
-        if (re_end) begin
-          position <= (position_now == 4'd11) ? 4'd0 : position_now + 4'd1;
-          group <= (position_now == 4'd11) ? group_now + 4'd1 : group_now;
-        end else begin
-          position <= position_now;
-          group <= group_now;
-        end
+    end else begin
+      active <= active_next;
+      owned <= owned_next;
+      write_half <= write_half_next;
+      beat_count <= beat_count_next;
+      position <= position_next;
+      group <= group_next;
+      if (accept) begin
+        first_group <= first_group_now & ~seal;
+        symbol_count <= symbol_end ? symbol_index + 2'd1 : symbol_index;
       end
     end
   end
@@ -187,12 +209,25 @@ module corvo_sounding_rx (
   end
 
   // Hold the stream while a group could need a half that is still busy
-  logic group_may_open;
+  // Ready is registered from the state after this cycle, with the busy flags of this cycle, which can
+  // only be late in freeing a half. A group opened in this cycle is owned and needs no half.
+  logic ready;
   logic next_beat_opens;
+  logic group_may_open;
 
-  assign next_beat_opens = active & (beat_count[4:3] == cfg_comb) & (beat_count[2:0] == 3'd0) & (position == 4'd0);
-  assign group_may_open = ~owned & ((cfg_comb == 2'd0) | next_beat_opens);
-  assign sounding_tready = ~reset & cfg_valid & ~(cfg_pending & ~active) & ~(group_may_open & half_busy[write_half]);
+  assign next_beat_opens = active_next & (beat_count_next[4:3] == cfg_comb) & (beat_count_next[2:0] == 3'd0) & (position_next == 4'd0);
+  assign group_may_open = ~owned_next & ((cfg_comb == 2'd0) | next_beat_opens);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= cfg_valid & ~(group_may_open & half_busy[write_half_next]);
+    end
+  end
+
+  // Keep a waiting configuration out of a new slot in the same cycle
+  assign sounding_tready = ready & ~reset & ~(cfg_pending & ~active);
 
   assign between_slots = ~active;
 

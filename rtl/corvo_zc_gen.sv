@@ -456,6 +456,13 @@ module corvo_zc_gen (
     end
   end
 
+  // Check that comb REs leave time for the pipeline
+  always_ff @(posedge clk) begin
+    if (!reset && zc_advance) begin
+      assert (!reduce_pending && pipeline_valid == 8'd0);
+    end
+  end
+
   // Multiply the numerator by the phase gain
   logic [25:0] gain_low;
   logic [21:0] gain_high;

@@ -151,12 +151,40 @@ def check_against_model(events, updates):
     return receiver.completed, receiver.dropped
 
 
+def restart_case(events, cut):
+    """Cuts the first slot after `cut` beats and restarts it, so that a slot start arrives mid-slot."""
+    first = [i for i, e in enumerate(events) if e[0] == "beat" and e[3] & 1][0]
+    following = [i for i, e in enumerate(events) if e[0] == "beat" and e[3] & 1 and i > first]
+    end = following[0] if following else len(events)
+    cut_beats = [(e[0], e[1], 0, 0) for e in events[first + 1:first + cut]]
+    return events[:first + 1] + cut_beats + events[first:end] + events[end:]
+
+
+def write_case(events, path):
+    with open(path, "w") as f:
+        for event in events:
+            if event[0] == "config":
+                cfg = event[1]
+                word = ((cfg.n_prb // 8 - 1) | ((cfg.n_sym - 1) << 3) | (cfg.comb << 5)
+                        | ((cfg.root & 0xFF) << 7) | (cfg.user_mask << 15))
+                f.write("%d %016x 0\n" % (KIND_CONFIG, word))
+            else:
+                f.write("%d %016x %x\n" % (KIND_BEAT, event[1], event[2] | (event[3] << 1)))
+        f.write("3 %016x 0\n" % 0)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case")
     parser.add_argument("out")
+    parser.add_argument("--restart", type=int, metavar="BEATS",
+                        help="cut the first slot after BEATS beats and start it again")
+    parser.add_argument("--case-out", help="where to write the case with the restart")
     args = parser.parse_args()
     events = read_case(args.case)
+    if args.restart is not None:
+        events = restart_case(events, args.restart)
+        write_case(events, args.case_out)
     updates, good, dropped = expected_updates(events)
     model_good, model_dropped = check_against_model(events, updates)
     if (good, dropped) != (model_good, model_dropped):
