@@ -20,30 +20,39 @@ module corvo_mac_lane (
 );
 
   // sat(rne(value, shift), 16), with -32767 as the low bound when the
-  // caller negates the result afterwards
+  // caller negates the result afterwards. The range is judged on the
+  // shifted value so that only a 16-bit increment follows the shifter.
   function automatic logic signed [15:0] round_entry(input logic signed [31:0] value,
                                                      input logic [4:0] shift,
                                                      input logic symmetric);
     logic [31:0]        below;
     logic               guard;
     logic               sticky;
-    logic signed [32:0] shifted;
-    logic signed [32:0] rounded;
-    logic signed [32:0] low;
+    logic signed [31:0] shifted;
+    logic               up;
+    logic               above_range;
+    logic               below_range;
 
     below = (32'd1 << shift) - 32'd1;
     guard = |(value & (below ^ (below >> 1)));
     sticky = |(value & (below >> 1));
-    shifted = 33'(value) >>> shift;
-    rounded = shifted + 33'(guard && (sticky || shifted[0]));
-    low = symmetric ? -33'sd32767 : -33'sd32768;
-    if (rounded > 33'sd32767) begin
+    shifted = value >>> shift;
+    up = guard && (sticky || shifted[0]);
+    above_range = !shifted[31] && shifted[30:15] != '0;
+    below_range = shifted[31] && shifted[30:15] != '1;
+    if (above_range) begin
       return 16'sd32767;
     end
-    if (rounded < low) begin
-      return 16'(low);
+    if (below_range) begin
+      return symmetric ? -16'sd32767 : -16'sd32768;
     end
-    return rounded[15:0];
+    if (shifted[15:0] == 16'h7FFF && up) begin
+      return 16'sd32767;
+    end
+    if (symmetric && shifted[15:0] == 16'h8000 && !up) begin
+      return -16'sd32767;
+    end
+    return shifted[15:0] + 16'(up);
   endfunction
 
   // rne(value, 6)

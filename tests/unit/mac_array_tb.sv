@@ -5,7 +5,6 @@ module mac_array_tb;
   import corvo_pkg::*;
 
   localparam int TIMEOUT = 400000;
-  localparam int NORM_DELAY_MAX = 48;
 
   logic                   clk = 1'b0;
   logic                   reset = 1'b1;
@@ -334,6 +333,9 @@ module mac_array_tb;
   } norm_request_t;
 
   norm_request_t norm_queue [$];
+  int            norm_delay_minimum = 1;
+  int            norm_delay_maximum = 46;
+  int            long_wait_percent = 10;
   int            long_waits = 0;
   int            pass_count [int];
   int            pass_pair = 0;
@@ -377,13 +379,13 @@ module mac_array_tb;
       request.slot = pass_slot;
       request.key = key + 1;
       request.last = number == 9;
-      request.long_wait = $urandom_range(0, 9) == 0;
+      request.long_wait = $urandom_range(0, 99) < long_wait_percent;
       if (request.long_wait) begin
         request.ready = cycle + longint'($urandom_range(60, 160));
         weight_fifo_full <= 1'b1;
         long_waits++;
       end else begin
-        request.ready = cycle + longint'($urandom_range(1, NORM_DELAY_MAX - 2));
+        request.ready = cycle + longint'($urandom_range(norm_delay_minimum, norm_delay_maximum));
       end
       norm_queue.push_back(request);
       pass_count[pass_pair] = count + 1;
@@ -420,6 +422,9 @@ module mac_array_tb;
     end
     void'($value$plusargs("gap_min=%d", gap_minimum));
     void'($value$plusargs("gap=%d", gap_limit));
+    void'($value$plusargs("norm_min=%d", norm_delay_minimum));
+    void'($value$plusargs("norm_max=%d", norm_delay_maximum));
+    void'($value$plusargs("long_wait=%d", long_wait_percent));
     read_case(case_path);
     cfg_users = masks[0];
     repeat (4) @(posedge clk);
