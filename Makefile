@@ -1,0 +1,45 @@
+# Corvo-BFW build
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/corvo_bfw.toml
+
+include tools/sim.mk
+-include tools/tools.mk
+-include flow/flow.mk
+
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+MODEL_FILES := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v
+TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split()[0].split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: all cases schedule sim bench early check signoff clean
+
+all: sim
+
+# Test cases from the fixed-point model
+cases:
+	$(PYTHON) model/make_cases.py --out tests/cases
+
+# Bank schedules for every lane count, with their proof
+schedule:
+	$(PYTHON) scripts/bank_schedule.py --check
+
+# Bench in the two-state simulator, every run
+build/sim/obj/Vcorvo_bfw_tb: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES)
+	mkdir -p build/sim
+	$(SIM_TWO_STATE) --top-module corvo_bfw_tb -Mdir build/sim/obj $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+
+sim: build/sim/obj/Vcorvo_bfw_tb
+	@set -e; for run in $(TESTS); do \
+	  echo "run $$run"; \
+	  build/sim/obj/Vcorvo_bfw_tb +test=$$run > build/sim/$$run.log 2>&1 || { tail -20 build/sim/$$run.log; exit 1; }; \
+	  tail -1 build/sim/$$run.log; \
+	done
+
+# Sign-off checks that need only the sources
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+clean:
+	rm -rf build/sim build/signoff

@@ -1,0 +1,114 @@
+Design review
+=============
+
+The architecture was reviewed before design work by readers who had no part
+in it and were given only the requirements, the plan and the limits. Each
+finding below has a failing case worked through the plan, the fix that the
+specification now carries, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - At L = 4 the input pauses one cycle in 16, so an update starts one
+       cycle late and its reads hit the bank set that the previous update's
+       write-backs use for D cycles.
+     - serious
+     - Every update starts on a cycle of the same parity as the one before;
+       an odd idle gap gets one more cycle.
+     - schedule proof for gaps 1 to D; bank wrapper assertion; bench run
+       ``backpressure`` (one-cycle tvalid gaps)
+   * - 2
+     - At odd L one bank word is split across two cycles and written whole
+       twice, so the first entry's update is lost.
+     - serious
+     - A split word is read once, merged in a write-back register and
+       written once. The RTL is built for L = 4, where no word is split.
+     - schedule proof for L = 3 to 6; bench at L = 4
+   * - 3
+     - 64 PRBs and four symbols give 32 updates of up to 2^31 each, so a
+       32-bit diagonal saturates after eight updates at -6 dBFS.
+     - serious
+     - At most four symbols a slot, and each product is shifted right by
+       6 bits with rounding before it is added.
+     - bench run ``extremes`` (full scale over 32 updates); model
+       float comparison
+   * - 4
+     - With the NR cyclic shift, user n lands in IDFT bin 12 - n, so users
+       n and 12 - n would swap weights.
+     - serious
+     - User u is read from bin (12 - u) mod 12 and the specification names
+       the convention.
+     - bench run ``shifts``, whose inputs are built from the cyclic-shift
+       formula and not from the model's IDFT
+   * - 5
+     - A core reset in symbol 2 of 4 lets the receiver count a mid-symbol
+       beat as antenna pair 0, and 48 wrong vectors leave as valid.
+     - serious
+     - After a core reset tready stays low until a configuration copy,
+       then beats are dropped up to a slot start. A bad tlast count or
+       symbol count drops the rest of the slot and is counted in status.
+     - bench runs ``core_reset`` and ``malformed``
+   * - 6
+     - A change of n_prb and root in two ring writes is split by a slot
+       boundary, and one slot is descrambled with a mixed configuration.
+     - serious
+     - Shadow registers and a commit write. The core copies only a
+       committed set, at a slot boundary.
+     - bench run ``config``
+   * - 7
+     - After a transfer both toggles are 1. A ring reset clears the ring's
+       toggle, and the core sees a transfer that was never sent.
+     - serious
+     - Each domain's reset is synchronized into the other and resets that
+       side's end of both handshakes. No side starts a transfer while the
+       other is in reset.
+     - bench runs ``core_reset`` and ``ring_reset``; ring unit test
+   * - 8
+     - The second run's start column was not stored, so the lanes would
+       wait about 17 cycles 24 times.
+     - minor
+     - The vector store keeps each in-flight matrix's rounded start column.
+     - lanes-never-wait assertion in the workload run
+   * - 9
+     - A front-end clock gate that stops between symbols strands the last
+       group after the last beat.
+     - minor
+     - The gate stops only when both buffers are empty and the IDFT is idle.
+     - deadline figure of the workload run
+   * - 10
+     - Port prefixes ``snd_`` and ``wgt_`` were not whole words.
+     - minor
+     - Renamed to ``sounding_`` and ``weight_``.
+     - sign-off ``sdc`` check
+   * - 11
+     - SRAM input hold at FF has about 4 ps of slack if the SRAM clock
+       advance is set at SS.
+     - minor
+     - The flow sets the advance from FF and keeps a hold margin at the
+       SRAM inputs.
+     - sign-off hold slack at FF
+   * - 12
+     - The deadline table counted 850 cycles of pending updates, but up to
+       three groups (about 1,300 cycles) can be pending at the last beat.
+     - minor
+     - Table corrected, 17,460 of 21,360 cycles at L = 4.
+     - deadline figure of the workload run
+   * - 13
+     - The outline example of 248 x 176 um has an aspect of 1.409, outside
+       the goal.
+     - minor
+     - The outline follows from the first synthesis at 48% utilization.
+     - aspect goal in sign-off; floorplan check in CI
+   * - 14
+     - The cell ceiling of 104,000 is twice the estimate of 52,000.
+     - none
+     - Not changed. The ceiling guards against runaway synthesis, and L is
+       chosen to come nearest the estimate.
+     - cell count recorded in ``runs/``
