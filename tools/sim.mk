@@ -1,0 +1,8 @@
+# Simulator settings
+
+# Four-state event simulator for the bench and the reset check
+SIM_FOUR_STATE = poppy sim --threads 4
+SIM_FOUR_STATE_TOP = --top
+
+# Two-state compiled simulator, as sign-off runs the bench
+SIM_TWO_STATE = verilator --binary --timing -j 4 -Wno-fatal --assert
