@@ -41,6 +41,7 @@ module corvo_accumulate_sequencer
   logic [MATRICES-1:0] written;
   logic                parity;
   logic                free;
+  logic                matrix_written;
   logic                start_update;
   logic                take_token;
 
@@ -51,6 +52,15 @@ module corvo_accumulate_sequencer
   assign take_token = state == STATE_IDLE && head_valid && head_slot_end;
   assign head_take = start_update || take_token;
   assign idle = state == STATE_IDLE;
+
+  always_comb begin
+    matrix_written = 1'b0;
+    for (int index = 0; index < MATRICES; index++) begin
+      if (head_matrix == 5'(index)) begin
+        matrix_written = written[index];
+      end
+    end
+  end
 
   // absolute cycle parity
   always_ff @(posedge clk) begin
@@ -99,10 +109,12 @@ module corvo_accumulate_sequencer
       if (start_update) begin
         state <= STATE_UPDATE;
         cycle <= '0;
-        if (head_slot_start) begin
-          written <= MATRICES'(1) << head_matrix;
-        end else begin
-          written[head_matrix] <= 1'b1;
+        for (int index = 0; index < MATRICES; index++) begin
+          if (head_matrix == 5'(index)) begin
+            written[index] <= 1'b1;
+          end else if (head_slot_start) begin
+            written[index] <= 1'b0;
+          end
         end
       end
     end
@@ -113,7 +125,7 @@ module corvo_accumulate_sequencer
     if (start_update) begin
       matrix <= head_matrix;
       base <= {head_matrix, 3'b000} + {3'b000, head_matrix};
-      first_update <= head_slot_start || !written[head_matrix];
+      first_update <= head_slot_start || !matrix_written;
       buffer <= head_buffer;
     end
   end

@@ -32,18 +32,21 @@ module corvo_exponent_tracker
   // The first update of a matrix in the slot replaces its bits. Matrices
   // never updated keep stale bits, because the eigen phase reads none of them.
   always_ff @(posedge clk) begin
-    if (write_valid) begin
-      if (write_restart) begin
-        magnitude[write_matrix] <= written_bits;
-      end else begin
-        magnitude[write_matrix] <= magnitude[write_matrix] | written_bits;
+    for (int matrix = 0; matrix < MATRICES; matrix++) begin
+      if (write_valid && write_matrix == 5'(matrix)) begin
+        magnitude[matrix] <= write_restart ? written_bits : magnitude[matrix] | written_bits;
       end
     end
   end
 
   // exponent of the queried matrix, two cycles later
   always_ff @(posedge clk) begin
-    selected <= magnitude[query_matrix];
+    selected <= '0;
+    for (int matrix = 0; matrix < MATRICES; matrix++) begin
+      if (query_matrix == 5'(matrix)) begin
+        selected <= magnitude[matrix];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
