@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Netlist against RTL
+
+set -euo pipefail
+usage="usage: equiv.sh FOLDER TOP NETLIST STAGES RTL..."
+[ $# -ge 5 ] || { echo "$usage" >&2; exit 2; }
+folder=$1 top=$2 netlist=$3 stages=$4
+shift 4
+here=$(cd "$(dirname "$0")" && pwd)
+libs=$FLOW_HOME/platforms/asap7/lib/NLDM
+
+# Libraries as synthesis read them
+lib_files=()
+for vt in LVT RVT SLVT; do
+  lib_files+=("$libs/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz" "$libs/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
+              "$libs/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz" "$libs/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz"
+              "$libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
+done
+lib_files+=("$libs/fakeram_256x128.lib" "$libs/fakeram_256x64.lib")
+
+# Inputs one folder below the real working folder, as eqcheck wants
+rm -rf "$folder"
+mkdir -p "$folder/in"
+folder=$(realpath "$folder")
+rtl=()
+for file in "$@"; do rtl+=("$(realpath "$file")"); done
+lib_args=()
+for file in "${lib_files[@]}"; do lib_args+=(--lib "$file"); done
+
+echo "equiv: writing the reference of $top"
+gatesyn ref --top "$top" "${lib_args[@]}" -o "$folder/in/ref.v" --findings "$folder/in/ref.found" "${rtl[@]}"
+cp "$netlist" "$folder/in/net.v"
+cp -r "$stages" "$folder/in/stages"
+
+# Unknown values in the RTL may take any value in the netlist
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$folder/in/ref.found"; then golden_x=dont_care; fi
+
+quoted=$(printf "'%s', " "${lib_files[@]}")
+sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|${quoted%, }|" -e "s|@GOLDEN_X@|$golden_x|" \
+  "$here/equiv.yaml" > "$folder/job.yaml"
+
+echo "equiv: checking $netlist"
+cd "$folder"
+status=0
+eqcheck --config job.yaml || status=$?
+tail -5 equiv.log || true
+case $status in
+  0) echo "equiv: equivalent" ;;
+  1) echo "equiv: NOT equivalent" ;;
+  *) echo "equiv: no answer (exit $status)" ;;
+esac
+exit $status

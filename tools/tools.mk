@@ -1,0 +1,18 @@
+# Corvo-BFW tools
+
+# Synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_THREADS := 4
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl threads $(SYNTH_THREADS)
+
+# Place and route, driven by OpenROAD-flow-scripts
+PNR_TOOL := laypnr
+PNR_EXE := $(shell command -v $(PNR_TOOL))
+PNR_THREADS := 8
+
+# Simulation
+SIM_TOOL := poppy
+
+# Equivalence of a netlist with the RTL
+EQUIV_TOOL := eqcheck
+EQUIV_RUN = tools/equiv.sh
