@@ -101,7 +101,6 @@ module corvo_normalizer (
   logic [31:0][24:0]         remainder_q;
   logic [34:0]               energy_half_q;
   logic [35:0]               energy_q;
-  logic                      energy_zero_q;
   logic [4:0]                half_shift_q;
   logic [4:0]                scale_shift_q;
   logic [35:0]               energy_shifted_q;
@@ -438,7 +437,7 @@ module corvo_normalizer (
     end
   end
 
-  // A zero norm gives a zero vector, so its shift only has to stay in range
+  // A zero norm comes only from a zero vector, which scales to zero with any gain
   assign half_shift_next = energy_length == 6'd0 ? 5'd17 : 5'((6'd36 - energy_length) >> 1);
 
   // Reciprocal square root operand in [2^14, 2^16)
@@ -458,8 +457,8 @@ module corvo_normalizer (
   assign gain_next = first_out[0][30:15] & {15'h7fff, first_out[0][14:0] != 15'd0};
 
   // Scaled output
-  logic [17:0]         scale_mask;
-  logic [7:0][31:0]    scale_value;
+  logic [17:0]      scale_mask;
+  logic [7:0][31:0] scale_value;
 
   always_comb begin
     for (int i = 0; i < 18; i++) begin
@@ -470,17 +469,12 @@ module corvo_normalizer (
   for (genvar u = 0; u < UNITS; u++) begin : g_scale
     for (genvar part = 0; part < 2; part++) begin : g_part
       logic signed [33:0] product;
-      logic signed [33:0] shifted;
-      logic [33:0]        rounded;
-      logic               overflow;
+      logic signed [15:0] shifted;
 
+      // The result has a norm of 2^14 within 0.01 %, so no element reaches the 16-bit limit
       assign product = part == 0 ? first_out[u][33:0] : second_out[u][33:0];
-      assign shifted = product >>> scale_shift_q;
-      assign rounded = shifted & {33'h1ffffffff, (product[17:0] & scale_mask) != 18'd0};
-      assign overflow = rounded[33:15] != {19{rounded[33]}};
-      assign scale_value[u][16 * part +: 16] = energy_zero_q ? 16'd0
-                                             : overflow ? {rounded[33], {15{!rounded[33]}}}
-                                             : rounded[15:0];
+      assign shifted = 16'(product >>> scale_shift_q);
+      assign scale_value[u][16 * part +: 16] = shifted & {15'h7fff, (product[17:0] & scale_mask) != 18'd0};
     end
   end
 
@@ -650,7 +644,6 @@ module corvo_normalizer (
     end
 
     if (energy_lod_go_q) begin
-      energy_zero_q <= energy_length == 6'd0;
       half_shift_q <= half_shift_next;
       scale_shift_q <= 5'd18 - half_shift_next;
     end

@@ -2,6 +2,7 @@
 """Expected vectors and weight beats for the normalizer testbench."""
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -126,13 +127,48 @@ def synthetic_y(rng, kind):
     return y
 
 
-def synthetic_passes(rng):
-    start = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(16)]
+def vector_with_norm(rng, norm):
+    """Sixteen 16-bit elements whose squared norm is exactly norm."""
+    parts = []
+    remainder = norm
+    for _ in range(32):
+        part = min(32767, math.isqrt(remainder))
+        remainder -= part * part
+        parts.append(part * rng.choice([1, -1]))
+    assert remainder == 0
+    rng.shuffle(parts)
+    return [(parts[2 * i], parts[2 * i + 1]) for i in range(16)]
+
+
+def corner_ys(rng):
     kinds = ["random", "tie", "saturate", "extreme", "single", "zero", "random", "tie", "saturate", "random"]
+    return [synthetic_y(rng, kind) for kind in kinds]
+
+
+def crafted_ys(rng):
+    """Norms on the rounding corners of the seed and Newton step, then ties in the projection."""
+    ys = [
+        # t rounds to 2^16 and is clamped
+        vector_with_norm(rng, (1 << 34) - 1),
+        # exact half in t
+        vector_with_norm(rng, rng.randint(1 << 15, (1 << 16) - 1) * (1 << 18) + (1 << 17)),
+        # exact half in t * a
+        vector_with_norm(rng, 25600 << 18),
+        # exact half in the Newton product
+        vector_with_norm(rng, 54461 << 18),
+        # first eigenvector of four elements at 2^13
+        [(1000, 0)] * 4 + [(0, 0)] * 12,
+    ]
+    for _ in range(model.PASSES):
+        ys.append([(rng.randint(-2000, 2000), rng.randint(-2000, 2000)) for _ in range(16)])
+    return ys[:2 * model.PASSES]
+
+
+def synthetic_passes(ys):
+    start = [(i, -i) for i in range(16)]
     passes = []
     first = None
-    for index in range(2 * model.PASSES):
-        y = synthetic_y(rng, kinds[index])
+    for index, y in enumerate(ys):
         y16 = model.block_shift(y)
         if index < model.PASSES:
             v = model.normalize(y16)
@@ -152,6 +188,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--random-pairs", type=int, default=12)
     args = parser.parse_args()
     rng = random.Random(args.seed)
 
@@ -163,16 +200,20 @@ def main():
     pairs.append(("equal diagonals", 11, constant_modulus_matrix(rng), (scaled_identity(rng.randint(1, 32767)), None)))
     pairs.append(("rank one and full scale", 5, (rank_one_matrix(rng), None), (random_matrix(rng, -32768, 32767, False), None)))
     pairs.append(("small entries", 7, (random_matrix(rng, -1, 1), None), (random_matrix(rng, 0, 2), None)))
-    pairs.append(("synthetic y", 9, None, None))
+    pairs.append(("synthetic y", 9, corner_ys(rng), crafted_ys(rng)))
     pairs.append(("full scale", 1, (random_matrix(rng, 20000, 32767), None), (random_matrix(rng, -32768, 32767), None)))
+    for _ in range(args.random_pairs):
+        pairs.append(("random covariance", rng.randrange(12),
+                      covariance_matrix(rng, rng.randint(1, 32), 1 << rng.randint(4, 15)),
+                      covariance_matrix(rng, rng.randint(1, 32), 1 << rng.randint(4, 15))))
 
     lines = [str(len(pairs))]
     weights = []
     for name, user, first_matrix, second_matrix in pairs:
         results = []
         for matrix in (first_matrix, second_matrix):
-            if matrix is None:
-                start, passes, first, second = synthetic_passes(rng)
+            if isinstance(matrix, list):
+                start, passes, first, second = synthetic_passes(matrix)
             else:
                 full, check = matrix
                 start, passes, first, second = matrix_passes(full)
