@@ -62,7 +62,7 @@ module corvo_accumulate_sequencer
     end
   end
 
-  // absolute cycle parity
+  // toggle cycle parity
   always_ff @(posedge clk) begin
     if (reset) begin
       parity <= 1'b0;
@@ -71,7 +71,7 @@ module corvo_accumulate_sequencer
     end
   end
 
-  // update and slot state
+  // step update and slot state
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= STATE_IDLE;
@@ -105,7 +105,7 @@ module corvo_accumulate_sequencer
         end
       endcase
 
-      // first update of a matrix in the slot
+      // mark matrices written in the slot
       if (start_update) begin
         state <= STATE_UPDATE;
         cycle <= '0;
@@ -120,7 +120,7 @@ module corvo_accumulate_sequencer
     end
   end
 
-  // update parameters
+  // latch update parameters
   always_ff @(posedge clk) begin
     if (start_update) begin
       matrix <= head_matrix;
@@ -130,7 +130,7 @@ module corvo_accumulate_sequencer
     end
   end
 
-  // issue register
+  // register lane operations
   always_ff @(posedge clk) begin
     if (reset) begin
       issue_tag <= '0;
@@ -154,15 +154,12 @@ module corvo_accumulate_sequencer
     end
   end
 
-  // Word reads and write-backs must follow the lane compute cycles, which
-  // holds for every even lane count.
+  // Check that every word is read and written back in its lanes' own cycles,
+  // because the array keeps no read data for a later cycle.
   always @(posedge clk) begin
-    lane_op_t check_op;
-
     if (!reset && state == STATE_UPDATE) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        check_op = accumulate_op(cycle, 3'(lane));
-        if (check_op.valid) begin
+        if (accumulate_op(cycle, 3'(lane)) != '0) begin
           assert (accumulate_read_cycle(cycle, 3'(lane)) == cycle);
           assert (accumulate_write_cycle(cycle, 3'(lane)) == cycle + 7'(WRITE_BACK_DISTANCE));
         end

@@ -25,7 +25,7 @@ module corvo_bank_array
   logic [BANKS-1:0][7:0]     access_address;
   logic [BANKS-1:0][127:0]   read_data;
 
-  // port registers, shared by reads and write-backs
+  // share port registers between reads and write-backs
   always_ff @(posedge clk) begin
     if (reset) begin
       port_read <= '0;
@@ -47,7 +47,7 @@ module corvo_bank_array
     end
   end
 
-  // banks
+  // instantiate banks
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     corvo_sram_256x128 u_sram (
       .clk          (clk),
@@ -82,7 +82,7 @@ module corvo_bank_array
     end
   end
 
-  // one access per bank and cycle
+  // check one access per bank and cycle
   always @(posedge clk) begin
     if (!reset) begin
       assert ((read_request & write_request) == '0);

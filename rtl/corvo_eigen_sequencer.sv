@@ -67,7 +67,7 @@ module corvo_eigen_sequencer
   logic                 pass_issue;
   logic                 pass_wait;
 
-  // lowest user left
+  // find the lowest user left
   always_comb begin
     next_user = '0;
     for (int index = USERS - 1; index >= 0; index--) begin
@@ -90,12 +90,12 @@ module corvo_eigen_sequencer
   assign pass_wait = state == STATE_PASS && counter == '0 && column_done[pass_slot] && !slot_free[pass_slot];
   assign idle = state == STATE_IDLE && norm_pending == 2'b00;
 
-  // exponent lookup
+  // look up the exponents of the pair
   always_comb begin
     exponent_matrix = {user, setup_step == 3'd2};
   end
 
-  // phase state
+  // step the phase
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= STATE_IDLE;
@@ -172,7 +172,7 @@ module corvo_eigen_sequencer
     end
   end
 
-  // pair parameters
+  // latch pair parameters
   always_ff @(posedge clk) begin
     if (state == STATE_SETUP) begin
       if (setup_step == 3'd0) begin
@@ -189,7 +189,7 @@ module corvo_eigen_sequencer
     end
   end
 
-  // diagonal search and column progress
+  // track diagonal searches and column loads
   always_ff @(posedge clk) begin
     if (reset) begin
       diagonal_done <= '0;
@@ -216,7 +216,7 @@ module corvo_eigen_sequencer
     end
   end
 
-  // normalizer turnaround
+  // track normalizer turnaround
   always_ff @(posedge clk) begin
     if (reset) begin
       norm_pending <= '0;
@@ -230,7 +230,7 @@ module corvo_eigen_sequencer
     end
   end
 
-  // issue register
+  // register lane operations
   always_ff @(posedge clk) begin
     logic       slot;
     logic [3:0] row;
@@ -276,7 +276,7 @@ module corvo_eigen_sequencer
       issue_tag.pass_last <= pass_index[4:1] == 4'd4 || pass_index[4:1] == 4'd9;
       issue_tag.pass_end <= counter == LAST_PASS_CYCLE;
 
-      // lane 0 reads the diagonal and the start column
+      // read diagonal and start column through lane 0
       if (state == STATE_DIAGONAL || column_issue) begin
         issue_op[0].valid <= 1'b1;
         issue_op[0].row <= row;

@@ -18,7 +18,7 @@ module corvo_exponent_tracker
   logic [30:0]               written_bits;
   logic [30:0]               selected;
 
-  // magnitude bits of the written components
+  // collect magnitude bits of written components
   always_comb begin
     written_bits = '0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -39,7 +39,7 @@ module corvo_exponent_tracker
     end
   end
 
-  // exponent of the queried matrix, two cycles later
+  // select and encode the queried matrix
   always_ff @(posedge clk) begin
     selected <= '0;
     for (int matrix = 0; matrix < MATRICES; matrix++) begin

@@ -44,8 +44,9 @@ module corvo_mac_array
 );
 
   // Stage n holds an operation n cycles after its bank read address was
-  // registered: SRAM at 1, bank register at 2, shuffle at 3, operand at 4,
-  // multiplier at 5 to 7, sum at 8 and write-back or y at 9.
+  // registered. The SRAM is read at stage 1, the bank register, shuffle and
+  // operand load at 2, 3 and 4, the multiplier runs from 5 to 7, the sum at 8
+  // and the write-back or y at 9.
   localparam int LAST_STAGE = 10;
   localparam int LANE_STAGES = 8;
 
@@ -53,7 +54,7 @@ module corvo_mac_array
   lane_op_t [LANES-1:0]             op_stage [0:LANE_STAGES];
   logic [LANES-1:0]                 store_write_stage [0:LANE_STAGES];
 
-  // operand register and update sequencer
+  // buffer and sequence updates
   logic                             head_valid;
   logic                             head_slot_end;
   logic                             head_slot_start;
@@ -112,7 +113,7 @@ module corvo_mac_array
     .idle               (accumulate_idle)
   );
 
-  // eigen sequencer
+  // sequence the eigen phase
   logic [4:0]                       exponent_matrix;
   logic [4:0]                       exponent_value;
   logic                             diagonal_valid;
@@ -153,7 +154,7 @@ module corvo_mac_array
     .idle              (eigen_idle)
   );
 
-  // issue, one sequencer at a time
+  // issue from one sequencer at a time
   array_tag_t                       issue_tag;
   lane_op_t [LANES-1:0]             issue_op;
   logic [LANES-1:0]                 issue_store_write;
@@ -170,7 +171,7 @@ module corvo_mac_array
     end
   end
 
-  // pipeline tags
+  // shift pipeline tags
   always_ff @(posedge clk) begin
     tag_stage[0] <= issue_tag;
     for (int stage = 1; stage <= LAST_STAGE; stage++) begin
@@ -192,7 +193,7 @@ module corvo_mac_array
     end
   end
 
-  // work in flight
+  // detect work in flight
   always_comb begin
     pipeline_empty = !issue_tag.valid;
     write_back_pending = issue_tag.valid && issue_tag.kind == KIND_ACCUMULATE;
@@ -214,7 +215,7 @@ module corvo_mac_array
     end
   end
 
-  // bank read requests
+  // request bank reads
   logic [BANKS-1:0]                 read_request;
   logic [BANKS-1:0][7:0]            read_address;
   logic [BANKS-1:0]                 write_request;
@@ -251,7 +252,7 @@ module corvo_mac_array
     .bank_data_fresh   (bank_data_fresh)
   );
 
-  // forward shuffle
+  // route bank words to lanes
   logic [LANES-1:0][2:0]            source_bank;
   logic [LANES-1:0]                 source_half;
   logic [LANES-1:0][63:0]           lane_entry;
@@ -271,7 +272,7 @@ module corvo_mac_array
     .entry       (lane_entry)
   );
 
-  // lane clock
+  // gate the lane clock
   logic lane_enable;
   logic lane_clock;
 
@@ -289,7 +290,7 @@ module corvo_mac_array
     .gated_clk (lane_clock)
   );
 
-  // lanes
+  // instantiate lanes
   logic [511:0]                     vector_v;
   logic [LANES-1:0]                 sum_enable;
   logic [LANES-1:0]                 sum_first;
@@ -327,7 +328,7 @@ module corvo_mac_array
     );
   end
 
-  // write-back
+  // write lane results back
   logic                             write_valid;
   logic [LANES-1:0]                 write_lane_valid;
 
@@ -362,7 +363,7 @@ module corvo_mac_array
     .query_exponent (exponent_value)
   );
 
-  // start column
+  // send start column entries
   always_ff @(posedge clk) begin
     if (reset) begin
       start_valid <= 1'b0;
@@ -378,7 +379,7 @@ module corvo_mac_array
     start_value[31:16] <= op_stage[4][0].conj ? -operand_imag[0] : operand_imag[0];
   end
 
-  // y and pass completion
+  // send y and pass completion
   always_ff @(posedge clk) begin
     if (reset) begin
       y_valid <= '0;
@@ -406,9 +407,13 @@ module corvo_mac_array
   end
 
   // Every lane operand must come from the word its own op read two cycles
-  // earlier, and two lanes may share a bank only on the same word.
+  // earlier, and two lanes may share a bank only on the same word. The user
+  // of an update is checked against its matrix number.
   always @(posedge clk) begin
     if (!reset) begin
+      if (upd_valid && upd_ready && !upd_slot_end) begin
+        assert (upd_matrix[4:1] == upd_user);
+      end
       assert (!(accumulate_tag.valid && eigen_tag.valid));
       for (int lane = 0; lane < LANES; lane++) begin
         if (tag_stage[2].valid && op_stage[2][lane].valid) begin

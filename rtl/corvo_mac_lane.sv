@@ -78,7 +78,7 @@ module corvo_mac_lane (
     return 38'(total);
   endfunction
 
-  // stage 4: operands
+  // register operands at stage 4
   logic signed [15:0] a_real;
   logic signed [15:0] a_imag;
   logic signed [15:0] b_real;
@@ -104,7 +104,7 @@ module corvo_mac_lane (
     old_4 <= entry;
     accumulate_4 <= accumulate;
 
-    // h[row] conj(h[col]), conj(entry) v or entry v
+    // choose signs for h[row] conj(h[col]), conj(entry) v or entry v
     subtract_y <= !accumulate && !conj;
     negate_z <= accumulate;
     negate_w <= !accumulate && conj;
@@ -113,7 +113,7 @@ module corvo_mac_lane (
   assign operand_real = a_real;
   assign operand_imag = a_imag;
 
-  // stage 5: partial products against the signed high and unsigned low byte of b
+  // multiply by the signed high and unsigned low byte of b
   logic signed [7:0]  b_real_high;
   logic signed [8:0]  b_real_low;
   logic signed [7:0]  b_imag_high;
@@ -153,7 +153,7 @@ module corvo_mac_lane (
     accumulate_5 <= accumulate_4;
   end
 
-  // stage 6: complex product, negated terms as inverted bits plus two
+  // add partial products, negating by inverted bits plus two
   logic signed [33:0] x_term_high;
   logic signed [33:0] x_term_low;
   logic signed [33:0] y_term_high;
@@ -185,7 +185,7 @@ module corvo_mac_lane (
     accumulate_6 <= accumulate_5;
   end
 
-  // stage 7: covariance products are rounded, pass products stay exact
+  // round covariance products, keep pass products exact
   logic signed [33:0] sum_real;
   logic signed [33:0] sum_imag;
   logic [63:0]        old_7;
@@ -203,7 +203,7 @@ module corvo_mac_lane (
     accumulate_7 <= accumulate_6;
   end
 
-  // stage 8: new entry or partial sum
+  // form the new entry or partial sum
   logic signed [37:0] total_real;
   logic signed [37:0] total_imag;
 

@@ -48,7 +48,7 @@ module corvo_operand_register (
   assign read_vector = vector[read_buffer];
   assign empty = loaded == 2'b00 && active == 2'b00;
 
-  // buffer states
+  // track buffer states
   always_ff @(posedge clk) begin
     if (reset) begin
       loaded <= '0;
@@ -71,7 +71,7 @@ module corvo_operand_register (
     end
   end
 
-  // entry contents
+  // store entry contents
   always_ff @(posedge clk) begin
     if (accept) begin
       slot_end[write_pointer] <= upd_slot_end;

@@ -73,7 +73,7 @@ def power_method(entries, magnitude):
 
 
 def slots_for(case):
-    # users with their vector kind, groups and symbols of each slot
+    # list users with their vector kind, groups and symbols of each slot
     if case == "basic":
         return [
             {"users": {2: "random", 9: "random"}, "groups": 4, "symbols": 2},
@@ -99,7 +99,7 @@ def main():
         mask = sum(1 << u for u in users)
         lines.append(f"M {mask:03x}")
 
-        # updates in loader order
+        # send updates in loader order
         cov.start_slot()
         first = True
         for _ in range(slot["symbols"]):
@@ -114,7 +114,7 @@ def main():
         lines.append("E")
         print(f"phase {phase}: users {users}, {len(lines)} lines so far")
 
-        # expected eigen phase
+        # expect the eigen phase
         for u in users:
             for subband in (0, 1):
                 matrix = 2 * u + subband

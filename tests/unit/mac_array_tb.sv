@@ -4,7 +4,7 @@ module mac_array_tb;
 
   import corvo_pkg::*;
 
-  localparam int TIMEOUT = 400000;
+  localparam longint TIMEOUT = 400000;
 
   logic                   clk = 1'b0;
   logic                   reset = 1'b1;
@@ -71,7 +71,7 @@ module mac_array_tb;
     .array_idle       (array_idle)
   );
 
-  // results
+  // count check results
   int passed = 0;
   int failed = 0;
 
@@ -84,7 +84,7 @@ module mac_array_tb;
     end
   endfunction
 
-  // case file contents
+  // read the case file
   typedef struct {
     bit           token;
     bit           slot_start;
@@ -181,7 +181,7 @@ module mac_array_tb;
     $display("read %0d updates and tokens, %0d phases, %0d matrix pairs", updates.size(), phases, pairs.size());
   endtask
 
-  // cycle counter
+  // count cycles
   longint cycle = 0;
 
   always @(posedge clk) begin
@@ -213,7 +213,7 @@ module mac_array_tb;
     loader_done = 1'b1;
   endtask
 
-  // configuration of the next eigen phase
+  // switch to the next phase's users at each eigen start
   int eigen_phase = 0;
   longint eigen_start_cycle [int];
   longint eigen_done_cycle [int];
@@ -233,20 +233,20 @@ module mac_array_tb;
     end
   end
 
-  // update spacing
+  // measure update spacing
   longint last_update_start = -1;
-  int     update_distance_min = 1000000;
-  int     update_distance_max = 0;
+  longint update_distance_min = 1000000;
+  longint update_distance_max = 0;
   int     update_count = 0;
 
   always @(posedge clk) begin
     if (!reset && dut.u_accumulate_sequencer.start_update) begin
       if (last_update_start >= 0) begin
         if (cycle - last_update_start < update_distance_min) begin
-          update_distance_min = int'(cycle - last_update_start);
+          update_distance_min = cycle - last_update_start;
         end
         if (cycle - last_update_start > update_distance_max) begin
-          update_distance_max = int'(cycle - last_update_start);
+          update_distance_max = cycle - last_update_start;
         end
       end
       last_update_start = cycle;
@@ -254,7 +254,7 @@ module mac_array_tb;
     end
   end
 
-  // bank accesses
+  // count bank accesses
   int conflicts = 0;
   int reads = 0;
   int writes = 0;
@@ -267,7 +267,7 @@ module mac_array_tb;
     end
   end
 
-  // start columns
+  // collect and check start columns
   logic [1:0][511:0] start_vector;
   int                start_count [2];
   int                start_pair = -1;
@@ -303,7 +303,7 @@ module mac_array_tb;
     end
   end
 
-  // y accumulation, as the vector store does it
+  // accumulate y as the vector store does
   logic signed [37:0] y_real [2][16];
   logic signed [37:0] y_imag [2][16];
 
@@ -323,7 +323,7 @@ module mac_array_tb;
     end
   end
 
-  // normalizer stand-in, one request at a time
+  // check passes and answer them like the normalizer, one at a time
   typedef struct {
     bit     slot;
     int     key;
@@ -341,7 +341,7 @@ module mac_array_tb;
   int            pass_pair = 0;
   int            passes_checked = 0;
   longint        last_pass_done = -1;
-  int            pass_distance_max = 0;
+  longint        pass_distance_max = 0;
 
   always @(posedge clk) begin
     int            count;
@@ -371,7 +371,7 @@ module mac_array_tb;
       check(good, $sformatf("y of phase %0d matrix %0d pass %0d", phase, 2 * user + int'(pass_slot), number + 1));
       passes_checked++;
       if (last_pass_done >= 0 && cycle - last_pass_done > pass_distance_max) begin
-        pass_distance_max = int'(cycle - last_pass_done);
+        pass_distance_max = cycle - last_pass_done;
       end
       last_pass_done = cycle;
 
@@ -413,7 +413,7 @@ module mac_array_tb;
     end
   end
 
-  // main sequence
+  // run the case
   string case_path;
 
   initial begin
