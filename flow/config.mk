@@ -1,0 +1,39 @@
+# Corvo-BFW layout settings
+
+export DESIGN_NAME = corvo_bfw
+export DESIGN_NICKNAME = corvo_bfw
+export PLATFORM = asap7
+export FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/1_synth.v
+export SDC_FILE = $(FLOW_ROOT)/constraints/corvo_bfw_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Libraries: LVT first, slow and fast corners, SRAM views in both
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = WC BC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+-include $(WORK_HOME)/outline.mk
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
+# Rows stop 2.808 um beside each SRAM, so no row is left in the 5.5 um channels between bank columns.
+export MACRO_ROWS_HALO_X = 2.808
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_CONSTRAINTS = $(FLOW_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scan_swap.tcl
+export PDN_TCL = $(FLOW_ROOT)/flow/pdn.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export SKIP_REPORT_METRICS = 1

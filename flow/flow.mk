@@ -1,0 +1,114 @@
+# Corvo-BFW layout flow
+
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/corvo_bfw/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/corvo_bfw/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/corvo_bfw/base
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+FLOW_TOP ?= corvo_bfw
+
+# Sources: the working tree, or the frozen copy that flow-snapshot makes
+FLOW_SOURCE ?= .
+FLOW_RTL ?= $(addprefix $(FLOW_SOURCE)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_SOURCE)/design.json'))['files']))"))
+FLOW_SDC := constraints/corvo_bfw_func.sdc
+FLOW_NETLIST := $(FLOW_RESULTS)/1_synth.v
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# The platform sets DONT_USE_CELLS itself, so it goes on the command line.
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# Stamps hold the hashes of a stage's inputs, and their date moves only when a hash does.
+define flow_stamp
+	@mkdir -p $(FLOW_STAMPS)
+	@sha256sum $(2) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; echo "flow: $(1) inputs unchanged"; \
+	 else mv $@.new $@; echo "flow: $(1) inputs changed"; fi
+endef
+
+# Write a stage's database as DEF for the checks and sign-off
+define flow_def
+	FLOW_ODB=$(FLOW_RESULTS)/$(1).odb FLOW_DEF=$(FLOW_RESULTS)/$(1).def \
+	  $(PNR_EXE) -exit flow/write_def.tcl > $(FLOW_LOGS)/$(1)_def.log 2>&1
+endef
+
+.PHONY: synth floorplan place flow-ci equiv layout-image flow-snapshot flow-clean FORCE
+
+synth: $(FLOW_NETLIST)
+floorplan: $(FLOW_RESULTS)/2_floorplan.def
+place: $(FLOW_RESULTS)/3_place.def $(FLOW_REPORTS)/3_place_timing.txt
+
+# Synthesis
+$(FLOW_STAMPS)/synth.sha: FORCE
+	$(call flow_stamp,synthesis,$(FLOW_RTL) tools/synth.tcl $(FLOW_SDC))
+
+$(FLOW_NETLIST): $(FLOW_STAMPS)/synth.sha
+	@mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
+	rm -rf $(FLOW_WORK)/stages
+	$(SYNTH_RUN) top $(FLOW_TOP) sdc $(FLOW_SDC) netlist $@ reports $(FLOW_REPORTS) \
+	  stages $(FLOW_WORK)/stages rtl "$(FLOW_RTL)" > $(FLOW_LOGS)/1_synth.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/1_synth.log; exit 1; }
+	cp $@ $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	python3 flow/outline.py $@ --make $(FLOW_WORK)/outline.mk --json $(FLOW_REPORTS)/outline.json
+
+# Floorplan: outline, macros, taps, grid, pins and scan flops
+$(FLOW_STAMPS)/floorplan.sha: $(FLOW_NETLIST) FORCE
+	$(call flow_stamp,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/outline.py \
+	  flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk)
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
+	$(FLOW_ORFS) do-1_synth do-floorplan
+	$(call flow_def,2_floorplan)
+
+$(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
+
+# Global placement
+$(FLOW_STAMPS)/place.sha: $(FLOW_RESULTS)/2_floorplan.odb FORCE
+	$(call flow_stamp,placement,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk)
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/place.sha
+	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call flow_def,3_3_place_gp)
+
+# Repair and detailed placement
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call flow_def,3_place)
+
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_REPORTS)/3_place_timing.txt: $(FLOW_RESULTS)/3_place.odb flow/timing.tcl
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=3_place_timing \
+	  FLOW_TIMING_ODB=3_place.odb FLOW_TIMING_REPORT=$@
+
+# CI: through global placement, then the checks
+flow-ci: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check \
+	  FLOW_CHECK_ODB=3_3_place_gp.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_3_place_gp.def \
+	  --outline $(FLOW_REPORTS)/outline.json --config flow/config.mk --pdn flow/pdn.tcl
+
+# Equivalence of the synthesized netlist with the RTL
+equiv: $(FLOW_NETLIST)
+	$(EQUIV_RUN) $(FLOW_WORK)/equiv $(FLOW_TOP) $(FLOW_NETLIST) $(FLOW_WORK)/stages $(FLOW_RTL)
+
+# Picture of the placed layout
+layout-image: $(FLOW_RESULTS)/3_place.def
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/3_place.def FLOW_IMAGE=$(FLOW_REPORTS)/3_place.png \
+	  openroad -exit -no_splash flow/image.tcl > $(FLOW_LOGS)/3_place_image.log 2>&1
+
+# Freeze the working tree's RTL for a run that others' edits cannot move
+flow-snapshot:
+	rm -rf $(FLOW_WORK)/source
+	mkdir -p $(FLOW_WORK)/source
+	cp --parents design.json $(FLOW_RTL) $(FLOW_WORK)/source
+	cd $(FLOW_WORK)/source && sha256sum design.json $(FLOW_RTL) > manifest.sha
+	@echo "flow: sources frozen in $(FLOW_WORK)/source, HEAD $$(git rev-parse --short HEAD), RTL $$(sha256sum $(FLOW_WORK)/source/manifest.sha | cut -c1-8)"
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects \
+	  $(FLOW_STAMPS) $(FLOW_WORK)/stages $(FLOW_WORK)/outline.mk
+
+FORCE:

@@ -1,0 +1,4 @@
+# Layout database to DEF
+
+read_db $::env(FLOW_ODB)
+write_def $::env(FLOW_DEF)

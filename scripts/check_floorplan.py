@@ -1,0 +1,333 @@
+#!/usr/bin/env python3
+"""Corvo-BFW floorplan check."""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+# Start utilization: (synthesized cells + SRAMs) / core, within one point of 48%
+UTILIZATION = 0.48
+UTILIZATION_TOLERANCE = 0.01
+ASPECT = (1.0, 1.4)
+
+SRAMS = ("fakeram_256x128", "fakeram_256x64")
+ORIENTATIONS = {"N": "R0", "FN": "MY"}
+SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
+SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
+CHAINS = 17
+
+SIDES = [
+    ("west", re.compile(r"^sounding_")),
+    ("east", re.compile(r"^weight_")),
+    ("north", re.compile(r"^(ring_|clk$|rst_n$|scan_|test_mode$)")),
+]
+
+LEF_FILES = [
+    "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_R_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
+    "fakeram_256x128.lef",
+    "fakeram_256x64.lef",
+]
+
+
+class Def:
+    """The parts of a DEF file that the checks read."""
+
+    def __init__(self, path):
+        self.units = 1000
+        self.die = None
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.special_layers = set()
+        self.signal_layers = set()
+        section = None
+        statement = ""
+        with open(path) as text:
+            for line in text:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                    section = None
+                    continue
+                if section is None:
+                    if words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                        section = words[0]
+                    elif words[0] == "UNITS":
+                        self.units = int(words[3])
+                    elif words[0] == "DIEAREA":
+                        numbers = [int(n) for n in re.findall(r"-?\d+", line)]
+                        self.die = (numbers[0], numbers[1], numbers[2], numbers[3])
+                    elif words[0] == "ROW":
+                        self.rows.append(words)
+                    continue
+                statement += " " + line.strip()
+                if statement.rstrip().endswith(";"):
+                    self._statement(section, statement.strip())
+                    statement = ""
+
+    def _statement(self, section, statement):
+        if not statement.startswith("-"):
+            return
+        if section == "COMPONENTS":
+            words = statement.split()
+            place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", statement)
+            self.components[words[1]] = {
+                "master": words[2],
+                "status": place.group(1) if place else "UNPLACED",
+                "x": int(place.group(2)) if place else None,
+                "y": int(place.group(3)) if place else None,
+                "orient": place.group(4) if place else None,
+            }
+        elif section == "PINS":
+            name = statement.split()[1]
+            place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+            layer = re.search(r"\+\s+LAYER\s+(\w+)", statement)
+            net = re.search(r"\+\s+NET\s+(\S+)", statement)
+            use = re.search(r"\+\s+USE\s+(\w+)", statement)
+            self.pins[name] = {
+                "x": int(place.group(2)) if place else None,
+                "y": int(place.group(3)) if place else None,
+                "layer": layer.group(1) if layer else None,
+                "net": net.group(1) if net else name,
+                "use": use.group(1) if use else "SIGNAL",
+            }
+        elif section == "NETS":
+            name = statement.split()[1]
+            self.nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+            self.signal_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", statement))
+        elif section == "SPECIALNETS":
+            # Straps and rails have a width; vias and the fill of via stacks do not count
+            for layer, width, shape in re.findall(r"(?:ROUTED|NEW)\s+(M\d+)\s+(\d+)\s+\+\s+SHAPE\s+(\w+)", statement):
+                if int(width) > 0 and shape != "DRCFILL":
+                    self.special_layers.add(layer)
+
+
+def read_sizes(lef_dir):
+    sizes = {}
+    for name in LEF_FILES:
+        macro = None
+        with open(os.path.join(lef_dir, name)) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as text:
+        for line in text:
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def box_of(component, size, units):
+    width, height = size
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x0 = component["x"] / units
+    y0 = component["y"] / units
+    return (x0, y0, x0 + width, y0 + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def core_of(layout, sizes):
+    boxes = []
+    for row in layout.rows:
+        site, x, y = row[2], int(row[3]), int(row[4])
+        count, step = int(row[7]), int(row[11])
+        boxes.append((x, y, x + count * step, y + round(sizes.get(site, (0, 0.27))[1] * layout.units)))
+    if not boxes:
+        return None
+    return tuple(f(b[i] for b in boxes) / layout.units for i, f in ((0, min), (1, min), (2, max), (3, max)))
+
+
+def trace_chains(layout):
+    """Count scan chains from scan_in to scan_out through SI and QN pins; None while unstitched."""
+    drivers = {}
+    readers = {}
+    for net, pins in layout.nets.items():
+        for component, pin in pins:
+            if component == "PIN":
+                continue
+            if pin in ("QN", "Q", "Y"):
+                drivers[(component, pin)] = net
+            readers.setdefault(net, []).append((component, pin))
+    port_net = {name: pin["net"] for name, pin in layout.pins.items()}
+    outputs = {port_net[name] for name in layout.pins if name.startswith("scan_out")}
+    stitched = 0
+    for name in layout.pins:
+        if not name.startswith("scan_in"):
+            continue
+        net = port_net[name]
+        for _ in range(200000):
+            if net in outputs:
+                stitched += 1
+                break
+            step = [c for c, p in readers.get(net, []) if p == "SI"]
+            if len(step) != 1:
+                break
+            net = drivers.get((step[0], "QN")) or drivers.get((step[0], "Q"))
+            if net is None:
+                break
+    return stitched
+
+
+def check(args):
+    failures = []
+
+    def fail(text):
+        failures.append(text)
+        print(f"check_floorplan: FAIL {text}")
+
+    def passed(text):
+        print(f"check_floorplan: pass {text}")
+
+    sizes = read_sizes(args.lef_dir)
+    settings = read_settings(args.config)
+    print(f"check_floorplan: reading {args.def_file}")
+    layout = Def(args.def_file)
+    units = layout.units
+    die = tuple(v / units for v in layout.die)
+    core = core_of(layout, sizes)
+
+    # Outline and start utilization
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    aspect = die_width / die_height
+    if ASPECT[0] <= aspect <= ASPECT[1]:
+        passed(f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f}")
+    else:
+        fail(f"die aspect {aspect:.3f} outside {ASPECT[0]} to {ASPECT[1]}")
+    if args.outline:
+        with open(args.outline) as text:
+            outline = json.load(text)
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        start = (outline["cell_area_um2"] + outline["macro_area_um2"]) / core_area
+        if abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE:
+            passed(f"start utilization {100 * start:.1f}% (48% within one point)")
+        else:
+            fail(f"start utilization {100 * start:.1f}%, not within one point of 48%")
+
+    # SRAMs: orientation and keep-outs
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X", 0))
+    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", 0))
+    macros = {n: c for n, c in layout.components.items() if c["master"] in SRAMS}
+    keepouts = []
+    for name, component in sorted(macros.items()):
+        if component["status"] not in ("FIXED", "PLACED", "COVER"):
+            fail(f"{name} is not placed")
+            continue
+        if component["orient"] not in ORIENTATIONS:
+            fail(f"{name} is turned {component['orient']}, not R0 or MY")
+        box = box_of(component, sizes[component["master"]], units)
+        if core and not (box[0] >= core[0] - 1e-6 and box[1] >= core[1] - 1e-6 and box[2] <= core[2] + 1e-6 and box[3] <= core[3] + 1e-6):
+            fail(f"{name} lies outside the core")
+        keepouts.append((name, (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y)))
+    counts = [sum(1 for c in macros.values() if c["master"] == m) for m in SRAMS]
+    if counts == [8, 2]:
+        passed("8 fakeram_256x128 and 2 fakeram_256x64")
+    else:
+        fail(f"found {counts[0]} fakeram_256x128 and {counts[1]} fakeram_256x64")
+    rows_in = 0
+    for row in layout.rows:
+        x, y, count, step = int(row[3]), int(row[4]), int(row[7]), int(row[11])
+        box = (x / units, y / units, (x + count * step) / units, y / units + 0.27)
+        if any(overlaps(box, keepout) for _, keepout in keepouts):
+            rows_in += 1
+    if rows_in:
+        fail(f"{rows_in} rows run into SRAM keep-outs ({halo_x} x {halo_y} um)")
+    else:
+        passed(f"no row within {halo_x} x {halo_y} um of an SRAM")
+    if args.placed:
+        intruders = 0
+        for name, component in layout.components.items():
+            if component["master"] in SRAMS or component["x"] is None or component["master"] not in sizes:
+                continue
+            box = box_of(component, sizes[component["master"]], units)
+            for macro, keepout in keepouts:
+                if overlaps(box, keepout):
+                    intruders += 1
+                    if intruders <= 5:
+                        print(f"check_floorplan: {name} lies in the keep-out of {macro}")
+                    break
+        if intruders:
+            fail(f"{intruders} cells in SRAM keep-outs")
+        else:
+            passed("no cell in an SRAM keep-out")
+
+    # Pin sides
+    wrong = []
+    for name, pin in sorted(layout.pins.items()):
+        if pin["use"] in ("POWER", "GROUND") or pin["x"] is None:
+            continue
+        side = min((abs(pin["x"] / units - die[0]), "west"), (abs(die[2] - pin["x"] / units), "east"),
+                   (abs(pin["y"] / units - die[1]), "south"), (abs(die[3] - pin["y"] / units), "north"))[1]
+        expected = next((s for s, pattern in SIDES if pattern.search(name)), None)
+        if expected and side != expected:
+            wrong.append(f"{name} on the {side} edge, not {expected}")
+    for text in wrong[:10]:
+        print(f"check_floorplan: {text}")
+    if wrong:
+        fail(f"{len(wrong)} pins on the wrong edge")
+    else:
+        passed(f"{len(layout.pins)} pins on their edges")
+
+    # Routing layers
+    signal_top = settings.get("MAX_ROUTING_LAYER", "M7")
+    pin_layers = {p["layer"] for p in layout.pins.values() if p["use"] not in ("POWER", "GROUND") and p["layer"]}
+    bad = (pin_layers | layout.signal_layers | {signal_top}) - SIGNAL_LAYERS
+    if bad:
+        fail(f"signal pins or wires on {', '.join(sorted(bad))}")
+    else:
+        passed(f"signals on {', '.join(sorted(pin_layers | layout.signal_layers | {signal_top}))}")
+    strap_layers = set()
+    if args.pdn:
+        with open(args.pdn) as text:
+            strap_layers = set(re.findall(r"add_pdn_stripe\b.*-layer\s+\{?(\w+)", text.read()))
+    bad = (strap_layers | layout.special_layers) - SUPPLY_LAYERS
+    if bad:
+        fail(f"supply wires on {', '.join(sorted(bad))}")
+    else:
+        passed(f"supply wires on {', '.join(sorted(strap_layers | layout.special_layers))}")
+
+    # Scan chains, once stitched
+    chains = trace_chains(layout)
+    scan_outputs = [p["net"] for n, p in layout.pins.items() if n.startswith("scan_out")]
+    if chains == 0:
+        print("check_floorplan: scan chains not stitched yet, count skipped")
+    elif chains == CHAINS and len(scan_outputs) == CHAINS:
+        passed(f"{chains} scan chains")
+    else:
+        fail(f"{chains} scan chains traced, {CHAINS} wanted")
+
+    print(f"check_floorplan: {len(failures)} failures")
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--pdn", default="flow/pdn.tcl")
+    parser.add_argument("--outline", help="outline.json from the derivation")
+    parser.add_argument("--placed", action="store_true", help="cells are legal, so check each against the keep-outs")
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
+    sys.exit(check(parser.parse_args()))
+
+
+if __name__ == "__main__":
+    main()
