@@ -20,7 +20,7 @@ export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
--include $(WORK_HOME)/outline.mk
+-include $(WORK_HOME)/outline_$(FLOW_VARIANT).mk
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
 # Rows stop 2.808 um beside each SRAM, so no row is left in the 5.5 um channels between bank columns.
 export MACRO_ROWS_HALO_X = 2.808
@@ -34,6 +34,7 @@ export REMOVE_ABC_BUFFERS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Placement
+# Placement, then setup repair
 export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/place_repair.tcl
 export SKIP_REPORT_METRICS = 1

@@ -1,10 +1,15 @@
 # Corvo-BFW layout flow
 
+# Leave the including Makefile's default goal alone
+FLOW_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
 FLOW_WORK := $(CURDIR)/build/flow
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/corvo_bfw/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/corvo_bfw/base
-FLOW_LOGS := $(FLOW_WORK)/logs/asap7/corvo_bfw/base
-FLOW_STAMPS := $(FLOW_WORK)/stamps
+FLOW_VARIANT ?= base
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/corvo_bfw/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/corvo_bfw/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/corvo_bfw/$(FLOW_VARIANT)
+FLOW_STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+FLOW_STAGES := $(FLOW_WORK)/stages/$(FLOW_VARIANT)
 FLOW_TOP ?= corvo_bfw
 
 # Sources: the working tree, or the frozen copy that flow-snapshot makes
@@ -16,8 +21,8 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # The platform sets DONT_USE_CELLS itself, so it goes on the command line.
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ORFS_ARGS)
 
 # Stamps hold the hashes of a stage's inputs, and their date moves only when a hash does.
 define flow_stamp
@@ -45,13 +50,13 @@ $(FLOW_STAMPS)/synth.sha: FORCE
 
 $(FLOW_NETLIST): $(FLOW_STAMPS)/synth.sha
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
-	rm -rf $(FLOW_WORK)/stages
+	rm -rf $(FLOW_STAGES)
 	$(SYNTH_RUN) top $(FLOW_TOP) sdc $(FLOW_SDC) netlist $@ reports $(FLOW_REPORTS) \
-	  stages $(FLOW_WORK)/stages rtl "$(FLOW_RTL)" > $(FLOW_LOGS)/1_synth.log 2>&1 \
-	  || { tail -20 $(FLOW_LOGS)/1_synth.log; exit 1; }
+	  stages $(FLOW_STAGES) rtl "$(FLOW_RTL)" > $(FLOW_LOGS)/1_0_netlist.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/1_0_netlist.log; exit 1; }
 	cp $@ $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
-	python3 flow/outline.py $@ --make $(FLOW_WORK)/outline.mk --json $(FLOW_REPORTS)/outline.json
+	python3 flow/outline.py $@ --make $(FLOW_WORK)/outline_$(FLOW_VARIANT).mk --json $(FLOW_REPORTS)/outline.json
 
 # Floorplan: outline, macros, taps, grid, pins and scan flops
 $(FLOW_STAMPS)/floorplan.sha: $(FLOW_NETLIST) FORCE
@@ -72,8 +77,11 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/place.sha
 	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call flow_def,3_3_place_gp)
 
-# Repair and detailed placement
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+# Repair, detailed placement and setup repair
+$(FLOW_STAMPS)/detail.sha: $(FLOW_RESULTS)/3_3_place_gp.odb FORCE
+	$(call flow_stamp,detailed placement,$(FLOW_RESULTS)/3_3_place_gp.odb flow/place_repair.tcl)
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/detail.sha
 	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call flow_def,3_place)
 
@@ -92,7 +100,7 @@ flow-ci: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # Equivalence of the synthesized netlist with the RTL
 equiv: $(FLOW_NETLIST)
-	$(EQUIV_RUN) $(FLOW_WORK)/equiv $(FLOW_TOP) $(FLOW_NETLIST) $(FLOW_WORK)/stages $(FLOW_RTL)
+	$(EQUIV_RUN) $(FLOW_WORK)/equiv/$(FLOW_VARIANT) $(FLOW_TOP) $(FLOW_NETLIST) $(FLOW_STAGES) $(FLOW_RTL)
 
 # Picture of the placed layout
 layout-image: $(FLOW_RESULTS)/3_place.def
@@ -108,7 +116,9 @@ flow-snapshot:
 	@echo "flow: sources frozen in $(FLOW_WORK)/source, HEAD $$(git rev-parse --short HEAD), RTL $$(sha256sum $(FLOW_WORK)/source/manifest.sha | cut -c1-8)"
 
 flow-clean:
-	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects \
-	  $(FLOW_STAMPS) $(FLOW_WORK)/stages $(FLOW_WORK)/outline.mk
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_WORK)/objects/asap7/corvo_bfw/$(FLOW_VARIANT) \
+	  $(FLOW_STAMPS) $(FLOW_STAGES) $(FLOW_WORK)/outline_$(FLOW_VARIANT).mk
 
 FORCE:
+
+.DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)

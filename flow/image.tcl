@@ -7,11 +7,7 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(FLOW_DEF)
 
-# Cells, macros, pins and the top straps
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Pins/*" visible true
-gui::set_display_controls "Layers/M8" visible true
-gui::set_display_controls "Layers/M9" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.25 $::env(FLOW_IMAGE)
+# SRAMs over the cell density, with the supply straps and rails hidden
+set options [list -display_option [list "Heat Maps/Placement Density" true]]
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} { lappend options -display_option [list Layers/$layer false] }
+save_image -width 900 {*}$options $::env(FLOW_IMAGE)

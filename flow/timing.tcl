@@ -18,6 +18,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -corner $corner >> $re
 
 # Worst endpoints, then the worst paths in full
 report_checks -path_delay max -corner $corner -group_path_count 40 -format end -digits 1 >> $report
-report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 \
+report_checks -path_delay max -corner $corner -path_group clk -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap input_pins fanout} -digits 1 >> $report
+report_checks -path_delay max -corner $corner -path_group ring_clk -group_path_count 2 \
   -fields {slew cap input_pins fanout} -digits 1 >> $report
 puts "timing.tcl: wrote $report"
