@@ -1,0 +1,243 @@
+Corvo-BFW layout flow
+=====================
+
+Corvo-BFW is hardened flat in ASAP7 at a 1.0 GHz core clock. The layout
+holds the synthesized logic and ten SRAMs: eight ``fakeram_256x128``
+covariance banks and two ``fakeram_256x64`` buffers. This guide tells you
+how the outline is derived, where the SRAMs, pins and supply straps go,
+which constraints each mode carries, and how to run each stage. The tools
+that run each step are listed in ``tools/README.rst``.
+
+Outline
+-------
+
+The core is sized from the first synthesis so that the synthesized cells
+and the SRAMs fill 48% of it::
+
+    core area = (cell area + SRAM area) / 0.48
+
+The cell area is the sum of the standard cells' LEF areas in the
+synthesized netlist, which equal their Liberty areas. The SRAM area is
+taken from their LEF outlines (16.72 x 84 um and 16.72 x 42 um), 12,640 um2
+for all ten.
+
+The height starts from the bank columns. Two banks (168 um) are stacked,
+with three bands of rows of at least 4.32 um below, between and above
+them, which gives 181.44 um on the 2.16 um grid (rows, M4 tracks and sites
+all divide 2.16 um). The width is the core area over that height, rounded
+up to 0.432 um. If the die would then be wider than 1.4 times its height,
+the height is set to the square root of the core area over 1.4 and the
+width follows again. If it would be narrower than it is high, the core is
+made square and the utilization drops below 48%. The die adds 2.16 um on
+every side for the pins.
+
+``flow/outline.py`` makes this derivation from the netlist, writes
+``DIE_AREA`` and ``CORE_AREA`` into ``build/flow/outline.mk`` for the
+layout settings and the figures into ``outline.json``. For run r01 it
+gave:
+
+======================== ============
+Figure                   r01
+======================== ============
+synthesized cells        161,603
+logic cells              161,026
+registers                25,860
+cell area                22,663 um2
+SRAM area                12,640 um2
+core                     318.38 x 231.12 um
+die                      322.70 x 235.44 um
+die aspect               1.371
+start utilization        48.0%
+======================== ============
+
+The planned size was about 52,000 cells in a 240 x 182 um core. At three
+times that cell count the width over 181.44 um would exceed the aspect
+limit, so the height grew to 231.12 um.
+
+Floorplan
+---------
+
+The core is cut into five vertical bands. The west and east logic bands
+each take 38/240 of the core width, and the bank columns lie directly
+inside them. Positions are given for r01, whose core starts at 2.16 um.
+
+=========================== ===================== =============================================
+Band                        x (um), r01           Contents
+=========================== ===================== =============================================
+west logic                  2.16 to 52.49         sounding receiver, Zadoff-Chu generator,
+                                                  descrambler, IDFT, sample and estimate buffers
+west outer bank column      52.49 to 69.21        two banks, MY (pins east)
+channel                     69.21 to 74.74        routing only, no rows
+west inner bank column      74.74 to 91.46        two banks, MY (pins east)
+lanes                       91.46 to 231.28       MAC lanes, shuffle network, vector store
+east inner bank column      231.28 to 248.00      two banks, R0 (pins west)
+channel                     248.00 to 253.50      routing only, no rows
+east outer bank column      253.50 to 270.22      two banks, R0 (pins west)
+east logic                  270.22 to 320.54      normalizer, weight FIFO
+=========================== ===================== =============================================
+
+Every SRAM has its pins on one edge (M4), and every bank's pins face the
+lanes. The outer columns reach the lanes over the inner columns on M6.
+The banks of a column stand with equal room below, between and above them
+(15.4 um in r01), so that rows run across the whole core at those heights.
+Each SRAM sits on the 2.16 um grid, so its M4 pins lie on M4 tracks. The
+two buffers stand back to back with the west outer column, 1.08 um from
+it, pins facing the west logic, at a quarter and three quarters of the
+core height.
+
+``flow/floorplan.tcl`` finds the SRAMs by master name. Banks are taken in
+the order of their instance names, two to a column from west to east. Of
+the two buffers, the sample buffer is the one whose write data can be
+reached from ``sounding_tdata`` without passing another SRAM; the other is
+the estimate buffer. Every SRAM is locked after placement.
+
+Keep-outs are made by cutting the rows: no row comes within 2.808 um of
+an SRAM's left or right edge or within 1.08 um of its top or bottom. The
+channels between bank columns (5.5 um) therefore hold no rows at all,
+since their rows would be too short for taps.
+
+Pins
+----
+
+=========== ====================================================== =====
+Edge        Ports                                                  Layer
+=========== ====================================================== =====
+west        ``sounding_*``                                         M4
+east        ``weight_*``                                           M4
+north       ``clk``, ``rst_n``, within 4 um of the middle          M5
+north       ``ring_*``, ``ring_clk``, ``ring_rst_n``, from a       M5
+            quarter of the width to 6 um west of the middle
+north       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, M5
+            from 6 um east of the middle to 90% of the width
+=========== ====================================================== =====
+
+``flow/pins.tcl`` sets these regions, and the pin placer picks the places
+within them after the first global placement.
+
+Power grid
+----------
+
+========== ======== ========= ============ ===================================
+Layer      Width    Pitch     Extent       Connects
+========== ======== ========= ============ ===================================
+M1, M2     0.018 um row pair  rows         cell supply pins
+M9         1.6 um   10.8 um   whole core   M2 rails and SRAM M4 pins by stacks
+M8         1.6 um   21.6 um   over SRAMs   M9 straps above the SRAMs
+========== ======== ========= ============ ===================================
+
+VDD and VSS straps alternate, 5.4 um apart on M9. The M9 straps are the
+block's supply pins. Horizontal M8 straps run along the rails, and a rail
+under one could not be reached from M9, so M8 straps lie over the SRAMs
+only.
+
+The via stacks from the rails and from the SRAMs' M4 pins up to M9 are
+held to two cuts across (``-max_columns 2``), so that they block few
+tracks on M3 to M7. Over a bank column this keeps most M6 tracks free for
+the outer columns' wires. Every connect uses a cut pitch of 0.114 um,
+which keeps V6 and V8 cuts as far apart as the rule deck wants.
+
+Clocks
+------
+
+The clock tree is built in the next stage. The plan for it:
+
+- The root of ``clk`` is its pin at the middle of the north edge.
+- The SRAM clock pins are taken off the net before the tree is built and
+  hung on the register tree afterwards, about 40 ps ahead of their
+  bank-side registers. The advance is set from the FF corner, where hold
+  into the SRAM (50 ps at every corner) is tightest.
+- Clock wires are estimated on M5, and the tree uses BUFx12.
+- After the tree, ``clock_tree_built`` is set and the SDC is read again,
+  so that the port budgets count from the mean clock arrival, before
+  timing repair.
+
+Constraints
+-----------
+
+Both modes are in ps and fF, and both clocks carry 30 ps of setup and
+8 ps of hold uncertainty. Every input is driven by ``BUFx2_ASAP7_75t_R``
+and every output loads 5 fF. Cell and net delays are derated by 5% early
+and late, and the SRAMs, which have a typical view only, by 10%.
+
+==================== ================================= =================================
+Item                 func                              shift
+==================== ================================= =================================
+``clk``              1.0 ns                            10 ns
+``ring_clk``         10 ns                             10 ns
+``scan_en``          0                                 1
+``test_mode``        0                                 1
+sounding ports       400 ps in and out, on ``clk``     4.5 ns, on ``clk``
+weight ports         500 ps in and out, on ``clk``     4.5 ns, on ``clk``
+ring ports           4.5 ns, on ``ring_clk``           4.5 ns, on ``ring_clk``
+``scan_in[15:0]``,   500 ps, on ``clk``                4.5 ns, on ``clk``
+``scan_out[15:0]``
+``scan_in[16]``,     4.5 ns, on ``ring_clk``           4.5 ns, on ``ring_clk``
+``scan_out[16]``
+resets               1 ns bound, no hold               1 ns bound, no hold
+clock crossings      1 ns bound each way, no hold      1 ns bound each way, no hold
+==================== ================================= =================================
+
+Port budgets count from the mean clock arrival at the registers through
+``at_mean_arrival``, which gives ``-clock`` alone before the tree. Every
+port delay has a ``-min`` of 0. The crossing bounds use
+``set_max_delay -ignore_clock_latency``, and each exception carries its
+reason in the SDC.
+
+Running the flow
+----------------
+
+You run every stage from the project root. The make targets come from
+``flow/flow.mk``, which the top Makefile includes together with
+``tools/tools.mk``:
+
+=================== ==========================================================
+Target              Does
+=================== ==========================================================
+``synth``           synthesis at SS, netlist ``1_synth.v``, then the outline
+``floorplan``       outline, SRAMs, taps, pins, power grid and scan flops
+``place``           global placement, repair, detailed placement, and the
+                    placed timing report at SS
+``flow-ci``         global placement, then the layout checks below
+``equiv``           proves the synthesized netlist equal to the RTL
+``layout-image``    a picture of the placed layout
+``flow-snapshot``   freezes the working tree's RTL in ``build/flow/source``
+``flow-clean``      removes every result
+=================== ==========================================================
+
+Results, reports and logs go to ``build/flow/results``, ``reports`` and
+``logs`` under ``asap7/corvo_bfw/base``. Each stage saves its database and
+a DEF of it. A stage starts again only when the content of its inputs has
+changed: ``build/flow/stamps`` holds the hashes of each stage's inputs, and
+a stamp's date moves only when its hashes do. Rerunning the floorplan
+with unchanged scripts and netlist therefore leaves placement alone.
+
+While others edit the RTL, run ``make flow-snapshot`` first and then the
+stages with ``FLOW_SOURCE=build/flow/source``, so that the run keeps one
+version of the sources. The snapshot prints the commit and a hash of the
+sources for the run record.
+
+``flow-ci`` fails on any of these:
+
+- a query in the SDC that matches nothing,
+- an endpoint that ``check_setup`` finds unconstrained,
+- an SRAM that is unplaced, turned other than R0 or MY, off the
+  manufacturing grid, outside the core or overlapping another,
+- a supply pin without its net, or a supply grid that is not connected.
+
+It then runs ``scripts/check_floorplan.py`` on the placed DEF, which holds
+the layout to the floorplan targets:
+
+- a start utilization within one point of 48% (47% to 49%),
+- a die aspect from 1.0 to 1.4,
+- no row within the SRAM keep-outs and, on a legal placement, no cell,
+- ``sounding_*`` pins west, ``weight_*`` east, ring, clock, reset and test
+  pins north,
+- SRAMs in R0 or MY,
+- signal pins and wires on M1 to M7, supply straps and rails on M1, M2,
+  M8 and M9,
+- 17 scan chains once they are stitched.
+
+``tests/test_check_floorplan.py`` runs the check on a small hand-made
+layout and on three broken copies of it (a sounding pin on the north
+edge, a bank turned upside down, a scan pin on M8), each of which must
+fail.
