@@ -1,0 +1,25 @@
+// Simulation model of ICGx2_ASAP7_75t_L
+
+module ICGx2_ASAP7_75t_L (
+  GCLK,
+  ENA,
+  SE,
+  CLK
+);
+
+  output GCLK;
+  input ENA;
+  input SE;
+  input CLK;
+
+  reg enable_latched;
+
+  // Open the latch while the clock is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK)
+      enable_latched <= ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
