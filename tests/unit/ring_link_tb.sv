@@ -1,0 +1,765 @@
+// Ring node and configuration link testbench
+
+`timescale 1ns / 1ps
+
+module ring_link_tb #(
+  parameter realtime CORE_HALF_PERIOD = 0.5
+);
+
+  // Clocks with a slow phase drift between them, each able to stop low
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_clock_run = 1'b1;
+  logic ring_clock_run = 1'b1;
+
+  always #(CORE_HALF_PERIOD) clk = core_clock_run ? ~clk : 1'b0;
+
+  initial begin
+    #0.3;
+    forever #5.004 ring_clk = ring_clock_run ? ~ring_clk : 1'b0;
+  end
+
+  // Resets
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic reset;
+  logic ring_reset;
+
+  corvo_reset_sync u_core_reset (
+    .clk        (clk),
+    .reset_n_in (rst_n),
+    .test_mode  (test_mode),
+    .reset      (reset)
+  );
+
+  corvo_reset_sync u_ring_reset (
+    .clk        (ring_clk),
+    .reset_n_in (ring_rst_n),
+    .test_mode  (test_mode),
+    .reset      (ring_reset)
+  );
+
+  // Devices under test
+  logic        ring_in_valid = 1'b0;
+  logic [15:0] ring_in_data = 16'd0;
+  logic        ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic        core_in_reset;
+  logic        ring_in_reset;
+  logic        config_request;
+  logic [26:0] config_held;
+  logic        config_acknowledge;
+  logic        status_request;
+  logic [15:0] status_held;
+  logic        status_acknowledge;
+  logic        copy_allowed = 1'b0;
+  logic [15:0] status_word = 16'd0;
+  logic [2:0]  cfg_prb_code;
+  logic [1:0]  cfg_sym_code;
+  logic [1:0]  cfg_comb;
+  logic [7:0]  cfg_root;
+  logic [11:0] cfg_users;
+  logic        cfg_valid;
+  logic        cfg_pending;
+  logic        cfg_copied;
+
+  corvo_ring_node u_node (
+    .ring_clk           (ring_clk),
+    .ring_reset         (ring_reset),
+    .test_mode          (test_mode),
+    .core_reset         (reset),
+    .ring_in_reset      (ring_in_reset),
+    .core_in_reset      (core_in_reset),
+    .ring_in_valid      (ring_in_valid),
+    .ring_in_data       (ring_in_data),
+    .ring_out_valid     (ring_out_valid),
+    .ring_out_data      (ring_out_data),
+    .config_request     (config_request),
+    .config_held        (config_held),
+    .config_acknowledge (config_acknowledge),
+    .status_request     (status_request),
+    .status_held        (status_held),
+    .status_acknowledge (status_acknowledge)
+  );
+
+  corvo_config_link u_link (
+    .clk                (clk),
+    .reset              (reset),
+    .test_mode          (test_mode),
+    .ring_reset         (ring_reset),
+    .core_in_reset      (core_in_reset),
+    .ring_in_reset      (ring_in_reset),
+    .config_request     (config_request),
+    .config_held        (config_held),
+    .config_acknowledge (config_acknowledge),
+    .status_request     (status_request),
+    .status_held        (status_held),
+    .status_acknowledge (status_acknowledge),
+    .copy_allowed       (copy_allowed),
+    .status_word        (status_word),
+    .cfg_prb_code       (cfg_prb_code),
+    .cfg_sym_code       (cfg_sym_code),
+    .cfg_comb           (cfg_comb),
+    .cfg_root           (cfg_root),
+    .cfg_users          (cfg_users),
+    .cfg_valid          (cfg_valid),
+    .cfg_pending        (cfg_pending),
+    .cfg_copied         (cfg_copied)
+  );
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("%0.3f ns: ERROR %s", $realtime, message);
+  endtask
+
+  // Collect ring output words
+  logic [15:0] out_words[$];
+
+  always @(posedge ring_clk) begin
+    if (ring_out_valid) begin
+      out_words.push_back(ring_out_data);
+    end
+  end
+
+  // Score configuration transfers
+  // A send is abandoned when a link reset follows it. Only a copy decided at
+  // the clock edge before that reset may still take it.
+  int          send_count = 0;
+  int          stale_send = 0;
+  realtime     stale_time = 0.0;
+  realtime     clk_edge_before = 0.0;
+  int          copied_send = 0;
+  int          copy_count = 0;
+  logic [26:0] send_data;
+  logic        core_reset_before = 1'b1;
+  logic        ring_reset_before = 1'b1;
+
+  always @(posedge ring_clk) begin
+    if ((u_node.send_commit || u_node.send_resend) && !u_node.link_reset) begin
+      if (reset) begin
+        fail("configuration sent while the core is in reset");
+      end
+      send_count++;
+      send_data = u_node.send_commit ? {u_node.shadow_users, u_node.shadow_root, u_node.shadow_comb,
+                                        u_node.shadow_symbols, u_node.shadow_prb} : config_held;
+    end
+  end
+
+  always @(posedge u_node.link_reset) begin
+    stale_send = send_count;
+    stale_time = $realtime;
+  end
+
+  always @(posedge clk) begin
+    if (u_link.copy) begin
+      copy_count++;
+      if (copied_send == send_count) begin
+        fail("configuration copied twice or never sent");
+      end else if (stale_send == send_count && stale_time < clk_edge_before) begin
+        fail("configuration copied from an abandoned transfer");
+      end else if (config_held !== send_data) begin
+        fail($sformatf("copied set %h differs from sent set %h", config_held, send_data));
+      end
+      if (ring_reset_before) begin
+        fail("configuration copied while the ring is in reset");
+      end
+      copied_send = send_count;
+    end
+    clk_edge_before = $realtime;
+    ring_reset_before = ring_reset;
+  end
+
+  // Check the copied set and its pulse
+  logic        copy_before = 1'b0;
+  logic [26:0] copy_data;
+
+  always @(posedge clk) begin
+    if (reset === 1'b0 && cfg_copied !== copy_before) begin
+      fail("cfg_copied does not follow the copy");
+    end
+    if (copy_before && !reset) begin
+      if ({cfg_users, cfg_root, cfg_comb, cfg_sym_code, cfg_prb_code} !== copy_data || !cfg_valid) begin
+        fail("active set differs from the copied set");
+      end
+    end
+    copy_before = u_link.copy && !reset;
+    copy_data = config_held;
+  end
+
+  // Score status transfers
+  int          status_sends = 0;
+  int          status_stale = 0;
+  realtime     status_stale_time = 0.0;
+  realtime     ring_edge_before = 0.0;
+  int          status_taken = 0;
+  int          status_captures = 0;
+  logic [15:0] status_data;
+
+  always @(posedge clk) begin
+    if (u_link.status_start && !u_link.link_reset) begin
+      if (ring_reset) begin
+        fail("status sent while the ring is in reset");
+      end
+      status_sends++;
+      status_data = status_word;
+    end
+  end
+
+  always @(posedge u_link.link_reset) begin
+    status_stale = status_sends;
+    status_stale_time = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    if (u_node.status_capture) begin
+      status_captures++;
+      if (status_taken == status_sends) begin
+        fail("status taken twice or never sent");
+      end else if (status_stale == status_sends && status_stale_time < ring_edge_before) begin
+        fail("status taken from an abandoned transfer");
+      end else if (status_held !== status_data) begin
+        fail($sformatf("status %h taken, %h sent", status_held, status_data));
+      end
+      if (core_reset_before) begin
+        fail("status taken while the core is in reset");
+      end
+      status_taken = status_sends;
+    end
+    ring_edge_before = $realtime;
+    core_reset_before = reset;
+  end
+
+  // Ring access helpers
+  task automatic ring_access(input logic write, input logic [5:0] hops, input logic [7:0] address,
+                             input logic [15:0] data, input int gap,
+                             output logic [15:0] header_out, output logic [15:0] data_out);
+    @(negedge ring_clk);
+    out_words.delete();
+    ring_in_valid = 1'b1;
+    ring_in_data = {1'b0, write, hops, address};
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    repeat (gap) @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = data;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    if (out_words.size() != 2) begin
+      fail($sformatf("%0d ring words out for one packet", out_words.size()));
+      header_out = 16'hxxxx;
+      data_out = 16'hxxxx;
+    end else begin
+      header_out = out_words[0];
+      data_out = out_words[1];
+    end
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [15:0] data);
+    logic [15:0] header_out;
+    logic [15:0] data_out;
+    ring_access(1'b1, 6'd0, address, data, 0, header_out, data_out);
+    if (header_out !== {2'b11, 6'd0, address} || data_out !== data) begin
+      fail($sformatf("write %h: header %h data %h out", address, header_out, data_out));
+    end
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [15:0] value);
+    logic [15:0] header_out;
+    ring_access(1'b0, 6'd0, address, 16'h5A5A, 0, header_out, value);
+    if (header_out !== {2'b10, 6'd0, address}) begin
+      fail($sformatf("read %h: header %h out", address, header_out));
+    end
+  endtask
+
+  task automatic expect_read(input logic [7:0] address, input logic [15:0] expected);
+    logic [15:0] value;
+    ring_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("register %h reads %h, expected %h", address, value, expected));
+    end
+  endtask
+
+  // Configuration helpers
+  typedef struct packed {
+    logic [11:0] users;
+    logic [7:0]  root;
+    logic [1:0]  comb;
+    logic [1:0]  symbols;
+    logic [2:0]  prb;
+  } config_set_t;
+
+  task automatic write_shadow(input config_set_t set);
+    ring_write(8'h01, {13'd0, set.prb});
+    ring_write(8'h02, {14'd0, set.symbols});
+    ring_write(8'h03, {14'd0, set.comb});
+    ring_write(8'h04, {8'd0, set.root});
+    ring_write(8'h05, {4'd0, set.users});
+  endtask
+
+  task automatic expect_active(input config_set_t set);
+    if (!cfg_valid || {cfg_users, cfg_root, cfg_comb, cfg_sym_code, cfg_prb_code} !== set) begin
+      fail($sformatf("active set %h valid %b, expected %h", {cfg_users, cfg_root, cfg_comb, cfg_sym_code,
+                     cfg_prb_code}, cfg_valid, set));
+    end
+  endtask
+
+  task automatic wait_ring(input int cycles);
+    repeat (cycles) @(negedge ring_clk);
+  endtask
+
+  task automatic wait_copies(input int target, input int limit);
+    int waited = 0;
+    while (copy_count < target && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (copy_count != target) begin
+      fail($sformatf("%0d copies, expected %0d", copy_count, target));
+    end
+  endtask
+
+  task automatic change_status(input logic [15:0] value);
+    @(negedge clk);
+    status_word = value;
+  endtask
+
+  // Wait for both links to settle and check that they agree
+  task automatic check_quiet(input config_set_t set);
+    wait_ring(12);
+    if (cfg_pending) begin
+      fail("a set still waits after the link settled");
+    end
+    expect_active(set);
+    expect_read(8'h06, 16'h0000);
+    expect_read(8'h07, status_word);
+  endtask
+
+  // Pulse one reset for a given number of picoseconds
+  task automatic wait_ps(input int delay);
+    repeat (delay) #1ps;
+  endtask
+
+  task automatic pulse_core_reset(input int width);
+    rst_n = 1'b0;
+    wait_ps(width);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_ring_reset(input int width);
+    ring_rst_n = 1'b0;
+    wait_ps(width);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Reset the core as a request leaves, and again as it is sent again
+  event reset_twice_start;
+  logic reset_twice_done = 1'b0;
+
+  initial begin
+    @(reset_twice_start);
+    @(posedge config_request or negedge config_request);
+    wait_ps(300);
+    pulse_core_reset(300);
+    @(posedge config_request);
+    wait_ps(300);
+    pulse_core_reset(300);
+    status_word = 16'h0000;
+    reset_twice_done = 1'b1;
+  end
+
+  config_set_t set_a;
+  config_set_t set_b;
+  config_set_t set_c;
+  logic [15:0] header_out;
+  logic [15:0] data_out;
+  int          copies_before;
+  int          captures_before;
+  int          seed = 7;
+
+  task automatic test_power_up();
+    // Power up with both resets
+    $display("start: both resets");
+    #40.2;
+    rst_n = 1'b1;
+    #13.7;
+    ring_rst_n = 1'b1;
+    wait_ring(6);
+    if (cfg_valid || cfg_pending || cfg_copied) begin
+      fail("core configuration not clear after power-up");
+    end
+  endtask
+
+  task automatic test_registers();
+    // Identify the node
+    $display("registers: id, shadow, unmapped");
+    expect_read(8'h00, 16'hC0B1);
+    expect_read(8'h06, 16'h0000);
+    expect_read(8'h07, 16'h0000);
+
+    // Write every shadow register with all ones
+    ring_write(8'h01, 16'hFFFF);
+    ring_write(8'h02, 16'hFFFF);
+    ring_write(8'h03, 16'hFFFF);
+    ring_write(8'h04, 16'hFFFF);
+    ring_write(8'h05, 16'hFFFF);
+    expect_read(8'h01, 16'h0007);
+    expect_read(8'h02, 16'h0003);
+    expect_read(8'h03, 16'h0003);
+    expect_read(8'h04, 16'h00FF);
+    expect_read(8'h05, 16'h0FFF);
+
+    // Ignore writes to read-only and unmapped addresses
+    ring_write(8'h00, 16'h1234);
+    ring_write(8'h07, 16'h1234);
+    ring_write(8'h08, 16'h1234);
+    ring_write(8'hF1, 16'h1234);
+    expect_read(8'h00, 16'hC0B1);
+    expect_read(8'h07, 16'h0000);
+    expect_read(8'h08, 16'h0000);
+    expect_read(8'hF1, 16'h0000);
+    if (cfg_pending || config_request) begin
+      fail("a write outside the commit register started a transfer");
+    end
+  endtask
+
+  task automatic test_forwarding();
+    // Forward packets for later nodes
+    $display("forwarding: hop count and served packets");
+    ring_access(1'b1, 6'd3, 8'h01, 16'hBEEF, 0, header_out, data_out);
+    if (header_out !== {2'b01, 6'd2, 8'h01} || data_out !== 16'hBEEF) begin
+      fail($sformatf("hop packet out as %h %h", header_out, data_out));
+    end
+    ring_access(1'b0, 6'd63, 8'h00, 16'h1111, 3, header_out, data_out);
+    if (header_out !== {2'b00, 6'd62, 8'h00} || data_out !== 16'h1111) begin
+      fail($sformatf("hop read out as %h %h", header_out, data_out));
+    end
+    @(negedge ring_clk);
+    out_words.delete();
+    ring_in_valid = 1'b1;
+    ring_in_data = {2'b11, 6'd0, 8'h01};
+    @(negedge ring_clk);
+    ring_in_data = 16'h0002;
+    @(negedge ring_clk);
+    ring_in_data = {2'b10, 6'd5, 8'h00};
+    @(negedge ring_clk);
+    ring_in_data = 16'h7777;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    wait_ring(2);
+    if (out_words.size() != 4 || out_words[0] !== {2'b11, 6'd0, 8'h01} || out_words[1] !== 16'h0002 ||
+        out_words[2] !== {2'b10, 6'd5, 8'h00} || out_words[3] !== 16'h7777) begin
+      fail("served packets were changed");
+    end
+    expect_read(8'h01, 16'h0007);
+    ring_access(1'b0, 6'd0, 8'h05, 16'h0000, 4, header_out, data_out);
+    if (data_out !== 16'h0FFF) begin
+      fail("read with a gap before the data word");
+    end
+  endtask
+
+  task automatic test_commit();
+    // Commit and copy at a slot boundary
+    $display("commit: copy waits for copy_allowed");
+    set_a = '{users: 12'hA5C, root: 8'd77, comb: 2'd2, symbols: 2'd3, prb: 3'd5};
+    write_shadow(set_a);
+    ring_write(8'h06, 16'h0001);
+    expect_read(8'h06, 16'h0001);
+    if (!cfg_pending || cfg_valid || copy_count != 0) begin
+      fail("committed set not pending in the core");
+    end
+    copy_allowed = 1'b1;
+    wait_copies(1, 100);
+    copy_allowed = 1'b0;
+    wait_ring(2);
+    expect_active(set_a);
+    expect_read(8'h06, 16'h0000);
+
+    // Commit twice while the first is in flight
+    $display("commit: second commit while the first is in flight");
+    set_b = '{users: 12'h001, root: 8'd3, comb: 2'd1, symbols: 2'd0, prb: 3'd0};
+    set_c = '{users: 12'hFFF, root: 8'd250, comb: 2'd3, symbols: 2'd1, prb: 3'd7};
+    write_shadow(set_b);
+    ring_write(8'h06, 16'h0000);
+    write_shadow(set_a);
+    ring_write(8'h06, 16'h0000);
+    write_shadow(set_c);
+    expect_read(8'h06, 16'h0001);
+    expect_active(set_a);
+    copy_allowed = 1'b1;
+    wait_copies(2, 100);
+    expect_active(set_b);
+    wait_copies(3, 200);
+    expect_active(set_c);
+    wait_ring(4);
+    if (copy_count != 3) begin
+      fail("extra copies after a queued commit");
+    end
+    expect_read(8'h06, 16'h0000);
+  endtask
+
+  task automatic test_status();
+    // Send status changes
+    $display("status: changes reach register 0x07");
+    change_status(16'h1234);
+    wait_ring(6);
+    expect_read(8'h07, 16'h1234);
+    change_status(16'h1235);
+    change_status(16'h1236);
+    change_status(16'h2236);
+    wait_ring(8);
+    expect_read(8'h07, 16'h2236);
+    check_quiet(set_c);
+  endtask
+
+  task automatic test_core_reset();
+    // Reset the core alone while a set is in flight
+    $display("core reset: mid-handshake, shorter than a core cycle");
+    copy_allowed = 1'b0;
+    write_shadow(set_a);
+    ring_write(8'h06, 16'h0000);
+    wait (cfg_pending);
+    copies_before = copy_count;
+    pulse_core_reset(300);
+    status_word = 16'h0000;
+    @(posedge clk);
+    @(negedge clk);
+    if (cfg_valid || cfg_pending) begin
+      fail("core reset did not clear the active set");
+    end
+    wait_ring(1);
+    expect_read(8'h06, 16'h0001);
+    wait_ring(4);
+    if (copy_count != copies_before) begin
+      fail("copy while copy_allowed is low");
+    end
+    if (!cfg_pending) begin
+      fail("committed set not sent again after the core reset");
+    end
+    copy_allowed = 1'b1;
+    wait_copies(copies_before + 1, 100);
+    check_quiet(set_a);
+
+    // Reset the core while a request crosses, with copies allowed
+    // Reset again during the re-send, so that a rising toggle is hit too.
+    $display("core reset: request in flight, copies allowed");
+    write_shadow(set_c);
+    copies_before = copy_count;
+    -> reset_twice_start;
+    ring_write(8'h06, 16'h0000);
+    wait (reset_twice_done);
+    wait_copies(copies_before + 1, 200);
+    check_quiet(set_c);
+
+    // Reset the core just after a copy, before the acknowledge returns
+    $display("core reset: acknowledge in flight, access in the first cycle after");
+    write_shadow(set_b);
+    copies_before = copy_count;
+    fork
+      ring_write(8'h06, 16'h0000);
+      begin
+        wait (copy_count > copies_before);
+        wait_ps(2100);
+        pulse_core_reset(4000);
+        status_word = 16'h0000;
+        @(negedge reset);
+        @(negedge clk);
+        status_word = 16'h00AA;
+      end
+    join
+    wait_copies(copies_before + 2, 200);
+    check_quiet(set_b);
+  endtask
+
+  task automatic test_ring_reset();
+    // Reset the ring alone while a set is in flight
+    $display("ring reset: mid-handshake, access in the first cycle after");
+    copy_allowed = 1'b0;
+    write_shadow(set_c);
+    ring_write(8'h06, 16'h0000);
+    wait (cfg_pending);
+    copies_before = copy_count;
+    #3.3;
+    pulse_ring_reset(2000);
+    @(negedge ring_reset);
+    @(negedge ring_clk);
+    out_words.delete();
+    ring_in_valid = 1'b1;
+    ring_in_data = {2'b00, 6'd0, 8'h00};
+    @(negedge ring_clk);
+    ring_in_data = 16'h0000;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    wait_ring(2);
+    if (out_words.size() != 2 || out_words[0] !== {2'b10, 6'd0, 8'h00} || out_words[1] !== 16'hC0B1) begin
+      fail("ring access in the first cycle after the ring reset");
+    end
+    copy_allowed = 1'b1;
+    wait_ring(20);
+    if (copy_count != copies_before || cfg_pending) begin
+      fail("core copied a set abandoned by the ring reset");
+    end
+    expect_active(set_b);
+    expect_read(8'h01, 16'h0000);
+    expect_read(8'h05, 16'h0000);
+    expect_read(8'h06, 16'h0000);
+    expect_read(8'h07, 16'h00AA);
+
+    // Reset the ring alone while a status word is in flight
+    $display("ring reset: status in flight");
+    change_status(16'h0BCD);
+    @(posedge status_request or negedge status_request);
+    #1.7;
+    pulse_ring_reset(800);
+    wait_ring(12);
+    expect_read(8'h07, 16'h0BCD);
+    expect_active(set_b);
+  endtask
+
+  task automatic test_stopped_clocks();
+    // Reset the ring while the core clock stands with its toggles high
+    $display("stopped clock: ring reset while the core clock stands");
+    copy_allowed = 1'b1;
+    if (!status_request) begin
+      change_status(status_word + 16'd1);
+      wait_ring(8);
+    end
+    if (!config_acknowledge) begin
+      ring_write(8'h06, 16'h0000);
+      wait_ring(8);
+    end
+    captures_before = status_captures;
+    @(negedge clk);
+    core_clock_run = 1'b0;
+    wait_ps(3000);
+    pulse_ring_reset(2000);
+    wait_ring(20);
+    if (status_captures != captures_before || u_node.commit_busy) begin
+      fail("ring end left reset before the core end");
+    end
+    core_clock_run = 1'b1;
+    wait_ring(12);
+    expect_read(8'h07, status_word);
+    expect_read(8'h06, 16'h0000);
+
+    // Reset the core while the ring clock stands with its request high
+    $display("stopped clock: core reset while the ring clock stands");
+    write_shadow(set_b);
+    ring_write(8'h06, 16'h0000);
+    wait_ring(8);
+    if (!config_request) begin
+      ring_write(8'h06, 16'h0000);
+      wait_ring(8);
+    end
+    copies_before = copy_count;
+    @(negedge ring_clk);
+    ring_clock_run = 1'b0;
+    wait_ps(2000);
+    pulse_core_reset(300);
+    status_word = 16'h0000;
+    wait_ps(50000);
+    if (copy_count != copies_before) begin
+      fail("core end left reset before the ring end");
+    end
+    ring_clock_run = 1'b1;
+    wait_copies(copies_before + 1, 200);
+    check_quiet(set_b);
+  endtask
+
+  task automatic test_sweep();
+    // Sweep resets of each side across the handshake
+    $display("sweep: 200 resets of one or both sides at drifting phases");
+    for (int trial = 0; trial < 200; trial++) begin
+      int          side;
+      int          delay;
+      int          width;
+      config_set_t set;
+      side = $urandom(seed + trial) % 3;
+      delay = $urandom % 40000;
+      width = 100 + $urandom % 25000;
+      set = config_set_t'(27'($urandom));
+      copy_allowed = ($urandom % 2) == 1;
+      write_shadow(set);
+      ring_write(8'h06, 16'h0000);
+      fork
+        begin
+          wait_ps(delay);
+          if (side == 0) begin
+            pulse_core_reset(width);
+            status_word = 16'h0000;
+          end else if (side == 1) begin
+            pulse_ring_reset(width);
+          end else begin
+            rst_n = 1'b0;
+            wait_ps(width);
+            ring_rst_n = 1'b0;
+            wait_ps(width);
+            rst_n = 1'b1;
+            wait_ps((delay % 7) * 1000);
+            ring_rst_n = 1'b1;
+            status_word = 16'h0000;
+          end
+        end
+        begin
+          repeat (5) begin
+            change_status(16'($urandom));
+            repeat ($urandom % 30) @(negedge clk);
+          end
+        end
+      join
+      copy_allowed = 1'b1;
+      wait_ring(12);
+      if (side == 0) begin
+        expect_active(set);
+      end else if (!cfg_valid && side == 1) begin
+        fail("ring reset cleared the active set");
+      end
+      if (cfg_pending) begin
+        fail("a set still waits after the sweep trial");
+      end
+      expect_read(8'h07, status_word);
+      expect_read(8'h06, 16'h0000);
+      if (side != 0) begin
+        write_shadow(set);
+        ring_write(8'h06, 16'h0000);
+        wait_ring(8);
+        expect_active(set);
+      end
+      if (errors > 20) begin
+        break;
+      end
+    end
+    $display("sweep: %0d sends, %0d copies, %0d status words sent, %0d taken", send_count, copy_count,
+             status_sends, status_captures);
+  endtask
+
+  initial begin
+    test_power_up();
+    test_registers();
+    test_forwarding();
+    test_commit();
+    test_status();
+    test_core_reset();
+    test_ring_reset();
+    test_stopped_clocks();
+    test_sweep();
+
+    if (errors == 0) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Stop a hung run
+  initial begin
+    #2ms;
+    $display("FAIL: timeout");
+    $finish;
+  end
+
+endmodule
