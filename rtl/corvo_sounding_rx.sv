@@ -186,7 +186,8 @@ module corvo_sounding_rx (
   end
 
   // Register the buffer item
-  // The group count has already wrapped when the last group is sealed at the end of a 64-PRB symbol, so that seal takes subband 1 from the symbol end.
+  // The group count has wrapped by the time a 64-PRB symbol ends, so the seal at the symbol end
+  // takes subband 1 directly.
   always_ff @(posedge clk) begin
     if (reset) begin
       item_write <= 1'b0;
@@ -209,8 +210,8 @@ module corvo_sounding_rx (
   end
 
   // Hold the stream while a group could need a half that is still busy
-  // Ready is registered from the state after this cycle, with the busy flags of this cycle, which can
-  // only be late in freeing a half. A group opened in this cycle is owned and needs no half.
+  // Ready is registered from the next state but the present busy flags. Only this receiver sets a
+  // flag, so a stale flag can only hold the stream one cycle longer.
   logic ready;
   logic next_beat_opens;
   logic group_may_open;

@@ -76,7 +76,14 @@ module front_end_tb;
   int           failed = 0;
   longint       cycle = 0;
 
+  // Case lines
+  int          case_kind [$];
+  logic [63:0] case_word [$];
+  int          case_extra [$];
+  bit          pending_at [];
+
   // Options
+  int pending_beats = 0;
   int gap_percent = 10;
   int ready_percent = 60;
   int update_cycles = 0;
@@ -139,6 +146,13 @@ module front_end_tb;
     end
     if (sounding_tvalid && !sounding_tready) begin
       stall_cycles++;
+    end
+  end
+
+  // Check that no beat enters between slots while a configuration waits
+  always @(posedge clk) begin
+    if (sounding_tvalid && sounding_tready && cfg_pending && between_slots) begin
+      check(1'b0, "beat accepted between slots while a configuration waits");
     end
   end
 
@@ -219,7 +233,8 @@ module front_end_tb;
     string expect_path;
     int    fd;
     int    kind;
-    int    beats = 0;
+    int    beats;
+    int    back;
     int    status;
     logic [63:0] word;
     int    extra;
@@ -235,8 +250,10 @@ module front_end_tb;
     void'($value$plusargs("ready=%d", ready_percent));
     void'($value$plusargs("update_cycles=%d", update_cycles));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("pending=%d", pending_beats));
     void'($urandom(seed));
     load_expect(expect_path);
+    beats = 0;
 
     // Hold reset and check that the stream is held off
     repeat (8) @(negedge clk);
@@ -245,7 +262,7 @@ module front_end_tb;
     repeat (4) @(negedge clk);
     check(sounding_tready == 1'b0, "ready before a configuration");
 
-    // Stream the case
+    // Read the case
     fd = $fopen(case_path, "r");
     if (fd == 0) begin
       $fatal(1, "cannot open %s", case_path);
@@ -255,23 +272,48 @@ module front_end_tb;
         continue;
       end
       status = $sscanf(line, "%d %h %h", kind, word, extra);
-      if (status != 3) begin
+      if (status != 3 || kind == 2) begin
         continue;
       end
       if (kind == 3) begin
         break;
       end
-      if (kind == 0) begin
-        apply_config(word);
-      end else if (kind == 1) begin
-        send_beat(word, extra[0], extra[2:1]);
+      case_kind.push_back(kind);
+      case_word.push_back(word);
+      case_extra.push_back(extra);
+    end
+    $fclose(fd);
+
+    // Raise the pending flag some beats ahead of every later configuration, after its slot started
+    pending_at = new[case_kind.size()];
+    if (pending_beats > 0) begin
+      for (int index = 1; index < case_kind.size(); index++) begin
+        if (case_kind[index] == 0) begin
+          back = index;
+          for (int count = 0; count < pending_beats && case_kind[back-1] == 1 && case_extra[back-1][1] == 0; count++) begin
+            back--;
+          end
+          pending_at[back] = 1'b1;
+        end
+      end
+    end
+
+    // Stream the case
+    for (int index = 0; index < case_kind.size(); index++) begin
+      if (pending_at[index] && cfg_valid) begin
+        cfg_pending = 1'b1;
+        $display("configuration pending from cycle %0d", cycle);
+      end
+      if (case_kind[index] == 0) begin
+        apply_config(case_word[index]);
+      end else begin
+        send_beat(case_word[index], case_extra[index][0], case_extra[index][2:1]);
         beats++;
         if (beats % 5000 == 0) begin
           $display("sent %0d beats, %0d items checked", beats, received);
         end
       end
     end
-    $fclose(fd);
     $display("sent %0d beats at cycle %0d", beats, cycle);
 
     // Drain
