@@ -159,6 +159,29 @@ module corvo_bfw_tb;
   logic [63:0] weight_data [$];
   logic [6:0] weight_side [$];
 
+  function automatic int new_case(string name);
+    case_name.push_back(name);
+    case_first_slot.push_back(slot_case.size());
+    case_slot_total.push_back(0);
+    return case_name.size() - 1;
+  endfunction
+
+  function automatic int new_slot(int id, bit configured, logic [63:0] config_word);
+    slot_case.push_back(id);
+    slot_number.push_back(case_slot_total[id]);
+    slot_beat_first.push_back(beat_data.size());
+    slot_beat_total.push_back(0);
+    slot_weight_first.push_back(weight_data.size());
+    slot_weight_total.push_back(0);
+    slot_configured.push_back(configured);
+    slot_config.push_back(config_word);
+    slot_end_cycle.push_back(0);
+    slot_weight_cycle.push_back(0);
+    slot_weights_seen.push_back(0);
+    case_slot_total[id]++;
+    return slot_case.size() - 1;
+  endfunction
+
   task automatic load_case(input string name, output int id);
     int file;
     string line;
@@ -172,9 +195,7 @@ module corvo_bfw_tb;
     file = $fopen({"tests/cases/", name, ".txt"}, "r");
     if (file == 0)
       fatal($sformatf("cannot open tests/cases/%s.txt", name));
-    id = case_name.size();
-    case_name.push_back(name);
-    case_first_slot.push_back(slot_case.size());
+    id = new_case(name);
     configured = 1'b0;
     config_word = '0;
     slot = -1;
@@ -191,18 +212,7 @@ module corvo_bfw_tb;
         end
         1: begin
           if (side[1]) begin
-            slot = slot_case.size();
-            slot_case.push_back(id);
-            slot_number.push_back(slot - case_first_slot[id]);
-            slot_beat_first.push_back(beat_data.size());
-            slot_beat_total.push_back(0);
-            slot_weight_first.push_back(weight_data.size());
-            slot_weight_total.push_back(0);
-            slot_configured.push_back(configured);
-            slot_config.push_back(config_word);
-            slot_end_cycle.push_back(0);
-            slot_weight_cycle.push_back(0);
-            slot_weights_seen.push_back(0);
+            slot = new_slot(id, configured, config_word);
             configured = 1'b0;
           end
           if (slot < 0)
@@ -221,11 +231,41 @@ module corvo_bfw_tb;
     end
     $fclose(file);
 
-    case_slot_total.push_back(slot_case.size() - case_first_slot[id]);
     $display("case %s: %0d slots, %0d sounding beats, %0d weight beats", name, case_slot_total[id],
              beat_data.size() - slot_beat_first[case_first_slot[id]],
              weight_data.size() - slot_weight_first[case_first_slot[id]]);
   endtask
+
+  function automatic logic [63:0] config_word(int prbs, int symbols, int comb, int root, int users);
+    return 64'(users[11:0]) << 15 | 64'(root[7:0]) << 7 | 64'(comb[1:0]) << 5 | 64'(symbols - 1) << 3
+           | 64'(prbs / 8 - 1);
+  endfunction
+
+  // Build a well-formed slot of random samples, or of samples at the ends of the range
+  function automatic int make_slot(int id, logic [63:0] word, bit full_scale);
+    int slot;
+    int beats;
+    int symbols;
+    logic [63:0] data;
+
+    slot = new_slot(id, 1'b1, word);
+    beats = 96 * 8 * (int'(word[2:0]) + 1);
+    symbols = int'(word[4:3]) + 1;
+    for (int symbol = 0; symbol < symbols; symbol++) begin
+      for (int beat = 0; beat < beats; beat++) begin
+        if (full_scale) begin
+          for (int part = 0; part < 4; part++)
+            data[16 * part +: 16] = stream_draw() % 2 == 0 ? 16'h7FFF : 16'h8000;
+        end else begin
+          data = {stream_draw(), stream_draw()};
+        end
+        beat_data.push_back(data);
+        beat_side.push_back({symbol == symbols - 1 && beat == beats - 1, symbol == 0 && beat == 0, beat == beats - 1});
+      end
+    end
+    slot_beat_total[slot] = symbols * beats;
+    return slot;
+  endfunction
 
   function automatic int case_slot(int id, int number);
     return case_first_slot[id] + number;
@@ -240,6 +280,8 @@ module corvo_bfw_tb;
   logic [6:0] expect_side [$];
   int expect_slot [$];
   int expect_index [$];
+  bit expect_exact [$];
+  longint vector_energy = 0;
 
   function automatic void expect_weights(int slot);
     for (int i = 0; i < slot_weight_total[slot]; i++) begin
@@ -247,6 +289,28 @@ module corvo_bfw_tb;
       expect_side.push_back(weight_side[slot_weight_first[slot] + i]);
       expect_slot.push_back(slot);
       expect_index.push_back(i);
+      expect_exact.push_back(1'b1);
+    end
+  endfunction
+
+  // Expect the vector order of a user mask with unknown weights
+  function automatic void expect_shape(int slot, logic [11:0] users);
+    int index;
+
+    index = 0;
+    for (int user = 0; user < 12; user++) begin
+      if (!users[user])
+        continue;
+      for (int vector = 0; vector < 4; vector++) begin
+        for (int beat = 0; beat < 8; beat++) begin
+          expect_data.push_back('0);
+          expect_side.push_back({vector[1], vector[0], 4'(user), beat == 7});
+          expect_slot.push_back(slot);
+          expect_index.push_back(index);
+          expect_exact.push_back(1'b0);
+          index++;
+        end
+      end
     end
   endfunction
 
@@ -255,6 +319,7 @@ module corvo_bfw_tb;
     expect_side.delete();
     expect_slot.delete();
     expect_index.delete();
+    expect_exact.delete();
   endfunction
 
   // Weight stream checks
@@ -265,6 +330,7 @@ module corvo_bfw_tb;
     logic [6:0] side;
     int slot;
     int index;
+    bit exact;
 
     side = {weight_tuser, weight_tlast};
     weights_taken++;
@@ -275,10 +341,26 @@ module corvo_bfw_tb;
     end
     slot = expect_slot.pop_front();
     index = expect_index.pop_front();
-    if (weight_tdata !== expect_data[0] || side !== expect_side[0])
+    exact = expect_exact.pop_front();
+    if (exact && (weight_tdata !== expect_data[0] || side !== expect_side[0]))
       fail($sformatf("weight mismatch at %s vector %0d beat %0d: tdata %h tuser %h tlast %b, expected %h %h %b",
                      slot_text(slot), index / 8, index % 8, weight_tdata, weight_tuser, weight_tlast,
                      expect_data[0], expect_side[0][6:1], expect_side[0][0]));
+    if (!exact && side !== expect_side[0])
+      fail($sformatf("weight order wrong at %s vector %0d beat %0d: tuser %h tlast %b, expected %h %b",
+                     slot_text(slot), index / 8, index % 8, weight_tuser, weight_tlast, expect_side[0][6:1],
+                     expect_side[0][0]));
+
+    // Check that a vector of unknown weights has a norm of 2^14 within half a percent
+    if (!exact) begin
+      if (index % 8 == 0)
+        vector_energy = 0;
+      for (int part = 0; part < 4; part++)
+        vector_energy += longint'($signed(weight_tdata[16 * part +: 16])) ** 2;
+      if (index % 8 == 7 && (vector_energy < 64'd265_751_101 || vector_energy > 64'd271_119_811))
+        fail($sformatf("%s vector %0d has a squared norm of %0d, expected 2^28 within 1%%", slot_text(slot),
+                       index / 8, vector_energy));
+    end
     void'(expect_data.pop_front());
     void'(expect_side.pop_front());
     slot_weights_seen[slot]++;
@@ -977,6 +1059,39 @@ module corvo_bfw_tb;
     wait_status(3, 0, 2);
   endtask
 
+  task automatic test_sweep();
+    int id;
+    int slot;
+    logic [63:0] word;
+    logic [63:0] words [6];
+    bit full_scale [6] = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1};
+    int gaps [6] = '{2, 0, 3, 1, 0, 2};
+    int readies [6] = '{1, 3, 2, 0, 0, 3};
+
+    words[0] = config_word(32, 1, 1, 200, 12'h0A5);
+    words[1] = config_word(40, 2, 2, 255, 12'h801);
+    words[2] = config_word(48, 1, 3, 0, 12'h040);
+    words[3] = config_word(56, 3, 0, 170, 12'h100);
+    words[4] = config_word(8, 1, 0, 255, 12'h000);
+    words[5] = config_word(16, 1, 2, 250, 12'hFFF);
+    id = new_case("sweep");
+    power_up();
+    for (int number = 0; number < 6; number++) begin
+      word = words[number];
+      slot = make_slot(id, word, full_scale[number]);
+      gap_mode = gaps[number];
+      ready_mode = readies[number];
+      configure(word);
+      wait_status(number + 1, 0, number);
+      expect_shape(slot, word[26:15]);
+      stream_slot(slot);
+      drain();
+      $display("cycle %0d: %s done, full scale %0d, gap pattern %0d, ready pattern %0d", cycle, slot_text(slot),
+               full_scale[number], gap_mode, ready_mode);
+    end
+    wait_status(6, 0, 6);
+  endtask
+
   // Run selection and watchdog
   initial begin
     string test;
@@ -1012,6 +1127,7 @@ module corvo_bfw_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "registers": test_registers();
+      "sweep": test_sweep();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
