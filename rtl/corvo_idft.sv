@@ -236,8 +236,8 @@ module corvo_idft (
       logic signed [21:0] base_real;
       logic signed [21:0] base_imag;
 
-      assign real_term_value = 22'(term[antenna][real_select[bin]]);
-      assign imag_term_value = 22'(term[antenna][imag_select[bin]]);
+      assign real_term_value = 22'(pick_term(term[antenna], real_select[bin]));
+      assign imag_term_value = 22'(pick_term(term[antenna], imag_select[bin]));
       assign base_real = accumulate_first ? 22'sd0 : sum_real[bin][antenna];
       assign base_imag = accumulate_first ? 22'sd0 : sum_imag[bin][antenna];
 
@@ -363,6 +363,17 @@ module corvo_idft (
 
   function automatic logic signed [17:0] widen(input logic signed [16:0] value);
     widen = {value[16], value};
+  endfunction
+
+  function automatic logic signed [17:0] pick_term(input logic signed [17:0] terms [6], input logic [2:0] select);
+    case (select)
+      3'd0: pick_term = terms[0];
+      3'd1: pick_term = terms[1];
+      3'd2: pick_term = terms[2];
+      3'd3: pick_term = terms[3];
+      3'd4: pick_term = terms[4];
+      default: pick_term = terms[5];
+    endcase
   endfunction
 
   function automatic logic signed [17:0] extend(input logic [15:0] value);
