@@ -68,7 +68,7 @@ module corvo_vector_loader (
     end
   end
 
-  // Hand-shake
+  // Handshake and release
   logic group_ready;
   logic handshake;
   logic last_user_done;

@@ -390,7 +390,8 @@ module corvo_zc_gen (
   logic [7:0] step_current;
   logic       wrap_now;
 
-  // Take the first step straight from the root, which settles two cycles after a configuration change
+  // Take the first step from the reduced root
+  // The reduced root settles two cycles after a configuration change, well before the first step.
   assign step_current = step_from_root ? root_reduced : phase_step;
   assign wrap_now = sequence_index == sequence_length - 8'd1;
 

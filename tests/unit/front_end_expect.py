@@ -179,11 +179,18 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--restart", type=int, metavar="BEATS",
                         help="cut the first slot after BEATS beats and start it again")
-    parser.add_argument("--case-out", help="where to write the case with the restart")
+    parser.add_argument("--users", type=lambda text: int(text, 0), metavar="MASK",
+                        help="replace the user mask of every configuration")
+    parser.add_argument("--case-out", help="where to write the changed case")
     args = parser.parse_args()
     events = read_case(args.case)
+    if args.users is not None:
+        for event in events:
+            if event[0] == "config":
+                event[1].user_mask = args.users
     if args.restart is not None:
         events = restart_case(events, args.restart)
+    if args.restart is not None or args.users is not None:
         write_case(events, args.case_out)
     updates, good, dropped = expected_updates(events)
     model_good, model_dropped = check_against_model(events, updates)
