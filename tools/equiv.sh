@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# Netlist against RTL
+# Netlist against RTL, or against an earlier netlist
 
 set -euo pipefail
-usage="usage: equiv.sh FOLDER TOP NETLIST STAGES RTL..."
-[ $# -ge 5 ] || { echo "$usage" >&2; exit 2; }
-folder=$1 top=$2 netlist=$3 stages=$4
-shift 4
+usage="usage: equiv.sh FOLDER TOP NETLIST STAGES RTL...  or  equiv.sh --netlist FOLDER TOP GOLDEN CANDIDATE"
+against=rtl
+if [ "${1:-}" = "--netlist" ]; then against=netlist; shift; fi
+[ $# -ge 4 ] || { echo "$usage" >&2; exit 2; }
+folder=$1 top=$2
 here=$(cd "$(dirname "$0")" && pwd)
 libs=$FLOW_HOME/platforms/asap7/lib/NLDM
 
@@ -17,28 +18,37 @@ for vt in LVT RVT SLVT; do
               "$libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
 done
 lib_files+=("$libs/fakeram_256x128.lib" "$libs/fakeram_256x64.lib")
+quoted=$(printf "'%s', " "${lib_files[@]}")
 
 # Inputs one folder below the real working folder, as eqcheck wants
 rm -rf "$folder"
 mkdir -p "$folder/in"
 folder=$(realpath "$folder")
-rtl=()
-for file in "$@"; do rtl+=("$(realpath "$file")"); done
-lib_args=()
-for file in "${lib_files[@]}"; do lib_args+=(--lib "$file"); done
 
-echo "equiv: writing the reference of $top"
-gatesyn ref --top "$top" "${lib_args[@]}" -o "$folder/in/ref.v" --findings "$folder/in/ref.found" "${rtl[@]}"
-cp "$netlist" "$folder/in/net.v"
-cp -r "$stages" "$folder/in/stages"
+if [ $against = rtl ]; then
+  netlist=$3 stages=$4
+  shift 4
+  rtl=()
+  for file in "$@"; do rtl+=("$(realpath "$file")"); done
+  lib_args=()
+  for file in "${lib_files[@]}"; do lib_args+=(--lib "$file"); done
 
-# Unknown values in the RTL may take any value in the netlist
-golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$folder/in/ref.found"; then golden_x=dont_care; fi
+  echo "equiv: writing the reference of $top"
+  gatesyn ref --top "$top" "${lib_args[@]}" -o "$folder/in/ref.v" --findings "$folder/in/ref.found" "${rtl[@]}"
+  cp "$netlist" "$folder/in/net.v"
+  cp -r "$stages" "$folder/in/stages"
 
-quoted=$(printf "'%s', " "${lib_files[@]}")
-sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|${quoted%, }|" -e "s|@GOLDEN_X@|$golden_x|" \
-  "$here/equiv.yaml" > "$folder/job.yaml"
+  # Unknown values in the RTL may take any value in the netlist
+  golden_x=free
+  if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$folder/in/ref.found"; then golden_x=dont_care; fi
+  sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|${quoted%, }|" -e "s|@GOLDEN_X@|$golden_x|" \
+    "$here/equiv.yaml" > "$folder/job.yaml"
+else
+  netlist=$4
+  cp "$3" "$folder/in/golden.v"
+  cp "$4" "$folder/in/candidate.v"
+  sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|${quoted%, }|" "$here/equiv_netlist.yaml" > "$folder/job.yaml"
+fi
 
 echo "equiv: checking $netlist"
 cd "$folder"
