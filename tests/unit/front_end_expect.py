@@ -181,6 +181,8 @@ def main():
                         help="cut the first slot after BEATS beats and start it again")
     parser.add_argument("--users", type=lambda text: int(text, 0), metavar="MASK",
                         help="replace the user mask of every configuration")
+    parser.add_argument("--reset-after", type=int, metavar="BEATS",
+                        help="expect a reset of the front end after BEATS beats")
     parser.add_argument("--case-out", help="where to write the changed case")
     args = parser.parse_args()
     events = read_case(args.case)
@@ -192,13 +194,23 @@ def main():
         events = restart_case(events, args.restart)
     if args.restart is not None or args.users is not None:
         write_case(events, args.case_out)
-    updates, good, dropped = expected_updates(events)
-    model_good, model_dropped = check_against_model(events, updates)
-    if (good, dropped) != (model_good, model_dropped):
-        sys.exit("framing differs from the model: %d/%d against %d/%d" % (good, dropped, model_good, model_dropped))
+    sections = [events]
+    if args.reset_after is not None:
+        beats = [i for i, e in enumerate(events) if e[0] == "beat"]
+        split = beats[args.reset_after]
+        last_config = [e for e in events[:split] if e[0] == "config"][-1]
+        sections = [events[:split], [last_config] + events[split:]]
     with open(args.out, "w") as f:
-        for kind, matrix, user, slot_start, vector in updates:
-            f.write("%d %d %d %d %0128x\n" % (kind, matrix, user, slot_start, vector))
+        for index, section in enumerate(sections):
+            if index > 0:
+                f.write("4 0 0 0 %0128x\n" % 0)
+            updates, good, dropped = expected_updates(section)
+            model_good, model_dropped = check_against_model(section, updates)
+            if (good, dropped) != (model_good, model_dropped):
+                sys.exit("framing differs from the model: %d/%d against %d/%d"
+                         % (good, dropped, model_good, model_dropped))
+            for kind, matrix, user, slot_start, vector in updates:
+                f.write("%d %d %d %d %0128x\n" % (kind, matrix, user, slot_start, vector))
         f.write("3 %d %d 0 %0128x\n" % (good % 256, dropped % 16, 0))
     vectors = sum(1 for u in updates if u[0] == 1)
     ends = sum(1 for u in updates if u[0] == 2)

@@ -69,6 +69,7 @@ module front_end_tb;
   int           expect_start [$];
   logic [511:0] expect_vector [$];
   int           expect_good;
+  int           after_reset = 0;
   int           expect_dropped;
   int           received = 0;
   int           slot_ends = 0;
@@ -84,6 +85,7 @@ module front_end_tb;
 
   // Options
   int pending_beats = 0;
+  int reset_at = -1;
   int gap_percent = 10;
   int ready_percent = 60;
   int update_cycles = 0;
@@ -115,6 +117,8 @@ module front_end_tb;
       if (kind == 3) begin
         expect_good = matrix;
         expect_dropped = user;
+      end else if (kind == 4) begin
+        after_reset = expect_kind.size();
       end else begin
         expect_kind.push_back(kind);
         expect_matrix.push_back(matrix);
@@ -132,6 +136,7 @@ module front_end_tb;
   int idft_longest = 0;
   int idft_groups = 0;
   int stall_cycles = 0;
+  int gated_cycles = 0;
 
   always @(posedge clk) begin
     cycle++;
@@ -147,6 +152,9 @@ module front_end_tb;
     if (sounding_tvalid && !sounding_tready) begin
       stall_cycles++;
     end
+    if (dut.u_idft.clock_enable) begin
+      gated_cycles++;
+    end
   end
 
   // Check that no beat enters between slots while a configuration waits
@@ -160,7 +168,7 @@ module front_end_tb;
   int busy_left = 0;
 
   always @(posedge clk) begin
-    if (upd_valid && upd_ready) begin
+    if (upd_valid && upd_ready && !reset) begin
       busy_left = update_cycles;
       if (received >= expect_kind.size()) begin
         check(1'b0, "update beyond the expected sequence");
@@ -187,7 +195,7 @@ module front_end_tb;
 
   // Drive the update handshake
   always @(negedge clk) begin
-    upd_ready <= (busy_left == 0) && ($urandom_range(99) < ready_percent);
+    upd_ready <= !reset && (busy_left == 0) && ($urandom_range(99) < ready_percent);
   end
 
   // Wait until a beat is accepted
@@ -207,6 +215,22 @@ module front_end_tb;
       @(negedge clk);
     end while (!accepted);
     sounding_tvalid = 1'b0;
+  endtask
+
+  // Reset in the middle of the stream and skip the updates that the reset cuts off
+  task automatic reset_front_end();
+    $display("reset at cycle %0d after %0d of %0d items", cycle, received, after_reset);
+    check(received <= after_reset, "more updates than the stream before the reset gives");
+    reset = 1'b1;
+    cfg_valid = 1'b0;
+    repeat (6) @(negedge clk);
+    check(sounding_tready == 1'b0, "ready during a reset in the stream");
+    check(upd_valid == 1'b0, "update valid during a reset");
+    check(front_idle && between_slots, "front end not empty after a reset");
+    received = after_reset;
+    reset = 1'b0;
+    repeat (3) @(negedge clk);
+    cfg_valid = 1'b1;
   endtask
 
   // Apply a configuration, at a slot boundary once one has been used
@@ -251,6 +275,7 @@ module front_end_tb;
     void'($value$plusargs("update_cycles=%d", update_cycles));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("pending=%d", pending_beats));
+    void'($value$plusargs("reset_at=%d", reset_at));
     void'($urandom(seed));
     load_expect(expect_path);
     beats = 0;
@@ -309,6 +334,9 @@ module front_end_tb;
       end else begin
         send_beat(case_word[index], case_extra[index][0], case_extra[index][2:1]);
         beats++;
+        if (beats == reset_at) begin
+          reset_front_end();
+        end
         if (beats % 5000 == 0) begin
           $display("sent %0d beats, %0d items checked", beats, received);
         end
@@ -333,7 +361,7 @@ module front_end_tb;
     check(status_good_slots == 8'(expect_good), $sformatf("good slots %0d, expected %0d", status_good_slots, expect_good));
     check(status_dropped_slots == 4'(expect_dropped), $sformatf("dropped slots %0d, expected %0d", status_dropped_slots, expect_dropped));
     check(front_idle && between_slots, "front end not idle at the end");
-    $display("transform: %0d groups, longest %0d cycles; stream held for %0d cycles", idft_groups, idft_longest, stall_cycles);
+    $display("transform: %0d groups, longest %0d cycles, clock on for %0d of %0d cycles; stream held for %0d cycles", idft_groups, idft_longest, gated_cycles, cycle, stall_cycles);
     $display("front end: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "front end test failed");
