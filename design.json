@@ -71,7 +71,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=workload",
+      "+test=small",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=shifts",
+      "+test=extremes",
+      "+test=malformed",
+      "+test=config",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
