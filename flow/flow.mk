@@ -38,7 +38,7 @@ define flow_def
 	  $(PNR_EXE) -exit flow/write_def.tcl > $(FLOW_LOGS)/$(1)_def.log 2>&1
 endef
 
-.PHONY: synth floorplan place flow-ci equiv layout-image flow-snapshot flow-clean FORCE
+.PHONY: synth floorplan place flow-ci equiv equiv-place layout-image flow-snapshot flow-clean FORCE
 
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
@@ -98,9 +98,14 @@ flow-ci: $(FLOW_RESULTS)/3_3_place_gp.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_3_place_gp.def \
 	  --outline $(FLOW_REPORTS)/outline.json --config flow/config.mk --pdn flow/pdn.tcl
 
-# Equivalence of the synthesized netlist with the RTL
+# Equivalence: the synthesized netlist with the RTL, the placed one with the synthesized
 equiv: $(FLOW_NETLIST)
 	$(EQUIV_RUN) $(FLOW_WORK)/equiv/$(FLOW_VARIANT) $(FLOW_TOP) $(FLOW_NETLIST) $(FLOW_STAGES) $(FLOW_RTL)
+
+equiv-place: $(FLOW_RESULTS)/3_place.odb
+	FLOW_ODB=$< FLOW_VERILOG=$(FLOW_RESULTS)/3_place.v $(PNR_EXE) -exit flow/write_verilog.tcl \
+	  > $(FLOW_LOGS)/3_place_verilog.log 2>&1
+	$(EQUIV_RUN) --netlist $(FLOW_WORK)/equiv/$(FLOW_VARIANT)_place $(FLOW_TOP) $(FLOW_NETLIST) $(FLOW_RESULTS)/3_place.v
 
 # Picture of the placed layout
 layout-image: $(FLOW_RESULTS)/3_place.def

@@ -1,17 +1,16 @@
 # Corvo-BFW scan flops
 
-# Swap every rising- or falling-edge flop for its scan twin of the same size and threshold.
-# The scan enable goes to scan_en; each scan input takes the flop's own output until the chains are stitched.
-# Flops with an asynchronous set or reset have no scan twin and stay as they are.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Find the scan enable
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
   utl::error FLW 511 "scan_swap.tcl: scan_en drives nothing"
 }
 
+# Swap each flop for the scan flop of the same edge, size and threshold
+# Flops with an asynchronous set or reset have no scan twin and stay.
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
@@ -25,7 +24,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 512 "scan_swap.tcl: no scan twin for $master_name"
   }
 
-  # Note the flop's nets
+  # Note its nets and place
   set name [$inst getName]
   set nets {}
   foreach pin {D CLK QN} {
@@ -35,12 +34,13 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set status [$inst getPlacementStatus]
 
-  # Give an unread output a net of its own
+  # Give an unread output a net of its own, for the scan input
   if {[dict get $nets QN] eq "NULL"} {
     dict set nets QN [odb::dbNet_create $block ${name}_scan_loop]
   }
 
   # Replace the flop under the same name
+  # Until the chains are stitched, each scan input takes the flop's own output.
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block $scan_master $name]
   foreach pin {D CLK QN} {

@@ -293,7 +293,8 @@ def check(args):
     if bad:
         fail(f"signal pins or wires on {', '.join(sorted(bad))}")
     else:
-        passed(f"signals on {', '.join(sorted(pin_layers | layout.signal_layers | {signal_top}))}")
+        used = ", ".join(sorted(pin_layers | layout.signal_layers))
+        passed(f"signal pins and wires on {used}, routing up to {signal_top}")
     strap_layers = set()
     if args.pdn:
         with open(args.pdn) as text:
