@@ -195,10 +195,12 @@ Target              Does
 =================== ==========================================================
 ``synth``           synthesis at SS, netlist ``1_synth.v``, then the outline
 ``floorplan``       outline, SRAMs, taps, pins, power grid and scan flops
-``place``           global placement, repair, detailed placement, and the
-                    placed timing report at SS
+``place``           global placement, repair, detailed placement, setup
+                    repair, and the placed timing report at SS
 ``flow-ci``         global placement, then the layout checks below
 ``equiv``           proves the synthesized netlist equal to the RTL
+``equiv-place``     proves the placed netlist equal to the synthesized one,
+                    with ``scan_en`` held at 0
 ``layout-image``    a picture of the placed layout
 ``flow-snapshot``   freezes the working tree's RTL in ``build/flow/source``
 ``flow-clean``      removes every result
@@ -215,6 +217,19 @@ While others edit the RTL, run ``make flow-snapshot`` first and then the
 stages with ``FLOW_SOURCE=build/flow/source``, so that the run keeps one
 version of the sources. The snapshot prints the commit and a hash of the
 sources for the run record.
+
+A trial goes into a variant of its own: ``FLOW_VARIANT=NAME`` gives it
+separate results, stamps and stages, and ``FLOW_ORFS_ARGS`` passes it
+flow variables, such as a hook, that the settings do not hold yet. The
+stamps do not see ``FLOW_ORFS_ARGS``, so start such a variant from a
+clean folder.
+
+After detailed placement the place stage repairs setup
+(``flow/place_repair.tcl``) and legalizes again. Hold is repaired after
+the clock tree, whose latencies decide it. The picture below shows the
+placed cell density over the SRAMs (run r03).
+
+.. image:: flow_place.png
 
 ``flow-ci`` fails on any of these:
 
