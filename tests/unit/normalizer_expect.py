@@ -128,16 +128,89 @@ def synthetic_y(rng, kind):
 
 
 def vector_with_norm(rng, norm):
-    """Sixteen 16-bit elements whose squared norm is exactly norm."""
-    parts = []
-    remainder = norm
-    for _ in range(32):
-        part = min(32767, math.isqrt(remainder))
-        remainder -= part * part
-        parts.append(part * rng.choice([1, -1]))
-    assert remainder == 0
+    """Sixteen 16-bit elements of varied size whose squared norm is exactly norm."""
+    while True:
+        parts = []
+        remainder = norm
+        for _ in range(24):
+            part = rng.randint(0, min(32767, math.isqrt(remainder // 2)))
+            remainder -= part * part
+            parts.append(part)
+        for _ in range(8):
+            part = min(32767, math.isqrt(remainder))
+            remainder -= part * part
+            parts.append(part)
+        if remainder == 0:
+            break
+    parts = [part * rng.choice([1, -1]) for part in parts]
     rng.shuffle(parts)
     return [(parts[2 * i], parts[2 * i + 1]) for i in range(16)]
+
+
+def half_up(value, shift):
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def normalize_half_up(y16, step):
+    """normalize() with the rounding of one reciprocal square root step taken half up."""
+    norm = sum(yr * yr + yi * yi for yr, yi in y16)
+    k = (35 - (norm.bit_length() - 1)) // 2
+    level = min((half_up if step == "level" else model.rne)(norm << (2 * k), 20), 0xFFFF)
+    r0 = model.RSQRT_SEED[level >> 10]
+    a = model.rne(r0 * r0, 14)
+    b = (half_up if step == "newton" else model.rne)(level * a, 16)
+    r1 = (half_up if step == "gain" else model.rne)(r0 * (49152 - b), 15)
+    return [(model.sat(model.rne(yr * r1, 18 - k), 16), model.sat(model.rne(yi * r1, 18 - k), 16)) for yr, yi in y16]
+
+
+def orthogonalize_half_up(y16, u, step):
+    """orthogonalize() with the projection or the removal rounded half up."""
+    pr = sum(ur * yr + ui * yi for (ur, ui), (yr, yi) in zip(u, y16))
+    pi = sum(ur * yi - ui * yr for (ur, ui), (yr, yi) in zip(u, y16))
+    project = half_up if step == "project" else model.rne
+    remove = half_up if step == "remove" else model.rne
+    pr = project(pr, 14)
+    pi = project(pi, 14)
+    return [(yr - remove(pr * ur - pi * ui, 14), yi - remove(pr * ui + pi * ur, 14))
+            for (ur, ui), (yr, yi) in zip(u, y16)]
+
+
+def norm_corner(rng, norm, step):
+    """A y of the given norm whose result depends on the tie rule of one step."""
+    for _ in range(1000):
+        y = vector_with_norm(rng, norm)
+        if model.normalize(y) != normalize_half_up(y, step):
+            return y
+    raise RuntimeError(f"no y found for the {step} tie")
+
+
+def inverse(value):
+    return pow(value, -1, 1 << 14)
+
+
+def gram_schmidt_corner(rng, first, step):
+    """A y with an exact half in the projection or the removal that shows in the result."""
+    u0 = first[0][0]
+    u1 = first[1][1]
+    assert u0 % 2 == 1 and u1 % 4 == 2
+    for _ in range(10000):
+        y = [(rng.randint(-3000, 3000), rng.randint(-3000, 3000)) for _ in range(16)]
+        if step == "project":
+            # real projection sum at an odd multiple of 2^13
+            target = (8192 - u1 * y[1][1]) * inverse(u0) % 16384
+            y[0] = (target - 16384 if target >= 8192 else target, y[0][1])
+        else:
+            # real projection at an odd multiple of 2^12, so element 1 of the removal is a tie
+            level = rng.choice([-3, -1, 1, 3]) * 4096
+            yi = rng.randint(-3000, 3000)
+            yr = round((level * 16384 - u1 * yi) / u0)
+            y[0] = (yr, y[0][1])
+            y[1] = (y[1][0], yi)
+        y16 = model.block_shift(y)
+        expected = model.normalize(model.block_shift(model.orthogonalize(y16, first)))
+        if expected != model.normalize(model.block_shift(orthogonalize_half_up(y16, first, step))):
+            return y
+    raise RuntimeError(f"no y found for the {step} tie")
 
 
 def corner_ys(rng):
@@ -146,22 +219,24 @@ def corner_ys(rng):
 
 
 def crafted_ys(rng):
-    """Norms on the rounding corners of the seed and Newton step, then ties in the projection."""
+    """Norms on the rounding corners of the seed and Newton step, then ties in the Gram-Schmidt step."""
+    newton_tie = 25600
+    gain_tie = 54461
+    level_tie = next(t for t in range(rng.randrange(1 << 15, 1 << 16) & ~1, 1 << 16, 2)
+                     if model.rsqrt_terms(t << 20) != model.rsqrt_terms((t + 1) << 20))
     ys = [
         # t rounds to 2^16 and is clamped
         vector_with_norm(rng, (1 << 34) - 1),
-        # exact half in t
-        vector_with_norm(rng, rng.randint(1 << 15, (1 << 16) - 1) * (1 << 18) + (1 << 17)),
-        # exact half in t * a
-        vector_with_norm(rng, 25600 << 18),
-        # exact half in the Newton product
-        vector_with_norm(rng, 54461 << 18),
-        # first eigenvector of four elements at 2^13
-        [(1000, 0)] * 4 + [(0, 0)] * 12,
+        norm_corner(rng, (level_tie << 18) + (1 << 17), "level"),
+        norm_corner(rng, newton_tie << 18, "newton"),
+        norm_corner(rng, gain_tie << 18, "gain"),
+        # first eigenvector with an odd real and an even imaginary element
+        [(16001, 0), (0, 8001)] + [(0, 0)] * 14,
     ]
-    for _ in range(model.PASSES):
-        ys.append([(rng.randint(-2000, 2000), rng.randint(-2000, 2000)) for _ in range(16)])
-    return ys[:2 * model.PASSES]
+    first = model.normalize(model.block_shift(ys[-1]))
+    for index in range(model.PASSES):
+        ys.append(gram_schmidt_corner(rng, first, "project" if index % 2 == 0 else "remove"))
+    return ys
 
 
 def synthetic_passes(ys):

@@ -484,7 +484,7 @@ module normalizer_tb;
 
   // Stop a hung run
   initial begin
-    #2ms;
+    #1ms;
     $display("FAIL: timeout");
     $finish;
   end
