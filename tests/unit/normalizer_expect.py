@@ -188,7 +188,7 @@ def inverse(value):
     return pow(value, -1, 1 << 14)
 
 
-def gram_schmidt_corner(rng, first, step):
+def gram_schmidt_corner(rng, first, step, part):
     """A y with an exact half in the projection or the removal that shows in the result."""
     u0 = first[0][0]
     u1 = first[1][1]
@@ -196,16 +196,20 @@ def gram_schmidt_corner(rng, first, step):
     for _ in range(10000):
         y = [(rng.randint(-3000, 3000), rng.randint(-3000, 3000)) for _ in range(16)]
         if step == "project":
-            # real projection sum at an odd multiple of 2^13
-            target = (8192 - u1 * y[1][1]) * inverse(u0) % 16384
-            y[0] = (target - 16384 if target >= 8192 else target, y[0][1])
+            # projection sum at an odd multiple of 2^13
+            if part == 0:
+                target = (8192 - u1 * y[1][1]) * inverse(u0) % 16384
+                y[0] = (target - 16384 if target >= 8192 else target, y[0][1])
+            else:
+                target = (8192 + u1 * y[1][0]) * inverse(u0) % 16384
+                y[0] = (y[0][0], target - 16384 if target >= 8192 else target)
         else:
-            # real projection at an odd multiple of 2^12, so element 1 of the removal is a tie
+            # projection at an odd multiple of 2^12, so the removal from element 1 is a tie
             level = rng.choice([-3, -1, 1, 3]) * 4096
-            yi = rng.randint(-3000, 3000)
-            yr = round((level * 16384 - u1 * yi) / u0)
-            y[0] = (yr, y[0][1])
-            y[1] = (y[1][0], yi)
+            if part == 0:
+                y[0] = (y[0][0], round((level * 16384 + u1 * y[1][0]) / u0))
+            else:
+                y[0] = (round((level * 16384 - u1 * y[1][1]) / u0), y[0][1])
         y16 = model.block_shift(y)
         expected = model.normalize(model.block_shift(model.orthogonalize(y16, first)))
         if expected != model.normalize(model.block_shift(orthogonalize_half_up(y16, first, step))):
@@ -234,8 +238,8 @@ def crafted_ys(rng):
         [(16001, 0), (0, 8001)] + [(0, 0)] * 14,
     ]
     first = model.normalize(model.block_shift(ys[-1]))
-    for index in range(model.PASSES):
-        ys.append(gram_schmidt_corner(rng, first, "project" if index % 2 == 0 else "remove"))
+    for step, part in [("project", 0), ("project", 1), ("remove", 0), ("remove", 1), ("project", 0)]:
+        ys.append(gram_schmidt_corner(rng, first, step, part))
     return ys
 
 
