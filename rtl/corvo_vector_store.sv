@@ -2,7 +2,9 @@
 
 module corvo_vector_store
   import corvo_pkg::*;
-(
+#(
+  parameter bit PARTIAL_SUMS = (16 % LANES) != 0
+) (
   input  logic                   clk,
 
   input  logic                   start_valid,
@@ -39,11 +41,12 @@ module corvo_vector_store
   assign eigen_vector = eigen_q;
 
   // Lane results, written or added to a partial sum
+  // Without partial sums (LANES divides 16) every row arrives whole, so the adders are left out.
   logic [LANES-1:0][75:0] lane_result;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (y_first[lane]) begin
+      if (y_first[lane] || !PARTIAL_SUMS) begin
         lane_result[lane] = y_value[lane];
       end else begin
         lane_result[lane][37:0] = y_q[y_slot][y_index[lane]][37:0] + y_value[lane][37:0];
@@ -57,6 +60,7 @@ module corvo_vector_store
       if (y_valid[lane]) begin
         y_q[y_slot][y_index[lane]] <= lane_result[lane];
       end
+      assert (PARTIAL_SUMS || !y_valid[lane] || y_first[lane]);
     end
   end
 

@@ -2,8 +2,11 @@
 
 `timescale 1ns / 1ps
 
-module normalizer_tb;
+module normalizer_tb
   import corvo_pkg::*;
+#(
+  parameter bit PARTIAL_SUMS = (16 % LANES) != 0
+);
 
   localparam int PASSES = 10;
   localparam int BUDGET = 48;
@@ -67,7 +70,9 @@ module normalizer_tb;
   logic        weight_tlast;
   logic [5:0]  weight_tuser;
 
-  corvo_vector_store u_store (
+  corvo_vector_store #(
+    .PARTIAL_SUMS (PARTIAL_SUMS)
+  ) u_store (
     .clk                (clk),
     .start_valid        (start_valid),
     .start_slot         (start_slot),
@@ -262,12 +267,12 @@ module normalizer_tb;
 
     slot = pass % 2;
     index = pass / 2;
-    split_rows = $urandom;
+    split_rows = PARTIAL_SUMS ? $urandom : 0;
     offset = 0;
     for (int row = 0; row < 16; row++) begin
       row_value[row][37:0] = y_word[(pair * 2 * PASSES + pass) * 32 + 2 * row];
       row_value[row][75:38] = y_word[(pair * 2 * PASSES + pass) * 32 + 2 * row + 1];
-      partial[row] = {$urandom, $urandom, $urandom};
+      partial[row] = 76'({$urandom, $urandom, $urandom});
     end
     for (int block_row = 0; block_row < 4; block_row++) begin
       advance(16 * block_row + LANE_DELAY + 7 - offset, offset);
