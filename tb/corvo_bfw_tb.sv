@@ -624,6 +624,9 @@ module corvo_bfw_tb;
       ring_reset_edges = 0;
       if (ring_release_edges < 1000)
         ring_release_edges++;
+
+      // Accept a lost word only in the first three cycles after ring reset, while the node's reset
+      // synchronizer may still hold it
       if (ring_armed) begin
         if (sent_valid) begin
           if (ring_out_valid === 1'b1) begin
