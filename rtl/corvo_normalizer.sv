@@ -60,29 +60,29 @@ module corvo_normalizer (
   logic       finish_q;
 
   // Stage tokens
-  logic       lod_go_q;
-  logic       lod_source_q;
+  logic       exponent_go_q;
+  logic       exponent_source_q;
   logic       shift_go_q;
   logic       shift_source_q;
   logic       round_go_q;
   logic       round_source_q;
   logic       final_go_q;
-  logic       energy_lod_go_q;
+  logic       energy_length_go_q;
   logic       energy_shift_go_q;
   logic       level_go_q;
   logic       table_go_q;
   logic       load_active_q;
   logic [2:0] load_phase_q;
   logic [1:0] load_group_q;
-  logic       op_valid_q;
-  logic [2:0] op_phase_q;
-  logic [1:0] op_group_q;
-  logic       s1_valid_q;
-  logic [2:0] s1_phase_q;
-  logic [1:0] s1_group_q;
-  logic       s2_valid_q;
-  logic [2:0] s2_phase_q;
-  logic [1:0] s2_group_q;
+  logic       operand_valid_q;
+  logic [2:0] operand_phase_q;
+  logic [1:0] operand_group_q;
+  logic       stage1_valid_q;
+  logic [2:0] stage1_phase_q;
+  logic [1:0] stage1_group_q;
+  logic       stage2_valid_q;
+  logic [2:0] stage2_phase_q;
+  logic [1:0] stage2_group_q;
   logic       out_valid_q;
   logic [2:0] out_phase_q;
   logic [1:0] out_group_q;
@@ -107,10 +107,9 @@ module corvo_normalizer (
   logic [15:0]               level_q;
   logic [14:0]               seed_q;
   logic [15:0]               gain_q;
-  logic signed [40:0]        first_out [UNITS];
-  logic signed [40:0]        second_out [UNITS];
-
   // Clock gate
+  // The clock also runs while a pass is in work or waiting, so the last pass of the eigen phase
+  // finishes after eigen_active falls, and on the pass_done edge that starts a job.
   logic gated_clk;
 
   corvo_clock_gate u_clock_gate (
@@ -202,6 +201,8 @@ module corvo_normalizer (
   end
 
   // Operand loads
+  // The first group of a job is loaded straight from the stage that produces its data, one cycle
+  // before that data reaches its register, to keep the turnaround within budget.
   logic       load;
   logic [2:0] load_phase;
   logic [1:0] load_group;
@@ -253,6 +254,8 @@ module corvo_normalizer (
   // Operand sources
   logic               unit_pair;
   logic signed [40:0] unit_addend;
+  logic signed [40:0] first_out [UNITS];
+  logic signed [40:0] second_out [UNITS];
 
   logic [15:0][31:0]  block_source;
   logic signed [22:0] project_real;
@@ -359,10 +362,11 @@ module corvo_normalizer (
   end
 
   // Multiply unit modes
-  assign unit_pair = s1_phase_q == PHASE_SCALE;
+  // The addend is half an LSB of the shift that follows the units, so no rounding adder comes after them.
+  assign unit_pair = stage1_phase_q == PHASE_SCALE;
 
   always_comb begin
-    case (s2_phase_q)
+    case (stage2_phase_q)
       PHASE_REMOVE: unit_addend = 41'sd1 <<< 13;
       PHASE_SEED: unit_addend = 41'sd1 <<< 15;
       PHASE_NEWTON: unit_addend = 41'sd1 <<< 14;
@@ -370,7 +374,6 @@ module corvo_normalizer (
       default: unit_addend = '0;
     endcase
   end
-
 
   // Projection on the first eigenvector
   logic signed [37:0] project_sum_real;
@@ -501,29 +504,29 @@ module corvo_normalizer (
       job_last_q <= 1'b0;
       job_user_q <= '0;
       finish_q <= 1'b0;
-      lod_go_q <= 1'b0;
-      lod_source_q <= 1'b0;
+      exponent_go_q <= 1'b0;
+      exponent_source_q <= 1'b0;
       shift_go_q <= 1'b0;
       shift_source_q <= 1'b0;
       round_go_q <= 1'b0;
       round_source_q <= 1'b0;
       final_go_q <= 1'b0;
-      energy_lod_go_q <= 1'b0;
+      energy_length_go_q <= 1'b0;
       energy_shift_go_q <= 1'b0;
       level_go_q <= 1'b0;
       table_go_q <= 1'b0;
       load_active_q <= 1'b0;
       load_phase_q <= PHASE_PROJECT;
       load_group_q <= '0;
-      op_valid_q <= 1'b0;
-      op_phase_q <= PHASE_PROJECT;
-      op_group_q <= '0;
-      s1_valid_q <= 1'b0;
-      s1_phase_q <= PHASE_PROJECT;
-      s1_group_q <= '0;
-      s2_valid_q <= 1'b0;
-      s2_phase_q <= PHASE_PROJECT;
-      s2_group_q <= '0;
+      operand_valid_q <= 1'b0;
+      operand_phase_q <= PHASE_PROJECT;
+      operand_group_q <= '0;
+      stage1_valid_q <= 1'b0;
+      stage1_phase_q <= PHASE_PROJECT;
+      stage1_group_q <= '0;
+      stage2_valid_q <= 1'b0;
+      stage2_phase_q <= PHASE_PROJECT;
+      stage2_group_q <= '0;
       out_valid_q <= 1'b0;
       out_phase_q <= PHASE_PROJECT;
       out_group_q <= '0;
@@ -550,10 +553,10 @@ module corvo_normalizer (
       end
 
       // Block shift of y, then of the residual
-      lod_go_q <= start || (out_valid_q && out_phase_q == PHASE_REMOVE && out_group_q == 2'd3);
-      lod_source_q <= !start;
-      shift_go_q <= lod_go_q;
-      shift_source_q <= lod_source_q;
+      exponent_go_q <= start || (out_valid_q && out_phase_q == PHASE_REMOVE && out_group_q == 2'd3);
+      exponent_source_q <= !start;
+      shift_go_q <= exponent_go_q;
+      shift_source_q <= exponent_source_q;
       round_go_q <= shift_go_q;
       round_source_q <= shift_source_q;
 
@@ -561,8 +564,8 @@ module corvo_normalizer (
       final_go_q <= out_valid_q && out_phase_q == PHASE_PROJECT && out_group_q == 2'd3;
 
       // Norm to reciprocal square root operand
-      energy_lod_go_q <= out_valid_q && out_phase_q == PHASE_ENERGY && out_group_q == 2'd1;
-      energy_shift_go_q <= energy_lod_go_q;
+      energy_length_go_q <= out_valid_q && out_phase_q == PHASE_ENERGY && out_group_q == 2'd1;
+      energy_shift_go_q <= energy_length_go_q;
       level_go_q <= energy_shift_go_q;
       table_go_q <= level_go_q;
 
@@ -574,18 +577,18 @@ module corvo_normalizer (
       end
 
       // Multiply unit tags
-      op_valid_q <= load;
-      op_phase_q <= load_phase;
-      op_group_q <= load_group;
-      s1_valid_q <= op_valid_q;
-      s1_phase_q <= op_phase_q;
-      s1_group_q <= op_group_q;
-      s2_valid_q <= s1_valid_q;
-      s2_phase_q <= s1_phase_q;
-      s2_group_q <= s1_group_q;
-      out_valid_q <= s2_valid_q;
-      out_phase_q <= s2_phase_q;
-      out_group_q <= s2_group_q;
+      operand_valid_q <= load;
+      operand_phase_q <= load_phase;
+      operand_group_q <= load_group;
+      stage1_valid_q <= operand_valid_q;
+      stage1_phase_q <= operand_phase_q;
+      stage1_group_q <= operand_group_q;
+      stage2_valid_q <= stage1_valid_q;
+      stage2_phase_q <= stage1_phase_q;
+      stage2_group_q <= stage1_group_q;
+      out_valid_q <= stage2_valid_q;
+      out_phase_q <= stage2_phase_q;
+      out_group_q <= stage2_group_q;
 
       // Result written, wait for the weight transmitter on a last pass
       if (norm_write_valid && out_group_q[0]) begin
@@ -604,7 +607,7 @@ module corvo_normalizer (
       magnitude_q <= remainder_magnitude;
     end
 
-    if (lod_go_q) begin
+    if (exponent_go_q) begin
       shift_amount_q <= shift_amount_next;
     end
 
@@ -643,7 +646,7 @@ module corvo_normalizer (
       end
     end
 
-    if (energy_lod_go_q) begin
+    if (energy_length_go_q) begin
       half_shift_q <= half_shift_next;
       scale_shift_q <= 5'd18 - half_shift_next;
     end

@@ -232,7 +232,7 @@ module normalizer_tb
   int  done_cycle [2];
   bit  full_seen [2];
   int  turnarounds = 0;
-  int  longest = 0;
+  int  longest [2] = '{0, 0};
   int  stalled = 0;
   int  vectors_checked = 0;
 
@@ -309,8 +309,6 @@ module normalizer_tb
     pass_run <= index >= PASSES / 2;
     pass_last <= index % (PASSES / 2) == PASSES / 2 - 1;
     pass_user <= pair_user[pair];
-    done_cycle[slot] = cycle + 1;
-    full_seen[slot] = 1'b0;
     @(posedge clk);
     pass_done <= 1'b0;
   endtask
@@ -343,12 +341,17 @@ module normalizer_tb
       @(posedge clk);
     end
     eigen_active <= 1'b0;
-    repeat ($urandom_range(1, 20)) @(posedge clk);
+    repeat ($urandom_range(1, 200)) @(posedge clk);
   endtask
 
   // Check every normalized vector and the turnaround
   always @(posedge clk) begin
     if (!reset) begin
+      if (pass_done) begin
+        done_cycle[pass_slot] = cycle;
+        full_seen[pass_slot] = 1'b0;
+      end
+
       // A pass that waited behind a blocked weight push is exempt from the budget
       if (wtx_valid && !wtx_ready) begin
         full_seen[0] = 1'b1;
@@ -391,8 +394,8 @@ module normalizer_tb
           stalled++;
         end else begin
           turnarounds++;
-          if (latency > longest) begin
-            longest = latency;
+          if (latency > longest[index / (PASSES / 2)]) begin
+            longest[index / (PASSES / 2)] = latency;
           end
           if (latency > BUDGET) begin
             fail($sformatf("pair %0d slot %0d pass %0d: turnaround %0d cycles", current_pair, slot, index + 1, latency));
@@ -401,6 +404,20 @@ module normalizer_tb
         slot_pass[slot] = index + 1;
         slot_ready[slot] = 1'b1;
       end
+    end
+  end
+
+  // Normalizer clock, which must stop outside the eigen phase once the last pass is done
+  int gated_edges = 0;
+  int idle_cycles = 0;
+
+  always @(posedge u_normalizer.gated_clk) begin
+    gated_edges++;
+  end
+
+  always @(posedge clk) begin
+    if (!reset && !eigen_active && !eigen_busy && !pass_done) begin
+      idle_cycles++;
     end
   end
 
@@ -476,9 +493,14 @@ module normalizer_tb
       fail($sformatf("%0d weight beats, expected %0d", beats_seen, beat_count));
     end
 
-    $display("vectors: %0d checked, turnaround longest %0d cycles over %0d passes, %0d passes waited for the FIFO",
-             vectors_checked, longest, turnarounds, stalled);
+    $display("vectors: %0d checked, %0d passes waited for the FIFO", vectors_checked, stalled);
+    $display("turnaround over %0d passes: longest %0d cycles in the first run, %0d in the second", turnarounds,
+             longest[0], longest[1]);
     $display("beats: %0d checked", beats_seen);
+    $display("normalizer clock: %0d edges in %0d cycles, %0d of them idle", gated_edges, cycle, idle_cycles);
+    if (gated_edges > cycle - idle_cycles) begin
+      fail("normalizer clock ran while idle");
+    end
     if (errors == 0) begin
       $display("PASS");
     end else begin
