@@ -38,3 +38,12 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# The hooks take the SRAM clock pins off the net for the tree, hang them on it afterwards,
+# read the SDC again for budgets from the tree and repair, in place of the stock repair.
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts_before.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts_after.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 5

@@ -3,6 +3,7 @@
 # Leave the including Makefile's default goal alone
 FLOW_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
+export FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/corvo_bfw/$(FLOW_VARIANT)
@@ -38,7 +39,7 @@ define flow_def
 	  $(PNR_EXE) -exit flow/write_def.tcl > $(FLOW_LOGS)/$(1)_def.log 2>&1
 endef
 
-.PHONY: synth floorplan place flow-ci equiv equiv-place layout-image flow-snapshot flow-clean FORCE
+.PHONY: synth floorplan place cts flow-ci equiv equiv-place layout-image flow-snapshot flow-clean FORCE
 
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
@@ -90,6 +91,22 @@ $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
 $(FLOW_REPORTS)/3_place_timing.txt: $(FLOW_RESULTS)/3_place.odb flow/timing.tcl
 	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=3_place_timing \
 	  FLOW_TIMING_ODB=3_place.odb FLOW_TIMING_REPORT=$@
+
+# Clock tree, with the SRAM clocks hung ahead of their registers
+cts: $(FLOW_RESULTS)/4_cts.def $(FLOW_REPORTS)/4_cts_timing.txt
+
+$(FLOW_STAMPS)/cts.sha: $(FLOW_RESULTS)/3_place.odb FORCE
+	$(call flow_stamp,clock tree,$(FLOW_RESULTS)/3_place.odb flow/cts_before.tcl flow/cts_after.tcl)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
+	$(FLOW_ORFS) do-4_1_cts do-4_cts
+	$(call flow_def,4_cts)
+
+$(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_REPORTS)/4_cts_timing.txt: $(FLOW_RESULTS)/4_cts.odb flow/timing.tcl
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=4_cts_timing \
+	  FLOW_TIMING_ODB=4_cts.odb FLOW_TIMING_REPORT=$@ FLOW_TREE_BUILT=1
 
 # CI: through global placement, then the checks
 flow-ci: $(FLOW_RESULTS)/3_3_place_gp.odb

@@ -3,7 +3,11 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(FLOW_TIMING_ODB)
+
+# Count port budgets from the tree once it is built
+set ::clock_tree_built [expr {[info exists ::env(FLOW_TREE_BUILT)] && $::env(FLOW_TREE_BUILT)}]
 read_sdc $::env(FLOW_SDC_FILE)
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

@@ -1,0 +1,118 @@
+# Corvo-BFW after the clock tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+
+# Fast-corner clock arrival at a pin, midway between early and late
+proc fast_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene BC -digits 3 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+  expr {($early + $late) / 2.0}
+}
+
+# Names of the nets from this one up to the first that no buffer drives, through buffers only
+proc tree_path {name} {
+  set path [list $name]
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} break
+    set name [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/A]]]
+    lappend path $name
+  }
+  return $path
+}
+
+# Hang each SRAM clock pin on the register tree, about 40 ps ahead of its bank-side registers
+# Each SRAM gets a buffer of its own beside its clock pin, so that its 25 fF load stays off the tree.
+# The advance is read at the fast corner, where hold into the SRAM (50 ps) is tightest.
+set advance 40.0
+set buffer_masters [lmap cell {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} { [ord::get_db] findMaster $cell }]
+set index 0
+foreach entry $::flow_sram_clocks {
+  lassign $entry name clock_net
+  set sram [$block findInst $name]
+  set sram_clock [$sram findITerm clk]
+
+  # Find the bank-side registers: flops within two cells of the read data
+  set leaves {}
+  set arrivals {}
+  foreach end [get_fanout -from [get_pins $name/rd_out*] -endpoints_only -levels 2] {
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $end]]/CLK]
+    if {![llength $clock_pin]} continue
+    dict incr leaves [get_full_name [get_nets -of_objects $clock_pin]]
+    set arrival [fast_arrival $clock_pin]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  set mean [expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : 0.0}]
+
+  # List the tree nets above the registers that carry the SRAM's own clock
+  # Where the registers sit behind a clock gate, the search starts above the gate, since the SRAM was never gated.
+  set candidates {}
+  if {[dict size $leaves]} {
+    set path [tree_path [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+    if {[lindex $path end] ne $clock_net} {
+      set driver [get_pins -quiet -of_objects [get_nets [lindex $path end]] -filter "direction == output"]
+      set gate_clock [expr {[llength $driver] == 1 ? [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/CLK] : {}}]
+      set path [expr {[llength $gate_clock] ? [tree_path [get_full_name [get_nets -of_objects $gate_clock]]] : {}}]
+    }
+    if {[llength $path] && [lindex $path end] eq $clock_net} { set candidates $path }
+  }
+  if {![llength $candidates]} {
+    utl::warn FLW 521 "cts_after.tcl: no tree net found for $name; its clock pin goes back on $clock_net"
+    $sram_clock connect [$block findNet $clock_net]
+    continue
+  }
+
+  # Put the buffer just outside the SRAM's pin edge
+  lassign [$sram_clock getAvgXY] found pin_x pin_y
+  set box [$sram getBBox]
+  set outward [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -4 * $dbu : 4 * $dbu}]
+  set edge [expr {$outward < 0 ? [$box xMin] : [$box xMax]}]
+  set buffer [odb::dbInst_create $block [lindex $buffer_masters 1] flow_sram_clock_$index]
+  set buffer_net [odb::dbNet_create $block flow_sram_clock_net_$index]
+  $buffer_net setSigType CLOCK
+  $buffer setLocation [expr {$edge + $outward}] $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $buffer_net
+  $sram_clock connect $buffer_net
+  incr index
+
+  # Try each tree net and buffer size, and keep the pair whose advance comes nearest the aim
+  set best {}
+  set best_gap 1e9
+  foreach net $candidates {
+    [$buffer findITerm A] connect [$block findNet $net]
+    foreach master $buffer_masters {
+      $buffer swapMaster $master
+      estimate_parasitics -placement
+      set gap [expr {abs($mean - [fast_arrival [get_pins $name/clk]] - $advance)}]
+      if {$gap < $best_gap} {
+        set best [list $net $master]
+        set best_gap $gap
+      }
+    }
+    [$buffer findITerm A] disconnect
+  }
+  lassign $best best master
+  [$buffer findITerm A] connect [$block findNet $best]
+  $buffer swapMaster $master
+  estimate_parasitics -placement
+  puts [format "cts_after.tcl: %s on %s through %s, %.1f ps ahead of %d registers" $name $best [$master getName] \
+    [expr {$mean - [fast_arrival [get_pins $name/clk]]}] [llength $arrivals]]
+}
+global_connect
+
+# Read the constraints again, so that port budgets count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+
+# Repair setup and hold behind the tree
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
