@@ -139,17 +139,28 @@ which keeps V6 and V8 cuts as far apart as the rule deck wants.
 Clocks
 ------
 
-The clock tree is built in the next stage. The plan for it:
+The clock tree is built by the ``cts`` target. Its root is the ``clk``
+pin at the middle of the north edge. Clock wires are estimated on M5, and
+the tree is built of BUFx12.
 
-- The root of ``clk`` is its pin at the middle of the north edge.
-- The SRAM clock pins are taken off the net before the tree is built and
-  hung on the register tree afterwards, about 40 ps ahead of their
-  bank-side registers. The advance is set from the FF corner, where hold
-  into the SRAM (50 ps at every corner) is tightest.
-- Clock wires are estimated on M5, and the tree uses BUFx12.
-- After the tree, ``clock_tree_built`` is set and the SDC is read again,
-  so that the port budgets count from the mean clock arrival, before
-  timing repair.
+The SRAM clock pins are taken off ``clk`` before the tree is built, since
+the tree builder would give the SRAMs a tree of their own, far ahead of
+their registers. Afterwards each SRAM is hung on the register tree about
+40 ps ahead of its bank-side registers (the flops within two cells of its
+read data), which buys hold margin into the SRAM (50 ps at every corner)
+and costs the read path little. The advance is read at the FF corner,
+where that hold is tightest. Each SRAM gets a clock buffer of its own,
+4 um outside its pin edge, so that its 25 fF clock pin stays off the
+tree. The hook tries each tree net above the registers' commonest leaf,
+through buffers only, with a BUFx2, BUFx4 and BUFx6f, and keeps the pair
+whose advance comes nearest 40 ps. Where those registers sit behind a
+clock gate, the search starts above the gate.
+
+After the SRAMs are hung, ``clock_tree_built`` is set and the SDC is read
+again, so that the port budgets count from the tree's mean clock arrival,
+and setup and hold are repaired with a hold margin of 5 ps. Run r04 gives
+the tree's latency (314 to 335 ps at SS, 21 ps of skew) and the advance
+that each SRAM got.
 
 Constraints
 -----------
@@ -197,6 +208,7 @@ Target              Does
 ``floorplan``       outline, SRAMs, taps, pins, power grid and scan flops
 ``place``           global placement, repair, detailed placement, setup
                     repair, and the placed timing report at SS
+``cts``             clock tree, SRAM clocks, repair, and the timing report
 ``flow-ci``         global placement, then the layout checks below
 ``equiv``           proves the synthesized netlist equal to the RTL
 ``equiv-place``     proves the placed netlist equal to the synthesized one,

@@ -5,3 +5,5 @@ r01,2026-12-19,7f12025+rtl:8c98d8c3,global_place,,,,0.099,,,,flow-ci checks pass
 r01,2026-12-19,7f12025+rtl:8c98d8c3,place,-75.1,-911.4,-4.8,,,25807.7,187043,SS with 5% derate and 30 ps uncertainty; cells and area include 7846 taps and about 18000 repair cells
 r02,2026-12-19,7f12025+rtl:8c98d8c3,place,24.5,0.0,-2.6,0.099,,25252.8,186177,r01 netlist and floorplan with setup repair after detailed placement
 r03,2026-12-19,7f12025+rtl:8c98d8c3,place,24.5,0.0,-2.6,0.099,,25252.8,186177,base flow with the setup repair adopted; same result as r02
+r04,2026-12-19,7f12025+rtl:8c98d8c3,cts,17.5,0.0,-4.5,,,25564.0,188439,SRAM clocks 1 to 44 ps ahead of their registers at FF; hold into SRAMs +21.7 ps; latency 314 to 335 ps
+r05,2026-12-19,7f12025+rtl:8c98d8c3,cts,17.5,0.0,-4.5,,,25564.0,188439,base flow with the clock tree hooks adopted; same result as r04
