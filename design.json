@@ -75,7 +75,7 @@
       "+test=workload",
       "+test=small",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=sweep",
       "+test=shifts",
       "+test=extremes",
       "+test=malformed",
