@@ -132,8 +132,8 @@ only.
 
 The via stacks from the rails and from the SRAMs' M4 pins up to M9 are
 held to two cuts across (``-max_columns 2``), so that they block few
-tracks on M3 to M7. Over a bank column this keeps most M6 tracks free for
-the outer columns' wires. Every connect uses a cut pitch of 0.114 um,
+tracks on M3 to M7. Over the inner bank columns 78% of the M6 tracks stay
+free of supply metal (run r03), room for the outer columns' wires. Every connect uses a cut pitch of 0.114 um,
 which keeps V6 and V8 cuts as far apart as the rule deck wants.
 
 Clocks
@@ -262,6 +262,9 @@ the layout to the floorplan targets:
 - SRAMs in R0 or MY,
 - signal pins and wires on M1 to M7, supply straps and rails on M1, M2,
   M8 and M9,
+- at least half of the M6 tracks over the inner bank columns free of
+  supply metal (a track counts as blocked where supply metal comes within
+  48 nm of it),
 - 17 scan chains once they are stitched.
 
 ``tests/test_check_floorplan.py`` runs the check on a small hand-made

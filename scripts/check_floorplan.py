@@ -18,6 +18,12 @@ SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
 CHAINS = 17
 
+# M6 over the inner bank columns: tracks, and the share that must stay free of supply metal
+M6_OFFSET = 16
+M6_PITCH = 64
+M6_KEEP = 48
+M6_FREE = 0.5
+
 SIDES = [
     ("west", re.compile(r"^sounding_")),
     ("east", re.compile(r"^weight_")),
@@ -45,6 +51,8 @@ class Def:
         self.nets = {}
         self.special_layers = set()
         self.signal_layers = set()
+        self.vias = {}
+        self.m6 = []
         section = None
         statement = ""
         with open(path) as text:
@@ -52,11 +60,11 @@ class Def:
                 words = line.split()
                 if not words:
                     continue
-                if words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                if words[0] == "END" and len(words) > 1 and words[1] in ("VIAS", "COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                     section = None
                     continue
                 if section is None:
-                    if words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                    if words[0] in ("VIAS", "COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                         section = words[0]
                     elif words[0] == "UNITS":
                         self.units = int(words[3])
@@ -74,7 +82,9 @@ class Def:
     def _statement(self, section, statement):
         if not statement.startswith("-"):
             return
-        if section == "COMPONENTS":
+        if section == "VIAS":
+            self._via(statement)
+        elif section == "COMPONENTS":
             words = statement.split()
             place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", statement)
             self.components[words[1]] = {
@@ -106,6 +116,45 @@ class Def:
             for layer, width, shape in re.findall(r"(?:ROUTED|NEW)\s+(M\d+)\s+(\d+)\s+\+\s+SHAPE\s+(\w+)", statement):
                 if int(width) > 0 and shape != "DRCFILL":
                     self.special_layers.add(layer)
+            self._m6_shapes(statement)
+
+    def _via(self, statement):
+        """Metal outlines of a via, from its rectangles or its via rule."""
+        name = statement.split()[1]
+        shapes = {}
+        for layer, x0, y0, x1, y1 in re.findall(r"RECT\s+(\w+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
+            shapes[layer] = (int(x0), int(y0), int(x1), int(y1))
+        layers = re.search(r"LAYERS\s+(\w+)\s+\w+\s+(\w+)", statement)
+        cut = re.search(r"CUTSIZE\s+(\d+)\s+(\d+)", statement)
+        if layers and cut:
+            spacing = [int(v) for v in re.search(r"CUTSPACING\s+(\d+)\s+(\d+)", statement).groups()]
+            enclosure = [int(v) for v in re.search(r"ENCLOSURE\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", statement).groups()]
+            rowcol = re.search(r"ROWCOL\s+(\d+)\s+(\d+)", statement)
+            rows, columns = (int(rowcol.group(1)), int(rowcol.group(2))) if rowcol else (1, 1)
+            width = columns * int(cut.group(1)) + (columns - 1) * spacing[0]
+            height = rows * int(cut.group(2)) + (rows - 1) * spacing[1]
+            for layer, (ex, ey) in ((layers.group(1), enclosure[0:2]), (layers.group(2), enclosure[2:4])):
+                shapes[layer] = (-width // 2 - ex, -height // 2 - ey, width // 2 + ex, height // 2 + ey)
+        self.vias[name] = shapes
+
+    def _m6_shapes(self, statement):
+        """Supply metal on M6: wires of the stacks, and the M6 part of each via."""
+        for part in re.split(r"\b(?:ROUTED|NEW)\s+", statement)[1:]:
+            words = part.split()
+            points = [(a, b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", part)]
+            via = re.search(r"\)\s+(\w+)\s*(?:;|$)", part)
+            if via and via.group(1) in self.vias and points:
+                box = self.vias[via.group(1)].get("M6")
+                if box:
+                    x, y = int(points[-1][0]), int(points[-1][1])
+                    self.m6.append((x + box[0], y + box[1], x + box[2], y + box[3]))
+            elif words[0] == "M6" and len(points) >= 2 and int(words[1]) > 0:
+                half = int(words[1]) // 2
+                (x0, y0), (x1, y1) = points[0], points[1]
+                x0, y0 = int(x0), int(y0)
+                x1 = x0 if x1 == "*" else int(x1)
+                y1 = y0 if y1 == "*" else int(y1)
+                self.m6.append((min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))
 
 
 def read_sizes(lef_dir):
@@ -304,6 +353,27 @@ def check(args):
         fail(f"supply wires on {', '.join(sorted(bad))}")
     else:
         passed(f"supply wires on {', '.join(sorted(strap_layers | layout.special_layers))}")
+
+    # M6 over the inner bank columns, for the outer columns' wires
+    banks = sorted((c["x"], n) for n, c in macros.items() if c["master"] == SRAMS[0])
+    columns = sorted({x for x, _ in banks})
+    if len(columns) == 4:
+        free = total = 0
+        for x, name in banks:
+            if x not in columns[1:3]:
+                continue
+            box = tuple(round(v * units) for v in box_of(macros[name], sizes[SRAMS[0]], units))
+            near = [r for r in layout.m6 if r[0] < box[2] and r[2] > box[0] and r[1] < box[3] and r[3] > box[1]]
+            first = M6_OFFSET + -(-(box[1] - M6_OFFSET) // M6_PITCH) * M6_PITCH
+            for y in range(first, box[3], M6_PITCH):
+                total += 1
+                if not any(r[1] < y + M6_KEEP and r[3] > y - M6_KEEP for r in near):
+                    free += 1
+        share = free / total if total else 1.0
+        if share >= M6_FREE:
+            passed(f"{100 * share:.0f}% of M6 tracks over the inner bank columns free of supply metal")
+        else:
+            fail(f"only {100 * share:.0f}% of M6 tracks over the inner bank columns free of supply metal")
 
     # Scan chains, once stitched
     chains = trace_chains(layout)
