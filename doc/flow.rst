@@ -3,10 +3,8 @@ Corvo-BFW layout flow
 
 Corvo-BFW is hardened flat in ASAP7 at a 1.0 GHz core clock. The layout
 holds the synthesized logic and ten SRAMs: eight ``fakeram_256x128``
-covariance banks and two ``fakeram_256x64`` buffers. This guide tells you
-how the outline is derived, where the SRAMs, pins and supply straps go,
-which constraints each mode carries, and how to run each stage. The tools
-that run each step are listed in ``tools/README.rst``.
+covariance banks and two ``fakeram_256x64`` buffers. The tools that run
+each step are listed in ``tools/README.rst``.
 
 Outline
 -------
@@ -32,7 +30,7 @@ made square and the utilization drops below 48%. The die adds 2.16 um on
 every side for the pins.
 
 ``flow/outline.py`` makes this derivation from the netlist, writes
-``DIE_AREA`` and ``CORE_AREA`` into ``build/flow/outline.mk`` for the
+``DIE_AREA`` and ``CORE_AREA`` into ``build/flow/outline_base.mk`` for the
 layout settings and the figures into ``outline.json``. For run r01 it
 gave:
 
@@ -57,7 +55,7 @@ limit, so the height grew to 231.12 um.
 Floorplan
 ---------
 
-The core is cut into five vertical bands. The west and east logic bands
+The core is cut into vertical bands. The west and east logic bands
 each take 38/240 of the core width, and the bank columns lie directly
 inside them. Positions are given for r01, whose core starts at 2.16 um.
 
@@ -133,8 +131,9 @@ only.
 The via stacks from the rails and from the SRAMs' M4 pins up to M9 are
 held to two cuts across (``-max_columns 2``), so that they block few
 tracks on M3 to M7. Over the inner bank columns 78% of the M6 tracks stay
-free of supply metal (run r03), room for the outer columns' wires. Every connect uses a cut pitch of 0.114 um,
-which keeps V6 and V8 cuts as far apart as the rule deck wants.
+free of supply metal (run r03), room for the outer columns' wires. Every
+connect uses a cut pitch of 0.114 um, which keeps V6 and V8 cuts as far
+apart as the rule deck wants.
 
 Clocks
 ------
@@ -147,9 +146,11 @@ The SRAM clock pins are taken off ``clk`` before the tree is built, since
 the tree builder would give the SRAMs a tree of their own, far ahead of
 their registers. Afterwards each SRAM is hung on the register tree about
 40 ps ahead of its bank-side registers (the flops within two cells of its
-read data), which buys hold margin into the SRAM (50 ps at every corner)
-and costs the read path little. The advance is read at the FF corner,
-where that hold is tightest. Each SRAM gets a clock buffer of its own,
+read data). The advance buys hold margin into the SRAM (50 ps at every
+corner) and gives the read path 40 ps more, while the address and write
+paths into the SRAM lose 40 ps of setup, which they have to spare (190 ps
+in r04). The advance is read at the FF corner, where the hold is
+tightest. Each SRAM gets a clock buffer of its own,
 4 um outside its pin edge, so that its 25 fF clock pin stays off the
 tree. The hook tries each tree net above the registers' commonest leaf,
 through buffers only, with a BUFx2, BUFx4 and BUFx6f, and keeps the pair
@@ -221,8 +222,8 @@ Target              Does
 Results, reports and logs go to ``build/flow/results``, ``reports`` and
 ``logs`` under ``asap7/corvo_bfw/base``. Each stage saves its database and
 a DEF of it. A stage starts again only when the content of its inputs has
-changed: ``build/flow/stamps`` holds the hashes of each stage's inputs, and
-a stamp's date moves only when its hashes do. Rerunning the floorplan
+changed: ``build/flow/stamps/base`` holds the hashes of each stage's
+inputs, and a stamp's date moves only when its hashes do. Rerunning the floorplan
 with unchanged scripts and netlist therefore leaves placement alone.
 
 While others edit the RTL, run ``make flow-snapshot`` first and then the
