@@ -29,7 +29,7 @@ cells:
 Module                           registers cells
 ================================ ========= ===========
 vector store (``u_store``)       5,504     31,140
-normalizer with its 8 dot units  6,400     50,400
+normalizer with its 8 dot units  5,696     50,400
 IDFT                             2,936     18,834
 MAC lanes (4)                    2,936     24,700
 bank array                       2,136     6,502
