@@ -26,7 +26,13 @@ module corvo_idft (
   output logic        idft_idle
 );
 
-  localparam int BINS = 12;
+  localparam int SLOTS = 3;
+  localparam int WORDS_PER_PASS = 2 * SLOTS;
+
+  localparam logic [1:0] ZERO = 2'd0;
+  localparam logic [1:0] ONE = 2'd1;
+  localparam logic [1:0] TWO = 2'd2;
+  localparam logic [1:0] ROOT3 = 2'd3;
 
   // Gate the clock while there is nothing to transform
   logic running;
@@ -46,14 +52,15 @@ module corvo_idft (
   logic       read_half;
   logic       estimate_half;
   logic [2:0] group_tags;
-  logic [3:0] pairs_copied;
-  logic [3:0] hold_count;
+  logic [4:0] passes_held;
+  logic [2:0] hold_count;
+  logic       sum_valid;
   logic       out_valid;
   logic       start;
   logic       finish;
 
   assign start = ~running & sample_full[read_half] & ~estimate_busy[estimate_half];
-  assign finish = running & (pairs_copied == 4'd8) & (hold_count == 4'd0) & ~out_valid;
+  assign finish = running & (passes_held == 5'd16) & (hold_count == 3'd0) & ~sum_valid & ~out_valid;
 
   assign estimate_claim_valid = start;
   assign estimate_claim_half = estimate_half;
@@ -84,29 +91,33 @@ module corvo_idft (
     end
   end
 
-  // Read the group pair by pair
+  // Read every pair twice, once for each half of the bins
   logic [2:0] read_pair;
+  logic       read_pass;
   logic [3:0] read_position;
   logic       reads_done;
 
-  // Hold back the last word of a pair until the previous pair has left the hold registers
-  assign sample_read_request = running & ~reads_done & ((read_position != 4'd11) | (hold_count == 4'd0));
+  // Hold back the last word of a pass until the previous pass has left the hold registers
+  assign sample_read_request = running & ~reads_done & ((read_position != 4'd11) | (hold_count == 3'd0));
   assign sample_read_address = {read_half, read_position, read_pair};
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       read_pair <= 3'd0;
+      read_pass <= 1'b0;
       read_position <= 4'd0;
       reads_done <= 1'b0;
     end else if (start) begin
       read_pair <= 3'd0;
+      read_pass <= 1'b0;
       read_position <= 4'd0;
       reads_done <= 1'b0;
     end else if (sample_read_grant) begin
       if (read_position == 4'd11) begin
         read_position <= 4'd0;
-        read_pair <= read_pair + 3'd1;
-        reads_done <= read_pair == 3'd7;
+        read_pass <= ~read_pass;
+        read_pair <= read_pair + {2'd0, read_pass};
+        reads_done <= read_pass & (read_pair == 3'd7);
       end else begin
         read_position <= read_position + 4'd1;
       end
@@ -116,8 +127,12 @@ module corvo_idft (
   // Capture the word in the cycle after its read
   logic        fetch_valid;
   logic [3:0]  fetch_position;
+  logic        fetch_pass;
+  logic [2:0]  fetch_pair;
   logic        word_valid;
   logic [3:0]  word_position;
+  logic        word_pass;
+  logic [2:0]  word_pair;
   logic [63:0] word;
 
   always_ff @(posedge gated_clk) begin
@@ -132,166 +147,237 @@ module corvo_idft (
 
   always_ff @(posedge gated_clk) begin
     fetch_position <= read_position;
+    fetch_pass <= read_pass;
+    fetch_pair <= read_pair;
     word_position <= fetch_position;
+    word_pass <= fetch_pass;
+    word_pair <= fetch_pair;
     if (fetch_valid) begin
       word <= sample_read_data;
     end
   end
 
-  // Multiply by the root-three constant
-  logic               product_valid;
-  logic [3:0]         product_position;
-  logic [63:0]        product_word;
-  logic signed [30:0] root3_product [4];
-  logic               scaled_valid;
-  logic [3:0]         scaled_position;
-  logic [63:0]        scaled_word;
-  logic signed [16:0] root3_value [4];
+  // Multiply by the root-three constant in two parts
+  // 28378 is 111 * 256 - 38, so the product is the difference of two short products.
+  logic               partial_valid;
+  logic [3:0]         partial_position;
+  logic               partial_pass;
+  logic [2:0]         partial_pair;
+  logic [63:0]        partial_word;
+  logic signed [22:0] upper_product [4];
+  logic signed [21:0] lower_product [4];
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      product_valid <= 1'b0;
-      scaled_valid <= 1'b0;
+      partial_valid <= 1'b0;
     end else begin
-      product_valid <= word_valid;
-      scaled_valid <= product_valid;
+      partial_valid <= word_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    product_position <= word_position;
-    product_word <= word;
-    scaled_position <= product_position;
-    scaled_word <= product_word;
+    partial_position <= word_position;
+    partial_pass <= word_pass;
+    partial_pair <= word_pair;
+    partial_word <= word;
     for (int component = 0; component < 4; component++) begin
-      root3_product[component] <= times_root3(word[16*component +: 16]);
-      root3_value[component] <= round_root3(root3_product[component]);
+      upper_product[component] <= 23'(signed'(word[16*component +: 16])) * 23'sd111;
+      lower_product[component] <= 22'(signed'(word[16*component +: 16])) * 22'sd38;
     end
   end
 
-  // Combine the two products of every twiddle
-  // The cosine and sine terms of one twiddle always share a pair of operands, so six sums per
-  // antenna cover all twelve twiddles up to sign and each bin then needs a single add.
-  logic               combined_valid;
-  logic [3:0]         combined_position;
-  logic signed [17:0] term [2][6];
+  // Round the product and decode the twiddles of the pass
+  // The decoded twiddles are kept once for each antenna to halve their load.
+  logic               operand_last;
+  logic               operand_pass;
+  logic [2:0]         operand_pair;
+  logic [63:0]        operand_word;
+  logic signed [16:0] root3_high [4];
+  logic               root3_up [4];
+  logic               operand_first [SLOTS][2];
+  logic [1:0]         cosine_magnitude [SLOTS][2];
+  logic               cosine_negative [SLOTS][2];
+  logic [1:0]         sine_magnitude [SLOTS][2];
+  logic               sine_negative [SLOTS][2];
+  logic               swap_sine [2];
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      combined_valid <= 1'b0;
+      operand_last <= 1'b0;
     end else begin
-      combined_valid <= scaled_valid;
+      operand_last <= partial_valid & (partial_position == 4'd11);
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    combined_position <= scaled_position;
+    operand_pass <= partial_pass;
+    operand_pair <= partial_pair;
+    operand_word <= partial_word;
+    for (int component = 0; component < 4; component++) begin
+      {root3_high[component], root3_up[component]} <= round_root3(upper_product[component], lower_product[component]);
+    end
     for (int antenna = 0; antenna < 2; antenna++) begin
-      term[antenna][0] <= twice(scaled_word[32*antenna +: 16]);
-      term[antenna][1] <= widen(root3_value[2*antenna]) + extend(scaled_word[32*antenna+16 +: 16]);
-      term[antenna][2] <= extend(scaled_word[32*antenna +: 16]) + widen(root3_value[2*antenna+1]);
-      term[antenna][3] <= twice(scaled_word[32*antenna+16 +: 16]);
-      term[antenna][4] <= widen(root3_value[2*antenna+1]) - extend(scaled_word[32*antenna +: 16]);
-      term[antenna][5] <= extend(scaled_word[32*antenna+16 +: 16]) - widen(root3_value[2*antenna]);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        operand_first[slot][antenna] <= partial_valid & (partial_position == 4'd0);
+        cosine_magnitude[slot][antenna] <= partial_valid ? cosine_term(slot_twiddle(partial_pass, slot, partial_position)) : ZERO;
+        cosine_negative[slot][antenna] <= cosine_sign(slot_twiddle(partial_pass, slot, partial_position));
+        sine_magnitude[slot][antenna] <= partial_valid ? sine_term(slot_twiddle(partial_pass, slot, partial_position)) : ZERO;
+        sine_negative[slot][antenna] <= sine_sign(slot_twiddle(partial_pass, slot, partial_position));
+      end
+      swap_sine[antenna] <= ~partial_pass;
     end
   end
 
-  // Decode the twiddle of every bin
-  logic [2:0] real_select [BINS];
-  logic       real_negative [BINS];
-  logic [2:0] imag_select [BINS];
-  logic       imag_negative [BINS];
+  // Accumulate three pairs of bins for both antennas
+  // A slot holds the cosine sums P of x and R of y and the sine sums Q of y and S of x for bins u
+  // and 12 - u, which are P + Q, R - S and P - Q, R + S. The first pass takes u = 1 and 2, the
+  // second u = 3, 4 and 5. The first slot of the first pass holds bins 6 and 0 instead. Its Q and
+  // S take x and y, and Q is negated, so the same sums apply.
+  logic signed [20:0] sum_p [SLOTS][2];
+  logic signed [20:0] sum_q [SLOTS][2];
+  logic signed [20:0] sum_r [SLOTS][2];
+  logic signed [20:0] sum_s [SLOTS][2];
 
-  always_ff @(posedge gated_clk) begin
-    for (int bin = 0; bin < BINS; bin++) begin
-      real_select[bin] <= real_term(twiddle_index(bin, scaled_position));
-      real_negative[bin] <= real_sign(twiddle_index(bin, scaled_position));
-      imag_select[bin] <= imag_term(twiddle_index(bin, scaled_position));
-      imag_negative[bin] <= imag_sign(twiddle_index(bin, scaled_position));
-    end
-  end
-
-  // Accumulate every bin of both antennas
-  logic               accumulate_first;
-  logic               accumulate_last;
-  logic               accumulation_complete;
-  logic signed [21:0] sum_real [BINS][2];
-  logic signed [21:0] sum_imag [BINS][2];
-
-  assign accumulate_first = combined_position == 4'd0;
-  assign accumulate_last = combined_valid & (combined_position == 4'd11);
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      accumulation_complete <= 1'b0;
-    end else begin
-      accumulation_complete <= accumulate_last;
-    end
-  end
-
-  for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
-      logic signed [21:0] real_term_value;
-      logic signed [21:0] imag_term_value;
-      logic signed [21:0] base_real;
-      logic signed [21:0] base_imag;
+      logic signed [15:0] x;
+      logic signed [15:0] y;
+      logic signed [16:0] root3_x;
+      logic signed [16:0] root3_y;
+      logic               up_x;
+      logic               up_y;
+      logic [1:0]         cosine_code;
+      logic [1:0]         sine_code;
+      logic signed [15:0] sine_of_q;
+      logic signed [15:0] sine_of_s;
+      logic               q_negative;
+      logic               s_negative;
+      logic               first;
 
-      assign real_term_value = 22'(pick_term(term[antenna], real_select[bin]));
-      assign imag_term_value = 22'(pick_term(term[antenna], imag_select[bin]));
-      assign base_real = accumulate_first ? 22'sd0 : sum_real[bin][antenna];
-      assign base_imag = accumulate_first ? 22'sd0 : sum_imag[bin][antenna];
+      assign first = operand_first[slot][antenna];
+      assign x = operand_word[32*antenna +: 16];
+      assign y = operand_word[32*antenna+16 +: 16];
+      assign root3_x = root3_high[2*antenna];
+      assign root3_y = root3_high[2*antenna+1];
+      assign up_x = root3_up[2*antenna];
+      assign up_y = root3_up[2*antenna+1];
+
+      // Keep the first slot to the doubled sample, which is all that bins 0, 3, 6 and 9 use
+      if (slot == 0) begin : g_even
+        assign cosine_code = {cosine_magnitude[slot][antenna][1], 1'b0};
+        assign sine_code = {sine_magnitude[slot][antenna][1], 1'b0};
+        assign sine_of_q = swap_sine[antenna] ? x : y;
+        assign sine_of_s = swap_sine[antenna] ? y : x;
+        assign q_negative = sine_negative[slot][antenna] | swap_sine[antenna];
+        assign s_negative = sine_negative[slot][antenna] & ~swap_sine[antenna];
+      end else begin : g_odd
+        assign cosine_code = cosine_magnitude[slot][antenna];
+        assign sine_code = sine_magnitude[slot][antenna];
+        assign sine_of_q = y;
+        assign sine_of_s = x;
+        assign q_negative = sine_negative[slot][antenna];
+        assign s_negative = sine_negative[slot][antenna];
+      end
 
       always_ff @(posedge gated_clk) begin
-        if (combined_valid) begin
-          sum_real[bin][antenna] <= real_negative[bin] ? base_real - real_term_value : base_real + real_term_value;
-          sum_imag[bin][antenna] <= imag_negative[bin] ? base_imag - imag_term_value : base_imag + imag_term_value;
-        end
+        sum_p[slot][antenna] <= add_term(first ? 21'sd0 : sum_p[slot][antenna], cosine_code, cosine_negative[slot][antenna], x, root3_x, up_x);
+        sum_r[slot][antenna] <= add_term(first ? 21'sd0 : sum_r[slot][antenna], cosine_code, cosine_negative[slot][antenna], y, root3_y, up_y);
+        sum_q[slot][antenna] <= add_term(first ? 21'sd0 : sum_q[slot][antenna], sine_code, q_negative, sine_of_q, root3_y, up_y);
+        sum_s[slot][antenna] <= add_term(first ? 21'sd0 : sum_s[slot][antenna], sine_code, s_negative, sine_of_s, root3_x, up_x);
       end
     end
   end
 
-  // Hold a finished pair while the next one accumulates
-  logic [87:0] hold [BINS];
-  logic [3:0]  hold_bin;
-  logic [2:0]  hold_pair;
-  logic        out_taken;
-  logic        out_load;
-
-  assign out_taken = out_valid & estimate_write_grant;
-  assign out_load = (hold_count != 4'd0) & (~out_valid | out_taken);
+  // Hold a finished pass while the next one accumulates
+  logic               pass_complete;
+  logic               complete_pass;
+  logic [2:0]         complete_pair;
+  logic signed [20:0] hold_p [SLOTS][2];
+  logic signed [20:0] hold_q [SLOTS][2];
+  logic signed [20:0] hold_r [SLOTS][2];
+  logic signed [20:0] hold_s [SLOTS][2];
+  logic               hold_pass;
+  logic [2:0]         hold_pair;
+  logic               sum_load;
+  logic               out_load;
+  logic               out_taken;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      hold_count <= 4'd0;
-      pairs_copied <= 4'd0;
-      hold_bin <= 4'd0;
-      hold_pair <= 3'd0;
-    end else if (start) begin
-      pairs_copied <= 4'd0;
-    end else if (accumulation_complete) begin
-      hold_count <= 4'd12;
-      hold_bin <= 4'd0;
-      hold_pair <= pairs_copied[2:0];
-      pairs_copied <= pairs_copied + 4'd1;
-    end else if (out_load) begin
-      hold_count <= hold_count - 4'd1;
-      hold_bin <= hold_bin + 4'd1;
+      pass_complete <= 1'b0;
+    end else begin
+      pass_complete <= operand_last;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (accumulation_complete) begin
-      for (int bin = 0; bin < BINS; bin++) begin
-        hold[bin] <= {sum_imag[bin][1], sum_real[bin][1], sum_imag[bin][0], sum_real[bin][0]};
-      end
-    end else if (out_load) begin
-      for (int bin = 0; bin < BINS - 1; bin++) begin
-        hold[bin] <= hold[bin+1];
+    complete_pass <= operand_pass;
+    complete_pair <= operand_pair;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      hold_count <= 3'd0;
+      passes_held <= 5'd0;
+    end else if (start) begin
+      passes_held <= 5'd0;
+    end else if (pass_complete) begin
+      hold_count <= 3'(WORDS_PER_PASS);
+      passes_held <= passes_held + 5'd1;
+    end else if (sum_load) begin
+      hold_count <= hold_count - 3'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (pass_complete) begin
+      hold_p <= sum_p;
+      hold_q <= sum_q;
+      hold_r <= sum_r;
+      hold_s <= sum_s;
+      hold_pass <= complete_pass;
+      hold_pair <= complete_pair;
+    end else if (sum_load && hold_count[0]) begin
+      for (int slot = 0; slot < SLOTS - 1; slot++) begin
+        hold_p[slot] <= hold_p[slot+1];
+        hold_q[slot] <= hold_q[slot+1];
+        hold_r[slot] <= hold_r[slot+1];
+        hold_s[slot] <= hold_s[slot+1];
       end
     end
   end
 
-  // Round the head of the hold registers into an estimate word
+  // Form the bin sums of the first slot, u on an even count and 12 - u on an odd one
+  logic               difference;
+  logic signed [21:0] bin_sum [4];
+  logic [7:0]         sum_address;
+
+  assign difference = hold_count[0];
+  assign out_taken = out_valid & estimate_write_grant;
+  assign out_load = sum_valid & (~out_valid | out_taken);
+  assign sum_load = (hold_count != 3'd0) & (~sum_valid | out_load);
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      sum_valid <= 1'b0;
+    end else if (sum_load) begin
+      sum_valid <= 1'b1;
+    end else if (out_load) begin
+      sum_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (sum_load) begin
+      sum_address <= {estimate_half, drain_bin(hold_pass, hold_count), hold_pair};
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        bin_sum[2*antenna] <= difference ? 22'(hold_p[0][antenna]) - 22'(hold_q[0][antenna]) : 22'(hold_p[0][antenna]) + 22'(hold_q[0][antenna]);
+        bin_sum[2*antenna+1] <= difference ? 22'(hold_r[0][antenna]) + 22'(hold_s[0][antenna]) : 22'(hold_r[0][antenna]) - 22'(hold_s[0][antenna]);
+      end
+    end
+  end
+
+  // Round the bin sums into an estimate word
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       out_valid <= 1'b0;
@@ -304,84 +390,94 @@ module corvo_idft (
 
   always_ff @(posedge gated_clk) begin
     if (out_load) begin
-      estimate_write_address <= {estimate_half, hold_bin, hold_pair};
+      estimate_write_address <= sum_address;
       for (int component = 0; component < 4; component++) begin
-        estimate_write_data[16*component +: 16] <= round_estimate(hold[0][22*component +: 22]);
+        estimate_write_data[16*component +: 16] <= round_estimate(bin_sum[component]);
       end
     end
   end
 
   assign estimate_write_request = out_valid;
 
-  // Check that a finished pair never overwrites the hold registers
+  // Check that a finished pass never overwrites the hold registers
   always_ff @(posedge gated_clk) begin
-    if (!reset && accumulation_complete) begin
-      assert (hold_count == 4'd0);
+    if (!reset && pass_complete) begin
+      assert (hold_count == 3'd0);
     end
   end
 
-  function automatic logic signed [30:0] times_root3(input logic signed [15:0] value);
-    logic signed [30:0] wide_value;
-    wide_value = {{15{value[15]}}, value};
-    times_root3 = wide_value * 31'sd28378;
-  endfunction
-
-  function automatic logic signed [16:0] round_root3(input logic signed [30:0] product);
-    logic up;
+  // Round x * 28378 / 2^14 half to even, as the high part and a carry
+  function automatic logic [17:0] round_root3(input logic signed [22:0] upper, input logic signed [21:0] lower);
+    logic signed [30:0] product;
+    logic               up;
+    product = {upper, 8'd0} - 31'(lower);
     up = product[13] & ((|product[12:0]) | product[14]);
-    round_root3 = product[30:14] + {16'd0, up};
+    round_root3 = {product[30:14], up};
   endfunction
 
-  function automatic logic [3:0] twiddle_index(input int bin, input logic [3:0] position);
-    twiddle_index = 4'((bin * int'(position)) % 12);
+  // Twiddle index u * r mod 12 of a slot
+  // The first slot of the first pass takes index 0 on even positions and 3 on odd ones, which
+  // gives the doubled sample to its cosine sums and its sine sums in turn.
+  function automatic logic [3:0] slot_twiddle(input logic pass, input int slot, input logic [3:0] position);
+    int bin;
+    bin = pass ? slot + 3 : slot;
+    if (!pass && slot == 0) begin
+      slot_twiddle = position[0] ? 4'd3 : 4'd0;
+    end else begin
+      slot_twiddle = 4'((bin * int'(position)) % 12);
+    end
   endfunction
 
-  // Real part: 2x, R3(x)+y, x+R3(y), 2y, R3(y)-x, y-R3(x), negated from index 6 on
-  function automatic logic [2:0] real_term(input logic [3:0] index);
-    real_term = (index >= 4'd6) ? 3'(index - 4'd6) : index[2:0];
-  endfunction
-
-  function automatic logic real_sign(input logic [3:0] index);
-    real_sign = index >= 4'd6;
-  endfunction
-
-  // Imaginary part: 2y, R3(y)-x, y-R3(x), -2x, -(R3(x)+y), -(x+R3(y)), negated from index 6 on
-  function automatic logic [2:0] imag_term(input logic [3:0] index);
-    case (real_term(index))
-      3'd0: imag_term = 3'd3;
-      3'd1: imag_term = 3'd4;
-      3'd2: imag_term = 3'd5;
-      3'd3: imag_term = 3'd0;
-      3'd4: imag_term = 3'd1;
-      default: imag_term = 3'd2;
+  // Twice the cosine and sine of index t as 2, root 3, 1 or 0 times the sample
+  function automatic logic [1:0] cosine_term(input logic [3:0] index);
+    case (index)
+      4'd0, 4'd6: cosine_term = TWO;
+      4'd1, 4'd5, 4'd7, 4'd11: cosine_term = ROOT3;
+      4'd2, 4'd4, 4'd8, 4'd10: cosine_term = ONE;
+      default: cosine_term = ZERO;
     endcase
   endfunction
 
-  function automatic logic imag_sign(input logic [3:0] index);
-    imag_sign = (index >= 4'd6) ^ (real_term(index) >= 3'd3);
+  function automatic logic cosine_sign(input logic [3:0] index);
+    cosine_sign = (index >= 4'd4) & (index <= 4'd8);
   endfunction
 
-  function automatic logic signed [17:0] widen(input logic signed [16:0] value);
-    widen = {value[16], value};
-  endfunction
-
-  function automatic logic signed [17:0] pick_term(input logic signed [17:0] terms [6], input logic [2:0] select);
-    case (select)
-      3'd0: pick_term = terms[0];
-      3'd1: pick_term = terms[1];
-      3'd2: pick_term = terms[2];
-      3'd3: pick_term = terms[3];
-      3'd4: pick_term = terms[4];
-      default: pick_term = terms[5];
+  function automatic logic [1:0] sine_term(input logic [3:0] index);
+    case (index)
+      4'd3, 4'd9: sine_term = TWO;
+      4'd2, 4'd4, 4'd8, 4'd10: sine_term = ROOT3;
+      4'd1, 4'd5, 4'd7, 4'd11: sine_term = ONE;
+      default: sine_term = ZERO;
     endcase
   endfunction
 
-  function automatic logic signed [17:0] extend(input logic [15:0] value);
-    extend = {{2{value[15]}}, value};
+  function automatic logic sine_sign(input logic [3:0] index);
+    sine_sign = index >= 4'd7;
   endfunction
 
-  function automatic logic signed [17:0] twice(input logic signed [15:0] value);
-    twice = {value[15], value, 1'b0};
+  // Add or subtract one term, with the rounding carry of a root-three product as the carry in
+  function automatic logic signed [20:0] add_term(input logic signed [20:0] base, input logic [1:0] magnitude, input logic negative, input logic signed [15:0] value, input logic signed [16:0] root3_value, input logic root3_carry);
+    logic signed [20:0] term;
+    logic               carry;
+    case (magnitude)
+      ONE: term = 21'(value);
+      TWO: term = 21'(value) <<< 1;
+      ROOT3: term = 21'(root3_value);
+      default: term = 21'sd0;
+    endcase
+    carry = negative ^ ((magnitude == ROOT3) & root3_carry);
+    add_term = base + (negative ? ~term : term) + 21'(carry);
+  endfunction
+
+  // Bin of a drained word: the first slot gives bins 6 and 0 in the first pass
+  function automatic logic [3:0] drain_bin(input logic pass, input logic [2:0] count);
+    logic [1:0] slot;
+    slot = 2'((3'(WORDS_PER_PASS) - count) >> 1);
+    if (!pass && slot == 2'd0) begin
+      drain_bin = count[0] ? 4'd0 : 4'd6;
+    end else begin
+      drain_bin = count[0] ? 4'd12 - (4'(slot) + {3'd0, pass} * 4'd3) : 4'(slot) + {3'd0, pass} * 4'd3;
+    end
   endfunction
 
   function automatic logic [15:0] round_estimate(input logic [21:0] sum);
