@@ -10,8 +10,8 @@ module corvo_descrambler (
   input  logic [2:0]         in_tags,
   input  logic [7:0]         in_address,
   input  logic [63:0]        in_data,
-  input  logic signed [15:0] coefficient_real,
-  input  logic signed [15:0] coefficient_imag,
+  input  logic [1:0][15:0]   coefficient_real,
+  input  logic [1:0][15:0]   coefficient_imag,
   output logic               out_write,
   output logic               out_seal,
   output logic               out_discard,
@@ -65,42 +65,45 @@ module corvo_descrambler (
   for (genvar sample = 0; sample < 2; sample++) begin : g_sample
     logic signed [15:0] sample_real;
     logic signed [15:0] sample_imag;
+    logic signed [15:0] factor_real;
+    logic signed [15:0] factor_imag;
 
     assign sample_real = in_data[32*sample +: 16];
     assign sample_imag = in_data[32*sample+16 +: 16];
+    assign factor_real = coefficient_real[sample];
+    assign factor_imag = coefficient_imag[sample];
 
-    // Form byte partial products of the four real products
-    logic signed [23:0] real_real_low;
-    logic signed [23:0] real_real_high;
-    logic signed [23:0] imag_imag_low;
-    logic signed [23:0] imag_imag_high;
-    logic signed [23:0] real_imag_low;
-    logic signed [23:0] real_imag_high;
-    logic signed [23:0] imag_real_low;
-    logic signed [23:0] imag_real_high;
+    // Form the quarter products of the four real products
+    // Each 16 x 16 product splits into four 8 x 8 products, which fit one cycle, and the next
+    // stage adds them.
+    logic [3:0][15:0] real_real_quarter;
+    logic [3:0][15:0] imag_imag_quarter;
+    logic [3:0][15:0] real_imag_quarter;
+    logic [3:0][15:0] imag_real_quarter;
 
     always_ff @(posedge clk) begin
-      real_real_low <= times_low_byte(sample_real, coefficient_real[7:0]);
-      real_real_high <= times_high_byte(sample_real, coefficient_real[15:8]);
-      imag_imag_low <= times_low_byte(sample_imag, coefficient_imag[7:0]);
-      imag_imag_high <= times_high_byte(sample_imag, coefficient_imag[15:8]);
-      real_imag_low <= times_low_byte(sample_real, coefficient_imag[7:0]);
-      real_imag_high <= times_high_byte(sample_real, coefficient_imag[15:8]);
-      imag_real_low <= times_low_byte(sample_imag, coefficient_real[7:0]);
-      imag_real_high <= times_high_byte(sample_imag, coefficient_real[15:8]);
+      real_real_quarter <= quarter_products(sample_real, factor_real);
+      imag_imag_quarter <= quarter_products(sample_imag, factor_imag);
+      real_imag_quarter <= quarter_products(sample_real, factor_imag);
+      imag_real_quarter <= quarter_products(sample_imag, factor_real);
     end
 
-    // Join the halves
-    logic signed [31:0] real_real;
-    logic signed [31:0] imag_imag;
-    logic signed [31:0] real_imag;
-    logic signed [31:0] imag_real;
+    // Add the quarters of equal weight
+    // The real part takes the products of the imaginary parts negated.
+    logic signed [17:0] real_low;
+    logic signed [17:0] real_middle;
+    logic signed [16:0] real_high;
+    logic signed [17:0] imag_low;
+    logic signed [17:0] imag_middle;
+    logic signed [16:0] imag_high;
 
     always_ff @(posedge clk) begin
-      real_real <= join_halves(real_real_low, real_real_high);
-      imag_imag <= join_halves(imag_imag_low, imag_imag_high);
-      real_imag <= join_halves(real_imag_low, real_imag_high);
-      imag_real <= join_halves(imag_real_low, imag_real_high);
+      real_low <= 18'(low_part(real_real_quarter)) - 18'(low_part(imag_imag_quarter));
+      real_middle <= 18'(middle_part(real_real_quarter)) - 18'(middle_part(imag_imag_quarter));
+      real_high <= 17'(high_part(real_real_quarter)) - 17'(high_part(imag_imag_quarter));
+      imag_low <= 18'(low_part(real_imag_quarter)) + 18'(low_part(imag_real_quarter));
+      imag_middle <= 18'(middle_part(real_imag_quarter)) + 18'(middle_part(imag_real_quarter));
+      imag_high <= 17'(high_part(real_imag_quarter)) + 17'(high_part(imag_real_quarter));
     end
 
     // Combine into the complex product
@@ -108,8 +111,8 @@ module corvo_descrambler (
     logic signed [32:0] product_imag;
 
     always_ff @(posedge clk) begin
-      product_real <= 33'(real_real) - 33'(imag_imag);
-      product_imag <= 33'(real_imag) + 33'(imag_real);
+      product_real <= (33'(real_high) <<< 16) + (33'(real_middle) <<< 8) + 33'(real_low);
+      product_imag <= (33'(imag_high) <<< 16) + (33'(imag_middle) <<< 8) + 33'(imag_low);
     end
 
     // Round and saturate
@@ -119,28 +122,40 @@ module corvo_descrambler (
     end
   end
 
-  function automatic logic signed [23:0] times_low_byte(input logic signed [15:0] value, input logic [7:0] part);
-    logic signed [23:0] wide_value;
-    logic signed [23:0] wide_part;
-    wide_value = {{8{value[15]}}, value};
-    wide_part = {16'd0, part};
-    times_low_byte = wide_value * wide_part;
+  // Low by low, low by high, high by low and high by high, the low bytes unsigned
+  function automatic logic [3:0][15:0] quarter_products(input logic signed [15:0] value, input logic signed [15:0] factor);
+    logic signed [8:0]  value_low;
+    logic signed [8:0]  factor_low;
+    logic signed [7:0]  value_high;
+    logic signed [7:0]  factor_high;
+    logic [15:0]        low_low;
+    logic signed [16:0] low_high;
+    logic signed [16:0] high_low;
+    logic signed [15:0] high_high;
+    value_low = {1'b0, value[7:0]};
+    factor_low = {1'b0, factor[7:0]};
+    value_high = value[15:8];
+    factor_high = factor[15:8];
+    low_low = value[7:0] * factor[7:0];
+    low_high = value_low * factor_high;
+    high_low = value_high * factor_low;
+    high_high = value_high * factor_high;
+    quarter_products[0] = low_low;
+    quarter_products[1] = low_high[15:0];
+    quarter_products[2] = high_low[15:0];
+    quarter_products[3] = high_high;
   endfunction
 
-  function automatic logic signed [23:0] times_high_byte(input logic signed [15:0] value, input logic [7:0] part);
-    logic signed [23:0] wide_value;
-    logic signed [23:0] wide_part;
-    wide_value = {{8{value[15]}}, value};
-    wide_part = {{16{part[7]}}, part};
-    times_high_byte = wide_value * wide_part;
+  function automatic logic signed [16:0] low_part(input logic [3:0][15:0] quarters);
+    low_part = {1'b0, quarters[0]};
   endfunction
 
-  function automatic logic signed [31:0] join_halves(input logic signed [23:0] low, input logic signed [23:0] high);
-    logic signed [31:0] wide_low;
-    logic signed [31:0] wide_high;
-    wide_low = {{8{low[23]}}, low};
-    wide_high = {high, 8'd0};
-    join_halves = wide_low + wide_high;
+  function automatic logic signed [16:0] middle_part(input logic [3:0][15:0] quarters);
+    middle_part = 17'(signed'(quarters[1])) + 17'(signed'(quarters[2]));
+  endfunction
+
+  function automatic logic signed [15:0] high_part(input logic [3:0][15:0] quarters);
+    high_part = quarters[3];
   endfunction
 
   function automatic logic [15:0] round_saturate(input logic signed [32:0] value);

@@ -43,8 +43,8 @@ module corvo_front_end (
   logic [63:0] item_data;
 
   // Coefficient
-  logic signed [15:0] coefficient_real;
-  logic signed [15:0] coefficient_imag;
+  logic [1:0][15:0] coefficient_real;
+  logic [1:0][15:0] coefficient_imag;
 
   // Descrambler to sample buffer
   logic        sample_write;
