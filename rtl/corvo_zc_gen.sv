@@ -501,40 +501,59 @@ module corvo_zc_gen (
   end
 
   // Look up the magnitudes and the window tap
+  // The tap is kept twice to halve the load on each copy.
   logic [14:0] cosine_magnitude;
   logic [14:0] sine_magnitude;
-  logic [14:0] tap;
+  logic [14:0] cosine_tap;
+  logic [14:0] sine_tap;
   logic        cosine_negative_late;
   logic        sine_negative_late;
 
   always_ff @(posedge clk) begin
     cosine_magnitude <= quarter_sine(cosine_index);
     sine_magnitude <= quarter_sine(sine_index);
-    tap <= window_tap(position);
+    cosine_tap <= window_tap(position);
+    sine_tap <= window_tap(position);
     cosine_negative_late <= cosine_negative;
     sine_negative_late <= sine_negative;
   end
 
-  // Apply the window in two byte halves
-  logic [22:0] cosine_low;
-  logic [21:0] cosine_high;
-  logic [22:0] sine_low;
-  logic [21:0] sine_high;
+  // Apply the window in quarter products
+  // The byte halves of the magnitude and the tap give four products that fit one cycle, and the
+  // next stage adds them.
+  logic [59:0] cosine_quarters;
+  logic [59:0] sine_quarters;
   logic [29:0] cosine_product;
   logic [29:0] sine_product;
   logic [1:0]  negative_product;
   logic [1:0]  negative_window;
 
   always_ff @(posedge clk) begin
-    cosine_low <= cosine_magnitude * tap[7:0];
-    cosine_high <= cosine_magnitude * tap[14:8];
-    sine_low <= sine_magnitude * tap[7:0];
-    sine_high <= sine_magnitude * tap[14:8];
+    cosine_quarters <= window_quarters(cosine_magnitude, cosine_tap);
+    sine_quarters <= window_quarters(sine_magnitude, sine_tap);
     negative_window <= {sine_negative_late, cosine_negative_late};
-    cosine_product <= {7'd0, cosine_low} + {cosine_high, 8'd0};
-    sine_product <= {7'd0, sine_low} + {sine_high, 8'd0};
+    cosine_product <= join_quarters(cosine_quarters);
+    sine_product <= join_quarters(sine_quarters);
     negative_product <= negative_window;
   end
+
+  // Pack high by high, high by low, low by high and low by low
+  function automatic logic [59:0] window_quarters(input logic [14:0] magnitude, input logic [14:0] factor);
+    logic [13:0] high_high;
+    logic [14:0] high_low;
+    logic [14:0] low_high;
+    logic [15:0] low_low;
+    high_high = magnitude[14:8] * factor[14:8];
+    high_low = magnitude[14:8] * factor[7:0];
+    low_high = magnitude[7:0] * factor[14:8];
+    low_low = magnitude[7:0] * factor[7:0];
+    window_quarters = {high_high, high_low, low_high, low_low};
+  endfunction
+
+  // The outer products join without a carry
+  function automatic logic [29:0] join_quarters(input logic [59:0] quarters);
+    join_quarters = {quarters[59:46], quarters[15:0]} + {7'd0, quarters[45:31], 8'd0} + {7'd0, quarters[30:16], 8'd0};
+  endfunction
 
   // Round, restore the sign and present the coefficient
   logic [15:0] cosine_rounded;
