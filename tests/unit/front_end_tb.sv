@@ -90,6 +90,7 @@ module front_end_tb;
   int ready_percent = 60;
   int update_cycles = 0;
   int seed = 1;
+  int transform_limit = 0;
 
   task automatic check(input bit condition, input string what);
     if (condition) begin
@@ -276,6 +277,7 @@ module front_end_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("pending=%d", pending_beats));
     void'($value$plusargs("reset_at=%d", reset_at));
+    void'($value$plusargs("transform_limit=%d", transform_limit));
     void'($urandom(seed));
     load_expect(expect_path);
     beats = 0;
@@ -362,6 +364,9 @@ module front_end_tb;
     check(status_dropped_slots == 4'(expect_dropped), $sformatf("dropped slots %0d, expected %0d", status_dropped_slots, expect_dropped));
     check(front_idle && between_slots, "front end not idle at the end");
     $display("transform: %0d groups, longest %0d cycles, clock on for %0d of %0d cycles; stream held for %0d cycles", idft_groups, idft_longest, gated_cycles, cycle, stall_cycles);
+    if (transform_limit > 0) begin
+      check(idft_longest <= transform_limit, $sformatf("a group took %0d cycles to transform, more than %0d", idft_longest, transform_limit));
+    end
     $display("front end: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "front end test failed");
