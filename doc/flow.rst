@@ -228,8 +228,9 @@ with unchanged scripts and netlist therefore leaves placement alone.
 
 While others edit the RTL, run ``make flow-snapshot`` first and then the
 stages with ``FLOW_SOURCE=build/flow/source``, so that the run keeps one
-version of the sources. The snapshot prints the commit and a hash of the
-sources for the run record.
+version of the sources. The snapshot copies the working tree, or with
+``FLOW_COMMIT=REV`` that commit's RTL, and prints the commit and a hash
+of the sources for the run record.
 
 A trial goes into a variant of its own: ``FLOW_VARIANT=NAME`` gives it
 separate results, stamps and stages, and ``FLOW_ORFS_ARGS`` passes it

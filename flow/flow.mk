@@ -129,13 +129,14 @@ layout-image: $(FLOW_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/3_place.def FLOW_IMAGE=$(FLOW_REPORTS)/3_place.png \
 	  openroad -exit -no_splash flow/image.tcl > $(FLOW_LOGS)/3_place_image.log 2>&1
 
-# Freeze the working tree's RTL for a run that others' edits cannot move
+# Freeze the RTL of the working tree, or of FLOW_COMMIT, for a run that others' edits cannot move
 flow-snapshot:
 	rm -rf $(FLOW_WORK)/source
 	mkdir -p $(FLOW_WORK)/source
-	cp --parents design.json $(FLOW_RTL) $(FLOW_WORK)/source
-	cd $(FLOW_WORK)/source && sha256sum design.json $(FLOW_RTL) > manifest.sha
-	@echo "flow: sources frozen in $(FLOW_WORK)/source, HEAD $$(git rev-parse --short HEAD), RTL $$(sha256sum $(FLOW_WORK)/source/manifest.sha | cut -c1-8)"
+	$(if $(FLOW_COMMIT),git archive $(FLOW_COMMIT) design.json rtl | tar -x -C $(FLOW_WORK)/source,\
+	  cp --parents design.json $(FLOW_RTL) $(FLOW_WORK)/source)
+	cd $(FLOW_WORK)/source && sha256sum design.json rtl/* > manifest.sha
+	@echo "flow: sources frozen in $(FLOW_WORK)/source from $(or $(FLOW_COMMIT),the working tree at) $$(git rev-parse --short $(or $(FLOW_COMMIT),HEAD)), RTL $$(sha256sum $(FLOW_WORK)/source/manifest.sha | cut -c1-8)"
 
 flow-clean:
 	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_WORK)/objects/asap7/corvo_bfw/$(FLOW_VARIANT) \
