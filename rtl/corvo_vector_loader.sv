@@ -155,8 +155,13 @@ module corvo_vector_loader (
 
   always_ff @(posedge clk) begin
     capture_pair <= read_pair;
-    if (capture_valid) begin
-      upd_vector[64*capture_pair +: 64] <= read_data;
+
+    // Give each pair its own enable. A part-select target with a variable
+    // base reads back wrongly once Yosys has flattened the design.
+    for (int pair = 0; pair < 8; pair++) begin
+      if (capture_valid && capture_pair == 3'(pair)) begin
+        upd_vector[64*pair +: 64] <= read_data;
+      end
     end
   end
 
