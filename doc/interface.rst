@@ -160,6 +160,13 @@ status bits  Content
 Resets
 ------
 
+Each side's end of the two handshakes is held in reset while either domain
+is in reset, and until the other side has seen that reset, so a reset of
+one domain alone, however short, completes no transfer. A ring packet whose
+words start in the first ``ring_clk`` cycle after ``ring_rst_n`` rises can be
+lost while the node leaves reset, so a ring master waits three ``ring_clk``
+cycles before it sends.
+
 ================ ============================================================
 Reset            Effect
 ================ ============================================================
@@ -167,7 +174,8 @@ rst_n alone      The core's data path restarts empty. ``sounding_tready``,
                  ``weight_tvalid`` go low. The ring keeps its registers and
                  sends the committed set again once the core is out of
                  reset; the core then raises ``sounding_tready`` and drops
-                 beats until a slot start.
+                 beats until a slot start. The status register then shows
+                 the core's new status word, which restarts from zero.
 ring_rst_n alone Shadow and committed registers clear, ``ring_out_valid``
                  goes low. The core keeps its configuration and data path.
                  No transfer is started or completed by either side while

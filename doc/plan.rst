@@ -239,3 +239,66 @@ both clocks at 10 ns). Clock gates, each an ASAP7 ``ICG`` cell behind
 both of its buffers are empty and it is idle, the lanes when idle, and the
 normalizer outside the eigen phase. Every SRAM chip enable is forced low while
 ``scan_en`` is high.
+
+Verification
+------------
+
+The model writes the test cases into ``tests/cases`` with
+``model/make_cases.py``. Each line of a case file is
+``KIND DATA EXTRA`` in hexadecimal:
+
+==== ============================ ========================================
+Kind Data                         Extra
+==== ============================ ========================================
+0    configuration: users at bit  none
+     15, root at 7, comb at 5,
+     n_sym - 1 at 3,
+     n_prb / 8 - 1 at 0
+1    sounding beat                ``{tuser[1:0], tlast}``
+2    expected weight beat         ``{tuser[5:0], tlast}``
+3    end of case
+==== ============================ ========================================
+
+A configuration record is written through the ring and committed, and the
+expected weights of a slot follow that slot's beats. The generator also
+reports how far each dominant eigenvector lies from the floating-point one
+(``model/float_reference.py``), as ``|<v, u>| / (|v| |u|)``.
+
+The testbench ``corvo_bfw_tb`` runs the cases from the project root and
+checks every weight beat, bit for bit and in order. It also follows the AXI
+rules on the weight stream, predicts every word on ``ring_out`` from a model
+of the node, and checks that ``sounding_tready``, ``weight_tvalid`` and
+``ring_out_valid`` are low during their domain's reset. You choose a run with
+``+test=NAME`` and, for random stimulus, ``+seed=N``. The last line is
+``BENCH PASS`` or ``BENCH FAIL``.
+
+============= ==============================================================
+Run           Stimulus and checks
+============= ==============================================================
+smoke         8 PRBs, one symbol, users 0 and 2
+workload      two slots of 64 PRBs, four symbols and 12 users, back to back,
+              ``weight_tready`` high; prints ``FIGURE deadline_cycles`` and
+              fails above 6,000 + 61,440 / L
+small         three slots of 8 PRBs and two symbols, one user
+backpressure  one idle ``sounding_tvalid`` cycle in 16, random gaps and
+              bursts, random ``weight_tready`` with long stalls
+sweep         32 to 56 PRBs, large roots, full-scale samples and an empty
+              user mask; checks order, tlast and each vector's norm only
+shifts        one user on every cyclic shift, inputs built from the
+              cyclic-shift formula
+extremes      zero channel, full scale over 32 updates, equal diagonals
+malformed     early and late tlast, missing and early last-symbol marks,
+              too many symbols; the dropped-slot count must be 5
+config        a second configuration written and committed while the first
+              slot streams
+core_reset    core reset while beats stream, while weights leave and during
+              a configuration transfer, with a beat offered in the first
+              cycle after release
+ring_reset    ring reset while a slot streams and after a commit, with a
+              write in the first cycle after release
+registers     reset values, masks, other nodes' packets, served packets and
+              two commits in flight
+============= ==============================================================
+
+The RTL also asserts one access per bank and cycle, the fixed read latency,
+and that the lanes never wait for the normalizer in the eigen phase.
