@@ -15,7 +15,7 @@ set_io_pin_constraint -region left:* -pin_names {sounding_tdata[*] sounding_tval
 # Weight stream on the east edge
 set_io_pin_constraint -region right:* -pin_names {weight_tdata[*] weight_tvalid weight_tready weight_tlast weight_tuser[*]}
 
-# North edge: ring, clocks and resets in the middle, test ports east of them
+# North edge: core clock and reset in the middle, ring ports west of them, test ports east
 set middle [expr {$die_width / 2.0}]
 set_io_pin_constraint -region top:[span [expr {$middle - 4.0}] [expr {$middle + 4.0}]] -pin_names {clk rst_n}
 set_io_pin_constraint -region top:[span [expr {0.25 * $die_width}] [expr {$middle - 6.0}]] \
