@@ -4,7 +4,8 @@ Corvo-BFW layout flow
 Corvo-BFW is hardened flat in ASAP7 at a 1.0 GHz core clock. The layout
 holds the synthesized logic and ten SRAMs: eight ``fakeram_256x128``
 covariance banks and two ``fakeram_256x64`` buffers. The tools that run
-each step are listed in ``tools/README.rst``.
+each step, and their versions, are listed in "Corvo-BFW tools" in the
+tools folder.
 
 Outline
 -------

@@ -26,12 +26,10 @@ RVT cells                 132,278    124,899
 SLVT cells                14,167     15,204
 ========================= ========== ==========
 
-The repair log reads::
-
-    [INFO RSZ-0094] Found 80 endpoints with setup violations.
-    [INFO RSZ-0046] Found 26 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 26 hold buffers.
-    [INFO RSZ-0051] Resized 97095 instances: 31368 up, 0 up match, 20515 down, 45212 VT
+The repair found 80 endpoints that missed setup and 26 that missed hold,
+inserted 26 hold buffers, and resized 97,095 instances (31,368 up, 20,515
+down and 45,212 to another threshold). The tool's own lines are kept with
+the other log excerpts in the tools folder.
 
 The repair resized more than half of the cells, mostly by threshold, and
 recovered area where paths had slack, so the area fell. It also put 26

@@ -12,13 +12,14 @@ cells of ``rd_out``) and their mean clock arrival at FF, hangs the SRAM on
 a tree net, reads the SDC again with ``clock_tree_built`` set and repairs
 setup and hold with a 5 ps hold margin.
 
-The tree itself::
+The tree itself:
 
-    [INFO CTS-0098] Clock net "clk"
-    [INFO CTS-0099]  Sinks 25746
-    [INFO CTS-0901]  Latency 313.6 - 335.0 ps, skew 21.4 ps, largest slew at a register 39.7 ps, wire 35672 um
-    [INFO CTS-0098] Clock net "ring_clk"
-    [INFO CTS-0901]  Latency 111.7 - 112.9 ps, skew 1.2 ps, largest slew at a register 27.9 ps, wire 218 um
+============ ====== ================== ======= ================== ==========
+Clock        Sinks  Latency at SS      Skew    Slew at registers  Wire
+============ ====== ================== ======= ================== ==========
+``clk``      25,746 313.6 to 335.0 ps  21.4 ps 39.7 ps at most    35,672 um
+``ring_clk`` 114    111.7 to 112.9 ps  1.2 ps  27.9 ps at most    218 um
+============ ====== ================== ======= ================== ==========
 
 First attempt
 -------------

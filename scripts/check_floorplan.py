@@ -18,7 +18,7 @@ SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
 CHAINS = 17
 
-# M6 over the inner bank columns: tracks, and the share that must stay free of supply metal
+# M6 over the inner bank columns, in DEF units of 1 nm: tracks, keep distance, and the share that must stay free
 M6_OFFSET = 16
 M6_PITCH = 64
 M6_KEEP = 48
