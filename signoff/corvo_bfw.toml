@@ -27,3 +27,16 @@ model = ["tb/models/fakeram_256x64.v"]
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Clock and reset pins in the functional mode
+[[timing.port]]
+name = "*clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
