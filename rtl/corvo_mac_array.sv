@@ -291,20 +291,37 @@ module corvo_mac_array
   );
 
   // instantiate lanes
-  logic [511:0]                     vector_v;
-  logic [LANES-1:0]                 sum_enable;
+  logic [511:0]                     vector_b;
+  logic                             keep_old;
   logic [LANES-1:0]                 sum_first;
   logic [LANES-1:0][75:0]           lane_result;
   logic [LANES-1:0][63:0]           lane_entry_result;
 
-  assign vector_v = v_vector[tag_stage[3].slot];
+  // The second operand is h in an update and v of the pass's slot otherwise.
+  // One select here saves a second selection in every lane.
+  assign vector_b = tag_stage[3].kind == KIND_ACCUMULATE ? vector_h : v_vector[tag_stage[3].slot];
+  assign keep_old = tag_stage[3].kind == KIND_ACCUMULATE && !tag_stage[3].first_update;
+
+  // Give every lane its own copy of the exponent, which steers two
+  // rounding shifters there.
+  logic [LANES-1:0][4:0]            lane_exponent;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_exponent[lane] <= tag_stage[2].exponent;
+    end
+  end
+
+  // Register the start of each partial sum, because it fans out to a whole
+  // adder input. An update never adds to the sum.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      sum_first[lane] <= tag_stage[6].kind == KIND_ACCUMULATE || op_stage[6][lane].first;
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      sum_enable[lane] = tag_stage[7].valid && op_stage[7][lane].valid
-                         && (tag_stage[7].kind == KIND_ACCUMULATE || tag_stage[7].kind == KIND_PASS);
-      sum_first[lane] = tag_stage[7].kind == KIND_ACCUMULATE ? tag_stage[7].first_update
-                                                             : op_stage[7][lane].first;
       lane_entry_result[lane] = {lane_result[lane][69:38], lane_result[lane][31:0]};
     end
   end
@@ -314,13 +331,13 @@ module corvo_mac_array
       .clk          (lane_clock),
       .entry        (lane_entry[lane]),
       .vector_h     (vector_h),
-      .vector_v     (vector_v),
+      .vector_b     (vector_b),
       .row          (op_stage[3][lane].row),
       .col          (op_stage[3][lane].col),
       .conj         (op_stage[3][lane].conj),
       .accumulate   (tag_stage[3].kind == KIND_ACCUMULATE),
-      .exponent     (tag_stage[3].exponent),
-      .sum_enable   (sum_enable[lane]),
+      .keep_old     (keep_old),
+      .exponent     (lane_exponent[lane]),
       .sum_first    (sum_first[lane]),
       .operand_real (operand_real[lane]),
       .operand_imag (operand_imag[lane]),
@@ -407,8 +424,10 @@ module corvo_mac_array
   end
 
   // Every lane operand must come from the word its own op read two cycles
-  // earlier, and two lanes may share a bank only on the same word. The user
-  // of an update is checked against its matrix number.
+  // earlier, and two lanes may share a bank only on the same word. An entry
+  // read in the eigen phase must fit in 16 bits once shifted by its matrix
+  // exponent, because the lanes saturate only the round-up. The user of an
+  // update is checked against its matrix number.
   always @(posedge clk) begin
     if (!reset) begin
       if (upd_valid && upd_ready && !upd_slot_end) begin
@@ -420,6 +439,12 @@ module corvo_mac_array
           assert (bank_data_fresh[op_stage[2][lane].bank]);
           assert (bank_data_address[op_stage[2][lane].bank]
                   == tag_stage[2].base + 8'(op_stage[2][lane].offset));
+        end
+        if (tag_stage[3].valid && tag_stage[3].kind != KIND_ACCUMULATE && op_stage[3][lane].valid) begin
+          for (int half = 0; half < 2; half++) begin
+            assert (($signed(lane_entry[lane][32 * half +: 32]) >>> (tag_stage[3].exponent + 15)) == 0
+                    || ($signed(lane_entry[lane][32 * half +: 32]) >>> (tag_stage[3].exponent + 15)) == -1);
+          end
         end
         for (int other = 0; other < lane; other++) begin
           if (issue_tag.valid && issue_op[lane].valid && issue_op[other].valid

@@ -4,14 +4,14 @@ module corvo_mac_lane (
 
   input  logic [63:0]         entry,
   input  logic [511:0]        vector_h,
-  input  logic [511:0]        vector_v,
+  input  logic [511:0]        vector_b,
   input  logic [3:0]          row,
   input  logic [3:0]          col,
   input  logic                conj,
   input  logic                accumulate,
+  input  logic                keep_old,
   input  logic [4:0]          exponent,
 
-  input  logic                sum_enable,
   input  logic                sum_first,
 
   output logic signed [15:0]  operand_real,
@@ -19,206 +19,313 @@ module corvo_mac_lane (
   output logic [75:0]         result
 );
 
+  // Rows are summed modulo 2^39, enough for old * 64 plus a product.
+  localparam int WIDTH = 39;
+
+  // Each Booth row has its sign bit inverted and owes -2^16 at its weight,
+  // and the old row owes -2^37. These debts form one constant row.
+  localparam logic [WIDTH-1:0] ROW_DEBT = WIDTH'(39'h0_5555_0000);
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = -(ROW_DEBT << 1) - (WIDTH'(1) << 37);
+
+  // Bit i tells that bits i-1 to 0 are all set. The explicit prefix tree
+  // keeps the rounding increment out of a ripple chain.
+  function automatic logic [15:0] low_ones(input logic [15:0] bits);
+    logic [15:0] ones;
+
+    ones = {bits[14:0], 1'b1};
+    for (int span = 1; span < 16; span *= 2) begin
+      ones &= (ones << span) | 16'((1 << span) - 1);
+    end
+    return ones;
+  endfunction
+
   // sat(rne(value, shift), 16), with -32767 as the low bound when the
-  // caller negates the result afterwards. The range is judged on the
-  // shifted value so that only a 16-bit increment follows the shifter.
+  // caller negates the result afterwards. The matrix exponent keeps every
+  // entry within 16 + shift bits, so only the round-up can saturate.
   function automatic logic signed [15:0] round_entry(input logic signed [31:0] value,
                                                      input logic [4:0] shift,
                                                      input logic symmetric);
-    logic [31:0]        below;
-    logic               guard;
-    logic               sticky;
-    logic signed [31:0] shifted;
-    logic               up;
-    logic               above_range;
-    logic               below_range;
+    logic [31:0] below;
+    logic        guard;
+    logic        sticky;
+    logic [15:0] shifted;
+    logic        up;
 
-    below = (32'd1 << shift) - 32'd1;
+    below = shift[4] ? 32'h0000_FFFF : (32'd1 << shift[3:0]) - 32'd1;
     guard = |(value & (below ^ (below >> 1)));
     sticky = |(value & (below >> 1));
-    shifted = value >>> shift;
+    shifted = shift[4] ? value[31:16] : 16'(value >>> shift[3:0]);
     up = guard && (sticky || shifted[0]);
-    above_range = !shifted[31] && shifted[30:15] != '0;
-    below_range = shifted[31] && shifted[30:15] != '1;
-    if (above_range) begin
+    if (shifted == 16'h7FFF && up) begin
       return 16'sd32767;
     end
-    if (below_range) begin
-      return symmetric ? -16'sd32767 : -16'sd32768;
-    end
-    if (shifted[15:0] == 16'h7FFF && up) begin
-      return 16'sd32767;
-    end
-    if (symmetric && shifted[15:0] == 16'h8000 && !up) begin
+    if (symmetric && shifted == 16'h8000 && !up) begin
       return -16'sd32767;
     end
-    return shifted[15:0] + 16'(up);
+    return shifted ^ (low_ones(shifted) & {16{up}});
   endfunction
 
-  // rne(value, 6)
-  function automatic logic signed [33:0] round_product(input logic signed [33:0] value);
-    logic signed [27:0] shifted;
+  // recode a multiplier into radix-4 Booth digits
+  typedef struct packed {
+    logic [7:0] one;
+    logic [7:0] two;
+    logic [7:0] negative;
+  } digits_t;
 
-    shifted = value[33:6];
-    return 34'(shifted) + 34'(value[5] && (value[4:0] != '0 || shifted[0]));
+  function automatic digits_t recode(input logic [15:0] multiplier);
+    logic [16:0] bits;
+    digits_t     digits;
+
+    bits = {multiplier, 1'b0};
+    for (int digit = 0; digit < 8; digit++) begin
+      digits.one[digit] = bits[2 * digit + 1] ^ bits[2 * digit];
+      digits.two[digit] = (bits[2 * digit + 2] && !bits[2 * digit + 1] && !bits[2 * digit])
+                          || (!bits[2 * digit + 2] && bits[2 * digit + 1] && bits[2 * digit]);
+      digits.negative[digit] = bits[2 * digit + 2];
+    end
+    return digits;
   endfunction
 
-  // sat(old + sum, 32)
-  function automatic logic signed [37:0] add_entry(input logic signed [31:0] old,
-                                                  input logic signed [33:0] sum);
-    logic signed [34:0] total;
+  // Rows of the sum of two products, plus old * 64 and the sign constant.
+  // A row is the selected multiple, inverted when its digit is negative or
+  // its product is negated, with the sign bit inverted once more. The +1 of
+  // an inverted row goes into a free bit of the next row of its product.
+  function automatic logic [17:0][WIDTH-1:0] product_rows(input logic [1:0][15:0] multiplicand,
+                                                         input digits_t [1:0] digits,
+                                                         input logic [1:0] negate,
+                                                         input logic [31:0] old);
+    logic [17:0][WIDTH-1:0] rows;
+    logic [1:0]             carry;
+    logic                   negative;
+    logic [16:0]            value;
 
-    total = 35'(old) + 35'(sum);
-    if (total > 35'sh0_7FFF_FFFF) begin
-      return 38'sh0_7FFF_FFFF;
+    rows = '0;
+    carry = '0;
+    for (int digit = 0; digit < 8; digit++) begin
+      for (int product = 0; product < 2; product++) begin
+        negative = digits[product].negative[digit] ^ negate[product];
+        value = ({17{digits[product].one[digit]}} & {multiplicand[product][15], multiplicand[product]})
+                | ({17{digits[product].two[digit]}} & {multiplicand[product], 1'b0});
+        value ^= {17{negative}};
+        rows[2 * digit + product] = WIDTH'({!value[16], value[15:0]}) << (2 * digit);
+        if (digit > 0) begin
+          rows[2 * digit + product][2 * digit - 2] = carry[product];
+        end
+        carry[product] = negative;
+      end
     end
-    if (total < -35'sh0_8000_0000) begin
-      return -38'sh0_8000_0000;
+    rows[16] = {1'b0, !old[31], old[30:0], 6'b000000};
+    rows[17] = SIGN_CONSTANT | (WIDTH'(carry[0] ^ carry[1]) << 14) | (WIDTH'(carry[0] && carry[1]) << 15);
+    return rows;
+  endfunction
+
+  // add three rows into a sum row and a carry row
+  function automatic logic [1:0][WIDTH-1:0] add_three(input logic [WIDTH-1:0] a,
+                                                      input logic [WIDTH-1:0] b,
+                                                      input logic [WIDTH-1:0] c);
+    return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
+  endfunction
+
+  // reduce 18 rows to a sum and a carry row
+  function automatic logic [1:0][WIDTH-1:0] carry_save(input logic [17:0][WIDTH-1:0] rows);
+    logic [11:0][WIDTH-1:0] twelve;
+    logic [7:0][WIDTH-1:0]  eight;
+    logic [5:0][WIDTH-1:0]  six;
+    logic [3:0][WIDTH-1:0]  four;
+    logic [2:0][WIDTH-1:0]  three;
+
+    for (int group = 0; group < 6; group++) begin
+      twelve[2 * group +: 2] = add_three(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
     end
-    return 38'(total);
+    for (int group = 0; group < 4; group++) begin
+      eight[2 * group +: 2] = add_three(twelve[3 * group], twelve[3 * group + 1], twelve[3 * group + 2]);
+    end
+    for (int group = 0; group < 2; group++) begin
+      six[2 * group +: 2] = add_three(eight[3 * group], eight[3 * group + 1], eight[3 * group + 2]);
+    end
+    six[5:4] = eight[7:6];
+    for (int group = 0; group < 2; group++) begin
+      four[2 * group +: 2] = add_three(six[3 * group], six[3 * group + 1], six[3 * group + 2]);
+    end
+    three[1:0] = add_three(four[0], four[1], four[2]);
+    three[2] = four[3];
+    return add_three(three[0], three[1], three[2]);
   endfunction
 
   // register operands at stage 4
   logic signed [15:0] a_real;
   logic signed [15:0] a_imag;
-  logic signed [15:0] b_real;
-  logic signed [15:0] b_imag;
+  logic [15:0]        b_real;
+  logic [15:0]        b_imag;
   logic [63:0]        old_4;
-  logic               subtract_y;
-  logic               negate_z;
-  logic               negate_w;
   logic               accumulate_4;
+  logic               negate_imag_imag;
+  logic               negate_imag_real;
 
   always_ff @(posedge clk) begin
     if (accumulate) begin
       a_real <= vector_h[32 * row +: 16];
       a_imag <= vector_h[32 * row + 16 +: 16];
-      b_real <= vector_h[32 * col +: 16];
-      b_imag <= vector_h[32 * col + 16 +: 16];
     end else begin
       a_real <= round_entry(entry[31:0], exponent, 1'b0);
       a_imag <= round_entry(entry[63:32], exponent, conj);
-      b_real <= vector_v[32 * col +: 16];
-      b_imag <= vector_v[32 * col + 16 +: 16];
     end
-    old_4 <= entry;
+    b_real <= vector_b[32 * col +: 16];
+    b_imag <= vector_b[32 * col + 16 +: 16];
+    old_4 <= keep_old ? entry : '0;
     accumulate_4 <= accumulate;
 
     // choose signs for h[row] conj(h[col]), conj(entry) v or entry v
-    subtract_y <= !accumulate && !conj;
-    negate_z <= accumulate;
-    negate_w <= !accumulate && conj;
+    negate_imag_imag <= !accumulate && !conj;
+    negate_imag_real <= !accumulate && conj;
   end
 
   assign operand_real = a_real;
   assign operand_imag = a_imag;
 
-  // multiply by the signed high and unsigned low byte of b
-  logic signed [7:0]  b_real_high;
-  logic signed [8:0]  b_real_low;
-  logic signed [7:0]  b_imag_high;
-  logic signed [8:0]  b_imag_low;
-  logic signed [23:0] x_high;
-  logic signed [23:0] x_low;
-  logic signed [23:0] y_high;
-  logic signed [23:0] y_low;
-  logic signed [23:0] z_high;
-  logic signed [23:0] z_low;
-  logic signed [23:0] w_high;
-  logic signed [23:0] w_low;
-  logic [63:0]        old_5;
-  logic               subtract_y_5;
-  logic               negate_z_5;
-  logic               negate_w_5;
-  logic               accumulate_5;
+  // form both components in carry-save rows
+  logic [1:0][WIDTH-1:0] save_real;
+  logic [1:0][WIDTH-1:0] save_imag;
+  logic                  old_low_real;
+  logic                  old_low_imag;
+  logic                  accumulate_5;
+  digits_t               real_digits;
+  digits_t               imag_digits;
 
-  assign b_real_high = b_real[15:8];
-  assign b_real_low = {1'b0, b_real[7:0]};
-  assign b_imag_high = b_imag[15:8];
-  assign b_imag_low = {1'b0, b_imag[7:0]};
+  assign real_digits = recode(b_real);
+  assign imag_digits = recode(b_imag);
 
   always_ff @(posedge clk) begin
-    x_high <= a_real * b_real_high;
-    x_low <= a_real * b_real_low;
-    y_high <= a_imag * b_imag_high;
-    y_low <= a_imag * b_imag_low;
-    z_high <= a_real * b_imag_high;
-    z_low <= a_real * b_imag_low;
-    w_high <= a_imag * b_real_high;
-    w_low <= a_imag * b_real_low;
-    old_5 <= old_4;
-    subtract_y_5 <= subtract_y;
-    negate_z_5 <= negate_z;
-    negate_w_5 <= negate_w;
+    save_real <= carry_save(product_rows({a_imag, a_real}, {imag_digits, real_digits},
+                                         {negate_imag_imag, 1'b0}, old_4[31:0]));
+    save_imag <= carry_save(product_rows({a_imag, a_real}, {real_digits, imag_digits},
+                                         {negate_imag_real, accumulate_4}, old_4[63:32]));
+    old_low_real <= old_4[0];
+    old_low_imag <= old_4[32];
     accumulate_5 <= accumulate_4;
   end
 
-  // add partial products, negating by inverted bits plus two
-  logic signed [33:0] x_term_high;
-  logic signed [33:0] x_term_low;
-  logic signed [33:0] y_term_high;
-  logic signed [33:0] y_term_low;
-  logic signed [33:0] z_term_high;
-  logic signed [33:0] z_term_low;
-  logic signed [33:0] w_term_high;
-  logic signed [33:0] w_term_low;
-  logic signed [33:0] product_real;
-  logic signed [33:0] product_imag;
-  logic [63:0]        old_6;
-  logic               accumulate_6;
+  // Sum with a carry in, by a Han-Carlson prefix tree. The synthesis area
+  // recovery turns a plain + into a ripple chain as deep as the clock allows,
+  // while this form keeps its depth.
+  function automatic logic [WIDTH-1:0] prefix_add(input logic [WIDTH-1:0] a,
+                                                  input logic [WIDTH-1:0] b,
+                                                  input logic carry_in);
+    logic [WIDTH-1:0] generate_bits;
+    logic [WIDTH-1:0] propagate_bits;
+    logic [WIDTH-1:0] group_generate;
+    logic [WIDTH-1:0] group_propagate;
+    logic [WIDTH-1:0] next_generate;
+    logic [WIDTH-1:0] next_propagate;
 
-  assign x_term_high = 34'(x_high) <<< 8;
-  assign x_term_low = 34'(x_low);
-  assign y_term_high = (34'(y_high) <<< 8) ^ {34{subtract_y_5}};
-  assign y_term_low = 34'(y_low) ^ {34{subtract_y_5}};
-  assign z_term_high = (34'(z_high) <<< 8) ^ {34{negate_z_5}};
-  assign z_term_low = 34'(z_low) ^ {34{negate_z_5}};
-  assign w_term_high = (34'(w_high) <<< 8) ^ {34{negate_w_5}};
-  assign w_term_low = 34'(w_low) ^ {34{negate_w_5}};
+    propagate_bits = a ^ b;
+    generate_bits = a & b;
+    generate_bits[0] = generate_bits[0] || (propagate_bits[0] && carry_in);
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+
+    // combine odd bits with their even neighbour
+    for (int index = 1; index < WIDTH; index += 2) begin
+      group_generate[index] = generate_bits[index] || (propagate_bits[index] && generate_bits[index - 1]);
+      group_propagate[index] = propagate_bits[index] && propagate_bits[index - 1];
+    end
+
+    // span the odd bits
+    for (int span = 2; span < WIDTH; span *= 2) begin
+      next_generate = group_generate;
+      next_propagate = group_propagate;
+      for (int index = span + 1; index < WIDTH; index += 2) begin
+        next_generate[index] = group_generate[index]
+                               || (group_propagate[index] && group_generate[index - span]);
+        next_propagate[index] = group_propagate[index] && group_propagate[index - span];
+      end
+      group_generate = next_generate;
+      group_propagate = next_propagate;
+    end
+
+    // fill in the even bits
+    for (int index = 2; index < WIDTH; index += 2) begin
+      group_generate[index] = group_generate[index]
+                              || (group_propagate[index] && group_generate[index - 1]);
+    end
+
+    return propagate_bits ^ {group_generate[WIDTH-2:0], carry_in};
+  endfunction
+
+  // Add the rows. An update keeps old + rne(product, 6), whose rounding
+  // needs bit 6 of the product alone, so the old bit there is taken out.
+  // The round-up bit goes along in bit 0.
+  function automatic logic [33:0] resolve(input logic [1:0][WIDTH-1:0] save,
+                                          input logic old_low,
+                                          input logic update);
+    logic [WIDTH-1:0] total;
+    logic             odd;
+
+    total = prefix_add(save[0], save[1], 1'b0);
+    odd = total[6] ^ old_low;
+    if (update) begin
+      return {total[38:6], total[5] && (total[4:0] != '0 || odd)};
+    end
+    return {total[32:0], 1'b0};
+  endfunction
+
+  logic [33:0] high_real;
+  logic [33:0] high_imag;
+  logic        accumulate_6;
 
   always_ff @(posedge clk) begin
-    product_real <= x_term_high + x_term_low + y_term_high + y_term_low
-                    + {32'd0, subtract_y_5, 1'b0};
-    product_imag <= z_term_high + z_term_low + w_term_high + w_term_low
-                    + {32'd0, negate_z_5, 1'b0} + {32'd0, negate_w_5, 1'b0};
-    old_6 <= old_5;
+    high_real <= resolve(save_real, old_low_real, accumulate_5);
+    high_imag <= resolve(save_imag, old_low_imag, accumulate_5);
     accumulate_6 <= accumulate_5;
   end
 
-  // round covariance products, keep pass products exact
-  logic signed [33:0] sum_real;
-  logic signed [33:0] sum_imag;
-  logic [63:0]        old_7;
-  logic               accumulate_7;
+  // Find where an update leaves 32 bits once rounded up, so that the add
+  // stage only selects the bound.
+  function automatic logic [1:0] bounds(input logic [33:0] high, input logic update);
+    logic ones;
+
+    ones = &high[31:1] && high[0];
+    return {update && !high[33] && (high[32] || ones),
+            update && high[33] && !high[32] && !ones};
+  endfunction
+
+  logic [33:0] rounded_real;
+  logic [33:0] rounded_imag;
+  logic [1:0]  limit_real;
+  logic [1:0]  limit_imag;
 
   always_ff @(posedge clk) begin
-    if (accumulate_6) begin
-      sum_real <= round_product(product_real);
-      sum_imag <= round_product(product_imag);
-    end else begin
-      sum_real <= product_real;
-      sum_imag <= product_imag;
-    end
-    old_7 <= old_6;
-    accumulate_7 <= accumulate_6;
+    rounded_real <= high_real;
+    rounded_imag <= high_imag;
+    limit_real <= bounds(high_real, accumulate_6);
+    limit_imag <= bounds(high_imag, accumulate_6);
   end
 
-  // form the new entry or partial sum
-  logic signed [37:0] total_real;
-  logic signed [37:0] total_imag;
+  // start or extend the partial sum, or write the saturated entry
+  function automatic logic signed [36:0] extend(input logic signed [36:0] total,
+                                               input logic first,
+                                               input logic [33:0] rounded,
+                                               input logic [1:0] limit);
+    logic [WIDTH-1:0] sum;
+
+    sum = prefix_add(first ? '0 : WIDTH'(total), WIDTH'(signed'(rounded[33:1])), rounded[0]);
+    if (limit[1]) begin
+      return 37'sh0_7FFF_FFFF;
+    end
+    if (limit[0]) begin
+      return -37'sh0_8000_0000;
+    end
+    return sum[36:0];
+  endfunction
+
+  logic signed [36:0] total_real;
+  logic signed [36:0] total_imag;
 
   always_ff @(posedge clk) begin
-    if (sum_enable) begin
-      if (accumulate_7) begin
-        total_real <= sum_first ? 38'(sum_real) : add_entry(old_7[31:0], sum_real);
-        total_imag <= sum_first ? 38'(sum_imag) : add_entry(old_7[63:32], sum_imag);
-      end else begin
-        total_real <= sum_first ? 38'(sum_real) : total_real + 38'(sum_real);
-        total_imag <= sum_first ? 38'(sum_imag) : total_imag + 38'(sum_imag);
-      end
-    end
+    total_real <= extend(total_real, sum_first, rounded_real, limit_real);
+    total_imag <= extend(total_imag, sum_first, rounded_imag, limit_imag);
   end
 
-  assign result = {total_imag, total_real};
+  assign result = {38'(total_imag), 38'(total_real)};
 
 endmodule
