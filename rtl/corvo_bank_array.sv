@@ -20,12 +20,11 @@ module corvo_bank_array
   logic [BANKS-1:0]          port_read;
   logic [BANKS-1:0]          port_write;
   logic [BANKS-1:0][7:0]     port_address;
-  logic [BANKS-1:0][127:0]   port_data;
   logic [BANKS-1:0]          access_read;
   logic [BANKS-1:0][7:0]     access_address;
   logic [BANKS-1:0][127:0]   read_data;
 
-  // share port registers between reads and write-backs
+  // share the address register between reads and write-backs
   always_ff @(posedge clk) begin
     if (reset) begin
       port_read <= '0;
@@ -38,16 +37,12 @@ module corvo_bank_array
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (write_request[bank]) begin
-        port_address[bank] <= write_address[bank];
-        port_data[bank] <= write_data[bank];
-      end else if (read_request[bank]) begin
-        port_address[bank] <= read_address[bank];
-      end
+      port_address[bank] <= write_request[bank] ? write_address[bank] : read_address[bank];
     end
   end
 
-  // instantiate banks
+  // The write data comes from the lanes' write-back register, which is
+  // loaded in the same cycle as the address register.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     corvo_sram_256x128 u_sram (
       .clk          (clk),
@@ -55,13 +50,13 @@ module corvo_bank_array
       .read_enable  (port_read[bank]),
       .write_enable (port_write[bank]),
       .address      (port_address[bank]),
-      .write_data   (port_data[bank]),
+      .write_data   (write_data[bank]),
       .read_data    (read_data[bank])
     );
   end
 
-  // Read data is only defined in the cycle after a read, so the output
-  // register holds its word until the next read of the bank.
+  // Read data is only defined in the cycle after a read. The output register
+  // loads every cycle, and the fresh flags tell which words were read.
   always_ff @(posedge clk) begin
     if (reset) begin
       access_read <= '0;
@@ -74,12 +69,8 @@ module corvo_bank_array
 
   always_ff @(posedge clk) begin
     access_address <= port_address;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (access_read[bank]) begin
-        bank_data[bank] <= read_data[bank];
-        bank_data_address[bank] <= access_address[bank];
-      end
-    end
+    bank_data <= read_data;
+    bank_data_address <= access_address;
   end
 
   // check one access per bank and cycle

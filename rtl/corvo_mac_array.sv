@@ -225,16 +225,20 @@ module corvo_mac_array
   logic [BANKS-1:0][7:0]            bank_data_address;
   logic [BANKS-1:0]                 bank_data_fresh;
 
+  // Lanes that share a bank read the same word, so their offsets are ORed.
+  logic [BANKS-1:0][3:0]            read_offset;
+
   always_comb begin
     read_request = '0;
-    read_address = '0;
+    read_offset = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (issue_tag.valid && issue_op[lane].valid && issue_op[lane].bank == 3'(bank)) begin
           read_request[bank] = 1'b1;
-          read_address[bank] = issue_tag.base + 8'(issue_op[lane].offset);
+          read_offset[bank] |= issue_op[lane].offset;
         end
       end
+      read_address[bank] = issue_tag.base + 8'(read_offset[bank]);
     end
   end
 
@@ -296,6 +300,7 @@ module corvo_mac_array
   logic [LANES-1:0]                 sum_first;
   logic [LANES-1:0][75:0]           lane_result;
   logic [LANES-1:0][63:0]           lane_entry_result;
+  logic [LANES-1:0][63:0]           write_back_entry;
 
   // The second operand is h in an update and v of the pass's slot otherwise.
   // One select here saves a second selection in every lane.
@@ -323,6 +328,7 @@ module corvo_mac_array
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_entry_result[lane] = {lane_result[lane][69:38], lane_result[lane][31:0]};
+      write_back_entry[lane] = {y_value[lane][69:38], y_value[lane][31:0]};
     end
   end
 
@@ -346,10 +352,7 @@ module corvo_mac_array
   end
 
   // write lane results back
-  logic                             write_valid;
   logic [LANES-1:0]                 write_lane_valid;
-
-  assign write_valid = tag_stage[8].valid && tag_stage[8].kind == KIND_ACCUMULATE;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -360,10 +363,10 @@ module corvo_mac_array
   corvo_shuffle_reverse u_shuffle_reverse (
     .clk           (clk),
     .reset         (reset),
-    .write_valid   (write_valid),
+    .write_valid   (tag_stage[7].valid && tag_stage[7].kind == KIND_ACCUMULATE),
+    .op            (op_stage[7]),
     .base          (tag_stage[8].base),
-    .op            (op_stage[8]),
-    .result        (lane_entry_result),
+    .result        (write_back_entry),
     .write_request (write_request),
     .write_address (write_address),
     .write_data    (write_data)
@@ -371,7 +374,8 @@ module corvo_mac_array
 
   corvo_exponent_tracker u_exponent_tracker (
     .clk            (clk),
-    .write_valid    (write_valid),
+    .reset          (reset),
+    .write_valid    (tag_stage[8].valid && tag_stage[8].kind == KIND_ACCUMULATE),
     .write_matrix   (tag_stage[8].matrix),
     .write_restart  (tag_stage[8].first_update && tag_stage[8].update_start),
     .lane_valid     (write_lane_valid),
