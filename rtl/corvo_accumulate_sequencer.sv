@@ -11,8 +11,7 @@ module corvo_accumulate_sequencer
   input  logic                     head_slot_end,
   input  logic                     head_slot_start,
   input  logic [4:0]               head_matrix,
-  input  logic                     head_buffer,
-  output logic                     head_take,
+  output logic                     token_take,
 
   input  logic                     write_back_pending,
   output logic                     eigen_start,
@@ -37,20 +36,18 @@ module corvo_accumulate_sequencer
   logic [4:0]          matrix;
   logic [7:0]          base;
   logic                first_update;
-  logic                buffer;
   logic [MATRICES-1:0] written;
   logic                parity;
   logic                free;
   logic                matrix_written;
   logic                start_update;
-  logic                take_token;
+  logic                token_seen;
 
   // Updates may only be started from a cycle of even parity. Read and
   // write-back then fall into opposite bank sets for every pair of updates.
   assign free = state == STATE_IDLE || (state == STATE_UPDATE && cycle == LAST_CYCLE);
   assign start_update = free && head_valid && !head_slot_end && !parity;
-  assign take_token = state == STATE_IDLE && head_valid && head_slot_end;
-  assign head_take = start_update || take_token;
+  assign token_take = state == STATE_IDLE && token_seen;
   assign idle = state == STATE_IDLE;
 
   always_comb begin
@@ -71,6 +68,17 @@ module corvo_accumulate_sequencer
     end
   end
 
+  // The loader holds a token until it is taken, so one seen in the last
+  // cycle is still there. Taking it a cycle late keeps upd_ready free of
+  // paths from the loader.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      token_seen <= 1'b0;
+    end else begin
+      token_seen <= head_valid && head_slot_end && !token_take;
+    end
+  end
+
   // step update and slot state
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -82,7 +90,7 @@ module corvo_accumulate_sequencer
       eigen_start <= 1'b0;
       case (state)
         STATE_IDLE: begin
-          if (take_token) begin
+          if (token_take) begin
             state <= STATE_DRAIN;
           end
         end
@@ -126,7 +134,6 @@ module corvo_accumulate_sequencer
       matrix <= head_matrix;
       base <= {head_matrix, 3'b000} + {3'b000, head_matrix};
       first_update <= head_slot_start || !matrix_written;
-      buffer <= head_buffer;
     end
   end
 
@@ -145,8 +152,6 @@ module corvo_accumulate_sequencer
         issue_tag.base <= base;
         issue_tag.first_update <= first_update;
         issue_tag.update_start <= cycle == '0;
-        issue_tag.update_end <= cycle == LAST_CYCLE;
-        issue_tag.buffer <= buffer;
         for (int lane = 0; lane < LANES; lane++) begin
           issue_op[lane] <= accumulate_op(cycle, 3'(lane));
         end
@@ -155,8 +160,13 @@ module corvo_accumulate_sequencer
   end
 
   // Check that every word is read and written back in its lanes' own cycles,
-  // because the array keeps no read data for a later cycle.
+  // because the array keeps no read data for a later cycle. The loader moves
+  // to the next update only once the vector is loaded, three cycles after
+  // the start, so an update must take longer than that.
   always @(posedge clk) begin
+    if (!reset) begin
+      assert (ACCUMULATE_CYCLES > 3);
+    end
     if (!reset && state == STATE_UPDATE) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (accumulate_op(cycle, 3'(lane)) != '0) begin

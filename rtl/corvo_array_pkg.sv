@@ -17,8 +17,6 @@ package corvo_array_pkg;
     logic [7:0] base;
     logic       first_update;
     logic       update_start;
-    logic       update_end;
-    logic       buffer;
     logic       slot;
     logic [4:0] exponent;
     logic [3:0] user;

@@ -54,16 +54,12 @@ module corvo_mac_array
   lane_op_t [LANES-1:0]             op_stage [0:LANE_STAGES];
   logic [LANES-1:0]                 store_write_stage [0:LANE_STAGES];
 
-  // buffer and sequence updates
-  logic                             head_valid;
-  logic                             head_slot_end;
-  logic                             head_slot_start;
-  logic [4:0]                       head_matrix;
-  logic                             head_buffer;
-  logic                             head_take;
-  logic                             operand_empty;
+  // The loader holds each update until its first operation reaches the bank
+  // register, and the operand register takes the vector then. The update
+  // sequencer reads the matrix and slot flags from the loader meanwhile.
+  logic                             token_take;
+  logic                             operand_load;
   logic [511:0]                     vector_h;
-  logic                             release_valid;
   logic                             write_back_pending;
   logic                             eigen_start;
   logic                             eigen_done;
@@ -71,40 +67,30 @@ module corvo_mac_array
   array_tag_t                       accumulate_tag;
   lane_op_t [LANES-1:0]             accumulate_op_issue;
 
-  assign release_valid = tag_stage[3].valid && tag_stage[3].kind == KIND_ACCUMULATE
-                         && tag_stage[3].update_end;
+  assign operand_load = tag_stage[2].valid && tag_stage[2].kind == KIND_ACCUMULATE
+                        && tag_stage[2].update_start;
+  assign upd_ready = operand_load || token_take;
 
   corvo_operand_register u_operand_register (
-    .clk             (clk),
-    .reset           (reset),
-    .upd_valid       (upd_valid),
-    .upd_ready       (upd_ready),
-    .upd_slot_end    (upd_slot_end),
-    .upd_slot_start  (upd_slot_start),
-    .upd_matrix      (upd_matrix),
-    .upd_vector      (upd_vector),
-    .head_valid      (head_valid),
-    .head_slot_end   (head_slot_end),
-    .head_slot_start (head_slot_start),
-    .head_matrix     (head_matrix),
-    .head_buffer     (head_buffer),
-    .head_take       (head_take),
-    .release_valid   (release_valid),
-    .release_buffer  (tag_stage[3].buffer),
-    .read_buffer     (tag_stage[3].buffer),
-    .read_vector     (vector_h),
-    .empty           (operand_empty)
+    .clk          (clk),
+    .reset        (reset),
+    .upd_valid    (upd_valid),
+    .upd_slot_end (upd_slot_end),
+    .upd_matrix   (upd_matrix),
+    .upd_vector   (upd_vector),
+    .load         (operand_load),
+    .load_matrix  (tag_stage[2].matrix),
+    .vector       (vector_h)
   );
 
   corvo_accumulate_sequencer u_accumulate_sequencer (
     .clk                (clk),
     .reset              (reset),
-    .head_valid         (head_valid),
-    .head_slot_end      (head_slot_end),
-    .head_slot_start    (head_slot_start),
-    .head_matrix        (head_matrix),
-    .head_buffer        (head_buffer),
-    .head_take          (head_take),
+    .head_valid         (upd_valid),
+    .head_slot_end      (upd_slot_end),
+    .head_slot_start    (upd_slot_start),
+    .head_matrix        (upd_matrix),
+    .token_take         (token_take),
     .write_back_pending (write_back_pending),
     .eigen_start        (eigen_start),
     .eigen_done         (eigen_done),
@@ -211,7 +197,7 @@ module corvo_mac_array
     if (reset) begin
       array_idle <= 1'b0;
     end else begin
-      array_idle <= operand_empty && accumulate_idle && eigen_idle && pipeline_empty;
+      array_idle <= accumulate_idle && eigen_idle && pipeline_empty;
     end
   end
 

@@ -430,7 +430,7 @@ module mac_array_tb;
     repeat (4) @(posedge clk);
     @(negedge clk);
     reset = 1'b0;
-    check(upd_ready == 1'b1, "ready after reset");
+    check(upd_ready == 1'b0, "no update taken before one is offered");
 
     fork
       run_loader();
