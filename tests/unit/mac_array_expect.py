@@ -114,6 +114,15 @@ def main():
         lines.append("E")
         print(f"phase {phase}: users {users}, {len(lines)} lines so far")
 
+        # expect the stored entries, I in the low half of each word
+        for u in users:
+            for subband in (0, 1):
+                matrix = 2 * u + subband
+                words = " ".join(f"{((imag & 0xFFFFFFFF) << 32) | (real & 0xFFFFFFFF):016x}"
+                                 for real, imag in (cov.entries[matrix][entry]
+                                                    for entry in model.upper_entries()))
+                lines.append(f"C {phase} {matrix} {words}")
+
         # expect the eigen phase
         for u in users:
             for subband in (0, 1):

@@ -3,6 +3,7 @@
 module mac_array_tb;
 
   import corvo_pkg::*;
+  import corvo_schedule_pkg::*;
 
   localparam longint TIMEOUT = 400000;
 
@@ -106,6 +107,8 @@ module mac_array_tb;
   logic [511:0] expected_start [int];
   logic [511:0] expected_v [int];
   logic [75:0]  expected_y [int];
+  logic [63:0]  expected_entry [int];
+  int           entry_keys [int][$];
   int           phases = 0;
 
   function automatic int matrix_key(input int phase, input int matrix);
@@ -159,6 +162,13 @@ module mac_array_tb;
           expected_start[matrix_key(phase, matrix)] = vector;
           if (matrix % 2 == 0) begin
             pairs.push_back('{phase: phase, user: matrix / 2});
+          end
+        end
+        "C": begin
+          code = $fscanf(file, "%d %d", phase, matrix);
+          entry_keys[phase].push_back(matrix_key(phase, matrix));
+          for (int index = 0; index < 136; index++) begin
+            code = $fscanf(file, "%h", expected_entry[matrix_key(phase, matrix) * 136 + index]);
           end
         end
         "V": begin
@@ -230,6 +240,55 @@ module mac_array_tb;
     if (dut.eigen_done) begin
       eigen_done_cycle[eigen_phase - 1] = cycle;
       $display("cycle %0d: eigen phase %0d done", cycle, eigen_phase - 1);
+    end
+  end
+
+  // keep a copy of every bank write
+  logic [127:0] bank_copy [BANKS][256];
+
+  always @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (dut.u_bank_array.port_write[bank]) begin
+        bank_copy[bank][dut.u_bank_array.port_address[bank]] = dut.u_bank_array.write_data[bank];
+      end
+    end
+  end
+
+  // check the stored entries of every matrix when its slot's eigen phase starts
+  always @(posedge clk) begin
+    int         matrix;
+    int         index;
+    int         bad;
+    logic [7:0] location;
+    logic [7:0] address;
+
+    if (dut.eigen_start && entry_keys.exists(eigen_phase)) begin
+      foreach (entry_keys[eigen_phase][key]) begin
+        matrix = entry_keys[eigen_phase][key] % 32;
+        index = 0;
+        bad = 0;
+        for (int row = 0; row < 16; row++) begin
+          for (int col = row; col < 16; col++) begin
+            location = entry_location(4'(row), 4'(col));
+            address = 8'(MATRIX_WORDS * matrix) + 8'(location[4:1]);
+            if (bank_copy[location[7:5]][address][64 * location[0] +: 64]
+                != expected_entry[entry_keys[eigen_phase][key] * 136 + index]) begin
+              bad++;
+            end
+            index++;
+          end
+        end
+        check(bad == 0, $sformatf("entries of phase %0d matrix %0d, %0d wrong", eigen_phase, matrix, bad));
+      end
+    end
+  end
+
+  // count handshakes as the array sees them
+  int handshakes = 0;
+
+  always @(posedge clk) begin
+    if (!reset && upd_valid && upd_ready) begin
+      handshakes++;
     end
   end
 
@@ -444,6 +503,7 @@ module mac_array_tb;
     check(array_idle == 1'b1, "array idle at the end");
     check(conflicts == 0, "no bank conflicts");
     check(passes_checked == 20 * pairs.size(), "every pass checked");
+    check(handshakes == updates.size(), "one handshake per update and token");
 
     $display("updates: %0d, start distance %0d to %0d cycles", update_count, update_distance_min,
              update_distance_max);
