@@ -6,3 +6,7 @@ SIM_FOUR_STATE_TOP = --top
 
 # Two-state compiled simulator, as sign-off runs the bench
 SIM_TWO_STATE = verilator --binary --timing -j 4 -Wno-fatal --assert
+
+# Four-state gate-level simulation from X, without delays, for the scan shift
+SCAN_SIM = poppy sim --threads 4 -nospecify
+SCAN_SIM_TOP = --top
