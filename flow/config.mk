@@ -7,7 +7,7 @@ export FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/1_synth.v
-export SDC_FILE = $(FLOW_ROOT)/constraints/corvo_bfw_func.sdc
+export SDC_FILE = $(FLOW_ROOT)/constraints/corvo_bfw_layout.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 # Libraries: LVT first, slow and fast corners, SRAM views in both
@@ -34,8 +34,9 @@ export REMOVE_ABC_BUFFERS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Placement, then setup repair
+# Placement, scan chains, then setup repair
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 
@@ -45,5 +46,9 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts_before.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts_after.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+FLOW_CTS_MAX_SKEW ?= 20
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -max_skew $(FLOW_CTS_MAX_SKEW)
 export HOLD_SLACK_MARGIN = 5
+
+# Routing and the final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_before.tcl

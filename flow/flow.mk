@@ -4,7 +4,7 @@
 FLOW_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 export FLOW_HOME ?= /opt/orfs/flow
-FLOW_WORK := $(CURDIR)/build/flow
+FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/corvo_bfw/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/corvo_bfw/$(FLOW_VARIANT)
@@ -17,6 +17,7 @@ FLOW_TOP ?= corvo_bfw
 FLOW_SOURCE ?= .
 FLOW_RTL ?= $(addprefix $(FLOW_SOURCE)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_SOURCE)/design.json'))['files']))"))
 FLOW_SDC := constraints/corvo_bfw_func.sdc
+FLOW_LAYOUT_SDC := constraints/corvo_bfw_layout.sdc
 FLOW_NETLIST := $(FLOW_RESULTS)/1_synth.v
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -39,7 +40,8 @@ define flow_def
 	  $(PNR_EXE) -exit flow/write_def.tcl > $(FLOW_LOGS)/$(1)_def.log 2>&1
 endef
 
-.PHONY: synth floorplan place cts flow-ci equiv equiv-place layout-image flow-snapshot flow-clean FORCE
+.PHONY: synth floorplan place cts route final gds layout scan-sim scan-sim-break flow-ci equiv equiv-place \
+  layout-image flow-snapshot flow-clean FORCE
 
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
@@ -56,15 +58,15 @@ $(FLOW_NETLIST): $(FLOW_STAMPS)/synth.sha
 	  stages $(FLOW_STAGES) rtl "$(FLOW_RTL)" > $(FLOW_LOGS)/1_0_netlist.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/1_0_netlist.log; exit 1; }
 	cp $@ $(FLOW_RESULTS)/1_2_yosys.v
-	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	python3 flow/outline.py $@ --make $(FLOW_WORK)/outline_$(FLOW_VARIANT).mk --json $(FLOW_REPORTS)/outline.json
 
 # Floorplan: outline, macros, taps, grid, pins and scan flops
 $(FLOW_STAMPS)/floorplan.sha: $(FLOW_NETLIST) FORCE
-	$(call flow_stamp,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/outline.py \
+	$(call flow_stamp,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_LAYOUT_SDC) flow/config.mk flow/outline.py \
 	  flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
+	cp $(FLOW_LAYOUT_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_ORFS) do-1_synth do-floorplan
 	$(call flow_def,2_floorplan)
 
@@ -72,7 +74,8 @@ $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
 
 # Global placement
 $(FLOW_STAMPS)/place.sha: $(FLOW_RESULTS)/2_floorplan.odb FORCE
-	$(call flow_stamp,placement,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk)
+	$(call flow_stamp,placement,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk \
+	  flow/scan_stitch.tcl)
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/place.sha
 	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -107,6 +110,92 @@ $(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_REPORTS)/4_cts_timing.txt: $(FLOW_RESULTS)/4_cts.odb flow/timing.tcl
 	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=4_cts_timing \
 	  FLOW_TIMING_ODB=4_cts.odb FLOW_TIMING_REPORT=$@ FLOW_TREE_BUILT=1
+
+# Global route with repair, detailed route and filler cells
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_STAMPS)/grt.sha: $(FLOW_RESULTS)/4_cts.odb FORCE
+	$(call flow_stamp,global route,$(FLOW_RESULTS)/4_cts.odb flow/config.mk)
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
+	$(FLOW_ORFS) do-5_1_grt
+
+$(FLOW_STAMPS)/route.sha: $(FLOW_RESULTS)/5_1_grt.odb FORCE
+	$(call flow_stamp,detailed route,$(FLOW_RESULTS)/5_1_grt.odb)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF and netlist, with extraction
+FLOW_FINAL_TIMING := $(foreach mode,func shift,$(foreach corner,WC BC,$(FLOW_REPORTS)/6_final_timing_$(mode)_$(corner).txt))
+
+final: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final_clock.txt $(FLOW_FINAL_TIMING)
+
+$(FLOW_STAMPS)/final.sha: $(FLOW_RESULTS)/5_route.odb FORCE
+	$(call flow_stamp,final,$(FLOW_RESULTS)/5_route.odb flow/final_before.tcl)
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sha
+	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.odb
+
+# Routed timing in each mode and corner, on the extracted parasitics
+$(FLOW_FINAL_TIMING): $(FLOW_REPORTS)/6_final_timing_%.txt: $(FLOW_RESULTS)/6_final.odb flow/timing.tcl
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=6_final_timing_$* \
+	  FLOW_TIMING_ODB=6_final.odb FLOW_TIMING_SPEF=6_final.spef FLOW_TIMING_REPORT=$@ FLOW_TREE_BUILT=1 \
+	  FLOW_TIMING_SDC=$(CURDIR)/constraints/corvo_bfw_$(word 1,$(subst _, ,$*)).sdc FLOW_TIMING_CORNER=$(word 2,$(subst _, ,$*))
+
+# GDS, merged with the cell layouts by the stock KLayout script
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_ORFS) do-gds
+
+# Clock tree figures of the routed layout, held to their limits
+$(FLOW_REPORTS)/6_final_clock.tsv: $(FLOW_RESULTS)/6_final.odb flow/clock_report.tcl
+	rm -f $@
+	for corner in WC BC; do \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=6_final_clock_$$corner \
+	    FLOW_CLOCK_CORNER=$$corner FLOW_CLOCK_ODB=6_final.odb FLOW_CLOCK_SPEF=6_final.spef FLOW_CLOCK_TABLE=$@ || exit 1; \
+	done
+
+$(FLOW_REPORTS)/6_final_clock.txt: $(FLOW_REPORTS)/6_final_clock.tsv scripts/clock_report.py
+	python3 scripts/clock_report.py $< | tee $@.new
+	mv $@.new $@
+
+# Everything from synthesis to GDS, each stage only where its inputs changed
+layout: synth floorplan place cts route final
+
+# Scan shift through every chain of the final netlist
+FLOW_SCAN := $(FLOW_WORK)/scan/$(FLOW_VARIANT)
+SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_FILES = -I $(FLOW_SCAN) $(FLOW_SCAN)/cells.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
+  tests/scan/scan_shift_tb.sv
+
+$(FLOW_SCAN)/cells.v: tests/scan/cell_models.py
+	@mkdir -p $(FLOW_SCAN)
+	python3 tests/scan/cell_models.py $@
+
+$(FLOW_SCAN)/scan_chains.svh: $(FLOW_RESULTS)/scan_chains.txt tests/scan/scan_chains.py
+	@mkdir -p $(FLOW_SCAN)
+	python3 tests/scan/scan_chains.py header $< $@
+
+scan-sim: $(FLOW_SCAN)/cells.v $(FLOW_SCAN)/scan_chains.svh $(SCAN_NETLIST)
+	$(SCAN_SIM) $(SCAN_FILES) $(SCAN_NETLIST) $(SCAN_SIM_TOP) scan_shift_tb > $(FLOW_SCAN)/scan_sim.log 2>&1 \
+	  || { grep "scan_shift\|SCAN\|rror" $(FLOW_SCAN)/scan_sim.log | tail -30; exit 1; }
+	grep "scan_shift: chain\|SCAN" $(FLOW_SCAN)/scan_sim.log
+	grep -q "^SCAN PASS" $(FLOW_SCAN)/scan_sim.log
+
+# The same shift on a copy with two neighbours' scan inputs swapped in chain 3, which must fail there alone
+scan-sim-break: $(FLOW_SCAN)/cells.v $(FLOW_SCAN)/scan_chains.svh $(SCAN_NETLIST)
+	python3 tests/scan/scan_chains.py break $(FLOW_RESULTS)/scan_chains.txt $(SCAN_NETLIST) $(FLOW_SCAN)/broken.v --chain 3
+	@if $(SCAN_SIM) $(SCAN_FILES) $(FLOW_SCAN)/broken.v $(SCAN_SIM_TOP) scan_shift_tb > $(FLOW_SCAN)/scan_break.log 2>&1; then \
+	  echo "scan-sim-break: the broken netlist passed the shift"; exit 1; fi
+	grep "scan_shift: chain\|SCAN" $(FLOW_SCAN)/scan_break.log
+	@test "$$(grep -c 'scan_shift: chain [0-9]*, .*FAIL$$' $(FLOW_SCAN)/scan_break.log)" = 1 \
+	  && grep -q 'scan_shift: chain 3, .*FAIL$$' $(FLOW_SCAN)/scan_break.log \
+	  || { echo "scan-sim-break: chain 3 alone should fail"; exit 1; }
+	@echo "scan-sim-break: the swapped scan inputs in chain 3 were caught"
 
 # CI: through global placement, then the checks
 flow-ci: $(FLOW_RESULTS)/3_3_place_gp.odb
