@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+"""Corvo-BFW clock tree report."""
+
+import argparse
+import collections
+import statistics
+import sys
+
+# Limits at each corner, in ps
+MAX_SKEW = 40.0
+MAX_LATENCY = 450.0
+MAX_SLEW = 60.0
+SRAM_ADVANCE = (0.0, 100.0)
+
+
+def read_table(path):
+    rows = []
+    with open(path) as text:
+        for line in text:
+            words = line.rstrip("\n").split("\t")
+            if len(words) != 7 or words[0].startswith("#"):
+                continue
+            corner, clock, kind, pin, late, early, slew = words
+            rows.append({"corner": corner, "clock": clock, "kind": kind, "pin": pin,
+                         "late": float(late), "early": float(early), "slew": float(slew)})
+    return rows
+
+
+def report(rows, limits):
+    failures = []
+
+    def fail(text):
+        failures.append(text)
+        print(f"clock_report: FAIL {text}")
+
+    groups = collections.defaultdict(list)
+    for row in rows:
+        groups[(row["corner"], row["clock"])].append(row)
+    if not groups:
+        fail("no clock pins in the table")
+
+    print(f"{'corner':6} {'clock':9} {'registers':>9} {'latency ps':>17} {'mean':>6} {'skew':>6} {'slew':>6} "
+          f"{'SRAMs':>5} {'SRAM advance ps':>15}")
+    for (corner, clock), group in sorted(groups.items()):
+        registers = [r for r in group if r["kind"] == "register"]
+        srams = [r for r in group if r["kind"] == "sram"]
+        if not registers:
+            fail(f"{clock} at {corner} reaches no register")
+            continue
+
+        # Latency and skew over the registers, slew over every clock pin
+        late = [r["late"] for r in registers]
+        mean = statistics.fmean(late)
+        skew = max(late) - min(late)
+        slowest = max(group, key=lambda r: r["slew"])
+        advances = [mean - r["late"] for r in srams]
+        advance_text = f"{min(advances):6.1f} {max(advances):6.1f}" if advances else "-"
+        print(f"{corner:6} {clock:9} {len(registers):9d} {min(late):8.1f} {max(late):8.1f} {mean:6.1f} {skew:6.1f} "
+              f"{slowest['slew']:6.1f} {len(srams):5d} {advance_text:>15}")
+
+        if skew > limits.max_skew:
+            early_pin = min(registers, key=lambda r: r["late"])["pin"]
+            late_pin = max(registers, key=lambda r: r["late"])["pin"]
+            fail(f"{clock} at {corner}: skew {skew:.1f} ps over {limits.max_skew:.0f} ({early_pin} to {late_pin})")
+        if max(late) > limits.max_latency:
+            fail(f"{clock} at {corner}: latency {max(late):.1f} ps over {limits.max_latency:.0f}")
+        if slowest["slew"] > limits.max_slew:
+            fail(f"{clock} at {corner}: slew {slowest['slew']:.1f} ps at {slowest['pin']} over {limits.max_slew:.0f}")
+        for row, advance in zip(srams, advances):
+            if not limits.sram_advance[0] <= advance <= limits.sram_advance[1]:
+                fail(f"{clock} at {corner}: {row['pin']} {advance:.1f} ps ahead of the mean register, "
+                     f"outside {limits.sram_advance[0]:.0f} to {limits.sram_advance[1]:.0f}")
+
+    print(f"clock_report: {len(failures)} failures")
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("table", help="clock pin table from flow/clock_report.tcl")
+    parser.add_argument("--max-skew", type=float, default=MAX_SKEW)
+    parser.add_argument("--max-latency", type=float, default=MAX_LATENCY)
+    parser.add_argument("--max-slew", type=float, default=MAX_SLEW)
+    parser.add_argument("--sram-advance", type=float, nargs=2, default=SRAM_ADVANCE)
+    args = parser.parse_args()
+    print(f"clock_report: reading {args.table}")
+    sys.exit(report(read_table(args.table), args))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,77 @@
+"""Clock tree report on a small hand-made table."""
+
+import os
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+REPORT = os.path.join(ROOT, "scripts", "clock_report.py")
+
+# Corner, clock, kind, pin, late and early arrival, slew (ps)
+ROWS = [
+    ("WC", "clk", "register", "a_q/CLK", 330.0, 320.0, 30.0),
+    ("WC", "clk", "register", "b_q/CLK", 345.0, 335.0, 32.0),
+    ("WC", "clk", "register", "c_q/CLK", 352.0, 341.0, 35.0),
+    ("WC", "clk", "gate", "u_icg/CLK", 210.0, 205.0, 40.0),
+    ("WC", "clk", "sram", "u_bank/clk", 300.0, 292.0, 28.0),
+    ("WC", "ring_clk", "register", "r_q/CLK", 140.0, 138.0, 25.0),
+    ("BC", "clk", "register", "a_q/CLK", 200.0, 195.0, 20.0),
+    ("BC", "clk", "register", "b_q/CLK", 210.0, 204.0, 21.0),
+    ("BC", "clk", "sram", "u_bank/clk", 180.0, 176.0, 18.0),
+    ("BC", "ring_clk", "register", "r_q/CLK", 90.0, 88.0, 15.0),
+]
+
+
+def run_report(rows):
+    with tempfile.TemporaryDirectory() as folder:
+        table = os.path.join(folder, "clock.tsv")
+        with open(table, "w") as out:
+            for row in rows:
+                out.write("\t".join(str(value) for value in row) + "\n")
+        return subprocess.run([sys.executable, REPORT, table], capture_output=True, text=True)
+
+
+def test_good_tree_passes():
+    result = run_report(ROWS)
+    assert result.returncode == 0, result.stdout
+    assert "0 failures" in result.stdout
+
+
+def test_late_register_fails():
+    rows = ROWS + [("WC", "clk", "register", "late_q/CLK", 395.0, 380.0, 33.0)]
+    result = run_report(rows)
+    assert result.returncode == 1, result.stdout
+    assert "clk at WC: skew 65.0 ps over 40" in result.stdout
+
+
+def test_slow_clock_pin_fails():
+    rows = ROWS + [("BC", "clk", "register", "slow_q/CLK", 205.0, 200.0, 75.0)]
+    result = run_report(rows)
+    assert result.returncode == 1, result.stdout
+    assert "slew 75.0 ps at slow_q/CLK over 60" in result.stdout
+
+
+def test_late_sram_fails():
+    rows = [row if row[3] != "u_bank/clk" or row[0] != "WC" else row[:4] + (360.0, 355.0, 28.0) for row in ROWS]
+    result = run_report(rows)
+    assert result.returncode == 1, result.stdout
+    assert "u_bank/clk -17.7 ps ahead of the mean register" in result.stdout
+
+
+def main():
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    failed = 0
+    for test in tests:
+        try:
+            test()
+            print(f"test_clock_report: {test.__name__} passed")
+        except AssertionError as error:
+            failed += 1
+            print(f"test_clock_report: {test.__name__} FAILED\n{error}")
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
