@@ -18,6 +18,12 @@ SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
 CHAINS = 17
 
+# Routed layout: SLVT cells at most a quarter of the logic, and cells with SRAMs at most 60% of the core
+SLVT_SHARE = 0.25
+FINAL_UTILIZATION = 0.60
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
+
 # M6 over the inner bank columns, in DEF units of 1 nm: tracks, keep distance, and the share that must stay free
 M6_OFFSET = 16
 M6_PITCH = 64
@@ -206,7 +212,7 @@ def core_of(layout, sizes):
 
 
 def trace_chains(layout):
-    """Count scan chains from scan_in to scan_out through SI and QN pins; None while unstitched."""
+    """Count scan chains from scan_in to scan_out through QN and SI, and through buffers and inverters between them."""
     drivers = {}
     readers = {}
     for net, pins in layout.nets.items():
@@ -218,22 +224,60 @@ def trace_chains(layout):
             readers.setdefault(net, []).append((component, pin))
     port_net = {name: pin["net"] for name, pin in layout.pins.items()}
     outputs = {port_net[name] for name in layout.pins if name.startswith("scan_out")}
+
+    def next_stops(net):
+        """Scan inputs and scan_out nets reached from a net through buffers and inverters."""
+        stops = []
+        front = [net]
+        for _ in range(40):
+            following = []
+            for current in front:
+                if current in outputs:
+                    stops.append(("port", current))
+                for component, pin in readers.get(current, []):
+                    if pin == "SI":
+                        stops.append(("flop", component))
+                    elif pin == "A" and PASS_THROUGH.match(layout.components.get(component, {}).get("master", "")):
+                        out = drivers.get((component, "Y"))
+                        if out:
+                            following.append(out)
+            front = following
+        return stops
+
     stitched = 0
     for name in layout.pins:
         if not name.startswith("scan_in"):
             continue
         net = port_net[name]
         for _ in range(200000):
-            if net in outputs:
+            stops = next_stops(net)
+            if len(stops) != 1:
+                break
+            kind, target = stops[0]
+            if kind == "port":
                 stitched += 1
                 break
-            step = [c for c, p in readers.get(net, []) if p == "SI"]
-            if len(step) != 1:
-                break
-            net = drivers.get((step[0], "QN")) or drivers.get((step[0], "Q"))
+            net = drivers.get((target, "QN")) or drivers.get((target, "Q"))
             if net is None:
                 break
     return stitched
+
+
+def cell_figures(layout, sizes, core):
+    """SLVT share of the logic cells, and the area of cells, taps and SRAMs over the core."""
+    logic = slvt = 0
+    area = 0.0
+    for component in layout.components.values():
+        master = component["master"]
+        if master in sizes and not master.startswith("FILLER") and not master.startswith("DECAP"):
+            area += sizes[master][0] * sizes[master][1]
+        if master in SRAMS or PHYSICAL_ONLY.match(master):
+            continue
+        logic += 1
+        if master.endswith("_SL"):
+            slvt += 1
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    return logic, slvt, area / core_area
 
 
 def check(args):
@@ -375,10 +419,23 @@ def check(args):
         else:
             fail(f"only {100 * share:.0f}% of M6 tracks over the inner bank columns free of supply metal")
 
+    # Threshold mix and utilization of the routed layout
+    if args.final:
+        logic, slvt, utilization = cell_figures(layout, sizes, core)
+        share = slvt / logic if logic else 0.0
+        if share <= SLVT_SHARE:
+            passed(f"{slvt} of {logic} logic cells SLVT ({100 * share:.1f}%, at most {100 * SLVT_SHARE:.0f}%)")
+        else:
+            fail(f"{slvt} of {logic} logic cells SLVT ({100 * share:.1f}%), over {100 * SLVT_SHARE:.0f}%")
+        if utilization <= FINAL_UTILIZATION:
+            passed(f"cells, taps and SRAMs fill {100 * utilization:.1f}% of the core (at most {100 * FINAL_UTILIZATION:.0f}%)")
+        else:
+            fail(f"cells, taps and SRAMs fill {100 * utilization:.1f}% of the core, over {100 * FINAL_UTILIZATION:.0f}%")
+
     # Scan chains, once stitched
     chains = trace_chains(layout)
     scan_outputs = [p["net"] for n, p in layout.pins.items() if n.startswith("scan_out")]
-    if chains == 0:
+    if chains == 0 and not args.final:
         print("check_floorplan: scan chains not stitched yet, count skipped")
     elif chains == CHAINS and len(scan_outputs) == CHAINS:
         passed(f"{chains} scan chains")
@@ -396,6 +453,7 @@ def main():
     parser.add_argument("--pdn", default="flow/pdn.tcl")
     parser.add_argument("--outline", help="outline.json from the derivation")
     parser.add_argument("--placed", action="store_true", help="cells are legal, so check each against the keep-outs")
+    parser.add_argument("--final", action="store_true", help="routed layout: threshold mix, utilization and chains")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     sys.exit(check(parser.parse_args()))
 

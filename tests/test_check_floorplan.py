@@ -27,7 +27,23 @@ PINS = [
 ]
 
 
-def make_def(pins=PINS, banks=BANKS):
+def scan_chains(cut=None):
+    """Two flops a chain, the second behind a buffer on its SI, each chain between its scan ports."""
+    cells, nets, pins = [], [], []
+    for chain in range(17):
+        first, second, buffer = f"c{chain}_a", f"c{chain}_b", f"c{chain}_buf"
+        cells += [(first, "SDFHx1_ASAP7_75t_R"), (second, "SDFHx1_ASAP7_75t_R"), (buffer, "BUFx2_ASAP7_75t_R")]
+        pins += [(f"scan_in[{chain}]", 150000 + 600 * chain, 186300, "M5"),
+                 (f"scan_out[{chain}]", 150300 + 600 * chain, 186300, "M5")]
+        nets.append((f"scan_in[{chain}]", [("PIN", f"scan_in[{chain}]"), (first, "SI")]))
+        nets.append((f"{first}_qn", [(first, "QN"), (buffer, "A")]))
+        if chain != cut:
+            nets.append((f"{buffer}_y", [(buffer, "Y"), (second, "SI")]))
+        nets.append((f"scan_out[{chain}]", [(second, "QN"), ("PIN", f"scan_out[{chain}]")]))
+    return cells, nets, pins
+
+
+def make_def(pins=PINS, banks=BANKS, cells=(), nets=()):
     lines = ["VERSION 5.8 ;", "DESIGN corvo_bfw ;", "UNITS DISTANCE MICRONS 1000 ;",
              "DIEAREA ( %d %d ) ( %d %d ) ;" % DIE]
     # Rows below and above the SRAMs, across the whole core
@@ -36,6 +52,7 @@ def make_def(pins=PINS, banks=BANKS):
     components = [(n, "fakeram_256x128", x, y, o) for n, x, y, o in banks]
     components += [(n, "fakeram_256x64", x, y, o) for n, x, y, o in BUFFERS]
     components.append(("inv0", "INVx1_ASAP7_75t_R", 100000, 2160, "N"))
+    components += [(name, master, 100000 + 1000 * index, 183870, "FS") for index, (name, master) in enumerate(cells)]
     lines.append("COMPONENTS %d ;" % len(components))
     for name, master, x, y, orient in components:
         status = "FIXED" if master.startswith("fakeram") else "PLACED"
@@ -46,6 +63,11 @@ def make_def(pins=PINS, banks=BANKS):
         lines.append(f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL")
         lines.append(f"      + PORT + LAYER {layer} ( -12 -12 ) ( 12 12 ) + PLACED ( {x} {y} ) N ;")
     lines.append("END PINS")
+    if nets:
+        lines.append("NETS %d ;" % len(nets))
+        for name, connections in nets:
+            lines.append(f"    - {name} " + " ".join(f"( {c} {p} )" for c, p in connections) + " ;")
+        lines.append("END NETS")
     lines.append("SPECIALNETS 1 ;")
     lines.append("    - VDD ( * VDD ) + ROUTED M9 1600 + SHAPE STRIPE ( 10000 2160 ) ( 10000 184140 )")
     lines.append("      NEW M2 18 + SHAPE FOLLOWPIN ( 2160 2160 ) ( 242160 2160 ) + USE POWER ;")
@@ -54,7 +76,7 @@ def make_def(pins=PINS, banks=BANKS):
     return "\n".join(lines) + "\n"
 
 
-def run_check(text):
+def run_check(text, final=False):
     with tempfile.TemporaryDirectory() as folder:
         layout = os.path.join(folder, "layout.def")
         with open(layout, "w") as out:
@@ -65,7 +87,7 @@ def run_check(text):
             json.dump({"cell_area_um2": 0.48 * core_area - 12640.32, "macro_area_um2": 12640.32}, out)
         command = [sys.executable, CHECK, "--def", layout, "--outline", outline,
                    "--config", os.path.join(ROOT, "flow", "config.mk"), "--pdn", os.path.join(ROOT, "flow", "pdn.tcl"),
-                   "--lef-dir", LEF_DIR, "--placed"]
+                   "--lef-dir", LEF_DIR, "--placed"] + (["--final"] if final else [])
         return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -94,6 +116,28 @@ def test_signal_pin_on_m8_fails():
     result = run_check(make_def(pins=pins))
     assert result.returncode == 1, result.stdout
     assert "signal pins or wires on M8" in result.stdout
+
+
+def test_routed_layout_passes():
+    cells, nets, pins = scan_chains()
+    result = run_check(make_def(pins=PINS + pins, cells=cells, nets=nets), final=True)
+    assert result.returncode == 0, result.stdout
+    assert "pass 17 scan chains" in result.stdout
+
+
+def test_cut_chain_fails():
+    cells, nets, pins = scan_chains(cut=5)
+    result = run_check(make_def(pins=PINS + pins, cells=cells, nets=nets), final=True)
+    assert result.returncode == 1, result.stdout
+    assert "16 scan chains traced, 17 wanted" in result.stdout
+
+
+def test_slvt_share_fails():
+    cells, nets, pins = scan_chains()
+    cells += [(f"fast{index}", "INVx1_ASAP7_75t_SL") for index in range(40)]
+    result = run_check(make_def(pins=PINS + pins, cells=cells, nets=nets), final=True)
+    assert result.returncode == 1, result.stdout
+    assert "40 of 92 logic cells SLVT (43.5%), over 25%" in result.stdout
 
 
 def main():
