@@ -1,50 +1,171 @@
 // Eigen normalizer
 
 module corvo_normalizer (
-  input  logic               clk,
-  input  logic               reset,
-  input  logic               scan_en,
-  input  logic               eigen_active,
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                scan_en,
+  input  logic                eigen_active,
 
-  input  logic               pass_done,
-  input  logic               pass_slot,
-  input  logic               pass_run,
-  input  logic               pass_last,
-  input  logic [3:0]         pass_user,
-  output logic               norm_done,
-  output logic               norm_slot,
+  input  logic                pass_done,
+  input  logic                pass_slot,
+  input  logic                pass_run,
+  input  logic                pass_last,
+  input  logic [3:0]          pass_user,
+  output logic                norm_done,
+  output logic                norm_slot,
 
-  input  logic [1:0][1215:0] y_vector,
-  input  logic [1:0][511:0]  eigen_vector,
-  output logic               norm_write_valid,
-  output logic               norm_write_slot,
-  output logic               norm_write_eigen,
-  output logic               norm_write_half,
-  output logic [255:0]       norm_write_value,
-  output logic               norm_restart_valid,
-  output logic               norm_restart_slot,
+  input  logic [1215:0]       y_vector,
+  input  logic [36:0]         y_magnitude,
+  output logic                y_taken,
+  input  logic [1:0][511:0]   v_vector,
+  input  logic [1:0][511:0]   eigen_vector,
+  output logic [3:0]          norm_write_mask,
+  output logic [1:0]          norm_write_quad,
+  output logic                norm_write_slot,
+  output logic                norm_write_eigen,
+  output logic [127:0]        norm_write_value,
 
-  output logic               wtx_valid,
-  input  logic               wtx_ready,
-  output logic [511:0]       wtx_vector,
-  output logic [3:0]         wtx_user,
-  output logic               wtx_subband,
-  output logic               wtx_index,
-  input  logic               wtx_empty,
+  output logic                wtx_valid,
+  input  logic                wtx_ready,
+  output logic [511:0]        wtx_vector,
+  output logic [3:0]          wtx_user,
+  output logic                wtx_subband,
+  output logic                wtx_index,
+  input  logic                wtx_empty,
 
-  output logic               eigen_busy,
-  output logic               weight_fifo_full
+  output logic                eigen_busy,
+  output logic                weight_fifo_full
 );
 
-  // Multiply unit jobs
-  localparam logic [2:0] PHASE_PROJECT = 3'd0;
-  localparam logic [2:0] PHASE_REMOVE = 3'd1;
-  localparam logic [2:0] PHASE_ENERGY = 3'd2;
-  localparam logic [2:0] PHASE_SEED = 3'd3;
-  localparam logic [2:0] PHASE_NEWTON = 3'd4;
-  localparam logic [2:0] PHASE_SCALE = 3'd5;
+  // Job schedule in cycles after the start
+  // Operands loaded in cycle c give their sums in c + 2, and the results are taken in c + 3. A step
+  // loads its pair or quad q in its first cycle + q. The first run has no projection or removal and
+  // jumps from the last capture to the residual exponent, which is then zero.
+  localparam int SHIFT = 1;
+  localparam int CAPTURE = SHIFT + 1;
+  localparam int REMOVE = CAPTURE + 10;
+  localparam int RESIDUAL_LENGTH = REMOVE + 11;
+  localparam int ENERGY = RESIDUAL_LENGTH + 1;
+  localparam int NORM_SUM = ENERGY + 6;
+  localparam int NORM_LENGTH = NORM_SUM + 1;
+  localparam int SEED = NORM_LENGTH + 2;
+  localparam int NEWTON = SEED + 3;
+  localparam int SCALE = NEWTON + 3;
+  localparam int FINISH = SCALE + 7;
 
-  localparam int UNITS = 8;
+  localparam logic [5:0] CAPTURE_LAST = 6'(CAPTURE + 7);
+
+  typedef struct packed {
+    logic [7:0]      shift_row;
+    logic [7:0]      u_group;
+    logic [1:0][3:0] read_quad;
+    logic            read_half;
+    logic            remove_first;
+    logic [7:0]      residual_group;
+    logic            residual_length;
+    logic            norm_sum;
+    logic            norm_length;
+    logic            seed;
+    logic            newton;
+    logic            scale_first;
+    logic            write_y16;
+    logic            write_residual;
+    logic            write_rounded;
+    logic            write_result;
+    logic [3:0]      write_mask;
+    logic [1:0]      write_quad;
+  } control_t;
+
+  typedef struct packed {
+    logic project;
+    logic remove;
+    logic energy;
+    logic scale;
+    logic pair;
+    logic accumulate;
+    logic add_y;
+    logic round13;
+    logic round14;
+    logic round15;
+    logic round17;
+  } unit_control_t;
+
+  function automatic logic in_range(input logic [5:0] count, input int first, input int last);
+    return int'(count) >= first && int'(count) <= last;
+  endfunction
+
+  function automatic control_t decode(input logic [5:0] count, input logic run, input logic slot);
+    control_t value;
+
+    value = '0;
+    for (int g = 0; g < 8; g++) begin
+      value.shift_row[g] = int'(count) == SHIFT + g;
+      value.residual_group[g] = int'(count) == REMOVE + 3 + g;
+      value.u_group[g] = (run && int'(count) == CAPTURE + g) || int'(count) == REMOVE + g;
+    end
+
+    // One read port on v: y16 for the removal sums, the residual for the squares, then the
+    // rounded residual for the scaling
+    for (int q = 0; q < 4; q++) begin
+      value.read_quad[slot][q] = in_range(count, REMOVE + 1 + 2 * q, REMOVE + 2 + 2 * q) || int'(count) == ENERGY + q
+                                 || int'(count) == SCALE + q;
+    end
+    value.read_half = in_range(count, REMOVE + 1, REMOVE + 8) && (int'(count) - REMOVE - 1) % 2 == 1;
+    value.remove_first = int'(count) == REMOVE;
+    value.residual_length = int'(count) == RESIDUAL_LENGTH;
+    value.norm_sum = int'(count) == NORM_SUM;
+    value.norm_length = int'(count) == NORM_LENGTH;
+    value.seed = int'(count) == SEED;
+    value.newton = int'(count) == NEWTON;
+    value.scale_first = int'(count) == SCALE;
+
+    // Writes to v of the job's slot: y16 and the residual in pairs, the rounded residual and the
+    // result in quads
+    value.write_y16 = in_range(count, CAPTURE, CAPTURE + 7);
+    value.write_residual = in_range(count, REMOVE + 3, REMOVE + 10);
+    value.write_rounded = in_range(count, ENERGY, ENERGY + 3);
+    value.write_result = in_range(count, SCALE + 3, SCALE + 6);
+    if (value.write_y16 || value.write_residual) begin
+      value.write_mask = (int'(count) - (value.write_y16 ? CAPTURE : REMOVE + 3)) % 2 == 0 ? 4'b0011 : 4'b1100;
+      value.write_quad = 2'((int'(count) - (value.write_y16 ? CAPTURE : REMOVE + 3)) / 2);
+    end else if (value.write_rounded || value.write_result) begin
+      value.write_mask = 4'b1111;
+      value.write_quad = 2'(int'(count) - (value.write_rounded ? ENERGY : SCALE + 3));
+    end
+    return value;
+  endfunction
+
+  function automatic unit_control_t decode_unit(input logic [5:0] count, input logic run, input int unit);
+    unit_control_t value;
+
+    value.project = run && in_range(count, CAPTURE, CAPTURE + 7);
+    value.remove = in_range(count, REMOVE, REMOVE + 7);
+    value.energy = in_range(count, ENERGY, ENERGY + 3);
+    value.scale = in_range(count, SCALE, SCALE + 3);
+
+    // Sums, two cycles after the loads
+    value.pair = (run && in_range(count, CAPTURE + 2, CAPTURE + 9)) || in_range(count, REMOVE + 2, REMOVE + 9)
+                 || in_range(count, ENERGY + 2, ENERGY + 5);
+    value.accumulate = (run && in_range(count, CAPTURE + 3, CAPTURE + 9)) || in_range(count, ENERGY + 3, ENERGY + 5);
+    value.add_y = in_range(count, REMOVE + 2, REMOVE + 9);
+    value.round13 = unit == 0 && run && int'(count) == CAPTURE + 2;
+    value.round14 = int'(count) == NEWTON + 2;
+    value.round15 = int'(count) == SEED + 2;
+    value.round17 = in_range(count, SCALE + 2, SCALE + 5);
+    return value;
+  endfunction
+
+  function automatic logic [5:0] bit_length(input logic [36:0] value);
+    logic [5:0] length;
+
+    length = '0;
+    for (int i = 0; i < 37; i++) begin
+      if (value[i]) begin
+        length = 6'(i + 1);
+      end
+    end
+    return length;
+  endfunction
 
   // Job state
   logic       busy_q;
@@ -57,56 +178,12 @@ module corvo_normalizer (
   logic       job_run_q;
   logic       job_last_q;
   logic [3:0] job_user_q;
-  logic       finish_q;
+  logic [5:0] count_q;
+  logic       vector_slot_q;
 
-  // Stage tokens
-  logic       exponent_go_q;
-  logic       exponent_source_q;
-  logic       shift_go_q;
-  logic       shift_source_q;
-  logic       round_go_q;
-  logic       round_source_q;
-  logic       final_go_q;
-  logic       energy_length_go_q;
-  logic       energy_shift_go_q;
-  logic       level_go_q;
-  logic       table_go_q;
-  logic       load_active_q;
-  logic [2:0] load_phase_q;
-  logic [1:0] load_group_q;
-  logic       operand_valid_q;
-  logic [2:0] operand_phase_q;
-  logic [1:0] operand_group_q;
-  logic       stage1_valid_q;
-  logic [2:0] stage1_phase_q;
-  logic [1:0] stage1_group_q;
-  logic       stage2_valid_q;
-  logic [2:0] stage2_phase_q;
-  logic [1:0] stage2_group_q;
-  logic       out_valid_q;
-  logic [2:0] out_phase_q;
-  logic [1:0] out_group_q;
+  control_t           control_q;
+  unit_control_t [1:0] unit_q;
 
-  // Data path registers
-  logic [36:0]               magnitude_q;
-  logic [4:0]                shift_amount_q;
-  logic [31:0][15:0]         shifted_q;
-  logic [31:0]               guard_q;
-  logic [31:0]               sticky_q;
-  logic [15:0][31:0]         block_q;
-  logic signed [37:0]        sum_real_q;
-  logic signed [37:0]        sum_imag_q;
-  logic signed [22:0]        project_real_q;
-  logic signed [22:0]        project_imag_q;
-  logic [31:0][24:0]         remainder_q;
-  logic [34:0]               energy_half_q;
-  logic [35:0]               energy_q;
-  logic [4:0]                half_shift_q;
-  logic [4:0]                scale_shift_q;
-  logic [35:0]               energy_shifted_q;
-  logic [15:0]               level_q;
-  logic [14:0]               seed_q;
-  logic [15:0]               gain_q;
   // Clock gate
   // The clock also runs while a pass is in work or waiting, so the last pass of the eigen phase
   // finishes after eigen_active falls, and on the pass_done edge that starts a job.
@@ -133,362 +210,362 @@ module corvo_normalizer (
   assign request_user = pending_q ? pending_user_q : pass_user;
 
   // Handshakes
-  assign wtx_valid = finish_q && job_last_q;
-  assign wtx_vector = eigen_vector[job_slot_q];
+  assign norm_done = busy_q && count_q == 6'(FINISH) && (!job_last_q || wtx_ready);
+  assign norm_slot = job_slot_q;
+  assign wtx_valid = busy_q && count_q == 6'(FINISH) && job_last_q;
+  assign wtx_vector = eigen_vector[vector_slot_q];
   assign wtx_user = job_user_q;
   assign wtx_subband = job_slot_q;
   assign wtx_index = job_run_q;
-  assign norm_done = finish_q && (!job_last_q || wtx_ready);
-  assign norm_slot = job_slot_q;
   assign eigen_busy = busy_q || pending_q || !wtx_empty;
   assign weight_fifo_full = !wtx_ready;
+  assign y_taken = start;
 
-  // Largest magnitude of the finished y
-  logic [1215:0] request_y;
-  logic [36:0]   request_magnitude;
-
-  assign request_y = y_vector[request_slot];
+  // Step counter
+  logic [5:0] count_next;
+  logic       run_next;
+  logic       slot_next;
 
   always_comb begin
-    request_magnitude = '0;
-    for (int c = 0; c < 32; c++) begin
-      request_magnitude = request_magnitude | (request_y[38 * c +: 37] ^ {37{request_y[38 * c + 37]}});
+    count_next = count_q;
+    if (start) begin
+      count_next = 6'd1;
+    end else if (norm_done) begin
+      count_next = '0;
+    end else if (busy_q && count_q != 6'(FINISH)) begin
+      count_next = count_q == CAPTURE_LAST && !job_run_q ? 6'(RESIDUAL_LENGTH) : count_q + 6'd1;
     end
   end
 
-  // Block exponent
-  logic [5:0] magnitude_length;
-  logic [4:0] shift_amount_next;
+  assign run_next = start ? request_run : job_run_q;
+  assign slot_next = start ? request_slot : job_slot_q;
+
+  // Block exponent of y
+  logic [5:0] y_length;
+  logic [4:0] y_shift_q;
+
+  assign y_length = bit_length(y_magnitude);
+
+  // Shift two rows a cycle
+  logic [151:0]      row_pair;
+  logic [36:0]       sticky_mask;
+  logic [3:0][16:0]  shifted_q;
+  logic [3:0]        sticky_q;
 
   always_comb begin
-    magnitude_length = '0;
+    row_pair = '0;
+    for (int g = 0; g < 8; g++) begin
+      row_pair = row_pair | ({152{control_q.shift_row[g]}} & y_vector[152 * g +: 152]);
+    end
     for (int i = 0; i < 37; i++) begin
-      if (magnitude_q[i]) begin
-        magnitude_length = 6'(i + 1);
+      sticky_mask[i] = i + 1 < int'(y_shift_q);
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_shift
+    logic signed [37:0] source;
+    logic signed [38:0] source_guard;
+
+    assign source = $signed(row_pair[38 * c +: 38]);
+    assign source_guard = {source, 1'b0};
+
+    always_ff @(posedge gated_clk) begin
+      shifted_q[c] <= 17'(source_guard >>> y_shift_q);
+      sticky_q[c] <= |(source[36:0] & sticky_mask);
+    end
+  end
+
+  // Round to 16 bits, half to even
+  // Only +2^15 can overflow, because the shift leaves at most 15 magnitude bits.
+  logic [3:0][15:0] y16;
+
+  for (genvar c = 0; c < 4; c++) begin : g_round
+    logic [15:0] truncated;
+    logic        increment;
+
+    assign truncated = shifted_q[c][16:1];
+    assign increment = shifted_q[c][0] && (sticky_q[c] || truncated[0]);
+    assign y16[c] = truncated == 16'h7fff && increment ? 16'h7fff : truncated + 16'(increment);
+  end
+
+  // Working vector: y16, then the residual, then the rounded residual
+  // It is kept in v of the job's slot, which the lanes do not read before norm_done. The residual
+  // has 19 bits, so its top three bits are kept here.
+  logic [3:0][31:0]       vector_quad;
+  logic [15:0][1:0][2:0]  residual_top_q;
+  logic [3:0][1:0][2:0]   residual_top;
+  logic [3:0][1:0][18:0]  work_read;
+  logic [1:0][1:0][18:0]  residual;
+  logic [3:0][1:0][15:0]  residual16;
+  logic [3:0][31:0]       scaled_value;
+
+  always_comb begin
+    vector_quad = '0;
+    residual_top = '0;
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int q = 0; q < 4; q++) begin
+        vector_quad = vector_quad | ({128{control_q.read_quad[slot][q]}} & v_vector[slot][128 * q +: 128]);
+        residual_top = residual_top | ({24{control_q.read_quad[slot][q]}} & residual_top_q[4 * q +: 4]);
+      end
+    end
+    for (int e = 0; e < 4; e++) begin
+      for (int p = 0; p < 2; p++) begin
+        work_read[e][p][15:0] = vector_quad[e][16 * p +: 16];
+        work_read[e][p][18:16] = job_run_q ? residual_top[e][p] : {3{vector_quad[e][16 * p + 15]}};
       end
     end
   end
 
-  assign shift_amount_next = magnitude_length > 6'd15 ? 5'(magnitude_length - 6'd15) : 5'd0;
-
-  // Block shift and rounding, all 32 components at once
-  logic [36:0]       sticky_mask;
-  logic [31:0][15:0] shifted_next;
-  logic [31:0]       guard_next;
-  logic [31:0]       sticky_next;
-  logic [15:0][31:0] block_next;
-
-  always_comb begin
-    for (int i = 0; i < 37; i++) begin
-      sticky_mask[i] = (i + 1) < int'(shift_amount_q);
+  always_ff @(posedge gated_clk) begin
+    for (int e = 0; e < 16; e++) begin
+      if (control_q.residual_group[e / 2]) begin
+        residual_top_q[e][0] <= residual[e % 2][0][18:16];
+        residual_top_q[e][1] <= residual[e % 2][1][18:16];
+      end
     end
   end
 
-  for (genvar c = 0; c < 32; c++) begin : g_component
-    logic signed [37:0] source;
-    logic [38:0]        source_guard;
-    logic [16:0]        rounded;
-
-    assign source = shift_source_q ? 38'($signed(remainder_q[c])) : $signed(y_vector[job_slot_q][38 * c +: 38]);
-    assign source_guard = {source, 1'b0};
-    assign shifted_next[c] = 16'(source >>> shift_amount_q);
-    assign guard_next[c] = source_guard[{1'b0, shift_amount_q}];
-    assign sticky_next[c] = |(source[36:0] & sticky_mask);
-
-    // Only +2^15 can overflow, because the shift leaves at most 15 magnitude bits
-    assign rounded = {shifted_q[c][15], shifted_q[c]} + 17'(guard_q[c] && (sticky_q[c] || shifted_q[c][0]));
-    assign block_next[c / 2][16 * (c % 2) +: 16] = rounded[16] != rounded[15] ? 16'h7fff : rounded[15:0];
+  // Write data, lane l holding element l of the quad
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      norm_write_value[32 * l +: 32] = ({32{control_q.write_y16}} & {y16[2 * (l % 2) + 1], y16[2 * (l % 2)]})
+                                       | ({32{control_q.write_residual}}
+                                          & {residual[l % 2][1][15:0], residual[l % 2][0][15:0]})
+                                       | ({32{control_q.write_rounded}} & {residual16[l][1], residual16[l][0]})
+                                       | ({32{control_q.write_result}} & scaled_value[l]);
+    end
   end
 
-  // Operand loads
-  // The first group of a job is loaded straight from the stage that produces its data, one cycle
-  // before that data reaches its register, to keep the turnaround within budget.
-  logic       load;
-  logic [2:0] load_phase;
-  logic [1:0] load_group;
-  logic       load_from_round;
-  logic       load_from_final;
-  logic       load_from_newton;
-  logic [1:0] load_last_group;
+  // First eigenvector, two elements a cycle
+  logic [63:0] u_pair;
 
   always_comb begin
-    load = 1'b1;
-    load_phase = load_phase_q;
-    load_group = load_group_q;
-    load_from_round = 1'b0;
-    load_from_final = 1'b0;
-    load_from_newton = 1'b0;
-    if (round_go_q) begin
-      load_phase = !round_source_q && job_run_q ? PHASE_PROJECT : PHASE_ENERGY;
-      load_group = 2'd0;
-      load_from_round = 1'b1;
-    end else if (final_go_q) begin
-      load_phase = PHASE_REMOVE;
-      load_group = 2'd0;
-      load_from_final = 1'b1;
-    end else if (table_go_q) begin
-      load_phase = PHASE_SEED;
-      load_group = 2'd0;
-    end else if (out_valid_q && out_phase_q == PHASE_SEED) begin
-      load_phase = PHASE_NEWTON;
-      load_group = 2'd0;
-    end else if (out_valid_q && out_phase_q == PHASE_NEWTON) begin
-      load_phase = PHASE_SCALE;
-      load_group = 2'd0;
-      load_from_newton = 1'b1;
-    end else if (!load_active_q) begin
-      load = 1'b0;
+    u_pair = '0;
+    for (int g = 0; g < 8; g++) begin
+      u_pair = u_pair | ({64{control_q.u_group[g]}} & wtx_vector[64 * g +: 64]);
+    end
+  end
+
+  // Multiply units
+  logic [1:0][3:0][18:0] a_q;
+  logic [1:0][3:0][16:0] b_q;
+  logic [1:0][1:0][35:0] addend;
+  logic [1:0][1:0][35:0] pair_sum;
+  logic [1:0][1:0][33:0] single_sum;
+
+  for (genvar j = 0; j < 2; j++) begin : g_unit
+    corvo_dot_unit #(
+      .FIRST_B_BITS (j == 0 ? 17 : 16)
+    ) u_dot (
+      .clk        (gated_clk),
+      .operand_a  (a_q[j]),
+      .operand_b  (b_q[j]),
+      .pair       (unit_q[j].pair),
+      .addend     (addend[j]),
+      .pair_sum   (pair_sum[j]),
+      .single_sum (single_sum[j])
+    );
+  end
+
+  // Projection on the first eigenvector
+  // Unit 0 starts both sums at 2^13, so the rounding of the projection needs no adder.
+  logic [35:0]       project_real_sum;
+  logic [35:0]       project_imag_sum;
+  logic [1:0][18:0]  project_next;
+  logic [1:0][18:0]  project_q;
+  logic [1:0][18:0]  project;
+
+  assign project_real_sum = pair_sum[0][0] + pair_sum[1][0];
+  assign project_imag_sum = pair_sum[0][1] + pair_sum[1][1];
+  assign project_next[0] = {project_real_sum[32:15], project_real_sum[14] && project_real_sum[13:0] != '0};
+  assign project_next[1] = {project_imag_sum[32:15], project_imag_sum[14] && project_imag_sum[13:0] != '0};
+  assign project = control_q.remove_first ? project_next : project_q;
+
+  // Residual after the removal
+  // The sum holds y16 * 2^14 minus the removed product, plus 2^13 when y16 is even and 2^13 - 1 when
+  // it is odd. The rounding then moves by at most the last bit, which gives half to even.
+  logic [1:0][1:0][15:0] remove_y_q;
+  logic [1:0][1:0]       remove_odd_q;
+  logic [17:0]           residual_magnitude;
+  logic [17:0]           residual_magnitude_q;
+  logic [1:0]            residual_shift_q;
+
+  always_ff @(posedge gated_clk) begin
+    for (int j = 0; j < 2; j++) begin
+      for (int p = 0; p < 2; p++) begin
+        remove_y_q[j][p] <= vector_quad[2 * control_q.read_half + j][16 * p +: 16];
+        remove_odd_q[j][p] <= remove_y_q[j][p][0];
+      end
     end
   end
 
   always_comb begin
-    case (load_phase)
-      PHASE_PROJECT: load_last_group = 2'd3;
-      PHASE_REMOVE: load_last_group = 2'd3;
-      PHASE_ENERGY: load_last_group = 2'd1;
-      PHASE_SCALE: load_last_group = 2'd1;
-      default: load_last_group = 2'd0;
-    endcase
+    residual_magnitude = '0;
+    for (int j = 0; j < 2; j++) begin
+      for (int p = 0; p < 2; p++) begin
+        logic [35:0] sum;
+
+        sum = pair_sum[j][p];
+        residual[j][p][18:1] = sum[32:15];
+        residual[j][p][0] = remove_odd_q[j][p] ? sum[14] || sum[13:0] == '1 : sum[14] && sum[13:0] != '0;
+        residual_magnitude = residual_magnitude | (residual[j][p][17:0] ^ {18{residual[j][p][18]}});
+      end
+    end
   end
 
-  // Operand sources
-  logic               unit_pair;
-  logic signed [40:0] unit_addend;
-  logic signed [40:0] first_out [UNITS];
-  logic signed [40:0] second_out [UNITS];
+  // Block shift of the residual, folded into the energy operand loads
+  for (genvar e = 0; e < 4; e++) begin : g_residual
+    for (genvar p = 0; p < 2; p++) begin : g_part
+      logic signed [19:0] source_guard;
+      logic [16:0]        shifted;
+      logic               sticky;
+      logic               increment;
 
-  logic [15:0][31:0]  block_source;
-  logic signed [22:0] project_real;
-  logic signed [22:0] project_imag;
-  logic signed [22:0] project_real_next;
-  logic signed [22:0] project_imag_next;
-  logic [15:0]        gain;
-  logic [15:0]        gain_next;
-  logic [14:0]        table_seed;
-  logic [15:0]        table_square;
-  logic [16:0]        newton_factor;
+      assign source_guard = {work_read[e][p], 1'b0};
+      assign shifted = 17'(source_guard >>> residual_shift_q);
+      assign sticky = residual_shift_q == 2'd3 ? |work_read[e][p][1:0] : residual_shift_q == 2'd2 && work_read[e][p][0];
+      assign increment = shifted[0] && (sticky || shifted[1]);
+      assign residual16[e][p] = shifted[16:1] == 16'h7fff && increment ? 16'h7fff : shifted[16:1] + 16'(increment);
+    end
+  end
 
-  assign block_source = load_from_round ? block_next : block_q;
-  assign project_real = load_from_final ? project_real_next : project_real_q;
-  assign project_imag = load_from_final ? project_imag_next : project_imag_q;
-  assign gain = load_from_newton ? gain_next : gain_q;
+  // Squared norm and the reciprocal square root operand in [2^14, 2^16)
+  logic [35:0] energy_q;
+  logic [4:0]  half_shift_q;
+  logic [5:0]  energy_length;
+  logic [35:0] level;
+  logic [16:0] level_rounded;
+  logic [15:0] level_rounded_q;
+
+  assign energy_length = bit_length({1'b0, energy_q});
+  assign level = energy_q << {half_shift_q, 1'b0};
+  assign level_rounded = 17'(level[35:20]) + 17'(level[19] && (level[18:0] != '0 || level[20]));
+
+  // Seed table and Newton step
+  logic [14:0] table_seed;
+  logic [15:0] table_square;
+  logic [14:0] seed_q;
+  logic [16:0] newton_product;
+  logic [16:0] newton_factor;
+  logic [15:0] gain_next;
+  logic [15:0] gain_q;
+  logic [15:0] gain;
 
   corvo_rsqrt_table u_table (
-    .index       (level_q[15:10]),
+    .index       (level_rounded_q[15:10]),
     .seed        (table_seed),
     .seed_square (table_square)
   );
 
-  for (genvar u = 0; u < UNITS; u++) begin : g_operand
-    logic [3:0]         narrow_element;
-    logic [3:0]         wide_element;
-    logic signed [15:0] narrow_real;
-    logic signed [15:0] narrow_imag;
-    logic signed [15:0] wide_real;
-    logic signed [15:0] wide_imag;
-    logic signed [15:0] eigen_real;
-    logic signed [15:0] eigen_imag;
-    logic               enable;
-    logic signed [22:0] first_a_q;
-    logic signed [16:0] first_b_q;
-    logic signed [22:0] second_a_q;
-    logic signed [16:0] second_b_q;
-
-    // Four elements a group for complex products, eight for the rest
-    assign narrow_element = {load_group, 2'(u % 4)};
-    assign wide_element = {load_group[0], 3'(u)};
-    assign narrow_real = $signed(block_source[narrow_element][15:0]);
-    assign narrow_imag = $signed(block_source[narrow_element][31:16]);
-    assign wide_real = $signed(block_source[wide_element][15:0]);
-    assign wide_imag = $signed(block_source[wide_element][31:16]);
-    assign eigen_real = $signed(eigen_vector[job_slot_q][32 * narrow_element +: 16]);
-    assign eigen_imag = $signed(eigen_vector[job_slot_q][32 * narrow_element + 16 +: 16]);
-    assign enable = load && (u == 0 || (load_phase != PHASE_SEED && load_phase != PHASE_NEWTON));
-
-    always_ff @(posedge gated_clk) begin
-      if (enable) begin
-        case (load_phase)
-          PHASE_PROJECT: begin
-            first_a_q <= u < 4 ? 23'(narrow_real) : 23'(narrow_imag);
-            first_b_q <= 17'(eigen_real);
-            second_a_q <= u < 4 ? 23'(narrow_imag) : 23'(narrow_real);
-            second_b_q <= u < 4 ? 17'(eigen_imag) : -17'(eigen_imag);
-          end
-          PHASE_REMOVE: begin
-            first_a_q <= project_real;
-            first_b_q <= u < 4 ? 17'(eigen_real) : 17'(eigen_imag);
-            second_a_q <= project_imag;
-            second_b_q <= u < 4 ? -17'(eigen_imag) : 17'(eigen_real);
-          end
-          PHASE_ENERGY: begin
-            first_a_q <= 23'(wide_real);
-            first_b_q <= 17'(wide_real);
-            second_a_q <= 23'(wide_imag);
-            second_b_q <= 17'(wide_imag);
-          end
-          PHASE_SEED: begin
-            first_a_q <= $signed({7'd0, level_q});
-            first_b_q <= $signed({1'b0, table_square});
-            second_a_q <= '0;
-            second_b_q <= '0;
-          end
-          PHASE_NEWTON: begin
-            first_a_q <= $signed({8'd0, seed_q});
-            first_b_q <= $signed(newton_factor);
-            second_a_q <= '0;
-            second_b_q <= '0;
-          end
-          default: begin
-            first_a_q <= 23'(wide_real);
-            first_b_q <= $signed({1'b0, gain});
-            second_a_q <= 23'(wide_imag);
-            second_b_q <= $signed({1'b0, gain});
-          end
-        endcase
-      end
-    end
-
-    corvo_dot_unit u_dot (
-      .clk        (gated_clk),
-      .first_a    (first_a_q),
-      .first_b    (first_b_q),
-      .second_a   (second_a_q),
-      .second_b   (second_b_q),
-      .pair       (unit_pair),
-      .addend     (unit_addend),
-      .first_out  (first_out[u]),
-      .second_out (second_out[u])
-    );
-  end
-
-  // Multiply unit modes
-  // The addend is half an LSB of the shift that follows the units, so no rounding adder comes after them.
-  assign unit_pair = stage1_phase_q == PHASE_SCALE;
-
-  always_comb begin
-    case (stage2_phase_q)
-      PHASE_REMOVE: unit_addend = 41'sd1 <<< 13;
-      PHASE_SEED: unit_addend = 41'sd1 <<< 15;
-      PHASE_NEWTON: unit_addend = 41'sd1 <<< 14;
-      PHASE_SCALE: unit_addend = 41'sd1 <<< (scale_shift_q - 5'd1);
-      default: unit_addend = '0;
-    endcase
-  end
-
-  // Projection on the first eigenvector
-  logic signed [37:0] project_sum_real;
-  logic signed [37:0] project_sum_imag;
-  logic signed [37:0] sum_real_base;
-  logic signed [37:0] sum_imag_base;
-
-  // Start both sums at half an LSB of the projection, so its rounding needs no adder
-  assign sum_real_base = out_group_q == 2'd0 ? 38'sd8192 : sum_real_q;
-  assign sum_imag_base = out_group_q == 2'd0 ? 38'sd8192 : sum_imag_q;
-  assign project_sum_real = sum_real_base + 38'(first_out[0]) + 38'(first_out[1]) + 38'(first_out[2])
-                            + 38'(first_out[3]);
-  assign project_sum_imag = sum_imag_base + 38'(first_out[4]) + 38'(first_out[5]) + 38'(first_out[6])
-                            + 38'(first_out[7]);
-
-  // Clear the LSB on an exact half, for round half to even
-  assign project_real_next = 23'(sum_real_q >>> 14) & {22'h3fffff, sum_real_q[13:0] != 14'd0};
-  assign project_imag_next = 23'(sum_imag_q >>> 14) & {22'h3fffff, sum_imag_q[13:0] != 14'd0};
-
-  // Residual after removing the projection
-  logic [3:0][1:0][24:0] remainder_next;
-  logic [36:0]           remainder_magnitude;
-
-  for (genvar u = 0; u < 4; u++) begin : g_remove
-    logic [3:0]         element;
-    logic signed [26:0] removed_real;
-    logic signed [26:0] removed_imag;
-
-    assign element = {out_group_q, 2'(u)};
-    assign removed_real = 27'(first_out[u] >>> 14) & {26'h3ffffff, first_out[u][13:0] != 14'd0};
-    assign removed_imag = 27'(first_out[u + 4] >>> 14) & {26'h3ffffff, first_out[u + 4][13:0] != 14'd0};
-    assign remainder_next[u][0] = 25'($signed(block_q[element][15:0]) - removed_real);
-    assign remainder_next[u][1] = 25'($signed(block_q[element][31:16]) - removed_imag);
-  end
-
-  always_comb begin
-    remainder_magnitude = out_group_q == 2'd0 ? '0 : magnitude_q;
-    for (int u = 0; u < 4; u++) begin
-      for (int part = 0; part < 2; part++) begin
-        remainder_magnitude[23:0] = remainder_magnitude[23:0]
-                                    | (remainder_next[u][part][23:0] ^ {24{remainder_next[u][part][24]}});
-      end
-    end
-  end
-
-  // Squared norm
-  logic [34:0] energy_group;
-  logic [5:0]  energy_length;
-  logic [4:0]  half_shift_next;
-
-  always_comb begin
-    energy_group = '0;
-    for (int u = 0; u < UNITS; u++) begin
-      energy_group = energy_group + 35'(first_out[u][31:0]);
-    end
-  end
-
-  always_comb begin
-    energy_length = '0;
-    for (int i = 0; i < 36; i++) begin
-      if (energy_q[i]) begin
-        energy_length = 6'(i + 1);
-      end
-    end
-  end
-
-  // A zero norm comes only from a zero vector, which scales to zero with any gain
-  assign half_shift_next = energy_length == 6'd0 ? 5'd17 : 5'((6'd36 - energy_length) >> 1);
-
-  // Reciprocal square root operand in [2^14, 2^16)
-  logic [36:0] level_rounded;
-  logic [16:0] level_next;
-
-  assign level_rounded = {1'b0, energy_shifted_q} + 37'h80000;
-  assign level_next = level_rounded[36:20] & {16'hffff, level_rounded[19:0] != 20'd0};
-
-  // Newton step
-  logic [17:0] newton_product;
-
-  assign newton_product = first_out[0][33:16] & {17'h1ffff, first_out[0][15:0] != 16'd0};
-  assign newton_factor = 17'(18'd49152 - newton_product);
+  assign newton_product = {pair_sum[0][0][32:17], pair_sum[0][0][16] && pair_sum[0][0][15:0] != '0};
+  assign newton_factor = 17'd49152 - newton_product;
 
   // The clamp of the Newton result at 65535 never acts (largest result 32756), so it is left out
-  assign gain_next = first_out[0][30:15] & {15'h7fff, first_out[0][14:0] != 15'd0};
+  assign gain_next = {pair_sum[0][0][30:16], pair_sum[0][0][15] && pair_sum[0][0][14:0] != '0};
+  assign gain = control_q.scale_first ? gain_next : gain_q;
 
-  // Scaled output
-  logic [17:0]      scale_mask;
-  logic [7:0][31:0] scale_value;
+  // Operand loads
+  logic [1:0][1:0][15:0] u_part;
+  logic [1:0][1:0][15:0] u_negated;
 
-  always_comb begin
-    for (int i = 0; i < 18; i++) begin
-      scale_mask[i] = i < int'(scale_shift_q);
+  for (genvar j = 0; j < 2; j++) begin : g_operand
+    logic [3:0][18:0] a_next;
+    logic [3:0][16:0] b_next;
+    logic [3:0][18:0] scaled;
+
+    assign u_part[j][0] = u_pair[32 * j +: 16];
+    assign u_part[j][1] = u_pair[32 * j + 16 +: 16];
+    assign u_negated[j][0] = -u_part[j][0];
+    assign u_negated[j][1] = -u_part[j][1];
+
+    // Scale the rounded residual by 2^k, which keeps it below 2^18 since its square is at most the norm
+    for (genvar m = 0; m < 4; m++) begin : g_scaled
+      assign scaled[m] = 19'($signed(vector_quad[2 * j + m / 2][16 * (m % 2) +: 16])) << half_shift_q;
+    end
+
+    always_comb begin
+      logic [15:0] yr;
+      logic [15:0] yi;
+      logic [15:0] ur;
+      logic [15:0] ui;
+
+      yr = y16[2 * j];
+      yi = y16[2 * j + 1];
+      ur = u_part[j][0];
+      ui = u_part[j][1];
+
+      // Projection: real part from products 0 and 1, imaginary part from 2 and 3
+      a_next[0] = {19{unit_q[j].project}} & 19'($signed(yr));
+      a_next[1] = {19{unit_q[j].project}} & 19'($signed(yi));
+      a_next[2] = {19{unit_q[j].project}} & 19'($signed(yi));
+      a_next[3] = {19{unit_q[j].project}} & 19'($signed(yr));
+      b_next[0] = {17{unit_q[j].project}} & 17'($signed(ur));
+      b_next[1] = {17{unit_q[j].project}} & 17'($signed(ui));
+      b_next[2] = {17{unit_q[j].project}} & 17'($signed(ur));
+      b_next[3] = {17{unit_q[j].project}} & 17'($signed(u_negated[j][1]));
+
+      // Removal: the negated product, so that the sum can add y16
+      a_next[0] = a_next[0] | ({19{unit_q[j].remove}} & project[0]);
+      a_next[1] = a_next[1] | ({19{unit_q[j].remove}} & project[1]);
+      a_next[2] = a_next[2] | ({19{unit_q[j].remove}} & project[0]);
+      a_next[3] = a_next[3] | ({19{unit_q[j].remove}} & project[1]);
+      b_next[0] = b_next[0] | ({17{unit_q[j].remove}} & 17'($signed(u_negated[j][0])));
+      b_next[1] = b_next[1] | ({17{unit_q[j].remove}} & 17'($signed(ui)));
+      b_next[2] = b_next[2] | ({17{unit_q[j].remove}} & 17'($signed(u_negated[j][1])));
+      b_next[3] = b_next[3] | ({17{unit_q[j].remove}} & 17'($signed(u_negated[j][0])));
+
+      // Squares of two elements, and the scaling of the same two
+      for (int m = 0; m < 4; m++) begin
+        a_next[m] = a_next[m] | ({19{unit_q[j].energy}} & 19'($signed(residual16[2 * j + m / 2][m % 2])));
+        b_next[m] = b_next[m] | ({17{unit_q[j].energy}} & 17'($signed(residual16[2 * j + m / 2][m % 2])));
+        a_next[m] = a_next[m] | ({19{unit_q[j].scale}} & scaled[m]);
+        b_next[m] = b_next[m] | ({17{unit_q[j].scale}} & 17'(gain));
+      end
+
+      // Seed and Newton step on the first product of unit 0
+      if (j == 0) begin
+        a_next[0] = a_next[0] | ({19{control_q.seed}} & 19'(table_square));
+        b_next[0] = b_next[0] | ({17{control_q.seed}} & 17'(level_rounded_q));
+        a_next[0] = a_next[0] | ({19{control_q.newton}} & 19'(newton_factor));
+        b_next[0] = b_next[0] | ({17{control_q.newton}} & 17'(seed_q));
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      a_q[j] <= a_next;
+      b_q[j] <= b_next;
+    end
+
+    // Addends: running sum, y16 for the removal, or a rounding constant
+    for (genvar p = 0; p < 2; p++) begin : g_addend
+      logic [15:0] y;
+
+      assign y = remove_y_q[j][p];
+      assign addend[j][p] = ({36{unit_q[j].accumulate}} & pair_sum[j][p])
+                            | ({36{unit_q[j].add_y}} & {{6{y[15]}}, y, !y[0], {13{y[0]}}})
+                            | 36'({unit_q[j].round17, 1'b0, unit_q[j].round15, unit_q[j].round14, unit_q[j].round13,
+                                   13'd0});
     end
   end
 
-  for (genvar u = 0; u < UNITS; u++) begin : g_scale
-    for (genvar part = 0; part < 2; part++) begin : g_part
-      logic signed [33:0] product;
-      logic signed [15:0] shifted;
+  // Scaled output, rounded at bit 18
+  // The result has a norm of 2^14 within 0.01 %, so no element reaches the 16-bit limit and no
+  // saturation is needed.
+  function automatic logic [15:0] scaled_result(input logic [35:0] sum);
+    return {sum[33:19], sum[18] && sum[17:0] != '0};
+  endfunction
 
-      // The result has a norm of 2^14 within 0.01 %, so no element reaches the 16-bit limit
-      assign product = part == 0 ? first_out[u][33:0] : second_out[u][33:0];
-      assign shifted = 16'(product >>> scale_shift_q);
-      assign scale_value[u][16 * part +: 16] = shifted & {15'h7fff, (product[17:0] & scale_mask) != 18'd0};
+  for (genvar j = 0; j < 2; j++) begin : g_result
+    for (genvar p = 0; p < 2; p++) begin : g_element
+      assign scaled_value[2 * j + p][15:0] = scaled_result(pair_sum[j][p]);
+      assign scaled_value[2 * j + p][31:16] = scaled_result(36'($signed(single_sum[j][p])));
     end
   end
 
-  // Results to the vector store
-  assign norm_write_valid = out_valid_q && out_phase_q == PHASE_SCALE;
+  assign norm_write_mask = control_q.write_mask;
+  assign norm_write_quad = control_q.write_quad;
   assign norm_write_slot = job_slot_q;
-  assign norm_write_eigen = job_last_q;
-  assign norm_write_half = out_group_q[0];
-  assign norm_write_value = scale_value;
-  assign norm_restart_valid = norm_write_valid && out_group_q[0] && job_last_q && !job_run_q;
-  assign norm_restart_slot = job_slot_q;
+  assign norm_write_eigen = control_q.write_result && job_last_q;
 
   // Control
   always_ff @(posedge gated_clk) begin
@@ -503,33 +580,10 @@ module corvo_normalizer (
       job_run_q <= 1'b0;
       job_last_q <= 1'b0;
       job_user_q <= '0;
-      finish_q <= 1'b0;
-      exponent_go_q <= 1'b0;
-      exponent_source_q <= 1'b0;
-      shift_go_q <= 1'b0;
-      shift_source_q <= 1'b0;
-      round_go_q <= 1'b0;
-      round_source_q <= 1'b0;
-      final_go_q <= 1'b0;
-      energy_length_go_q <= 1'b0;
-      energy_shift_go_q <= 1'b0;
-      level_go_q <= 1'b0;
-      table_go_q <= 1'b0;
-      load_active_q <= 1'b0;
-      load_phase_q <= PHASE_PROJECT;
-      load_group_q <= '0;
-      operand_valid_q <= 1'b0;
-      operand_phase_q <= PHASE_PROJECT;
-      operand_group_q <= '0;
-      stage1_valid_q <= 1'b0;
-      stage1_phase_q <= PHASE_PROJECT;
-      stage1_group_q <= '0;
-      stage2_valid_q <= 1'b0;
-      stage2_phase_q <= PHASE_PROJECT;
-      stage2_group_q <= '0;
-      out_valid_q <= 1'b0;
-      out_phase_q <= PHASE_PROJECT;
-      out_group_q <= '0;
+      count_q <= '0;
+      vector_slot_q <= 1'b0;
+      control_q <= '0;
+      unit_q <= '0;
     end else begin
       // Accept a pass, or hold it while another is in work
       if (start) begin
@@ -552,49 +606,12 @@ module corvo_normalizer (
         pending_user_q <= pass_user;
       end
 
-      // Block shift of y, then of the residual
-      exponent_go_q <= start || (out_valid_q && out_phase_q == PHASE_REMOVE && out_group_q == 2'd3);
-      exponent_source_q <= !start;
-      shift_go_q <= exponent_go_q;
-      shift_source_q <= exponent_source_q;
-      round_go_q <= shift_go_q;
-      round_source_q <= shift_source_q;
-
-      // Projection complete
-      final_go_q <= out_valid_q && out_phase_q == PHASE_PROJECT && out_group_q == 2'd3;
-
-      // Norm to reciprocal square root operand
-      energy_length_go_q <= out_valid_q && out_phase_q == PHASE_ENERGY && out_group_q == 2'd1;
-      energy_shift_go_q <= energy_length_go_q;
-      level_go_q <= energy_shift_go_q;
-      table_go_q <= level_go_q;
-
-      // Operand groups after the first
-      if (load) begin
-        load_active_q <= load_group != load_last_group;
-        load_phase_q <= load_phase;
-        load_group_q <= load_group + 2'd1;
-      end
-
-      // Multiply unit tags
-      operand_valid_q <= load;
-      operand_phase_q <= load_phase;
-      operand_group_q <= load_group;
-      stage1_valid_q <= operand_valid_q;
-      stage1_phase_q <= operand_phase_q;
-      stage1_group_q <= operand_group_q;
-      stage2_valid_q <= stage1_valid_q;
-      stage2_phase_q <= stage1_phase_q;
-      stage2_group_q <= stage1_group_q;
-      out_valid_q <= stage2_valid_q;
-      out_phase_q <= stage2_phase_q;
-      out_group_q <= stage2_group_q;
-
-      // Result written, wait for the weight transmitter on a last pass
-      if (norm_write_valid && out_group_q[0]) begin
-        finish_q <= 1'b1;
-      end else if (norm_done) begin
-        finish_q <= 1'b0;
+      // Decode the next step, with own register copies for each unit and for the kept vector select
+      count_q <= count_next;
+      vector_slot_q <= slot_next;
+      control_q <= decode(count_next, run_next, slot_next);
+      for (int j = 0; j < 2; j++) begin
+        unit_q[j] <= decode_unit(count_next, run_next, j);
       end
     end
   end
@@ -602,68 +619,40 @@ module corvo_normalizer (
   // Data path
   always_ff @(posedge gated_clk) begin
     if (start) begin
-      magnitude_q <= request_magnitude;
-    end else if (out_valid_q && out_phase_q == PHASE_REMOVE) begin
-      magnitude_q <= remainder_magnitude;
+      y_shift_q <= y_length > 6'd15 ? 5'(y_length - 6'd15) : 5'd0;
     end
 
-    if (exponent_go_q) begin
-      shift_amount_q <= shift_amount_next;
+    if (control_q.remove_first) begin
+      project_q <= project_next;
     end
 
-    if (shift_go_q) begin
-      shifted_q <= shifted_next;
-      guard_q <= guard_next;
-      sticky_q <= sticky_next;
+    if (start) begin
+      residual_magnitude_q <= '0;
+    end else if (|control_q.residual_group) begin
+      residual_magnitude_q <= residual_magnitude_q | residual_magnitude;
     end
 
-    if (round_go_q) begin
-      block_q <= block_next;
+    if (control_q.residual_length) begin
+      residual_shift_q <= bit_length({19'd0, residual_magnitude_q}) > 6'd15
+                          ? 2'(bit_length({19'd0, residual_magnitude_q}) - 6'd15) : 2'd0;
     end
 
-    if (out_valid_q && out_phase_q == PHASE_PROJECT) begin
-      sum_real_q <= project_sum_real;
-      sum_imag_q <= project_sum_imag;
+    if (control_q.norm_sum) begin
+      energy_q <= pair_sum[0][0] + pair_sum[0][1] + pair_sum[1][0] + pair_sum[1][1];
     end
 
-    if (final_go_q) begin
-      project_real_q <= project_real_next;
-      project_imag_q <= project_imag_next;
+    // A zero norm gives the largest shift, and the zero vector scales to zero with any gain
+    if (control_q.norm_length) begin
+      half_shift_q <= 5'((6'd36 - energy_length) >> 1);
     end
 
-    if (out_valid_q && out_phase_q == PHASE_REMOVE) begin
-      for (int u = 0; u < 4; u++) begin
-        remainder_q[{out_group_q, 2'(u), 1'b0}] <= remainder_next[u][0];
-        remainder_q[{out_group_q, 2'(u), 1'b1}] <= remainder_next[u][1];
-      end
-    end
+    level_rounded_q <= level_rounded[16] ? 16'hffff : level_rounded[15:0];
 
-    if (out_valid_q && out_phase_q == PHASE_ENERGY) begin
-      if (out_group_q == 2'd0) begin
-        energy_half_q <= energy_group;
-      end else begin
-        energy_q <= 36'(energy_half_q) + 36'(energy_group);
-      end
-    end
-
-    if (energy_length_go_q) begin
-      half_shift_q <= half_shift_next;
-      scale_shift_q <= 5'd18 - half_shift_next;
-    end
-
-    if (energy_shift_go_q) begin
-      energy_shifted_q <= energy_q << {half_shift_q, 1'b0};
-    end
-
-    if (level_go_q) begin
-      level_q <= level_next[16] ? 16'hffff : level_next[15:0];
-    end
-
-    if (table_go_q) begin
+    if (control_q.seed) begin
       seed_q <= table_seed;
     end
 
-    if (out_valid_q && out_phase_q == PHASE_NEWTON) begin
+    if (control_q.scale_first) begin
       gain_q <= gain_next;
     end
   end
@@ -672,8 +661,27 @@ module corvo_normalizer (
   always_ff @(posedge gated_clk) begin
     if (!reset) begin
       assert (!(pass_done && busy_q && pending_q));
-      assert (!(load_active_q && (round_go_q || final_go_q || table_go_q
-                                  || (out_valid_q && (out_phase_q == PHASE_SEED || out_phase_q == PHASE_NEWTON)))));
+      if (control_q.remove_first) begin
+        assert (project_real_sum[35:32] == {4{project_real_sum[32]}});
+        assert (project_imag_sum[35:32] == {4{project_imag_sum[32]}});
+      end
+      if (|control_q.residual_group) begin
+        for (int j = 0; j < 2; j++) begin
+          for (int p = 0; p < 2; p++) begin
+            assert (pair_sum[j][p][35:32] == {4{pair_sum[j][p][32]}});
+          end
+        end
+      end
+      if (control_q.scale_first) begin
+        assert (pair_sum[0][0][35:31] == '0);
+      end
+      if (control_q.write_result) begin
+        for (int j = 0; j < 2; j++) begin
+          for (int p = 0; p < 2; p++) begin
+            assert (pair_sum[j][p][35:33] == {3{pair_sum[j][p][33]}});
+          end
+        end
+      end
     end
   end
 

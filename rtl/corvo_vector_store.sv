@@ -6,6 +6,7 @@ module corvo_vector_store
   parameter bit PARTIAL_SUMS = (16 % LANES) != 0
 ) (
   input  logic                   clk,
+  input  logic                   reset,
 
   input  logic                   start_valid,
   input  logic                   start_slot,
@@ -16,68 +17,137 @@ module corvo_vector_store
   input  logic [LANES-1:0][3:0]  y_index,
   input  logic [LANES-1:0]       y_first,
   input  logic [LANES-1:0][75:0] y_value,
-  input  logic                   y_slot,
+  input  logic                   y_taken,
 
-  input  logic                   norm_write_valid,
+  input  logic [3:0]             norm_write_mask,
+  input  logic [1:0]             norm_write_quad,
   input  logic                   norm_write_slot,
   input  logic                   norm_write_eigen,
-  input  logic                   norm_write_half,
-  input  logic [255:0]           norm_write_value,
-  input  logic                   norm_restart_valid,
-  input  logic                   norm_restart_slot,
+  input  logic [127:0]           norm_write_value,
 
   output logic [1:0][511:0]      v_vector,
-  output logic [1:0][1215:0]     y_vector,
+  output logic [1215:0]          y_vector,
+  output logic [36:0]            y_magnitude,
   output logic [1:0][511:0]      eigen_vector
 );
 
-  logic [1:0][15:0][31:0] start_q;
+  // One y buffer serves both slots. The normalizer reads the rows in the first nine cycles of a
+  // job, before the next pass writes any row.
+  logic [15:0][75:0] y_q;
+
+  assign y_vector = y_q;
+
+  if (PARTIAL_SUMS) begin : g_partial
+    logic [LANES-1:0][75:0] lane_result;
+
+    // Write a row, or add to its partial sum
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (y_first[lane]) begin
+          lane_result[lane] = y_value[lane];
+        end else begin
+          lane_result[lane][37:0] = y_q[y_index[lane]][37:0] + y_value[lane][37:0];
+          lane_result[lane][75:38] = y_q[y_index[lane]][75:38] + y_value[lane][75:38];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (y_valid[lane]) begin
+          y_q[y_index[lane]] <= lane_result[lane];
+        end
+      end
+    end
+
+    // A partial sum is not the final row, so take the magnitude from the whole buffer
+    always_comb begin
+      y_magnitude = '0;
+      for (int component = 0; component < 32; component++) begin
+        y_magnitude = y_magnitude | (y_q[component / 2][38 * (component % 2) +: 37]
+                                     ^ {37{y_q[component / 2][38 * (component % 2) + 37]}});
+      end
+    end
+  end else begin : g_whole
+    logic [36:0] magnitude_q;
+    logic [36:0] written_magnitude;
+
+    // Every row arrives whole, and lane l writes rows l, l + LANES and so on
+    for (genvar row = 0; row < 16; row++) begin : g_row
+      localparam int LANE = row % LANES;
+
+      always_ff @(posedge clk) begin
+        if (y_valid[LANE] && y_index[LANE] == 4'(row)) begin
+          y_q[row] <= y_value[LANE];
+        end
+      end
+    end
+
+    // Gather the magnitude bits while the rows arrive
+    always_comb begin
+      written_magnitude = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (y_valid[lane]) begin
+          written_magnitude = written_magnitude | (y_value[lane][36:0] ^ {37{y_value[lane][37]}})
+                              | (y_value[lane][74:38] ^ {37{y_value[lane][75]}});
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset || y_taken) begin
+        magnitude_q <= '0;
+      end else begin
+        magnitude_q <= magnitude_q | written_magnitude;
+      end
+    end
+
+    assign y_magnitude = magnitude_q;
+
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          assert (!y_valid[lane] || (y_first[lane] && int'(y_index[lane]) % LANES == lane));
+        end
+      end
+    end
+  end
+
+  // Current vector, and the start column that becomes the first eigenvector
+  // While the normalizer works on a slot, v of that slot holds its working vector. An eigenvector
+  // write swaps: v takes back the start column, and the kept vector takes the result.
   logic [1:0][15:0][31:0] v_q;
-  logic [1:0][15:0][31:0] eigen_q;
-  logic [1:0][15:0][75:0] y_q;
+  logic [1:0][15:0][31:0] keep_q;
 
   assign v_vector = v_q;
-  assign y_vector = y_q;
-  assign eigen_vector = eigen_q;
+  assign eigen_vector = keep_q;
 
-  // Lane results, written or added to a partial sum
-  // Without partial sums (LANES divides 16) every row arrives whole, so the adders are left out.
-  logic [LANES-1:0][75:0] lane_result;
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    for (genvar element = 0; element < 16; element++) begin : g_element
+      logic start_hit;
+      logic norm_hit;
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (y_first[lane] || !PARTIAL_SUMS) begin
-        lane_result[lane] = y_value[lane];
-      end else begin
-        lane_result[lane][37:0] = y_q[y_slot][y_index[lane]][37:0] + y_value[lane][37:0];
-        lane_result[lane][75:38] = y_q[y_slot][y_index[lane]][75:38] + y_value[lane][75:38];
+      assign start_hit = start_valid && start_slot == 1'(slot) && start_index == 4'(element);
+      assign norm_hit = norm_write_mask[element % 4] && norm_write_slot == 1'(slot)
+                        && norm_write_quad == 2'(element / 4);
+
+      always_ff @(posedge clk) begin
+        if (start_hit) begin
+          v_q[slot][element] <= start_value;
+          keep_q[slot][element] <= start_value;
+        end else if (norm_hit && norm_write_eigen) begin
+          v_q[slot][element] <= keep_q[slot][element];
+          keep_q[slot][element] <= norm_write_value[32 * (element % 4) +: 32];
+        end else if (norm_hit) begin
+          v_q[slot][element] <= norm_write_value[32 * (element % 4) +: 32];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (y_valid[lane]) begin
-        y_q[y_slot][y_index[lane]] <= lane_result[lane];
-      end
-      assert (PARTIAL_SUMS || !y_valid[lane] || y_first[lane]);
-    end
-  end
-
-  // Start column, current vector and first eigenvector
-  always_ff @(posedge clk) begin
-    if (norm_restart_valid) begin
-      v_q[norm_restart_slot] <= start_q[norm_restart_slot];
-    end
-    if (norm_write_valid && !norm_write_eigen) begin
-      v_q[norm_write_slot][8 * norm_write_half +: 8] <= norm_write_value;
-    end
-    if (norm_write_valid && norm_write_eigen) begin
-      eigen_q[norm_write_slot][8 * norm_write_half +: 8] <= norm_write_value;
-    end
-    if (start_valid) begin
-      start_q[start_slot][start_index] <= start_value;
-      v_q[start_slot][start_index] <= start_value;
+    if (!reset) begin
+      assert (!(start_valid && norm_write_mask != '0 && start_slot == norm_write_slot));
     end
   end
 

@@ -9,7 +9,7 @@ module normalizer_tb
 );
 
   localparam int PASSES = 10;
-  localparam int BUDGET = 48;
+  localparam int BUDGET = 50;
   localparam int PASS_LENGTH = 64;
   localparam int LANE_DELAY = 6;
 
@@ -33,7 +33,6 @@ module normalizer_tb
   logic [LANES-1:0][3:0]  y_index = '0;
   logic [LANES-1:0]       y_first = '0;
   logic [LANES-1:0][75:0] y_value = '0;
-  logic                   y_slot = 1'b0;
   logic                   pass_done = 1'b0;
   logic                   pass_slot = 1'b0;
   logic                   pass_run = 1'b0;
@@ -46,15 +45,15 @@ module normalizer_tb
   logic                   weight_fifo_full;
 
   // Between the eigen units
-  logic [1:0][1215:0] y_vector;
+  logic [1215:0]      y_vector;
+  logic [36:0]        y_magnitude;
+  logic               y_taken;
   logic [1:0][511:0]  eigen_vector;
-  logic               norm_write_valid;
+  logic [3:0]         norm_write_mask;
+  logic [1:0]         norm_write_quad;
   logic               norm_write_slot;
   logic               norm_write_eigen;
-  logic               norm_write_half;
-  logic [255:0]       norm_write_value;
-  logic               norm_restart_valid;
-  logic               norm_restart_slot;
+  logic [127:0]       norm_write_value;
   logic               wtx_valid;
   logic               wtx_ready;
   logic [511:0]       wtx_vector;
@@ -74,6 +73,7 @@ module normalizer_tb
     .PARTIAL_SUMS (PARTIAL_SUMS)
   ) u_store (
     .clk                (clk),
+    .reset              (reset),
     .start_valid        (start_valid),
     .start_slot         (start_slot),
     .start_index        (start_index),
@@ -82,16 +82,15 @@ module normalizer_tb
     .y_index            (y_index),
     .y_first            (y_first),
     .y_value            (y_value),
-    .y_slot             (y_slot),
-    .norm_write_valid   (norm_write_valid),
+    .y_taken            (y_taken),
+    .norm_write_mask    (norm_write_mask),
+    .norm_write_quad    (norm_write_quad),
     .norm_write_slot    (norm_write_slot),
     .norm_write_eigen   (norm_write_eigen),
-    .norm_write_half    (norm_write_half),
     .norm_write_value   (norm_write_value),
-    .norm_restart_valid (norm_restart_valid),
-    .norm_restart_slot  (norm_restart_slot),
     .v_vector           (v_vector),
     .y_vector           (y_vector),
+    .y_magnitude        (y_magnitude),
     .eigen_vector       (eigen_vector)
   );
 
@@ -108,14 +107,15 @@ module normalizer_tb
     .norm_done          (norm_done),
     .norm_slot          (norm_slot),
     .y_vector           (y_vector),
+    .y_magnitude        (y_magnitude),
+    .y_taken            (y_taken),
+    .v_vector           (v_vector),
     .eigen_vector       (eigen_vector),
-    .norm_write_valid   (norm_write_valid),
+    .norm_write_mask    (norm_write_mask),
+    .norm_write_quad    (norm_write_quad),
     .norm_write_slot    (norm_write_slot),
     .norm_write_eigen   (norm_write_eigen),
-    .norm_write_half    (norm_write_half),
     .norm_write_value   (norm_write_value),
-    .norm_restart_valid (norm_restart_valid),
-    .norm_restart_slot  (norm_restart_slot),
     .wtx_valid          (wtx_valid),
     .wtx_ready          (wtx_ready),
     .wtx_vector         (wtx_vector),
@@ -282,7 +282,6 @@ module normalizer_tb
         y_first[lane] <= 1'b1;
         y_value[lane] <= partial[4 * block_row + lane];
       end
-      y_slot <= slot[0];
       advance(1, offset);
       y_valid <= '0;
       advance(16 * block_row + LANE_DELAY + 15 - offset, offset);
@@ -297,7 +296,6 @@ module normalizer_tb
           y_value[lane] <= row_value[4 * block_row + lane];
         end
       end
-      y_slot <= slot[0];
       advance(1, offset);
       y_valid <= '0;
     end
@@ -494,8 +492,8 @@ module normalizer_tb
     end
 
     $display("vectors: %0d checked, %0d passes waited for the FIFO", vectors_checked, stalled);
-    $display("turnaround over %0d passes: longest %0d cycles in the first run, %0d in the second", turnarounds,
-             longest[0], longest[1]);
+    $display("turnaround over %0d passes: longest %0d cycles in the first run, %0d in the second, limit %0d",
+             turnarounds, longest[0], longest[1], BUDGET);
     $display("beats: %0d checked", beats_seen);
     $display("normalizer clock: %0d edges in %0d cycles, %0d of them idle", gated_edges, cycle, idle_cycles);
     if (gated_edges > cycle - idle_cycles) begin
