@@ -220,15 +220,15 @@ module corvo_bfw
   );
 
   // Vector store and normalizer
-  logic [1:0][1215:0] y_vector;
+  logic [1215:0]      y_vector;
+  logic [36:0]        y_magnitude;
+  logic               y_taken;
   logic [1:0][511:0]  eigen_vector;
-  logic               norm_write_valid;
+  logic [3:0]         norm_write_mask;
+  logic [1:0]         norm_write_quad;
   logic               norm_write_slot;
   logic               norm_write_eigen;
-  logic               norm_write_half;
-  logic [255:0]       norm_write_value;
-  logic               norm_restart_valid;
-  logic               norm_restart_slot;
+  logic [127:0]       norm_write_value;
   logic               eigen_busy;
   logic               wtx_valid;
   logic               wtx_ready;
@@ -240,6 +240,7 @@ module corvo_bfw
 
   corvo_vector_store u_store (
     .clk                (clk),
+    .reset              (reset),
     .start_valid        (start_valid),
     .start_slot         (start_slot),
     .start_index        (start_index),
@@ -248,16 +249,15 @@ module corvo_bfw
     .y_index            (y_index),
     .y_first            (y_first),
     .y_value            (y_value),
-    .y_slot             (y_slot),
-    .norm_write_valid   (norm_write_valid),
+    .y_taken            (y_taken),
+    .norm_write_mask    (norm_write_mask),
+    .norm_write_quad    (norm_write_quad),
     .norm_write_slot    (norm_write_slot),
     .norm_write_eigen   (norm_write_eigen),
-    .norm_write_half    (norm_write_half),
     .norm_write_value   (norm_write_value),
-    .norm_restart_valid (norm_restart_valid),
-    .norm_restart_slot  (norm_restart_slot),
     .v_vector           (v_vector),
     .y_vector           (y_vector),
+    .y_magnitude        (y_magnitude),
     .eigen_vector       (eigen_vector)
   );
 
@@ -274,14 +274,15 @@ module corvo_bfw
     .norm_done          (norm_done),
     .norm_slot          (norm_slot),
     .y_vector           (y_vector),
+    .y_magnitude        (y_magnitude),
+    .y_taken            (y_taken),
+    .v_vector           (v_vector),
     .eigen_vector       (eigen_vector),
-    .norm_write_valid   (norm_write_valid),
+    .norm_write_mask    (norm_write_mask),
+    .norm_write_quad    (norm_write_quad),
     .norm_write_slot    (norm_write_slot),
     .norm_write_eigen   (norm_write_eigen),
-    .norm_write_half    (norm_write_half),
     .norm_write_value   (norm_write_value),
-    .norm_restart_valid (norm_restart_valid),
-    .norm_restart_slot  (norm_restart_slot),
     .wtx_valid          (wtx_valid),
     .wtx_ready          (wtx_ready),
     .wtx_vector         (wtx_vector),
