@@ -40,3 +40,47 @@ name = "*rst_n"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.config_acknowledge", "u_link.status_request", "u_ring.config_request", "u_ring.status_acknowledge"]
+reason = "request and acknowledge toggles of the configuration and status handshakes, two-stage synchronizers on the far side"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_link.u_ring_reset_sync.stage1_q", "u_link.u_ring_reset_sync.stage2_q", "u_ring.u_ring_reset_return.stage1_q", "u_ring.u_ring_reset_return.stage2_q", "u_ring_reset.stage1_q", "u_ring_reset.stage2_q"]
+reason = "ring reset pin, asserted asynchronously and released through reset synchronizers in both domains"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q", "u_link.u_core_reset_return.stage1_q", "u_link.u_core_reset_return.stage2_q", "u_ring.u_core_reset_sync.stage1_q", "u_ring.u_core_reset_sync.stage2_q"]
+reason = "core reset pin, asserted asynchronously and released through reset synchronizers in both domains"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset.stage2_q", "u_link.u_ring_reset_sync.stage2_q", "u_ring.u_core_reset_sync.stage2_q", "u_ring_reset.stage2_q"]
+reason = "each domain's synchronized reset, carried into the other domain through a reset synchronizer there"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.status_held"]
+to = ["u_ring.status_value"]
+reason = "status word held stable while its request toggle crosses; captured on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_held"]
+to = ["u_link.cfg_comb", "u_link.cfg_prb_code", "u_link.cfg_root", "u_link.cfg_sym_code", "u_link.cfg_users"]
+reason = "committed configuration held stable while its request toggle crosses; copied on the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["ring_rst_n", "rst_n"]
+reason = "reset assertion passes the synchronizers' asynchronous clear and reaches the synchronous-reset registers at once; it is held for at least two clock edges of every domain, so they settle in reset, and release is synchronous"
