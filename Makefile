@@ -13,7 +13,7 @@ BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open(
 MODEL_FILES := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v
 TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split()[0].split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: all cases schedule sim bench early check signoff clean
+.PHONY: all cases schedule sim bench xcheck early check signoff clean
 
 all: sim
 
@@ -36,6 +36,14 @@ sim: build/sim/obj/Vcorvo_bfw_tb
 	  build/sim/obj/Vcorvo_bfw_tb +test=$$run > build/sim/$$run.log 2>&1 || { tail -20 build/sim/$$run.log; exit 1; }; \
 	  tail -1 build/sim/$$run.log; \
 	done
+
+# Four-state check that no control output is unknown after reset
+xcheck:
+	mkdir -p build/xcheck
+	$(SIM_FOUR_STATE) $(SIM_FOUR_STATE_TOP) corvo_bfw_xcheck_tb $(RTL_FILES) $(MODEL_FILES) \
+	  tests/xcheck/corvo_bfw_xcheck_tb.sv > build/xcheck/xcheck.log 2>&1 || true
+	@tail -3 build/xcheck/xcheck.log
+	@grep -q "^XCHECK PASS" build/xcheck/xcheck.log
 
 # Sign-off checks that need only the sources
 bench:

@@ -84,3 +84,9 @@ scheme = "other"
 modes = ["func"]
 from = ["ring_rst_n", "rst_n"]
 reason = "reset assertion passes the synchronizers' asynchronous clear and reaches the synchronous-reset registers at once; it is held for at least two clock edges of every domain, so they settle in reset, and release is synchronous"
+
+# Own checks, each shown failing on a planted fault
+[[fault]]
+patch = "tests/faults/weight_valid_reset.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
