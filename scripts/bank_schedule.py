@@ -20,17 +20,18 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # Six-lane read order, one string a bank and one character an update cycle.
 # R reads a word that is written back 9 cycles later, D one that is written
 # back 10 cycles later. The table was found with an SMT solver (z3) on the
-# per-bank rules that check_accumulate simulates, because no hand
-# construction was found. Every run of this script proves it again.
+# per-bank rules that check_accumulate simulates, limited to three
+# write-backs a cycle, because no hand construction was found. Every run of
+# this script proves it again.
 SIX_LANE_READS = [
-    "....D.RRRDDDDD.........",
-    ".........RRRDDDDD....D.",
-    "DDDD.RDDDD.............",
-    "...........DDDDD.DDDD..",
-    "...............DDDDDDDD",
-    "RRRRRD.DD..............",
-    "RDDDDDD...D............",
-    "..............D.DDDDDDD",
+    ".........RR...DDDD..RRR",
+    "..DD..D.DDDD..RR.......",
+    "DDDDDDD.DD.............",
+    "RRR.DD.RR...RR.........",
+    ".............D.D.RDDDDD",
+    "RR.RRRRD...R...........",
+    "............D.D.DDDDDD.",
+    ".......D..DDDD..R.RR...",
 ]
 
 
@@ -46,6 +47,7 @@ class Plan:
         self.row_write = {}
         self.parity_rule = True
         self.summary = ""
+        self.peak = {}
 
     def word(self, entry):
         bank, offset, half = self.location[entry]
@@ -558,6 +560,14 @@ def check_accumulate(plan):
                     errors.append(f"update {index}: cycle {time}: bank {bank} {kind} of address "
                                   f"{address} collides with {access[key]}")
                 access[key] = f"{kind} of address {address} (update {index})"
+
+    # busiest cycles of the sequence
+    for kind in ("read", "write"):
+        load = {}
+        for (time, bank), what in access.items():
+            if what.startswith(kind):
+                load[time] = load.get(time, 0) + 1
+        plan.peak[kind] = max(load.values())
     return errors
 
 
@@ -623,7 +633,10 @@ def prove(plan, report):
     report.result(f"{plan.name} layout", check_layout(plan))
     if report.failures:
         return
-    report.result(f"{plan.name} accumulation", check_accumulate(plan), plan.summary)
+    errors = check_accumulate(plan)
+    detail = (f"{plan.summary}, at most {plan.peak['read']} reads and "
+              f"{plan.peak['write']} write-backs a cycle")
+    report.result(f"{plan.name} accumulation", errors, detail)
     report.result(f"{plan.name} eigen", check_eigen(plan), f"{len(plan.eigen)} cycles")
 
 
@@ -644,6 +657,8 @@ def parity_outcome():
     state = "ok" if not errors else "FAILED"
     print(f"L=6 parity mapping with the idle cycle: {state}, but an update then takes "
           f"{len(candidate.accumulate) + 1} cycles back to back, so it is not used")
+    print("L=6 outcome: the parity rule is rejected, the fixed read order with write-back "
+          "after 9 or 10 cycles is used and needs no idle cycle")
 
 
 # Fault injection
