@@ -216,6 +216,49 @@ normalizer works on the other, so a turnaround must fit in ``256/L - 4``
 cycles (60 at L = 4). The weights leave in the order A first, B first,
 A second, B second.
 
+Deadline
+--------
+
+The last weight must leave within ``6,000 + 61,440 / L`` cycles of the last
+sounding beat with ``weight_tready`` held high. At L = 4 the work after the
+last beat is:
+
+============================================================ ===========
+Item                                                         Cycles
+============================================================ ===========
+IDFT of the last group (two passes of three bin pairs)       about 300
+updates still pending, up to three groups with both buffers  1,300
+full
+diagonal searches and start-column loads, 69 a user          830
+240 passes of 64 cycles                                      15,360
+last turnaround and the last eigenvector's 8 beats           100
+total                                                        17,890
+============================================================ ===========
+
+That leaves about 3,500 cycles of the 21,360 allowed. The workload run
+measures 17,333 cycles. The passes alone need two matrices in flight:
+with 240 exposed turnarounds of about 40 cycles the eigen phase would take
+9,600 cycles more and miss the deadline.
+
+Vector store and normalizer
+---------------------------
+
+The vector store keeps, for each of the two matrices in flight, the current
+vector v, the rounded start column and the first eigenvector, and one y
+buffer that both share. The lanes write each row of y as it completes, and
+the store gathers the magnitude bits of y as the rows arrive. Within a few
+cycles of the end of a pass, the normalizer takes the block-shifted y into
+its own registers, so the lanes can write the other matrix's rows into the
+same buffer.
+
+The normalizer has two multiply units of four 19x16 multipliers. It runs
+the projection, the removal, the squares, the seed and Newton steps and the
+scaling back to back, and writes v in groups of four. The turnaround from
+the end of a pass to the new v is 33 cycles in the first run and 46 in the
+second, against the 60 cycles that the other matrix's pass leaves at L = 4.
+The MAC array asserts that the lanes never wait for the normalizer unless
+the weight FIFO is full.
+
 Clocks, resets and modes
 ------------------------
 
@@ -302,3 +345,12 @@ registers     reset values, masks, other nodes' packets, served packets and
 
 The RTL also asserts one access per bank and cycle, the fixed read latency,
 and that the lanes never wait for the normalizer in the eigen phase.
+
+Floorplan, clocks and budgets
+-----------------------------
+
+The outline, floorplan, pin plan, power grid, clock tree and constraints,
+with the derivation of the core size from 48% utilization, are in the layout
+guide (``doc/flow.rst``). The bank map and schedules are in
+``doc/schedule.rst``, and the count of cells for each lane count in
+``runs/sizing.rst``.
