@@ -25,11 +25,32 @@ proc tree_path {name} {
   return $path
 }
 
+# Put a buffer 3 um from the driver of a net, towards a point
+proc place_by_driver {buffer block name x y} {
+  set net [$block findNet $name]
+  set box ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set box [[$iterm getInst] getBBox] }
+  }
+  foreach bterm [$net getBTerms] {
+    if {$box eq ""} { set box [$bterm getBBox] }
+  }
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distance [expr {hypot($x - $driver_x, $y - $driver_y)}]
+  set share [expr {$distance > 0 ? min(1.0, 3.0 * [$block getDbUnitsPerMicron] / $distance) : 0.0}]
+  $buffer setLocation [expr {round($driver_x + $share * ($x - $driver_x))}] [expr {round($driver_y + $share * ($y - $driver_y))}]
+}
+
 # Hang each SRAM clock pin on the register tree, about 40 ps ahead of its bank-side registers
-# Each SRAM gets a buffer of its own beside its clock pin, so that its 25 fF load stays off the tree.
+# Each SRAM gets two buffers of its own: a tap beside the driver of the tree net it hangs on, and a driver
+# 4 um outside its pin edge. The tree then sees neither the 25 fF pin nor the long wire to it. Hung from
+# the SRAM alone, those wires slowed the upper tree nets to 95 ps of slew and their registers by up to
+# 70 ps; with the tap alone, the wire left 260 to 380 ps of slew at the SRAM pins.
 # The advance is read at the fast corner, where hold into the SRAM (50 ps) is tightest.
 set advance 40.0
-set buffer_masters [lmap cell {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} { [ord::get_db] findMaster $cell }]
+set tap_masters [lmap cell {BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} { [ord::get_db] findMaster $cell }]
+set buffer_masters [lmap cell {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} { [ord::get_db] findMaster $cell }]
 set index 0
 foreach entry $::flow_sram_clocks {
   lassign $entry name clock_net
@@ -66,42 +87,57 @@ foreach entry $::flow_sram_clocks {
     continue
   }
 
-  # Put the buffer just outside the SRAM's pin edge
+  # Make the SRAM's buffer beside its pin, and the tap that feeds it
   lassign [$sram_clock getAvgXY] found pin_x pin_y
   set box [$sram getBBox]
   set outward [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -4 * $dbu : 4 * $dbu}]
   set edge [expr {$outward < 0 ? [$box xMin] : [$box xMax]}]
-  set buffer [odb::dbInst_create $block [lindex $buffer_masters 1] flow_sram_clock_$index]
+  set buffer [odb::dbInst_create $block [lindex $buffer_masters 0] flow_sram_clock_$index]
   set buffer_net [odb::dbNet_create $block flow_sram_clock_net_$index]
   $buffer_net setSigType CLOCK
   $buffer setLocation [expr {$edge + $outward}] $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm Y] connect $buffer_net
   $sram_clock connect $buffer_net
+  set tap [odb::dbInst_create $block [lindex $tap_masters 0] flow_sram_tap_$index]
+  set tap_net [odb::dbNet_create $block flow_sram_tap_net_$index]
+  $tap_net setSigType CLOCK
+  $tap setPlacementStatus PLACED
+  [$tap findITerm Y] connect $tap_net
+  [$buffer findITerm A] connect $tap_net
   incr index
 
-  # Try each tree net and buffer size, and keep the pair whose advance comes nearest the aim
+  # Try each tree net and pair of sizes, and keep the one whose advance comes nearest the aim
+  # A choice that leaves more than 45 ps of slew at the SRAM's clock pin at the slow corner is taken only where no other is left.
   set best {}
   set best_gap 1e9
   foreach net $candidates {
-    [$buffer findITerm A] connect [$block findNet $net]
-    foreach master $buffer_masters {
-      $buffer swapMaster $master
-      estimate_parasitics -placement
-      set gap [expr {abs($mean - [fast_arrival [get_pins $name/clk]] - $advance)}]
-      if {$gap < $best_gap} {
-        set best [list $net $master]
-        set best_gap $gap
+    place_by_driver $tap $block $net $pin_x $pin_y
+    [$tap findITerm A] connect [$block findNet $net]
+    foreach tap_master $tap_masters {
+      $tap swapMaster $tap_master
+      foreach master $buffer_masters {
+        $buffer swapMaster $master
+        estimate_parasitics -placement
+        set gap [expr {abs($mean - [fast_arrival [get_pins $name/clk]] - $advance)}]
+        if {[get_property [get_pins $name/clk] slew_max_rise] > 45.0} { set gap [expr {$gap + 1000.0}] }
+        if {$gap < $best_gap} {
+          set best [list $net $tap_master $master]
+          set best_gap $gap
+        }
       }
     }
-    [$buffer findITerm A] disconnect
+    [$tap findITerm A] disconnect
   }
-  lassign $best best master
-  [$buffer findITerm A] connect [$block findNet $best]
+  lassign $best best tap_master master
+  place_by_driver $tap $block $best $pin_x $pin_y
+  [$tap findITerm A] connect [$block findNet $best]
+  $tap swapMaster $tap_master
   $buffer swapMaster $master
   estimate_parasitics -placement
-  puts [format "cts_after.tcl: %s on %s through %s, %.1f ps ahead of %d registers" $name $best [$master getName] \
-    [expr {$mean - [fast_arrival [get_pins $name/clk]]}] [llength $arrivals]]
+  puts [format "cts_after.tcl: %s on %s through %s and %s, %.1f ps ahead of %d registers, %.1f ps of slew" $name $best \
+    [$tap_master getName] [$master getName] [expr {$mean - [fast_arrival [get_pins $name/clk]]}] [llength $arrivals] \
+    [get_property [get_pins $name/clk] slew_max_rise]]
 }
 global_connect
 
