@@ -1,8 +1,10 @@
 # Corvo-BFW clock arrivals at every clock pin
 
 # One corner a session, so that each arrival is that corner's alone
+# The typical corner is read for the clock pin slew alone, which sign-off judges there.
 set corner $::env(FLOW_CLOCK_CORNER)
-foreach lib $::env(${corner}_LIB_FILES) { read_liberty $lib }
+set libs [expr {$corner eq "TC" ? [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] : $::env(${corner}_LIB_FILES)}]
+foreach lib $libs { read_liberty $lib }
 read_db $::env(RESULTS_DIR)/$::env(FLOW_CLOCK_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)

@@ -41,7 +41,7 @@ define flow_def
 endef
 
 .PHONY: synth floorplan place cts route final gds layout scan-sim scan-sim-break flow-ci equiv equiv-place \
-  layout-image flow-snapshot flow-clean FORCE
+  layout-image layout-image-routed flow-snapshot flow-clean FORCE
 
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
@@ -154,7 +154,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 # Clock tree figures of the routed layout, held to their limits
 $(FLOW_REPORTS)/6_final_clock.tsv: $(FLOW_RESULTS)/6_final.odb flow/clock_report.tcl
 	rm -f $@
-	for corner in WC BC; do \
+	for corner in WC TC BC; do \
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=6_final_clock_$$corner \
 	    FLOW_CLOCK_CORNER=$$corner FLOW_CLOCK_ODB=6_final.odb FLOW_CLOCK_SPEF=6_final.spef FLOW_CLOCK_TABLE=$@ || exit 1; \
 	done
@@ -217,6 +217,11 @@ equiv-place: $(FLOW_RESULTS)/3_place.odb
 layout-image: $(FLOW_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/3_place.def FLOW_IMAGE=$(FLOW_REPORTS)/3_place.png \
 	  openroad -exit -no_splash flow/image.tcl > $(FLOW_LOGS)/3_place_image.log 2>&1
+
+# Picture of the routed layout
+layout-image-routed: $(FLOW_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGE=$(FLOW_REPORTS)/6_final.png \
+	  openroad -exit -no_splash flow/route_image.tcl > $(FLOW_LOGS)/6_final_image.log 2>&1
 
 # Freeze the RTL of the working tree, or of FLOW_COMMIT, for a run that others' edits cannot move
 flow-snapshot:

@@ -6,11 +6,13 @@ import collections
 import statistics
 import sys
 
-# Limits at each corner, in ps
+# Limits in ps: skew, latency and SRAM advance at every corner, clock pin slew at the typical corner (TC)
+# The SRAM advance costs the address and write paths into the SRAMs as much setup, and they have about 190 ps.
 MAX_SKEW = 40.0
 MAX_LATENCY = 450.0
 MAX_SLEW = 60.0
-SRAM_ADVANCE = (0.0, 100.0)
+SLEW_CORNER = "TC"
+SRAM_ADVANCE = (0.0, 150.0)
 
 
 def read_table(path):
@@ -64,7 +66,7 @@ def report(rows, limits):
             fail(f"{clock} at {corner}: skew {skew:.1f} ps over {limits.max_skew:.0f} ({early_pin} to {late_pin})")
         if max(late) > limits.max_latency:
             fail(f"{clock} at {corner}: latency {max(late):.1f} ps over {limits.max_latency:.0f}")
-        if slowest["slew"] > limits.max_slew:
+        if corner == limits.slew_corner and slowest["slew"] > limits.max_slew:
             fail(f"{clock} at {corner}: slew {slowest['slew']:.1f} ps at {slowest['pin']} over {limits.max_slew:.0f}")
         for row, advance in zip(srams, advances):
             if not limits.sram_advance[0] <= advance <= limits.sram_advance[1]:
@@ -81,6 +83,7 @@ def main():
     parser.add_argument("--max-skew", type=float, default=MAX_SKEW)
     parser.add_argument("--max-latency", type=float, default=MAX_LATENCY)
     parser.add_argument("--max-slew", type=float, default=MAX_SLEW)
+    parser.add_argument("--slew-corner", default=SLEW_CORNER)
     parser.add_argument("--sram-advance", type=float, nargs=2, default=SRAM_ADVANCE)
     args = parser.parse_args()
     print(f"clock_report: reading {args.table}")

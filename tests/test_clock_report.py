@@ -20,6 +20,10 @@ ROWS = [
     ("BC", "clk", "register", "b_q/CLK", 210.0, 204.0, 21.0),
     ("BC", "clk", "sram", "u_bank/clk", 180.0, 176.0, 18.0),
     ("BC", "ring_clk", "register", "r_q/CLK", 90.0, 88.0, 15.0),
+    ("TC", "clk", "register", "a_q/CLK", 260.0, 255.0, 26.0),
+    ("TC", "clk", "register", "b_q/CLK", 270.0, 264.0, 27.0),
+    ("TC", "clk", "sram", "u_bank/clk", 235.0, 230.0, 24.0),
+    ("TC", "ring_clk", "register", "r_q/CLK", 110.0, 108.0, 20.0),
 ]
 
 
@@ -46,7 +50,7 @@ def test_late_register_fails():
 
 
 def test_slow_clock_pin_fails():
-    rows = ROWS + [("BC", "clk", "register", "slow_q/CLK", 205.0, 200.0, 75.0)]
+    rows = ROWS + [("TC", "clk", "register", "slow_q/CLK", 265.0, 260.0, 75.0)]
     result = run_report(rows)
     assert result.returncode == 1, result.stdout
     assert "slew 75.0 ps at slow_q/CLK over 60" in result.stdout
