@@ -51,4 +51,5 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export HOLD_SLACK_MARGIN = 5
 
 # Routing and the final report
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/grt_before.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_before.tcl

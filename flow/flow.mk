@@ -115,7 +115,7 @@ $(FLOW_REPORTS)/4_cts_timing.txt: $(FLOW_RESULTS)/4_cts.odb flow/timing.tcl
 route: $(FLOW_RESULTS)/5_route.odb
 
 $(FLOW_STAMPS)/grt.sha: $(FLOW_RESULTS)/4_cts.odb FORCE
-	$(call flow_stamp,global route,$(FLOW_RESULTS)/4_cts.odb flow/config.mk)
+	$(call flow_stamp,global route,$(FLOW_RESULTS)/4_cts.odb flow/config.mk flow/grt_before.tcl)
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 	$(FLOW_ORFS) do-5_1_grt
