@@ -81,8 +81,8 @@ foreach {from to} {clk ring_clk ring_clk clk} {
 }
 puts "scan_stitch.tcl: [dict size $receivers] flops take data from the other clock"
 
-# Pair each synchronizer's first stage with the one flop it feeds
-# The pair goes into the chain as one piece, so the first stage's output reaches nothing but its second stage.
+# Pair each such flop that feeds one flop alone, a synchronizer's first stage among them, with that flop
+# The pair goes into the chain as one piece, so that a first stage's output reaches nothing but its second stage.
 set second_stage {}
 foreach name [dict keys $receivers] {
   set flop [$block findInst $name]
@@ -93,7 +93,7 @@ foreach name [dict keys $receivers] {
     dict set second_stage $name [lindex $fed 0]
   }
 }
-puts "scan_stitch.tcl: [dict size $second_stage] synchronizer first stages paired with their second stage"
+puts "scan_stitch.tcl: [dict size $second_stage] of them feed one flop alone and go right ahead of it"
 
 # Pieces of chain: a flop, or a synchronizer's two stages, at the first flop's place
 proc pieces_of {flops second_stage block} {
