@@ -54,10 +54,8 @@ set_output_delay {*}$ring_clock -max 4500 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # Resets
-# Both resets are asserted asynchronously and released through two-stage synchronizers, so only their wires are bounded.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# Hold is no concern on an asynchronous reset, whose synchronizers take it at any time.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# Hold both resets inactive while the chains shift. With test_mode high a reset pin reaches the registers and sounding_tready without a synchronizer, and a reset during shift would clear the chains.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # Crossings between clk and ring_clk
 # The toggle handshakes hold their data until the far side has synchronized the toggle, and each reset reaches the other domain through a synchronizer; bound the wires only.

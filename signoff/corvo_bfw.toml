@@ -90,3 +90,10 @@ reason = "reset assertion passes the synchronizers' asynchronous clear and reach
 patch = "tests/faults/weight_valid_reset.patch"
 command = "make xcheck"
 says = "XCHECK FAIL"
+
+# Scan added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
