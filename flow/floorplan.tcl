@@ -120,6 +120,17 @@ set estimate_y [snap [expr {$core_y0 + 3.0 * $core_height / 4.0 - $buffer_height
 place_macro -macro_name [$sample_buffer getName] -location [list $buffer_x $sample_y] -orientation R0
 place_macro -macro_name [$estimate_buffer getName] -location [list $buffer_x $estimate_y] -orientation R0
 
+# Keep the global placer out of the rows between the two banks of each side
+# In the reduced outline that band is 8.8 um high, and the placer filled it with vector store cells, whose pins
+# took the M2 and M4 tracks that the wires across the bank columns need there (run r09). The blockages are soft,
+# so that the detailed placer may still legalize a cell into them.
+set gap_bottom [expr {round(($lower_y + $bank_height) * $dbu)}]
+set gap_top [expr {round($upper_y * $dbu)}]
+foreach {left right} [list $west_outer [expr {$west_inner + $bank_width}] $east_inner [expr {$east_outer + $bank_width}]] {
+  set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] $gap_bottom [expr {round($right * $dbu)}] $gap_top]
+  $blockage setSoft
+}
+
 # Fix the SRAMs in place
 foreach inst [concat $banks $buffers] {
   $inst setPlacementStatus LOCKED

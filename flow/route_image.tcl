@@ -7,7 +7,7 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(FLOW_DEF)
 
-# Signal wires on M2 to M7 over the cells and SRAMs, with the M8 and M9 straps hidden
+# Signal wires on M1 to M7 over the cells and SRAMs, with the supply nets and the M8 and M9 layers hidden
 set options {}
 foreach layer {M8 M9 V7 V8} { lappend options -display_option [list Layers/$layer false] }
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}

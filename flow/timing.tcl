@@ -35,6 +35,14 @@ report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout >> $report
 
+# Paths into the SRAMs, whose inputs want 50 ps of hold
+set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "direction == input"]
+set summary [open $report a]
+puts $summary "Paths into the SRAMs"
+close $summary
+report_checks -path_delay min -to $sram_inputs -group_path_count 5 -format end -digits 1 >> $report
+report_checks -path_delay max -to $sram_inputs -group_path_count 5 -format end -digits 1 >> $report
+
 # Worst endpoints, then the worst paths in full
 report_checks -path_delay max -group_path_count 40 -format end -digits 1 >> $report
 report_checks -path_delay min -group_path_count 40 -format end -digits 1 >> $report
