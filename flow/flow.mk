@@ -129,7 +129,8 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
 # Final database, DEF and netlist, with extraction
 FLOW_FINAL_TIMING := $(foreach mode,func shift,$(foreach corner,WC BC,$(FLOW_REPORTS)/6_final_timing_$(mode)_$(corner).txt))
 
-final: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final_clock.txt $(FLOW_FINAL_TIMING)
+final: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final_clock.txt $(FLOW_FINAL_TIMING) \
+  $(FLOW_REPORTS)/6_final_check.txt
 
 $(FLOW_STAMPS)/final.sha: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call flow_stamp,final,$(FLOW_RESULTS)/5_route.odb flow/final_before.tcl)
@@ -144,6 +145,11 @@ $(FLOW_FINAL_TIMING): $(FLOW_REPORTS)/6_final_timing_%.txt: $(FLOW_RESULTS)/6_fi
 	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=6_final_timing_$* \
 	  FLOW_TIMING_ODB=6_final.odb FLOW_TIMING_SPEF=6_final.spef FLOW_TIMING_REPORT=$@ FLOW_TREE_BUILT=1 \
 	  FLOW_TIMING_SDC=$(CURDIR)/constraints/corvo_bfw_$(word 1,$(subst _, ,$*)).sdc FLOW_TIMING_CORNER=$(word 2,$(subst _, ,$*))
+
+# Floorplan checks and those of the routed layout
+$(FLOW_REPORTS)/6_final_check.txt: $(FLOW_RESULTS)/6_final.def scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --def $< --outline $(FLOW_REPORTS)/outline.json --config flow/config.mk \
+	  --pdn flow/pdn.tcl --placed --final > $@.new; status=$$?; cat $@.new; test $$status = 0 && mv $@.new $@
 
 # GDS, merged with the cell layouts by the stock KLayout script
 gds: $(FLOW_RESULTS)/6_final.gds
