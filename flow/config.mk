@@ -37,6 +37,7 @@ export MAX_ROUTING_LAYER = M7
 # Placement, scan chains, then setup repair
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/place_ports.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 
