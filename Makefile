@@ -13,7 +13,7 @@ BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open(
 MODEL_FILES := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v
 TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split()[0].split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: all cases schedule sim bench xcheck early check signoff clean
+.PHONY: all cases schedule sim bench xcheck signoff signoff-record clean
 
 all: sim
 
@@ -48,6 +48,20 @@ xcheck:
 # Sign-off checks that need only the sources
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Every stage from synthesis to GDS, then the whole sign-off and the project's own checks
+signoff:
+	$(MAKE) layout
+	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) xcheck
+	$(MAKE) scan-sim
+	$(MAKE) scan-sim-break
+	$(PYTHON) scripts/bank_schedule.py --check
+
+# The same run, writing its figures to runs/signoff.csv
+signoff-record:
+	$(MAKE) layout
+	$(SIGNOFF) run $(CONFIG) --record
 
 clean:
 	rm -rf build/sim build/signoff

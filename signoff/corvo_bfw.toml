@@ -97,3 +97,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Scan ports in the functional mode, where scan_en holds them idle
+[[timing.port]]
+name = "scan_in[16]"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out[16]"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Registers that the RTL check cannot pair by name
+[[retimed]]
+registers = ["u_front.u_idft.*", "u_normalizer.residual_magnitude_q*"]
+reason = "synthesis names the bits of these unpacked-array registers apart from the RTL reader, so they have no partner; the equivalence tool proves the synthesized netlist equal to the RTL (make equiv), and sign-off's equiv check proves the final netlist equal to the synthesized one"
