@@ -35,6 +35,7 @@ define flow_stamp
 endef
 
 # Write a stage's database as DEF for the checks and sign-off
+# The DEF rules below have an empty recipe, so that make reads the date of the DEF again after its database.
 define flow_def
 	FLOW_ODB=$(FLOW_RESULTS)/$(1).odb FLOW_DEF=$(FLOW_RESULTS)/$(1).def \
 	  $(PNR_EXE) -exit flow/write_def.tcl > $(FLOW_LOGS)/$(1)_def.log 2>&1
@@ -71,6 +72,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
 	$(call flow_def,2_floorplan)
 
 $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
+	@:
 
 # Global placement
 $(FLOW_STAMPS)/place.sha: $(FLOW_RESULTS)/2_floorplan.odb FORCE
@@ -90,6 +92,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/detail.sha
 	$(call flow_def,3_place)
 
 $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
+	@:
 
 $(FLOW_REPORTS)/3_place_timing.txt: $(FLOW_RESULTS)/3_place.odb flow/timing.tcl
 	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=3_place_timing \
@@ -106,6 +109,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 	$(call flow_def,4_cts)
 
 $(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/4_cts.odb
+	@:
 
 $(FLOW_REPORTS)/4_cts_timing.txt: $(FLOW_RESULTS)/4_cts.odb flow/timing.tcl
 	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=4_cts_timing \
@@ -139,6 +143,7 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sha
 	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.odb
+	@:
 
 # Routed timing in each mode and corner, on the extracted parasitics
 $(FLOW_FINAL_TIMING): $(FLOW_REPORTS)/6_final_timing_%.txt: $(FLOW_RESULTS)/6_final.odb flow/timing.tcl
@@ -204,9 +209,12 @@ scan-sim-break: $(FLOW_SCAN)/cells.v $(FLOW_SCAN)/scan_chains.svh $(SCAN_NETLIST
 	@echo "scan-sim-break: the swapped scan inputs in chain 3 were caught"
 
 # CI: through global placement, then the checks
+# The check reads the functional constraints that sign-off reads. The layout's own copy leaves
+# scan_en free for hold repair and gives it no arrival, so every scan enable pin would count
+# as unconstrained there.
 flow-ci: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check \
-	  FLOW_CHECK_ODB=3_3_place_gp.odb
+	  FLOW_CHECK_ODB=3_3_place_gp.odb FLOW_SDC_FILE=$(CURDIR)/$(FLOW_SDC)
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_3_place_gp.def \
 	  --outline $(FLOW_REPORTS)/outline.json --config flow/config.mk --pdn flow/pdn.tcl
 
