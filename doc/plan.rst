@@ -354,3 +354,14 @@ with the derivation of the core size from 48% utilization, are in the layout
 guide (``doc/flow.rst``). The bank map and schedules are in
 ``doc/schedule.rst``, and the count of cells for each lane count in
 ``runs/sizing.rst``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4780b62 with L = 4. The outline is frozen with
+it: a core of 268.704 x 194.400 um (52,236 um2) inside a die of 273.024 x
+198.720 um (54,255 um2, aspect 1.374). The core is the frozen netlist's
+12,416 um2 of synthesized cells plus 12,640 um2 of SRAMs at 48%
+utilization, with its height set by the bank columns and its width by the
+aspect. From now on an RTL change needs a reason from a report, a review or
+a failing test, written in its commit.
