@@ -95,6 +95,12 @@ an SRAM's left or right edge or within 1.08 um of its top or bottom. The
 channels between bank columns (5.5 um) therefore hold no rows at all,
 since their rows would be too short for taps.
 
+The band of rows between the two banks of each side, from the outer
+column's outer edge to the inner column's inner edge, carries a soft
+placement blockage. The global placer leaves it empty, so that its tracks
+serve the wires across the columns, and the detailed placer may still
+legalize a cell into it.
+
 Pins
 ----
 
@@ -136,12 +142,82 @@ free of supply metal (run r03), room for the outer columns' wires. Every
 connect uses a cut pitch of 0.114 um, which keeps V6 and V8 cuts as far
 apart as the rule deck wants.
 
+Scan chains
+-----------
+
+Every flop without an asynchronous set or reset is a scan flop (SDFH) from
+the floorplan on, with its scan enable on ``scan_en``. The chains are
+stitched by place after the first global placement
+(``flow/scan_stitch.tcl``), so that the IO placer and the full global
+placement see their wires:
+
+======== ============== ========================== =================
+Chain    Clock          Ports                      Flops (r10)
+======== ============== ========================== =================
+0 to 15  ``clk``        ``scan_in[15:0]``,         969 or 970
+                        ``scan_out[15:0]``
+16       ``ring_clk``   ``scan_in[16]``,           108
+                        ``scan_out[16]``
+======== ============== ========================== =================
+
+A flop belongs to the clock whose port its clock pin reaches through
+buffers, inverters and clock gates, so that the flops behind a gate join
+the chains of their master clock. The core flops are split into 16
+chains of equal length, west to east. Each chain runs down one 3 um
+stripe and up the next, which brings both of its ends back to the north
+edge, where the scan pins are.
+
+The timer finds the flops that take data from the other clock, with
+``test_mode`` held at 0 so that the bypass of the reset synchronizers
+does not count as a crossing. No chain ends on such a flop. A flop of
+that kind whose output reaches one flop only (the first stage of a
+synchronizer) is stitched directly ahead of that flop, so that its output
+feeds nothing but its second stage. Of the 55 crossing flops in r10, 22
+feed one flop alone, and four of those are the first stages of the
+handshake synchronizers.
+
+The twelve flops of the six reset synchronizers stay out of the chains.
+They have an asynchronous reset, which no ASAP7 scan flop has, and in
+test mode ``test_mode`` takes the reset past them straight from its pin,
+so that the scan test does not need them.
+
+SDFH has only an inverted output (QN), so each flop inverts the bit that
+it passes on. A bit leaves a chain of odd length inverted. The stitch
+writes the order of every chain to ``scan_chains.txt`` in the results
+folder, which the shift test reads.
+
+``scan_en`` reaches every scan flop (15,618 in r10) and the three clock
+gates. The design repair after global placement builds its buffer tree,
+since the layout constraints leave ``scan_en`` free.
+
+Shift test
+~~~~~~~~~~
+
+``make scan-sim`` shifts a random pattern through every chain of the
+final netlist, with ``scan_en`` and ``test_mode`` at 1 and both clocks at
+10 ns. The netlist runs from X in the four-state simulator, with models of
+the ASAP7 cells made from their Liberty files
+(``tests/scan/cell_models.py``) and the clock gate's model written by
+hand, since Liberty gives its latch as a state table. For 2L + 32 cycles,
+where L is the longest chain, each chain's output is compared after every
+edge with the bit that entered L cycles before, inverted where the chain
+is odd. The testbench (``tests/scan/scan_shift_tb.sv``) prints a line for
+each chain and ends with ``SCAN PASS`` or ``SCAN FAIL``.
+
+``make scan-sim-break`` runs the same test on a copy of the netlist in
+which two neighbouring flops of chain 3 swap their scan inputs, which cuts
+one flop out of the chain. It passes only if chain 3, and no other chain,
+fails. Give ``SCAN_NETLIST=FILE`` to test another netlist of the same
+layout, such as one written from the clock tree stage.
+
 Clocks
 ------
 
 The clock tree is built by the ``cts`` target. Its root is the ``clk``
 pin at the middle of the north edge. Clock wires are estimated on M5, and
-the tree is built of BUFx12.
+the tree is built of BUFx12. The tree builder would otherwise spend skew
+on timing, so its skew is bounded to 20 ps (``-max_skew``). Run r08 gives
+the figures.
 
 The SRAM clock pins are taken off ``clk`` before the tree is built, since
 the tree builder would give the SRAMs a tree of their own, far ahead of
@@ -151,18 +227,117 @@ read data). The advance buys hold margin into the SRAM (50 ps at every
 corner) and gives the read path 40 ps more, while the address and write
 paths into the SRAM lose 40 ps of setup, which they have to spare (190 ps
 in r04). The advance is read at the FF corner, where the hold is
-tightest. Each SRAM gets a clock buffer of its own,
-4 um outside its pin edge, so that its 25 fF clock pin stays off the
-tree. The hook tries each tree net above the registers' commonest leaf,
-through buffers only, with a BUFx2, BUFx4 and BUFx6f, and keeps the pair
-whose advance comes nearest 40 ps. Where those registers sit behind a
-clock gate, the search starts above the gate.
+tightest.
+
+Each SRAM is fed by two buffers of its own. A tap stands 3 um from the
+driver of the tree net that it hangs on, and a second buffer stands 4 um
+outside the SRAM's pin edge and drives the 25 fF clock pin. The tree net
+therefore sees one buffer input close to its driver, and neither the long
+wire to the SRAM nor its pin. The hook tries each tree net above the
+registers' commonest leaf, through buffers only, with a BUFx6f or BUFx12
+tap and a BUFx4, BUFx6f or BUFx8 at the pin, and keeps the choice whose
+advance comes nearest 40 ps among those that leave at most 45 ps of slew
+at the SRAM's clock pin at SS. Where the registers sit behind a clock
+gate, the search starts above the gate.
 
 After the SRAMs are hung, ``clock_tree_built`` is set and the SDC is read
 again, so that the port budgets count from the tree's mean clock arrival,
-and setup and hold are repaired with a hold margin of 5 ps. Run r04 gives
-the tree's latency (314 to 335 ps at SS, 21 ps of skew) and the advance
-that each SRAM got.
+and setup and hold are repaired with a hold margin of 5 ps.
+
+Clock report
+~~~~~~~~~~~~
+
+``flow/clock_report.tcl`` writes the clock arrival, early and late, and
+the slew at every register, clock gate and SRAM clock pin, one corner a
+session, as sign-off reads them. ``scripts/clock_report.py`` sums them up
+for each clock and corner and fails on any of these:
+
+=================================== ===================================
+Figure                              Limit
+=================================== ===================================
+skew over the registers (late       40 ps, every corner
+arrival, largest less smallest)
+latency at a register               450 ps, every corner
+slew at any clock pin               60 ps at TT, as sign-off judges it
+SRAM clock ahead of the mean        0 to 150 ps, every corner
+register clock
+=================================== ===================================
+
+The final stage writes both (``6_final_clock.tsv`` and
+``6_final_clock.txt`` in the reports folder) on the extracted parasitics.
+``tests/test_clock_report.py`` runs the report on a small table and on
+three broken copies of it (a late register, a slow clock pin and a late
+SRAM), each of which must fail.
+
+Routing
+-------
+
+Signal nets are routed on M2 to M7, with M1 for pin access only, and
+clock nets on M4 to M7. The supply stays on the M1 and M2 rails and the
+M8 and M9 straps, so that no signal wire comes above M7.
+
+The global router counts the supply stacks as blockage. Over the SRAMs
+the stacks block about a fifth of the M6 tracks, and under each M9 strap
+a stack goes down to every rail, which leaves the horizontal wires in the
+rows a fence to pass every 5.4 um. On top of that, the router holds back
+a share of each layer for the detailed router. ``flow/grt_before.tcl``
+sets that share to a tenth on M2 to M7 and to none on M6, which reaches
+no cell pin, in place of the platform's quarter. With the quarter, the
+wires across the east bank columns overflowed (run r09). The soft
+blockage between the banks of each side (see Floorplan) keeps the global
+placer out of the band where the last overflow was.
+
+After global routing, design and timing are repaired once more on the
+global routes' parasitics, with the same 5 ps hold margin, and the
+changed nets are routed again. The detailed router runs until no
+violation is left. ``check_antennas`` must find nothing, although ASAP7
+has no antenna rules. The filler and decap cells of all three thresholds
+close the rows.
+
+Final results
+-------------
+
+The ``final`` target extracts the parasitics, writes the final database,
+DEF and netlist, and merges the GDS. Before the drop analysis of the
+final report, ``flow/final_before.tcl`` gives M8 and M9 the extraction
+rules' resistance, which the platform leaves at zero.
+
+========================= ==================================================
+File (results folder)     Contents
+========================= ==================================================
+``6_final.def``           the routed layout, written from the database
+                          after the routing obstructions are removed; the
+                          sign-off reads this DEF
+``6_final.gds``           the DEF merged with the cell layouts by KLayout;
+                          the SRAMs have no layout and stay empty
+``6_final.v``             the final netlist, without taps and fillers
+``6_final.spef``          the extracted parasitics
+``scan_chains.txt``       the order of every scan chain
+========================= ==================================================
+
+The GDS is merged by the stock flow's KLayout script with the technology
+file that the flow writes for the results folder, so that the LEF paths
+in it count from the DEF's own folder. A DEF streamed from another folder
+would lose its vias with only a warning.
+
+The picture shows the routed layout of r10, with the supply hidden
+(``make layout-image-routed``).
+
+.. image:: layout.png
+
+The final stage also writes the routed timing of each mode and corner
+(``6_final_timing_func_WC.txt`` and the like, one corner a session, on
+the extracted parasitics, with the SDC of that mode) and the clock
+report. ``scripts/check_floorplan.py --final`` then holds the routed DEF
+to the floorplan checks and to these:
+
+- at most 25% of the logic cells SLVT,
+- cells, taps and SRAMs within 60% of the core,
+- all 17 scan chains traced from ``scan_in`` to ``scan_out``, through any
+  buffers and inverters that the repairs put on them.
+
+``tests/test_check_floorplan.py`` adds a stitched layout, a copy with one
+chain cut and one with too many SLVT cells to its cases.
 
 Constraints
 -----------
@@ -196,6 +371,13 @@ port delay has a ``-min`` of 0. The crossing bounds use
 ``set_max_delay -ignore_clock_latency``, and each exception carries its
 reason in the SDC.
 
+The layout stages read ``constraints/corvo_bfw_layout.sdc``, which is the
+func constraints with ``scan_en`` left free. The path from each flop's QN
+to the next flop's SI is then timed beside the functional paths at 1 GHz,
+and the hold repair after the clock tree and at global routing covers the
+shift mode too. Synthesis and sign-off read the func and shift files
+themselves.
+
 Running the flow
 ----------------
 
@@ -203,22 +385,33 @@ You run every stage from the project root. The make targets come from
 ``flow/flow.mk``, which the top Makefile includes together with
 ``tools/tools.mk``:
 
-=================== ==========================================================
-Target              Does
-=================== ==========================================================
-``synth``           synthesis at SS, netlist ``1_synth.v``, then the outline
-``floorplan``       outline, SRAMs, taps, pins, power grid and scan flops
-``place``           global placement, repair, detailed placement, setup
-                    repair, and the placed timing report at SS
-``cts``             clock tree, SRAM clocks, repair, and the timing report
-``flow-ci``         global placement, then the layout checks below
-``equiv``           proves the synthesized netlist equal to the RTL
-``equiv-place``     proves the placed netlist equal to the synthesized one,
-                    with ``scan_en`` held at 0
-``layout-image``    a picture of the placed layout
-``flow-snapshot``   freezes the working tree's RTL in ``build/flow/source``
-``flow-clean``      removes every result
-=================== ==========================================================
+======================= ==========================================================
+Target                  Does
+======================= ==========================================================
+``synth``               synthesis at SS, netlist ``1_synth.v``, then the outline
+``floorplan``           outline, SRAMs, taps, pins, power grid and scan flops
+``place``               global placement, repair, detailed placement, setup
+                        repair, and the placed timing report at SS
+``cts``                 clock tree, SRAM clocks, repair, and the timing report
+``route``               global routing with repair, detailed routing and filler
+                        cells
+``final``               extraction, the final DEF, netlist and GDS, timing in
+                        each mode and corner, and the clock report
+``gds``                 the GDS alone, merged by KLayout
+``layout``              every stage from synthesis to the GDS, each one only
+                        where its inputs changed
+``scan-sim``            the scan shift test on the final netlist
+``scan-sim-break``      the shift test on a netlist with a broken chain, which
+                        must fail
+``layout-image-routed`` a picture of the routed layout
+``flow-ci``             global placement, then the layout checks below
+``equiv``               proves the synthesized netlist equal to the RTL
+``equiv-place``         proves the placed netlist equal to the synthesized one,
+                        with ``scan_en`` held at 0
+``layout-image``        a picture of the placed layout
+``flow-snapshot``       freezes the working tree's RTL in ``build/flow/source``
+``flow-clean``          removes every result
+======================= ==========================================================
 
 Results, reports and logs go to ``build/flow/results``, ``reports`` and
 ``logs`` under ``asap7/corvo_bfw/base``. Each stage saves its database and
@@ -238,6 +431,13 @@ separate results, stamps and stages, and ``FLOW_ORFS_ARGS`` passes it
 flow variables, such as a hook, that the settings do not hold yet. The
 stamps do not see ``FLOW_ORFS_ARGS``, so start such a variant from a
 clean folder.
+
+Global placement puts a buffer on every port but the clocks. The
+timing-driven placement may take one off again, so after it
+``flow/place_ports.tcl`` buffers any input left without one and marks the
+net between each port and its buffer as not to be touched. The later
+repairs would otherwise hang logic on the port beside its buffer, which
+sign-off refuses (run r10).
 
 After detailed placement the place stage repairs setup
 (``flow/place_repair.tcl``) and legalizes again. Hold is repaired after

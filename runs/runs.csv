@@ -10,3 +10,13 @@ r05,2026-12-19,7f12025+rtl:8c98d8c3,cts,17.5,0.0,-4.5,,,25564.0,188439,base flow
 r06,2026-12-20,4b0ddc4,synth,,,,,,20589.5,144982,144730 logic cells against 156000 allowed; 24767 registers
 r06,2026-12-20,4b0ddc4,place,18.9,0.0,-0.6,0.100,,22841.2,166212,-169.5 ps before the setup repair; normalizer select path worst
 r06,2026-12-20,4b0ddc4,cts,14.3,0.0,9.7,,,23056.0,167095,SRAM clocks 33 to 68 ps ahead at FF; latency 311 to 327 ps with 16 ps skew
+r07,2026-12-20,a0f8f22,place,16.5,0.0,-1.9,,,,,scan chains stitched by place: 16 of 1540 or 1541 flops on clk and 108 on ring_clk; shift test passes and catches a swapped pair
+r08,2026-12-20,a0f8f22,cts,-30.4,-693.2,-21.3,,,,,r07 tree with scan_en free: register clock skew 70.6 ps at SS from SRAM branches on upper tree nets
+r08,2026-12-20,a0f8f22,cts,17.2,0.0,6.0,,,,,skew bound 20 ps and SRAM clocks through a tap and a pin buffer: skew 19.3 ps at SS
+r09,2026-12-20,a0f8f22,route,,,,3217,,,,platform reserve of a quarter; overflow at the east bank columns; detailed route clean at a tenth
+r09,2026-12-20,7114563+rtl:67d44b66,route,,,,0,0,,,a tenth of M2 to M7 and none of M6 held back; soft blockage between the banks of each side
+r10,2026-12-20,ceb1052+rtl:67d44b66,synth,,,,,,12416.1,87360,15630 registers; core 268.70 x 194.40 um at 48.0%
+r10,2026-12-20,c61188c+rtl:67d44b66,place,18.5,0.0,0.9,,,,,every port on a buffer of its own from global placement on
+r10,2026-12-20,c61188c+rtl:67d44b66,cts,20.9,0.0,5.3,,,,,skew 10.4 ps by the tree builder; SRAM clocks 26 to 54 ps ahead at FF; 541 hold buffers
+r10,2026-12-20,c61188c+rtl:67d44b66,route,,,,0,0,,,no overflow before or after the global route repairs; no antenna violation
+r10,2026-12-20,c61188c+rtl:67d44b66,final,70.3,0.0,6.3,0,0,14260.9,101837,sign-off slack and electrical pass; worst hold at FF on a scan input; flow SS +66.5 ps
