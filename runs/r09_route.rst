@@ -11,13 +11,17 @@ Where the overflow was
 ----------------------
 
 With the platform's reserve of a quarter of every layer, the first
-layout (r07 RTL) ended global routing with::
+layout (r07 RTL) ended global routing with overflow on three layers:
 
-    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    M2             1396479        296695           21.25%             3 /  0 / 175
-    M4             1543955        559672           36.25%             3 /  0 / 443
-    M6             1241818        479016           38.57%             2 /  0 / 2597
-    Total          9336829       2666020           28.55%             8 /  1 / 3217
+====== ============== ======== ==========
+Layer  Tracks in use  Overflow Largest on
+                               one edge
+====== ============== ======== ==========
+M2     21.3%          175      3
+M4     36.3%          443      3
+M6     38.6%          2,597    2
+all    28.6%          3,217    8
+====== ============== ======== ==========
 
 Every overflowing edge was horizontal, and nine in ten lay within the
 x range of the east bank columns (220 to 265 um). The nets there run from
