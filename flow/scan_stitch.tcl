@@ -34,6 +34,11 @@ proc clock_source {iterm} {
   return {}
 }
 
+# Name of an instance as the timer gives it, without the database's escapes
+proc plain_name {inst} {
+  string map {\\ {}} [$inst getName]
+}
+
 # Full names of the flops that end the paths of a timing query
 proc path_end_cells {paths} {
   set cells {}
@@ -48,7 +53,7 @@ proc path_end_cells {paths} {
 
 # Sort the scan flops by clock domain
 set domains {}
-set unplaced 0
+set domain_of {}
 foreach inst [$block getInsts] {
   set scan_in [$inst findITerm SI]
   if {$scan_in eq "NULL" || [$inst findITerm SE] eq "NULL"} continue
@@ -61,6 +66,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 532 "scan_stitch.tcl: [$inst getName] takes the falling edge of $port, which no chain allows"
   }
   dict lappend domains $port $inst
+  dict set domain_of [plain_name $inst] $port
 }
 foreach port [dict keys $domains] {
   puts "scan_stitch.tcl: [llength [dict get $domains $port]] scan flops on $port"
@@ -85,11 +91,11 @@ puts "scan_stitch.tcl: [dict size $receivers] flops take data from the other clo
 # The pair goes into the chain as one piece, so that a first stage's output reaches nothing but its second stage.
 set second_stage {}
 foreach name [dict keys $receivers] {
-  set flop [$block findInst $name]
-  if {$flop eq "NULL" || [$flop findITerm SI] eq "NULL"} continue
+  if {![dict exists $domain_of $name]} continue
   set paths [find_timing_paths -from [get_pins $name/CLK] -group_path_count 1000 -endpoint_path_count 1]
   set fed [lsearch -all -inline -not -exact [dict keys [path_end_cells $paths]] $name]
-  if {[llength $fed] == 1 && [[$block findInst [lindex $fed 0]] findITerm SI] ne "NULL"} {
+  if {[llength $fed] == 1 && [dict exists $domain_of [lindex $fed 0]]
+      && [dict get $domain_of [lindex $fed 0]] eq [dict get $domain_of $name]} {
     dict set second_stage $name [lindex $fed 0]
   }
 }
@@ -100,7 +106,7 @@ proc pieces_of {flops second_stage block} {
   set followers [dict values $second_stage]
   set pieces {}
   foreach flop $flops {
-    set name [$flop getName]
+    set name [plain_name $flop]
     if {$name in $followers} continue
     set members [list $flop]
     while {[dict exists $second_stage $name] && [llength $members] < 10} {
@@ -135,15 +141,16 @@ proc snake {pieces stripe_width} {
 }
 
 # Flops of a chain in order, with no chain ending on a flop that takes data from the other clock
+# The last piece that ends on another flop moves to the end whole, so that no pair is split.
 proc chain_flops {pieces receivers} {
+  for {set last [expr {[llength $pieces] - 1}]} {$last > 0} {incr last -1} {
+    if {![dict exists $receivers [plain_name [lindex [lindex $pieces $last 2] end]]]} break
+  }
+  if {$last < [llength $pieces] - 1} {
+    set pieces [concat [lreplace $pieces $last $last] [list [lindex $pieces $last]]]
+  }
   set flops {}
   foreach piece $pieces { lappend flops {*}[lindex $piece 2] }
-  for {set last [expr {[llength $flops] - 1}]} {$last > 0} {incr last -1} {
-    if {![dict exists $receivers [[lindex $flops $last] getName]]} break
-  }
-  if {$last < [llength $flops] - 1} {
-    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
-  }
   return $flops
 }
 
@@ -173,7 +180,7 @@ lappend chains [list ring_clk [chain_flops [snake $pieces $stripe_width] $receiv
 # Check that every scan flop is in exactly one chain
 set placed {}
 foreach chain $chains {
-  foreach flop [lindex $chain 1] { dict incr placed [$flop getName] }
+  foreach flop [lindex $chain 1] { dict incr placed [plain_name $flop] }
 }
 set scan_flops [llength [concat {*}[dict values $domains]]]
 if {[dict size $placed] != $scan_flops || [tcl::mathop::+ {*}[dict values $placed]] != $scan_flops} {
@@ -227,7 +234,7 @@ foreach chain $chains {
     set last $flop
   }
   puts $chain_file "chain $index $clock [llength $flops]"
-  foreach flop $flops { puts $chain_file "  [string map {\\ {}} [$flop getName]]" }
+  foreach flop $flops { puts $chain_file "  [plain_name $flop]" }
   puts [format "scan_stitch.tcl: chain %2d on %-8s %5d flops, %7.1f um between flops" $index $clock [llength $flops] \
     [expr {double($length) / $dbu}]]
   incr index
