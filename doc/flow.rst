@@ -281,8 +281,9 @@ the stacks block about a fifth of the M6 tracks, and under each M9 strap
 a stack goes down to every rail, which leaves the horizontal wires in the
 rows a fence to pass every 5.4 um. On top of that, the router holds back
 a share of each layer for the detailed router. ``flow/grt_before.tcl``
-sets that share to a tenth on M2 to M7 and to none on M6, which reaches
-no cell pin, in place of the platform's quarter. With the quarter, the
+sets that share to a tenth on M2, M3, M5 and M7 and to none on M4 and M6,
+the horizontal layers, which reach no cell pin, in place of the
+platform's quarter. With the quarter, the
 wires across the east bank columns overflowed (run r09). The soft
 blockage between the banks of each side (see Floorplan) keeps the global
 placer out of the band where the last overflow was.

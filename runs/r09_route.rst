@@ -55,6 +55,8 @@ between the banks of each side
 reduced RTL, 10% on M2 to M7, 0% on M6     1            1            0
 reduced RTL, 10% on M2 to M7, 0% on M6,    0            0            0 in 25 s
 soft blockage between the banks
+same, after the scan fix of r10            3            3            not run
+same, and 0% on M4                         0            0            0 in 30 s
 ========================================== ============ ============ ==========
 
 Overflow is in tracks over the adjusted capacity, summed over edges.
@@ -70,12 +72,15 @@ out of it.
 Fix
 ---
 
-``flow/grt_before.tcl`` holds back a tenth of M2 to M7 and none of M6,
-which reaches no cell pin, and ``flow/floorplan.tcl`` puts a soft
-placement blockage over the band between the banks of each side (about
-400 um2 each). With both, the reduced RTL routes globally with no
-overflow before and after the repairs, and the detailed router finishes
-in 25 s with no violations and no antenna violations.
+``flow/grt_before.tcl`` holds back a tenth of M2, M3, M5 and M7 and none
+of M4 and M6, the horizontal layers, which reach no cell pin, and
+``flow/floorplan.tcl`` puts a soft placement blockage over the band
+between the banks of each side (about 400 um2 each). With a tenth on M4,
+the slightly moved placement of r10's third pass left three edges on M4
+in the row band below the east banks one track over, so M4 lost its
+reserve too. The reduced RTL then routes globally with no overflow before
+and after the repairs, and the detailed router finishes in 30 s with no
+violations and no antenna violations.
 
 Not checked: whether the smaller reserve costs the detailed router on a
 denser netlist, and the effect of the vias under the M9 straps on the
