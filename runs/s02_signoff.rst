@@ -1,0 +1,53 @@
+s02: sign-off of record
+=======================
+
+The whole sign-off on the layout of run r10 (variant ``base`` of
+``make layout``, RTL of commit 4780b62, flow as committed at 5d304bb), with
+the configuration of commit 11ec3a6. It was run with ``--record``, which
+wrote ``runs/signoff.csv``.
+
+::
+
+    SIGNOFF PASS corvo_bfw: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, record
+
+The three items that failed in s01 now pass: ``sdc`` with the scan ports
+listed, ``rtl`` with the unpaired unpacked-array registers listed as retimed
+(1,204 of 48,371 compare points rest on 20,000 random cycles), and
+``record``, which was written by this run and so not compared.
+
+============================== ============ ============
+Figure                         s01          s02
+============================== ============ ============
+setup slack, func, SS          +56.7 ps     +70.3 ps
+setup slack, func, TT / FF     +199 / +253  +199 / +257
+setup slack, shift, SS / FF    +749 / +885  +745 / +884
+hold slack, FF (both modes)    +7.1 ps      +6.3 ps
+hold slack, SS (both modes)    +20.3 ps     +19.9 ps
+clock latency, skew (SS)       288, 18 ps   300, 34 ps
+clock pin slew (TT)            32.8 ps      27.2 ps
+port skew                      7.1 ps       18.1 ps
+router violations, DRC         0, 0         0, 0
+power (workload, TT)           96.1 mW      96.2 mW
+of it in the SRAMs, leakage    59.5, 2.2 mW 59.7, 2.2 mW
+static IR drop                 1.05%        1.23% (7.8 mV)
+utilization                    51.9%        51.5%
+placed cells                   98,101       95,649
+wire length                    1.005 m      0.872 m
+mutants, all / control         96.7 / 95.0% 96.7 / 95.0%
+coverage, lines / branches     98.3 / 96.0% 98.3 / 96.0%
+deadline margin                4,027        4,027 cycles
+============================== ============ ============
+
+Notes of the run, as printed: SRAM timing views are typical only, so
+paths through them and their power and IR figures are estimates; LVS traced
+metal and vias to the cells' pins (ASAP7 has no LVS deck) with the SRAMs as
+their LEF pins; DRC ran on 112 of the die's 560 windows and left 52,527
+markers in 13 rules that stock blocks also break; the crossing of the reset
+pins' asynchronous assertion is listed with a reason and not verified;
+mutant survivors are two stuck-at-1 faults on reset synchronizer stages.
+
+Not run here: a rebuild of every stage from a clean checkout through this
+sign-off (``make signoff``). The layout was made stage by stage in the
+working tree, with the scan-stitch fix of 5d304bb in place, before that
+commit.
