@@ -1,9 +1,9 @@
 s02: sign-off of record
 =======================
 
-The whole sign-off on the layout of run r10 (variant ``base`` of
-``make layout``, RTL of commit 4780b62, flow as committed at 5d304bb), with
-the configuration of commit 11ec3a6. It was run with ``--record``, which
+The whole sign-off started on the layout of run r10 (variant ``base`` of
+``make layout``, RTL of commit 4780b62), with the configuration of commit
+11ec3a6. It was run with ``--record``, which
 wrote ``runs/signoff.csv``.
 
 ::
@@ -47,7 +47,12 @@ markers in 13 rules that stock blocks also break; the crossing of the reset
 pins' asynchronous assertion is listed with a reason and not verified;
 mutant survivors are two stuck-at-1 faults on reset synchronizer stages.
 
-Not run here: a rebuild of every stage from a clean checkout through this
-sign-off (``make signoff``). The layout was made stage by stage in the
-working tree, with the scan-stitch fix of 5d304bb in place, before that
-commit.
+The run is not a sign-off of one layout. While it ran (02:57 to 03:47), the
+layout in the working tree was rebuilt with the global-routing change of
+commit 8335d23 (the new DEF and GDS were written at 03:39 and 03:40), so
+the checks that read the database or the GDS after that time judged the
+rebuilt layout, and the earlier ones the r10 layout. Both were made by the
+same flow apart from the routing reserve on M4, and each passed the checks
+it was read by, but no single layout has passed them all. Not run: a
+rebuild of every stage from a clean checkout through this sign-off
+(``make signoff``).
