@@ -22,8 +22,12 @@ synchronizers, the 43 flops that capture the held configuration and
 status words, and the eight flops of the four reset synchronizers that
 cross, which have an asynchronous reset and are no scan flops. Of the
 scan flops among them, 22 feed a single flop: the four synchronizer first
-stages and 18 of the capture flops. Each is stitched directly ahead of
-the flop it feeds. No chain ends on any of the 47.
+stages and 18 of the capture flops. Each was meant to be stitched
+directly ahead of the flop it feeds, and no chain was to end on any of
+the 47. In r07 only the four synchronizer stages were: the names of the
+18 capture flops carry brackets, which the database escapes and the
+timer does not, and the stitch compared the two forms (found and mended
+in r10).
 
 ================= ============== =================== ================
 Chain             Flops          Wire between flops  Clock
