@@ -56,3 +56,18 @@ same flow apart from the routing reserve on M4, and each passed the checks
 it was read by, but no single layout has passed them all. Not run: a
 rebuild of every stage from a clean checkout through this sign-off
 (``make signoff``).
+
+First path of each timing report of s02 (``timing/MODE/CORNER/*.rpt``):
+
+===== ====== ======================================================= =======
+Mode  Corner Path                                                    Slack
+===== ====== ======================================================= =======
+func  SS     setup, ``rst_n`` to ``sounding_tready`` (1 ns bound)    +274 ps
+func  FF     setup, same path                                        +427 ps
+func  SS/FF  hold, descrambler quarter product to its neighbour      +20/+6
+shift SS/FF  setup, ``u_ring.config_held[7]`` to ``u_link.cfg_root`` +745/+884
+shift SS/FF  hold, same descrambler path as func                     +20/+6
+===== ====== ======================================================= =======
+
+The worst setup endpoint over all register paths at SS is +70.3 ps
+(``setup_slack_func_SS_ns``).
