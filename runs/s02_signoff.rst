@@ -71,3 +71,9 @@ shift SS/FF  hold, same descrambler path as func                     +20/+6
 
 The worst setup endpoint over all register paths at SS is +70.3 ps
 (``setup_slack_func_SS_ns``).
+
+After s02, the timing checks alone were run on the rebuilt layout (run s03,
+``--only slack,electrical,clocks,sdc,constrained``): ``slack`` passed 39 of
+39 items and ``electrical`` 13 of 13. The other three checks of that run
+had not finished when this record was written, and no other check was run
+on that layout by itself.
