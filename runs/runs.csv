@@ -16,7 +16,7 @@ r08,2026-12-20,a0f8f22,cts,17.2,0.0,6.0,,,,,skew bound 20 ps and SRAM clocks thr
 r09,2026-12-20,a0f8f22,route,,,,3217,,,,platform reserve of a quarter; overflow at the east bank columns; detailed route clean at a tenth
 r09,2026-12-20,7114563+rtl:67d44b66,route,,,,0,0,,,a tenth of M2 to M7 and none of M6 held back; soft blockage between the banks of each side
 r10,2026-12-20,ceb1052+rtl:67d44b66,synth,,,,,,12416.1,87360,15630 registers; core 268.70 x 194.40 um at 48.0%
-r10,2026-12-20,c61188c+rtl:67d44b66,place,18.5,0.0,0.9,,,,,every port on a buffer of its own from global placement on
-r10,2026-12-20,c61188c+rtl:67d44b66,cts,20.9,0.0,5.3,,,,,skew 10.4 ps by the tree builder; SRAM clocks 26 to 54 ps ahead at FF; 541 hold buffers
-r10,2026-12-20,c61188c+rtl:67d44b66,route,,,,0,0,,,no overflow before or after the global route repairs; no antenna violation
-r10,2026-12-20,c61188c+rtl:67d44b66,final,70.3,0.0,6.3,0,0,14260.9,101837,sign-off slack and electrical pass; worst hold at FF on a scan input; flow SS +66.5 ps
+r10,2026-12-20,5d304bb+rtl:67d44b66,place,19.5,0.0,0.5,,,,,every port on a buffer of its own from global placement on; crossing flops paired by their timer names
+r10,2026-12-20,5d304bb+rtl:67d44b66,cts,17.7,0.0,5.4,,,,,skew 15.5 ps by the tree builder; SRAM clocks 20 to 60 ps ahead at FF; 488 hold buffers
+r10,2026-12-20,8335d23+rtl:67d44b66,route,,,,0,0,,,no overflow before or after the global route repairs with no reserve on M4 and M6; no antenna violation
+r10,2026-12-20,8335d23+rtl:67d44b66,final,29.0,0.0,6.3,0,0,14138.0,101570,sign-off slack and electrical pass on its own extraction; worst hold at FF on a scan input; flow SS +17.6 ps
