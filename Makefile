@@ -13,7 +13,7 @@ BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open(
 MODEL_FILES := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v
 TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split()[0].split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: all cases schedule sim bench xcheck signoff signoff-record clean
+.PHONY: all cases schedule sim bench xcheck gate-reset resets signoff signoff-record clean
 
 all: sim
 
@@ -34,7 +34,9 @@ sim: build/sim/obj/Vcorvo_bfw_tb
 	@set -e; for run in $(TESTS); do \
 	  echo "run $$run"; \
 	  build/sim/obj/Vcorvo_bfw_tb +test=$$run > build/sim/$$run.log 2>&1 || { tail -20 build/sim/$$run.log; exit 1; }; \
-	  tail -1 build/sim/$$run.log; \
+	  grep "^BENCH" build/sim/$$run.log | tail -1; \
+	  ! grep -q "^BENCH FAIL" build/sim/$$run.log || { grep -m10 "^ERROR" build/sim/$$run.log; exit 1; }; \
+	  grep -q "^BENCH PASS" build/sim/$$run.log || exit 1; \
 	done
 
 # Four-state check that no control output is unknown after reset
@@ -45,6 +47,22 @@ xcheck:
 	@tail -3 build/xcheck/xcheck.log
 	@grep -q "^XCHECK PASS" build/xcheck/xcheck.log
 
+# Registers behind clock gates take the reset with the gates closed at power-up
+build/gate_reset/obj/Vcorvo_bfw_gate_reset_tb: $(RTL_FILES) $(MODEL_FILES) tests/reset/corvo_bfw_gate_reset_tb.sv
+	mkdir -p build/gate_reset
+	$(SIM_TWO_STATE) --top-module corvo_bfw_gate_reset_tb -Mdir build/gate_reset/obj $(RTL_FILES) $(MODEL_FILES) \
+	  tests/reset/corvo_bfw_gate_reset_tb.sv > build/gate_reset/build.log 2>&1 || { tail -20 build/gate_reset/build.log; exit 1; }
+
+gate-reset: build/gate_reset/obj/Vcorvo_bfw_gate_reset_tb
+	build/gate_reset/obj/Vcorvo_bfw_gate_reset_tb > build/gate_reset/run.log 2>&1 || true
+	@grep "^gate_reset\|^ERROR\|^GATE RESET" build/gate_reset/run.log
+	@grep -q "^GATE RESET PASS" build/gate_reset/run.log
+
+# Reset assertion reaches sampled inputs only through a flop of their clock
+resets:
+	mkdir -p build/resets
+	$(PYTHON) scripts/check_resets.py --keep build/resets/corvo_bfw.json
+
 # Sign-off checks that need only the sources
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -54,6 +72,8 @@ signoff:
 	$(MAKE) layout
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) xcheck
+	$(MAKE) gate-reset
+	$(MAKE) resets
 	$(MAKE) scan-sim
 	$(MAKE) scan-sim-break
 	$(PYTHON) scripts/bank_schedule.py --check

@@ -9,8 +9,10 @@ module corvo_reset_sync (
 
   logic stage1_q;
   logic stage2_q;
+  logic stage3_q;
+  logic stage4_q;
 
-  // Assert at once, release after two edges
+  // Clear at once, release after two edges
   always_ff @(posedge clk or negedge reset_n_in) begin
     if (!reset_n_in) begin
       stage1_q <= 1'b0;
@@ -21,7 +23,16 @@ module corvo_reset_sync (
     end
   end
 
+  // Retime the level so that assertion is synchronous too
+  // The clear reaches stage2_q at any time, so two plain flops sample it before the
+  // synchronous-reset registers do. Otherwise registers on either side of an edge can
+  // disagree for one cycle about whether reset has begun.
+  always_ff @(posedge clk) begin
+    stage3_q <= stage2_q;
+    stage4_q <= stage3_q;
+  end
+
   // Let scan drive the reset directly
-  assign reset = test_mode ? ~reset_n_in : ~stage2_q;
+  assign reset = test_mode ? ~reset_n_in : ~stage4_q;
 
 endmodule

@@ -390,7 +390,8 @@ module corvo_bfw_tb;
   end
 
   // Core reset checks
-  // Outputs get two clk edges after rst_n falls, because the reset goes through flops that reset synchronously.
+  // Outputs get four clk edges after rst_n falls, because the reset synchronizer asserts on the second edge
+  // and the output flops reset synchronously.
   bit reset_seen = 1'b0;
   int reset_edges = 0;
   int since_release = 1000;
@@ -400,9 +401,9 @@ module corvo_bfw_tb;
     if (rst_n !== 1'b1) begin
       reset_edges <= reset_edges + 1;
       since_release <= 0;
-      if (reset_edges >= 2)
+      if (reset_edges >= 4)
         reset_seen <= 1'b1;
-      if (reset_seen && reset_edges >= 2) begin
+      if (reset_seen && reset_edges >= 4) begin
         if (weight_tvalid !== 1'b0)
           fail("weight_tvalid is not low during core reset");
         if (sounding_tready !== 1'b0)
@@ -612,9 +613,9 @@ module corvo_bfw_tb;
     if (ring_rst_n !== 1'b1) begin
       ring_reset_edges++;
       ring_release_edges = 0;
-      if (ring_reset_edges >= 2)
+      if (ring_reset_edges >= 4)
         ring_armed = 1'b1;
-      if (ring_armed && ring_reset_edges > 2 && ring_out_valid !== 1'b0)
+      if (ring_armed && ring_reset_edges > 4 && ring_out_valid !== 1'b0)
         fail("ring_out_valid is not low during ring reset");
       for (int a = 1; a <= 5; a++)
         shadow[a] = '0;
@@ -625,7 +626,7 @@ module corvo_bfw_tb;
       if (ring_release_edges < 1000)
         ring_release_edges++;
 
-      // Accept a lost word only in the first three cycles after ring reset, while the node's reset
+      // Accept a lost word only in the first five cycles after ring reset, while the node's reset
       // synchronizer may still hold it
       if (ring_armed) begin
         if (sent_valid) begin
@@ -635,7 +636,7 @@ module corvo_bfw_tb;
               fail($sformatf("ring forwarded %h for %h, expected %h (mask %h)", ring_out_data, sent_data,
                              expected, known));
             ring_answers.push_back(ring_out_data);
-          end else if (sent_after_release > 3) begin
+          end else if (sent_after_release > 5) begin
             fail($sformatf("ring word %h was not forwarded", sent_data));
           end
         end else if (ring_out_valid !== 1'b0) begin
@@ -759,6 +760,7 @@ module corvo_bfw_tb;
     rst_n = 1'b1;
     hold_off = 1'b1;
     repeat (20) @(posedge clk);
+    repeat (6) @(posedge ring_clk);
     $display("cycle %0d: out of reset", cycle);
   endtask
 
@@ -1127,6 +1129,7 @@ module corvo_bfw_tb;
       "extremes": run_case("extremes", 1, 0, 1);
       "malformed": run_case("malformed", 1, 5, 3);
       "config": run_case("config", 2, 0, 2);
+      "boundary": run_case("boundary", 2, 0, 2);
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "registers": test_registers();
