@@ -80,6 +80,7 @@
       "+test=extremes",
       "+test=malformed",
       "+test=config",
+      "+test=boundary",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=registers"

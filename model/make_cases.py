@@ -263,6 +263,16 @@ def main():
     case.beats(slot(second, [chans, chans], rng))
     case.write(args.out)
 
+    # boundary: the subband split moves between two slots that follow without a gap
+    case = CaseWriter("boundary")
+    first = model.Config(n_prb=32, n_sym=1, comb=2, root=77, user_mask=0b000001000011)
+    second = model.Config(n_prb=64, n_sym=1, comb=2, root=77, user_mask=0b000001000011)
+    case.config(first)
+    case.beats(slot(first, [users_channels(first, rng, 2000.0)], rng))
+    case.config(second)
+    case.beats(slot(second, [users_channels(second, rng, 2000.0)], rng))
+    case.write(args.out)
+
 
 if __name__ == "__main__":
     main()
