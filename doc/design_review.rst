@@ -112,3 +112,52 @@ specification now carries, and the test or run that covers it.
      - Not changed. The ceiling guards against runaway synthesis, and L is
        chosen to come nearest the estimate.
      - cell count recorded in ``runs/``
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more cases.
+Each was first run as a test on the design as it stood, and the design was
+changed only where that test failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 15
+     - A commit for a slot with another subband split arrives while the
+       previous slot streams, and the next slot follows without a gap. If
+       the set were copied at the slot boundary, groups still in work would
+       be added to the other subband's matrices.
+     - serious
+     - None needed. The copy already waits until the front end, the MAC
+       array and the normalizer are idle, and ``sounding_tready`` holds the
+       next slot's first beat until then. The rule is now stated in the
+       specification.
+     - bench run ``boundary`` (32 PRBs, then 64 PRBs without a gap; the
+       first beat of the second slot is held about 4,000 cycles)
+   * - 16
+     - A clock gate that is closed at power-up and stays closed through
+       reset leaves the registers behind it in their power-up state.
+     - serious
+     - None needed. Every gate's enable already contains the synchronized
+       core reset. The lanes have no reset registers.
+     - ``make gate-reset`` (gates closed and registers set wrong at
+       power-up and before a core reset); planted fault
+       ``tests/faults/idft_gate_reset.patch`` makes it fail
+   * - 17
+     - The synchronized reset was asserted asynchronously but read by
+       synchronous logic, so near a clock edge the two ends of a handshake
+       could leave reset one cycle apart and see a false transfer.
+     - serious
+     - Two plain flops after each reset synchronizer make assertion
+       synchronous. The toggle synchronizers have a third stage, so a
+       toggle cleared by a reset arrives no earlier than that reset.
+     - ``make resets`` (failed on the earlier RTL at 300 register inputs,
+       passes now; self-test with planted structures); bench runs
+       ``core_reset`` and ``ring_reset``

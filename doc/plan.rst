@@ -263,25 +263,51 @@ Clocks, resets and modes
 ------------------------
 
 ``clk`` runs the data path at 1.0 GHz; ``ring_clk`` runs the ring node at
-100 MHz, asynchronous to ``clk``. ``rst_n`` and ``ring_rst_n`` are asserted
-asynchronously and released through a two-stage synchronizer in their own
-domain. ``test_mode`` bypasses the synchronizers. Every other register uses
-its synchronized reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset.
+100 MHz, asynchronous to ``clk``. Every register other than the reset
+synchronizers' first two stages uses its domain's synchronized reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset. A reset
+synchronizer has two flops that ``rst_n`` or ``ring_rst_n`` clears at once
+and that release on the second edge, followed by two plain flops. The plain
+flops make assertion synchronous as well: the cleared output changes at any
+time, and registers that sampled it directly could disagree for one cycle
+about whether reset had begun. The synchronized reset is therefore asserted
+on the second or third edge after the pin falls and released on the fourth
+or fifth edge after it rises, and a reset pulse must span at least three
+edges of each domain that it resets. ``test_mode`` bypasses the
+synchronizers. ``make resets`` traces every sampled input of the RTL back to
+the reset pins and to asynchronously cleared flops, and fails if any reaches
+one other than through such a plain flop.
 
 Configuration moves from ring to core, and status from core to ring, by a
 request and acknowledge toggle handshake. Each domain's synchronized reset is
 synchronized into the other domain and resets that side's end of both
 handshakes, so a reset of one domain alone makes no false transfer. The
-core copies the committed configuration only at a slot boundary, when the
-receiver has finished a slot and the back end is idle.
+toggles cross through three flops. A reset clears the toggles of its own side
+one edge after it is asserted there, and its copy in the other domain is
+asserted no later than three edges of that domain after the source changed.
+A cleared toggle therefore reaches the far side's logic in the same cycle as
+the reset or later, and never as a transfer. With two stages it could come
+one edge earlier.
+
+The core copies the committed configuration only between slots, when the
+receiver has finished a slot, the front end holds no group, the MAC array is
+idle and the normalizer has no job and no vector waiting. While a committed
+set waits, ``sounding_tready`` stays low outside a slot, so the next slot's
+first beat waits for the copy. Every group of a slot is therefore
+accumulated, and every eigenvector computed, under the configuration that
+the slot started with, even when the next slot follows without a gap.
 
 The modes are ``func`` and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1,
 both clocks at 10 ns). Clock gates, each an ASAP7 ``ICG`` cell behind
 ``corvo_clock_gate`` with its test enable on ``scan_en``, stop the IDFT when
 both of its buffers are empty and it is idle, the lanes when idle, and the
-normalizer outside the eigen phase. Every SRAM chip enable is forced low while
-``scan_en`` is high.
+normalizer outside the eigen phase. The synchronized core reset is part of
+every gate's enable, so the registers behind a gate take the reset even if
+the gate was closed at power-up or when the reset came. The lanes hold no
+reset register, since their results are qualified by valid bits on the
+ungated clock. ``make gate-reset`` powers the core up with the gates closed
+and the registers behind them set to wrong values, and checks that a reset
+clears them. Every SRAM chip enable is forced low while ``scan_en`` is high.
 
 Verification
 ------------

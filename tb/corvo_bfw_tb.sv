@@ -509,6 +509,8 @@ module corvo_bfw_tb;
       end
       @(negedge clk);
       if (holding && sounding_taken) begin
+        if (beat == 0 && waited > 0)
+          $display("cycle %0d: %s first beat held %0d cycles", cycle, slot_text(slot), waited);
         holding = 1'b0;
         beat++;
         beats_in_slot = beat;
