@@ -987,6 +987,17 @@ module corvo_bfw_tb;
     stream_slot(case_slot(small_id, 2));
     drain();
     wait_status(-1, 0, 3);
+
+    // Send data words that also read as write headers, so that a lost header shows up as a wrong register
+    $display("cycle %0d: register write in the first cycle after ring reset", cycle);
+    for (int gap = 0; gap <= 2; gap++) begin
+      ring_reset();
+      ring_access(1'b1, 8'h04, 16'h4005, value, gap);
+      ring_expect(8'h04, 16'h0005);
+      for (int address = 1; address <= 6; address++)
+        if (address != 4)
+          ring_expect(8'(address), 16'h0000);
+    end
   endtask
 
   task automatic test_registers();
