@@ -29,6 +29,7 @@ ring_in_valid        in    1      ring_clk   ring word valid
 ring_in_data         in    16     ring_clk   ring word
 ring_out_valid       out   1      ring_clk   ring word valid
 ring_out_data        out   16     ring_clk   ring word
+ring_out_ready       out   1      ring_clk   node takes ring words when high
 scan_en              in    1                 scan shift enable
 test_mode            in    1                 bypasses the reset synchronizers
 scan_in              in    17                scan chain inputs
@@ -126,6 +127,19 @@ count leaves with the count decremented. A served packet passes unchanged.
 A ring master therefore reaches the n-th node with hop count n - 1 and reads
 the response at the end of the chain.
 
+The node takes a word at a rising edge of ``ring_clk`` when ``ring_in_valid``
+and ``ring_out_ready`` are both high. ``ring_out_ready`` is low while the
+node's synchronized ring reset is asserted, which covers the whole ring reset
+and the cycles after ``ring_rst_n`` rises until the node can take a header. A
+core reset does not lower it. Words presented while ``ring_out_ready`` is low
+are ignored: they are not forwarded and do not count towards a packet.
+
+Because the ring input has no other flow control, a ring master must start no
+packet until ``ring_out_ready`` is high at every node of the ring. A packet
+during which ``ring_out_ready`` goes low at any node has been cut by a ring
+reset and is lost. The master then sends none of its remaining words and
+sends the whole packet again once every node is ready.
+
 Registers
 ~~~~~~~~~
 
@@ -162,10 +176,10 @@ Resets
 
 Each side's end of the two handshakes is held in reset while either domain
 is in reset, and until the other side has seen that reset, so a reset of
-one domain alone, however short, completes no transfer. A ring packet whose
-words start in the first ``ring_clk`` cycle after ``ring_rst_n`` rises can be
-lost while the node leaves reset, so a ring master waits three ``ring_clk``
-cycles before it sends.
+one domain alone, however short, completes no transfer. On the ring side,
+wait for ``ring_out_ready`` rather than for a number of ``ring_clk`` cycles
+after ``ring_rst_n`` rises, because the synchronizer latency is not part of
+the interface.
 
 ================ ============================================================
 Reset            Effect
@@ -176,8 +190,12 @@ rst_n alone      The core's data path restarts empty. ``sounding_tready``,
                  reset; the core then raises ``sounding_tready`` and drops
                  beats until a slot start. The status register then shows
                  the core's new status word, which restarts from zero.
+                 ``ring_out_ready`` stays high.
 ring_rst_n alone Shadow and committed registers clear, ``ring_out_valid``
-                 goes low. The core keeps its configuration and data path.
+                 and ``ring_out_ready`` go low. Words on ``ring_in_*`` are
+                 ignored and a packet in progress is lost.
+                 ``ring_out_ready`` rises when the node can take a header.
+                 The core keeps its configuration and data path.
                  No transfer is started or completed by either side while
                  the other is in reset.
 both             Power-up state: no configuration, ``sounding_tready`` low

@@ -310,10 +310,11 @@ reports how far each dominant eigenvector lies from the floating-point one
 The testbench ``corvo_bfw_tb`` runs the cases from the project root and
 checks every weight beat, bit for bit and in order. It also follows the AXI
 rules on the weight stream, predicts every word on ``ring_out`` from a model
-of the node, and checks that ``sounding_tready``, ``weight_tvalid`` and
-``ring_out_valid`` are low during their domain's reset. You choose a run with
-``+test=NAME`` and, for random stimulus, ``+seed=N``. The last line is
-``BENCH PASS`` or ``BENCH FAIL``.
+of the node, and checks that ``sounding_tready``, ``weight_tvalid``,
+``ring_out_valid`` and ``ring_out_ready`` are low during their domain's reset
+and that the ring master drives no word while ``ring_out_ready`` is low. You
+choose a run with ``+test=NAME`` and, for random stimulus, ``+seed=N``. The
+last line is ``BENCH PASS`` or ``BENCH FAIL``.
 
 ============= ==============================================================
 Run           Stimulus and checks
@@ -337,8 +338,9 @@ config        a second configuration written and committed while the first
 core_reset    core reset while beats stream, while weights leave and during
               a configuration transfer, with a beat offered in the first
               cycle after release
-ring_reset    ring reset while a slot streams and after a commit, with a
-              write in the first cycle after release
+ring_reset    ring reset while a slot streams and after a commit, a write
+              in the first cycle with ``ring_out_ready`` high, and write
+              headers sent while it is low that must change nothing
 registers     reset values, masks, other nodes' packets, served packets and
               two commits in flight
 ============= ==============================================================

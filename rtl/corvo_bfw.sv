@@ -23,6 +23,7 @@ module corvo_bfw
   input  logic [15:0] ring_in_data,
   output logic        ring_out_valid,
   output logic [15:0] ring_out_data,
+  output logic        ring_out_ready,
 
   input  logic        scan_en,
   input  logic        test_mode,
@@ -69,6 +70,7 @@ module corvo_bfw
     .ring_in_data       (ring_in_data),
     .ring_out_valid     (ring_out_valid),
     .ring_out_data      (ring_out_data),
+    .ring_out_ready     (ring_out_ready),
     .config_request     (config_request),
     .config_held        (config_held),
     .config_acknowledge (config_acknowledge),

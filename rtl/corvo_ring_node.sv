@@ -11,6 +11,7 @@ module corvo_ring_node (
   input  logic [15:0] ring_in_data,
   output logic        ring_out_valid,
   output logic [15:0] ring_out_data,
+  output logic        ring_out_ready,
   output logic        config_request,
   output logic [26:0] config_held,
   input  logic        config_acknowledge,
@@ -72,6 +73,11 @@ module corvo_ring_node (
       link_ready <= 1'b1;
     end
   end
+
+  // Take ring words only out of reset
+  // Ready follows the node's own ring reset and not the synchronizer's latency, so it is low on exactly the
+  // edges at which the packet phase is held and a word would be ignored.
+  assign ring_out_ready = ~ring_reset;
 
   // Split the incoming word
   logic       word_is_data;

@@ -54,6 +54,7 @@ module corvo_bfw_tb;
   logic [15:0] ring_in_data = '0;
   wire ring_out_valid;
   wire [15:0] ring_out_data;
+  wire ring_out_ready;
   wire [16:0] scan_out;
 
   corvo_bfw dut (
@@ -75,6 +76,7 @@ module corvo_bfw_tb;
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
+    .ring_out_ready(ring_out_ready),
     .scan_en(1'b0),
     .test_mode(1'b0),
     .scan_in(17'd0),
@@ -547,11 +549,11 @@ module corvo_bfw_tb;
   logic [15:0] model_header = '0;
   bit model_served = 1'b0;
   bit ring_armed = 1'b0;
-  int ring_reset_edges = 0;
-  int ring_release_edges = 1000;
+  bit ring_was_ready = 1'b0;
+  bit ring_reset_seen = 1'b1;
+  bit ring_words_in_reset = 1'b0;
   bit sent_valid = 1'b0;
   logic [15:0] sent_data = '0;
-  int sent_after_release = 1000;
   logic [15:0] ring_answers [$];
   int commits_driven = 0;
 
@@ -605,28 +607,32 @@ module corvo_bfw_tb;
     model_header_next = !model_header_next;
   endfunction
 
+  always @(negedge ring_rst_n)
+    ring_reset_seen = 1'b1;
+
+  // Check ring_out_ready and predict ring_out from the words the node took
+  // Every value read here is the one from before the edge, so ring_out_ready low means that the node ignores
+  // the word of this edge and resets its packet phase.
   always @(posedge ring_clk) begin
     logic [15:0] expected;
     logic [15:0] known;
 
-    if (ring_rst_n !== 1'b1) begin
-      ring_reset_edges++;
-      ring_release_edges = 0;
-      if (ring_reset_edges >= 2)
-        ring_armed = 1'b1;
-      if (ring_armed && ring_reset_edges > 2 && ring_out_valid !== 1'b0)
+    if (ring_in_valid === 1'b1 && ring_out_ready !== 1'b1 && !ring_words_in_reset)
+      fail($sformatf("ring master drove word %h while ring_out_ready was low", ring_in_data));
+    if (ring_armed && ring_was_ready && ring_out_ready !== 1'b1 && !ring_reset_seen)
+      fail("ring_out_ready fell with no ring reset");
+    if (ring_armed && !ring_was_ready && ring_out_ready !== 1'b0 && ring_rst_n !== 1'b1)
+      fail("ring_out_ready rose while ring_rst_n is low");
+
+    if (ring_out_ready !== 1'b1) begin
+      if (ring_armed && !ring_was_ready && ring_out_valid !== 1'b0)
         fail("ring_out_valid is not low during ring reset");
+      ring_armed = 1'b1;
       for (int a = 1; a <= 5; a++)
         shadow[a] = '0;
       model_header_next = 1'b1;
       sent_valid = 1'b0;
     end else begin
-      ring_reset_edges = 0;
-      if (ring_release_edges < 1000)
-        ring_release_edges++;
-
-      // Accept a lost word only in the first three cycles after ring reset, while the node's reset
-      // synchronizer may still hold it
       if (ring_armed) begin
         if (sent_valid) begin
           if (ring_out_valid === 1'b1) begin
@@ -635,7 +641,7 @@ module corvo_bfw_tb;
               fail($sformatf("ring forwarded %h for %h, expected %h (mask %h)", ring_out_data, sent_data,
                              expected, known));
             ring_answers.push_back(ring_out_data);
-          end else if (sent_after_release > 3) begin
+          end else begin
             fail($sformatf("ring word %h was not forwarded", sent_data));
           end
         end else if (ring_out_valid !== 1'b0) begin
@@ -644,50 +650,58 @@ module corvo_bfw_tb;
       end
       sent_valid = ring_in_valid;
       sent_data = ring_in_data;
-      sent_after_release = ring_release_edges;
+      if (!ring_was_ready)
+        ring_reset_seen = 1'b0;
     end
+    ring_was_ready = ring_out_ready === 1'b1;
   end
 
   // Send one packet and collect what comes back
-  // Called while ring_clk is low, the header goes out in this cycle.
+  // Called while ring_clk is low. The header goes out in the first cycle with ring_out_ready high. A packet
+  // during which ring_out_ready falls is cut, so its data word is held back and cut is set.
   task automatic ring_transfer(input logic [15:0] header, input logic [15:0] data, input int gap,
-                               output int answered, output logic [15:0] answer);
+                               output int answered, output logic [15:0] answer, output bit cut);
     ring_answers.delete();
+    cut = 1'b0;
     if (ring_clk !== 1'b0)
+      @(negedge ring_clk);
+    while (ring_out_ready !== 1'b1)
       @(negedge ring_clk);
     ring_in_valid = 1'b1;
     ring_in_data = header;
-    repeat (gap) begin
+    repeat (gap + 1) begin
       @(negedge ring_clk);
       ring_in_valid = 1'b0;
       ring_in_data = 16'(ring_draw());
+      cut |= ring_out_ready !== 1'b1;
     end
-    @(negedge ring_clk);
-    ring_in_valid = 1'b1;
-    ring_in_data = data;
-    if (header == 16'h4006)
-      commits_driven++;
-    @(negedge ring_clk);
-    ring_in_valid = 1'b0;
-    ring_in_data = 16'(ring_draw());
-    @(negedge ring_clk);
+    if (!cut) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = data;
+      if (header == 16'h4006)
+        commits_driven++;
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      ring_in_data = 16'(ring_draw());
+      @(negedge ring_clk);
+    end
     answered = ring_answers.size();
     answer = answered == 2 ? ring_answers[1] : 16'h0000;
   endtask
 
-  // Read or write a register of the node
-  // With may_drop set, a packet that the node dropped entirely while leaving reset is sent again.
+  // Read or write a register of the node, sending a cut packet again
   task automatic ring_access(input bit write, input logic [7:0] address, input logic [15:0] data,
-                             output logic [15:0] value, input int gap = 0, input bit may_drop = 1'b0);
+                             output logic [15:0] value, input int gap = 0);
     int answered;
+    bit cut;
     logic [15:0] header;
 
     header = {2'b00, 6'd0, address};
     header[14] = write;
-    ring_transfer(header, data, gap, answered, value);
-    if (answered == 0 && may_drop) begin
-      $display("cycle %0d: ring packet %h dropped while the node left reset, sending it again", cycle, header);
-      ring_transfer(header, data, gap, answered, value);
+    ring_transfer(header, data, gap, answered, value, cut);
+    while (cut) begin
+      $display("cycle %0d: ring packet %h cut by a ring reset, sending it again", cycle, header);
+      ring_transfer(header, data, gap, answered, value, cut);
     end
     if (answered != 2)
       fail($sformatf("ring %s of register %02h: %0d of 2 words came back", write ? "write" : "read", address,
@@ -949,7 +963,7 @@ module corvo_bfw_tb;
 
   task automatic test_ring_reset();
     int small_id;
-    logic [15:0] value;
+    int words;
 
     load_case("small", small_id);
     power_up();
@@ -963,7 +977,7 @@ module corvo_bfw_tb;
         configure(slot_config[case_slot(small_id, 0)]);
         wait (beats_in_slot >= 600);
         ring_reset();
-        ring_access(1'b1, 8'h04, 16'h005A, value, 0, 1'b1);
+        ring_write(8'h04, 16'h005A);
         ring_expect(8'h04, 16'h005A);
         ring_expect(8'h01, 16'h0000);
         ring_expect(8'h05, 16'h0000);
@@ -980,7 +994,7 @@ module corvo_bfw_tb;
     $display("cycle %0d: ring reset during a commit", cycle);
     configure(slot_config[case_slot(small_id, 0)]);
     ring_reset();
-    ring_access(1'b1, 8'h05, 16'h0ABC, value, 0, 1'b1);
+    ring_write(8'h05, 16'h0ABC);
     ring_expect(8'h05, 16'h0ABC);
     ring_expect(8'h04, 16'h0000);
     expect_weights(case_slot(small_id, 2));
@@ -989,15 +1003,62 @@ module corvo_bfw_tb;
     wait_status(-1, 0, 3);
 
     // Send data words that also read as write headers, so that a lost header shows up as a wrong register
-    $display("cycle %0d: register write in the first cycle after ring reset", cycle);
+    $display("cycle %0d: register write in the first cycle with ring_out_ready high", cycle);
     for (int gap = 0; gap <= 2; gap++) begin
       ring_reset();
-      ring_access(1'b1, 8'h04, 16'h4005, value, gap);
-      ring_expect(8'h04, 16'h0005);
-      for (int address = 1; address <= 6; address++)
-        if (address != 4)
-          ring_expect(8'(address), 16'h0000);
+      ring_write(8'h04, 16'h4005, gap);
+      expect_ring_registers(8'h04, 16'h0005);
     end
+
+    $display("cycle %0d: words sent while ring_out_ready is low", cycle);
+    for (int hold = 0; hold < 4; hold++) begin
+      ring_reset_with_words(30.0 + 10.0 * hold, words);
+      $display("cycle %0d: %0d words sent during the reset", cycle, words);
+      if (words == 0)
+        fail("no word was sent while ring_out_ready was low");
+      ring_write(8'h03, 16'h4002, hold % 2);
+      expect_ring_registers(8'h03, 16'h0002);
+    end
+
+    $display("cycle %0d: ring reset between header and data word", cycle);
+    fork
+      ring_write(8'h05, 16'h4123, 12);
+      begin
+        wait (ring_in_valid === 1'b1);
+        @(negedge ring_clk);
+        ring_reset();
+      end
+    join
+    expect_ring_registers(8'h05, 16'h0123);
+  endtask
+
+  // Check that one register holds a value and the others their reset value
+  task automatic expect_ring_registers(input logic [7:0] written, input logic [15:0] value);
+    for (int address = 1; address <= 6; address++)
+      ring_expect(8'(address), 8'(address) == written ? value : 16'h0000);
+  endtask
+
+  // Reset the ring while a write header goes out in every cycle with ring_out_ready low
+  // The loop stops in the first cycle with ring_out_ready high, so the caller's next packet goes out there.
+  task automatic ring_reset_with_words(input real hold_ns, output int words);
+    words = 0;
+    ring_words_in_reset = 1'b1;
+    fork
+      ring_reset(hold_ns);
+      begin
+        wait (ring_out_ready !== 1'b1);
+        @(negedge ring_clk);
+        while (ring_out_ready !== 1'b1) begin
+          ring_in_valid = 1'b1;
+          ring_in_data = {2'b01, 6'd0, 8'(1 + words % 5)};
+          words++;
+          @(negedge ring_clk);
+        end
+        ring_in_valid = 1'b0;
+        ring_in_data = 16'(ring_draw());
+      end
+    join
+    ring_words_in_reset = 1'b0;
   endtask
 
   task automatic test_registers();
@@ -1005,6 +1066,7 @@ module corvo_bfw_tb;
     logic [63:0] word;
     logic [15:0] value;
     int answered;
+    bit cut;
     logic [7:0] unmapped [5] = '{8'h08, 8'h0F, 8'h3F, 8'h80, 8'hFF};
 
     load_case("smoke", smoke_id);
@@ -1034,14 +1096,14 @@ module corvo_bfw_tb;
 
     $display("cycle %0d: packets for other nodes and served packets", cycle);
     for (int hops = 1; hops < 64; hops = hops * 2 + 1) begin
-      ring_transfer({2'b01, 6'(hops), 8'h04}, 16'h00FF, hops % 3, answered, value);
+      ring_transfer({2'b01, 6'(hops), 8'h04}, 16'h00FF, hops % 3, answered, value, cut);
       if (answered != 2)
         fail($sformatf("packet with hop count %0d: %0d of 2 words came back", hops, answered));
-      ring_transfer({2'b00, 6'(hops), 8'h00}, 16'h0F0F, 0, answered, value);
+      ring_transfer({2'b00, 6'(hops), 8'h00}, 16'h0F0F, 0, answered, value, cut);
     end
-    ring_transfer(16'hC004, 16'h0011, 0, answered, value);
-    ring_transfer(16'h8005, 16'h0022, 2, answered, value);
-    ring_transfer(16'h8000, 16'h0033, 0, answered, value);
+    ring_transfer(16'hC004, 16'h0011, 0, answered, value, cut);
+    ring_transfer(16'h8005, 16'h0022, 2, answered, value, cut);
+    ring_transfer(16'h8000, 16'h0033, 0, answered, value, cut);
     for (int address = 1; address <= 5; address++)
       ring_expect(8'(address), 16'h5A5A & register_mask(8'(address)));
 
