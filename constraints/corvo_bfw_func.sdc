@@ -47,7 +47,7 @@ set_output_delay {*}$core_clock -min 0 $weight_outputs
 
 # Register ring
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*] ring_out_ready}]
 set_input_delay {*}$ring_clock -max 4500 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 4500 $ring_outputs

@@ -47,7 +47,7 @@ set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # Ring ports and chain 16
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*] scan_in[16]}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[16]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*] ring_out_ready scan_out[16]}]
 set_input_delay {*}$ring_clock -max 4500 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 4500 $ring_outputs

@@ -19,6 +19,6 @@ set_io_pin_constraint -region right:* -pin_names {weight_tdata[*] weight_tvalid 
 set middle [expr {$die_width / 2.0}]
 set_io_pin_constraint -region top:[span [expr {$middle - 4.0}] [expr {$middle + 4.0}]] -pin_names {clk rst_n}
 set_io_pin_constraint -region top:[span [expr {0.25 * $die_width}] [expr {$middle - 6.0}]] \
-  -pin_names {ring_clk ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]}
+  -pin_names {ring_clk ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*] ring_out_ready}
 set_io_pin_constraint -region top:[span [expr {$middle + 6.0}] [expr {0.9 * $die_width}]] \
   -pin_names {scan_en test_mode scan_in[*] scan_out[*]}

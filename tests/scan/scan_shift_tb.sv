@@ -25,6 +25,7 @@ module scan_shift_tb;
   logic [15:0] ring_in_data = '0;
   logic        ring_out_valid;
   logic [15:0] ring_out_data;
+  logic        ring_out_ready;
   logic        scan_en = 1'b1;
   logic        test_mode = 1'b1;
   logic [16:0] scan_in = '0;

@@ -20,6 +20,7 @@ module corvo_bfw_xcheck_tb;
   logic [15:0] ring_in_data;
   logic        ring_out_valid;
   logic [15:0] ring_out_data;
+  logic        ring_out_ready;
   logic        scan_en;
   logic        test_mode;
   logic [16:0] scan_in;
@@ -53,6 +54,10 @@ module corvo_bfw_xcheck_tb;
     if ($isunknown(ring_out_valid)) begin
       errors++;
       $display("ERROR %s at time %0t: ring_out_valid is unknown", phase, $time);
+    end
+    if ($isunknown(ring_out_ready)) begin
+      errors++;
+      $display("ERROR %s at time %0t: ring_out_ready is unknown", phase, $time);
     end
     if ($isunknown(scan_out)) begin
       errors++;
