@@ -20,6 +20,7 @@ module corvo_bfw_gate_reset_tb;
   logic [15:0] ring_in_data;
   logic        ring_out_valid;
   logic [15:0] ring_out_data;
+  logic        ring_out_ready;
   logic        scan_en;
   logic        test_mode;
   logic [16:0] scan_in;
