@@ -174,6 +174,13 @@ status bits  Content
 Resets
 ------
 
+``rst_n`` and ``ring_rst_n`` are asynchronous. Each takes effect in its own
+domain on the second or third rising clock edge after it falls, and the
+domain leaves reset on the fourth or fifth edge after it rises. Until the
+reset takes effect the ports behave as before it, so ``sounding_tready``,
+``weight_tvalid`` and ``ring_out_valid`` go low within four edges. Hold each
+reset low for at least three edges of every clock that it resets.
+
 Each side's end of the two handshakes is held in reset while either domain
 is in reset, and until the other side has seen that reset, so a reset of
 one domain alone, however short, completes no transfer. On the ring side,

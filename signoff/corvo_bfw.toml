@@ -45,7 +45,7 @@ load_ff = 5
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link.config_acknowledge", "u_link.status_request", "u_ring.config_request", "u_ring.status_acknowledge"]
-reason = "request and acknowledge toggles of the configuration and status handshakes, two-stage synchronizers on the far side"
+reason = "request and acknowledge toggles of the configuration and status handshakes, three-stage synchronizers on the far side, so that a toggle cleared by a reset arrives no earlier than that reset"
 
 [[crossing]]
 scheme = "reset"
@@ -90,6 +90,11 @@ reason = "reset assertion passes the synchronizers' asynchronous clear and reach
 patch = "tests/faults/weight_valid_reset.patch"
 command = "make xcheck"
 says = "XCHECK FAIL"
+
+[[fault]]
+patch = "tests/faults/idft_gate_reset.patch"
+command = "make gate-reset"
+says = "GATE RESET FAIL"
 
 # Scan added in the layout
 [[inserted]]
