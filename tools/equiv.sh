@@ -8,7 +8,7 @@ if [ "${1:-}" = "--netlist" ]; then against=netlist; shift; fi
 [ $# -ge 4 ] || { echo "$usage" >&2; exit 2; }
 folder=$1 top=$2
 here=$(cd "$(dirname "$0")" && pwd)
-libs=$FLOW_HOME/platforms/asap7/lib/NLDM
+libs=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 
 # Libraries as synthesis read them
 lib_files=()
