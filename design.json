@@ -78,6 +78,7 @@
       "+test=sweep",
       "+test=shifts",
       "+test=extremes",
+      "+test=rank_one",
       "+test=malformed",
       "+test=config",
       "+test=core_reset",

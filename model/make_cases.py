@@ -263,6 +263,20 @@ def main():
     case.beats(slot(second, [chans, chans], rng))
     case.write(args.out)
 
+    # rank_one: one update per matrix, signal on antenna 0 only, a general channel and a quiet shift
+    rng = random.Random(20261220)
+    case = CaseWriter("rank_one")
+    cfg = model.Config(n_prb=8, n_sym=1, comb=2, root=13, user_mask=0b000100010001)
+    case.config(cfg)
+    single = cmath.exp(2j * math.pi * rng.random()) * 2500.0
+    general = [cmath.exp(2j * math.pi * rng.random()) * rng.uniform(800.0, 2500.0) for _ in range(16)]
+    chans = {
+        0: (lambda a, m: single if a == 0 else 0j),
+        4: (lambda a, m: general[a]),
+    }
+    case.beats(slot(cfg, [chans], rng, noise=0.0))
+    case.write(args.out)
+
 
 if __name__ == "__main__":
     main()

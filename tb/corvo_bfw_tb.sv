@@ -85,8 +85,14 @@ module corvo_bfw_tb;
   int errors = 0;
   int weights_taken = 0;
 
+  int vectors_checked = 0;
+  int vectors_invalid = 0;
+  int pairs_checked = 0;
+
   function automatic void finish_run();
     $display("cycle %0d: %0d weight beats taken", cycle, weights_taken);
+    $display("cycle %0d: %0d vectors checked for norm, %0d flagged invalid, %0d pairs checked for orthogonality",
+             cycle, vectors_checked, vectors_invalid, pairs_checked);
     if (errors == 0) begin
       $display("cycle %0d: all checks passed", cycle);
       $display("BENCH PASS");
@@ -386,6 +392,90 @@ module corvo_bfw_tb;
         take_weight();
       weight_stalled <= weight_tvalid === 1'b1 && !weight_tready;
       weight_stalled_beat <= {weight_tdata, weight_tuser, weight_tlast};
+    end
+  end
+
+  // Eigenvector properties
+  // Every vector not flagged invalid must have a squared norm of 2^28 within NORM_TOLERANCE, and every valid
+  // second eigenvector an inner product with the valid first one of its user and subband below
+  // INNER_TOLERANCE. A vector flagged invalid must be zero. The limits come from the model's worst cases.
+  localparam longint UNIT_ENERGY = 64'd268_435_456;
+  localparam longint NORM_TOLERANCE = 64'd536_871;
+  localparam real INNER_TOLERANCE = 131072.0;
+
+  wire weight_invalid = 1'b0;
+  int property_beat = 0;
+  logic signed [15:0] property_vector [32];
+  logic signed [15:0] first_vectors [32][32];
+  bit first_valid [32];
+
+  function automatic void check_vector(logic [5:0] tag, bit invalid);
+    longint energy;
+    real inner_real;
+    real inner_imag;
+    int pair;
+    string name;
+
+    name = $sformatf("user %0d subband %0d eigenvector %0d", tag[3:0], tag[4], tag[5]);
+    pair = int'(tag[4:0]);
+    energy = 0;
+    for (int part = 0; part < 32; part++)
+      energy += longint'(property_vector[part]) ** 2;
+    vectors_checked++;
+
+    if (invalid) begin
+      vectors_invalid++;
+      if (energy != 0)
+        fail($sformatf("%s is flagged invalid but has a squared norm of %0d", name, energy));
+    end else if (energy < UNIT_ENERGY - NORM_TOLERANCE || energy > UNIT_ENERGY + NORM_TOLERANCE) begin
+      fail($sformatf("%s has a squared norm of %0d, expected 2^28 within %0d", name, energy, NORM_TOLERANCE));
+    end
+
+    // Store a first eigenvector, or compare a second one with it
+    if (!tag[5]) begin
+      first_valid[pair] = !invalid;
+      for (int part = 0; part < 32; part++)
+        first_vectors[pair][part] = property_vector[part];
+      return;
+    end
+    if (invalid || !first_valid[pair])
+      return;
+    inner_real = 0.0;
+    inner_imag = 0.0;
+    for (int element = 0; element < 16; element++) begin
+      real ur;
+      real ui;
+      real vr;
+      real vi;
+
+      ur = real'(first_vectors[pair][2 * element]);
+      ui = real'(first_vectors[pair][2 * element + 1]);
+      vr = real'(property_vector[2 * element]);
+      vi = real'(property_vector[2 * element + 1]);
+      inner_real += ur * vr + ui * vi;
+      inner_imag += ur * vi - ui * vr;
+    end
+    pairs_checked++;
+    if (inner_real * inner_real + inner_imag * inner_imag > INNER_TOLERANCE * INNER_TOLERANCE)
+      fail($sformatf("%s has an inner product of (%.0f, %.0f) with the first eigenvector, limit %.0f", name,
+                     inner_real, inner_imag, INNER_TOLERANCE));
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      property_beat <= 0;
+      for (int pair = 0; pair < 32; pair++)
+        first_valid[pair] <= 1'b0;
+    end else if (weight_tvalid === 1'b1 && weight_tready) begin
+      for (int part = 0; part < 4; part++)
+        property_vector[4 * (property_beat % 8) + part] = $signed(weight_tdata[16 * part +: 16]);
+      if (weight_tlast === 1'b1) begin
+        if (property_beat == 7)
+          check_vector(weight_tuser[5:0], weight_invalid);
+        property_beat <= 0;
+      end else begin
+        property_beat <= property_beat + 1;
+      end
     end
   end
 
@@ -1125,6 +1215,7 @@ module corvo_bfw_tb;
       "backpressure": test_backpressure(seed);
       "shifts": run_case("shifts", 1, 0, 1);
       "extremes": run_case("extremes", 1, 0, 1);
+      "rank_one": run_case("rank_one", 1, 0, 1);
       "malformed": run_case("malformed", 1, 5, 3);
       "config": run_case("config", 2, 0, 2);
       "core_reset": test_core_reset();
