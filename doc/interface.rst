@@ -24,7 +24,7 @@ weight_tdata         out   64     clk        two weight samples
 weight_tvalid        out   1      clk        beat valid
 weight_tready        in    1      clk        beat accepted when high with tvalid
 weight_tlast         out   1      clk        last beat of an eigenvector
-weight_tuser         out   6      clk        user, subband and eigenvector index
+weight_tuser         out   7      clk        user, subband, eigenvector, invalid flag
 ring_in_valid        in    1      ring_clk   ring word valid
 ring_in_data         in    16     ring_clk   ring word
 ring_out_valid       out   1      ring_clk   ring word valid
@@ -85,8 +85,8 @@ Weight stream
 -------------
 
 Eight beats carry one eigenvector of 16 weights in the sample layout above
-(weights ``2b`` and ``2b+1`` in beat ``b``). Each weight is Q1.14, so the
-vector has a norm of 2^14. ``weight_tlast`` marks beat 7.
+(weights ``2b`` and ``2b+1`` in beat ``b``). Each weight is Q1.14, so a
+valid vector has a norm of 2^14. ``weight_tlast`` marks beat 7.
 
 ================= ==============================
 weight_tuser bits Content
@@ -94,7 +94,15 @@ weight_tuser bits Content
 3:0               user (cyclic shift), 0 to 11
 4                 subband
 5                 eigenvector, 0 dominant, 1 second
+6                 invalid: the vector is all zeros
 ================= ==============================
+
+An invalid vector is sent when the matrix has no eigenvector that the fixed
+point can resolve. This is the case for the second eigenvector of a matrix
+with a single update (8 PRBs and one symbol), for both eigenvectors of a
+cyclic shift in the mask with no signal, and often for a second eigenvalue
+below about 1/10 of the first. The beamformer must not use an invalid
+vector. ``weight_tuser[6]`` is the same on all eight beats.
 
 For each user of the mask, in increasing order, the vectors leave as subband
 0 first, subband 1 first, subband 0 second, subband 1 second.

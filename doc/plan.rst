@@ -151,8 +151,50 @@ passes of ``v = normalize(block(orth(block(R v), u1)))``, again from ``v0``.
     r1 = min(rne(r0 * (49152 - b), 15), 65535)  (one Newton step)
     v[i] = sat(rne(y[i] * r1, 18 - k), 16)
 
-with ``T[i] = round(16384 / sqrt((i + 0.5) / 64))`` for ``i = 16..63``. A
-zero ``n`` gives a zero vector.
+with ``T[i] = round(16384 / sqrt((i + 0.5) / 64))`` for ``i = 16..63``.
+
+A squared norm below ``N_min = 2^17`` means that ``y`` is rounding residue.
+The reciprocal square root is then skipped and the pass gives a zero vector.
+``R v`` of a zero vector is zero, so every later pass of the run stays zero
+and the eigenvector leaves as zeros, flagged invalid on ``weight_tuser[6]``.
+This happens in the second run of a rank-one matrix (one update, as with 8
+PRBs and one symbol), where ``y`` is parallel to ``u1`` and ``orth`` leaves
+only its own rounding error, and in both runs of a matrix whose rounded
+entries are all zero or a few LSB, such as that of a quiet cyclic shift.
+
+Threshold derivation
+~~~~~~~~~~~~~~~~~~~~
+
+When ``y`` is parallel to ``u`` in exact arithmetic, ``z = orth(y, u)`` is
+made of rounding errors only. Every part of ``y`` is below 2^15 after the
+block shift, so ``|y| < 2^15 sqrt(32) = 185,364``.
+
+===================================================================== ===========
+Error in ``z``                                                        Bound (LSB)
+===================================================================== ===========
+``|u|^2 / 2^28 - 1`` up to 1.1e-3 (Newton step 7.3e-4), times ``|y|`` 206
+rounding of ``u``, 0.5 a part, scaled by ``|y| / 2^14`` (up to 11.3)  32
+rounding of ``y`` by the block shift, 0.5 a part                      2.9
+rounding of ``p`` and of ``p u``                                      3.5
+rounding of the entries of ``R``, norm 3.3 against ``l1 >= 2^14``     37
+total                                                                 281
+===================================================================== ===========
+
+The last row is for random rounding of the 256 entries (spectral norm about
+3.3, at most 11.3). The worst case is therefore ``|z|^2`` of about 79,000.
+``N_min = 2^17`` is 1.66 times that, and 49 times the largest value that
+``model/eigen_tolerances.py`` finds for 4,000 random rank-one matrices
+(2,684). As a power of two it is a test of the top 19 bits of ``n``.
+
+Note that the threshold also removes usable second eigenvectors. The
+second run starts from the same column as the first, so in its first pass
+the part of ``y`` orthogonal to ``u1`` scales with ``(l2 / l1)^2``, the
+square of the ratio of the two largest eigenvalues, and with the share of the
+second eigenvector in that column. For two-path matrices of the model, the
+second eigenvector is invalid in 99% of the matrices with ``l2 / l1``
+between 1/30 and 1/10 and in 23% of those between 1/10 and 1/3. In the
+``workload`` case, 14 of the 48 second eigenvectors are invalid, with
+``l2 / l1`` from 0.03 to 0.57.
 
 Sizing
 ------
@@ -253,9 +295,13 @@ same buffer.
 
 The normalizer has two multiply units of four 19x16 multipliers. It runs
 the projection, the removal, the squares, the seed and Newton steps and the
-scaling back to back, and writes v in groups of four. The turnaround from
-the end of a pass to the new v is 33 cycles in the first run and 46 in the
-second, against the 60 cycles that the other matrix's pass leaves at L = 4.
+scaling back to back, and writes v in groups of four. The squared norm is
+compared with ``N_min`` in the cycle after it is summed, and a smaller one
+sets the gain to zero, so the scaling writes a zero vector in the same cycles.
+The result of the last pass goes to the weight FIFO with the invalid flag.
+The turnaround from the end of a pass to the new v is 33 cycles in the first
+run and 46 in the second, against the 60 cycles that the other matrix's pass
+leaves at L = 4.
 The MAC array asserts that the lanes never wait for the normalizer unless
 the weight FIFO is full.
 
@@ -298,7 +344,7 @@ Kind Data                         Extra
      n_sym - 1 at 3,
      n_prb / 8 - 1 at 0
 1    sounding beat                ``{tuser[1:0], tlast}``
-2    expected weight beat         ``{tuser[5:0], tlast}``
+2    expected weight beat         ``{tuser[6:0], tlast}``
 3    end of case
 ==== ============================ ========================================
 
@@ -326,10 +372,12 @@ small         three slots of 8 PRBs and two symbols, one user
 backpressure  one idle ``sounding_tvalid`` cycle in 16, random gaps and
               bursts, random ``weight_tready`` with long stalls
 sweep         32 to 56 PRBs, large roots, full-scale samples and an empty
-              user mask; checks order, tlast and each vector's norm only
+              user mask; checks order, tlast and the vector checks only
 shifts        one user on every cyclic shift, inputs built from the
               cyclic-shift formula
 extremes      zero channel, full scale over 32 updates, equal diagonals
+rank_one      8 PRBs, one symbol, no noise: signal on antenna 0 only, a
+              general flat channel and a quiet cyclic shift
 malformed     early and late tlast, missing and early last-symbol marks,
               too many symbols; the dropped-slot count must be 5
 config        a second configuration written and committed while the first
@@ -342,6 +390,27 @@ ring_reset    ring reset while a slot streams and after a commit, with a
 registers     reset values, masks, other nodes' packets, served packets and
               two commits in flight
 ============= ==============================================================
+
+In every run the testbench also checks the vectors without the model. A
+vector flagged invalid must be zero, every other vector must have a squared
+norm of 2^28 within 0.2%, and every valid second eigenvector must have an
+inner product below 2^-11 of 2^28 with the valid first eigenvector of its
+user and subband. ``model/eigen_tolerances.py`` measures both on 4,000
+random matrices of each class below, and the limits are 2.5 and 4.6 times the
+worst full-rank values:
+
+=========== ============================ ========= ======== =========
+Class       Matrix                       Invalid   Squared  Inner
+                                         second    norm     product
+=========== ============================ ========= ======== =========
+full rank   16 to 32 random updates      0         7.9e-4   1.1e-4
+two paths   a strong and a weak update   3,148     7.9e-4   7.7e-5
+rank one    one update                   4,000     7.6e-4   none
+one antenna one update on one antenna    4,000     7.3e-4   none
+=========== ============================ ========= ======== =========
+
+Without the threshold, the second eigenvectors of the last three classes
+reach inner products of 0.99.
 
 The RTL also asserts one access per bank and cycle, the fixed read latency,
 and that the lanes never wait for the normalizer in the eigen phase.

@@ -232,9 +232,13 @@ def rsqrt_terms(norm):
     return r1, k
 
 
+# Below this squared norm a vector is rounding residue and normalizes to zero
+NORM_THRESHOLD = 1 << 17
+
+
 def normalize(y16):
     norm = sum(yr * yr + yi * yi for yr, yi in y16)
-    if norm == 0:
+    if norm < NORM_THRESHOLD:
         return [(0, 0)] * 16
     r1, k = rsqrt_terms(norm)
     shift = 18 - k
@@ -323,7 +327,8 @@ def weight_beats(weights):
     beats = []
     for u, subband, index, v in weights:
         words = pack_vector(v)
-        user_bits = u | (subband << 4) | (index << 5)
+        invalid = all(z == (0, 0) for z in v)
+        user_bits = u | (subband << 4) | (index << 5) | (invalid << 6)
         for b, w in enumerate(words):
             beats.append((w, 1 if b == 7 else 0, user_bits))
     return beats

@@ -73,14 +73,27 @@ def inner(u, v):
 
 
 def measure(rng, make, trials):
-    result = {"matrices": 0, "invalid first": 0, "invalid second": 0, "norm error": 0.0, "inner product": 0.0}
+    result = {"matrices": 0, "invalid first": 0, "invalid second": 0, "norm error": 0.0, "inner product": 0.0,
+              "residual": 0}
+    plain = model.normalize
+    norms = []
+
+    # Record the squared norm entering every normalization
+    def recorded(y16):
+        norms.append(energy(y16))
+        return plain(y16)
+
+    model.normalize = recorded
     for _ in range(trials):
         cov = model.Covariance()
         cov.start_slot()
         for h in make(rng):
             cov.update(0, h)
+        norms.clear()
         first, second, _, _ = model.eigenvectors(cov.entries[0], cov.magnitude[0])
         result["matrices"] += 1
+        if energy(first) != 0:
+            result["residual"] = max(result["residual"], norms[model.PASSES])
         valid = []
         for key, v in (("invalid first", first), ("invalid second", second)):
             n = energy(v)
@@ -91,6 +104,7 @@ def measure(rng, make, trials):
             valid.append(n != 0)
         if all(valid):
             result["inner product"] = max(result["inner product"], inner(first, second) / UNIT)
+    model.normalize = plain
     return result
 
 
@@ -108,11 +122,13 @@ def main():
         results[name] = measure(rng, make, args.trials)
 
     print()
-    print("%-12s %8s %8s %8s %12s %12s" % ("class", "matrices", "inv 1st", "inv 2nd", "norm error", "inner prod"))
+    print("%-12s %8s %8s %8s %12s %12s %12s" % ("class", "matrices", "inv 1st", "inv 2nd", "norm error",
+                                               "inner prod", "residual"))
     for name, _ in CLASSES:
         r = results[name]
-        print("%-12s %8d %8d %8d %12.3e %12.3e" % (name, r["matrices"], r["invalid first"], r["invalid second"],
-                                                r["norm error"], r["inner product"]))
+        print("%-12s %8d %8d %8d %12.3e %12.3e %12d" % (name, r["matrices"], r["invalid first"], r["invalid second"],
+                                                     r["norm error"], r["inner product"], r["residual"]))
+    print("residual: largest squared norm entering the first pass of the second run, valid first eigenvector")
 
     # Tolerances of the testbench, set from the full-rank class with margin and checked on every class
     print()
