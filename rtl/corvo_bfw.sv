@@ -17,7 +17,7 @@ module corvo_bfw
   output logic        weight_tvalid,
   input  logic        weight_tready,
   output logic        weight_tlast,
-  output logic [5:0]  weight_tuser,
+  output logic [6:0]  weight_tuser,
 
   input  logic        ring_in_valid,
   input  logic [15:0] ring_in_data,
@@ -236,6 +236,7 @@ module corvo_bfw
   logic [3:0]         wtx_user;
   logic               wtx_subband;
   logic               wtx_index;
+  logic               wtx_invalid;
   logic               wtx_empty;
 
   corvo_vector_store u_store (
@@ -289,6 +290,7 @@ module corvo_bfw
     .wtx_user           (wtx_user),
     .wtx_subband        (wtx_subband),
     .wtx_index          (wtx_index),
+    .wtx_invalid        (wtx_invalid),
     .wtx_empty          (wtx_empty),
     .eigen_busy         (eigen_busy),
     .weight_fifo_full   (weight_fifo_full)
@@ -304,6 +306,7 @@ module corvo_bfw
     .wtx_user      (wtx_user),
     .wtx_subband   (wtx_subband),
     .wtx_index     (wtx_index),
+    .wtx_invalid   (wtx_invalid),
     .wtx_empty     (wtx_empty),
     .weight_tdata  (weight_tdata),
     .weight_tvalid (weight_tvalid),

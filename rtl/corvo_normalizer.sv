@@ -31,6 +31,7 @@ module corvo_normalizer (
   output logic [3:0]          wtx_user,
   output logic                wtx_subband,
   output logic                wtx_index,
+  output logic                wtx_invalid,
   input  logic                wtx_empty,
 
   output logic                eigen_busy,
@@ -430,12 +431,17 @@ module corvo_normalizer (
   end
 
   // Squared norm and the reciprocal square root operand in [2^14, 2^16)
+  localparam int SMALL_NORM_BITS = 17;
+
   logic [35:0] energy_q;
+  logic        small_norm_q;
   logic [4:0]  half_shift_q;
   logic [5:0]  energy_length;
   logic [35:0] level;
   logic [16:0] level_rounded;
   logic [15:0] level_rounded_q;
+
+  assign wtx_invalid = small_norm_q;
 
   assign energy_length = bit_length({1'b0, energy_q});
   assign level = energy_q << {half_shift_q, 1'b0};
@@ -519,7 +525,7 @@ module corvo_normalizer (
         a_next[m] = a_next[m] | ({19{unit_q[j].energy}} & 19'($signed(residual16[2 * j + m / 2][m % 2])));
         b_next[m] = b_next[m] | ({17{unit_q[j].energy}} & 17'($signed(residual16[2 * j + m / 2][m % 2])));
         a_next[m] = a_next[m] | ({19{unit_q[j].scale}} & scaled[m]);
-        b_next[m] = b_next[m] | ({17{unit_q[j].scale}} & 17'(gain));
+        b_next[m] = b_next[m] | ({17{unit_q[j].scale && !small_norm_q}} & 17'(gain));
       end
 
       // Seed and Newton step on the first product of unit 0
@@ -641,9 +647,14 @@ module corvo_normalizer (
       energy_q <= pair_sum[0][0] + pair_sum[0][1] + pair_sum[1][0] + pair_sum[1][1];
     end
 
-    // A zero norm gives the largest shift, and the zero vector scales to zero with any gain
+    // A zero norm gives the largest shift
     if (control_q.norm_length) begin
       half_shift_q <= 5'((6'd36 - energy_length) >> 1);
+    end
+
+    // Flag a squared norm below 2^17 as rounding residue, which scales with a zero gain
+    if (control_q.norm_length) begin
+      small_norm_q <= energy_q[35:SMALL_NORM_BITS] == '0;
     end
 
     level_rounded_q <= level_rounded[16] ? 16'hffff : level_rounded[15:0];

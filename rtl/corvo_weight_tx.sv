@@ -10,18 +10,19 @@ module corvo_weight_tx (
   input  logic [3:0]   wtx_user,
   input  logic         wtx_subband,
   input  logic         wtx_index,
+  input  logic         wtx_invalid,
   output logic         wtx_empty,
 
   output logic [63:0]  weight_tdata,
   output logic         weight_tvalid,
   input  logic         weight_tready,
   output logic         weight_tlast,
-  output logic [5:0]   weight_tuser
+  output logic [6:0]   weight_tuser
 );
 
   logic [1:0]        full_q;
   logic [1:0][511:0] vector_q;
-  logic [1:0][5:0]   tag_q;
+  logic [1:0][6:0]   tag_q;
   logic              write_pointer_q;
   logic              read_pointer_q;
   logic [2:0]        beat_q;
@@ -37,7 +38,7 @@ module corvo_weight_tx (
   always_ff @(posedge clk) begin
     if (wtx_valid && wtx_ready) begin
       vector_q[write_pointer_q] <= wtx_vector;
-      tag_q[write_pointer_q] <= {wtx_index, wtx_subband, wtx_user};
+      tag_q[write_pointer_q] <= {wtx_invalid, wtx_index, wtx_subband, wtx_user};
     end
   end
 

@@ -49,7 +49,7 @@ module corvo_bfw_tb;
   wire weight_tvalid;
   logic weight_tready = 1'b0;
   wire weight_tlast;
-  wire [5:0] weight_tuser;
+  wire [6:0] weight_tuser;
   logic ring_in_valid = 1'b0;
   logic [15:0] ring_in_data = '0;
   wire ring_out_valid;
@@ -163,7 +163,7 @@ module corvo_bfw_tb;
   longint slot_weight_cycle [$];
   int slot_weights_seen [$];
   logic [63:0] weight_data [$];
-  logic [6:0] weight_side [$];
+  logic [7:0] weight_side [$];
 
   function automatic int new_case(string name);
     case_name.push_back(name);
@@ -193,7 +193,7 @@ module corvo_bfw_tb;
     string line;
     int kind;
     logic [63:0] data;
-    logic [6:0] side;
+    logic [7:0] side;
     bit configured;
     logic [63:0] config_word;
     int slot;
@@ -283,7 +283,7 @@ module corvo_bfw_tb;
 
   // Expected weight beats
   logic [63:0] expect_data [$];
-  logic [6:0] expect_side [$];
+  logic [7:0] expect_side [$];
   int expect_slot [$];
   int expect_index [$];
   bit expect_exact [$];
@@ -330,10 +330,10 @@ module corvo_bfw_tb;
 
   // Weight stream checks
   bit weight_stalled = 1'b0;
-  logic [70:0] weight_stalled_beat = '0;
+  logic [71:0] weight_stalled_beat = '0;
 
   function automatic void take_weight();
-    logic [6:0] side;
+    logic [7:0] side;
     int slot;
     int index;
     bit exact;
@@ -351,10 +351,12 @@ module corvo_bfw_tb;
     if (exact && (weight_tdata !== expect_data[0] || side !== expect_side[0]))
       fail($sformatf("weight mismatch at %s vector %0d beat %0d: tdata %h tuser %h tlast %b, expected %h %h %b",
                      slot_text(slot), index / 8, index % 8, weight_tdata, weight_tuser, weight_tlast,
-                     expect_data[0], expect_side[0][6:1], expect_side[0][0]));
-    if (!exact && side !== expect_side[0])
+                     expect_data[0], expect_side[0][7:1], expect_side[0][0]));
+
+    // The model does not predict the invalid flag of unknown weights
+    if (!exact && side[6:0] !== expect_side[0][6:0])
       fail($sformatf("weight order wrong at %s vector %0d beat %0d: tuser %h tlast %b, expected %h %b",
-                     slot_text(slot), index / 8, index % 8, weight_tuser, weight_tlast, expect_side[0][6:1],
+                     slot_text(slot), index / 8, index % 8, weight_tuser[5:0], weight_tlast, expect_side[0][6:1],
                      expect_side[0][0]));
 
     // Check that a vector of unknown weights has a norm of 2^14 within half a percent
@@ -363,7 +365,7 @@ module corvo_bfw_tb;
         vector_energy = 0;
       for (int part = 0; part < 4; part++)
         vector_energy += longint'($signed(weight_tdata[16 * part +: 16])) ** 2;
-      if (index % 8 == 7 && (vector_energy < 64'd265_751_101 || vector_energy > 64'd271_119_811))
+      if (index % 8 == 7 && !weight_tuser[6] && (vector_energy < 64'd265_751_101 || vector_energy > 64'd271_119_811))
         fail($sformatf("%s vector %0d has a squared norm of %0d, expected 2^28 within 1%%", slot_text(slot),
                        index / 8, vector_energy));
     end
@@ -403,7 +405,7 @@ module corvo_bfw_tb;
   localparam longint NORM_TOLERANCE = 64'd536_871;
   localparam real INNER_TOLERANCE = 131072.0;
 
-  wire weight_invalid = 1'b0;
+  wire weight_invalid = weight_tuser[6];
   int property_beat = 0;
   logic signed [15:0] property_vector [32];
   logic signed [15:0] first_vectors [32][32];

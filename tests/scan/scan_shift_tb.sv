@@ -20,7 +20,7 @@ module scan_shift_tb;
   logic        weight_tvalid;
   logic        weight_tready = 1'b0;
   logic        weight_tlast;
-  logic [5:0]  weight_tuser;
+  logic [6:0]  weight_tuser;
   logic        ring_in_valid = 1'b0;
   logic [15:0] ring_in_data = '0;
   logic        ring_out_valid;

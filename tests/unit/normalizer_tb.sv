@@ -60,6 +60,7 @@ module normalizer_tb
   logic [3:0]         wtx_user;
   logic               wtx_subband;
   logic               wtx_index;
+  logic               wtx_invalid;
   logic               wtx_empty;
 
   // Weight stream
@@ -67,7 +68,7 @@ module normalizer_tb
   logic        weight_tvalid;
   logic        weight_tready = 1'b0;
   logic        weight_tlast;
-  logic [5:0]  weight_tuser;
+  logic [6:0]  weight_tuser;
 
   corvo_vector_store #(
     .PARTIAL_SUMS (PARTIAL_SUMS)
@@ -122,6 +123,7 @@ module normalizer_tb
     .wtx_user           (wtx_user),
     .wtx_subband        (wtx_subband),
     .wtx_index          (wtx_index),
+    .wtx_invalid        (wtx_invalid),
     .wtx_empty          (wtx_empty),
     .eigen_busy         (eigen_busy),
     .weight_fifo_full   (weight_fifo_full)
@@ -136,6 +138,7 @@ module normalizer_tb
     .wtx_user      (wtx_user),
     .wtx_subband   (wtx_subband),
     .wtx_index     (wtx_index),
+    .wtx_invalid   (wtx_invalid),
     .wtx_empty     (wtx_empty),
     .weight_tdata  (weight_tdata),
     .weight_tvalid (weight_tvalid),
@@ -153,7 +156,7 @@ module normalizer_tb
   logic [31:0] v_word [];
   logic [63:0] beat_data [];
   logic        beat_last [];
-  logic [5:0]  beat_user [];
+  logic [6:0]  beat_user [];
 
   task automatic read_cases(input string path);
     int    fd;
@@ -196,7 +199,7 @@ module normalizer_tb
     for (int beat = 0; beat < beat_count; beat++) begin
       count = $fscanf(fd, "%h %d %h", beat_data[beat], last, value);
       beat_last[beat] = last[0];
-      beat_user[beat] = value[5:0];
+      beat_user[beat] = value[6:0];
     end
     $fclose(fd);
     $display("cases: %0d pairs, %0d beats from %s", pair_count, beat_count, path);
@@ -426,7 +429,7 @@ module normalizer_tb
   logic held_valid = 1'b0;
   logic [63:0] held_data;
   logic held_last;
-  logic [5:0] held_user;
+  logic [6:0] held_user;
 
   always @(posedge clk) begin
     if (reset) begin

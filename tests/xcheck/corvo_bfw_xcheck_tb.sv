@@ -15,7 +15,7 @@ module corvo_bfw_xcheck_tb;
   logic        weight_tvalid;
   logic        weight_tready;
   logic        weight_tlast;
-  logic [5:0]  weight_tuser;
+  logic [6:0]  weight_tuser;
   logic        ring_in_valid;
   logic [15:0] ring_in_data;
   logic        ring_out_valid;
