@@ -78,7 +78,6 @@
       "+test=sweep",
       "+test=shifts",
       "+test=extremes",
-      "+test=rank_one",
       "+test=malformed",
       "+test=config",
       "+test=core_reset",

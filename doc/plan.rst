@@ -375,9 +375,10 @@ sweep         32 to 56 PRBs, large roots, full-scale samples and an empty
               user mask; checks order, tlast and the vector checks only
 shifts        one user on every cyclic shift, inputs built from the
               cyclic-shift formula
-extremes      zero channel, full scale over 32 updates, equal diagonals
-rank_one      8 PRBs, one symbol, no noise: signal on antenna 0 only, a
-              general flat channel and a quiet cyclic shift
+extremes      zero channel, full scale over 32 updates, equal diagonals, then
+              the ``rank_one`` case of 8 PRBs and one symbol without noise:
+              signal on antenna 0 only, a general flat channel and a quiet
+              cyclic shift (``+test=rank_one`` runs this case alone)
 malformed     early and late tlast, missing and early last-symbol marks,
               too many symbols; the dropped-slot count must be 5
 config        a second configuration written and committed while the first

@@ -919,6 +919,25 @@ module corvo_bfw_tb;
     wait_status(configs, dropped, good);
   endtask
 
+  task automatic test_extremes();
+    int extremes_id;
+    int rank_id;
+
+    load_case("extremes", extremes_id);
+    load_case("rank_one", rank_id);
+    power_up();
+    run_slots(case_slot(extremes_id, 0), 1, 1'b1);
+    drain();
+    wait_status(1, 0, 1);
+
+    // Follow with the matrices of a single update, committed before the slot starts
+    configure(slot_config[case_slot(rank_id, 0)]);
+    wait_status(2, 0, 1);
+    run_slots(case_slot(rank_id, 0), 1, 1'b0);
+    drain();
+    wait_status(2, 0, 2);
+  endtask
+
   task automatic test_workload();
     int id;
     longint worst;
@@ -1216,7 +1235,7 @@ module corvo_bfw_tb;
       "small": run_case("small", 1, 0, 3);
       "backpressure": test_backpressure(seed);
       "shifts": run_case("shifts", 1, 0, 1);
-      "extremes": run_case("extremes", 1, 0, 1);
+      "extremes": test_extremes();
       "rank_one": run_case("rank_one", 1, 0, 1);
       "malformed": run_case("malformed", 1, 5, 3);
       "config": run_case("config", 2, 0, 2);
