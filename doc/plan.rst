@@ -181,10 +181,13 @@ total                                                                 281
 ===================================================================== ===========
 
 The last row is for random rounding of the 256 entries (spectral norm about
-3.3, at most 11.3). The worst case is therefore ``|z|^2`` of about 79,000.
+3.3), which gives a worst case of about 79,000 for ``|z|^2``.
 ``N_min = 2^17`` is 1.66 times that, and 49 times the largest value that
 ``model/eigen_tolerances.py`` finds for 4,000 random rank-one matrices
-(2,684). As a power of two it is a test of the top 19 bits of ``n``.
+(2,684). Only if the rounding of ``R`` reached its bound of 11.3 together
+with every other bound would the total (372 LSB, 138,000 squared) pass the
+threshold. As a power of two the threshold is a test of the top 19 bits of
+``n``.
 
 Note that the threshold also removes usable second eigenvectors. The
 second run starts from the same column as the first, so in its first pass
