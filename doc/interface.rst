@@ -100,8 +100,8 @@ weight_tuser bits Content
 An invalid vector is sent when the matrix has no eigenvector that the fixed
 point can resolve. This is the case for the second eigenvector of a matrix
 with a single update (8 PRBs and one symbol), for both eigenvectors of a
-cyclic shift in the mask with no signal, and often for a second eigenvalue
-below about 1/10 of the first. The beamformer must not use an invalid
+cyclic shift in the mask with no signal, and can be the case for a second
+eigenvalue below 1/100 of the first. The beamformer must not use an invalid
 vector. ``weight_tuser[6]`` is the same on all eight beats.
 
 For each user of the mask, in increasing order, the vectors leave as subband

@@ -153,14 +153,18 @@ passes of ``v = normalize(block(orth(block(R v), u1)))``, again from ``v0``.
 
 with ``T[i] = round(16384 / sqrt((i + 0.5) / 64))`` for ``i = 16..63``.
 
-A squared norm below ``N_min = 2^17`` means that ``y`` is rounding residue.
-The reciprocal square root is then skipped and the pass gives a zero vector.
-``R v`` of a zero vector is zero, so every later pass of the run stays zero
-and the eigenvector leaves as zeros, flagged invalid on ``weight_tuser[6]``.
-This happens in the second run of a rank-one matrix (one update, as with 8
-PRBs and one symbol), where ``y`` is parallel to ``u1`` and ``orth`` leaves
-only its own rounding error, and in both runs of a matrix whose rounded
-entries are all zero or a few LSB, such as that of a quiet cyclic shift.
+The last pass of each run compares its squared norm with ``N_min = 2^18``.
+Below it, ``y`` is rounding residue: the reciprocal square root is skipped,
+the eigenvector leaves as zeros, and ``weight_tuser[6]`` flags it invalid.
+This happens for the second eigenvector of a rank-one matrix (one update, as
+with 8 PRBs and one symbol), where ``y`` is parallel to ``u1`` and ``orth``
+leaves only its own rounding error, and for both eigenvectors of a matrix
+whose rounded entries are all zero, such as that of a quiet cyclic shift.
+Earlier passes normalize any vector with a non-zero ``n``, and a zero ``n``
+gives a zero vector. The threshold must not act on them, because the second
+run starts from the first run's start column, so its first residue shrinks
+with ``(l2 / l1)^2`` and can lie far below ``N_min`` for a usable second
+eigenvector.
 
 Threshold derivation
 ~~~~~~~~~~~~~~~~~~~~
@@ -181,23 +185,19 @@ total                                                                 281
 ===================================================================== ===========
 
 The last row is for random rounding of the 256 entries (spectral norm about
-3.3), which gives a worst case of about 79,000 for ``|z|^2``.
-``N_min = 2^17`` is 1.66 times that, and 49 times the largest value that
-``model/eigen_tolerances.py`` finds for 4,000 random rank-one matrices
-(2,684). Only if the rounding of ``R`` reached its bound of 11.3 together
-with every other bound would the total (372 LSB, 138,000 squared) pass the
-threshold. As a power of two the threshold is a test of the top 19 bits of
-``n``.
+3.3), which gives about 79,000 for ``|z|^2``. With the rounding of ``R`` at
+its bound of 11.3 together with every other bound, the total is 372 LSB, or
+138,000 squared. ``N_min = 2^18`` (262,144) is 1.9 times that bound, so a
+rank-one or zero matrix always gives an invalid second eigenvector, and it is
+98 times the largest value that ``model/eigen_tolerances.py`` finds for 4,000
+random rank-one matrices (2,684). As a power of two the threshold is a test
+of the top 18 bits of ``n``.
 
-Note that the threshold also removes usable second eigenvectors. The
-second run starts from the same column as the first, so in its first pass
-the part of ``y`` orthogonal to ``u1`` scales with ``(l2 / l1)^2``, the
-square of the ratio of the two largest eigenvalues, and with the share of the
-second eigenvector in that column. For two-path matrices of the model, the
-second eigenvector is invalid in 99% of the matrices with ``l2 / l1``
-between 1/30 and 1/10 and in 23% of those between 1/10 and 1/3. In the
-``workload`` case, 14 of the 48 second eigenvectors are invalid, with
-``l2 / l1`` from 0.03 to 0.57.
+Over 4,000 random matrices of each class below, no second eigenvector with
+``l2 >= l1 / 100`` was flagged invalid. Below that ratio a second eigenvector
+can leave valid or invalid, and its inner product with the first can reach
+5% of 2^28, because five passes in 16-bit arithmetic do not resolve it. Treat
+a second eigenvector below ``l1 / 100`` as a hint only.
 
 Sizing
 ------
@@ -298,9 +298,10 @@ same buffer.
 
 The normalizer has two multiply units of four 19x16 multipliers. It runs
 the projection, the removal, the squares, the seed and Newton steps and the
-scaling back to back, and writes v in groups of four. The squared norm is
-compared with ``N_min`` in the cycle after it is summed, and a smaller one
-sets the gain to zero, so the scaling writes a zero vector in the same cycles.
+scaling back to back, and writes v in groups of four. In the last pass of a run
+the squared norm is compared with ``N_min`` in the cycle after it is summed,
+and a smaller one sets the gain to zero, so the scaling writes a zero vector
+in the same cycles.
 The result of the last pass goes to the weight FIFO with the invalid flag.
 The turnaround from the end of a pass to the new v is 33 cycles in the first
 run and 46 in the second, against the 60 cycles that the other matrix's pass
@@ -347,7 +348,7 @@ Kind Data                         Extra
      n_sym - 1 at 3,
      n_prb / 8 - 1 at 0
 1    sounding beat                ``{tuser[1:0], tlast}``
-2    expected weight beat         ``{tuser[6:0], tlast}``
+2    expected weight beat         ``{apart, tuser[6:0], tlast}``
 3    end of case
 ==== ============================ ========================================
 
@@ -396,22 +397,25 @@ registers     reset values, masks, other nodes' packets, served packets and
 ============= ==============================================================
 
 In every run the testbench also checks the vectors without the model. A
-vector flagged invalid must be zero, every other vector must have a squared
-norm of 2^28 within 0.2%, and every valid second eigenvector must have an
-inner product below 2^-11 of 2^28 with the valid first eigenvector of its
-user and subband. ``model/eigen_tolerances.py`` measures both on 4,000
-random matrices of each class below, and the limits are 2.5 and 4.6 times the
-worst full-rank values:
+vector flagged invalid must be zero, and every other vector must have a
+squared norm of 2^28 within 0.2%. A valid second eigenvector must have an
+inner product with the valid first eigenvector of its user and subband below
+2^-11 of 2^28 where the case file marks the two eigenvalues at least 1% apart
+(bit 8 of a weight record's extra field, from the floating-point reference),
+and below 2^-3 otherwise. ``model/eigen_tolerances.py`` measures these on
+4,000 random matrices of each class below. The norm limit is 2.5 times the
+worst full-rank value and the tight inner-product limit 4.6 times it, and no
+second eigenvector at least 1% apart is flagged invalid:
 
-=========== ============================ ========= ======== =========
-Class       Matrix                       Invalid   Squared  Inner
-                                         second    norm     product
-=========== ============================ ========= ======== =========
-full rank   16 to 32 random updates      0         7.9e-4   1.1e-4
-two paths   a strong and a weak update   3,148     7.9e-4   7.7e-5
-rank one    one update                   4,000     7.6e-4   none
-one antenna one update on one antenna    4,000     7.3e-4   none
-=========== ============================ ========= ======== =========
+=========== ============================ ========= ======== ========= =========
+Class       Matrix                       Invalid   Squared  Inner,    Inner,
+                                         second    norm     apart     closer
+=========== ============================ ========= ======== ========= =========
+full rank   16 to 32 random updates      0         7.9e-4   1.1e-4    none
+two paths   a strong and a weak update   467       7.9e-4   7.7e-5    5.1e-2
+rank one    one update                   2,844     7.6e-4   6.4e-5    5.0e-2
+one antenna one update on one antenna    4,000     7.3e-4   none      none
+=========== ============================ ========= ======== ========= =========
 
 Without the threshold, the second eigenvectors of the last three classes
 reach inner products of 0.99.

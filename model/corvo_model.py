@@ -232,13 +232,13 @@ def rsqrt_terms(norm):
     return r1, k
 
 
-# Below this squared norm a vector is rounding residue and normalizes to zero
-NORM_THRESHOLD = 1 << 17
+# Below this squared norm the last pass of a run holds only rounding residue, which leaves as zero
+NORM_THRESHOLD = 1 << 18
 
 
-def normalize(y16):
+def normalize(y16, last=False):
     norm = sum(yr * yr + yi * yi for yr, yi in y16)
-    if norm < NORM_THRESHOLD:
+    if norm == 0 or (last and norm < NORM_THRESHOLD):
         return [(0, 0)] * 16
     r1, k = rsqrt_terms(norm)
     shift = 18 - k
@@ -266,13 +266,13 @@ def eigenvectors(entries, magnitude):
     column = diag.index(max(diag))
     start = [full[i][column] for i in range(16)]
     v = start
-    for _ in range(PASSES):
-        v = normalize(block_shift(matvec(full, v)))
+    for p in range(PASSES):
+        v = normalize(block_shift(matvec(full, v)), p == PASSES - 1)
     first = v
     v = start
-    for _ in range(PASSES):
+    for p in range(PASSES):
         y16 = block_shift(matvec(full, v))
-        v = normalize(block_shift(orthogonalize(y16, first)))
+        v = normalize(block_shift(orthogonalize(y16, first)), p == PASSES - 1)
     return first, v, column, exponent
 
 

@@ -10,10 +10,13 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import corvo_model as model  # noqa: E402
+import float_reference  # noqa: E402
 
 UNIT = 1 << 28
 NORM_TOLERANCE = 0.002
 INNER_TOLERANCE = 2.0 ** -11
+INNER_TOLERANCE_LOOSE = 2.0 ** -3
+SEPARATION = 0.01
 
 
 def random_vector(rng, amplitude):
@@ -74,14 +77,14 @@ def inner(u, v):
 
 def measure(rng, make, trials):
     result = {"matrices": 0, "invalid first": 0, "invalid second": 0, "norm error": 0.0, "inner product": 0.0,
-              "residual": 0}
+              "inner close": 0.0, "invalid apart": 0, "residual": 0}
     plain = model.normalize
     norms = []
 
     # Record the squared norm entering every normalization
-    def recorded(y16):
+    def recorded(y16, last=False):
         norms.append(energy(y16))
-        return plain(y16)
+        return plain(y16, last)
 
     model.normalize = recorded
     for _ in range(trials):
@@ -102,8 +105,13 @@ def measure(rng, make, trials):
             else:
                 result["norm error"] = max(result["norm error"], abs(n - UNIT) / UNIT)
             valid.append(n != 0)
+        values = float_reference.true_eigenvectors(cov.entries[0])[2]
+        apart = values[0] > 0 and values[1] >= SEPARATION * values[0]
+        if apart and not valid[1]:
+            result["invalid apart"] += 1
         if all(valid):
-            result["inner product"] = max(result["inner product"], inner(first, second) / UNIT)
+            key = "inner product" if apart else "inner close"
+            result[key] = max(result[key], inner(first, second) / UNIT)
     model.normalize = plain
     return result
 
@@ -122,12 +130,14 @@ def main():
         results[name] = measure(rng, make, args.trials)
 
     print()
-    print("%-12s %8s %8s %8s %12s %12s %12s" % ("class", "matrices", "inv 1st", "inv 2nd", "norm error",
-                                               "inner prod", "residual"))
+    print("%-12s %8s %8s %8s %9s %12s %12s %12s %12s" % ("class", "matrices", "inv 1st", "inv 2nd", "inv apart",
+                                                         "norm error", "inner apart", "inner close", "residual"))
     for name, _ in CLASSES:
         r = results[name]
-        print("%-12s %8d %8d %8d %12.3e %12.3e %12d" % (name, r["matrices"], r["invalid first"], r["invalid second"],
-                                                     r["norm error"], r["inner product"], r["residual"]))
+        print("%-12s %8d %8d %8d %9d %12.3e %12.3e %12.3e %12d"
+              % (name, r["matrices"], r["invalid first"], r["invalid second"], r["invalid apart"], r["norm error"],
+                 r["inner product"], r["inner close"], r["residual"]))
+    print("apart: second eigenvalue at least %.0f%% of the first; close: below it" % (100 * SEPARATION))
     print("residual: largest squared norm entering the first pass of the second run, valid first eigenvector")
 
     # Tolerances of the testbench, set from the full-rank class with margin and checked on every class
@@ -136,8 +146,10 @@ def main():
           % (NORM_TOLERANCE, NORM_TOLERANCE / results["full rank"]["norm error"]))
     print("inner product tolerance %.3e of 2^28, %.1f times the worst full-rank value"
           % (INNER_TOLERANCE, INNER_TOLERANCE / results["full rank"]["inner product"]))
+    print("loose inner product tolerance %.3e of 2^28 below the separation" % INNER_TOLERANCE_LOOSE)
     failed = [name for name, _ in CLASSES
-              if results[name]["norm error"] > NORM_TOLERANCE or results[name]["inner product"] > INNER_TOLERANCE]
+              if results[name]["norm error"] > NORM_TOLERANCE or results[name]["inner product"] > INNER_TOLERANCE
+              or results[name]["inner close"] > INNER_TOLERANCE_LOOSE or results[name]["invalid apart"]]
     for name in failed:
         print("class %s exceeds a tolerance" % name)
     print("TOLERANCES %s" % ("FAIL" if failed else "PASS"))

@@ -431,7 +431,7 @@ module corvo_normalizer (
   end
 
   // Squared norm and the reciprocal square root operand in [2^14, 2^16)
-  localparam int SMALL_NORM_BITS = 17;
+  localparam int SMALL_NORM_BITS = 18;
 
   logic [35:0] energy_q;
   logic        small_norm_q;
@@ -652,9 +652,11 @@ module corvo_normalizer (
       half_shift_q <= 5'((6'd36 - energy_length) >> 1);
     end
 
-    // Flag a squared norm below 2^17 as rounding residue, which scales with a zero gain
+    // Flag the last pass of a run below 2^18 as rounding residue, which scales with a zero gain
+    // Earlier passes keep a small residue, because the second run starts from the first run's start column
+    // and its first residue can be small for a well separated second eigenvector.
     if (control_q.norm_length) begin
-      small_norm_q <= energy_q[35:SMALL_NORM_BITS] == '0;
+      small_norm_q <= job_last_q && energy_q[35:SMALL_NORM_BITS] == '0;
     end
 
     level_rounded_q <= level_rounded[16] ? 16'hffff : level_rounded[15:0];

@@ -163,7 +163,7 @@ module corvo_bfw_tb;
   longint slot_weight_cycle [$];
   int slot_weights_seen [$];
   logic [63:0] weight_data [$];
-  logic [7:0] weight_side [$];
+  logic [8:0] weight_side [$];
 
   function automatic int new_case(string name);
     case_name.push_back(name);
@@ -193,7 +193,7 @@ module corvo_bfw_tb;
     string line;
     int kind;
     logic [63:0] data;
-    logic [7:0] side;
+    logic [8:0] side;
     bit configured;
     logic [63:0] config_word;
     int slot;
@@ -283,11 +283,12 @@ module corvo_bfw_tb;
 
   // Expected weight beats
   logic [63:0] expect_data [$];
-  logic [7:0] expect_side [$];
+  logic [8:0] expect_side [$];
   int expect_slot [$];
   int expect_index [$];
   bit expect_exact [$];
   longint vector_energy = 0;
+  bit vector_separated = 1'b0;
 
   function automatic void expect_weights(int slot);
     for (int i = 0; i < slot_weight_total[slot]; i++) begin
@@ -348,10 +349,14 @@ module corvo_bfw_tb;
     slot = expect_slot.pop_front();
     index = expect_index.pop_front();
     exact = expect_exact.pop_front();
-    if (exact && (weight_tdata !== expect_data[0] || side !== expect_side[0]))
+    if (exact && (weight_tdata !== expect_data[0] || side !== expect_side[0][7:0]))
       fail($sformatf("weight mismatch at %s vector %0d beat %0d: tdata %h tuser %h tlast %b, expected %h %h %b",
                      slot_text(slot), index / 8, index % 8, weight_tdata, weight_tuser, weight_tlast,
                      expect_data[0], expect_side[0][7:1], expect_side[0][0]));
+
+    // Hold a second eigenvector to the tight orthogonality limit where the model found the eigenvalues apart
+    if (index % 8 == 0)
+      vector_separated = exact && expect_side[0][8];
 
     // The model does not predict the invalid flag of unknown weights
     if (!exact && side[6:0] !== expect_side[0][6:0])
@@ -400,10 +405,12 @@ module corvo_bfw_tb;
   // Eigenvector properties
   // Every vector not flagged invalid must have a squared norm of 2^28 within NORM_TOLERANCE, and every valid
   // second eigenvector an inner product with the valid first one of its user and subband below
-  // INNER_TOLERANCE. A vector flagged invalid must be zero. The limits come from the model's worst cases.
+  // INNER_TOLERANCE where the case marks the eigenvalues at least 1% apart, else below
+  // INNER_TOLERANCE_LOOSE. A vector flagged invalid must be zero. The limits come from the model's worst cases.
   localparam longint UNIT_ENERGY = 64'd268_435_456;
   localparam longint NORM_TOLERANCE = 64'd536_871;
   localparam real INNER_TOLERANCE = 131072.0;
+  localparam real INNER_TOLERANCE_LOOSE = 33554432.0;
 
   wire weight_invalid = weight_tuser[6];
   int property_beat = 0;
@@ -415,6 +422,7 @@ module corvo_bfw_tb;
     longint energy;
     real inner_real;
     real inner_imag;
+    real limit;
     int pair;
     string name;
 
@@ -458,9 +466,10 @@ module corvo_bfw_tb;
       inner_imag += ur * vi - ui * vr;
     end
     pairs_checked++;
-    if (inner_real * inner_real + inner_imag * inner_imag > INNER_TOLERANCE * INNER_TOLERANCE)
+    limit = vector_separated ? INNER_TOLERANCE : INNER_TOLERANCE_LOOSE;
+    if (inner_real * inner_real + inner_imag * inner_imag > limit * limit)
       fail($sformatf("%s has an inner product of (%.0f, %.0f) with the first eigenvector, limit %.0f", name,
-                     inner_real, inner_imag, INNER_TOLERANCE));
+                     inner_real, inner_imag, limit));
   endfunction
 
   always @(posedge clk) begin
