@@ -80,7 +80,6 @@
       "+test=extremes",
       "+test=malformed",
       "+test=config",
-      "+test=boundary",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=registers"

@@ -151,8 +151,53 @@ passes of ``v = normalize(block(orth(block(R v), u1)))``, again from ``v0``.
     r1 = min(rne(r0 * (49152 - b), 15), 65535)  (one Newton step)
     v[i] = sat(rne(y[i] * r1, 18 - k), 16)
 
-with ``T[i] = round(16384 / sqrt((i + 0.5) / 64))`` for ``i = 16..63``. A
-zero ``n`` gives a zero vector.
+with ``T[i] = round(16384 / sqrt((i + 0.5) / 64))`` for ``i = 16..63``.
+
+The last pass of each run compares its squared norm with ``N_min = 2^18``.
+Below it, ``y`` is rounding residue: the reciprocal square root is skipped,
+the eigenvector leaves as zeros, and ``weight_tuser[6]`` flags it invalid.
+This happens for the second eigenvector of a rank-one matrix (one update, as
+with 8 PRBs and one symbol), where ``y`` is parallel to ``u1`` and ``orth``
+leaves only its own rounding error, and for both eigenvectors of a matrix
+whose rounded entries are all zero, such as that of a quiet cyclic shift.
+Earlier passes normalize any vector with a non-zero ``n``, and a zero ``n``
+gives a zero vector. The threshold must not act on them, because the second
+run starts from the first run's start column, so its first residue shrinks
+with ``(l2 / l1)^2`` and can lie far below ``N_min`` for a usable second
+eigenvector.
+
+Threshold derivation
+~~~~~~~~~~~~~~~~~~~~
+
+When ``y`` is parallel to ``u`` in exact arithmetic, ``z = orth(y, u)`` is
+made of rounding errors only. Every part of ``y`` is below 2^15 after the
+block shift, so ``|y| < 2^15 sqrt(32) = 185,364``.
+
+===================================================================== ===========
+Error in ``z``                                                        Bound (LSB)
+===================================================================== ===========
+``|u|^2 / 2^28 - 1`` up to 1.1e-3 (Newton step 7.3e-4), times ``|y|`` 206
+rounding of ``u``, 0.5 a part, scaled by ``|y| / 2^14`` (up to 11.3)  32
+rounding of ``y`` by the block shift, 0.5 a part                      2.9
+rounding of ``p`` and of ``p u``                                      3.5
+rounding of the entries of ``R``, norm 3.3 against ``l1 >= 2^14``     37
+total                                                                 281
+===================================================================== ===========
+
+The last row is for random rounding of the 256 entries (spectral norm about
+3.3), which gives about 79,000 for ``|z|^2``. With the rounding of ``R`` at
+its bound of 11.3 together with every other bound, the total is 372 LSB, or
+138,000 squared. ``N_min = 2^18`` (262,144) is 1.9 times that bound, so a
+rank-one or zero matrix always gives an invalid second eigenvector, and it is
+98 times the largest value that ``model/eigen_tolerances.py`` finds for 4,000
+random rank-one matrices (2,684). As a power of two the threshold is a test
+of the top 18 bits of ``n``.
+
+Over 4,000 random matrices of each class below, no second eigenvector with
+``l2 >= l1 / 100`` was flagged invalid. Below that ratio a second eigenvector
+can leave valid or invalid, and its inner product with the first can reach
+5% of 2^28, because five passes in 16-bit arithmetic do not resolve it. Treat
+a second eigenvector below ``l1 / 100`` as a hint only.
 
 Sizing
 ------
@@ -253,9 +298,14 @@ same buffer.
 
 The normalizer has two multiply units of four 19x16 multipliers. It runs
 the projection, the removal, the squares, the seed and Newton steps and the
-scaling back to back, and writes v in groups of four. The turnaround from
-the end of a pass to the new v is 33 cycles in the first run and 46 in the
-second, against the 60 cycles that the other matrix's pass leaves at L = 4.
+scaling back to back, and writes v in groups of four. In the last pass of a run
+the squared norm is compared with ``N_min`` in the cycle after it is summed,
+and a smaller one sets the gain to zero, so the scaling writes a zero vector
+in the same cycles.
+The result of the last pass goes to the weight FIFO with the invalid flag.
+The turnaround from the end of a pass to the new v is 33 cycles in the first
+run and 46 in the second, against the 60 cycles that the other matrix's pass
+leaves at L = 4.
 The MAC array asserts that the lanes never wait for the normalizer unless
 the weight FIFO is full.
 
@@ -324,7 +374,7 @@ Kind Data                         Extra
      n_sym - 1 at 3,
      n_prb / 8 - 1 at 0
 1    sounding beat                ``{tuser[1:0], tlast}``
-2    expected weight beat         ``{tuser[5:0], tlast}``
+2    expected weight beat         ``{apart, tuser[6:0], tlast}``
 3    end of case
 ==== ============================ ========================================
 
@@ -353,14 +403,19 @@ small         three slots of 8 PRBs and two symbols, one user
 backpressure  one idle ``sounding_tvalid`` cycle in 16, random gaps and
               bursts, random ``weight_tready`` with long stalls
 sweep         32 to 56 PRBs, large roots, full-scale samples and an empty
-              user mask; checks order, tlast and each vector's norm only
+              user mask; checks order, tlast and the vector checks only
 shifts        one user on every cyclic shift, inputs built from the
               cyclic-shift formula
-extremes      zero channel, full scale over 32 updates, equal diagonals
+extremes      zero channel, full scale over 32 updates, equal diagonals, then
+              the ``rank_one`` case of 8 PRBs and one symbol without noise:
+              signal on antenna 0 only, a general flat channel and a quiet
+              cyclic shift (``+test=rank_one`` runs this case alone)
 malformed     early and late tlast, missing and early last-symbol marks,
               too many symbols; the dropped-slot count must be 5
 config        a second configuration written and committed while the first
-              slot streams
+              slot streams, then the ``boundary`` case: 32 PRBs, then 64
+              PRBs committed during the first slot and streamed without a
+              gap (``+test=boundary`` runs this case alone)
 core_reset    core reset while beats stream, while weights leave and during
               a configuration transfer, with a beat offered in the first
               cycle after release
@@ -370,6 +425,30 @@ ring_reset    ring reset while a slot streams and after a commit, a write
 registers     reset values, masks, other nodes' packets, served packets and
               two commits in flight
 ============= ==============================================================
+
+In every run the testbench also checks the vectors without the model. A
+vector flagged invalid must be zero, and every other vector must have a
+squared norm of 2^28 within 0.2%. A valid second eigenvector must have an
+inner product with the valid first eigenvector of its user and subband below
+2^-11 of 2^28 where the case file marks the two eigenvalues at least 1% apart
+(bit 8 of a weight record's extra field, from the floating-point reference),
+and below 2^-3 otherwise. ``model/eigen_tolerances.py`` measures these on
+4,000 random matrices of each class below. The norm limit is 2.5 times the
+worst full-rank value and the tight inner-product limit 4.6 times it, and no
+second eigenvector at least 1% apart is flagged invalid:
+
+=========== ============================ ========= ======== ========= =========
+Class       Matrix                       Invalid   Squared  Inner,    Inner,
+                                         second    norm     apart     closer
+=========== ============================ ========= ======== ========= =========
+full rank   16 to 32 random updates      0         7.9e-4   1.1e-4    none
+two paths   a strong and a weak update   467       7.9e-4   7.7e-5    5.1e-2
+rank one    one update                   2,844     7.6e-4   6.4e-5    5.0e-2
+one antenna one update on one antenna    4,000     7.3e-4   none      none
+=========== ============================ ========= ======== ========= =========
+
+Without the threshold, the second eigenvectors of the last three classes
+reach inner products of 0.99.
 
 The RTL also asserts one access per bank and cycle, the fixed read latency,
 and that the lanes never wait for the normalizer in the eigen phase.

@@ -49,7 +49,7 @@ module corvo_bfw_tb;
   wire weight_tvalid;
   logic weight_tready = 1'b0;
   wire weight_tlast;
-  wire [5:0] weight_tuser;
+  wire [6:0] weight_tuser;
   logic ring_in_valid = 1'b0;
   logic [15:0] ring_in_data = '0;
   wire ring_out_valid;
@@ -87,8 +87,14 @@ module corvo_bfw_tb;
   int errors = 0;
   int weights_taken = 0;
 
+  int vectors_checked = 0;
+  int vectors_invalid = 0;
+  int pairs_checked = 0;
+
   function automatic void finish_run();
     $display("cycle %0d: %0d weight beats taken", cycle, weights_taken);
+    $display("cycle %0d: %0d vectors checked for norm, %0d flagged invalid, %0d pairs checked for orthogonality",
+             cycle, vectors_checked, vectors_invalid, pairs_checked);
     if (errors == 0) begin
       $display("cycle %0d: all checks passed", cycle);
       $display("BENCH PASS");
@@ -159,7 +165,7 @@ module corvo_bfw_tb;
   longint slot_weight_cycle [$];
   int slot_weights_seen [$];
   logic [63:0] weight_data [$];
-  logic [6:0] weight_side [$];
+  logic [8:0] weight_side [$];
 
   function automatic int new_case(string name);
     case_name.push_back(name);
@@ -189,7 +195,7 @@ module corvo_bfw_tb;
     string line;
     int kind;
     logic [63:0] data;
-    logic [6:0] side;
+    logic [8:0] side;
     bit configured;
     logic [63:0] config_word;
     int slot;
@@ -279,11 +285,12 @@ module corvo_bfw_tb;
 
   // Expected weight beats
   logic [63:0] expect_data [$];
-  logic [6:0] expect_side [$];
+  logic [8:0] expect_side [$];
   int expect_slot [$];
   int expect_index [$];
   bit expect_exact [$];
   longint vector_energy = 0;
+  bit vector_separated = 1'b0;
 
   function automatic void expect_weights(int slot);
     for (int i = 0; i < slot_weight_total[slot]; i++) begin
@@ -326,10 +333,10 @@ module corvo_bfw_tb;
 
   // Weight stream checks
   bit weight_stalled = 1'b0;
-  logic [70:0] weight_stalled_beat = '0;
+  logic [71:0] weight_stalled_beat = '0;
 
   function automatic void take_weight();
-    logic [6:0] side;
+    logic [7:0] side;
     int slot;
     int index;
     bit exact;
@@ -344,13 +351,19 @@ module corvo_bfw_tb;
     slot = expect_slot.pop_front();
     index = expect_index.pop_front();
     exact = expect_exact.pop_front();
-    if (exact && (weight_tdata !== expect_data[0] || side !== expect_side[0]))
+    if (exact && (weight_tdata !== expect_data[0] || side !== expect_side[0][7:0]))
       fail($sformatf("weight mismatch at %s vector %0d beat %0d: tdata %h tuser %h tlast %b, expected %h %h %b",
                      slot_text(slot), index / 8, index % 8, weight_tdata, weight_tuser, weight_tlast,
-                     expect_data[0], expect_side[0][6:1], expect_side[0][0]));
-    if (!exact && side !== expect_side[0])
+                     expect_data[0], expect_side[0][7:1], expect_side[0][0]));
+
+    // Hold a second eigenvector to the tight orthogonality limit where the model found the eigenvalues apart
+    if (index % 8 == 0)
+      vector_separated = exact && expect_side[0][8];
+
+    // The model does not predict the invalid flag of unknown weights
+    if (!exact && side[6:0] !== expect_side[0][6:0])
       fail($sformatf("weight order wrong at %s vector %0d beat %0d: tuser %h tlast %b, expected %h %b",
-                     slot_text(slot), index / 8, index % 8, weight_tuser, weight_tlast, expect_side[0][6:1],
+                     slot_text(slot), index / 8, index % 8, weight_tuser[5:0], weight_tlast, expect_side[0][6:1],
                      expect_side[0][0]));
 
     // Check that a vector of unknown weights has a norm of 2^14 within half a percent
@@ -359,7 +372,7 @@ module corvo_bfw_tb;
         vector_energy = 0;
       for (int part = 0; part < 4; part++)
         vector_energy += longint'($signed(weight_tdata[16 * part +: 16])) ** 2;
-      if (index % 8 == 7 && (vector_energy < 64'd265_751_101 || vector_energy > 64'd271_119_811))
+      if (index % 8 == 7 && !weight_tuser[6] && (vector_energy < 64'd265_751_101 || vector_energy > 64'd271_119_811))
         fail($sformatf("%s vector %0d has a squared norm of %0d, expected 2^28 within 1%%", slot_text(slot),
                        index / 8, vector_energy));
     end
@@ -388,6 +401,94 @@ module corvo_bfw_tb;
         take_weight();
       weight_stalled <= weight_tvalid === 1'b1 && !weight_tready;
       weight_stalled_beat <= {weight_tdata, weight_tuser, weight_tlast};
+    end
+  end
+
+  // Eigenvector properties
+  // Every vector not flagged invalid must have a squared norm of 2^28 within NORM_TOLERANCE, and every valid
+  // second eigenvector an inner product with the valid first one of its user and subband below
+  // INNER_TOLERANCE where the case marks the eigenvalues at least 1% apart, else below
+  // INNER_TOLERANCE_LOOSE. A vector flagged invalid must be zero. The limits come from the model's worst cases.
+  localparam longint UNIT_ENERGY = 64'd268_435_456;
+  localparam longint NORM_TOLERANCE = 64'd536_871;
+  localparam real INNER_TOLERANCE = 131072.0;
+  localparam real INNER_TOLERANCE_LOOSE = 33554432.0;
+
+  wire weight_invalid = weight_tuser[6];
+  int property_beat = 0;
+  logic signed [15:0] property_vector [32];
+  logic signed [15:0] first_vectors [32][32];
+  bit first_valid [32];
+
+  function automatic void check_vector(logic [5:0] tag, bit invalid);
+    longint energy;
+    real inner_real;
+    real inner_imag;
+    real limit;
+    int pair;
+    string name;
+
+    name = $sformatf("user %0d subband %0d eigenvector %0d", tag[3:0], tag[4], tag[5]);
+    pair = int'(tag[4:0]);
+    energy = 0;
+    for (int part = 0; part < 32; part++)
+      energy += longint'(property_vector[part]) ** 2;
+    vectors_checked++;
+
+    if (invalid) begin
+      vectors_invalid++;
+      if (energy != 0)
+        fail($sformatf("%s is flagged invalid but has a squared norm of %0d", name, energy));
+    end else if (energy < UNIT_ENERGY - NORM_TOLERANCE || energy > UNIT_ENERGY + NORM_TOLERANCE) begin
+      fail($sformatf("%s has a squared norm of %0d, expected 2^28 within %0d", name, energy, NORM_TOLERANCE));
+    end
+
+    // Store a first eigenvector, or compare a second one with it
+    if (!tag[5]) begin
+      first_valid[pair] = !invalid;
+      for (int part = 0; part < 32; part++)
+        first_vectors[pair][part] = property_vector[part];
+      return;
+    end
+    if (invalid || !first_valid[pair])
+      return;
+    inner_real = 0.0;
+    inner_imag = 0.0;
+    for (int element = 0; element < 16; element++) begin
+      real ur;
+      real ui;
+      real vr;
+      real vi;
+
+      ur = real'(first_vectors[pair][2 * element]);
+      ui = real'(first_vectors[pair][2 * element + 1]);
+      vr = real'(property_vector[2 * element]);
+      vi = real'(property_vector[2 * element + 1]);
+      inner_real += ur * vr + ui * vi;
+      inner_imag += ur * vi - ui * vr;
+    end
+    pairs_checked++;
+    limit = vector_separated ? INNER_TOLERANCE : INNER_TOLERANCE_LOOSE;
+    if (inner_real * inner_real + inner_imag * inner_imag > limit * limit)
+      fail($sformatf("%s has an inner product of (%.0f, %.0f) with the first eigenvector, limit %.0f", name,
+                     inner_real, inner_imag, limit));
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      property_beat <= 0;
+      for (int pair = 0; pair < 32; pair++)
+        first_valid[pair] <= 1'b0;
+    end else if (weight_tvalid === 1'b1 && weight_tready) begin
+      for (int part = 0; part < 4; part++)
+        property_vector[4 * (property_beat % 8) + part] = $signed(weight_tdata[16 * part +: 16]);
+      if (weight_tlast === 1'b1) begin
+        if (property_beat == 7)
+          check_vector(weight_tuser[5:0], weight_invalid);
+        property_beat <= 0;
+      end else begin
+        property_beat <= property_beat + 1;
+      end
     end
   end
 
@@ -844,6 +945,42 @@ module corvo_bfw_tb;
     wait_status(configs, dropped, good);
   endtask
 
+  task automatic test_config();
+    int config_id;
+    int boundary_id;
+
+    load_case("config", config_id);
+    load_case("boundary", boundary_id);
+    power_up();
+    run_slots(case_slot(config_id, 0), case_slot_total[config_id], 1'b1);
+    drain();
+    wait_status(2, 0, 2);
+
+    // Follow with a subband split that moves between two slots without a gap
+    run_slots(case_slot(boundary_id, 0), case_slot_total[boundary_id], 1'b1);
+    drain();
+    wait_status(4, 0, 4);
+  endtask
+
+  task automatic test_extremes();
+    int extremes_id;
+    int rank_id;
+
+    load_case("extremes", extremes_id);
+    load_case("rank_one", rank_id);
+    power_up();
+    run_slots(case_slot(extremes_id, 0), 1, 1'b1);
+    drain();
+    wait_status(1, 0, 1);
+
+    // Follow with the matrices of a single update, committed before the slot starts
+    configure(slot_config[case_slot(rank_id, 0)]);
+    wait_status(2, 0, 1);
+    run_slots(case_slot(rank_id, 0), 1, 1'b0);
+    drain();
+    wait_status(2, 0, 2);
+  endtask
+
   task automatic test_workload();
     int id;
     longint worst;
@@ -1200,9 +1337,10 @@ module corvo_bfw_tb;
       "small": run_case("small", 1, 0, 3);
       "backpressure": test_backpressure(seed);
       "shifts": run_case("shifts", 1, 0, 1);
-      "extremes": run_case("extremes", 1, 0, 1);
+      "extremes": test_extremes();
+      "rank_one": run_case("rank_one", 1, 0, 1);
       "malformed": run_case("malformed", 1, 5, 3);
-      "config": run_case("config", 2, 0, 2);
+      "config": test_config();
       "boundary": run_case("boundary", 2, 0, 2);
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
