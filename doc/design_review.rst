@@ -139,8 +139,8 @@ changed only where that test failed.
        array and the normalizer are idle, and ``sounding_tready`` holds the
        next slot's first beat until then. The rule is now stated in the
        specification.
-     - bench run ``boundary`` (32 PRBs, then 64 PRBs without a gap; the
-       first beat of the second slot is held about 4,000 cycles)
+     - bench run ``config``, boundary case (32 PRBs, then 64 PRBs without
+       a gap; the first beat of the second slot is held until the copy)
    * - 16
      - A clock gate that is closed at power-up and stays closed through
        reset leaves the registers behind it in their power-up state.
@@ -161,3 +161,28 @@ changed only where that test failed.
      - ``make resets`` (failed on the earlier RTL at 300 register inputs,
        passes now; self-test with planted structures); bench runs
        ``core_reset`` and ``ring_reset``
+   * - 18
+     - A vector to be normalized is zero or only rounding residue, as in
+       the second run of a rank-one matrix (8 PRBs, one symbol) or for a
+       quiet cyclic shift, and leaves scaled to full power, neither
+       orthogonal to the first eigenvector nor marked.
+     - serious
+     - The last pass of a run with a squared norm below 2^18 sends a zero
+       vector flagged invalid on ``weight_tuser[6]``, in the model and the
+       RTL. The threshold lies above the worst rank-one residue and flags
+       no second eigenvector whose eigenvalue is at least 1% of the first.
+     - bench: norm and orthogonality of every vector in every run (failed
+       on ten runs of the earlier design); ``rank_one`` case in the
+       ``extremes`` run
+   * - 19
+     - Words sent in the first ``ring_clk`` cycles after ``ring_rst_n``
+       rises are lost while the node is still in reset, and a lost header
+       makes the node take the data word as a header.
+     - serious
+     - New output ``ring_out_ready``, low while the node's synchronized
+       ring reset is asserted. A ring master starts no packet until it is
+       high at every node, and sends a packet cut by a reset again.
+     - bench run ``ring_reset``: a write in the first cycle with ready
+       high, words driven during reset, a packet cut by a reset (the first
+       of these failed on the earlier design); bench assertion that no word
+       is driven while ready is low

@@ -39,15 +39,22 @@ module corvo_bfw
     .clk        (clk),
     .reset_n_in (rst_n),
     .test_mode  (test_mode),
-    .reset      (reset)
+    .reset      (reset),
+    .released   ()
   );
 
   corvo_reset_sync u_ring_reset (
     .clk        (ring_clk),
     .reset_n_in (ring_rst_n),
     .test_mode  (test_mode),
-    .reset      (ring_reset)
+    .reset      (ring_reset),
+    .released   (ring_out_ready)
   );
+
+  // Take ring words only out of reset
+  // Ready is the ring node's reset in the functional mode, so it is low on exactly the edges at which the
+  // node ignores a word. It skips the scan bypass of the reset, which would give ring_rst_n a path to the
+  // port that only the held test_mode blocks.
 
   // Register ring and configuration transfer
   logic        core_in_reset;
@@ -70,7 +77,6 @@ module corvo_bfw
     .ring_in_data       (ring_in_data),
     .ring_out_valid     (ring_out_valid),
     .ring_out_data      (ring_out_data),
-    .ring_out_ready     (ring_out_ready),
     .config_request     (config_request),
     .config_held        (config_held),
     .config_acknowledge (config_acknowledge),

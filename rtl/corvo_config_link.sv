@@ -34,7 +34,8 @@ module corvo_config_link (
     .clk        (clk),
     .reset_n_in (ring_reset_n),
     .test_mode  (test_mode),
-    .reset      (ring_in_reset)
+    .reset      (ring_in_reset),
+    .released   ()
   );
 
   // Bring back the ring's view of the core reset
@@ -49,7 +50,8 @@ module corvo_config_link (
     .clk        (clk),
     .reset_n_in (core_in_reset_n),
     .test_mode  (test_mode),
-    .reset      (core_reset_returned)
+    .reset      (core_reset_returned),
+    .released   ()
   );
 
   // Hold the handshake ends while either side is in reset

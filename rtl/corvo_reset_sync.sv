@@ -4,7 +4,8 @@ module corvo_reset_sync (
   input  logic clk,
   input  logic reset_n_in,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic released
 );
 
   logic stage1_q;
@@ -34,5 +35,8 @@ module corvo_reset_sync (
 
   // Let scan drive the reset directly
   assign reset = test_mode ? ~reset_n_in : ~stage4_q;
+
+  // Give the synchronized state without the bypass
+  assign released = stage4_q;
 
 endmodule

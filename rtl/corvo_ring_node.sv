@@ -11,7 +11,6 @@ module corvo_ring_node (
   input  logic [15:0] ring_in_data,
   output logic        ring_out_valid,
   output logic [15:0] ring_out_data,
-  output logic        ring_out_ready,
   output logic        config_request,
   output logic [26:0] config_held,
   input  logic        config_acknowledge,
@@ -39,7 +38,8 @@ module corvo_ring_node (
     .clk        (ring_clk),
     .reset_n_in (core_reset_n),
     .test_mode  (test_mode),
-    .reset      (core_in_reset)
+    .reset      (core_in_reset),
+    .released   ()
   );
 
   // Bring back the core's view of the ring reset
@@ -55,7 +55,8 @@ module corvo_ring_node (
     .clk        (ring_clk),
     .reset_n_in (ring_in_reset_n),
     .test_mode  (test_mode),
-    .reset      (ring_reset_returned)
+    .reset      (ring_reset_returned),
+    .released   ()
   );
 
   // Hold the handshake ends while either side is in reset
@@ -73,11 +74,6 @@ module corvo_ring_node (
       link_ready <= 1'b1;
     end
   end
-
-  // Take ring words only out of reset
-  // Ready follows the node's own ring reset and not the synchronizer's latency, so it is low on exactly the
-  // edges at which the packet phase is held and a word would be ignored.
-  assign ring_out_ready = ~ring_reset;
 
   // Split the incoming word
   logic       word_is_data;

@@ -957,7 +957,9 @@ module corvo_bfw_tb;
     wait_status(2, 0, 2);
 
     // Follow with a subband split that moves between two slots without a gap
-    run_slots(case_slot(boundary_id, 0), case_slot_total[boundary_id], 1'b1);
+    configure(slot_config[case_slot(boundary_id, 0)]);
+    wait_status(3, 0, 2);
+    run_slots(case_slot(boundary_id, 0), case_slot_total[boundary_id], 1'b0);
     drain();
     wait_status(4, 0, 4);
   endtask

@@ -45,7 +45,6 @@ module ring_link_tb #(
   logic [15:0] ring_in_data = 16'd0;
   logic        ring_out_valid;
   logic [15:0] ring_out_data;
-  logic        ring_out_ready;
   logic        core_in_reset;
   logic        ring_in_reset;
   logic        config_request;
@@ -76,7 +75,6 @@ module ring_link_tb #(
     .ring_in_data       (ring_in_data),
     .ring_out_valid     (ring_out_valid),
     .ring_out_data      (ring_out_data),
-    .ring_out_ready     (ring_out_ready),
     .config_request     (config_request),
     .config_held        (config_held),
     .config_acknowledge (config_acknowledge),
