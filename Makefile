@@ -67,21 +67,18 @@ resets:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
-# Every stage from synthesis to GDS, then the whole sign-off and the project's own checks
+# Every stage from synthesis to GDS, the project's own checks, then the whole sign-off
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) layout
-	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) xcheck
-	$(MAKE) gate-reset
-	$(MAKE) resets
-	$(MAKE) scan-sim
-	$(MAKE) scan-sim-break
+	$(MAKE) xcheck gate-reset resets scan-sim scan-sim-break
 	$(PYTHON) scripts/bank_schedule.py --check
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 
 # The same run, writing its figures to runs/signoff.csv
 signoff-record:
-	$(MAKE) layout
-	$(SIGNOFF) run $(CONFIG) --record
+	$(MAKE) signoff SIGNOFF_FLAGS=--record
 
 clean:
 	rm -rf build/sim build/signoff

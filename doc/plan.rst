@@ -472,3 +472,10 @@ it: a core of 268.704 x 194.400 um (52,236 um2) inside a die of 273.024 x
 utilization, with its height set by the bank columns and its width by the
 aspect. From now on an RTL change needs a reason from a report, a review or
 a failing test, written in its commit.
+
+The RTL changed once after the freeze, for review cases 17 to 19 of the
+design review's second part: synchronous reset assertion with a third stage
+on the handshake toggles, the invalid flag for eigenvectors of rounding
+residue (``weight_tuser`` became 7 bits), and ``ring_out_ready``. The freeze
+now stands at commit f5dc5e8. The outline was kept, since the new netlist's
+12,415 um2 of cells give the same core at 48%.
