@@ -32,8 +32,11 @@ every side for the pins.
 
 ``flow/outline.py`` makes this derivation from the netlist, writes
 ``DIE_AREA`` and ``CORE_AREA`` into ``build/flow/outline_base.mk`` for the
-layout settings and the figures into ``outline.json``. For run r01 it
-gave:
+layout settings and the figures into ``outline.json``. Since the RTL freeze
+it keeps the frozen core of 268.704 x 194.400 um and prints the core that
+the current netlist would give beside it (``--derive`` uses that one). The
+review changes after the freeze added 19 um2 of cells, which would have
+widened the core by one 0.432 um step. For run r01 it gave:
 
 ======================== ============
 Figure                   r01
@@ -389,7 +392,7 @@ You run every stage from the project root. The make targets come from
 ======================= ==========================================================
 Target                  Does
 ======================= ==========================================================
-``synth``               synthesis at SS, netlist ``1_synth.v``, then the outline
+``synth``               synthesis at SS, netlist ``1_synth.v``
 ``floorplan``           outline, SRAMs, taps, pins, power grid and scan flops
 ``place``               global placement, repair, detailed placement, setup
                         repair, and the placed timing report at SS

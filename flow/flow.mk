@@ -59,7 +59,6 @@ $(FLOW_NETLIST): $(FLOW_STAMPS)/synth.sha
 	  stages $(FLOW_STAGES) rtl "$(FLOW_RTL)" > $(FLOW_LOGS)/1_0_netlist.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/1_0_netlist.log; exit 1; }
 	cp $@ $(FLOW_RESULTS)/1_2_yosys.v
-	python3 flow/outline.py $@ --make $(FLOW_WORK)/outline_$(FLOW_VARIANT).mk --json $(FLOW_REPORTS)/outline.json
 
 # Floorplan: outline, macros, taps, grid, pins and scan flops
 $(FLOW_STAMPS)/floorplan.sha: $(FLOW_NETLIST) FORCE
@@ -67,6 +66,7 @@ $(FLOW_STAMPS)/floorplan.sha: $(FLOW_NETLIST) FORCE
 	  flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
+	python3 flow/outline.py $(FLOW_NETLIST) --make $(FLOW_WORK)/outline_$(FLOW_VARIANT).mk --json $(FLOW_REPORTS)/outline.json
 	cp $(FLOW_LAYOUT_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_ORFS) do-1_synth do-floorplan
 	$(call flow_def,2_floorplan)

@@ -20,6 +20,9 @@ MARGIN = 2.16
 # Bank columns: two banks stacked, rows below, between and above
 BANK_GAP = 4.32
 
+# Core frozen with the RTL, from its netlist at 48%
+FROZEN_CORE = (268.704, 194.4)
+
 LEF_FILES = [
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_R_1x_220121a.lef",
@@ -61,7 +64,7 @@ def snap_up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
 
 
-def derive(counts, sizes):
+def derive(counts, sizes, frozen):
     macro_names = (BANK, BUFFER)
     cell_area = sum(n * sizes[c][0] * sizes[c][1] for c, n in counts.items() if c not in macro_names)
     macro_area = sum(counts.get(c, 0) * sizes[c][0] * sizes[c][1] for c in macro_names)
@@ -80,6 +83,11 @@ def derive(counts, sizes):
         width = snap_up(core_area / height, WIDTH_SNAP)
     elif aspect < ASPECT_MIN:
         width = snap_up(height, WIDTH_SNAP)
+
+    # Keep the frozen core, and show how far this netlist is from its own
+    derived = (round(width, 3), round(height, 3))
+    if frozen:
+        width, height = FROZEN_CORE
     aspect = (width + 2 * MARGIN) / (height + 2 * MARGIN)
 
     buffers = sum(n for c, n in counts.items() if c.startswith("BUF"))
@@ -96,6 +104,7 @@ def derive(counts, sizes):
         "cell_area_um2": round(cell_area, 2),
         "macro_area_um2": round(macro_area, 2),
         "core_area_target_um2": round(core_area, 2),
+        "derived_core_um": list(derived),
         "core_width_um": round(width, 3),
         "core_height_um": round(height, 3),
         "margin_um": MARGIN,
@@ -112,13 +121,14 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     parser.add_argument("--make", help="write DIE_AREA and CORE_AREA here")
     parser.add_argument("--json", help="write the derivation here")
+    parser.add_argument("--derive", action="store_true", help="derive the core from this netlist, not the frozen one")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef_dir)
     counts = read_instances(args.netlist, sizes)
     if not counts:
         sys.exit(f"outline: no cells found in {args.netlist}")
-    outline = derive(counts, sizes)
+    outline = derive(counts, sizes, not args.derive)
 
     for key, value in outline.items():
         print(f"outline: {key} = {value}")
