@@ -20,3 +20,5 @@ r10,2026-12-20,5d304bb+rtl:67d44b66,place,19.5,0.0,0.5,,,,,every port on a buffe
 r10,2026-12-20,5d304bb+rtl:67d44b66,cts,17.7,0.0,5.4,,,,,skew 15.5 ps by the tree builder; SRAM clocks 20 to 60 ps ahead at FF; 488 hold buffers
 r10,2026-12-20,8335d23+rtl:67d44b66,route,,,,0,0,,,no overflow before or after the global route repairs with no reserve on M4 and M6; no antenna violation
 r10,2026-12-20,8335d23+rtl:67d44b66,final,29.0,0.0,6.3,0,0,14138.0,101570,sign-off slack and electrical pass on its own extraction; worst hold at FF on a scan input; flow SS +17.6 ps
+r11,2026-12-20,f5dc5e8+outline:d535b01,synth,,,,,,12434.7,87679,RTL after the second review; the derived core would be 269.136 um wide and the frozen 268.704 um is kept
+r11,2026-12-20,f5dc5e8+outline:d535b01,final,29.7,0.0,7.9,0,0,,,flow's own SS and FF reports; 482 hold buffers at CTS; SLVT 8.7%

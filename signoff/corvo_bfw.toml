@@ -64,7 +64,7 @@ reason = "core reset pin, asserted asynchronously and released through reset syn
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["u_core_reset.stage2_q", "u_link.u_ring_reset_sync.stage2_q", "u_ring.u_core_reset_sync.stage2_q", "u_ring_reset.stage2_q"]
+from = ["u_core_reset.stage4_q", "u_link.u_ring_reset_sync.stage4_q", "u_ring.u_core_reset_sync.stage4_q", "u_ring_reset.stage4_q"]
 reason = "each domain's synchronized reset, carried into the other domain through a reset synchronizer there"
 
 [[crossing]]
@@ -83,7 +83,7 @@ reason = "committed configuration held stable while its request toggle crosses; 
 scheme = "other"
 modes = ["func"]
 from = ["ring_rst_n", "rst_n"]
-reason = "reset assertion passes the synchronizers' asynchronous clear and reaches the synchronous-reset registers at once; it is held for at least two clock edges of every domain, so they settle in reset, and release is synchronous"
+reason = "the reset pins reach the synchronous-reset registers only through each synchronizer's scan bypass multiplexer, which test_mode, held low in this mode, closes; the timer does not block a pin's arc through the mapped cell. In this mode every register sees reset through the synchronizer's two plain flops, which make assertion and release synchronous (make resets traces this with test_mode low)"
 
 # Own checks, each shown failing on a planted fault
 [[fault]]
