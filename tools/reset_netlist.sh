@@ -1,0 +1,24 @@
+#!/bin/sh
+# Corvo-BFW generic netlist as JSON for the reset trace
+set -eu
+usage="usage: reset_netlist.sh ROOT OUT.json (ROOT holds design.json)"
+[ $# -eq 2 ] || { echo "$usage" >&2; exit 2; }
+root=$(cd "$1" && pwd)
+out=$(realpath -m "$2")
+here=$(cd "$(dirname "$0")" && pwd)
+export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
+libs=$FLOW_HOME/platforms/asap7/lib/NLDM
+top=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['top'])" "$root/design.json")
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$root/design.json")
+gates="${out%.json}.gates.v"
+
+# Elaborate to generic gates
+cd "$root"
+gatesyn "$here/reset_netlist.tcl" top "$top" rtl "$files" gates "$gates" > "${out%.json}.log" 2>&1 \
+  || { tail -20 "${out%.json}.log" >&2; exit 1; }
+
+# Write the gates with their pin directions
+gatesyn json --generic --lib "$libs/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" \
+  --macro-lib "$libs/fakeram_256x128.lib" --macro-lib "$libs/fakeram_256x64.lib" \
+  --top "$top" -o "$out" "$gates" >> "${out%.json}.log" 2>&1 \
+  || { tail -20 "${out%.json}.log" >&2; exit 1; }
