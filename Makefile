@@ -48,13 +48,10 @@ xcheck:
 	@grep -q "^XCHECK PASS" build/xcheck/xcheck.log
 
 # Registers behind clock gates take the reset with the gates closed at power-up
-build/gate_reset/obj/Vcorvo_bfw_gate_reset_tb: $(RTL_FILES) $(MODEL_FILES) tests/reset/corvo_bfw_gate_reset_tb.sv
+gate-reset:
 	mkdir -p build/gate_reset
-	$(SIM_TWO_STATE) --top-module corvo_bfw_gate_reset_tb -Mdir build/gate_reset/obj $(RTL_FILES) $(MODEL_FILES) \
-	  tests/reset/corvo_bfw_gate_reset_tb.sv > build/gate_reset/build.log 2>&1 || { tail -20 build/gate_reset/build.log; exit 1; }
-
-gate-reset: build/gate_reset/obj/Vcorvo_bfw_gate_reset_tb
-	build/gate_reset/obj/Vcorvo_bfw_gate_reset_tb > build/gate_reset/run.log 2>&1 || true
+	$(GATE_RESET_SIM) $(GATE_RESET_SIM_TOP) corvo_bfw_gate_reset_tb $(RTL_FILES) $(MODEL_FILES) \
+	  tests/reset/corvo_bfw_gate_reset_tb.sv > build/gate_reset/run.log 2>&1 || true
 	@grep "^gate_reset\|^ERROR\|^GATE RESET" build/gate_reset/run.log
 	@grep -q "^GATE RESET PASS" build/gate_reset/run.log
 

@@ -355,9 +355,9 @@ normalizer outside the eigen phase. The synchronized core reset is part of
 every gate's enable, so the registers behind a gate take the reset even if
 the gate was closed at power-up or when the reset came. The lanes hold no
 reset register, since their results are qualified by valid bits on the
-ungated clock. ``make gate-reset`` powers the core up with the gates closed
-and the registers behind them set to wrong values, and checks that a reset
-clears them. Every SRAM chip enable is forced low while ``scan_en`` is high.
+ungated clock. ``make gate-reset`` powers the core up in two states, every
+register at 0 but the registers behind the gates, which it sets to wrong
+values, with the gates closed, and checks that a reset clears them. Every SRAM chip enable is forced low while ``scan_en`` is high.
 
 Verification
 ------------

@@ -87,7 +87,7 @@ def run(source, folder):
         handle.write(source)
     with open(os.path.join(folder, "design.json"), "w") as handle:
         json.dump({"top": "top", "files": ["top.sv"], "reset": {"port": "rst_n", "active": "low", "sync": False}}, handle)
-    result = subprocess.run([sys.executable, CHECK, "--root", folder, "--models"], capture_output=True, text=True)
+    result = subprocess.run([sys.executable, CHECK, "--root", folder], capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -96,8 +96,14 @@ def main():
     for name, source, expected in CASES:
         with tempfile.TemporaryDirectory() as folder:
             code, output = run(source, folder)
-        verdict = "fail" if code else "pass"
-        good = (code != 0) == bool(expected)
+        # Judge by the verdict line, so that a crash or a refused option is never taken for a failure found
+        if code == 0 and "RESETS PASS" in output:
+            verdict = "pass"
+        elif code == 1 and "RESETS FAIL" in output:
+            verdict = "fail"
+        else:
+            verdict = "no verdict"
+        good = verdict == ("fail" if expected else "pass")
         print("%-45s check says %s, %s" % (name, verdict, "as expected" if good else "WRONG"), flush=True)
         if not good:
             failures += 1
