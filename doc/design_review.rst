@@ -158,8 +158,8 @@ changed only where that test failed.
      - Two plain flops after each reset synchronizer make assertion
        synchronous. The toggle synchronizers have a third stage, so a
        toggle cleared by a reset arrives no earlier than that reset.
-     - ``make resets`` (failed on the earlier RTL at 300 register inputs,
-       passes now; self-test with planted structures); bench runs
+     - ``make resets`` (failed on the earlier RTL at 1,215 register input
+       bits, passes now; self-test with planted structures); bench runs
        ``core_reset`` and ``ring_reset``
    * - 18
      - A vector to be normalized is zero or only rounding residue, as in
