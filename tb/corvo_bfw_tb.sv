@@ -655,6 +655,7 @@ module corvo_bfw_tb;
   bit ring_armed = 1'b0;
   bit ring_was_ready = 1'b0;
   bit ring_reset_seen = 1'b1;
+  int ring_release_edges = 0;
   bit ring_words_in_reset = 1'b0;
   bit sent_valid = 1'b0;
   logic [15:0] sent_data = '0;
@@ -727,6 +728,14 @@ module corvo_bfw_tb;
       fail("ring_out_ready fell with no ring reset");
     if (ring_armed && !ring_was_ready && ring_out_ready !== 1'b0 && ring_rst_n !== 1'b1)
       fail("ring_out_ready rose while ring_rst_n is low");
+
+    // Hold the node's release to the fourth or fifth edge after ring_rst_n rises
+    if (ring_armed && !ring_was_ready && ring_out_ready === 1'b1 && ring_release_edges < 4)
+      fail($sformatf("ring_out_ready rose %0d ring_clk edges after ring_rst_n rose, before the fourth",
+                     ring_release_edges));
+    if (ring_armed && ring_out_ready !== 1'b1 && ring_release_edges > 5)
+      fail($sformatf("ring_out_ready still low %0d ring_clk edges after ring_rst_n rose", ring_release_edges));
+    ring_release_edges = ring_rst_n === 1'b1 ? ring_release_edges + 1 : 0;
 
     if (ring_out_ready !== 1'b1) begin
       if (ring_armed && !ring_was_ready && ring_out_valid !== 1'b0)
