@@ -179,10 +179,12 @@ feeds nothing but its second stage. Of the 55 crossing flops in r10, 22
 feed one flop alone, and four of those are the first stages of the
 handshake synchronizers.
 
-The twelve flops of the six reset synchronizers stay out of the chains.
-They have an asynchronous reset, which no ASAP7 scan flop has, and in
-test mode ``test_mode`` takes the reset past them straight from its pin,
-so that the scan test does not need them.
+The twelve asynchronously cleared flops of the six reset synchronizers
+stay out of the chains. They have an asynchronous reset, which no ASAP7
+scan flop has, and in test mode ``test_mode`` takes the reset past them
+straight from its pin, so that the scan test does not need them. The two
+plain flops that follow each of them are scan flops like any other. In r11
+the chains hold 15,522 flops on ``clk`` and 116 on ``ring_clk``.
 
 SDFH has only an inverted output (QN), so each flop inverts the bit that
 it passes on. A bit leaves a chain of odd length inverted. The stitch
