@@ -155,11 +155,11 @@ stitched by place after the first global placement
 placement see their wires:
 
 ======== ============== ========================== =================
-Chain    Clock          Ports                      Flops (r10)
+Chain    Clock          Ports                      Flops (r11)
 ======== ============== ========================== =================
-0 to 15  ``clk``        ``scan_in[15:0]``,         969 or 970
+0 to 15  ``clk``        ``scan_in[15:0]``,         970 or 971
                         ``scan_out[15:0]``
-16       ``ring_clk``   ``scan_in[16]``,           108
+16       ``ring_clk``   ``scan_in[16]``,           116
                         ``scan_out[16]``
 ======== ============== ========================== =================
 
@@ -183,8 +183,7 @@ The twelve asynchronously cleared flops of the six reset synchronizers
 stay out of the chains. They have an asynchronous reset, which no ASAP7
 scan flop has, and in test mode ``test_mode`` takes the reset past them
 straight from its pin, so that the scan test does not need them. The two
-plain flops that follow each of them are scan flops like any other. In r11
-the chains hold 15,522 flops on ``clk`` and 116 on ``ring_clk``.
+plain flops that follow each of them are scan flops like any other.
 
 SDFH has only an inverted output (QN), so each flop inverts the bit that
 it passes on. A bit leaves a chain of odd length inverted. The stitch
