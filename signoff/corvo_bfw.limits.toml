@@ -92,3 +92,8 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.0
 max = 1.4
+
+# Frozen outline: die of 273.024 x 198.720 um from 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 54255.4
