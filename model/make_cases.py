@@ -96,8 +96,9 @@ def beats_of_symbol(res, tuser_first, last_mark, extra=0, tlast_at=None):
 
 
 class CaseWriter:
-    def __init__(self, name):
+    def __init__(self, name, header=HEADER):
         self.name = name
+        self.header = header
         self.events = []
         self.lines = []
 
@@ -113,7 +114,7 @@ class CaseWriter:
 
     def write(self, folder):
         worst = 1.0
-        out = [HEADER]
+        out = [self.header]
         gen = receiver_slots(self.events)
         slot_weights = {}
         for slot_index, cfg, weights, cov in gen:
@@ -184,6 +185,21 @@ def slot(cfg, channel_sets, rng, noise=40.0, mangle=None):
 
 def users_channels(cfg, rng, amplitude):
     return {u: random_channel(rng, amplitude) for u in cfg.users()}
+
+
+def random_slot(cfg, rng, full_scale):
+    """Beat records of one slot of uniform random samples, or of samples at the ends of the range."""
+    if full_scale:
+        def part():
+            return rng.choice((32767, -32768))
+    else:
+        def part():
+            return rng.randrange(-32768, 32768)
+    beats = []
+    for s in range(cfg.n_sym):
+        res = [[(part(), part()) for _ in range(16)] for _ in range(12 * cfg.n_prb)]
+        beats += beats_of_symbol(res, s == 0, s == cfg.n_sym - 1)
+    return beats
 
 
 def main():
@@ -292,6 +308,24 @@ def main():
         4: (lambda a, m: general[a]),
     }
     case.beats(slot(cfg, [chans], rng, noise=0.0))
+    case.write(args.out)
+
+    # sweep: 32 to 56 PRBs, large roots, full-scale samples and an empty user mask
+    # Keep this case last and on its own seed, so that it draws none of the other cases' random numbers.
+    rng = random.Random(20261221)
+    case = CaseWriter("sweep", HEADER + "# command: make cases (python3 model/make_cases.py --out tests/cases)\n")
+    sweep = [
+        (32, 1, 1, 200, 0x0A5, False),
+        (40, 2, 2, 255, 0x801, True),
+        (48, 1, 3, 0, 0x040, False),
+        (56, 3, 0, 170, 0x100, False),
+        (8, 1, 0, 255, 0x000, False),
+        (16, 1, 2, 250, 0xFFF, True),
+    ]
+    for n_prb, n_sym, comb, root, users, full_scale in sweep:
+        cfg = model.Config(n_prb=n_prb, n_sym=n_sym, comb=comb, root=root, user_mask=users)
+        case.config(cfg)
+        case.beats(random_slot(cfg, rng, full_scale))
     case.write(args.out)
 
 

@@ -244,37 +244,6 @@ module corvo_bfw_tb;
              weight_data.size() - slot_weight_first[case_first_slot[id]]);
   endtask
 
-  function automatic logic [63:0] config_word(int prbs, int symbols, int comb, int root, int users);
-    return 64'(users[11:0]) << 15 | 64'(root[7:0]) << 7 | 64'(comb[1:0]) << 5 | 64'(symbols - 1) << 3
-           | 64'(prbs / 8 - 1);
-  endfunction
-
-  // Build a well-formed slot of random samples, or of samples at the ends of the range
-  function automatic int make_slot(int id, logic [63:0] word, bit full_scale);
-    int slot;
-    int beats;
-    int symbols;
-    logic [63:0] data;
-
-    slot = new_slot(id, 1'b1, word);
-    beats = 96 * 8 * (int'(word[2:0]) + 1);
-    symbols = int'(word[4:3]) + 1;
-    for (int symbol = 0; symbol < symbols; symbol++) begin
-      for (int beat = 0; beat < beats; beat++) begin
-        if (full_scale) begin
-          for (int part = 0; part < 4; part++)
-            data[16 * part +: 16] = stream_draw() % 2 == 0 ? 16'h7FFF : 16'h8000;
-        end else begin
-          data = {stream_draw(), stream_draw()};
-        end
-        beat_data.push_back(data);
-        beat_side.push_back({symbol == symbols - 1 && beat == beats - 1, symbol == 0 && beat == 0, beat == beats - 1});
-      end
-    end
-    slot_beat_total[slot] = symbols * beats;
-    return slot;
-  endfunction
-
   function automatic int case_slot(int id, int number);
     return case_first_slot[id] + number;
   endfunction
@@ -288,8 +257,6 @@ module corvo_bfw_tb;
   logic [8:0] expect_side [$];
   int expect_slot [$];
   int expect_index [$];
-  bit expect_exact [$];
-  longint vector_energy = 0;
   bit vector_separated = 1'b0;
 
   function automatic void expect_weights(int slot);
@@ -298,13 +265,15 @@ module corvo_bfw_tb;
       expect_side.push_back(weight_side[slot_weight_first[slot] + i]);
       expect_slot.push_back(slot);
       expect_index.push_back(i);
-      expect_exact.push_back(1'b1);
     end
   endfunction
 
-  // Expect the vector order of a user mask with unknown weights
-  function automatic void expect_shape(int slot, logic [11:0] users);
+  // Check that a slot's expected weights follow the vector order of its user mask
+  // Checking the case file against the mask keeps the order check independent of the model.
+  function automatic void check_order(int slot, logic [11:0] users);
     int index;
+    logic [6:0] side;
+    logic [8:0] listed;
 
     index = 0;
     for (int user = 0; user < 12; user++) begin
@@ -312,15 +281,18 @@ module corvo_bfw_tb;
         continue;
       for (int vector = 0; vector < 4; vector++) begin
         for (int beat = 0; beat < 8; beat++) begin
-          expect_data.push_back('0);
-          expect_side.push_back({vector[1], vector[0], 4'(user), beat == 7});
-          expect_slot.push_back(slot);
-          expect_index.push_back(index);
-          expect_exact.push_back(1'b0);
+          side = {vector[1], vector[0], 4'(user), beat == 7};
+          listed = index < slot_weight_total[slot] ? weight_side[slot_weight_first[slot] + index] : '0;
+          if (index < slot_weight_total[slot] && listed[6:0] !== side)
+            fail($sformatf("%s vector %0d beat %0d is listed with tuser %h tlast %b, expected %h %b",
+                           slot_text(slot), index / 8, index % 8, listed[6:1], listed[0], side[6:1], side[0]));
           index++;
         end
       end
     end
+    if (index != slot_weight_total[slot])
+      fail($sformatf("%s lists %0d weight beats, its user mask %03h gives %0d", slot_text(slot),
+                     slot_weight_total[slot], users, index));
   endfunction
 
   function automatic void forget_weights();
@@ -328,7 +300,6 @@ module corvo_bfw_tb;
     expect_side.delete();
     expect_slot.delete();
     expect_index.delete();
-    expect_exact.delete();
   endfunction
 
   // Weight stream checks
@@ -339,7 +310,6 @@ module corvo_bfw_tb;
     logic [7:0] side;
     int slot;
     int index;
-    bit exact;
 
     side = {weight_tuser, weight_tlast};
     weights_taken++;
@@ -350,32 +320,15 @@ module corvo_bfw_tb;
     end
     slot = expect_slot.pop_front();
     index = expect_index.pop_front();
-    exact = expect_exact.pop_front();
-    if (exact && (weight_tdata !== expect_data[0] || side !== expect_side[0][7:0]))
+    if (weight_tdata !== expect_data[0] || side !== expect_side[0][7:0])
       fail($sformatf("weight mismatch at %s vector %0d beat %0d: tdata %h tuser %h tlast %b, expected %h %h %b",
                      slot_text(slot), index / 8, index % 8, weight_tdata, weight_tuser, weight_tlast,
                      expect_data[0], expect_side[0][7:1], expect_side[0][0]));
 
     // Hold a second eigenvector to the tight orthogonality limit where the model found the eigenvalues apart
     if (index % 8 == 0)
-      vector_separated = exact && expect_side[0][8];
+      vector_separated = expect_side[0][8];
 
-    // The model does not predict the invalid flag of unknown weights
-    if (!exact && side[6:0] !== expect_side[0][6:0])
-      fail($sformatf("weight order wrong at %s vector %0d beat %0d: tuser %h tlast %b, expected %h %b",
-                     slot_text(slot), index / 8, index % 8, weight_tuser[5:0], weight_tlast, expect_side[0][6:1],
-                     expect_side[0][0]));
-
-    // Check that a vector of unknown weights has a norm of 2^14 within half a percent
-    if (!exact) begin
-      if (index % 8 == 0)
-        vector_energy = 0;
-      for (int part = 0; part < 4; part++)
-        vector_energy += longint'($signed(weight_tdata[16 * part +: 16])) ** 2;
-      if (index % 8 == 7 && !weight_tuser[6] && (vector_energy < 64'd265_751_101 || vector_energy > 64'd271_119_811))
-        fail($sformatf("%s vector %0d has a squared norm of %0d, expected 2^28 within 1%%", slot_text(slot),
-                       index / 8, vector_energy));
-    end
     void'(expect_data.pop_front());
     void'(expect_side.pop_front());
     slot_weights_seen[slot]++;
@@ -1290,31 +1243,28 @@ module corvo_bfw_tb;
     int id;
     int slot;
     logic [63:0] word;
-    logic [63:0] words [6];
-    bit full_scale [6] = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1};
     int gaps [6] = '{2, 0, 3, 1, 0, 2};
     int readies [6] = '{1, 3, 2, 0, 0, 3};
 
-    words[0] = config_word(32, 1, 1, 200, 12'h0A5);
-    words[1] = config_word(40, 2, 2, 255, 12'h801);
-    words[2] = config_word(48, 1, 3, 0, 12'h040);
-    words[3] = config_word(56, 3, 0, 170, 12'h100);
-    words[4] = config_word(8, 1, 0, 255, 12'h000);
-    words[5] = config_word(16, 1, 2, 250, 12'hFFF);
-    id = new_case("sweep");
+    load_case("sweep", id);
+    if (case_slot_total[id] != 6)
+      fatal($sformatf("case sweep has %0d slots, expected 6", case_slot_total[id]));
     power_up();
     for (int number = 0; number < 6; number++) begin
-      word = words[number];
-      slot = make_slot(id, word, full_scale[number]);
+      slot = case_slot(id, number);
+      word = slot_config[slot];
+      if (!slot_configured[slot])
+        fatal($sformatf("%s has no configuration record", slot_text(slot)));
+      check_order(slot, word[26:15]);
       gap_mode = gaps[number];
       ready_mode = readies[number];
       configure(word);
       wait_status(number + 1, 0, number);
-      expect_shape(slot, word[26:15]);
+      expect_weights(slot);
       stream_slot(slot);
       drain();
-      $display("cycle %0d: %s done, full scale %0d, gap pattern %0d, ready pattern %0d", cycle, slot_text(slot),
-               full_scale[number], gap_mode, ready_mode);
+      $display("cycle %0d: %s done, gap pattern %0d, ready pattern %0d", cycle, slot_text(slot), gap_mode,
+               ready_mode);
     end
     wait_status(6, 0, 6);
   endtask
