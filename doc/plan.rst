@@ -402,8 +402,8 @@ workload      two slots of 64 PRBs, four symbols and 12 users, back to back,
 small         three slots of 8 PRBs and two symbols, one user
 backpressure  one idle ``sounding_tvalid`` cycle in 16, random gaps and
               bursts, random ``weight_tready`` with long stalls
-sweep         32 to 56 PRBs, large roots, full-scale samples and an empty
-              user mask; checks order, tlast and the vector checks only
+sweep         the ``sweep`` case: 32 to 56 PRBs, large roots, full-scale
+              samples, an empty and a full user mask, six slots
 shifts        one user on every cyclic shift, inputs built from the
               cyclic-shift formula
 extremes      zero channel, full scale over 32 updates, equal diagonals, then
