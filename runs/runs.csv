@@ -23,3 +23,4 @@ r10,2026-12-20,8335d23+rtl:67d44b66,final,29.0,0.0,6.3,0,0,14138.0,101570,sign-o
 r11,2026-12-20,f5dc5e8+outline:d535b01,synth,,,,,,12434.7,87679,RTL after the second review; the derived core would be 269.136 um wide and the frozen 268.704 um is kept
 r11,2026-12-20,f5dc5e8+outline:d535b01,final,29.7,0.0,7.9,0,0,,,flow's own SS and FF reports; 482 hold buffers at CTS; SLVT 8.7%
 s04,2026-12-20,6967ac0+rtl:f5dc5e8,signoff,41.6,0.0,7.2,0,0,14051.9,87669,make signoff-record on a fresh clone; SIGNOFF PASS 29 passed; IR 1.73%; 95.5 mW; mutants 100/100%
+p01,2026-12-20,75e931c+layout:61ec870,power,,,,,,,,sign-off power and ir on the workload at SS: 95.5 mW; IR 1.73% VDD and 1.65% VSS; TT 103.5 mW and FF 116.4 mW by power_corner.tcl on the same activity

@@ -43,7 +43,7 @@ hold slack, SS                 +20.3 ps
 clock latency / skew (clk, SS) 288 / 18 ps
 clock slew                     32.8 ps
 router violations, DRC         0, 0
-power (workload, TT)           96.1 mW, 59.5 mW of it in the SRAMs
+power (workload, SS)           96.1 mW, 59.5 mW of it in the SRAMs
 static IR drop                 1.05% (6.6 mV)
 die                            273.02 x 198.72 um, aspect 1.374
 utilization                    51.9% (cells, taps and SRAMs)

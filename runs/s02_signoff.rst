@@ -28,7 +28,7 @@ clock latency, skew (SS)       288, 18 ps   300, 34 ps
 clock pin slew (TT)            32.8 ps      27.2 ps
 port skew                      7.1 ps       18.1 ps
 router violations, DRC         0, 0         0, 0
-power (workload, TT)           96.1 mW      96.2 mW
+power (workload, SS)           96.1 mW      96.2 mW
 of it in the SRAMs, leakage    59.5, 2.2 mW 59.7, 2.2 mW
 static IR drop                 1.05%        1.23% (7.8 mV)
 utilization                    51.9%        51.5%

@@ -42,7 +42,7 @@ clock latency, skew (SS)       300, 34 ps       310, 31 ps
 clock pin slew (TT)            27.2 ps          26.7 ps
 port skew                      18.1 ps          14.7 ps
 router violations, DRC         0, 0             0, 0
-power (workload, TT)           96.2 mW          95.5 mW
+power (workload, SS)           96.2 mW          95.5 mW
 of it in the SRAMs, leakage    59.7, 2.2 mW     59.7, 2.1 mW
 static IR drop                 1.23%            1.73% (10.9 mV)
 utilization                    51.5%            51.4%
