@@ -12,6 +12,10 @@ top=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['top'])" 
 files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$root/design.json")
 gates="${out%.json}.gates.v"
 
+# Elaborate the reset bypass cell from its model, so that the trace sees through it
+bypass_model=tb/models/AOI22x1_ASAP7_75t_L.v
+if [ -f "$root/$bypass_model" ]; then files="$files $bypass_model"; fi
+
 # Elaborate to generic gates
 cd "$root"
 gatesyn "$here/reset_netlist.tcl" top "$top" rtl "$files" gates "$gates" > "${out%.json}.log" 2>&1 \

@@ -50,6 +50,11 @@ set gates [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 puts "synth.tcl: [llength $gates] clock gates kept"
 if {[llength $gates]} { set_dont_touch $gates }
 
+# Keep the reset synchronizers' bypass cells, so that test_mode still blocks the reset pins' arcs
+set bypasses [get_cells -hierarchical -filter {ref_name == AOI22x1_ASAP7_75t_L}]
+puts "synth.tcl: [llength $bypasses] reset bypass cells kept"
+if {[llength $bypasses]} { set_dont_touch $bypasses }
+
 synthesize -stages [dict get $job stages]
 
 # Netlist and reports
