@@ -7,10 +7,11 @@ CONFIG := signoff/corvo_bfw.toml
 include tools/sim.mk
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-MODEL_FILES := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v
+MODEL_FILES := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v tb/models/AOI22x1_ASAP7_75t_L.v
 TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split()[0].split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 
 .PHONY: all cases schedule sim bench xcheck gate-reset resets signoff signoff-record clean

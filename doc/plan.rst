@@ -324,9 +324,15 @@ about whether reset had begun. The synchronized reset is therefore asserted
 on the second or third edge after the pin falls and released on the fourth
 or fifth edge after it rises, and a reset pulse must span at least three
 edges of each domain that it resets. ``test_mode`` bypasses the
-synchronizers. ``make resets`` traces every sampled input of the RTL back to
-the reset pins and to asynchronously cleared flops, and fails if any reaches
-one other than through such a plain flop.
+synchronizers through one instantiated ASAP7 cell, ``AOI22x1_ASAP7_75t_L``,
+whose first AND input takes ``test_mode`` and the reset pin and whose second
+takes the inverse of ``test_mode`` and the last flop. Synthesis keeps the cell
+as it is. With ``test_mode`` held low in the functional mode, the timer and
+the crossing check see no arc from the reset pin through the cell, so the
+reset pins reach only the first two flops of their own synchronizer.
+``make resets`` traces every sampled input of the RTL back to the reset pins
+and to asynchronously cleared flops, and fails if any reaches one other than
+through such a plain flop.
 
 Configuration moves from ring to core, and status from core to ring, by a
 request and acknowledge toggle handshake. Each domain's synchronized reset is

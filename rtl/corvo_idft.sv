@@ -164,8 +164,8 @@ module corvo_idft (
   logic               partial_pass;
   logic [2:0]         partial_pair;
   logic [63:0]        partial_word;
-  logic signed [22:0] upper_product [4];
-  logic signed [21:0] lower_product [4];
+  logic [3:0][22:0]   upper_product;
+  logic [3:0][21:0]   lower_product;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -192,14 +192,14 @@ module corvo_idft (
   logic               operand_pass;
   logic [2:0]         operand_pair;
   logic [63:0]        operand_word;
-  logic signed [16:0] root3_high [4];
-  logic               root3_up [4];
-  logic               operand_first [SLOTS][2];
-  logic [1:0]         cosine_magnitude [SLOTS][2];
-  logic               cosine_negative [SLOTS][2];
-  logic [1:0]         sine_magnitude [SLOTS][2];
-  logic               sine_negative [SLOTS][2];
-  logic               swap_sine [2];
+  logic [3:0][16:0]   root3_high;
+  logic [3:0]         root3_up;
+  logic [SLOTS-1:0][1:0]      operand_first;
+  logic [SLOTS-1:0][1:0][1:0] cosine_magnitude;
+  logic [SLOTS-1:0][1:0]      cosine_negative;
+  logic [SLOTS-1:0][1:0][1:0] sine_magnitude;
+  logic [SLOTS-1:0][1:0]      sine_negative;
+  logic [1:0]                 swap_sine;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -233,10 +233,10 @@ module corvo_idft (
   // and 12 - u, which are P + Q, R - S and P - Q, R + S. The first pass takes u = 1 and 2, the
   // second u = 3, 4 and 5. The first slot of the first pass holds bins 6 and 0 instead. Its Q and
   // S take x and y, and Q is negated, so the same sums apply.
-  logic signed [20:0] sum_p [SLOTS][2];
-  logic signed [20:0] sum_q [SLOTS][2];
-  logic signed [20:0] sum_r [SLOTS][2];
-  logic signed [20:0] sum_s [SLOTS][2];
+  logic [SLOTS-1:0][1:0][20:0] sum_p;
+  logic [SLOTS-1:0][1:0][20:0] sum_q;
+  logic [SLOTS-1:0][1:0][20:0] sum_r;
+  logic [SLOTS-1:0][1:0][20:0] sum_s;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
@@ -292,10 +292,10 @@ module corvo_idft (
   logic               pass_complete;
   logic               complete_pass;
   logic [2:0]         complete_pair;
-  logic signed [20:0] hold_p [SLOTS][2];
-  logic signed [20:0] hold_q [SLOTS][2];
-  logic signed [20:0] hold_r [SLOTS][2];
-  logic signed [20:0] hold_s [SLOTS][2];
+  logic [SLOTS-1:0][1:0][20:0] hold_p;
+  logic [SLOTS-1:0][1:0][20:0] hold_q;
+  logic [SLOTS-1:0][1:0][20:0] hold_r;
+  logic [SLOTS-1:0][1:0][20:0] hold_s;
   logic               hold_pass;
   logic [2:0]         hold_pair;
   logic               sum_load;
@@ -349,7 +349,7 @@ module corvo_idft (
 
   // Form the bin sums of the first slot, u on an even count and 12 - u on an odd one
   logic               difference;
-  logic signed [21:0] bin_sum [4];
+  logic [3:0][21:0]   bin_sum;
   logic [7:0]         sum_address;
 
   assign difference = hold_count[0];
@@ -371,8 +371,8 @@ module corvo_idft (
     if (sum_load) begin
       sum_address <= {estimate_half, drain_bin(hold_pass, hold_count), hold_pair};
       for (int antenna = 0; antenna < 2; antenna++) begin
-        bin_sum[2*antenna] <= difference ? 22'(hold_p[0][antenna]) - 22'(hold_q[0][antenna]) : 22'(hold_p[0][antenna]) + 22'(hold_q[0][antenna]);
-        bin_sum[2*antenna+1] <= difference ? 22'(hold_r[0][antenna]) + 22'(hold_s[0][antenna]) : 22'(hold_r[0][antenna]) - 22'(hold_s[0][antenna]);
+        bin_sum[2*antenna] <= difference ? widen(hold_p[0][antenna]) - widen(hold_q[0][antenna]) : widen(hold_p[0][antenna]) + widen(hold_q[0][antenna]);
+        bin_sum[2*antenna+1] <= difference ? widen(hold_r[0][antenna]) + widen(hold_s[0][antenna]) : widen(hold_r[0][antenna]) - widen(hold_s[0][antenna]);
       end
     end
   end
@@ -478,6 +478,11 @@ module corvo_idft (
     end else begin
       drain_bin = count[0] ? 4'd12 - (4'(slot) + {3'd0, pass} * 4'd3) : 4'(slot) + {3'd0, pass} * 4'd3;
     end
+  endfunction
+
+  // Sign-extend a held sum by one bit
+  function automatic logic [21:0] widen(input logic [20:0] sum);
+    widen = {sum[20], sum};
   endfunction
 
   function automatic logic [15:0] round_estimate(input logic [21:0] sum);

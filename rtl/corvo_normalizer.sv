@@ -388,7 +388,7 @@ module corvo_normalizer (
   logic [1:0][1:0][15:0] remove_y_q;
   logic [1:0][1:0]       remove_odd_q;
   logic [17:0]           residual_magnitude;
-  logic [17:0]           residual_magnitude_q;
+  logic [2:0]            residual_high_q;
   logic [1:0]            residual_shift_q;
 
   always_ff @(posedge gated_clk) begin
@@ -632,15 +632,15 @@ module corvo_normalizer (
       project_q <= project_next;
     end
 
+    // Keep only the magnitude bits from 2^15 up, since the shift is their length
     if (start) begin
-      residual_magnitude_q <= '0;
+      residual_high_q <= '0;
     end else if (|control_q.residual_group) begin
-      residual_magnitude_q <= residual_magnitude_q | residual_magnitude;
+      residual_high_q <= residual_high_q | residual_magnitude[17:15];
     end
 
     if (control_q.residual_length) begin
-      residual_shift_q <= bit_length({19'd0, residual_magnitude_q}) > 6'd15
-                          ? 2'(bit_length({19'd0, residual_magnitude_q}) - 6'd15) : 2'd0;
+      residual_shift_q <= 2'(bit_length({34'd0, residual_high_q}));
     end
 
     if (control_q.norm_sum) begin

@@ -34,7 +34,15 @@ module corvo_reset_sync (
   end
 
   // Let scan drive the reset directly
-  assign reset = test_mode ? ~reset_n_in : ~stage4_q;
+  // The selection is one library cell with test_mode on the pin beside reset_n_in, so that
+  // test_mode held low leaves the timer no arc from the reset pin through the bypass.
+  AOI22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_n_in),
+    .B1 (~test_mode),
+    .B2 (stage4_q),
+    .Y  (reset)
+  );
 
   // Give the synchronized state without the bypass
   assign released = stage4_q;

@@ -51,15 +51,15 @@ reason = "request and acknowledge toggles of the configuration and status handsh
 scheme = "reset"
 modes = ["func"]
 from = ["ring_rst_n"]
-to = ["u_link.u_ring_reset_sync.stage1_q", "u_link.u_ring_reset_sync.stage2_q", "u_ring.u_ring_reset_return.stage1_q", "u_ring.u_ring_reset_return.stage2_q", "u_ring_reset.stage1_q", "u_ring_reset.stage2_q"]
-reason = "ring reset pin, asserted asynchronously and released through reset synchronizers in both domains"
+to = ["u_ring_reset.stage1_q", "u_ring_reset.stage2_q"]
+reason = "ring reset pin, asserted asynchronously and released through the ring domain's reset synchronizer; test_mode, held low in this mode, blocks its scan bypass cell, so the core domain sees only the synchronized ring reset"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q", "u_link.u_core_reset_return.stage1_q", "u_link.u_core_reset_return.stage2_q", "u_ring.u_core_reset_sync.stage1_q", "u_ring.u_core_reset_sync.stage2_q"]
-reason = "core reset pin, asserted asynchronously and released through reset synchronizers in both domains"
+to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q"]
+reason = "core reset pin, asserted asynchronously and released through the core domain's reset synchronizer; test_mode, held low in this mode, blocks its scan bypass cell, so the ring domain sees only the synchronized core reset"
 
 [[crossing]]
 scheme = "reset"
@@ -78,12 +78,6 @@ scheme = "qualified"
 from = ["u_ring.config_held"]
 to = ["u_link.cfg_comb", "u_link.cfg_prb_code", "u_link.cfg_root", "u_link.cfg_sym_code", "u_link.cfg_users"]
 reason = "committed configuration held stable while its request toggle crosses; copied on the synchronized toggle"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["ring_rst_n", "rst_n"]
-reason = "the reset pins reach the synchronous-reset registers only through each synchronizer's scan bypass multiplexer, which test_mode, held low in this mode, closes; the timer does not block a pin's arc through the mapped cell. In this mode every register sees reset through the synchronizer's two plain flops, which make assertion and release synchronous (make resets traces this with test_mode low)"
 
 # Own checks, each shown failing on a planted fault
 [[fault]]
@@ -125,8 +119,3 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
-
-# Registers that the RTL check cannot pair by name
-[[retimed]]
-registers = ["u_front.u_idft.*", "u_normalizer.residual_magnitude_q*"]
-reason = "synthesis names the bits of these unpacked-array registers apart from the RTL reader, so they have no partner; the equivalence tool proves the synthesized netlist equal to the RTL (make equiv), and sign-off's equiv check proves the final netlist equal to the synthesized one"

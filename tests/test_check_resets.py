@@ -3,12 +3,14 @@
 
 import json
 import os
+import shutil
 import subprocess
 import sys
 import tempfile
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CHECK = os.path.join(HERE, "..", "scripts", "check_resets.py")
+BYPASS_MODEL = os.path.join(HERE, "..", "tb", "models", "AOI22x1_ASAP7_75t_L.v")
 
 SYNCHRONIZER = """
   logic stage1_q, stage2_q, stage3_q, stage4_q;
@@ -74,17 +76,38 @@ module top (input logic clk, input logic rst_n, input logic test_mode, input log
 endmodule
 """
 
+# Bypass selected by the library cell, with test_mode on the pin beside the reset pin
+BYPASS_CELL = """
+module top (input logic clk, input logic rst_n, input logic test_mode, input logic d, output logic q);
+%s
+  always_ff @(posedge clk) begin
+    stage3_q <= stage2_q;
+    stage4_q <= stage3_q;
+  end
+  logic reset;
+  AOI22x1_ASAP7_75t_L u_bypass (.A1(%s), .A2(rst_n), .B1(%s), .B2(stage4_q), .Y(reset));
+  always_ff @(posedge clk) begin
+    if (reset) q <= 1'b0;
+    else q <= d;
+  end
+endmodule
+"""
+
 CASES = [
     ("two plain flops after the synchronizer", GOOD, 0),
     ("synchronous reset from the cleared stage", DIRECT, 1),
     ("logic ahead of the sampling flop", GATED_SAMPLER, 1),
     ("reset pin into a synchronous reset", PIN, 1),
+    ("bypass cell closed by test_mode", BYPASS_CELL % (SYNCHRONIZER, "test_mode", "~test_mode"), 0),
+    ("bypass cell with test_mode inverted", BYPASS_CELL % (SYNCHRONIZER, "~test_mode", "test_mode"), 1),
 ]
 
 
 def run(source, folder):
     with open(os.path.join(folder, "top.sv"), "w") as handle:
         handle.write(source)
+    os.makedirs(os.path.join(folder, "tb", "models"))
+    shutil.copy(BYPASS_MODEL, os.path.join(folder, "tb", "models"))
     with open(os.path.join(folder, "design.json"), "w") as handle:
         json.dump({"top": "top", "files": ["top.sv"], "reset": {"port": "rst_n", "active": "low", "sync": False}}, handle)
     result = subprocess.run([sys.executable, CHECK, "--root", folder], capture_output=True, text=True)
