@@ -609,6 +609,7 @@ module corvo_bfw_tb;
   bit ring_was_ready = 1'b0;
   bit ring_reset_seen = 1'b1;
   int ring_release_edges = 0;
+  int ring_reset_edges = 0;
   bit ring_words_in_reset = 1'b0;
   bit sent_valid = 1'b0;
   logic [15:0] sent_data = '0;
@@ -689,11 +690,14 @@ module corvo_bfw_tb;
     if (ring_armed && ring_out_ready !== 1'b1 && ring_release_edges > 5)
       fail($sformatf("ring_out_ready still low %0d ring_clk edges after ring_rst_n rose", ring_release_edges));
     ring_release_edges = ring_rst_n === 1'b1 ? ring_release_edges + 1 : 0;
+    ring_reset_edges = ring_rst_n === 1'b0 ? ring_reset_edges + 1 : 0;
 
     if (ring_out_ready !== 1'b1) begin
       if (ring_armed && !ring_was_ready && ring_out_valid !== 1'b0)
         fail("ring_out_valid is not low during ring reset");
-      ring_armed = 1'b1;
+      // Arm once the synchronizer's plain flops have taken the reset, since they power up at random
+      if (ring_reset_edges >= 2)
+        ring_armed = 1'b1;
       for (int a = 1; a <= 5; a++)
         shadow[a] = '0;
       model_header_next = 1'b1;
