@@ -70,7 +70,8 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) layout
-	$(MAKE) xcheck gate-reset resets scan-sim scan-sim-break
+	$(MAKE) views
+	$(MAKE) xcheck gate-reset resets scan-sim scan-sim-break check-views
 	$(PYTHON) scripts/bank_schedule.py --check
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 

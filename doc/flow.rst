@@ -344,6 +344,129 @@ to the floorplan checks and to these:
 ``tests/test_check_floorplan.py`` adds a stitched layout, a copy with one
 chain cut and one with too many SLVT cells to its cases.
 
+Hand-off views
+--------------
+
+``make views`` writes the views that a top level needs into
+``build/views``. Every view is taken from the final stage's database
+(``6_final.odb``) and its extraction. Like every flow target, it makes a
+layout stage again only where that stage's inputs changed.
+
+=========================== ==================================================
+File (``build/views``)      Contents
+=========================== ==================================================
+``corvo_bfw.gds``           the final stage's merged GDS, copied
+``corvo_bfw.lef``           the abstract: die outline, signal pins with their
+                            layer and shape on the die edge, M1 to M8
+                            obstructed over the whole die, and ``VDD`` and
+                            ``VSS`` as their M9 straps
+``corvo_bfw_ss.lib``,       timing models of the func mode at SS, TT and FF
+``corvo_bfw_tt.lib``,
+``corvo_bfw_ff.lib``
+``corvo_bfw.v``             the functional netlist, without fill, tap and
+                            decap cells
+``corvo_bfw_physical.v``    the netlist with every cell and the supply
+                            connections
+``corvo_bfw.spef``          the final stage's extracted parasitics
+``corvo_bfw_func.sdc``,     the constraints of each mode as the timer read
+``corvo_bfw_shift.sdc``     them at SS, with the budgets' reference pins
+                            resolved
+=========================== ==================================================
+
+The abstract and the three models are also committed in ``views/``, and
+sign-off's ``rebuilt`` check holds them equal to a fresh ``make views``.
+After a new layout, run ``make views``, copy those four files into
+``views/`` and commit them with the layout's changes.
+
+Asked to block whole layers, the abstract writer obstructs every layer
+that the layout uses over the whole die, M9 and the implant layers
+included, which would bury the supply pins. ``flow/views_lef.tcl`` keeps the obstructions of M1 to M8 only, marks
+``clk`` and ``ring_clk`` as clock pins, and stops if a signal pin lies off
+the die edge or a supply pin shape off M9.
+
+Timing models
+~~~~~~~~~~~~~
+
+``flow/views_model.tcl`` writes each model in a session of its own, with
+only that corner's cell libraries loaded, since a session with several
+corners would give the fast model the slow clock-to-output times. The
+SRAMs have their typical view at every corner.
+
+======== ==================== ========================== ==============
+Model    Library name         Cell libraries             Constraints
+======== ==================== ========================== ==============
+SS       ``corvo_bfw_ss``     SS, 0.63 V, 100 C          func
+TT       ``corvo_bfw_tt``     TT, 0.70 V, 25 C           func
+FF       ``corvo_bfw_ff``     FF, 0.77 V, 0 C            func
+======== ==================== ========================== ==============
+
+The models are written from a copy of the func SDC without its
+``set_driving_cell`` line (``build/views/work/corvo_bfw_func_model.sdc``),
+because the model writer would count the clock pin's driving cell into
+every arc. The copy keeps the uncertainty and the derates. The writer puts
+the derates into the setup and hold arcs but leaves them out of the
+clock-to-output and combinational arcs, so that the late clock-to-output
+times came out 5% short and the early ones 5% long (32 and 25 ps at SS).
+The script therefore scales the delay tables of those arcs by the SDC's
+late factor (1.05), and those of the early groups, which carry an
+``sdf_cond``, by its early factor (0.95). It stops if cells and nets have
+different factors.
+
+Note that the models do not carry the func SDC's 1 ns bound on the reset
+pins, which ignores the clock latency. They give ``rst_n`` and
+``ring_rst_n`` setup arcs to both clocks instead, counted from the clock at
+the pin, and no hold arcs. ``scan_en`` and ``test_mode`` have no arcs,
+since the func mode holds them at 0.
+
+Model check
+~~~~~~~~~~~
+
+``make check-views`` holds each model to the flat layout. It places the
+block, from its abstract and model, alone in a wrapper netlist, and times
+the wrapper and the routed design with its SPEF in the same timer at the
+same corner. Both get the same constraints: the two clocks at their pins,
+propagated and without uncertainty, zero input and output delays on
+their ports, 5 fF on every output, ``scan_en`` and ``test_mode`` at 0,
+the resets as inputs of both clocks and the paths between the clocks cut.
+The flat design also gets the func SDC's derates, which the model holds.
+
+For every port the check compares the setup and hold time of an input,
+the late and early clock-to-output time of an output, and for each reset
+the setup time in each clock's domain. It prints one line for each port
+group (resets, test, sounding, weight, ring and scan ports) at each
+corner, and fails on a difference of more than 2 ps, on an arc that one
+side has and the other lacks, and on a missing report. The check reads
+the views as they stand, so run ``make views`` before it. To check models
+in another folder, give ``VIEWS_CHECK_LIBS=DIR``.
+
+The tolerance of 2 ps covers the model's table interpolation. The output
+tables are read at the 5 fF load, between their load points of 2.88 and
+5.76 fF, and the inputs at zero slew, which is a table point. On the
+four-lane layout of run r11 (RTL f5dc5e8), rebuilt at commit 61ec870 with
+the same final timing (+29.7 ps setup at SS, +7.9 ps hold at FF), the
+models agreed with the flat design as follows:
+
+====== ===================== =========================================
+Corner Largest difference    Port and time
+====== ===================== =========================================
+SS     0.77 ps               ``weight_tdata[4]``, clock-to-output
+TT     0.68 ps               ``sounding_tready``, clock-to-output
+FF     0.30 ps               ``weight_tdata[4]``, clock-to-output
+====== ===================== =========================================
+
+Before the derate scaling, the check failed the sounding, weight, ring
+and scan groups at every corner on their clock-to-output times, by up to
+32 ps at SS. ``scripts/break_model.py`` drops the
+setup arc of ``weight_tready`` from the SS model, and the check then fails
+with ``weight_tready setup arc missing in the model``. Sign-off's
+``faults`` check plants that in a copy of the build.
+
+The platform's extraction rules hold one corner, so one SPEF serves all
+three models, and ``make views`` stops if the rules ever hold more. The
+views keep the final stage's own file, which the flow's timing reports
+and the models read. A fresh extraction of ``6_final.odb`` in a session
+of its own reduced a few nets differently (1,165 of its lines differ).
+
 Constraints
 -----------
 

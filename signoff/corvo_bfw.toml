@@ -90,6 +90,22 @@ patch = "tests/faults/idft_gate_reset.patch"
 command = "make gate-reset"
 says = "GATE RESET FAIL"
 
+[[fault]]
+name = "dropped_model_arc"
+build = "python3 scripts/break_model.py build/views/corvo_bfw_ss.lib"
+command = "make check-views"
+says = "weight_tready setup arc missing in the model"
+needs = ["build/flow/results/asap7/corvo_bfw/base/6_final.odb", "build/flow/results/asap7/corvo_bfw/base/6_final.spef"]
+
+# Hand-off views, held equal to a rebuild
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
 # Scan added in the layout
 [[inserted]]
 hold = { scan_en = 0 }
