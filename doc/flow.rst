@@ -122,6 +122,54 @@ north       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, M5
 ``flow/pins.tcl`` sets these regions, and the pin placer picks the places
 within them after the first global placement.
 
+Placement by unit
+-----------------
+
+``make placement-image`` draws the placed layout with every cell coloured
+by its unit (``flow/placement_image.py``, with KLayout's Python module, from
+``3_place.def`` to ``3_place_units.png`` in the reports folder). Registers
+keep their hierarchy in their names, and they are coloured by it. The
+synthesized gates carry no hierarchy, so each one takes the unit of the
+nearest register through its nets. Scan, clock and supply pins and nets of
+more than 40 pins are left out of that search, since they cross the units.
+SRAMs are dark grey, the rows' keep-outs and the channels between bank
+columns light orange, and the soft blockages hatched. The script also
+takes any other placed DEF with the LEF files (``--def``, ``--lef`` and
+``--image``).
+
+.. image:: placement.png
+
+The picture shows the placed layout of commit 61ec870 with the spare
+cells, from the build that "Spare cells" reports on. The sounding data
+enter on the west through the front end and the two buffers, the lanes
+and their bank ports lie between the bank columns, and the vector store,
+the normalizer and the weight transmitter lead to the weight pins on the
+east.
+
+============================ ================================================ ======
+Unit                         Names                                            Cells
+============================ ================================================ ======
+receiver to IDFT             ``u_front.u_sounding_rx``, ``u_zc_gen``,         19,792
+                             ``u_descrambler``, ``u_idft``
+sample, estimate buffers     ``u_front.u_sample_buffer``,                     964
+                             ``u_front.u_estimate_buffer``
+vector loader                ``u_front.u_vector_loader``                      1,165
+MAC lanes                    ``u_array.g_lane``                               19,619
+shuffle networks             ``u_array.u_shuffle_forward``,                   1,097
+                             ``u_array.u_shuffle_reverse``
+sequencers                   ``u_array.u_accumulate_sequencer``,              2,845
+                             ``u_eigen_sequencer``, ``u_exponent_tracker``,
+                             ``u_array.tag_stage``
+bank ports, operands         the rest of ``u_array``                          13,867
+vector store                 ``u_store``                                      14,416
+normalizer                   ``u_normalizer``                                 15,144
+weight transmitter           ``u_weight_tx``                                  4,629
+ring node and link           ``u_ring``, ``u_link``                           790
+spare cells                  ``spare_*``                                      200
+other cells                  reset synchronizers, and cells that reach no     53
+                             register through the nets searched
+============================ ================================================ ======
+
 Power grid
 ----------
 
@@ -213,6 +261,94 @@ which two neighbouring flops of chain 3 swap their scan inputs, which cuts
 one flop out of the chain. It passes only if chain 3, and no other chain,
 fails. Give ``SCAN_NETLIST=FILE`` to test another netlist of the same
 layout, such as one written from the clock tree stage.
+
+Spare cells
+-----------
+
+Clusters of spare gates are spread over the rows, so that a later fix can
+be made in the metal layers alone. ``flow/spares.tcl`` adds them at the
+end of the hook after global placement (``flow/place_ports.tcl``), and the
+repair and detailed placement of the place stage legalize them with the
+other cells. Each cluster holds ten cells, side by side in one row:
+
+========= ========================== ======
+Kind      Cell                       Number
+========= ========================== ======
+``inv``   ``INVx2_ASAP7_75t_R``      2
+``nand2`` ``NAND2x1_ASAP7_75t_R``    2
+``nor2``  ``NOR2x1_ASAP7_75t_R``     2
+``ao22``  ``AO22x1_ASAP7_75t_R``     1
+``dff``   ``DFFHQNx1_ASAP7_75t_R``   2
+``tielo`` ``TIELOx1_ASAP7_75t_R``    1
+========= ========================== ======
+
+ASAP7 has no 2:1 multiplexer, so the AO22 with one of the inverters on its
+select serves as one. The cells are RVT, the threshold with the least
+leakage. Every input of a cluster, the flops' D and clock pins included,
+is tied to the cluster's TIELO, and every output is left unconnected. The
+flops are therefore on no clock net and outside the clock tree. They are
+added after the scan swap and the stitch, so they stay plain flops in no
+chain. The gates, the tie cell and the tie net are marked dont_touch, so
+that the repairs leave them alone. The flops are not, because a dont_touch
+flop stops the tree builder.
+
+The clusters stand on a grid over the core. The script starts from the
+pitch at which the centres of a square grid lie within 40 um of every
+point (56.6 um) and moves each grid point to the nearest place in a row
+outside the soft blockages. It then samples the rows every 2 um, and while
+any point lies more than 40 um from every cluster, it adds a column or a
+line of clusters in the coarser direction. On the core of 268.70 x 194.40
+um this gives:
+
+========================= ============================================
+Item                      Value
+========================= ============================================
+clusters                  20, in 5 columns and 4 lines
+cells                     200 (180 spares and 20 tie cells)
+columns, x                26.7, 86.5, 134.2, 182.0 and 241.7 um
+lines, y                  26.2, 74.8, 123.4 and 172.0 um
+farthest row point        38.3 um from the nearest cluster
+========================= ============================================
+
+The positions are the clusters' lower left corners before legalization,
+which moves the cells by up to about 2 um. The second and fourth columns
+would fall on the bank columns, so they move to the rows beside them, at
+the edges of the lanes. The spares are counted apart from the synthesized
+cells. The script prints their number, and writes each cluster and its
+place to ``spares.txt`` in the reports folder. The synthesized cell count
+comes from the synthesized netlist, which has no spares, while the placed
+cells that sign-off's placement check counts include them.
+
+Every spare is named ``spare_LINE_COLUMN_KIND_N``, such as
+``spare_2_3_nand2_1``. The tie cell of a cluster is
+``spare_LINE_COLUMN_tielo`` and its net ``spare_LINE_COLUMN_tie``. For a
+metal-only change you work on the final database:
+
+1. Find the cluster nearest the change with ``get_cells spare_*`` and the
+   cells' locations.
+2. Start incremental routing with ``global_route -start_incremental``.
+3. Clear dont_touch on the spares you take and on their tie net
+   (``setDoNotTouch 0``), since the database refuses to connect or
+   disconnect a pin of a dont_touch cell or net.
+4. Move the spares' inputs from the tie net to the signal nets, and
+   connect their outputs, taking the old driver off any net that a spare
+   now drives (``disconnect`` and ``connect`` on the pins).
+5. Destroy the wire of every net whose pins changed
+   (``odb::dbWire_destroy [$net getWire]``).
+6. Finish with ``global_route -end_incremental`` and ``detailed_route``.
+
+The cells stay where they are, so run no detailed placement. Save the
+result as the fill-stage database of a new variant, and run the final
+stage there for its extraction, timing and GDS.
+
+Sign-off needs no entry for the spares. On a build of commit 61ec870 with
+the spares, from placement to the final stage, the placement, structure,
+electrical, constrained, grid, routing, power, equiv, slack, clocks and
+crossings checks passed (setup +34.6 ps at SS, hold +7.5 ps at FF, and
+0.22 uW of leakage in the spares). Its gate-level runs failed from the
+third random start, because the testbench armed its ring reset checks
+before the ring reset synchronizer's plain flops had taken the reset. The
+testbench now arms them two ring clock edges into the reset.
 
 Clocks
 ------

@@ -42,7 +42,7 @@ define flow_def
 endef
 
 .PHONY: synth floorplan place cts route final gds layout scan-sim scan-sim-break flow-ci equiv equiv-place \
-  layout-image layout-image-routed flow-snapshot flow-clean FORCE
+  layout-image layout-image-routed placement-image flow-snapshot flow-clean FORCE
 
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
@@ -77,7 +77,7 @@ $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
 # Global placement
 $(FLOW_STAMPS)/place.sha: $(FLOW_RESULTS)/2_floorplan.odb FORCE
 	$(call flow_stamp,placement,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk \
-	  flow/scan_stitch.tcl flow/place_ports.tcl)
+	  flow/scan_stitch.tcl flow/place_ports.tcl flow/spares.tcl)
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/place.sha
 	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -231,6 +231,13 @@ equiv-place: $(FLOW_RESULTS)/3_place.odb
 layout-image: $(FLOW_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/3_place.def FLOW_IMAGE=$(FLOW_REPORTS)/3_place.png \
 	  openroad -exit -no_splash flow/image.tcl > $(FLOW_LOGS)/3_place_image.log 2>&1
+
+# Picture of the placed cells by unit
+FLOW_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
+
+placement-image: $(FLOW_RESULTS)/3_place.def flow/placement_image.py
+	python3 flow/placement_image.py --def $< $(addprefix --lef ,$(FLOW_LEFS)) --image $(FLOW_REPORTS)/3_place_units.png
 
 # Picture of the routed layout
 layout-image-routed: $(FLOW_RESULTS)/6_final.def

@@ -38,3 +38,6 @@ foreach bterm [$block getBTerms] {
   incr kept
 }
 puts "place_ports.tcl: $added inputs buffered, $kept port nets kept to their buffers"
+
+# Add the spare cells while the placement is still global
+source [file join [file dirname [info script]] spares.tcl]
