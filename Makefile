@@ -81,3 +81,24 @@ signoff-record:
 
 clean:
 	rm -rf build/sim build/signoff
+
+# Unit testbenches, each built and run in its own folder under build/unit
+UNIT_BENCHES := front_end mac_array normalizer ring_link
+
+.PHONY: unit $(addprefix unit-,$(UNIT_BENCHES))
+
+$(addprefix unit-,$(UNIT_BENCHES)): unit-%:
+	@mkdir -p build/unit/$*
+	@echo "unit: building $*_tb"
+	@$(SIM_TWO_STATE) --top-module $*_tb -Mdir build/unit/$*/obj $(RTL_FILES) $(MODEL_FILES) tests/unit/$*_tb.sv \
+	  > build/unit/$*/build.log 2>&1 || { tail -20 build/unit/$*/build.log; echo "FAIL $*: build"; exit 1; }
+	@$(PYTHON) tests/unit/run_unit.py $* build/unit/$*/obj/V$*_tb build/unit/$*
+
+# Every bench, with one result line each
+unit:
+	@mkdir -p build/unit
+	@failed=0; for bench in $(UNIT_BENCHES); do \
+	  $(MAKE) --no-print-directory unit-$$bench 2>&1 | tee build/unit/$$bench.log; \
+	  grep -q "^PASS $$bench:" build/unit/$$bench.log || failed=1; \
+	  grep -q "^PASS $$bench:\|^FAIL $$bench:" build/unit/$$bench.log || echo "FAIL $$bench: no result"; \
+	done; exit $$failed

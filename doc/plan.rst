@@ -459,6 +459,44 @@ reach inner products of 0.99.
 The RTL also asserts one access per bank and cycle, the fixed read latency,
 and that the lanes never wait for the normalizer in the eigen phase.
 
+Unit testbenches
+~~~~~~~~~~~~~~~~
+
+Four testbenches in ``tests/unit`` check one part of the design each, bit
+for bit against data that their scripts take from the fixed-point model.
+``make unit`` builds every one in the two-state simulator in its own folder
+under ``build/unit``, runs it on the stimulus below and prints one PASS or
+FAIL line for each. It fails if any run fails, cannot be built or gives no
+result.
+
+=========== ===================== ==========================================
+Testbench   Design under test     Runs
+=========== ===================== ==========================================
+front_end   sounding receiver to  every case in ``tests/cases``, the
+            vector loader         workload at full input rate with no group
+                                  transformed in more than 300 cycles, a set
+                                  waiting 40 beats, a reset after 500 beats,
+                                  a restarted slot, empty and full user masks
+mac_array   banks, shuffles,      two slots of special vectors, twelve users
+            lanes and sequencers  at 64 PRBs, one idle cycle between
+                                  updates
+normalizer  vector store,         crafted and random matrix pairs from two
+            normalizer and        seeds, with partial sums in the cycles of
+            weight transmitter    the pass schedule and a turnaround of at
+                                  most 50 cycles
+ring_link   ring node and the     register map, forwarding, queued commits,
+            core end of the       status, resets of either side during a
+            handshakes            transfer or with the other clock stopped,
+                                  and 200 random resets
+=========== ===================== ==========================================
+
+The ring link testbench found that a core reset shorter than about three
+``ring_clk`` cycles let the core end of the handshakes leave reset before the
+ring end had taken that reset, and that a reset while the other clock was
+stopped was never taken by that clock's end. Each end now stays in reset
+after its own reset until the other side's view of that reset has come
+back through the return synchronizer, and the testbench passes.
+
 Floorplan, clocks and budgets
 -----------------------------
 

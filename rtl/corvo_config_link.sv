@@ -54,11 +54,24 @@ module corvo_config_link (
     .released   ()
   );
 
+  // Wait for the ring end to take each core reset
+  // A core reset can end before the ring end's synchronizer has seen it, or while ring_clk is
+  // stopped, so the core end stays in reset until the ring's view of it has come back.
+  logic return_awaited;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      return_awaited <= 1'b1;
+    end else if (core_reset_returned) begin
+      return_awaited <= 1'b0;
+    end
+  end
+
   // Hold the handshake ends while either side is in reset
   logic link_reset;
   logic link_ready;
 
-  assign link_reset = reset | ring_in_reset | core_reset_returned;
+  assign link_reset = reset | ring_in_reset | core_reset_returned | return_awaited;
 
   // Register the gate so that an asynchronous reset assertion cannot split a
   // load of status_held.

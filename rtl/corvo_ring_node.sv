@@ -59,11 +59,24 @@ module corvo_ring_node (
     .released   ()
   );
 
+  // Wait for the core end to take each ring reset
+  // A ring reset can end before the core end's synchronizer has seen it, or while clk is
+  // stopped, so the ring end stays in reset until the core's view of it has come back.
+  logic return_awaited;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      return_awaited <= 1'b1;
+    end else if (ring_reset_returned) begin
+      return_awaited <= 1'b0;
+    end
+  end
+
   // Hold the handshake ends while either side is in reset
   logic link_reset;
   logic link_ready;
 
-  assign link_reset = ring_reset | core_in_reset | ring_reset_returned;
+  assign link_reset = ring_reset | core_in_reset | ring_reset_returned | return_awaited;
 
   // Register the gate so that an asynchronous reset assertion cannot split a
   // load of config_held.

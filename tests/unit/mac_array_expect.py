@@ -56,18 +56,19 @@ def power_method(entries, magnitude):
     inputs = []
     products = []
     v = start
-    for _ in range(model.PASSES):
+    for index in range(model.PASSES):
         inputs.append(v)
         y = model.matvec(full, v)
         products.append(y)
-        v = model.normalize(model.block_shift(y))
+        v = model.normalize(model.block_shift(y), index == model.PASSES - 1)
     first = v
     v = start
-    for _ in range(model.PASSES):
+    for index in range(model.PASSES):
         inputs.append(v)
         y = model.matvec(full, v)
         products.append(y)
-        v = model.normalize(model.block_shift(model.orthogonalize(model.block_shift(y), first)))
+        v = model.normalize(model.block_shift(model.orthogonalize(model.block_shift(y), first)),
+                            index == model.PASSES - 1)
     assert (first, v, column, exponent) == model.eigenvectors(entries, magnitude)
     return exponent, column, start, inputs, products
 

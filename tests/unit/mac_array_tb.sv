@@ -514,8 +514,8 @@ module mac_array_tb;
         $display("eigen phase %0d: %0d users, %0d cycles, %0d over %0d passes of %0d cycles",
                  phase, $countones(masks[phase]), eigen_done_cycle[phase] - eigen_start_cycle[phase],
                  eigen_done_cycle[phase] - eigen_start_cycle[phase]
-                   - 20 * $countones(masks[phase]) * 64,
-                 20 * $countones(masks[phase]), 64);
+                   - 20 * $countones(masks[phase]) * EIGEN_CYCLES,
+                 20 * $countones(masks[phase]), EIGEN_CYCLES);
       end
     end
     $display("mac_array_tb: %0d passed, %0d failed", passed, failed);

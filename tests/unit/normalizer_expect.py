@@ -90,16 +90,16 @@ def matrix_passes(full):
     start = start_column(full)
     passes = []
     v = start
-    for _ in range(model.PASSES):
+    for index in range(model.PASSES):
         y = model.matvec(full, v)
-        v = model.normalize(model.block_shift(y))
+        v = model.normalize(model.block_shift(y), index == model.PASSES - 1)
         passes.append((y, v))
     first = v
     v = start
-    for _ in range(model.PASSES):
+    for index in range(model.PASSES):
         y = model.matvec(full, v)
         y16 = model.block_shift(y)
-        v = model.normalize(model.block_shift(model.orthogonalize(y16, first)))
+        v = model.normalize(model.block_shift(model.orthogonalize(y16, first)), index == model.PASSES - 1)
         passes.append((y, v))
     return start, passes, first, v
 
@@ -249,10 +249,11 @@ def synthetic_passes(ys):
     first = None
     for index, y in enumerate(ys):
         y16 = model.block_shift(y)
+        last = index % model.PASSES == model.PASSES - 1
         if index < model.PASSES:
-            v = model.normalize(y16)
+            v = model.normalize(y16, last)
         else:
-            v = model.normalize(model.block_shift(model.orthogonalize(y16, first)))
+            v = model.normalize(model.block_shift(model.orthogonalize(y16, first)), last)
         passes.append((y, v))
         if index == model.PASSES - 1:
             first = v

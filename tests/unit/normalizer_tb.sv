@@ -4,13 +4,14 @@
 
 module normalizer_tb
   import corvo_pkg::*;
+  import corvo_schedule_pkg::*;
 #(
   parameter bit PARTIAL_SUMS = (16 % LANES) != 0
 );
 
   localparam int PASSES = 10;
   localparam int BUDGET = 50;
-  localparam int PASS_LENGTH = 64;
+  localparam int PASS_LENGTH = EIGEN_CYCLES;
   localparam int LANE_DELAY = 6;
 
   logic clk = 1'b0;
@@ -254,64 +255,90 @@ module normalizer_tb
     start_valid <= 1'b0;
   endtask
 
-  task automatic advance(input int cycles, inout int offset);
-    repeat (cycles) @(posedge clk);
-    offset += cycles;
-  endtask
+  // Partial sums waiting to be driven, by cycle
+  logic [LANES-1:0]       lane_valid [int];
+  logic [LANES-1:0][3:0]  lane_index [int];
+  logic [LANES-1:0]       lane_first [int];
+  logic [LANES-1:0][75:0] lane_value [int];
+  logic [7:0]             pass_end [int];
 
-  // One pass as the lanes deliver it: a block row every 16 cycles, some rows in two partial sums
+  always @(posedge clk) begin
+    y_valid <= '0;
+    pass_done <= 1'b0;
+    if (lane_valid.exists(cycle)) begin
+      y_valid <= lane_valid[cycle];
+      y_index <= lane_index[cycle];
+      y_first <= lane_first[cycle];
+      y_value <= lane_value[cycle];
+      lane_valid.delete(cycle);
+    end
+    if (pass_end.exists(cycle)) begin
+      {pass_done, pass_slot, pass_run, pass_last, pass_user} <= pass_end[cycle];
+      pass_end.delete(cycle);
+    end
+  end
+
+  // One pass as the lanes deliver it, each partial sum in the cycle of the pass schedule that ends it
   task automatic lane_pass(input int pair, input int pass);
-    int           slot;
-    int           index;
-    int           split_rows;
-    logic [75:0]  row_value [16];
-    logic [75:0]  partial [16];
-    int           offset;
+    int          slot;
+    int          index;
+    int          start;
+    int          last_cycle;
+    lane_op_t    op;
+    logic [75:0] partial;
+    logic [75:0] remainder [16];
+    int          partials [16];
+    int          sent [16];
 
     slot = pass % 2;
     index = pass / 2;
-    split_rows = PARTIAL_SUMS ? $urandom : 0;
-    offset = 0;
+    start = cycle + LANE_DELAY;
     for (int row = 0; row < 16; row++) begin
-      row_value[row][37:0] = y_word[(pair * 2 * PASSES + pass) * 32 + 2 * row];
-      row_value[row][75:38] = y_word[(pair * 2 * PASSES + pass) * 32 + 2 * row + 1];
-      partial[row] = 76'({$urandom, $urandom, $urandom});
+      remainder[row][37:0] = y_word[(pair * 2 * PASSES + pass) * 32 + 2 * row];
+      remainder[row][75:38] = y_word[(pair * 2 * PASSES + pass) * 32 + 2 * row + 1];
+      partials[row] = 0;
+      sent[row] = 0;
     end
-    for (int block_row = 0; block_row < 4; block_row++) begin
-      advance(16 * block_row + LANE_DELAY + 7 - offset, offset);
+
+    // Count the partial sums of every row
+    last_cycle = 0;
+    for (int step = 0; step < EIGEN_CYCLES; step++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        y_valid[lane] <= split_rows[4 * block_row + lane];
-        y_index[lane] <= 4'(4 * block_row + lane);
-        y_first[lane] <= 1'b1;
-        y_value[lane] <= partial[4 * block_row + lane];
-      end
-      advance(1, offset);
-      y_valid <= '0;
-      advance(16 * block_row + LANE_DELAY + 15 - offset, offset);
-      for (int lane = 0; lane < LANES; lane++) begin
-        y_valid[lane] <= 1'b1;
-        y_index[lane] <= 4'(4 * block_row + lane);
-        y_first[lane] <= !split_rows[4 * block_row + lane];
-        if (split_rows[4 * block_row + lane]) begin
-          y_value[lane][37:0] <= row_value[4 * block_row + lane][37:0] - partial[4 * block_row + lane][37:0];
-          y_value[lane][75:38] <= row_value[4 * block_row + lane][75:38] - partial[4 * block_row + lane][75:38];
-        end else begin
-          y_value[lane] <= row_value[4 * block_row + lane];
+        op = eigen_op(7'(step), 3'(lane));
+        if (op.valid && op.last) begin
+          partials[op.row]++;
+          last_cycle = step;
         end
       end
-      advance(1, offset);
-      y_valid <= '0;
     end
-    advance(PASS_LENGTH + LANE_DELAY - offset, offset);
+
+    // Give every partial sum but the last of its row a random value
+    for (int step = 0; step <= last_cycle; step++) begin
+      lane_valid[start + step] = '0;
+      lane_index[start + step] = '0;
+      lane_first[start + step] = '0;
+      lane_value[start + step] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        op = eigen_op(7'(step), 3'(lane));
+        if (op.valid && op.last) begin
+          partial = remainder[op.row];
+          if (sent[op.row] + 1 < partials[op.row]) begin
+            partial = 76'({$urandom, $urandom, $urandom});
+            remainder[op.row][37:0] -= partial[37:0];
+            remainder[op.row][75:38] -= partial[75:38];
+          end
+          lane_valid[start + step][lane] = 1'b1;
+          lane_index[start + step][lane] = op.row;
+          lane_first[start + step][lane] = sent[op.row] == 0;
+          lane_value[start + step][lane] = partial;
+          sent[op.row]++;
+        end
+      end
+    end
 
     // Report the pass one cycle after its last row is stored
-    pass_done <= 1'b1;
-    pass_slot <= slot[0];
-    pass_run <= index >= PASSES / 2;
-    pass_last <= index % (PASSES / 2) == PASSES / 2 - 1;
-    pass_user <= pair_user[pair];
-    @(posedge clk);
-    pass_done <= 1'b0;
+    pass_end[start + last_cycle + 1] = {1'b1, slot[0], index >= PASSES / 2,
+                                        index % (PASSES / 2) == PASSES / 2 - 1, pair_user[pair]};
   endtask
 
   // Array schedule A1 B1 A2 B2 ... for one pair
@@ -333,9 +360,7 @@ module normalizer_tb
         @(posedge clk);
       end
       slot_ready[pass % 2] = 1'b0;
-      fork
-        lane_pass(pair, pass);
-      join_none
+      lane_pass(pair, pass);
       repeat (PASS_LENGTH) @(posedge clk);
     end
     while (!slot_ready[0] || !slot_ready[1]) begin

@@ -25,20 +25,35 @@ module ring_link_tb #(
   logic test_mode = 1'b0;
   logic reset;
   logic ring_reset;
+  logic ring_out_ready;
 
   corvo_reset_sync u_core_reset (
     .clk        (clk),
     .reset_n_in (rst_n),
     .test_mode  (test_mode),
-    .reset      (reset)
+    .reset      (reset),
+    .released   ()
   );
 
   corvo_reset_sync u_ring_reset (
     .clk        (ring_clk),
     .reset_n_in (ring_rst_n),
     .test_mode  (test_mode),
-    .reset      (ring_reset)
+    .reset      (ring_reset),
+    .released   (ring_out_ready)
   );
+
+  // Shortest legal reset pulses, in picoseconds
+  localparam int RING_PERIOD_PS = 10008;
+  localparam int CORE_RESET_PS = int'(6000.0 * CORE_HALF_PERIOD) + 100;
+  localparam int RING_RESET_PS = 3 * RING_PERIOD_PS + 100;
+
+  // Edges of the far domain within which it may still act on a transfer
+  // The far copy of a reset is asserted no later than the third edge of its domain, and
+  // that end clears its toggles on the edge after, so a transfer in flight can still
+  // start up to the third edge and complete up to the fourth.
+  localparam int START_EDGES = 3;
+  localparam int TAKE_EDGES = 4;
 
   // Devices under test
   logic        ring_in_valid = 1'b0;
@@ -125,21 +140,29 @@ module ring_link_tb #(
   end
 
   // Score configuration transfers
-  // A send is abandoned when a link reset follows it. Only a copy decided at
-  // the clock edge before that reset may still take it.
+  // A send is abandoned when a link reset follows it. Only the far end's first
+  // TAKE_EDGES edges after that reset may still take it.
   int          send_count = 0;
   int          stale_send = 0;
-  realtime     stale_time = 0.0;
-  realtime     clk_edge_before = 0.0;
+  int          stale_edges = 0;
   int          copied_send = 0;
   int          copy_count = 0;
   logic [26:0] send_data;
-  logic        core_reset_before = 1'b1;
-  logic        ring_reset_before = 1'b1;
+  int          core_reset_edges = 0;
+  int          ring_reset_edges = 0;
+
+  // Count each domain's earlier edges in the other domain's reset
+  always @(posedge ring_clk) begin
+    core_reset_edges <= reset ? core_reset_edges + 1 : 0;
+  end
+
+  always @(posedge clk) begin
+    ring_reset_edges <= ring_reset ? ring_reset_edges + 1 : 0;
+  end
 
   always @(posedge ring_clk) begin
     if ((u_node.send_commit || u_node.send_resend) && !u_node.link_reset) begin
-      if (reset) begin
+      if (core_reset_edges >= START_EDGES) begin
         fail("configuration sent while the core is in reset");
       end
       send_count++;
@@ -150,26 +173,25 @@ module ring_link_tb #(
 
   always @(posedge u_node.link_reset) begin
     stale_send = send_count;
-    stale_time = $realtime;
+    stale_edges = 0;
   end
 
   always @(posedge clk) begin
+    stale_edges++;
     if (u_link.copy) begin
       copy_count++;
       if (copied_send == send_count) begin
         fail("configuration copied twice or never sent");
-      end else if (stale_send == send_count && stale_time < clk_edge_before) begin
+      end else if (stale_send == send_count && stale_edges > TAKE_EDGES) begin
         fail("configuration copied from an abandoned transfer");
       end else if (config_held !== send_data) begin
         fail($sformatf("copied set %h differs from sent set %h", config_held, send_data));
       end
-      if (ring_reset_before) begin
+      if (ring_reset_edges >= TAKE_EDGES) begin
         fail("configuration copied while the ring is in reset");
       end
       copied_send = send_count;
     end
-    clk_edge_before = $realtime;
-    ring_reset_before = ring_reset;
   end
 
   // Check the copied set and its pulse
@@ -192,15 +214,14 @@ module ring_link_tb #(
   // Score status transfers
   int          status_sends = 0;
   int          status_stale = 0;
-  realtime     status_stale_time = 0.0;
-  realtime     ring_edge_before = 0.0;
+  int          status_stale_edges = 0;
   int          status_taken = 0;
   int          status_captures = 0;
   logic [15:0] status_data;
 
   always @(posedge clk) begin
     if (u_link.status_start && !u_link.link_reset) begin
-      if (ring_reset) begin
+      if (ring_reset_edges >= START_EDGES) begin
         fail("status sent while the ring is in reset");
       end
       status_sends++;
@@ -210,26 +231,64 @@ module ring_link_tb #(
 
   always @(posedge u_link.link_reset) begin
     status_stale = status_sends;
-    status_stale_time = $realtime;
+    status_stale_edges = 0;
   end
 
   always @(posedge ring_clk) begin
+    status_stale_edges++;
     if (u_node.status_capture) begin
       status_captures++;
       if (status_taken == status_sends) begin
         fail("status taken twice or never sent");
-      end else if (status_stale == status_sends && status_stale_time < ring_edge_before) begin
+      end else if (status_stale == status_sends && status_stale_edges > TAKE_EDGES) begin
         fail("status taken from an abandoned transfer");
       end else if (status_held !== status_data) begin
         fail($sformatf("status %h taken, %h sent", status_held, status_data));
       end
-      if (core_reset_before) begin
+      if (core_reset_edges >= TAKE_EDGES) begin
         fail("status taken while the core is in reset");
       end
       status_taken = status_sends;
     end
-    ring_edge_before = $realtime;
-    core_reset_before = reset;
+  end
+
+  // Check that each end leaves reset only after the other end has cleared its toggles
+  logic ring_end_cleared = 1'b1;
+  logic core_end_cleared = 1'b1;
+
+  always @(posedge reset) begin
+    ring_end_cleared = u_node.link_reset;
+  end
+
+  always @(posedge u_node.link_reset) begin
+    ring_end_cleared = 1'b1;
+  end
+
+  always @(negedge u_link.link_reset) begin
+    if (!ring_end_cleared) begin
+      fail("core end left reset before the ring end took the core reset");
+    end
+  end
+
+  always @(posedge ring_reset) begin
+    core_end_cleared = u_link.link_reset;
+  end
+
+  always @(posedge u_link.link_reset) begin
+    core_end_cleared = 1'b1;
+  end
+
+  always @(negedge u_node.link_reset) begin
+    if (!core_end_cleared) begin
+      fail("ring end left reset before the core end took the ring reset");
+    end
+  end
+
+  // Check that the node takes words exactly when it is out of reset
+  always @(posedge ring_clk) begin
+    if (ring_out_ready !== !ring_reset) begin
+      fail($sformatf("ring_out_ready %b with the ring reset at %b", ring_out_ready, ring_reset));
+    end
   end
 
   // Ring access helpers
@@ -363,10 +422,10 @@ module ring_link_tb #(
     @(reset_twice_start);
     @(posedge config_request or negedge config_request);
     wait_ps(300);
-    pulse_core_reset(300);
+    pulse_core_reset(CORE_RESET_PS);
     @(posedge config_request);
     wait_ps(300);
-    pulse_core_reset(300);
+    pulse_core_reset(CORE_RESET_PS);
     status_word = 16'h0000;
     reset_twice_done = 1'b1;
   end
@@ -517,13 +576,13 @@ module ring_link_tb #(
 
   task automatic test_core_reset();
     // Reset the core alone while a set is in flight
-    $display("core reset: mid-handshake, shorter than a core cycle");
+    $display("core reset: mid-handshake, shorter than a ring cycle");
     copy_allowed = 1'b0;
     write_shadow(set_a);
     ring_write(8'h06, 16'h0000);
     wait (cfg_pending);
     copies_before = copy_count;
-    pulse_core_reset(300);
+    pulse_core_reset(CORE_RESET_PS);
     status_word = 16'h0000;
     @(posedge clk);
     @(negedge clk);
@@ -583,11 +642,22 @@ module ring_link_tb #(
     wait (cfg_pending);
     copies_before = copy_count;
     #3.3;
-    pulse_ring_reset(2000);
-    @(negedge ring_reset);
+    fork
+      pulse_ring_reset(RING_RESET_PS);
+    join_none
+
+    // Offer write packets on every cycle that the node is not ready
+    wait (!ring_out_ready);
     @(negedge ring_clk);
     out_words.delete();
     ring_in_valid = 1'b1;
+    ring_in_data = {2'b01, 6'd0, 8'h01};
+    while (!ring_out_ready) begin
+      @(negedge ring_clk);
+      ring_in_data = ring_in_data[14] ? 16'h0005 : {2'b01, 6'd0, 8'h01};
+    end
+
+    // Read the id in the first cycle with ready high
     ring_in_data = {2'b00, 6'd0, 8'h00};
     @(negedge ring_clk);
     ring_in_data = 16'h0000;
@@ -613,7 +683,7 @@ module ring_link_tb #(
     change_status(16'h0BCD);
     @(posedge status_request or negedge status_request);
     #1.7;
-    pulse_ring_reset(800);
+    pulse_ring_reset(RING_RESET_PS);
     wait_ring(12);
     expect_read(8'h07, 16'h0BCD);
     expect_active(set_b);
@@ -635,7 +705,7 @@ module ring_link_tb #(
     @(negedge clk);
     core_clock_run = 1'b0;
     wait_ps(3000);
-    pulse_ring_reset(2000);
+    pulse_ring_reset(RING_RESET_PS);
     wait_ring(20);
     if (status_captures != captures_before || u_node.commit_busy) begin
       fail("ring end left reset before the core end");
@@ -658,7 +728,7 @@ module ring_link_tb #(
     @(negedge ring_clk);
     ring_clock_run = 1'b0;
     wait_ps(2000);
-    pulse_core_reset(300);
+    pulse_core_reset(CORE_RESET_PS);
     status_word = 16'h0000;
     wait_ps(50000);
     if (copy_count != copies_before) begin
@@ -676,10 +746,14 @@ module ring_link_tb #(
       int          side;
       int          delay;
       int          width;
+      int          ring_width;
+      int          errors_before;
       config_set_t set;
+      errors_before = errors;
       side = $urandom(seed + trial) % 3;
       delay = $urandom % 40000;
-      width = 100 + $urandom % 25000;
+      width = CORE_RESET_PS + $urandom % 25000;
+      ring_width = RING_RESET_PS + $urandom % 25000;
       set = config_set_t'(27'($urandom));
       copy_allowed = ($urandom % 2) == 1;
       write_shadow(set);
@@ -691,12 +765,12 @@ module ring_link_tb #(
             pulse_core_reset(width);
             status_word = 16'h0000;
           end else if (side == 1) begin
-            pulse_ring_reset(width);
+            pulse_ring_reset(ring_width);
           end else begin
             rst_n = 1'b0;
             wait_ps(width);
             ring_rst_n = 1'b0;
-            wait_ps(width);
+            wait_ps(ring_width);
             rst_n = 1'b1;
             wait_ps((delay % 7) * 1000);
             ring_rst_n = 1'b1;
@@ -728,6 +802,10 @@ module ring_link_tb #(
         wait_ring(8);
         expect_active(set);
       end
+      if (errors != errors_before) begin
+        $display("sweep: trial %0d failed, side %0d, delay %0d ps, widths %0d and %0d ps", trial, side, delay, width,
+                 ring_width);
+      end
       if (errors > 20) begin
         break;
       end
@@ -737,6 +815,7 @@ module ring_link_tb #(
   endtask
 
   initial begin
+    void'($value$plusargs("seed=%d", seed));
     test_power_up();
     test_registers();
     test_forwarding();
