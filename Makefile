@@ -27,6 +27,9 @@ schedule:
 	$(PYTHON) scripts/bank_schedule.py --check
 
 # Bench in the two-state simulator, every run
+ifdef LANES
+sim: sim-lanes-$(LANES)
+else
 build/sim/obj/Vcorvo_bfw_tb: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES)
 	mkdir -p build/sim
 	$(SIM_TWO_STATE) --top-module corvo_bfw_tb -Mdir build/sim/obj $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
@@ -39,6 +42,7 @@ sim: build/sim/obj/Vcorvo_bfw_tb
 	  ! grep -q "^BENCH FAIL" build/sim/$$run.log || { grep -m10 "^ERROR" build/sim/$$run.log; exit 1; }; \
 	  grep -q "^BENCH PASS" build/sim/$$run.log || exit 1; \
 	done
+endif
 
 # Four-state check that no control output is unknown after reset
 xcheck:
@@ -81,6 +85,64 @@ signoff-record:
 
 clean:
 	rm -rf build/sim build/signoff
+
+# Bench at every lane count, each from its own copy of design.json and rtl/
+# with the LANES line of the package replaced. make sim LANES=n runs one.
+LANES_COUNTS := 3 4 5 6
+LANES_WORK := build/lanes
+LANES_JOBS ?= 4
+LANES_RUN_SECONDS ?= 900
+
+.PHONY: sim-lanes $(addprefix sim-lanes-,$(LANES_COUNTS)) $(addprefix lanes-source-,$(LANES_COUNTS))
+
+# Copy the sources, rewriting the package only when its text changes
+$(addprefix lanes-source-,$(LANES_COUNTS)): lanes-source-%:
+	@mkdir -p $(LANES_WORK)/L$*/source/rtl
+	@rsync -a --delete --exclude corvo_pkg.sv rtl/ $(LANES_WORK)/L$*/source/rtl/
+	@cp -p design.json $(LANES_WORK)/L$*/source/design.json
+	@sed 's/^\( *localparam int LANES = \)[0-9]*;/\1$*;/' rtl/corvo_pkg.sv > $(LANES_WORK)/L$*/corvo_pkg.sv.new
+	@grep -q '^ *localparam int LANES = $*;' $(LANES_WORK)/L$*/corvo_pkg.sv.new \
+	  || { echo "FAIL L=$*: no LANES line in rtl/corvo_pkg.sv"; exit 1; }
+	@cmp -s $(LANES_WORK)/L$*/corvo_pkg.sv.new $(LANES_WORK)/L$*/source/rtl/corvo_pkg.sv \
+	  && rm $(LANES_WORK)/L$*/corvo_pkg.sv.new \
+	  || mv $(LANES_WORK)/L$*/corvo_pkg.sv.new $(LANES_WORK)/L$*/source/rtl/corvo_pkg.sv
+	@echo "lanes: L=$* sources in $(LANES_WORK)/L$*/source"
+
+# Build the bench at one lane count and run every run, four at a time
+LANES_PLUSARGS := $(LANES_WORK)/plusargs.txt
+
+$(addprefix sim-lanes-,$(LANES_COUNTS)): sim-lanes-%: lanes-source-%
+	@echo "lanes: L=$* building the bench"
+	@cd $(LANES_WORK)/L$*/source && $(SIM_TWO_STATE) --top-module corvo_bfw_tb -Mdir ../obj \
+	  $(RTL_FILES) $(addprefix $(CURDIR)/,$(MODEL_FILES) $(BENCH_FILES)) > ../build.log 2>&1 \
+	  || { tail -20 $(LANES_WORK)/L$*/build.log; echo "FAIL L=$* build"; exit 1; }
+	@mkdir -p $(LANES_WORK)/L$*/runs
+	@rm -f $(LANES_WORK)/L$*/runs/*.log
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(LANES_PLUSARGS)
+	@echo "lanes: L=$* running $(words $(TESTS)) runs, $(LANES_JOBS) at a time"
+	@tr '\n' '\0' < $(LANES_PLUSARGS) | xargs -0 -P $(LANES_JOBS) -I ARGS sh -c \
+	  'run=$$(echo "ARGS" | sed "s/^+test=\([^ ]*\).*/\1/"); \
+	   timeout $(LANES_RUN_SECONDS) $(LANES_WORK)/L$*/obj/Vcorvo_bfw_tb ARGS > $(LANES_WORK)/L$*/runs/$$run.log 2>&1; \
+	   echo "L=$* $$run: $$(grep "^BENCH" $(LANES_WORK)/L$*/runs/$$run.log | tail -1)"'
+	@failed=0; first=; for run in $(TESTS); do \
+	  log=$(LANES_WORK)/L$*/runs/$$run.log; \
+	  if ! grep -q "^BENCH PASS" $$log || grep -q "^BENCH FAIL" $$log; then \
+	    failed=$$((failed + 1)); first=$${first:-$$run}; \
+	    echo "FAIL L=$* run $$run: $$(grep -m1 "%Error\|^ERROR\|Assertion failed\|^BENCH FAIL" $$log || tail -1 $$log)"; \
+	  fi; \
+	done; \
+	grep -h "^FIGURE deadline" $(LANES_WORK)/L$*/runs/workload.log 2>/dev/null | sed 's/^/L=$* /'; \
+	if [ $$failed = 0 ]; then echo "PASS L=$*: $(words $(TESTS)) of $(words $(TESTS)) runs"; \
+	else echo "FAIL L=$*: $$failed of $(words $(TESTS)) runs fail, first run $$first"; exit 1; fi
+
+# One result line for every lane count
+sim-lanes:
+	@mkdir -p $(LANES_WORK)
+	@for lanes in $(LANES_COUNTS); do \
+	  $(MAKE) --no-print-directory sim-lanes-$$lanes > $(LANES_WORK)/sim-lanes-$$lanes.log 2>&1; \
+	  grep "^FAIL\|^PASS" $(LANES_WORK)/sim-lanes-$$lanes.log | tail -1 | grep . || echo "FAIL L=$$lanes: no result"; \
+	done; \
+	! grep -q "^FAIL" $(addprefix $(LANES_WORK)/sim-lanes-,$(addsuffix .log,$(LANES_COUNTS)))
 
 # Unit testbenches, each built and run in its own folder under build/unit
 UNIT_BENCHES := front_end mac_array normalizer ring_link

@@ -92,6 +92,13 @@ each row so that the lanes of a cycle read distinct banks or share a word.
 ``eigen_store_write`` marks the partial sum that ends first for its row. The
 vector store writes that one and adds the later one.
 
+Both matrices in flight share one y buffer, and the normalizer reads rows
+``2g`` and ``2g + 1`` of a pass until cycle ``g`` of the next pass. A row of
+the next pass may therefore end no earlier than cycle ``g + 1``. A lane whose
+run starts with a short partial sum that would end sooner takes it after its
+first whole row (row 10 at L = 3 and 6, row 9 at L = 5). The vector store
+asserts the rule against the normalizer's ``y_taken``.
+
 Six lanes
 ---------
 
@@ -132,6 +139,138 @@ The order was found with the SMT solver z3 on the same per-bank rules, limited
 to three write-backs a cycle, and the script keeps it as a table and proves it
 on every run. The array must keep 43 of the 68 words one cycle longer in the
 write-back path.
+
+Write-back at every lane count
+------------------------------
+
+The MAC array builds the schedule that ``LANES`` selects, so you change the
+lane count in the package only. At four lanes every word is read and computed
+in one cycle and written back 9 cycles later, and the array elaborates to the
+same logic as before the other lane counts were built. At the other lane
+counts the array derives three constant tables from ``accumulate_op``,
+``accumulate_read_cycle`` and ``accumulate_write_cycle`` when it is
+elaborated:
+
+- the held entries, whose word is read in the cycle before they are computed
+  (the second entry of a split word and both entries of a held word),
+- the wait of each entry, the cycles between its result and its write-back
+  beyond the 9 of the pipeline,
+- the words that each update cycle reads.
+
+A lane waits either 0 cycles or a fixed number of its own, so one mark per
+entry is enough. An update has no conjugate and no partial sum, so the
+accumulation sequencer marks a held entry in the operation's ``conj`` field
+and a waiting entry in its ``last`` field. The marks travel down the lane
+pipeline with the operation and cost no register.
+
+============== ======== ====== ======== ========
+Lane wait      L = 3    L = 4  L = 5    L = 6
+============== ======== ====== ======== ========
+1 cycle        lanes 0, none   lanes 0  every
+               1               to 3     lane
+2 cycles       lane 2   none   lane 4   none
+============== ======== ====== ======== ========
+
+A whole word read in cycle ``k`` is computed in ``k`` and written back in
+``k + 9``. A held word read in ``k`` is computed in ``k + 1`` and its entries
+wait 1 cycle, so it is written back in ``k + 11``. The first entry of a split
+word read in ``k`` is computed in ``k`` by the last lane and waits 2 cycles,
+the second is computed in ``k + 1`` by lane 0 and waits 1, and the word is
+written back once in ``k + 11``. At six lanes a word marked ``D`` waits 1
+cycle and is written back in ``k + 10``.
+
+Reads
+~~~~~
+
+At three and five lanes the sequencer registers the bank reads of an update
+cycle as a list beside the lane operations, and the array requests the reads
+from that list. A split or held word is read once, in its read cycle. The list
+has as many entries as the most words read in one cycle (2 at L = 3, 4 at
+L = 5). Eigen passes, and updates at four and six lanes, read through the
+lane operations.
+
+Held entries
+~~~~~~~~~~~~
+
+A lane that takes held entries has a 64-bit hold register. In stage 1 of a
+held entry's operation, which is stage 2 of the operation that read its word,
+the hold register loads the entry from the bank register. It selects only
+among the bank halves that the schedule ever holds in that lane (six in lane 0
+and two in lane 1 at L = 3). In stage 2 the shuffle register takes the hold
+register instead of the bank register. A held entry therefore reaches its
+operand register in cycle 5 after its read address register, one cycle later
+than other entries and within the specification's bound of 5 cycles.
+
+Wait registers and merge
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reverse shuffle finds the written words one stage before the write-back
+register, as at four lanes, but it looks at three stages: stage 7 for entries
+that do not wait and stage ``7 + w`` for the entries of a lane that waits
+``w`` cycles. Stage 9 exists only for a lane that waits 2 cycles, and it keeps
+only the location of the operation. For each bank the reverse shuffle ORs the
+offsets and the update bases of the entries that write it and registers the
+whole write address, because entries of two overlapping updates can be
+written back in the same cycle.
+
+Each lane that waits has a chain of 64-bit wait registers behind the
+write-back register, as long as its wait. In front of the bank's write data, a
+one-hot select per half takes the write-back register or the end of the wait
+chain of each lane that can write that half, registered in two stages as at
+four lanes. A half that only one source writes is wired. The merge of a split
+word happens in this select: its first entry leaves the last lane's second
+wait register in the same cycle as its second entry leaves lane 0's first
+wait register, and the bank writes both halves at once. No merge register is
+needed.
+
+The eigen phase starts only once no update is in the pipeline up to stage
+``9 + w`` for the longest wait, so the last write-back lands before the first
+diagonal read.
+
+========================== ====== ========= ========= =========
+Registers added            Stage  L = 3     L = 5     L = 6
+========================== ====== ========= ========= =========
+read list                  issue  2 x 8     4 x 8     none
+hold registers             1      2 x 64    4 x 64    none
+wait registers             10, 11 4 x 64    6 x 64    6 x 64
+location at stage 9        9      10        10        none
+write address, per bank    8      8 x 8     8 x 8     8 x 8
+write selects              8, 9   2 x 16    2 x 32    2 x 46
+update in flight           11     1         1         none
+========================== ====== ========= ========= =========
+
+At four lanes none of these registers exists, and the write address keeps
+its 4-bit offset register with the base added in stage 8.
+
+Checks
+~~~~~~
+
+============================== ============================================
+Assertion                      Condition
+============================== ============================================
+accumulation sequencer         every entry is computed in its read cycle, or
+                               the next for a held entry, and waits 0 or its
+                               lane's cycles
+MAC array, stage 2             the bank register holds the word that a
+                               non-held entry read 2 cycles earlier
+MAC array, stage 1             the bank register holds the word that a held
+                               entry read, for a lane with a hold register
+MAC array, issue               no two list reads, and no two lane reads of
+                               different words, in one bank
+reverse shuffle                a written word carries both halves, and every
+                               result written to a bank belongs to one word
+                               and one update
+bank array                     no read and write of one bank in a cycle
+vector store                   no row written before the normalizer has read
+                               it
+eigen sequencer                the lanes wait for the normalizer only while
+                               the weight FIFO is full
+============================== ============================================
+
+At five and six lanes the last of these fails in every bench run. The
+normalizer's turnaround of 46 cycles in the second run (33 in the first)
+exceeds what a pass leaves it, the pass length less the 11 cycles from the
+last issue of a pass to ``pass_done``: 41 cycles at L = 5 and 32 at L = 6.
 
 Figures
 -------
@@ -196,13 +335,15 @@ sequence     no bank with two accesses in a cycle and no read of a word before
              matrices with every idle gap from 0 to 10 cycles under the gap rule
 eigen        every product once, ``conj`` exactly when row > col, one read a bank
              a cycle unless the word is shared, partial sums that cover each
-             row exactly and a correct store write flag
+             row exactly, a correct store write flag and no row written before
+             the normalizer has read that row of the previous pass
 ============ ==================================================================
 
-With ``--inject-fault`` the script also corrupts every schedule in twelve
+With ``--inject-fault`` the script also corrupts every schedule in thirteen
 ways, among them a word moved to a colliding bank, early, late and held
 write-backs, a dropped entry, unrounded odd gaps, two eigen columns swapped
-into a bank conflict, a wrong ``conj`` and a missing ``last``. It exits with
+into a bank conflict, a wrong ``conj``, a missing ``last`` and a row ended in
+the first cycle of a pass. It exits with
 0 only when the proof catches every fault.
 
 Running the script

@@ -19,6 +19,7 @@ module corvo_accumulate_sequencer
 
   output array_tag_t               issue_tag,
   output lane_op_t [LANES-1:0]     issue_op,
+  output word_read_t [READ_PORTS-1:0] issue_read,
   output logic                     idle
 );
 
@@ -42,11 +43,13 @@ module corvo_accumulate_sequencer
   logic                matrix_written;
   logic                start_update;
   logic                token_seen;
+  lane_op_t [LANES-1:0] update_op;
 
   // Updates may only be started from a cycle of even parity. Read and
   // write-back then fall into opposite bank sets for every pair of updates.
+  // The six-lane schedule allows any gap.
   assign free = state == STATE_IDLE || (state == STATE_UPDATE && cycle == LAST_CYCLE);
-  assign start_update = free && head_valid && !head_slot_end && !parity;
+  assign start_update = free && head_valid && !head_slot_end && (!ACCUMULATE_PARITY || !parity);
   assign token_take = state == STATE_IDLE && token_seen;
   assign idle = state == STATE_IDLE;
 
@@ -137,6 +140,32 @@ module corvo_accumulate_sequencer
     end
   end
 
+  // An update has no conjugate and no partial sum. Where the schedule holds
+  // words or delays write-backs, conj marks an entry of a word read in the
+  // cycle before, and last an entry that waits LANE_WAIT cycles for its
+  // write-back.
+  logic [LANES-1:0] held_mark;
+  logic [LANES-1:0] wait_mark;
+
+  if (READ_LIST || WAIT_STAGES != 0) begin : g_marks
+    localparam lane_bits_t [ACCUMULATE_CYCLES-1:0] HELD_MARKS = mark_table(1'b0);
+    localparam lane_bits_t [ACCUMULATE_CYCLES-1:0] WAIT_MARKS = mark_table(1'b1);
+
+    assign held_mark = HELD_MARKS[cycle] & HELD_LANES;
+    assign wait_mark = WAIT_MARKS[cycle];
+  end else begin : g_no_marks
+    assign held_mark = '0;
+    assign wait_mark = '0;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      update_op[lane] = accumulate_op(cycle, 3'(lane));
+      update_op[lane].conj = held_mark[lane];
+      update_op[lane].last = wait_mark[lane];
+    end
+  end
+
   // register lane operations
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -153,16 +182,33 @@ module corvo_accumulate_sequencer
         issue_tag.first_update <= first_update;
         issue_tag.update_start <= cycle == '0;
         for (int lane = 0; lane < LANES; lane++) begin
-          issue_op[lane] <= accumulate_op(cycle, 3'(lane));
+          issue_op[lane] <= update_op[lane];
         end
       end
     end
   end
 
-  // Check that every word is read and written back in its lanes' own cycles,
-  // because the array keeps no read data for a later cycle. The loader moves
-  // to the next update only once the vector is loaded, three cycles after
-  // the start, so an update must take longer than that.
+  // list the words read in each update cycle
+  if (READ_LIST) begin : g_read_list
+    localparam cycle_reads_t [ACCUMULATE_CYCLES-1:0] READS = read_table();
+
+    always_ff @(posedge clk) begin
+      if (reset || state != STATE_UPDATE) begin
+        issue_read <= '0;
+      end else begin
+        issue_read <= READS[cycle];
+      end
+    end
+  end else begin : g_lane_reads
+    assign issue_read = '0;
+  end
+
+  // Check that every entry is computed in the cycle its word is read, or in
+  // the next one for a held entry, and written back exactly WRITE_BACK_DISTANCE
+  // cycles after that, or its lane's wait later, because the array keeps read
+  // data and results no longer. The loader moves to the next update only once
+  // the vector is loaded, three cycles after the start, so an update must take
+  // longer than that.
   always @(posedge clk) begin
     if (!reset) begin
       assert (ACCUMULATE_CYCLES > 3);
@@ -170,8 +216,14 @@ module corvo_accumulate_sequencer
     if (!reset && state == STATE_UPDATE) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (accumulate_op(cycle, 3'(lane)) != '0) begin
-          assert (accumulate_read_cycle(cycle, 3'(lane)) == cycle);
-          assert (accumulate_write_cycle(cycle, 3'(lane)) == cycle + 7'(WRITE_BACK_DISTANCE));
+          if (accumulate_held(int'(cycle), lane)) begin
+            assert (HELD_LANES[lane]);
+            assert (accumulate_read_cycle(cycle, 3'(lane)) == cycle - 7'd1);
+          end else begin
+            assert (accumulate_read_cycle(cycle, 3'(lane)) == cycle);
+          end
+          assert (accumulate_wait(int'(cycle), lane) == 0
+                  || accumulate_wait(int'(cycle), lane) == int'(LANE_WAIT[lane]));
         end
       end
     end

@@ -66,6 +66,7 @@ module corvo_mac_array
   logic                             accumulate_idle;
   array_tag_t                       accumulate_tag;
   lane_op_t [LANES-1:0]             accumulate_op_issue;
+  word_read_t [READ_PORTS-1:0]      accumulate_read;
 
   assign operand_load = tag_stage[2].valid && tag_stage[2].kind == KIND_ACCUMULATE
                         && tag_stage[2].update_start;
@@ -96,6 +97,7 @@ module corvo_mac_array
     .eigen_done         (eigen_done),
     .issue_tag          (accumulate_tag),
     .issue_op           (accumulate_op_issue),
+    .issue_read         (accumulate_read),
     .idle               (accumulate_idle)
   );
 
@@ -179,14 +181,37 @@ module corvo_mac_array
     end
   end
 
+  // Results that wait for their write-back keep an update in flight for up
+  // to WAIT_STAGES more cycles after the last tag stage that holds it.
+  localparam int TAIL_STAGES = 9 + WAIT_STAGES - LAST_STAGE;
+
+  logic write_back_tail;
+
+  if (TAIL_STAGES > 0) begin : g_tail
+    logic [TAIL_STAGES-1:0] tail_stage;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        tail_stage <= '0;
+      end else begin
+        tail_stage <= TAIL_STAGES'({tail_stage, tag_stage[LAST_STAGE].valid
+                                                && tag_stage[LAST_STAGE].kind == KIND_ACCUMULATE});
+      end
+    end
+
+    assign write_back_tail = tail_stage != '0;
+  end else begin : g_no_tail
+    assign write_back_tail = 1'b0;
+  end
+
   // detect work in flight
   always_comb begin
     pipeline_empty = !issue_tag.valid;
-    write_back_pending = issue_tag.valid && issue_tag.kind == KIND_ACCUMULATE;
+    write_back_pending = issue_tag.valid && issue_tag.kind == KIND_ACCUMULATE || write_back_tail;
     for (int stage = 0; stage <= LAST_STAGE; stage++) begin
       if (tag_stage[stage].valid) begin
         pipeline_empty = 1'b0;
-        if (tag_stage[stage].kind == KIND_ACCUMULATE && stage <= 9) begin
+        if (tag_stage[stage].kind == KIND_ACCUMULATE && stage <= 9 + WAIT_STAGES) begin
           write_back_pending = 1'b1;
         end
       end
@@ -212,16 +237,28 @@ module corvo_mac_array
   logic [BANKS-1:0]                 bank_data_fresh;
 
   // Lanes that share a bank read the same word, so their offsets are ORed.
+  // Where words are held, an update reads from its own list instead.
   logic [BANKS-1:0][3:0]            read_offset;
+  logic                             lane_reads;
+
+  assign lane_reads = !READ_LIST || issue_tag.kind != KIND_ACCUMULATE;
 
   always_comb begin
     read_request = '0;
     read_offset = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (issue_tag.valid && issue_op[lane].valid && issue_op[lane].bank == 3'(bank)) begin
+        if (issue_tag.valid && lane_reads && issue_op[lane].valid && issue_op[lane].bank == 3'(bank)) begin
           read_request[bank] = 1'b1;
           read_offset[bank] |= issue_op[lane].offset;
+        end
+      end
+      if (READ_LIST) begin
+        for (int port = 0; port < READ_PORTS; port++) begin
+          if (accumulate_read[port].valid && accumulate_read[port].bank == 3'(bank)) begin
+            read_request[bank] = 1'b1;
+            read_offset[bank] |= accumulate_read[port].offset;
+          end
         end
       end
       read_address[bank] = issue_tag.base + 8'(read_offset[bank]);
@@ -245,12 +282,19 @@ module corvo_mac_array
   // route bank words to lanes
   logic [LANES-1:0][2:0]            source_bank;
   logic [LANES-1:0]                 source_half;
+  logic [LANES-1:0]                 source_held;
+  logic [LANES-1:0][2:0]            hold_bank;
+  logic [LANES-1:0]                 hold_half;
   logic [LANES-1:0][63:0]           lane_entry;
 
+  // A held entry is taken from the bank register one stage early.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       source_bank[lane] = op_stage[2][lane].bank;
       source_half[lane] = op_stage[2][lane].half;
+      source_held[lane] = HELD_LANES[lane] && tag_stage[2].kind == KIND_ACCUMULATE && op_stage[2][lane].conj;
+      hold_bank[lane] = op_stage[1][lane].bank;
+      hold_half[lane] = op_stage[1][lane].half;
     end
   end
 
@@ -259,6 +303,9 @@ module corvo_mac_array
     .bank_data   (bank_data),
     .source_bank (source_bank),
     .source_half (source_half),
+    .source_held (source_held),
+    .hold_bank   (hold_bank),
+    .hold_half   (hold_half),
     .entry       (lane_entry)
   );
 
@@ -346,12 +393,51 @@ module corvo_mac_array
     end
   end
 
+  // Entries that wait for their write-back are found WAIT_STAGES stages
+  // later. Only lanes that wait two cycles need the operation one stage past
+  // the lane pipeline, and only its location.
+  logic [2:0]                       wait_valid;
+  logic [2:0][7:0]                  wait_base;
+  lane_op_t [LANES-1:0]             wait_op_two;
+
+  always_comb begin
+    for (int late = 0; late < 3; late++) begin
+      wait_valid[late] = tag_stage[7 + late].valid && tag_stage[7 + late].kind == KIND_ACCUMULATE;
+      wait_base[late] = tag_stage[7 + late].base;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_wait_op
+    if (LANE_WAIT[lane] == 2'd2) begin : g_two
+      logic       valid;
+      logic [2:0] bank;
+      logic [3:0] offset;
+      logic       half;
+      logic       late;
+
+      always_ff @(posedge clk) begin
+        valid <= op_stage[8][lane].valid;
+        bank <= op_stage[8][lane].bank;
+        offset <= op_stage[8][lane].offset;
+        half <= op_stage[8][lane].half;
+        late <= op_stage[8][lane].last;
+      end
+
+      assign wait_op_two[lane] = {valid, 8'd0, bank, offset, half, 2'd0, late};
+    end else begin : g_none
+      assign wait_op_two[lane] = '0;
+    end
+  end
+
   corvo_shuffle_reverse u_shuffle_reverse (
     .clk           (clk),
     .reset         (reset),
     .write_valid   (tag_stage[7].valid && tag_stage[7].kind == KIND_ACCUMULATE),
     .op            (op_stage[7]),
     .base          (tag_stage[8].base),
+    .wait_valid    (wait_valid),
+    .wait_base     (wait_base),
+    .wait_op       ({wait_op_two, op_stage[8], op_stage[7]}),
     .result        (write_back_entry),
     .write_request (write_request),
     .write_address (write_address),
@@ -414,7 +500,8 @@ module corvo_mac_array
   end
 
   // Every lane operand must come from the word its own op read two cycles
-  // earlier, and two lanes may share a bank only on the same word. An entry
+  // earlier, or three for a held entry, and two reads may share a bank only
+  // on the same word. An entry
   // read in the eigen phase must fit in 16 bits once shifted by its matrix
   // exponent, because the lanes saturate only the round-up. The user of an
   // update is checked against its matrix number.
@@ -425,10 +512,17 @@ module corvo_mac_array
       end
       assert (!(accumulate_tag.valid && eigen_tag.valid));
       for (int lane = 0; lane < LANES; lane++) begin
-        if (tag_stage[2].valid && op_stage[2][lane].valid) begin
+        if (tag_stage[2].valid && op_stage[2][lane].valid && !source_held[lane]) begin
           assert (bank_data_fresh[op_stage[2][lane].bank]);
           assert (bank_data_address[op_stage[2][lane].bank]
                   == tag_stage[2].base + 8'(op_stage[2][lane].offset));
+        end
+        if (tag_stage[1].valid && tag_stage[1].kind == KIND_ACCUMULATE && op_stage[1][lane].valid
+            && op_stage[1][lane].conj) begin
+          assert (HELD_LANES[lane]);
+          assert (bank_data_fresh[op_stage[1][lane].bank]);
+          assert (bank_data_address[op_stage[1][lane].bank]
+                  == tag_stage[1].base + 8'(op_stage[1][lane].offset));
         end
         if (tag_stage[3].valid && tag_stage[3].kind != KIND_ACCUMULATE && op_stage[3][lane].valid) begin
           for (int half = 0; half < 2; half++) begin
@@ -437,9 +531,17 @@ module corvo_mac_array
           end
         end
         for (int other = 0; other < lane; other++) begin
-          if (issue_tag.valid && issue_op[lane].valid && issue_op[other].valid
+          if (issue_tag.valid && lane_reads && issue_op[lane].valid && issue_op[other].valid
               && issue_op[lane].bank == issue_op[other].bank) begin
             assert (issue_op[lane].offset == issue_op[other].offset);
+          end
+        end
+      end
+      for (int port = 0; port < READ_PORTS; port++) begin
+        if (READ_LIST && accumulate_read[port].valid) begin
+          assert (accumulate_tag.valid);
+          for (int other = 0; other < port; other++) begin
+            assert (!accumulate_read[other].valid || accumulate_read[other].bank != accumulate_read[port].bank);
           end
         end
       end

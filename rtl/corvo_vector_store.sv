@@ -2,6 +2,7 @@
 
 module corvo_vector_store
   import corvo_pkg::*;
+  import corvo_schedule_pkg::*;
 #(
   parameter bit PARTIAL_SUMS = (16 % LANES) != 0
 ) (
@@ -37,35 +38,102 @@ module corvo_vector_store
 
   assign y_vector = y_q;
 
-  if (PARTIAL_SUMS) begin : g_partial
-    logic [LANES-1:0][75:0] lane_result;
+  // list the lanes that write or add to each row in a pass
+  function automatic logic [15:0][LANES-1:0] row_lanes(input logic adding);
+    logic [15:0][LANES-1:0] lanes;
+    lane_op_t               product_op;
 
-    // Write a row, or add to its partial sum
-    always_comb begin
+    lanes = '0;
+    for (int cycle = 0; cycle < EIGEN_CYCLES; cycle++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (y_first[lane]) begin
-          lane_result[lane] = y_value[lane];
-        end else begin
-          lane_result[lane][37:0] = y_q[y_index[lane]][37:0] + y_value[lane][37:0];
-          lane_result[lane][75:38] = y_q[y_index[lane]][75:38] + y_value[lane][75:38];
+        product_op = eigen_op(7'(cycle), 3'(lane));
+        if (product_op.valid && product_op.last && eigen_store_write(7'(cycle), 3'(lane)) != adding) begin
+          lanes[product_op.row][lane] = 1'b1;
         end
+      end
+    end
+    return lanes;
+  endfunction
+
+  if (PARTIAL_SUMS) begin : g_partial
+    localparam logic [15:0][LANES-1:0] WRITING_LANES = row_lanes(1'b0);
+    localparam logic [15:0][LANES-1:0] ADDING_LANES = row_lanes(1'b1);
+
+    logic [15:0]            row_split;
+    logic [LANES-1:0][36:0] lane_magnitude;
+    logic [15:0][36:0]      sum_magnitude;
+    logic [36:0]            written_magnitude;
+    logic [36:0]            magnitude_q;
+
+    for (genvar row = 0; row < 16; row++) begin : g_row
+      logic        row_write;
+      logic [75:0] row_value;
+
+      assign row_split[row] = ADDING_LANES[row] != '0;
+
+      // Write a row from its first partial sum, or add its later one
+      // Only the lanes that the pass schedule sends to this row get a path, and only the
+      // rows split between two lanes get an adder.
+      always_comb begin
+        row_write = 1'b0;
+        row_value = y_value[0];
+        sum_magnitude[row] = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (y_valid[lane] && y_index[lane] == 4'(row)) begin
+            if (WRITING_LANES[row][lane] && y_first[lane]) begin
+              row_write = 1'b1;
+              row_value = y_value[lane];
+            end
+            if (ADDING_LANES[row][lane] && !y_first[lane]) begin
+              row_write = 1'b1;
+              row_value[37:0] = y_q[row][37:0] + y_value[lane][37:0];
+              row_value[75:38] = y_q[row][75:38] + y_value[lane][75:38];
+              sum_magnitude[row] = (row_value[36:0] ^ {37{row_value[37]}})
+                                   | (row_value[74:38] ^ {37{row_value[75]}});
+            end
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (row_write) begin
+          y_q[row] <= row_value;
+        end
+      end
+    end
+
+    // Gather the magnitude bits of every finished row as it is written
+    always_comb begin
+      written_magnitude = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_magnitude[lane] = (y_value[lane][36:0] ^ {37{y_value[lane][37]}})
+                               | (y_value[lane][74:38] ^ {37{y_value[lane][75]}});
+        if (y_valid[lane] && y_first[lane] && !row_split[y_index[lane]]) begin
+          written_magnitude = written_magnitude | lane_magnitude[lane];
+        end
+      end
+      for (int row = 0; row < 16; row++) begin
+        written_magnitude = written_magnitude | sum_magnitude[row];
       end
     end
 
     always_ff @(posedge clk) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (y_valid[lane]) begin
-          y_q[y_index[lane]] <= lane_result[lane];
-        end
+      if (reset || y_taken) begin
+        magnitude_q <= '0;
+      end else begin
+        magnitude_q <= magnitude_q | written_magnitude;
       end
     end
 
-    // A partial sum is not the final row, so take the magnitude from the whole buffer
-    always_comb begin
-      y_magnitude = '0;
-      for (int component = 0; component < 32; component++) begin
-        y_magnitude = y_magnitude | (y_q[component / 2][38 * (component % 2) +: 37]
-                                     ^ {37{y_q[component / 2][38 * (component % 2) + 37]}});
+    assign y_magnitude = magnitude_q;
+
+    // Every partial sum must reach a row that the pass schedule gives its lane
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          assert (!y_valid[lane] || (y_first[lane] ? WRITING_LANES[y_index[lane]][lane]
+                                                   : ADDING_LANES[y_index[lane]][lane]));
+        end
       end
     end
   end else begin : g_whole
@@ -108,6 +176,30 @@ module corvo_vector_store
       if (!reset) begin
         for (int lane = 0; lane < LANES; lane++) begin
           assert (!y_valid[lane] || (y_first[lane] && int'(y_index[lane]) % LANES == lane));
+        end
+      end
+    end
+  end
+
+  // The normalizer reads rows 2g and 2g + 1 in the (g + 1)-th cycle after
+  // y_taken, so none may be written from the next pass before then.
+  always @(posedge clk) begin
+    if (!reset) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (y_valid[lane]) begin
+          assert (!y_taken);
+        end
+      end
+    end
+  end
+
+  for (genvar step = 1; step < 8; step++) begin : g_read_order
+    always @(posedge clk) begin
+      if (!reset) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (y_valid[lane] && int'(y_index[lane]) / 2 >= step) begin
+            assert (!$past(y_taken, step));
+          end
         end
       end
     end

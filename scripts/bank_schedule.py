@@ -13,6 +13,11 @@ BANKS = 8
 OFFSETS = 9
 DISTANCE = 9
 SET_BANKS = 4
+
+# The normalizer reads rows 2g and 2g + 1 of a pass's y until cycle g of the
+# next pass, whose rows go to the same buffer.
+def row_read_cycle(row):
+    return row // 2
 ENTRIES = [(row, col) for row in range(SIZE) for col in range(row, SIZE)]
 WORDS = len(ENTRIES) // 2
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -331,6 +336,11 @@ def lane_segments(lanes):
                 runs[-1][1] += 1
             else:
                 runs.append([row, 1])
+
+        # A leading partial sum that would overwrite its row before the
+        # normalizer has read it goes after the lane's first whole row.
+        if len(runs) > 1 and runs[0][1] - 1 <= row_read_cycle(runs[0][0]):
+            runs[0], runs[1] = runs[1], runs[0]
         segments.append(runs)
     return segments
 
@@ -619,6 +629,9 @@ def check_eigen(plan):
         ends = sorted(sums[0] for sums in partial[row])
         if len(set(ends)) != len(ends):
             errors.append(f"row {row}: two partial sums end in one cycle")
+        if ends and ends[0] <= row_read_cycle(row):
+            errors.append(f"row {row}: written in cycle {ends[0]}, before the previous pass's row is read "
+                          f"in cycle {row_read_cycle(row)}")
         for cycle, lane, columns in partial[row]:
             if plan.row_write.get((cycle, lane), False) != (cycle == ends[0]):
                 errors.append(f"row {row}: store write flag wrong in cycle {cycle} lane {lane}")
@@ -774,6 +787,17 @@ def fault_store_write(plan):
     return f"store write flag of cycle {cycle} lane {lane} cleared", check_eigen(plan)
 
 
+def fault_early_row(plan):
+    # end the partial sum of row 0 in the first cycle of the pass
+    for lane, op in enumerate(plan.eigen[0]):
+        if op is not None and op[0] <= 1:
+            plan.eigen[0][lane] = op[:4] + (True,)
+            plan.row_write[(0, lane)] = True
+            errors = [error for error in check_eigen(plan) if "previous pass" in error]
+            return f"row {op[0]} ended in cycle 0 by lane {lane}", errors
+    return "no candidate", []
+
+
 def fault_product(plan):
     row, col, conj, first, last = plan.eigen[1][0]
     plan.eigen[1][0] = (row, plan.eigen[0][0][1], row > plan.eigen[0][0][1], first, last)
@@ -782,7 +806,7 @@ def fault_product(plan):
 
 FAULTS = [fault_layout, fault_read_bank, fault_write_early, fault_write_late, fault_reread,
           fault_drop_entry, fault_gap, fault_eigen_bank, fault_conj, fault_partial,
-          fault_store_write, fault_product]
+          fault_store_write, fault_early_row, fault_product]
 
 
 def inject_faults(plans):
