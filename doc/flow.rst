@@ -266,7 +266,8 @@ Spare cells
 -----------
 
 Clusters of spare gates are spread over the rows, so that a later fix can
-be made in the metal layers alone. ``flow/spares.tcl`` adds them at the
+be made in the metal layers alone. They serve no function until an ECO
+takes them, and they are counted apart from the synthesized cells. ``flow/spares.tcl`` adds them at the
 end of the hook after global placement (``flow/place_ports.tcl``), and the
 repair and detailed placement of the place stage legalize them with the
 other cells. Each cluster holds ten cells, side by side in one row:
@@ -278,40 +279,43 @@ Kind      Cell                       Number
 ``nand2`` ``NAND2x1_ASAP7_75t_R``    2
 ``nor2``  ``NOR2x1_ASAP7_75t_R``     2
 ``ao22``  ``AO22x1_ASAP7_75t_R``     1
-``dff``   ``DFFHQNx1_ASAP7_75t_R``   2
+``dff``   ``SDFHx1_ASAP7_75t_R``     2
 ``tielo`` ``TIELOx1_ASAP7_75t_R``    1
 ========= ========================== ======
 
 ASAP7 has no 2:1 multiplexer, so the AO22 with one of the inverters on its
 select serves as one. The cells are RVT, the threshold with the least
-leakage. Every input of a cluster, the flops' D and clock pins included,
-is tied to the cluster's TIELO, and every output is left unconnected. The
-flops are therefore on no clock net and outside the clock tree. They are
-added after the scan swap and the stitch, so they stay plain flops in no
-chain. The gates, the tie cell and the tie net are marked dont_touch, so
-that the repairs leave them alone. The flops are not, because a dont_touch
-flop stops the tree builder.
+leakage. The flops are scan flops, so that a flop taken by an ECO can join
+a scan chain in metal and the design stays full scan. Every input of a
+cluster, the flops' D, SI, SE and clock pins included, is tied to the
+cluster's TIELO, and every output is left unconnected. The flops are
+therefore on no clock net and outside the clock tree. They are added after
+the stitch and belong to no chain until an ECO stitches them between two
+neighbours of a chain. The gates, the tie cell and the tie net are marked
+dont_touch, so that the repairs leave them alone. The flops are not, because
+the tree builder stops on a dont_touch flop even with its clock pin tied.
 
-The clusters stand on a grid over the core. The script starts from the
-pitch at which the centres of a square grid lie within 40 um of every
-point (56.6 um) and moves each grid point to the nearest place in a row
+The clusters stand on a grid over the core, so that every point of the
+rows lies within 40 um of a cluster once placed. Legalization moves the
+cells by up to about 2 um, so the script aims at 38 um. It starts from the
+pitch at which the centres of a square grid lie within 38 um of every
+point (53.7 um) and moves each grid point to the nearest place in a row
 outside the soft blockages. It then samples the rows every 2 um, and while
-any point lies more than 40 um from every cluster, it adds a column or a
-line of clusters in the coarser direction. On the core of 268.70 x 194.40
-um this gives:
+any point lies more than 38 um from every cluster, it adds a column or a
+line of clusters in the coarser direction. On the three-lane core of
+265.68 x 192.24 um (run r13) this gives:
 
 ========================= ============================================
 Item                      Value
 ========================= ============================================
 clusters                  20, in 5 columns and 4 lines
 cells                     200 (180 spares and 20 tie cells)
-columns, x                26.7, 86.5, 134.2, 182.0 and 241.7 um
-lines, y                  26.2, 74.8, 123.4 and 172.0 um
-farthest row point        38.3 um from the nearest cluster
+columns, x                26.2, 86.1, 132.5, 178.9 and 238.7 um
+lines, y                  25.9, 74.0, 122.0 and 170.1 um
+farthest row point        37.8 um from the nearest cluster
 ========================= ============================================
 
-The positions are the clusters' lower left corners before legalization,
-which moves the cells by up to about 2 um. The second and fourth columns
+The positions are the clusters' lower left corners before legalization. The second and fourth columns
 would fall on the bank columns, so they move to the rows beside them, at
 the edges of the lanes. The spares are counted apart from the synthesized
 cells. The script prints their number, and writes each cluster and its

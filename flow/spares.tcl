@@ -14,8 +14,8 @@ set cluster {
   nor2 NOR2x1_ASAP7_75t_R
   nor2 NOR2x1_ASAP7_75t_R
   ao22 AO22x1_ASAP7_75t_R
-  dff DFFHQNx1_ASAP7_75t_R
-  dff DFFHQNx1_ASAP7_75t_R
+  dff SDFHx1_ASAP7_75t_R
+  dff SDFHx1_ASAP7_75t_R
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 if {$tie_master eq "NULL"} { utl::error FLW 541 "spares.tcl: no tie cell TIELOx1_ASAP7_75t_R" }
@@ -28,7 +28,8 @@ foreach {kind name} $cluster {
 incr cluster_width [$tie_master getWidth]
 
 # Keep every point of the rows within this distance of a cluster
-set reach [expr {40.0 * $dbu}]
+# Legalization moves the cells by up to 2 um, so 38 um here keeps them within 40 um placed.
+set reach [expr {38.0 * $dbu}]
 
 # Collect the row segments and the soft blockages
 set rows {}
