@@ -45,7 +45,8 @@ load_ff = 5
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link.config_acknowledge", "u_link.status_request", "u_ring.config_request", "u_ring.status_acknowledge"]
-reason = "request and acknowledge toggles of the configuration and status handshakes, three-stage synchronizers on the far side, so that a toggle cleared by a reset arrives no earlier than that reset"
+gated_by = ["u_link.return_awaited", "u_ring.return_awaited"]
+reason = "request and acknowledge toggles of the configuration and status handshakes, three-stage synchronizers on the far side, so that a toggle cleared by a reset arrives no earlier than that reset; the synchronizers are also cleared while each end waits for the other side's view of its own reset to come back (return_awaited, set by the synchronized reset)"
 
 [[crossing]]
 scheme = "reset"
