@@ -28,8 +28,9 @@ specification now carries, and the test or run that covers it.
      - At odd L one bank word is split across two cycles and written whole
        twice, so the first entry's update is lost.
      - serious
-     - A split word is read once, merged in a write-back register and
-       written once. The RTL is built for L = 4, where no word is split.
+     - A split word is read once, and both entries reach the bank in the
+       same write-back cycle and are written once. The RTL is built for
+       L = 3 to 6.
      - schedule proof for L = 3 to 6; bench at L = 4
    * - 3
      - 64 PRBs and four symbols give 32 updates of up to 2^31 each, so a
@@ -186,3 +187,127 @@ changed only where that test failed.
        high, words driven during reset, a packet cut by a reset (the first
        of these failed on the earlier design); bench assertion that no word
        is driven while ready is low
+
+Review of the three-lane change
+-------------------------------
+
+The move to three lanes, the lane range in the MAC array and vector store,
+the three-lane deadline budget and the spare cells were reviewed by a reader
+who had no part in them and was given only the requirements and the changed
+sections of the plan. Rows 20 to 29 are its findings. Row 30 was found by
+the ring link unit testbench in the same change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 20
+     - At L = 3 the second entry of a split word read in update cycle 44
+       reaches its operand register in cycle 49, one cycle later than other
+       entries. Counted as stages 0 to 5 this is six cycles against the
+       bound of five.
+     - serious
+     - The plan now counts latency from the read address register (cycle
+       0) to the cycle in which the operand register holds the entry: 4
+       cycles, or 5 for a held entry. The specification's bound of 5
+       cycles holds for both.
+     - read-latency assertion on every lane operation at every L; bench at
+       L = 3 (12 runs bit-exact)
+   * - 21
+     - Held and waiting entries are marked in the ``conj`` and ``last``
+       fields of an update's operations. If the lane conjugated in an
+       update, a held entry with imaginary part +5 plus +3 would give -2
+       instead of +8.
+     - serious
+     - The lane applies ``conj`` and the vector store reads ``last`` only
+       in an eigen pass. The plan's bank schedules document says where the
+       marks act.
+     - bench at L = 3: 23 split and 12 held words an update, every weight
+       bit-exact in all 12 runs
+   * - 22
+     - The turnaround window was given as ``256/L - 4`` (48 at L = 5) in one
+       section and as the pass less 11 cycles (41 at L = 5) in another. At
+       L = 5 the second run's turnaround of 46 cycles fits the first and
+       not the second, and the lanes wait.
+     - moderate
+     - One rule, ``ceil(256 / L) - 11``: 75 cycles at L = 3, 53 at L = 4.
+       At L = 5 and 6 the lanes wait for the normalizer, so those counts
+       stay listed as open.
+     - ``make sim-lanes``: L = 3 and 4 pass, L = 5 and 6 stop on the
+       lanes-never-wait assertion; ``signoff/pending`` row ``lane_counts``
+   * - 23
+     - A three-lane update pattern with two idle lane slots needs 22 split
+       words and no held word, against 23 split and 12 held in the proved
+       schedule, which costs a hold register and its selects.
+     - minor
+     - Not adopted at this freeze. The proved schedule meets every bank
+       and latency rule, and the saving is one 64-bit hold register and
+       its selects in lane 1, about 0.3% of the cells.
+     - schedule proof for L = 3 to 6; open in the lane-count record
+   * - 24
+     - At L = 3 a group's 12 updates take 552 cycles against its 384 input
+       beats, so full-rate input must stall, and no section said so.
+     - moderate
+     - The plan states that the updates pace the input
+       (``sounding_tready`` low about 30% of a full-rate slot at three
+       lanes, 6% at four) and that the deadline counts from the last beat.
+     - bench run ``workload`` (full-rate back-to-back slots, deadline
+       checked at L = 3)
+   * - 25
+     - A spare flop taken by an ECO would be a flop in no scan chain, so the
+       design would no longer be full scan.
+     - moderate
+     - The spare flops are scan flops (``SDFHx1``) with D, SI, SE and clock
+       tied, which an ECO stitches into a chain in metal.
+     - layout r13; sign-off ``structure``, ``clocks`` and ``constrained``
+       checks in run s05
+   * - 26
+     - The bench arms its ring reset checks two ``ring_clk`` edges into the
+       reset, so a transfer at the first edge of a ring reset would go
+       unchecked.
+     - minor
+     - The bench arms them once, in the power-up reset, because the
+       synchronizer's plain flops start at random in the gate-level runs.
+       Every later reset is checked from its first edge, and the interface
+       states that a reset takes effect on the second or third edge and
+       that the ports behave as before it until then.
+     - bench run ``ring_reset`` (reset while a slot streams and after a
+       commit); sign-off gate-level runs in s05
+   * - 27
+     - The spare clusters were placed to reach every row point within 40 um
+       before legalization, which moves cells by up to 2 um, so a placed
+       cell could lie 40.5 um away.
+     - minor
+     - The script aims at 38 um before legalization (37.8 um reached in
+       r13).
+     - layout r13 (``spares.txt`` and the place log)
+   * - 28
+     - The deadline budget's 1,760 and 1,300 cycles of pending updates imply
+       38 updates, while three groups of 12 users give 36.
+     - minor
+     - The plan derives them: 35 updates plus the last one's write-back
+       span, 1,670 cycles at L = 3 and 1,240 at L = 4.
+     - bench run ``workload`` (23,229 cycles at L = 3 against 26,480)
+   * - 29
+     - The 200 spare cells serve no function until an ECO takes them, while
+       the requirements ask that every cell serve the function.
+     - minor
+     - They are kept for metal-only changes, written down with that reason
+       in the layout guide, and counted apart from the synthesized cells.
+     - layout r13; sign-off placement count in s05
+   * - 30
+     - A core reset of three ``clk`` cycles ends before the ring end's
+       synchronizer has seen it, and the core end leaves reset first and
+       takes the ring's old acknowledge as a new one. A reset while the
+       other clock is stopped was never taken by that clock's end.
+     - serious
+     - Each end of the ring handshakes stays in reset after its own reset
+       until the other side's view of that reset has come back through the
+       return synchronizer.
+     - ``make unit``: ring link testbench (short resets, stopped clocks,
+       200 random resets; failed on the earlier RTL)

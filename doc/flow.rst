@@ -33,28 +33,34 @@ every side for the pins.
 ``flow/outline.py`` makes this derivation from the netlist, writes
 ``DIE_AREA`` and ``CORE_AREA`` into ``build/flow/outline_base.mk`` for the
 layout settings and the figures into ``outline.json``. Since the RTL freeze
-it keeps the frozen core of 268.704 x 194.400 um and prints the core that
-the current netlist would give beside it (``--derive`` uses that one). The
-review changes after the freeze added 19 um2 of cells, which would have
-widened the core by one 0.432 um step. For run r01 it gave:
+it keeps the frozen core and prints the core that the current netlist would
+give beside it (``--derive`` uses that one). The outline was first frozen
+with four lanes and frozen again with three (specification, "RTL freeze").
+For the first synthesis (r01) and the three-lane freeze (r13) it gave:
 
-======================== ============
-Figure                   r01
-======================== ============
-synthesized cells        161,603
-logic cells              161,026
-registers                25,860
-cell area                22,663 um2
-SRAM area                12,640 um2
-core                     318.38 x 231.12 um
-die                      322.70 x 235.44 um
-die aspect               1.371
-start utilization        48.0%
-======================== ============
+======================== ================== ==================
+Figure                   r01                r13
+======================== ================== ==================
+lanes                    4                  3
+synthesized cells        161,603            82,838
+logic cells              161,026            82,709
+registers                25,860             15,337
+cell area                22,663 um2         11,841 um2
+SRAM area                12,640 um2         12,640 um2
+core                     318.38 x 231.12 um 265.68 x 192.24 um
+die                      322.70 x 235.44 um 270.00 x 196.56 um
+die aspect               1.371              1.374
+start utilization        48.0%              47.9%
+======================== ================== ==================
 
-The planned size was about 52,000 cells in a 240 x 182 um core. At three
-times that cell count the width over 181.44 um would exceed the aspect
-limit, so the height grew to 231.12 um.
+The cell counts include the ten SRAMs. The r13 core's width is the area over
+the height, rounded up to the grid, which leaves the start utilization at
+47.9%. Its height follows the aspect rule, since the bank stack's 181.44 um
+would make the die wider than 1.4 times its height.
+
+The requirements' estimate of about 52,000 cells would fit a 240 x 182 um
+core. At r01's three times that count the width over 181.44 um would have
+exceeded the aspect limit, so the height grew to 231.12 um.
 
 Floorplan
 ---------
@@ -139,34 +145,35 @@ takes any other placed DEF with the LEF files (``--def``, ``--lef`` and
 
 .. image:: placement.png
 
-The picture shows the placed layout of commit 61ec870 with the spare
-cells, from the build that "Spare cells" reports on. The sounding data
-enter on the west through the front end and the two buffers, the lanes
-and their bank ports lie between the bank columns, and the vector store,
-the normalizer and the weight transmitter lead to the weight pins on the
-east.
+The picture shows the placed layout of run r13, the three-lane layout of
+the RTL freeze, with the spare cells. The sounding data enter on the west
+through the front end and the two buffers, the lanes and their bank ports
+lie between the bank columns, and the vector store, the normalizer and the
+weight transmitter lead to the weight pins on the east. The weight
+transmitter's FIFO registers gather around the vector store, which fills
+them.
 
 ============================ ================================================ ======
 Unit                         Names                                            Cells
 ============================ ================================================ ======
-receiver to IDFT             ``u_front.u_sounding_rx``, ``u_zc_gen``,         19,792
+receiver to IDFT             ``u_front.u_sounding_rx``, ``u_zc_gen``,         19,761
                              ``u_descrambler``, ``u_idft``
-sample, estimate buffers     ``u_front.u_sample_buffer``,                     964
+sample, estimate buffers     ``u_front.u_sample_buffer``,                     1,305
                              ``u_front.u_estimate_buffer``
-vector loader                ``u_front.u_vector_loader``                      1,165
-MAC lanes                    ``u_array.g_lane``                               19,619
-shuffle networks             ``u_array.u_shuffle_forward``,                   1,097
+vector loader                ``u_front.u_vector_loader``                      1,185
+MAC lanes                    ``u_array.g_lane``                               14,510
+shuffle networks             ``u_array.u_shuffle_forward``,                   3,048
                              ``u_array.u_shuffle_reverse``
-sequencers                   ``u_array.u_accumulate_sequencer``,              2,845
+sequencers                   ``u_array.u_accumulate_sequencer``,              3,457
                              ``u_eigen_sequencer``, ``u_exponent_tracker``,
                              ``u_array.tag_stage``
-bank ports, operands         the rest of ``u_array``                          13,867
-vector store                 ``u_store``                                      14,416
-normalizer                   ``u_normalizer``                                 15,144
-weight transmitter           ``u_weight_tx``                                  4,629
-ring node and link           ``u_ring``, ``u_link``                           790
+bank ports, operands         the rest of ``u_array``                          12,673
+vector store                 ``u_store``                                      13,279
+normalizer                   ``u_normalizer``                                 15,034
+weight transmitter           ``u_weight_tx``                                  4,449
+ring node and link           ``u_ring``, ``u_link``                           846
 spare cells                  ``spare_*``                                      200
-other cells                  reset synchronizers, and cells that reach no     53
+other cells                  reset synchronizers, and cells that reach no     42
                              register through the nets searched
 ============================ ================================================ ======
 
@@ -203,11 +210,11 @@ stitched by place after the first global placement
 placement see their wires:
 
 ======== ============== ========================== =================
-Chain    Clock          Ports                      Flops (r11)
+Chain    Clock          Ports                      Flops (r13)
 ======== ============== ========================== =================
-0 to 15  ``clk``        ``scan_in[15:0]``,         970 or 971
+0 to 15  ``clk``        ``scan_in[15:0]``,         950 or 951
                         ``scan_out[15:0]``
-16       ``ring_clk``   ``scan_in[16]``,           116
+16       ``ring_clk``   ``scan_in[16]``,           117
                         ``scan_out[16]``
 ======== ============== ========================== =================
 
@@ -465,7 +472,7 @@ file that the flow writes for the results folder, so that the LEF paths
 in it count from the DEF's own folder. A DEF streamed from another folder
 would lose its vias with only a warning.
 
-The picture shows the routed layout of r10, with the supply hidden
+The picture shows the routed layout of r13, with the supply hidden
 (``make layout-image-routed``).
 
 .. image:: layout.png
@@ -582,21 +589,20 @@ in another folder, give ``VIEWS_CHECK_LIBS=DIR``.
 The tolerance of 2 ps covers the model's table interpolation. The output
 tables are read at the 5 fF load, between their load points of 2.88 and
 5.76 fF, and the inputs at zero slew, which is a table point. On the
-four-lane layout of run r11 (RTL f5dc5e8), rebuilt at commit 61ec870 with
-the same final timing (+29.7 ps setup at SS, +7.9 ps hold at FF), the
-models agreed with the flat design as follows:
+three-lane layout of run r13 (flow timing +24.7 ps setup at SS, +8.4 ps
+hold at FF), the models agreed with the flat design as follows:
 
 ====== ===================== =========================================
 Corner Largest difference    Port and time
 ====== ===================== =========================================
-SS     0.77 ps               ``weight_tdata[4]``, clock-to-output
-TT     0.68 ps               ``sounding_tready``, clock-to-output
-FF     0.30 ps               ``weight_tdata[4]``, clock-to-output
+SS     0.65 ps               ``weight_tdata[36]``, clock-to-output (min)
+TT     0.34 ps               ``weight_tdata[46]``, clock-to-output (min)
+FF     0.32 ps               ``weight_tdata[53]``, clock-to-output
 ====== ===================== =========================================
 
-Before the derate scaling, the check failed the sounding, weight, ring
-and scan groups at every corner on their clock-to-output times, by up to
-32 ps at SS. ``scripts/break_model.py`` drops the
+On the four-lane layout of run r11, before the derate scaling, the check
+failed the sounding, weight, ring and scan groups at every corner on their
+clock-to-output times, by up to 32 ps at SS. ``scripts/break_model.py`` drops the
 setup arc of ``weight_tready`` from the SS model, and the check then fails
 with ``weight_tready setup arc missing in the model``. Sign-off's
 ``faults`` check plants that in a copy of the build.

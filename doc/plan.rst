@@ -27,7 +27,7 @@ sample buffer         ``fakeram_256x64``, two halves of 96 words    1 access a c
 windowed IDFT         12-point transform across one group           2 antennas a cycle
 estimate buffer       ``fakeram_256x64``, two halves of 96 words    1 access a cycle
 vector loader         one user's 16-antenna vector per update       8 cycles a vector
-MAC lanes (L = 4)     complex multiply-accumulate                   L entries a cycle
+MAC lanes (L = 3)     complex multiply-accumulate                   L entries a cycle
 Hermitian shuffle     bank words to lanes and lane results back     both directions
 covariance banks      eight ``fakeram_256x128``                     1 access a bank
 exponent tracker      magnitude bits of each matrix                 at write-back
@@ -216,6 +216,40 @@ L  update pass deadline
 6  23     43   16,240
 == ====== ==== ========
 
+The product has three lanes. The requirements estimate about 52,000 cells,
+which is not among their targets, and accept three to six lanes once trial
+synthesis gives the area. Every count was synthesized, and three lanes come
+nearest the estimate with every target met. The planned size is therefore
+the three-lane netlist of the freeze (run r13): 82,828 standard cells with
+15,337 registers and 11,841 um2, plus ten SRAMs. By unit:
+
+====================================== ====== =========
+Unit                                   Cells  Registers
+====================================== ====== =========
+receiver, Zadoff-Chu generator,        18,625 3,312
+descrambler and IDFT
+sample and estimate buffers, vector    3,391  1,067
+loader and update vector register
+three MAC lanes                        15,829 1,515
+shuffle networks, bank control and     7,587  2,864
+array pipeline
+sequencers, exponent tracker and       2,675  496
+diagonal search
+vector store                           13,672 3,301
+normalizer                             13,510 1,469
+weight transmitter                     3,976  1,118
+ring node, link, synchronizers, clock  777    191
+gates
+shared and top-level logic             2,786  4
+total                                  82,828 15,337
+====================================== ====== =========
+
+Registers dominate: each is a flip-flop with an inverted output, an
+inverter and most often a hold multiplexer, about 40% of the cells. The
+split, the figures at every lane count and the choice are in the lane-count
+record (``runs/sizing.rst``). Five and six lanes elaborate and are
+bit-exact, but their lanes wait for the normalizer (see Eigen phase).
+
 Bank map and schedules
 ----------------------
 
@@ -225,12 +259,18 @@ entries to words, banks and offsets, and the accumulation and eigen
 schedules, are generated and proved by ``scripts/bank_schedule.py`` for every
 L from 3 to 6. It writes ``rtl/corvo_schedule_pkg.sv``.
 
-Accumulation reads ``L`` entries a cycle and writes them back ``D = 9``
-cycles later. The banks form an even and an odd set. The words read in the
-k-th cycle of an update lie in set ``k mod 2``, ``D`` is odd, and every update
-starts on a cycle of the same parity as the one before it (an odd idle gap
-gets one more idle cycle), so reads and write-backs always use opposite
-sets.
+Accumulation computes ``L`` entries a cycle. With four lanes every word is
+read and computed in one cycle and written back ``D = 9`` cycles later. The
+banks form an even and an odd set. At three, four and five lanes the words
+read in the k-th cycle of an update lie in set ``k mod 2``, every write-back
+comes an odd number of cycles after its read, and every update starts on a
+cycle of the same parity as the one before it (an odd idle gap gets one more
+idle cycle), so reads and write-backs always use opposite sets. At three and
+five lanes some words are split over two cycles or read one cycle before
+they are computed, and a word is written back 9 or 11 cycles after its read.
+At six lanes a word is written back 9 or 10 cycles after its read, in a fixed
+order that allows any gap. The MAC array is built for every L from 3 to 6
+(bank schedules document, section "Write-back at every lane count").
 
 Read latency
 ------------
@@ -246,8 +286,16 @@ rounded operand register at the lane           4
 ============================================== =====
 
 The bound is 5 cycles from read address to multiplier operand, with no
-multicycle path. The lane multiplies in three stages and adds in a fourth;
-the write-back register follows, and the write address leaves at cycle 9.
+multicycle path. At three and five lanes an entry whose word is read in the
+cycle before it is computed waits one cycle in a hold register at the
+shuffle and reaches its operand register in cycle 5. Latency is counted
+from the read address register, in cycle 0, to the cycle in which the
+operand register holds the entry: 4 cycles, or 5 for a held entry, against
+the bound of 5. The MAC array asserts it for every lane operation at every
+L. The lane multiplies in
+three stages and adds in a fourth; the write-back register follows, and the
+write address leaves at cycle 9, or one or two cycles later for an entry that
+waits for its word's other half or for its bank set.
 
 Eigen phase
 -----------
@@ -257,33 +305,50 @@ users of the mask in order, two matrices at a time: subband 0 (A) and
 subband 1 (B) of one user. For each it searches the diagonal and loads the
 rounded start column into the vector store, then runs the passes
 ``A1 B1 A2 B2 ... A10 B10``. While the lanes run a pass of one matrix the
-normalizer works on the other, so a turnaround must fit in ``256/L - 4``
-cycles (60 at L = 4). The weights leave in the order A first, B first,
+normalizer works on the other. A turnaround must fit in the other
+matrix's pass less the 11 cycles from the last issue of a pass to its end
+at the vector store, ``ceil(256 / L) - 11`` cycles: 75 at L = 3 and 53 at
+L = 4. At five and six lanes this window is 41 and 32 cycles, shorter than
+the second run's turnaround of 46, so the lanes wait for the normalizer
+there (see Sizing). The weights leave in the order A first, B first,
 A second, B second.
 
 Deadline
 --------
 
 The last weight must leave within ``6,000 + 61,440 / L`` cycles of the last
-sounding beat with ``weight_tready`` held high. At L = 4 the work after the
-last beat is:
+sounding beat with ``weight_tready`` held high. The product has three lanes
+(see Sizing). The work after the last beat is:
 
-============================================================ ===========
-Item                                                         Cycles
-============================================================ ===========
-IDFT of the last group (two passes of three bin pairs)       about 300
-updates still pending, up to three groups with both buffers  1,300
+============================================================ ====== ======
+Item                                                         L = 3  L = 4
+============================================================ ====== ======
+IDFT of the last group (two passes of three bin pairs)       300    300
+updates still pending, three groups of 12 with both buffers  1,670  1,240
 full
-diagonal searches and start-column loads, 69 a user          830
-240 passes of 64 cycles                                      15,360
-last turnaround and the last eigenvector's 8 beats           100
-total                                                        17,890
-============================================================ ===========
+diagonal searches and start-column loads, 69 a user          830    830
+240 passes of ``ceil(256 / L)`` cycles                       20,640 15,360
+last turnaround and the last eigenvector's 8 beats           100    100
+total                                                        23,540 17,830
+allowed                                                      26,480 21,360
+============================================================ ====== ======
 
-That leaves about 3,500 cycles of the 21,360 allowed. The workload run
-measures 17,333 cycles. The passes alone need two matrices in flight:
-with 240 exposed turnarounds of about 40 cycles the eigen phase would take
-9,600 cycles more and miss the deadline.
+The figures are estimates, rounded up. The 36 pending updates take
+``ceil(136 / L)`` cycles each, and the write-backs of the last end 56 cycles
+after its start at L = 3 and 43 at L = 4 (``35 x 46 + 56`` and
+``35 x 34 + 43``). At three lanes the estimate leaves about 2,940 cycles of
+the 26,480 allowed, and the workload run measures 23,229
+cycles (margin 3,251, run r12). At four lanes it measured 17,333 (run s04).
+The passes alone need two matrices in flight: with 240 exposed turnarounds
+of about 40 cycles the eigen phase would take 9,600 cycles more and miss the
+deadline at either lane count.
+
+The updates also pace the input. A group of 12 comb REs arrives in 384
+beats and gives 12 updates, 552 cycles at L = 3 and 408 at L = 4, so at full
+input rate ``sounding_tready`` is low about 30% of the time at three lanes
+and 6% at four. The two buffers absorb the difference within a symbol, and
+the deadline counts from the last beat. The ``workload`` run offers beats
+at full rate and checks the deadline at the product's lane count.
 
 Vector store and normalizer
 ---------------------------
@@ -296,6 +361,15 @@ cycles of the end of a pass, the normalizer takes the block-shifted y into
 its own registers, so the lanes can write the other matrix's rows into the
 same buffer.
 
+At three, five and six lanes a pass splits some rows between two lanes
+(2, 3 and 5 rows), and each half arrives as a partial sum. The store writes
+the partial sum that ends first and adds the later one. Both the write paths
+and the adders are built only for the rows and lanes that the pass schedule
+pairs, taken from the schedule package when the store is elaborated, so the
+three-lane store has two 76-bit adders and no read select. The magnitude bits
+are gathered from each row's final value: a whole row or a sum, never a first
+partial sum.
+
 The normalizer has two multiply units of four 19x16 multipliers. It runs
 the projection, the removal, the squares, the seed and Newton steps and the
 scaling back to back, and writes v in groups of four. In the last pass of a run
@@ -304,8 +378,8 @@ and a smaller one sets the gain to zero, so the scaling writes a zero vector
 in the same cycles.
 The result of the last pass goes to the weight FIFO with the invalid flag.
 The turnaround from the end of a pass to the new v is 33 cycles in the first
-run and 46 in the second, against the 60 cycles that the other matrix's pass
-leaves at L = 4.
+run and 46 in the second, against the 75 cycles that the other matrix's
+pass leaves at L = 3 and the 53 at L = 4.
 The MAC array asserts that the lanes never wait for the normalizer unless
 the weight FIFO is full.
 
@@ -509,17 +583,22 @@ guide (``doc/flow.rst``). The bank map and schedules are in
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4780b62 with L = 4. The outline is frozen with
-it: a core of 268.704 x 194.400 um (52,236 um2) inside a die of 273.024 x
-198.720 um (54,255 um2, aspect 1.374). The core is the frozen netlist's
-12,416 um2 of synthesized cells plus 12,640 um2 of SRAMs at 48%
-utilization, with its height set by the bank columns and its width by the
-aspect. From now on an RTL change needs a reason from a report, a review or
-a failing test, written in its commit.
+The RTL is frozen with three MAC lanes, at the commit that sets ``LANES``
+to 3. The outline is frozen with it: a core of 265.680 x 192.240 um (51,074
+um2) inside a die of 270.000 x 196.560 um (53,071 um2, aspect 1.374). The
+core is the frozen netlist's 11,841 um2 of synthesized cells plus 12,640
+um2 of SRAMs at 48% utilization (47.9% once the width is rounded to its
+grid), with its height set by the bank columns and its width by the area.
+From now on an RTL change needs a reason from a report, a review or a
+failing test, written in its commit.
 
-The RTL changed once after the freeze, for review cases 17 to 19 of the
-design review's second part: synchronous reset assertion with a third stage
-on the handshake toggles, the invalid flag for eigenvectors of rounding
-residue (``weight_tuser`` became 7 bits), and ``ring_out_ready``. The freeze
-now stands at commit f5dc5e8. The outline was kept, since the new netlist's
-12,415 um2 of cells give the same core at 48%.
+The RTL was first frozen at commit 4780b62 with four lanes, in a core of
+268.704 x 194.400 um, and changed at f5dc5e8 for review cases 17 to 19 with
+that outline kept. Before the second freeze it changed again, each change
+with its reason in its commit: the lane range and the three-lane product,
+which the sizing rule chose (lane-count record, "Choice of L"); the reset
+synchronizers' scan bypass as one library cell, so that the held
+``test_mode`` blocks the reset pins' timing arcs; the IDFT and normalizer
+registers packed and renamed, so that sign-off's RTL check pairs every one
+of them; and the hold of each ring handshake end until the other side has
+seen its reset (review case 30).

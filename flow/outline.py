@@ -21,7 +21,7 @@ MARGIN = 2.16
 BANK_GAP = 4.32
 
 # Core frozen with the RTL, from its netlist at 48%
-FROZEN_CORE = (268.704, 194.4)
+FROZEN_CORE = (265.68, 192.24)
 
 LEF_FILES = [
     "asap7sc7p5t_28_L_1x_220121a.lef",

@@ -21,7 +21,31 @@ L     RTL        Cells     Logic     Registers Note
 4     4b0ddc4    144,982   144,730   24,767    smaller IDFT and descrambler (r06)
 4     ed1b1a1    87,360    87,215    15,630    smaller MAC array, normalizer and
                                                vector store
+4     r13 RTL    86,566    86,410    15,652    reset bypass cell, ring reset
+                                               hold, at four lanes
+3     r13 RTL    82,838    82,709    15,337    product (r13)
+5     r13 RTL    98,041    97,918    17,361    lanes wait for the normalizer
+6     r13 RTL    104,591   104,414   17,941    lanes wait for the normalizer
 ===== ========== ========= ========= ========= =================================
+
+The last four rows are the RTL of run r13 synthesized with the ``LANES``
+line of the package set to each count (``make sim LANES=n`` and
+``make synth FLOW_SOURCE=...`` on the same copy). Cells include the ten
+SRAM macros, as in the rows above. The bench figures at each count are:
+
+===== ================ =========== ========= ======================= =========
+L     Bench, 12 runs   Workload    Allowed   Lanes waiting for the   Cell area
+                       deadline              normalizer              (um2)
+===== ================ =========== ========= ======================= =========
+3     pass             23,229      26,480    never                   11,841
+4     pass             17,333      21,360    never                   12,344
+5     fail, every run  14,310 (1)  18,288    480 cycles              13,966
+6     fail, every run  12,623 (1)  16,240    1,560 cycles            14,879
+===== ================ =========== ========= ======================= =========
+
+(1) From a copy with the lanes-never-wait assertion reported instead of
+stopping the run. With it, every run at L = 5 and 6 stops at its first
+wait. Every weight was bit-exact in that copy.
 
 The first synthesis put half of the cells in the normalizer (eight
 multiply units, about 50,000 cells) and the vector store (about 31,000).
@@ -32,14 +56,28 @@ bit unchanged.
 Choice of L
 -----------
 
-L stays at 4. The lanes are about 5,200 cells each, so L = 3 would save
-roughly 5,000 cells of 87,000 and could not reach 52,000 either, while
-L = 5 or 6 would add cells. The RTL also implements only the four-lane
-write-back: at three and five lanes a bank word is split across two cycles
-and needs the merge register that the bank schedule script describes, and
-at six lanes words are written back 9 or 10 cycles after their read. L = 3,
-5 and 6 were therefore not synthesized. The design stays about 1.7 times
-the 52,000-cell estimate, which is listed as a miss.
+The sizing rule sets L to the count from 3 to 6 that comes nearest the
+estimate of about 52,000 cells while every target holds. That is L = 3:
+82,828 standard cells against 86,556 at four lanes, with the workload's
+last weight 23,229 cycles after the last beat against the 26,480 allowed
+(run r12 first measured it). Five and six lanes add cells, and their lanes
+wait for the normalizer's second-run turnaround of 46 cycles, which is
+longer than the 41 and 32 cycles that a pass leaves at those counts. The
+deadline would still hold there, but the MAC array's assertion that the
+lanes never wait fails, so L = 5 and 6 stay listed as open with that
+cause.
+
+Three lanes save less than a lane's 5,300 cells. The vector store must add
+the second partial sum of the two rows that a pass splits between lanes,
+and the accumulation needs hold and wait registers for the split and held
+words (about 1,500 cells together). A first version of the store that
+could add any lane's result to any row cost 4,900 cells more than the
+four-lane store. It was replaced before the freeze by one whose write paths
+and adders are built only for the rows and lanes that the pass schedule
+pairs (run r12: 89,251 cells with the first version, 84,366 with the
+second, before later changes). The design stays about 1.6 times the
+52,000-cell estimate. The estimate is not among the specification's
+targets, and the cells are under the locked ceiling of 104,000.
 
 Area by unit
 ------------
@@ -173,17 +211,31 @@ array (h in an update, v of the pass's slot otherwise). The other 130 or
 so are the top level's own logic, with its 4-bit copy counter, and small
 groups shared between other units, such as the two sequencers.
 
-Prediction for three lanes
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Three lanes
+~~~~~~~~~~~
 
-Prediction, not synthesized: a lane costs about 6,700 cells and 910 um2
-together with its share of the units that scale with L (the forward
-shuffle, the per-lane stages and y registers of the array pipeline, and the
-second-operand select), so L = 3 gives about 81,000 cells, while the
-reverse shuffle, the exponent tracker and the sequencers' schedules change
-only a little. At L = 3 the vector store also switches to partial sums,
-because 16 rows do not divide among three lanes, which at the per-bit costs
-above adds roughly 5,000 cells (a 76-bit row select and two 38-bit adders
-a lane, three-way row writes and a magnitude over the whole buffer), so
-expect about 86,000 cells before the write-back merge register, which the
-RTL does not have yet.
+The same split of the three-lane netlist of run r13 (82,828 standard cells,
+15,337 registers, 11,841.0 um2) differs from the four-lane one of s04 in
+these units. The s04 column has the RTL of commit f5dc5e8, before the reset
+bypass cell and the register naming of the IDFT and normalizer, which
+account for most of the change in the IDFT and normalizer rows.
+
+===================================== ======= ======= =============================
+Unit                                  s04     r13     Cause
+                                      L = 4   L = 3
+===================================== ======= ======= =============================
+MAC lanes                             21,063  15,829  one lane fewer
+shuffle network, forward              2,681   2,385   three 16-to-1 selects, and
+                                                      hold registers for the held
+                                                      entries
+shuffle network, reverse              175     777     wait registers and the
+                                                      per-bank write address
+array pipeline and outputs            2,502   2,207   one lane's stages fewer
+accumulate and eigen sequencers       1,282   1,794   read list, held and waiting
+                                                      marks, longer pass tables
+vector store                          12,907  13,672  adders and write paths of
+                                                      the two split rows
+normalizer                            14,145  13,510  registers packed and renamed
+IDFT                                  8,182   7,916   registers packed and renamed
+all standard cells                    87,669  82,828
+===================================== ======= ======= =============================
