@@ -24,3 +24,7 @@ r11,2026-12-20,f5dc5e8+outline:d535b01,synth,,,,,,12434.7,87679,RTL after the se
 r11,2026-12-20,f5dc5e8+outline:d535b01,final,29.7,0.0,7.9,0,0,,,flow's own SS and FF reports; 482 hold buffers at CTS; SLVT 8.7%
 s04,2026-12-20,6967ac0+rtl:f5dc5e8,signoff,41.6,0.0,7.2,0,0,14051.9,87669,make signoff-record on a fresh clone; SIGNOFF PASS 29 passed; IR 1.73%; 95.5 mW; mutants 100/100%
 p01,2026-12-20,75e931c+layout:61ec870,power,,,,,,,,sign-off power and ir on the workload at SS: 95.5 mW; IR 1.73% VDD and 1.65% VSS; TT 103.5 mW and FF 116.4 mW by power_corner.tcl on the same activity
+r12,2026-12-20,25d2e9a+rtl:lanes,synth,,,,,,11959.3,84366,three lanes with the schedule-restricted vector store; 89251 cells with the first store
+r12,2026-12-20,25d2e9a+rtl:lanes,final,61.2,0.0,7.3,0,0,,83152,trial 3 with the reset bypass cell; sign-off failed only rebuilt and record; setup +68.3 ps at SS
+r13,2026-12-20,8f10628,synth,,,,,,11841.0,82838,RTL freeze at three lanes; core 265.68 x 192.24 um at 47.9%
+r13,2026-12-20,8f10628,final,24.7,0.0,8.4,0,0,,,flow's own SS and FF reports; 370 hold buffers at CTS; SLVT 8.8%; 200 spare cells
