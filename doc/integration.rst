@@ -1,0 +1,380 @@
+Corvo-BFW integration guide
+===========================
+
+Corvo-BFW is a hard block of about 91,000 placed cells and ten SRAMs in
+ASAP7, with a 1.0 GHz core clock and a 100 MHz register ring. The radio
+unit's baseband chip places eight instances, one for each polarization and
+carrier quarter, and links their register rings into one ring. This guide
+gives what you need to place, connect, time, supply and test them. Port
+behaviour is in "Corvo-BFW interface", and the layout itself in "Corvo-BFW
+layout flow".
+
+Figures that follow from the layout name the run that made them. They are
+from the three-lane layout of the RTL freeze (run r13, commit 8f10628), its
+sign-off (run s05) and its power run (run p02). The rules that make them
+(outline, pin edges, grid pitch) stay with any later layout.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed layout into
+``build/views``:
+
+========================== ==================================================
+File                       Contents
+========================== ==================================================
+``corvo_bfw.gds``          layout, merged with the cell layouts; the SRAMs
+                           have no layout and are left empty
+``corvo_bfw.lef``          abstract: outline, pins, M9 supply straps and the
+                           routing obstructions
+``corvo_bfw_ss.lib``       timing model, func mode, SS (0.63 V, 100 C)
+``corvo_bfw_tt.lib``       timing model, func mode, TT (0.70 V, 25 C)
+``corvo_bfw_ff.lib``       timing model, func mode, FF (0.77 V, 0 C)
+``corvo_bfw.v``            netlist without physical cells
+``corvo_bfw_physical.v``   netlist with taps, fillers and decaps
+``corvo_bfw.spef``         parasitics of the routed layout
+``corvo_bfw_func.sdc``,    constraints of each mode as the timer read them
+``corvo_bfw_shift.sdc``
+========================== ==================================================
+
+The kit's extraction rules hold one RC corner, so one SPEF serves every
+corner. The models are written from the routed layout and its parasitics
+with the block's own constraints, less the driving cells. Their
+clock-to-output and combinational arcs carry the block's 5% derate, as
+the setup and hold arcs do. ``make check-views`` times the ports of each
+model in a wrapper and compares them with the flat layout at each corner.
+On the views of run r13 they agree within 0.65 ps at every corner. There
+is no model of the shift mode, so time the scan ports at the top against
+the budgets under Test below.
+
+Outline
+-------
+
+The core is sized so that the synthesized cells and the SRAMs fill 48% of
+it. Its width follows from the area and its height from the die's aspect
+limit of 1.4, because a core only as high as two stacked SRAM banks
+(181.44 um) would make the die too wide. The die adds 2.16 um on every
+side, which holds the pins and nothing else.
+
+======================== ============================ ======
+Figure                   Value                        Run
+======================== ============================ ======
+die                      270.000 x 196.560 um         r13
+die area                 53,071 um2                   r13
+core                     265.680 x 192.240 um,        r13
+                         from (2.160, 2.160) um
+core area                51,074 um2                   r13
+die aspect               1.374                        r13
+synthesized cells, SRAMs 11,841 + 12,640 um2          r13
+start utilization        47.9%                        r13
+placed cells             91,211, spares included      s05
+======================== ============================ ======
+
+The SRAMs stand in four columns of two, 42.12 um in from the west and east
+core edges (about a sixth of the core width), with the two 256x64 buffers
+behind the west outer column. The placed cells count neither taps nor
+fillers. The picture in "Corvo-BFW layout flow", Final results, shows the
+routed layout.
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.084 um shape on the die edge, on a routing
+track of its layer (0.048 um pitch), at least two tracks from the next pin.
+The pin placer chooses the places within the regions below, so their
+spans move with each layout.
+
+=========== ================================ ===== ============ ======================
+Edge        Ports                            Layer Pins (r13)   Span (r13)
+=========== ================================ ===== ============ ======================
+west        ``sounding_*``                   M4    69           y = 3.564 to 187.500
+east        ``weight_*``                     M4    74           y = 10.284 to 188.460
+north       ``ring_*``, ``ring_clk``,        M5    37           x = 92.652 to 108.108
+            ``ring_rst_n``
+north       ``clk``, ``rst_n``               M5    2            x = 131.052, 131.340
+north       ``scan_en``, ``test_mode``,      M5    36           x = 141.036 to 231.660
+            ``scan_in``, ``scan_out``
+=========== ================================ ===== ============ ======================
+
+The regions on the north edge are fixed by rule. ``clk`` and ``rst_n`` lie
+within 4 um of the middle (``rst_n`` at x = 131.052 and ``clk`` at
+131.340 um in r13), the ring ports between a quarter of the width
+and 6 um west of the middle, and the test ports between 6 um east of the
+middle and 90% of the width. The west and east regions take the whole
+edge, and the south edge has no pins.
+
+Layers and routing over the block
+---------------------------------
+
+The block uses every metal layer of the kit:
+
+===== ==============================================================
+Layer Use in the block
+===== ==============================================================
+M1    cell pins and the supply rails
+M2    signals and the supply rails
+M3    signals
+M4    signals, SRAM pins, the west and east pins
+M5    signals, the north pins
+M6    signals
+M7    signals
+M8    supply straps over the SRAMs, and a via landing under every M9
+      strap at every rail
+M9    supply straps across the whole core, which are the supply pins
+===== ==============================================================
+
+The abstract blocks M1 to M8 over the whole outline, so nothing of the
+top may cross the block below M9. M8 is not free even outside the SRAMs,
+because the via stacks from the rails and the SRAM pins up to M9 land on
+it under every strap (14,305 stacks in r13). On M9 the block holds its
+straps alone, which leave gaps of 3.8 um. Keep M9 over the block for your
+supply grid.
+
+The block's cells stay 2.16 um inside the die edge, and that margin holds
+the pins alone. Keep room outside the west, east and north edges for the
+wires that reach the pins on M4 and M5.
+
+Clocks and timing
+-----------------
+
+================== ========== ========= =====================================
+Clock              func       shift     Notes
+================== ========== ========= =====================================
+``clk``            1.0 GHz    100 MHz   core; root at the north pin
+``ring_clk``       100 MHz    100 MHz   asynchronous to ``clk``
+================== ========== ========= =====================================
+
+The two clocks need no phase relation. Every crossing between them is
+inside the block, through synchronizers and handshakes, and its
+constraints bound the wires only. Both clocks must run during a reset,
+since every register takes its reset synchronously.
+
+The block was signed off with 30 ps of setup and 8 ps of hold uncertainty
+on both clocks, 5% derate on cells and nets and 10% on the SRAMs, a
+``BUFx2_ASAP7_75t_R`` driving every input and 5 fF on every output. The
+port budgets are counted from the mean arrival of the clock at the
+block's registers, not from the clock pin:
+
+==================== ========== ============ =====================================
+Ports                Clock      Budget       For the top
+==================== ========== ============ =====================================
+``sounding_*`` in    ``clk``    400 ps       your path to the pin may take up to
+                                             400 ps after the block's register
+                                             clock
+``sounding_tready``  ``clk``    400 ps       the block drives it within 600 ps
+``weight_*`` out     ``clk``    500 ps       the block drives them within 500 ps,
+                                             which leaves you 500 ps
+``weight_tready``    ``clk``    500 ps       your path may take up to 500 ps
+``ring_in_*``        ring_clk   4.5 ns       your path may take up to 4.5 ns
+``ring_out_*``       ring_clk   4.5 ns       the block drives them within 5.5 ns
+``rst_n``,           none       1 ns         wire from the pin to the
+``ring_rst_n``                               synchronizers
+==================== ========== ============ =====================================
+
+Every budget has a minimum of 0, so an input may change at the block's
+register clock edge. At SS the block's clock tree puts its registers
+315 ps after the ``clk`` pin on average, with 22 ps of skew (run s05).
+The models carry the block's own setup, hold and clock-to-output times
+against the clock pin, so a top timed with them counts that latency
+itself. An input on ``clk`` must therefore be held for up to about 0.2 ns
+after the ``clk`` pin's edge at SS. Time the interface with the models at
+all three corners, or balance your tree so that the registers next to
+each instance see the clock at about the same time as the block's own
+registers do.
+
+The models of run r13 give these times against the clock pin, the worst
+of each group of ports, in ps at a 5 fF load (``make check-views``):
+
+=================== =============== ============== ============== ==============
+Ports               Time            SS             TT             FF
+=================== =============== ============== ============== ==============
+``sounding_*`` in   setup           220.8          145.1          110.7
+                    hold            199.4          163.4          141.1
+``sounding_tready`` clock to output 432.6 to 655.7 314.7 to 475.4 247.6 to 374.7
+``weight_*`` out    clock to output 527.3 to 602.7 383.0 to 437.3 299.1 to 342.4
+``weight_tready``   setup           56.8           40.1           37.0
+                    hold            202.3          156.7          130.2
+``ring_in_*``       setup           491.9          321.3          226.6
+                    hold            -1.5           6.3            7.7
+``ring_out_*``      clock to output 236.3 to 291.7 161.5 to 192.8 118.7 to 138.0
+=================== =============== ============== ============== ==============
+
+Setup and hold are the largest of the group, and each clock-to-output
+range runs from the earliest to the latest time.
+
+The block's own side of each interface meets its budget with the slack
+that run s05 found on the flat layout (sign-off's ``sdc`` and ``slack``
+checks), so the models show at least the room that the budgets give.
+Note that the budgets of two linked instances do not add up. One
+instance may drive ``ring_out_*`` as late as 5.5 ns by its budget, while
+the next counts on ``ring_in_*`` by 4.5 ns. Time the ring links with the
+models, which give far shorter times (at most 292 ps from ``ring_clk`` to
+``ring_out_*`` at SS, run r13).
+
+The models also carry an arc from ``rst_n`` to ``sounding_tready``. It
+passes the scan bypass of the core's reset synchronizer, which
+``test_mode`` closes in func mode, and the timer does not block it there.
+Declare it false at the top in func mode.
+
+Resets and start-up
+-------------------
+
+``rst_n`` resets the core on ``clk`` and ``ring_rst_n`` the ring node on
+``ring_clk``. Both are asserted asynchronously and take effect on the
+second or third edge of their clock, and each domain leaves reset on the
+fourth or fifth edge after its pin rises. To start the chip:
+
+1. Run both clocks, and hold ``rst_n`` and ``ring_rst_n`` low for at least
+   three edges of each clock. Hold ``scan_en`` and ``test_mode`` low.
+2. Release the resets in any order.
+3. Wait until ``ring_out_ready`` is high at all eight instances.
+4. Write each instance's registers over the ring and write its ``commit``
+   register. ``sounding_tready`` rises once the core has copied the first
+   committed configuration.
+
+Reset the beamformer's weight input together with ``rst_n``. A core reset
+in the middle of a vector stops it part way, and the beamformer would
+otherwise take the next vector's beats as the rest of it.
+
+Ring of eight nodes
+~~~~~~~~~~~~~~~~~~~
+
+Chain the instances in the ring: ``ring_out_valid`` and ``ring_out_data``
+of each instance drive ``ring_in_valid`` and ``ring_in_data`` of the next,
+and the last one returns to the ring master. A master reaches the n-th
+instance with a hop count of n - 1 and reads the answer at the end of the
+chain. Each instance adds one ``ring_clk`` cycle.
+
+The ring has no flow control but ``ring_out_ready``, which is low while an
+instance's synchronized ring reset is asserted. Bring the eight
+``ring_out_ready`` outputs to the master as one AND. The master must start
+no packet until the AND is high, and must drop and resend the whole packet
+if the AND falls while the packet is on the ring, since a ring reset at
+any instance has cut it. Wait for ``ring_out_ready`` rather than for a
+count of cycles after ``ring_rst_n`` rises, because the synchronizers'
+latency is not part of the interface. A core reset does not lower
+``ring_out_ready``.
+
+Power and supply
+----------------
+
+Power is that of the workload run of the testbench (two slots of 64 PRBs,
+four symbols and 12 users, back to back, 115.2 us at 1.0 GHz) on the final
+netlist with its extracted parasitics. Sign-off gives the SS column (run
+s05), and the project's power script gives TT and FF from the same
+activity by the same method (run p02). Glitches are not counted.
+
+===================== ========== ========== ==========
+Figure                SS (s05)   TT (p02)   FF (p02)
+===================== ========== ========== ==========
+supply                0.63 V     0.70 V     0.77 V
+SRAMs                 59.4 mW    59.4 mW    59.4 mW
+clock tree            6.6 mW     8.3 mW     11.0 mW
+registers             16.7 mW    20.9 mW    26.7 mW
+combinational logic   9.7 mW     11.2 mW    14.6 mW
+total                 92.4 mW    99.8 mW    111.7 mW
+of it leakage         2.0 mW     1.4 mW     1.4 mW
+mean supply current   147 mA     143 mA     145 mA
+===================== ========== ========== ==========
+
+The SRAMs have a typical Liberty view only, at every corner, and each
+carries the specification's additional 3.5 mW (256x128) or 1.2 mW
+(256x64), so their power and every total are estimates. The most power is
+drawn at FF, so size the chip's supply for 111.7 mW an instance, 894 mW
+for all eight (run p02).
+
+Supply straps
+~~~~~~~~~~~~~
+
+The block is fed on its M9 straps, which are its ``VDD`` and ``VSS`` pins.
+They are vertical, 1.6 um wide on a 10.8 um pitch for each net, and run
+the height of the core (y = 2.15 to 194.41 um on VDD and 2.12 to
+194.44 um on VSS, run r13). Your grid must land on every strap.
+
+====== ============================= ============= ============
+Net    Strap centres, x in the die   k (r13)       Straps (r13)
+====== ============================= ============= ============
+VSS    4.32 + 10.8 k um              0 to 24       25
+VDD    9.72 + 10.8 k um              0 to 23       24
+====== ============================= ============= ============
+
+The pitch and the offset of the first VSS strap from the core edge
+(2.16 um, set by the grid script) stay with any later layout, but the
+number of straps follows the core width. In r13 a 25th VDD strap would
+lie at x = 268.92 um, outside the core, which ends at 267.84 um, so VDD
+has one strap fewer than VSS. If you mirror an instance, the centres
+mirror with it.
+
+The static drop within the block, from ideal supplies at the M9 straps,
+is 5.1 mV (0.80%) on VDD and 6.8 mV (1.07%) on VSS at SS, against the
+specification's 3% (run s05). No bump map was given, so the drop from
+your bumps to the straps is yours and adds to these. The figures rest on
+the SRAMs' estimated power. At SS the straps of one instance carry
+147 mA on each net, about 6 mA a strap, and the current is about the same
+at TT and FF (run p02).
+
+Test
+----
+
+Every flop without an asynchronous reset is a scan flop. The chains are
+stitched by location, and each one starts and ends on the north edge:
+
+======== ============== ============================ =================
+Chain    Clock          Ports                        Flops (r13)
+======== ============== ============================ =================
+0 to 15  ``clk``        ``scan_in[15:0]``,           951 in even
+                        ``scan_out[15:0]``           chains, 950 in
+                                                     odd ones
+16       ``ring_clk``   ``scan_in[16]``,             117
+                        ``scan_out[16]``
+======== ============== ============================ =================
+
+The scan flops have an inverting output, so a chain of odd length gives
+its bits out inverted. In r13 these are chains 0, 2, 4, 6, 8, 10, 12, 14
+and 16, and the longest chain sets 951 shift cycles. The order of every
+chain is in ``scan_chains.txt`` of the layout's results.
+
+In shift, hold ``scan_en`` and ``test_mode`` high, run both clocks at
+10 ns, and hold ``rst_n`` and ``ring_rst_n`` high. ``test_mode`` takes the
+resets past their synchronizers, so a reset during shift would clear the
+chains. ``scan_en`` is the test enable of the three clock gates, which it
+holds open, and it holds every SRAM chip enable and write strobe low, so
+the SRAMs keep their contents and are not tested by the chains. The twelve
+asynchronously cleared flops of the reset synchronizers are in no chain,
+and neither are the 40 spare flops. The scan ports have 4.5 ns budgets in
+shift, against 10 ns. In func mode, tie ``scan_en`` and ``test_mode`` low.
+
+Spare cells
+-----------
+
+The block carries 200 spare cells in 20 clusters of ten, named
+``spare_*`` and spread over the rows so that every point of the rows lies
+within about 40 um of a cluster (run r13). Each cluster holds two
+inverters, two NAND2, two NOR2, an AO22, two scan flops and a tie-low
+cell, which ties every input of the cluster. The outputs are left open,
+and the flops are on no clock net and in no scan chain. The spares are
+part of the block and need nothing from the chip: no pin, no clock, no
+supply beyond the straps, and no entry in your constraints. They draw
+0.23 uW of leakage at SS (run s05).
+
+A later fix inside the block can take spares and change only the metal
+layers. The outline, the pins and the abstract stay as they are, since the
+abstract obstructs M1 to M8 over the whole outline, but you will receive
+new models, netlists, parasitics and GDS, and must time and verify the
+top again with them. How such a fix is made is described in "Corvo-BFW
+layout flow", Spare cells.
+
+Estimates and known limits
+--------------------------
+
+- The SRAMs have typical timing and power views only. Paths through them,
+  the SRAM power at every corner, the total power and the IR drop are
+  estimates. Their timing carries 10% derate each way in its place.
+- The IR drop is static, with ideal supplies at the M9 straps.
+- The GDS holds no SRAM layout, and the kit has no LVS deck or antenna
+  rules. Sign-off's DRC judged 108 of the die's 540 windows (run s05).
+- The reset pins' path through the synchronizers' scan bypass is listed
+  as a crossing and traced by the project's own reset check, not verified
+  by sign-off.
+- A second eigenvector whose eigenvalue is below 1% of the first is a
+  hint only ("Corvo-BFW design specification", Power method).
