@@ -500,8 +500,10 @@ core_reset    core reset while beats stream, while weights leave and during
               a configuration transfer, with a beat offered in the first
               cycle after release
 ring_reset    ring reset while a slot streams and after a commit, a write
-              in the first cycle with ``ring_out_ready`` high, and write
-              headers sent while it is low that must change nothing
+              in the first cycle with ``ring_out_ready`` high, write headers
+              sent while it is low that must change nothing, and a ring reset
+              with ``clk`` stopped after a copy, during which the status and
+              commit registers must read zero
 registers     reset values, masks, other nodes' packets, served packets and
               two commits in flight
 ============= ==============================================================

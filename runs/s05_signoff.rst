@@ -87,7 +87,20 @@ Mutants: the check passed, with three survivors that need better tests::
     note: survivor 22 (all): rtl/corvo_reset_sync.sv:17: u_link.u_ring_reset_sync.stage1_q stuck at 1
     note: survivor 105 (control): rtl/corvo_ring_node.sv:71: u_ring.return_awaited stuck at 0 in 'return_awaited <= 1'b0;', in the logic of u_ring.return_awaited
 
-The 12 runs of the bench keep both clocks running, so the ring end's wait
-for the core's view of a ring reset (105) and a one-stage release of the
-ring reset into the core (22) change nothing that they see. The ring link
-unit testbench stops clocks; the top-level bench does not yet.
+The 12 runs of the bench kept both clocks running, so the ring end's wait
+for the core's view of a ring reset (105) changed nothing that they saw.
+The ``ring_reset`` run now ends with a ring reset while ``clk`` is stopped,
+after which the status and commit registers must read zero. With the
+mutation made by hand the run fails (``register 07 reads 3004, expected
+0000``), and sign-off's mutants check alone, run on the new bench, reports
+105 caught (all 93.3%, control 100%).
+
+The other two change nothing at the ports. Mutant 11 raises lane 2's
+``last`` on products that end no row. The vector store has no write path
+or adder for them, so only its assertion that every partial sum reaches a
+row of its lane sees it, and ``make sim`` stops there, while sign-off's
+netlist has no assertions. Mutant 22 releases the core's copy of the ring
+reset one ``clk`` edge earlier and costs one synchronizer stage on release.
+The interface leaves that latency open, and the lost stage is a
+metastability margin that no simulation shows. Both stay in the survivor
+list with this argument.

@@ -18,6 +18,7 @@ module corvo_bfw_tb;
   real period_ns = 1.0;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
+  bit core_clock_run = 1'b1;
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
   longint cycle = 0;
@@ -25,7 +26,7 @@ module corvo_bfw_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever #(period_ns / 2.0) clk = core_clock_run ? ~clk : 1'b0;
   end
 
   // Start the ring clock 0.3 ns off the core clock grid so that the two never share an edge
@@ -1072,6 +1073,7 @@ module corvo_bfw_tb;
   task automatic test_ring_reset();
     int small_id;
     int words;
+    logic [15:0] status;
 
     load_case("small", small_id);
     power_up();
@@ -1138,6 +1140,30 @@ module corvo_bfw_tb;
       end
     join
     expect_ring_registers(8'h05, 16'h0123);
+
+    // The core end holds a copy acknowledge and a status request that the ring end has cleared, so a ring end
+    // that left reset before the core took the reset would see a set in flight and take a stale status word.
+    $display("cycle %0d: ring reset while the core clock is stopped", cycle);
+    ring_reset();
+    wait_status(-1, 0, 3);
+    ring_read(8'h07, status);
+    configure(slot_config[case_slot(small_id, 0)]);
+    expect_weights(case_slot(small_id, 0));
+    stream_slot(case_slot(small_id, 0));
+    drain();
+    wait_status(int'(status[15:12]) + 1, 0, 4);
+    ring_read(8'h07, status);
+    @(negedge clk);
+    core_clock_run = 1'b0;
+    $display("cycle %0d: core clock stopped with status %h", cycle, status);
+    ring_reset();
+    repeat (20) @(posedge ring_clk);
+    ring_expect(8'h07, 16'h0000);
+    ring_expect(8'h06, 16'h0000);
+    core_clock_run = 1'b1;
+    $display("cycle %0d: core clock running again", cycle);
+    wait_status(int'(status[15:12]), 0, 4);
+    ring_expect(8'h06, 16'h0000);
   endtask
 
   // Check that one register holds a value and the others their reset value
