@@ -30,3 +30,4 @@ r13,2026-12-20,8f10628,synth,,,,,,11841.0,82838,RTL freeze at three lanes; core 
 r13,2026-12-20,8f10628,final,24.7,0.0,8.4,0,0,,,flow's own SS and FF reports; 370 hold buffers at CTS; SLVT 8.8%; 200 spare cells
 s05,2026-12-20,8f10628,signoff,38.9,0.0,8.0,0,0,13463.3,82828,make signoff-record on a fresh clone; SIGNOFF PASS 30 passed; IR 1.07%; 92.4 mW at SS; mutants 93.3/95.0% with three survivors
 p02,2026-12-20,8f1e1f1+layout:8f10628,power,,,,,,,,sign-off power and ir of s05 on the workload at SS: 92.4 mW; IR 0.80% VDD and 1.07% VSS; TT 99.8 mW and FF 111.7 mW by power_corner.tcl on the same activity
+v1,2026-12-20,2b74888,signoff,38.9,0.0,8.0,0,0,13463.3,82828,release 1.0: make signoff with --release on a fresh clone; SIGNOFF PASS 31 passed; record 20 of 20; mutants 93.3/100%
