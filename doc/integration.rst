@@ -211,10 +211,11 @@ the next counts on ``ring_in_*`` by 4.5 ns. Time the ring links with the
 models, which give far shorter times (at most 292 ps from ``ring_clk`` to
 ``ring_out_*`` at SS, run r13).
 
-The models also carry an arc from ``rst_n`` to ``sounding_tready``. It
-passes the scan bypass of the core's reset synchronizer, which
-``test_mode`` closes in func mode, and the timer does not block it there.
-Declare it false at the top in func mode.
+The reset pins carry only a setup arc to their own clock in the models
+(``rst_n`` to ``clk``, ``ring_rst_n`` to ``ring_clk``). The scan bypass of
+each reset synchronizer is one library cell that the held ``test_mode``
+blocks in func mode, so no arc runs from a reset pin to an output (run
+r13's views).
 
 Resets and start-up
 -------------------
