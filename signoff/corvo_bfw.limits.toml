@@ -93,7 +93,7 @@ value = "die_width_um / die_height_um"
 min = 1.0
 max = 1.4
 
-# Frozen outline: die of 273.024 x 198.720 um from 48% starting utilization
+# Frozen outline: die of 270.00 x 196.56 um from 48% starting utilization at three lanes
 [[goal]]
 figure = "die_area_um2"
-max = 54255.4
+max = 53071.3
