@@ -1,7 +1,8 @@
 v1: release 1.0
 ===============
 
-Release 1.0 of Corvo-BFW is commit 2b74888, tagged ``v1.0``. In a fresh
+Release 1.0 of Corvo-BFW is commit 2b74888 (the repository holds no tag
+for it). In a fresh
 clone of that commit with an empty build folder, ``make signoff
 SIGNOFF_FLAGS=--release`` rebuilt every stage from synthesis to GDS and the
 hand-off views, ran the project's own checks and then the whole sign-off
