@@ -51,9 +51,10 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-# Make in this tree for the ECO's results, which no rule of the base flow may rebuild
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) \
-  -o $(ECO_RESULTS)/6_final.odb -o $(ECO_RESULTS)/6_final.def -o $(ECO_RESULTS)/6_final.v -o $(ECO_RESULTS)/6_final.gds
+# Make in this tree for the ECO's results
+# The ECO's final database comes from the rule below, which takes the place of the base flow's final
+# stage for this variant, so make warns that it ignores the older recipe.
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT)
 
 # Stamps hold the hashes of a stage's inputs, as the base flow's do
 define eco_stamp
@@ -63,7 +64,7 @@ define eco_stamp
 	 else mv $@.new $@; echo "eco: $(1) inputs changed"; fi
 endef
 
-.PHONY: eco-plan eco-layout eco-views eco-check-views eco-checks eco-signoff eco-all
+.PHONY: eco-plan eco-layout eco-views eco-check-views eco-checks eco-signoff eco-all eco-slack
 
 # Plan: the registers whose next state changed, and their new logic down to nets the base has
 $(ECO_STAMPS)/plan.sha: eco-synth FORCE
@@ -141,3 +142,17 @@ eco-all: $(ECO_DESIGN)
 	$(MAKE) eco-views
 	$(MAKE) eco-checks eco-check-views
 	$(MAKE) eco-signoff
+
+# Setup and hold at the changed registers, before and after the ECO, at SS and FF
+ECO_SLACK := $(ECO_REPORTS)/eco_slack.txt
+
+eco-slack: $(ECO_PLAN)/edits.tcl
+	@rm -f $(ECO_SLACK)
+	@for label in base eco; do for corner in WC BC; do \
+	  results=$(FLOW_WORK)/results/asap7/corvo_bfw/$$label; \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slack.tcl RUN_LOG_NAME_STEM=eco_slack_$${label}_$$corner \
+	    FLOW_SLACK_ODB=$$results/6_final.odb FLOW_SLACK_SPEF=$$results/6_final.spef FLOW_SLACK_CORNER=$$corner \
+	    FLOW_SLACK_SDC=$(CURDIR)/$(FLOW_SDC) FLOW_SLACK_LABEL=$$label FLOW_ECO_EDITS=$(ECO_PLAN)/edits.tcl \
+	    FLOW_SLACK_TABLE=$(ECO_SLACK) > /dev/null || { tail -20 $(ECO_LOGS)/eco_slack_$${label}_$$corner.log; exit 1; }; \
+	done; done
+	@cat $(ECO_SLACK)

@@ -152,8 +152,8 @@ def register_name(instance):
     return instance.split("$", 1)[0]
 
 
-def leaf_value(key, seed):
-    digest = hashlib.shake_256(f"{seed}:{key}".encode()).digest(BITS // 8)
+def leaf_value(key, seed, bits=BITS):
+    digest = hashlib.shake_256(f"{seed}:{key}".encode()).digest(bits // 8)
     return int.from_bytes(digest, "little")
 
 
@@ -181,14 +181,16 @@ class Design:
             self.driver[left] = ("=", right)
         self.inputs = set(netlist["inputs"])
 
-    def evaluate(self, seed):
+    def evaluate(self, seed, bits=BITS, targets=None):
+        """Values of every net, or of the targets and their fan-in alone, on random registers and inputs"""
         values = {}
         expressions = {}
+        mask = (1 << bits) - 1
 
         def leaf(net):
-            return leaf_value(net, seed)
+            return leaf_value(net, seed, bits)
 
-        for net in list(self.driver) + list(self.inputs):
+        for net in (targets if targets is not None else list(self.driver) + list(self.inputs)):
             if net in values:
                 continue
             stack = [net]
@@ -202,7 +204,7 @@ class Design:
                     stack.pop()
                     continue
                 if current in ("1'b1", "1'h1"):
-                    values[current] = MASK
+                    values[current] = mask
                     stack.pop()
                     continue
                 source = self.driver.get(current)
@@ -224,7 +226,7 @@ class Design:
                 if model["sequential"]:
                     state = leaf("register:" + register_name(name))
                     if function and function.startswith("IQN") and not function.startswith("IQNN"):
-                        values[current] = ~state & MASK
+                        values[current] = ~state & mask
                     elif function and function.startswith("IQ"):
                         values[current] = state
                     else:
@@ -246,12 +248,13 @@ class Design:
                     names = {p: f"v[{index}]" for index, p in enumerate(model["inputs"])}
                     expressions[key] = compile(python_expression(function, names), cell, "eval")
                 arguments = [values[pins[p]] if p in pins else 0 for p in model["inputs"]]
-                values[current] = eval(expressions[key], {"ZERO": 0, "ONE": MASK}, {"v": arguments}) & MASK
+                values[current] = eval(expressions[key], {"ZERO": 0, "ONE": mask}, {"v": arguments}) & mask
                 stack.pop()
-        for name, (cell, pins) in self.netlist["instances"].items():
-            for net in pins.values():
-                if net not in values:
-                    values[net] = leaf("undriven:" + net)
+        if targets is None:
+            for name, (cell, pins) in self.netlist["instances"].items():
+                for net in pins.values():
+                    if net not in values:
+                        values[net] = leaf("undriven:" + net)
         return values
 
 
@@ -361,12 +364,102 @@ def plan(arguments):
             gates[key] = (f"node_{len([g for g in gates.values() if g])}", verilog_expression(model["outputs"][pin], names), cell)
         return gates[key][0]
 
+    # Keep the old next state where base nets correct it
+    # A change that only clears bits of the old next state is old & ~x, and one that only sets bits is
+    # old | x. x is one base net (or its inverse), or else the AND of two base nets near the register,
+    # that covers every changed state and no state where that form would be wrong. Anything else,
+    # or a change that both clears and sets, rebuilds the register's new fan-in.
+    def distance_to(net, target):
+        place = location(net)
+        if place is None or target is None:
+            return float("inf")
+        return abs(place[0] - target[0]) + abs(place[1] - target[1])
+
+    # A correction found on one draw must hold on a second, independent one, since few states change.
+    def correction(old_net, new_net, target):
+        old, new_value = base_values[old_net], new_values[new_net]
+        changes = old ^ new_value
+        if changes & ~old & MASK == 0:
+            form, wrong = "clear", new_value
+        elif changes & old == 0:
+            form, wrong = "set", ~new_value & MASK
+        else:
+            return None
+        # Check a candidate on a far larger draw of its own and the two next states' fan-in alone
+        check_bits = 1 << 20
+        check_mask = (1 << check_bits) - 1
+        new_check_value = new.evaluate(arguments.seed + 100, check_bits, [new_net])[new_net]
+
+        def holds(terms):
+            values = base.evaluate(arguments.seed + 100, check_bits, [old_net] + [net for _, net in terms])
+            changes_check = values[old_net] ^ new_check_value
+            wrong_check = new_check_value if form == "clear" else ~new_check_value & check_mask
+            x = check_mask
+            for polarity, net in terms:
+                x &= values[net] if polarity == "" else ~values[net] & check_mask
+            return x & changes_check == changes_check and x & wrong_check == 0
+
+        covers = []
+        best = None
+        for value, nets in index.items():
+            for polarity, x in (("", value), ("~", ~value & MASK)):
+                if x & changes != changes:
+                    continue
+                for net in nets:
+                    distance = distance_to(net, target)
+                    if x & wrong == 0 and (best is None or (distance, net) < best[0]) and holds([(polarity, net)]):
+                        best = ((distance, net), [(polarity, net)])
+                    if distance <= arguments.reach * 1000:
+                        covers.append((distance, polarity, net, x))
+        if best:
+            return form, best[1]
+        covers.sort()
+        for first in range(len(covers)):
+            x = covers[first][3]
+            for second in range(first + 1, len(covers)):
+                if x & covers[second][3] & wrong == 0:
+                    score = (covers[first][0] + covers[second][0], covers[first][2], covers[second][2])
+                    terms = [covers[first][1:3], covers[second][1:3]]
+                    if (best is None or score < best[0]) and holds(terms):
+                        best = (score, terms)
+        if best:
+            return form, best[1]
+
+        # Try three nets, the nearest covering ones only, where no pair serves
+        nearest = covers[:arguments.triples]
+        for first in range(len(nearest)):
+            for second in range(first + 1, len(nearest)):
+                pair = nearest[first][3] & nearest[second][3]
+                left = pair & wrong
+                if left == 0:
+                    continue
+                for third in range(second + 1, len(nearest)):
+                    if nearest[third][3] & left == 0:
+                        chosen = (nearest[first], nearest[second], nearest[third])
+                        score = (sum(c[0] for c in chosen),) + tuple(c[2] for c in chosen)
+                        terms = [c[1:3] for c in chosen]
+                        if (best is None or score < best[0]) and holds(terms):
+                            best = (score, terms)
+        return (form, best[1]) if best else None
+
     for name in changed:
         instance = base.registers[name]
         target = places.get(instance)
         new_d = new.netlist["instances"][new.registers[name]][1]["D"]
+        old_net = base.netlist["instances"][instance][1]["D"]
+        found = correction(old_net, new_d, target)
+        if found:
+            form, terms = found
+            old_port = frontier.setdefault(old_net, f"in_{len(frontier)}")
+            term = " & ".join(f"{polarity}{frontier.setdefault(net, f'in_{len(frontier)}')}" for polarity, net in terms)
+            signal = f"{old_port} & ~({term})" if form == "clear" else f"{old_port} | ({term})"
+            log(f"register {name}: the old next state corrected ({form}) by "
+                + " and ".join(f"{polarity}{net}" for polarity, net in terms))
+        else:
+            signal = signal_for(new_d, target)
+            log(f"register {name}: no single base net corrects the old next state, so its new fan-in is rebuilt")
         roots.append({"register": name, "instance": instance, "port": f"out_{len(roots)}",
-                      "signal": signal_for(new_d, target), "old_net": base.netlist["instances"][instance][1]["D"]})
+                      "signal": signal, "old_net": old_net})
 
     # Write the changed logic as a module for synthesis onto the spare cells
     with open(arguments.module, "w") as out:
@@ -473,6 +566,10 @@ def main():
     first.add_argument("--module", required=True)
     first.add_argument("--plan", required=True)
     first.add_argument("--seed", type=int, default=1)
+    first.add_argument("--reach", type=float, default=60.0,
+                       help="um from the register within which pairs of correcting nets are sought")
+    first.add_argument("--triples", type=int, default=200,
+                       help="nearest covering nets among which three correcting nets are sought")
     second = sub.add_parser("connect")
     second.add_argument("--base", required=True)
     second.add_argument("--new", required=True)
