@@ -71,9 +71,9 @@ foreach cell $eco_cells {
   }
 }
 
-# Give each new cell the free spare of its master nearest to the drivers of its base inputs
+# Give each new cell, in turn, the free spare of its master nearest to the drivers of its base inputs
 # A cell with no base input is anchored at the centre of the changed registers.
-puts $report "# cell, master, spare, x, y, distance to its anchor in um"
+set chosen [dict create]
 foreach cell $eco_cells {
   lassign $cell name master connections
   set points {}
@@ -95,8 +95,114 @@ foreach cell $eco_cells {
     set distance [expr {hypot($x - $anchor_x, $y - $anchor_y)}]
     if {$best eq "" || $distance < [lindex $best 1]} { set best [list $spare $distance] }
   }
-  lassign $best spare distance
-  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $spare]
+  dict set chosen $name [lindex $best 0]
+  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] [lindex $best 0]]
+}
+
+# List the points of every net that the new cells touch
+# A base net counts at its driver, a changed register at its place, and a new cell at its spare.
+# Base nets weigh ten times as much, since their drivers are sized for their old loads, down to
+# the weak input buffers of the ring ports, while a spare's own output can drive a longer wire.
+set net_points [dict create]
+set net_weight [dict create]
+foreach cell $eco_cells {
+  lassign $cell name master connections
+  foreach connection $connections {
+    lassign $connection pin kind net_name
+    dict lappend net_points $net_name [list cell $name]
+    dict set net_weight $net_name 1.0
+    if {$kind eq "base"} {
+      set driver [[dict get $nets $net_name] getFirstOutput]
+      if {$driver ne "NULL"} { dict lappend net_points $net_name [list fixed [inst_centre [$driver getInst]]] }
+    }
+  }
+}
+foreach root $eco_roots {
+  lassign $root inst_name old_net register
+  dict lappend net_points $register [list fixed [inst_centre [$block findInst $inst_name]]]
+}
+dict for {net_name points} $net_points {
+  if {[dict exists $nets $net_name] && [[dict get $nets $net_name] getFirstOutput] ne "NULL" && ![string match eco_* $net_name]} {
+    dict set net_weight $net_name 10.0
+  }
+}
+
+# Measure the squared half perimeter of a net, so that long nets weigh most
+proc net_cost {points chosen} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lassign $point kind value
+    if {$kind eq "cell"} { set value [inst_centre [dict get $chosen $value]] }
+    lappend xs [lindex $value 0]
+    lappend ys [lindex $value 1]
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {double($span) * $span}]
+}
+
+proc cell_cost {name cell_nets net_points chosen} {
+  global net_weight
+  set cost 0.0
+  foreach net_name [dict get $cell_nets $name] {
+    set cost [expr {$cost + [dict get $net_weight $net_name] * [net_cost [dict get $net_points $net_name] $chosen]}]
+  }
+  return $cost
+}
+
+# Improve the choice: move a cell to a free spare, or swap two cells of one master, while the nets get shorter
+set cell_nets [dict create]
+set cell_master [dict create]
+foreach cell $eco_cells {
+  lassign $cell name master connections
+  dict set cell_master $name $master
+  dict set cell_nets $name [lsort -unique [lmap connection $connections {lindex $connection 2}]]
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+  set moves 0
+  foreach name [dict keys $chosen] {
+    set master [dict get $cell_master $name]
+    set here [dict get $chosen $name]
+    set before [cell_cost $name $cell_nets $net_points $chosen]
+    set best_gain 0.0
+    set best_move ""
+    foreach spare [dict get $free $master] {
+      set trial [dict replace $chosen $name $spare]
+      set gain [expr {$before - [cell_cost $name $cell_nets $net_points $trial]}]
+      if {$gain > $best_gain + 1.0} { set best_gain $gain; set best_move [list free $spare] }
+    }
+    foreach other [dict keys $chosen] {
+      if {$other eq $name || [dict get $cell_master $other] ne $master} continue
+      set there [dict get $chosen $other]
+      set trial [dict replace $chosen $name $there $other $here]
+      set old_cost [expr {$before + [cell_cost $other $cell_nets $net_points $chosen]}]
+      set new_cost [expr {[cell_cost $name $cell_nets $net_points $trial] + [cell_cost $other $cell_nets $net_points $trial]}]
+      if {$old_cost - $new_cost > $best_gain + 1.0} { set best_gain [expr {$old_cost - $new_cost}]; set best_move [list swap $other] }
+    }
+    if {$best_move eq ""} continue
+    lassign $best_move kind target
+    if {$kind eq "free"} {
+      dict set free $master [concat [lsearch -all -inline -not -exact [dict get $free $master] $target] [list $here]]
+      dict set chosen $name $target
+    } else {
+      set there [dict get $chosen $target]
+      dict set chosen $target $here
+      dict set chosen $name $there
+    }
+    incr moves
+  }
+  if {!$moves} break
+}
+set longest 0.0
+dict for {net_name points} $net_points { set longest [expr {max($longest, sqrt([net_cost $points $chosen]))}] }
+puts "eco.tcl: spare choice settled after [expr {$pass + 1}] passes, longest net span [format %.1f [expr {$longest / $dbu}]] um"
+puts $report "# longest net span [format %.1f [expr {$longest / $dbu}]] um"
+
+# Wire each new cell on its spare
+puts $report "# cell, master, spare, x, y"
+foreach cell $eco_cells {
+  lassign $cell name master connections
+  set spare [dict get $chosen $name]
 
   # Move the spare's pins from its tie net to the new logic
   # The spare and its tie net are dont_touch, which bars these edits, and the spare keeps none once used.
@@ -117,8 +223,8 @@ foreach cell $eco_cells {
     dict set touched $net_name 1
   }
   lassign [inst_centre $spare] x y
-  puts $report [format "%-6s %-20s %-22s %8.3f %8.3f %6.1f" $name $master [$spare getName] \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$distance / $dbu}]]
+  puts $report [format "%-6s %-20s %-22s %8.3f %8.3f" $name $master [$spare getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
 # Move each changed register's D pin to its new logic

@@ -28,3 +28,9 @@ foreach {kind delay} {setup max hold min} {
   puts $table "$::env(FLOW_SLACK_LABEL) $::env(FLOW_SLACK_CORNER) ring_clk $kind [format %.1f [get_property $path slack]]"
 }
 close $table
+
+# Report slew and capacitance limits broken anywhere
+set table [open $::env(FLOW_SLACK_TABLE) a]
+puts $table "$::env(FLOW_SLACK_LABEL) $::env(FLOW_SLACK_CORNER) slew and capacitance violators:"
+close $table
+report_check_types -max_slew -max_capacitance -violators >> $::env(FLOW_SLACK_TABLE)
