@@ -311,3 +311,94 @@ the ring link unit testbench in the same change.
        return synchronizer.
      - ``make unit``: ring link testbench (short resets, stopped clocks,
        200 random resets; failed on the earlier RTL)
+
+Review of the release 1.1 change
+--------------------------------
+
+The broadcast write and the new id of release 1.1 were reviewed by a reader
+who had no part in them and was given only the requirements and the changed
+register ring section of the interface. Rows 31 to 38 are its findings. Each
+fix is a rule of the interface. The RTL already behaved so, and none of them
+changed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 31
+     - A ring reset cuts a broadcast commit while an earlier commit is in
+       flight at one node and the broadcast waits there. The section did
+       not say whether the waiting commit survives the reset, in which case
+       it would later send the cleared shadow registers, or what the core
+       keeps.
+     - serious
+     - A ring reset cancels a waiting commit, ends one that the core has
+       not copied, and leaves the core's last copied set. A cut broadcast
+       commit sent again commits a second time at the nodes that had
+       taken it, and their status counts both.
+     - bench run ``registers`` (broadcast commit cut by a ring reset, the
+       core's set then checked), ``ring_reset`` (commit and reset); the
+       second commit after a resend is not run
+   * - 32
+     - A commit waits behind one in flight, and a broadcast then writes a
+       shadow register. One sentence sent the waiting commit with the new
+       value, another said the core copies the set that was committed.
+     - moderate
+     - The set in flight does not change, and a commit that waits takes
+       the shadow values at the moment it is sent.
+     - bench run ``registers`` (broadcast writes and a broadcast commit
+       while a commit is in flight, each checked in the weights)
+   * - 33
+     - A third commit arrives while one is in flight and one waits. Whether
+       it joins the waiting one or queues behind it was not given.
+     - moderate
+     - At most one commit waits, and a later one joins it.
+     - bench run ``registers`` (two commits in flight, with the copy count
+       and the final set checked)
+   * - 34
+     - The acknowledgement of the commit in flight arrives in the cycle in
+       which a shadow write is taken. Whether the waiting commit sends the
+       old or the new value was not given.
+     - moderate
+     - The waiting commit takes the shadow registers at the edge where the
+       acknowledgement is seen, so a write at that edge is not in the set.
+       A ring master cannot see that edge, so it commits again after such
+       a write.
+     - none: no run places a write on that edge (listed)
+   * - 35
+     - In a ring of release 1.0 and 1.1 nodes a broadcast comes back
+       unchanged whether any node wrote or not, so a master cannot learn
+       its outcome from the returned packet.
+     - moderate
+     - A broadcast is not acknowledged. Read each node's id first, write
+       release 1.0 nodes with addressed packets, and confirm a broadcast
+       commit by commit bit 0 and status bits 15:12 at each node.
+     - bench run ``registers`` (id read, and the broadcast passes
+       unchanged at ``ring_out``)
+   * - 36
+     - Nodes take a broadcast commit at their own slot boundaries, so eight
+       instances can switch in different slots. The section suggested that
+       they switch together.
+     - moderate
+     - Stated, with how to confirm each node's switch. A common switch
+       would be an architecture change and is not made.
+     - none: a property of the ring, stated
+   * - 37
+     - A broadcast commit reaches a node whose core is in reset. Whether it
+       is kept, and what commit bit 0 reads, was not given.
+     - moderate
+     - The commit waits, is sent once the core has left reset, and commit
+       bit 0 reads 1 until it is acknowledged.
+     - bench run ``core_reset`` (a commit in flight across a core reset is
+       sent again); a commit written during the core reset is not run
+   * - 38
+     - A broadcast write to the id or status register had no stated
+       result.
+     - minor
+     - The id and status registers ignore writes.
+     - bench run ``registers`` (broadcasts to id and status, then read)

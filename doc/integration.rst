@@ -256,6 +256,15 @@ count of cycles after ``ring_rst_n`` rises, because the synchronizers'
 latency is not part of the interface. A core reset does not lower
 ``ring_out_ready``.
 
+Instances of release 1.1 also take a broadcast write, a write header with
+done 1 and hop count 63 (section "Register ring" of "Corvo-BFW interface").
+One broadcast writes a register at all eight instances, and a broadcast to
+``commit`` commits all eight, each core taking the set at its own next slot
+boundary. The packet comes back to the master unchanged. An instance of
+release 1.0 passes a broadcast and writes nothing, so read the id register of
+every instance after start-up (0xC0B1 for release 1.0, 0xC0B2 for release
+1.1) and write any 1.0 instance with addressed packets.
+
 Power and supply
 ----------------
 

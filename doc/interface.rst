@@ -4,6 +4,8 @@ Corvo-BFW interface
 Corvo-BFW has two AXI4-Stream interfaces on ``clk``, a register ring on
 ``ring_clk``, and scan ports. This document gives what you see at every port
 and register, including what happens during and right after each reset.
+Releases 1.0 and 1.1 differ only in the register ring, where release 1.1
+adds a broadcast write and a new id.
 
 Ports
 -----
@@ -154,7 +156,7 @@ Registers
 ======= ========== ====== ================================================
 Address Name       Access Content
 ======= ========== ====== ================================================
-0x00    id         R      0xC0B1
+0x00    id         R      0xC0B1 in release 1.0, 0xC0B2 in release 1.1
 0x01    prb        RW     bits 2:0, n_prb / 8 - 1
 0x02    symbols    RW     bits 1:0, n_sym - 1
 0x03    comb       RW     bits 1:0, comb offset
@@ -167,9 +169,17 @@ Address Name       Access Content
 Registers 0x01 to 0x05 are shadow registers: writing them changes nothing
 in the core. A write to ``commit`` copies them into the committed set and
 sends it to the core, which takes it at the next slot boundary. A commit
-written while another is in flight is sent when the first is acknowledged,
-with the shadow values of that moment. Unused bits read 0, and unmapped
-addresses read 0 and ignore writes.
+written while another is in flight waits, and is sent when the first is
+acknowledged, with the shadow values of that moment. At most one commit
+waits, so a commit written while one waits joins it. The waiting commit
+takes the shadow registers as they are at the ``ring_clk`` edge where the
+acknowledgement is seen, so a write taken at that same edge is not in the
+set. The acknowledgement's timing cannot be seen at the ring ports, so
+commit again after a write that you send while a commit waits. A commit
+written while the core is in reset also waits, and is sent once the core
+has left reset. Commit bit 0 reads 1 while a commit is in flight or waits.
+Unused bits read 0. The id and status registers ignore writes, and
+unmapped addresses read 0 and ignore writes.
 
 ============ ==========================================
 status bits  Content
@@ -178,6 +188,55 @@ status bits  Content
 11:8         dropped slots, mod 16
 7:0          well-formed slots received, mod 256
 ============ ==========================================
+
+Broadcast write
+~~~~~~~~~~~~~~~
+
+A write header with done 1 and hop count 63 is a broadcast write. A node of
+release 1.1 writes the addressed register from the data word, exactly as it
+does for a served write, and forwards both words unchanged. One packet thus
+writes the register at every node, and a broadcast to ``commit`` commits at
+every node. A node of release 1.0 passes a broadcast unchanged and writes
+nothing. Read the id register to tell the two apart.
+
+======================== ================= ==========================
+Header                   Release 1.0       Release 1.1
+======================== ================= ==========================
+done 0, hop count 0      served            served
+done 0, hop count 1..63  count decremented count decremented
+done 1, write, count 63  passed            written and passed
+done 1, write, count <63 passed            passed
+done 1, read             passed            passed
+======================== ================= ==========================
+
+A passed packet leaves the node unchanged, and the node neither writes nor
+reads a register for it. The node handles broadcasts and addressed packets
+in the order they arrive, so a packet that follows a broadcast sees its
+write. Where a broadcast meets another request at a node of release 1.1:
+
+- A broadcast to ``commit`` while a commit is in flight waits, as an
+  addressed commit does. The node sends it when the first is acknowledged,
+  with the shadow values of that moment.
+- A broadcast to a shadow register while a commit is in flight changes the
+  shadow register. The set in flight does not change, and a commit that
+  still waits takes the new value when it is sent.
+- A broadcast cut by a ring reset writes nothing at a node that has not
+  taken its data word. A node that took both words before the reset
+  reached it has written, or committed, as for any write. The ring reset
+  clears the shadow registers of every node that it reaches, cancels a
+  commit that waits there and ends one that its core has not yet copied.
+  The core keeps the set that it copied last, and commit bit 0 reads 0.
+  Write the shadow registers again before you send a cut broadcast to
+  ``commit`` again. A node that had taken the first one commits a second
+  time, and its status bits 15:12 count both copies.
+
+A broadcast is not acknowledged: it comes back exactly as it was sent,
+whether any node wrote or not. Before you rely on broadcasts, read the id
+of every node with addressed reads, and write the nodes of release 1.0 with
+addressed packets. Each node takes a broadcast commit at its own core's
+next slot boundary, or later if a commit is already in flight there, so
+nodes can switch to the new set in different slots. To confirm a broadcast
+commit, read commit bit 0 and status bits 15:12 at each node.
 
 Resets
 ------
