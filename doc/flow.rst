@@ -361,6 +361,88 @@ third random start, because the testbench armed its ring reset checks
 before the ring reset synchronizer's plain flops had taken the reset. The
 testbench now arms them two ring clock edges into the reset.
 
+Functional ECO
+--------------
+
+Release 1.1 (the broadcast write and the new id of the register ring) is
+made in the metal layers of the release 1.0 database. The RTL, the bench
+and the scripts of release 1.0 stay as they are, so ``make layout`` still
+rebuilds that database. The change lives in ``eco/broadcast.patch``, and
+``eco/eco.mk`` runs the stage:
+
+1. ``make eco-source`` copies the tree to ``build/eco/source`` and applies
+   the patch. ``make eco-sim`` and ``make eco-unit`` run the benches there.
+2. ``make eco-synth`` synthesizes the copy with the base's script and
+   constraints.
+3. ``make eco-plan`` runs ``scripts/eco_plan.py plan`` on the base's
+   routed netlist and the copy's synthesized one. It simulates both on the
+   same 16,384 random register states and inputs, with registers paired by
+   name, and lists the registers whose next state differs. Any such
+   register outside ``u_ring`` stops the stage. For each changed register
+   it first tries to keep the old next-state net and correct it: where the
+   change only clears bits, the new next state is the old one AND NOT x,
+   and where it only sets bits, the old one OR x, with x one base net, or
+   the AND of two or three base nets near the register. Because few random
+   states reach a change, a correction found on that draw must also hold
+   on a draw of 2^20 states of its own fan-in. A register with no such
+   correction gets its new fan-in from the copy's netlist, walked back from
+   its D pin to the nets whose value, or its inverse, a base net already
+   has (the one whose driver is nearest the register). Synthesis maps the
+   new logic onto the spare masters alone (``tools/``), and ``eco_plan.py
+   connect`` turns the result into an edit list, after it has simulated
+   the base with the edit on another draw and found every register's next
+   state equal to the copy's.
+4. ``make eco-layout`` runs ``flow/eco.tcl`` on the base's final database.
+   It gives each new cell, in turn, the free spare of its master nearest to
+   the drivers of its base inputs, and then moves cells to other free
+   spares, or swaps two of one master, while the sum of the squared spans
+   of their nets falls. Base nets weigh ten times as much there, because
+   their drivers, the ring ports' input buffers among them, were sized for
+   their old loads. It then moves the spares' inputs from the tie nets to
+   the new nets, moves each changed register's D pin to its new logic,
+   destroys the wires of every net whose pins changed and routes them again
+   with incremental global routing and the detailed router. No cell is
+   added, moved or resized, the filler cells stay, and an old next-state
+   net that the new logic does not read keeps its driver with no load. The
+   result is the fill-stage database of the ``eco`` variant, and the flow's
+   final stage writes its extraction, DEF, netlist and GDS.
+5. ``make eco-views``, ``eco-checks``, ``eco-check-views`` and
+   ``eco-signoff`` build the views of release 1.1 and judge it with
+   ``signoff/corvo_bfw_eco.toml``. ``make signoff`` runs them all after
+   the base's sign-off.
+
+Three registers change: ``u_ring.serve_packet``, which now also serves a
+broadcast header, and ``u_ring.ring_out_data[0]`` and ``[1]``, which carry
+the id's two changed bits. Bit 0 keeps its old next state AND NOT the AND
+of two base nets, bit 1 its old one OR the AND of three (one of them bit
+0's old next state), and ``serve_packet`` gets its new fan-in, four gates
+of the copy's netlist over 13 base nets. The new logic maps onto 18
+spares in five clusters, the nearest to the ring node:
+
+============ ====== =========
+Master       Used   Available
+============ ====== =========
+INVx2        5      40
+NAND2x1      9      40
+NOR2x1       2      40
+AO22x1       2      20
+============ ====== =========
+
+The sign-off configuration bounds the nets that the ECO may route again.
+The edit changes the pins of four kinds of net: the 17 base nets that the
+new logic reads (two of them old next-state nets), the 18 nets that the
+spares drive (three of them the registers' new D nets), the one old
+next-state net that loses its only load, and the tie nets of the 5
+clusters whose spares are taken, 41 in all. The detailed router may rip up
+a neighbour to finish, so the bound allows a quarter more, 52 nets. Run
+e01 routed 42.
+
+The table of ``[frozen]`` keeps the ports, pins, pin order, outline, clock
+tree, placement and base layers of the release 1.0 database. It has no
+except entry, since the spares are neither moved nor resized, so no kept
+item changes for them. Sign-off refuses an except entry that matches no
+change, as it did for a list of the spares of a first plan in run e01.
+
 Clocks
 ------
 

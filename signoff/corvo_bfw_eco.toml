@@ -34,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 115
+max = 52
 
 [[mode]]
 name = "func"
