@@ -53,8 +53,9 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Make in this tree for the ECO's results
 # The ECO's final database comes from the rule below, which takes the place of the base flow's final
-# stage for this variant, so make warns that it ignores the older recipe.
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT)
+# stage for this variant, so make warns that it ignores the older recipe. That rule's stamp keeps its
+# prerequisites, which would run the whole base flow in this variant, so it is taken as old.
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) -o $(ECO_STAMPS)/final.sha
 
 # Stamps hold the hashes of a stage's inputs, as the base flow's do
 define eco_stamp
