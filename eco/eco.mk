@@ -141,7 +141,7 @@ eco-signoff: $(ECO_DESIGN)
 eco-all: $(ECO_DESIGN)
 	$(MAKE) eco-layout
 	$(MAKE) eco-views
-	$(MAKE) eco-checks eco-check-views
+	$(MAKE) eco-checks eco-check-views eco-slack
 	$(MAKE) eco-signoff
 
 # Setup and hold at the changed registers, before and after the ECO, at SS and FF

@@ -31,3 +31,5 @@ r13,2026-12-20,8f10628,final,24.7,0.0,8.4,0,0,,,flow's own SS and FF reports; 37
 s05,2026-12-20,8f10628,signoff,38.9,0.0,8.0,0,0,13463.3,82828,make signoff-record on a fresh clone; SIGNOFF PASS 30 passed; IR 1.07%; 92.4 mW at SS; mutants 93.3/95.0% with three survivors
 p02,2026-12-20,8f1e1f1+layout:8f10628,power,,,,,,,,sign-off power and ir of s05 on the workload at SS: 92.4 mW; IR 0.80% VDD and 1.07% VSS; TT 99.8 mW and FF 111.7 mW by power_corner.tcl on the same activity
 v1,2026-12-20,2b74888,signoff,38.9,0.0,8.0,0,0,13463.3,82828,release 1.0: make signoff with --release on a fresh clone; SIGNOFF PASS 31 passed; record 20 of 20; mutants 93.3/100%
+e01,2026-12-20,fd46a9e,eco,38.9,0.0,8.0,0,0,13463.3,82828,release 1.1 ECO on the rebuilt release 1.0 database (equal to v1's); 3 registers changed; 18 spares in 5 clusters; 42 nets routed again; first plan of 38 spares failed slew on 145 pins
+e02,2026-12-20,fd46a9e,signoff,38.9,0.0,8.0,0,0,13463.3,82683,make eco-all with --record in the working tree; SIGNOFF PASS corvo_bfw-eco 31 passed; 0 cells added moved or resized; IR 1.07%; 92.4 mW; mutants 93.3/100%
