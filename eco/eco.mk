@@ -65,7 +65,7 @@ define eco_stamp
 	 else mv $@.new $@; echo "eco: $(1) inputs changed"; fi
 endef
 
-.PHONY: eco-plan eco-layout eco-views eco-check-views eco-checks eco-signoff eco-all eco-slack
+.PHONY: eco-plan eco-layout eco-views eco-check-views eco-checks eco-signoff eco-all eco-slack eco-image
 
 # Plan: the registers whose next state changed, and their new logic down to nets the base has
 $(ECO_STAMPS)/plan.sha: eco-synth FORCE
@@ -157,3 +157,10 @@ eco-slack: $(ECO_PLAN)/edits.tcl
 	    FLOW_SLACK_TABLE=$(ECO_SLACK) > /dev/null || { tail -20 $(ECO_LOGS)/eco_slack_$${label}_$$corner.log; exit 1; }; \
 	done; done
 	@cat $(ECO_SLACK)
+
+# Picture of the ECO: the nets routed again over the top half of the die
+# OpenROAD's select works in its GUI alone, which runs here without a display.
+eco-image: $(ECO_RESULTS)/6_final.def flow/eco_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ECO_RESULTS)/6_final.def FLOW_ECO_REPORT=$(ECO_REPORTS)/eco.txt \
+	  FLOW_IMAGE=$(ECO_REPORTS)/eco.png openroad -gui -no_splash flow/eco_image.tcl > $(ECO_LOGS)/eco_image.log 2>&1
+	@grep "^eco_image.tcl:" $(ECO_LOGS)/eco_image.log

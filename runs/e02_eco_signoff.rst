@@ -36,6 +36,14 @@ coverage, lines / branches  98.7 / 97.2%        98.7 / 97.2%
 mutants, all / control      93.3 / 95.0%        93.3 / 100%
 =========================== =================== ===================
 
+.. image:: e02_eco.png
+   :width: 600
+
+The picture (``make eco-image``, on the ECO layout that e02 signed off)
+shows the upper half of the die with the 41 nets that the ECO routed again
+highlighted. They fan out from the ring node under the ring pins at the top
+centre to the five spare clusters along y = 170 um and one at y = 122 um.
+
 The frozen table held the ports, pins, pin order, outline, clock tree,
 placement and base layers of the release 1.0 database, with 0 changes in
 each. Equivalence with the changed copy's synthesized netlist and the RTL
