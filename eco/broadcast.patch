@@ -115,7 +115,7 @@
    // Write a configuration word into the shadow registers and commit it
    task automatic configure(input logic [63:0] word);
      $display("cycle %0d: configuration %0d PRBs, %0d symbols, comb %0d, root %0d, users %03h", cycle,
-@@ -1269,6 +1293,162 @@
+@@ -1269,6 +1293,180 @@
      wait_status(3, 0, 2);
    endtask
  
@@ -273,12 +273,30 @@
 +    expect_ring_registers(8'h04, 16'h0055);
 +    ring_expect(8'h00, RING_ID);
 +    expect_committed(smoke_slot, 4, 7);
++
++    // The reset ends the commit in flight and cancels the broadcast one behind it, so the core keeps its set
++    $display("cycle %0d: ring reset while a broadcast commit waits", cycle);
++    expect_weights(smoke_slot);
++    fork
++      stream_slot(smoke_slot);
++      begin
++        wait (beats_in_slot >= 100);
++        write_shadow(rank_word);
++        ring_write(8'h06, 16'h0001);
++        ring_broadcast(8'h06, 16'h0001);
++        ring_expect(8'h06, 16'h0001);
++        ring_reset();
++        ring_expect(8'h06, 16'h0000);
++      end
++    join
++    drain();
++    expect_committed(smoke_slot, 4, 9);
 +  endtask
 +
    task automatic test_sweep();
      int id;
      int slot;
-@@ -1335,7 +1515,11 @@
+@@ -1335,7 +1533,11 @@
        "boundary": run_case("boundary", 2, 0, 2);
        "core_reset": test_core_reset();
        "ring_reset": test_ring_reset();
@@ -385,7 +403,7 @@
      expect_read(8'h07, 16'h0000);
      expect_read(8'h08, 16'h0000);
      expect_read(8'hF1, 16'h0000);
-@@ -574,6 +617,155 @@
+@@ -574,6 +617,173 @@
      check_quiet(set_c);
    endtask
  
@@ -514,6 +532,24 @@
 +    end
 +    expect_active(set_b);
 +
++    // Reset the ring with a commit in flight and a broadcast commit waiting behind it
++    $display("broadcast: ring reset while a broadcast commit waits");
++    copy_allowed = 1'b0;
++    write_shadow(set_a);
++    ring_write(8'h06, 16'h0000);
++    ring_broadcast(8'h06, 16'h0000);
++    expect_read(8'h06, 16'h0001);
++    pulse_ring_reset(RING_RESET_PS);
++    wait (!ring_out_ready);
++    wait (ring_out_ready);
++    copy_allowed = 1'b1;
++    wait_ring(20);
++    if (cfg_pending || copy_count != copies_before) begin
++      fail("a commit ended or cancelled by a ring reset reached the core");
++    end
++    expect_active(set_b);
++    expect_read(8'h06, 16'h0000);
++
 +    // Cut a broadcast commit between its header and data word
 +    // The next broadcast's data word reads as a commit header, so a node still in the old packet would commit.
 +    $display("broadcast: commit cut by a ring reset");
@@ -541,7 +577,7 @@
    task automatic test_core_reset();
      // Reset the core alone while a set is in flight
      $display("core reset: mid-handshake, shorter than a ring cycle");
-@@ -664,7 +856,7 @@
+@@ -664,7 +874,7 @@
      @(negedge ring_clk);
      ring_in_valid = 1'b0;
      wait_ring(2);
@@ -550,7 +586,7 @@
        fail("ring access in the first cycle after the ring reset");
      end
      copy_allowed = 1'b1;
-@@ -821,6 +1013,7 @@
+@@ -821,6 +1031,7 @@
      test_forwarding();
      test_commit();
      test_status();
