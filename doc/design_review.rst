@@ -341,9 +341,11 @@ changed it.
        not copied, and leaves the core's last copied set. A cut broadcast
        commit sent again commits a second time at the nodes that had
        taken it, and their status counts both.
-     - bench run ``registers`` (broadcast commit cut by a ring reset, the
-       core's set then checked), ``ring_reset`` (commit and reset); the
-       second commit after a resend is not run
+     - bench run ``registers`` and the ring link unit bench (broadcast
+       commit cut by a ring reset, and a ring reset while a broadcast
+       commit waits behind one in flight, the core's set then checked),
+       ``ring_reset`` (commit and reset); the second commit after a resend
+       is not run
    * - 32
      - A commit waits behind one in flight, and a broadcast then writes a
        shadow register. One sentence sent the waiting commit with the new
