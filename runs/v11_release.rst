@@ -46,5 +46,9 @@ check of the views at SS, TT and FF, within 0.65 ps for both releases.
 
 The bench of commit 0d48396, after the release, adds one case to the
 changed copy's ``registers`` run and unit bench (a ring reset while a
-broadcast commit waits). CI on that commit runs the ECO's bench checks on
-it; the release run did not.
+broadcast commit waits). The release run did not run it. CI on a clean
+clone of that commit passed in 21 minutes, and a sign-off run of the ECO
+configuration with ``--only bench,coverage,mutants,gatesim`` in the
+working tree at that commit passed every one of those checks, with the
+same coverage (98.7 / 97.2%) and mutant scores (93.3 / 100%) as v11 and
+the bench passing on the ECO netlist from every start.
