@@ -8,7 +8,6 @@ include tools/sim.mk
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/views.mk
--include eco/eco.mk
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
@@ -70,8 +69,7 @@ resets:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
-# Every stage from synthesis to GDS, the project's own checks, then the whole sign-off,
-# first of the base (release 1.0) and then of the ECO on its database (release 1.1)
+# Every stage from synthesis to GDS, the project's own checks, then the whole sign-off
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -80,7 +78,6 @@ signoff:
 	$(MAKE) xcheck gate-reset resets scan-sim scan-sim-break check-views
 	$(PYTHON) scripts/bank_schedule.py --check
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-all ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 # The same run, writing its figures to runs/signoff.csv
 signoff-record:

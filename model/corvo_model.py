@@ -7,7 +7,7 @@ N_ZC_BY_PRB = {8: 23, 16: 47, 24: 71, 32: 89, 40: 113, 48: 139, 56: 167, 64: 191
 PHASE_BITS = 10
 PHASE_SHIFT = 16
 ROOT3_Q14 = 28378
-STATUS_ID = 0xC0B1
+STATUS_ID = 0xC0B2
 
 
 def zc_phase_gain(n_zc):

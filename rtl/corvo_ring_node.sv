@@ -27,7 +27,7 @@ module corvo_ring_node (
   localparam logic [7:0] ADDRESS_USERS = 8'h05;
   localparam logic [7:0] ADDRESS_COMMIT = 8'h06;
   localparam logic [7:0] ADDRESS_STATUS = 8'h07;
-  localparam logic [15:0] NODE_ID = 16'hC0B1;
+  localparam logic [15:0] NODE_ID = 16'hC0B2;
 
   // Bring the core reset into the ring domain
   logic core_reset_n;
@@ -95,12 +95,14 @@ module corvo_ring_node (
   logic [5:0] header_hops;
   logic [7:0] header_address;
   logic       header_served;
+  logic       header_broadcast;
 
   assign header_done = ring_in_data[15];
   assign header_write = ring_in_data[14];
   assign header_hops = ring_in_data[13:8];
   assign header_address = ring_in_data[7:0];
   assign header_served = ~header_done & (header_hops == 6'd0);
+  assign header_broadcast = header_done & header_write & (header_hops == 6'd63);
 
   // Track the packet phase
   logic       serve_packet;
@@ -116,7 +118,7 @@ module corvo_ring_node (
     end else if (ring_in_valid) begin
       word_is_data <= ~word_is_data;
       if (!word_is_data) begin
-        serve_packet <= header_served;
+        serve_packet <= header_served | header_broadcast;
         write_packet <= header_write;
         packet_address <= header_address;
       end

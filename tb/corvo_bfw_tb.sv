@@ -12,7 +12,7 @@ module corvo_bfw_tb;
   localparam int DRAIN_CYCLES = 200000;
   localparam int QUIET_CYCLES = 400;
   localparam int STATUS_POLLS = 200;
-  localparam logic [15:0] RING_ID = 16'hC0B1;
+  localparam logic [15:0] RING_ID = 16'hC0B2;
 
   // Clocks and resets
   real period_ns = 1.0;
@@ -606,6 +606,7 @@ module corvo_bfw_tb;
   bit model_header_next = 1'b1;
   logic [15:0] model_header = '0;
   bit model_served = 1'b0;
+  bit model_broadcast = 1'b0;
   bit ring_armed = 1'b0;
   bit ring_was_ready = 1'b0;
   bit ring_reset_seen = 1'b1;
@@ -642,11 +643,12 @@ module corvo_bfw_tb;
     if (model_header_next) begin
       model_header = word;
       model_served = !word[15] && word[13:8] == 6'd0;
+      model_broadcast = word[15:14] == 2'b11 && word[13:8] == 6'd63;
       if (model_served)
         expected = word | 16'h8000;
       else if (!word[15])
         expected = {word[15:14], word[13:8] - 6'd1, word[7:0]};
-    end else if (model_served) begin
+    end else if (model_served || model_broadcast) begin
       address = model_header[7:0];
       if (model_header[14]) begin
         if (address >= 8'h01 && address <= 8'h05)
@@ -749,7 +751,7 @@ module corvo_bfw_tb;
     if (!cut) begin
       ring_in_valid = 1'b1;
       ring_in_data = data;
-      if (header == 16'h4006)
+      if (header == 16'h4006 || header == 16'hFF06)
         commits_driven++;
       @(negedge ring_clk);
       ring_in_valid = 1'b0;
@@ -793,6 +795,28 @@ module corvo_bfw_tb;
     ring_read(address, value);
     if (value !== expected)
       fail($sformatf("register %02h reads %h, expected %h", address, value, expected));
+  endtask
+
+  // Send a packet that the node must forward unchanged, sending a cut packet again
+  task automatic ring_pass(input logic [15:0] header, input logic [15:0] data, input int gap = 0);
+    int answered;
+    logic [15:0] value;
+    bit cut;
+
+    ring_transfer(header, data, gap, answered, value, cut);
+    while (cut) begin
+      $display("cycle %0d: ring packet %h cut by a ring reset, sending it again", cycle, header);
+      ring_transfer(header, data, gap, answered, value, cut);
+    end
+    if (answered != 2)
+      fail($sformatf("packet %h %h: %0d of 2 words came back", header, data, answered));
+    else if (ring_answers[0] !== header || ring_answers[1] !== data)
+      fail($sformatf("packet %h %h came back as %h %h", header, data, ring_answers[0], ring_answers[1]));
+  endtask
+
+  // Write a register of every node
+  task automatic ring_broadcast(input logic [7:0] address, input logic [15:0] data, input int gap = 0);
+    ring_pass({2'b11, 6'd63, address}, data, gap);
   endtask
 
   // Write a configuration word into the shadow registers and commit it
@@ -1269,6 +1293,180 @@ module corvo_bfw_tb;
     wait_status(3, 0, 2);
   endtask
 
+  // Take one register's field from a configuration word
+  function automatic logic [15:0] config_field(logic [63:0] word, int address);
+    case (address)
+      1: return 16'(word[2:0]);
+      2: return 16'(word[4:3]);
+      3: return 16'(word[6:5]);
+      4: return 16'(word[14:7]);
+      5: return 16'(word[26:15]);
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  // Check that the shadow registers hold one configuration word
+  task automatic expect_shadow(input logic [63:0] word);
+    for (int address = 1; address <= 5; address++)
+      ring_expect(8'(address), config_field(word, address));
+  endtask
+
+  // Check the committed configuration by the weights of one slot
+  task automatic expect_committed(input int slot, input int configs, input int good);
+    wait_status(configs, 0, good - 1);
+    ring_expect(8'h06, 16'h0000);
+    expect_weights(slot);
+    stream_slot(slot);
+    drain();
+    wait_status(configs, 0, good);
+  endtask
+
+  task automatic test_broadcast();
+    int smoke_id;
+    int rank_id;
+    int smoke_slot;
+    int rank_slot;
+    logic [63:0] smoke_word;
+    logic [63:0] rank_word;
+    logic [15:0] value;
+    int answered;
+    bit cut;
+    logic [7:0] unmapped [5] = '{8'h09, 8'h0D, 8'h44, 8'h83, 8'hFF};
+
+    load_case("smoke", smoke_id);
+    load_case("rank_one", rank_id);
+    smoke_slot = case_slot(smoke_id, 0);
+    rank_slot = case_slot(rank_id, 0);
+    smoke_word = slot_config[smoke_slot];
+    rank_word = slot_config[rank_slot];
+    power_up();
+
+    $display("cycle %0d: id", cycle);
+    ring_expect(8'h00, RING_ID);
+
+    // Set the bits above each field, and send data words that also read as write headers
+    $display("cycle %0d: broadcasts between addressed packets", cycle);
+    for (int address = 1; address <= 5; address++) begin
+      ring_write(8'(address), 16'hFFFF);
+      ring_broadcast(8'(address), ~register_mask(8'(address)) | config_field(smoke_word, address), address % 3);
+      ring_expect(8'(address), config_field(smoke_word, address));
+      ring_write(8'(address % 5 + 1), 16'h4000 | config_field(rank_word, address % 5 + 1));
+      ring_broadcast(8'(address % 5 + 1), 16'h4000 | config_field(smoke_word, address % 5 + 1));
+    end
+    expect_shadow(smoke_word);
+    ring_expect(8'h06, 16'h0000);
+
+    $display("cycle %0d: broadcast commit between addressed packets", cycle);
+    hold_off = 1'b0;
+    ring_broadcast(8'h06, 16'h0000);
+    ring_read(8'h05, value);
+    expect_committed(smoke_slot, 1, 1);
+
+    // Pick unmapped addresses whose low three bits are those of other registers
+    $display("cycle %0d: broadcasts to the id, status and unmapped addresses", cycle);
+    ring_broadcast(8'h00, 16'hFFFF);
+    ring_broadcast(8'h07, 16'hFFFF);
+    foreach (unmapped[i])
+      ring_broadcast(unmapped[i], 16'hFFFF);
+    ring_expect(8'h00, RING_ID);
+    ring_expect(8'h07, 16'h1001);
+    foreach (unmapped[i])
+      ring_expect(unmapped[i], 16'h0000);
+    expect_shadow(smoke_word);
+    ring_expect(8'h06, 16'h0000);
+
+    $display("cycle %0d: broadcast writes while a commit is in flight", cycle);
+    expect_weights(smoke_slot);
+    fork
+      stream_slot(smoke_slot);
+      begin
+        wait (beats_in_slot >= 100);
+        write_shadow(rank_word);
+        ring_write(8'h06, 16'h0001);
+        ring_broadcast(8'h05, 16'h0FFF);
+        ring_broadcast(8'h04, config_field(rank_word, 4) ^ 16'h0001);
+        ring_expect(8'h06, 16'h0001);
+      end
+    join
+    drain();
+    expect_committed(rank_slot, 2, 3);
+
+    $display("cycle %0d: broadcast commit while a commit is in flight", cycle);
+    expect_weights(rank_slot);
+    fork
+      stream_slot(rank_slot);
+      begin
+        wait (beats_in_slot >= 100);
+        ring_write(8'h06, 16'h0001);
+        for (int address = 1; address <= 5; address++)
+          ring_broadcast(8'(address), config_field(smoke_word, address));
+        ring_broadcast(8'h06, 16'h0001);
+        ring_expect(8'h06, 16'h0001);
+      end
+    join
+    drain();
+    expect_committed(smoke_slot, 4, 5);
+
+    // Leave a different set in the shadow registers, so that a commit by any of these shows in the weights
+    $display("cycle %0d: headers with done set that write nothing", cycle);
+    write_shadow(rank_word);
+    for (int address = 0; address <= 8; address++) begin
+      for (int hops = 1; hops < 64; hops = hops * 2)
+        ring_pass({2'b11, 6'd63 ^ 6'(hops), 8'(address)}, 16'hFFFF);
+      ring_pass({2'b10, 6'd63, 8'(address)}, 16'hA5A5);
+      ring_transfer({2'b01, 6'd63, 8'(address)}, 16'hFFFF, 0, answered, value, cut);
+      if (answered != 2 || ring_answers[0] !== {2'b01, 6'd62, 8'(address)} || ring_answers[1] !== 16'hFFFF)
+        fail($sformatf("packet with done 0 and hop count 63 for address %02h did not leave with hop count 62",
+                       address));
+    end
+    expect_shadow(rank_word);
+    expect_committed(smoke_slot, 4, 6);
+
+    $display("cycle %0d: broadcast commit cut by a ring reset", cycle);
+    fork
+      ring_transfer({2'b11, 6'd63, 8'h06}, 16'h0001, 12, answered, value, cut);
+      begin
+        wait (ring_in_valid === 1'b1);
+        @(negedge ring_clk);
+        ring_reset();
+      end
+    join
+    if (!cut)
+      fail("the ring reset did not cut the broadcast commit");
+    expect_ring_registers(8'h00, 16'h0000);
+
+    $display("cycle %0d: broadcast write cut by a ring reset and sent again", cycle);
+    fork
+      ring_broadcast(8'h04, 16'h4155, 12);
+      begin
+        wait (ring_in_valid === 1'b1);
+        @(negedge ring_clk);
+        ring_reset();
+      end
+    join
+    expect_ring_registers(8'h04, 16'h0055);
+    ring_expect(8'h00, RING_ID);
+    expect_committed(smoke_slot, 4, 7);
+
+    // The reset ends the commit in flight and cancels the broadcast one behind it, so the core keeps its set
+    $display("cycle %0d: ring reset while a broadcast commit waits", cycle);
+    expect_weights(smoke_slot);
+    fork
+      stream_slot(smoke_slot);
+      begin
+        wait (beats_in_slot >= 100);
+        write_shadow(rank_word);
+        ring_write(8'h06, 16'h0001);
+        ring_broadcast(8'h06, 16'h0001);
+        ring_expect(8'h06, 16'h0001);
+        ring_reset();
+        ring_expect(8'h06, 16'h0000);
+      end
+    join
+    drain();
+    expect_committed(smoke_slot, 4, 9);
+  endtask
+
   task automatic test_sweep();
     int id;
     int slot;
@@ -1335,7 +1533,11 @@ module corvo_bfw_tb;
       "boundary": run_case("boundary", 2, 0, 2);
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        test_broadcast();
+      end
+      "broadcast": test_broadcast();
       "sweep": test_sweep();
       default: fail($sformatf("unknown test %s", test));
     endcase

@@ -55,6 +55,8 @@ module ring_link_tb #(
   localparam int START_EDGES = 3;
   localparam int TAKE_EDGES = 4;
 
+  localparam logic [15:0] NODE_ID = 16'hC0B2;
+
   // Devices under test
   logic        ring_in_valid = 1'b0;
   logic [15:0] ring_in_data = 16'd0;
@@ -292,13 +294,12 @@ module ring_link_tb #(
   end
 
   // Ring access helpers
-  task automatic ring_access(input logic write, input logic [5:0] hops, input logic [7:0] address,
-                             input logic [15:0] data, input int gap,
+  task automatic ring_packet(input logic [15:0] header, input logic [15:0] data, input int gap,
                              output logic [15:0] header_out, output logic [15:0] data_out);
     @(negedge ring_clk);
     out_words.delete();
     ring_in_valid = 1'b1;
-    ring_in_data = {1'b0, write, hops, address};
+    ring_in_data = header;
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
     repeat (gap) @(negedge ring_clk);
@@ -314,6 +315,48 @@ module ring_link_tb #(
     end else begin
       header_out = out_words[0];
       data_out = out_words[1];
+    end
+  endtask
+
+  task automatic ring_access(input logic write, input logic [5:0] hops, input logic [7:0] address,
+                             input logic [15:0] data, input int gap,
+                             output logic [15:0] header_out, output logic [15:0] data_out);
+    ring_packet({1'b0, write, hops, address}, data, gap, header_out, data_out);
+  endtask
+
+  // Send a packet that the node must forward unchanged
+  task automatic expect_pass(input logic [15:0] header, input logic [15:0] data, input int gap);
+    logic [15:0] header_out;
+    logic [15:0] data_out;
+    ring_packet(header, data, gap, header_out, data_out);
+    if (header_out !== header || data_out !== data) begin
+      fail($sformatf("packet %h %h out as %h %h", header, data, header_out, data_out));
+    end
+  endtask
+
+  task automatic ring_broadcast(input logic [7:0] address, input logic [15:0] data, input int gap = 0);
+    expect_pass({2'b11, 6'd63, address}, data, gap);
+  endtask
+
+  // Send words back to back and compare every word that comes out
+  task automatic expect_stream(input logic [15:0] words[$], input logic [15:0] expected[$]);
+    @(negedge ring_clk);
+    out_words.delete();
+    foreach (words[i]) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = words[i];
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 1'b0;
+    wait_ring(2);
+    if (out_words.size() != expected.size()) begin
+      fail($sformatf("%0d ring words out for %0d in", out_words.size(), words.size()));
+    end else begin
+      foreach (expected[i]) begin
+        if (out_words[i] !== expected[i]) begin
+          fail($sformatf("word %0d in %h out %h, expected %h", i, words[i], out_words[i], expected[i]));
+        end
+      end
     end
   endtask
 
@@ -455,7 +498,7 @@ module ring_link_tb #(
   task automatic test_registers();
     // Identify the node
     $display("registers: id, shadow, unmapped");
-    expect_read(8'h00, 16'hC0B1);
+    expect_read(8'h00, NODE_ID);
     expect_read(8'h06, 16'h0000);
     expect_read(8'h07, 16'h0000);
 
@@ -476,7 +519,7 @@ module ring_link_tb #(
     ring_write(8'h07, 16'h1234);
     ring_write(8'h08, 16'h1234);
     ring_write(8'hF1, 16'h1234);
-    expect_read(8'h00, 16'hC0B1);
+    expect_read(8'h00, NODE_ID);
     expect_read(8'h07, 16'h0000);
     expect_read(8'h08, 16'h0000);
     expect_read(8'hF1, 16'h0000);
@@ -574,6 +617,173 @@ module ring_link_tb #(
     check_quiet(set_c);
   endtask
 
+  task automatic test_broadcast();
+    config_set_t set_d;
+    logic [15:0] words[$];
+    logic [15:0] expected[$];
+
+    // Write every register by broadcast
+    $display("broadcast: shadow registers, id, status, unmapped");
+    copy_allowed = 1'b0;
+    copies_before = copy_count;
+    ring_broadcast(8'h01, 16'hFFFF, 0);
+    ring_broadcast(8'h02, 16'hFFFF, 1);
+    ring_broadcast(8'h03, 16'hFFFF, 2);
+    ring_broadcast(8'h04, 16'hFFFF, 0);
+    ring_broadcast(8'h05, 16'hFFFF, 3);
+    expect_read(8'h01, 16'h0007);
+    expect_read(8'h02, 16'h0003);
+    expect_read(8'h03, 16'h0003);
+    expect_read(8'h04, 16'h00FF);
+    expect_read(8'h05, 16'h0FFF);
+    ring_broadcast(8'h00, 16'h1234);
+    ring_broadcast(8'h07, 16'h1234);
+    ring_broadcast(8'h09, 16'h1234);
+    ring_broadcast(8'hFD, 16'h1234);
+    ring_broadcast(8'hFF, 16'h1234);
+    expect_read(8'h00, NODE_ID);
+    expect_read(8'h07, status_word);
+    expect_read(8'h09, 16'h0000);
+    expect_read(8'hFD, 16'h0000);
+    expect_read(8'hFF, 16'h0000);
+    expect_read(8'h01, 16'h0007);
+    expect_read(8'h05, 16'h0FFF);
+    expect_read(8'h06, 16'h0000);
+    if (cfg_pending || copy_count != copies_before) begin
+      fail("a broadcast outside the commit register started a transfer");
+    end
+
+    // Mix broadcasts, packets for this node and packets for later nodes word by word
+    // Data words that read as write headers show a node that has lost the packet phase.
+    $display("broadcast: back to back with addressed packets");
+    set_d = '{users: 12'h3C5, root: 8'd141, comb: 2'd1, symbols: 2'd2, prb: 3'd6};
+    words = '{{2'b11, 6'd63, 8'h01}, {13'h0800, set_d.prb},
+              {2'b00, 6'd0, 8'h01}, 16'h5A5A,
+              {2'b11, 6'd63, 8'h05}, {4'h4, set_d.users},
+              {2'b01, 6'd2, 8'h05}, 16'h0123,
+              {2'b01, 6'd0, 8'h04}, {8'h40, set_d.root},
+              {2'b11, 6'd63, 8'h02}, {14'h1000, set_d.symbols},
+              {2'b11, 6'd63, 8'h03}, {14'h1001, set_d.comb},
+              {2'b00, 6'd0, 8'h05}, 16'h4006,
+              {2'b11, 6'd63, 8'h06}, 16'h4006,
+              {2'b00, 6'd0, 8'h06}, 16'h0000,
+              {2'b00, 6'd0, 8'h04}, 16'h0000};
+    expected = words;
+    expected[2] = {2'b10, 6'd0, 8'h01};
+    expected[3] = {13'd0, set_d.prb};
+    expected[6] = {2'b01, 6'd1, 8'h05};
+    expected[8] = {2'b11, 6'd0, 8'h04};
+    expected[14] = {2'b10, 6'd0, 8'h05};
+    expected[15] = {4'd0, set_d.users};
+    expected[18] = {2'b10, 6'd0, 8'h06};
+    expected[19] = 16'h0001;
+    expected[20] = {2'b10, 6'd0, 8'h04};
+    expected[21] = {8'd0, set_d.root};
+    expect_stream(words, expected);
+    copy_allowed = 1'b1;
+    wait_copies(copies_before + 1, 100);
+    expect_active(set_d);
+
+    // Broadcast while a commit waits at the core
+    $display("broadcast: writes and commit while a commit is in flight");
+    copy_allowed = 1'b0;
+    copies_before = copy_count;
+    write_shadow(set_a);
+    ring_write(8'h06, 16'h0000);
+    ring_broadcast(8'h05, 16'h0FFF);
+    ring_broadcast(8'h04, 16'h0000);
+    if (config_held !== set_a) begin
+      fail("a broadcast changed the set in flight");
+    end
+    expect_read(8'h06, 16'h0001);
+    ring_broadcast(8'h01, {13'd0, set_b.prb});
+    ring_broadcast(8'h02, {14'd0, set_b.symbols});
+    ring_broadcast(8'h03, {14'd0, set_b.comb});
+    ring_broadcast(8'h04, {8'd0, set_b.root});
+    ring_broadcast(8'h05, {4'd0, set_b.users});
+    ring_broadcast(8'h06, 16'h0001);
+    expect_read(8'h06, 16'h0001);
+    if (copy_count != copies_before) begin
+      fail("copy while copy_allowed is low");
+    end
+    copy_allowed = 1'b1;
+    wait_copies(copies_before + 1, 100);
+    expect_active(set_a);
+    wait_copies(copies_before + 2, 200);
+    expect_active(set_b);
+    wait_ring(4);
+    if (copy_count != copies_before + 2) begin
+      fail("extra copies after a queued broadcast commit");
+    end
+    expect_read(8'h06, 16'h0000);
+
+    // Pass other headers with done set, and writes for the 64th node, writing nothing
+    $display("broadcast: other headers with done set");
+    copies_before = copy_count;
+    for (int address = 0; address <= 8; address++) begin
+      for (int hops = 1; hops < 64; hops = hops * 2) begin
+        expect_pass({2'b11, 6'd63 ^ 6'(hops), 8'(address)}, 16'hFFFF, address % 2);
+      end
+      expect_pass({2'b10, 6'd63, 8'(address)}, 16'hA5A5, address % 3);
+      ring_access(1'b1, 6'd63, 8'(address), 16'hFFFF, 0, header_out, data_out);
+      if (header_out !== {2'b01, 6'd62, 8'(address)} || data_out !== 16'hFFFF) begin
+        fail($sformatf("write with hop count 63 out as %h %h", header_out, data_out));
+      end
+    end
+    expect_read(8'h01, {13'd0, set_b.prb});
+    expect_read(8'h02, {14'd0, set_b.symbols});
+    expect_read(8'h03, {14'd0, set_b.comb});
+    expect_read(8'h04, {8'd0, set_b.root});
+    expect_read(8'h05, {4'd0, set_b.users});
+    expect_read(8'h06, 16'h0000);
+    wait_ring(8);
+    if (cfg_pending || copy_count != copies_before) begin
+      fail("a header with done set and not a broadcast started a transfer");
+    end
+    expect_active(set_b);
+
+    // Reset the ring with a commit in flight and a broadcast commit waiting behind it
+    $display("broadcast: ring reset while a broadcast commit waits");
+    copy_allowed = 1'b0;
+    write_shadow(set_a);
+    ring_write(8'h06, 16'h0000);
+    ring_broadcast(8'h06, 16'h0000);
+    expect_read(8'h06, 16'h0001);
+    pulse_ring_reset(RING_RESET_PS);
+    wait (!ring_out_ready);
+    wait (ring_out_ready);
+    copy_allowed = 1'b1;
+    wait_ring(20);
+    if (cfg_pending || copy_count != copies_before) begin
+      fail("a commit ended or cancelled by a ring reset reached the core");
+    end
+    expect_active(set_b);
+    expect_read(8'h06, 16'h0000);
+
+    // Cut a broadcast commit between its header and data word
+    // The next broadcast's data word reads as a commit header, so a node still in the old packet would commit.
+    $display("broadcast: commit cut by a ring reset");
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = {2'b11, 6'd63, 8'h06};
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    pulse_ring_reset(RING_RESET_PS);
+    wait (!ring_out_ready);
+    wait (ring_out_ready);
+    ring_broadcast(8'h04, 16'h4006);
+    wait_ring(12);
+    if (cfg_pending || copy_count != copies_before) begin
+      fail("a broadcast commit cut by a ring reset reached the core");
+    end
+    expect_active(set_b);
+    expect_read(8'h01, 16'h0000);
+    expect_read(8'h04, 16'h0006);
+    expect_read(8'h05, 16'h0000);
+    expect_read(8'h00, NODE_ID);
+    check_quiet(set_b);
+  endtask
+
   task automatic test_core_reset();
     // Reset the core alone while a set is in flight
     $display("core reset: mid-handshake, shorter than a ring cycle");
@@ -664,7 +874,7 @@ module ring_link_tb #(
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
     wait_ring(2);
-    if (out_words.size() != 2 || out_words[0] !== {2'b10, 6'd0, 8'h00} || out_words[1] !== 16'hC0B1) begin
+    if (out_words.size() != 2 || out_words[0] !== {2'b10, 6'd0, 8'h00} || out_words[1] !== NODE_ID) begin
       fail("ring access in the first cycle after the ring reset");
     end
     copy_allowed = 1'b1;
@@ -821,6 +1031,7 @@ module ring_link_tb #(
     test_forwarding();
     test_commit();
     test_status();
+    test_broadcast();
     test_core_reset();
     test_ring_reset();
     test_stopped_clocks();

@@ -1,166 +1,0 @@
-# Corvo-BFW release 1.1 ECO sign-off configuration
-include = "signoff/corvo_bfw.limits.toml"
-name = "corvo_bfw-eco"
-design = "build/eco/design.json"
-patience = 4
-
-# The changed copy's synthesized netlist, and the ECO's layout
-[files]
-synth = "build/eco/source/build/flow/results/asap7/corvo_bfw/base/1_synth.v"
-def = "build/flow/results/asap7/corvo_bfw/eco/6_final.def"
-gds = "build/flow/results/asap7/corvo_bfw/eco/6_final.gds"
-
-# Metal-only change on the release 1.0 database
-[frozen]
-start = "build/flow/results/asap7/corvo_bfw/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-reason = "spare cells that the ECO wires as the broadcast and id logic"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 52
-
-[[mode]]
-name = "func"
-sdc = ["constraints/corvo_bfw_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/corvo_bfw_shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-[power]
-mode = "func"
-workload = "test=workload"
-
-# Clock and reset pins in the functional mode
-[[timing.port]]
-name = "*clk"
-modes = ["func"]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "*rst_n"
-modes = ["func"]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_link.config_acknowledge", "u_link.status_request", "u_ring.config_request", "u_ring.status_acknowledge"]
-gated_by = ["u_link.return_awaited", "u_ring.return_awaited"]
-reason = "request and acknowledge toggles of the configuration and status handshakes, three-stage synchronizers on the far side, so that a toggle cleared by a reset arrives no earlier than that reset; the synchronizers are also cleared while each end waits for the other side's view of its own reset to come back (return_awaited, set by the synchronized reset)"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["ring_rst_n"]
-to = ["u_ring_reset.stage1_q", "u_ring_reset.stage2_q"]
-reason = "ring reset pin, asserted asynchronously and released through the ring domain's reset synchronizer; test_mode, held low in this mode, blocks its scan bypass cell, so the core domain sees only the synchronized ring reset"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_n"]
-to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q"]
-reason = "core reset pin, asserted asynchronously and released through the core domain's reset synchronizer; test_mode, held low in this mode, blocks its scan bypass cell, so the ring domain sees only the synchronized core reset"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["u_core_reset.stage4_q", "u_link.u_ring_reset_sync.stage4_q", "u_ring.u_core_reset_sync.stage4_q", "u_ring_reset.stage4_q"]
-reason = "each domain's synchronized reset, carried into the other domain through a reset synchronizer there"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_link.status_held"]
-to = ["u_ring.status_value"]
-reason = "status word held stable while its request toggle crosses; captured on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.config_held"]
-to = ["u_link.cfg_comb", "u_link.cfg_prb_code", "u_link.cfg_root", "u_link.cfg_sym_code", "u_link.cfg_users"]
-reason = "committed configuration held stable while its request toggle crosses; copied on the synchronized toggle"
-
-# Own checks, each shown failing on a planted fault
-[[fault]]
-patch = "tests/faults/weight_valid_reset.patch"
-command = "make xcheck"
-says = "XCHECK FAIL"
-
-[[fault]]
-patch = "tests/faults/idft_gate_reset.patch"
-command = "make gate-reset"
-says = "GATE RESET FAIL"
-
-[[fault]]
-name = "dropped_model_arc"
-build = "python3 scripts/break_model.py build/views/eco/corvo_bfw_ss.lib"
-command = "make eco-check-views"
-says = "weight_tready setup arc missing in the model"
-needs = ["build/flow/results/asap7/corvo_bfw/eco/6_final.odb", "build/flow/results/asap7/corvo_bfw/eco/6_final.spef"]
-
-# Hand-off views, held equal to a rebuild
-[[rebuilt]]
-committed = "views/eco/*.lef"
-built = "build/views/eco/*.lef"
-
-[[rebuilt]]
-committed = "views/eco/*.lib"
-built = "build/views/eco/*.lib"
-
-# Scan added in the layout
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
-
-# Scan ports in the functional mode, where scan_en holds them idle
-[[timing.port]]
-name = "scan_in[16]"
-modes = ["func"]
-input_ns = [0.0, 4.5]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "scan_out[16]"
-modes = ["func"]
-output_ns = [0.0, 4.5]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
