@@ -1,7 +1,7 @@
 # Corvo-BFW synthesis
 
-# Arguments as name value pairs: top, sdc, netlist, reports, stages, rtl, threads
-set job [dict create threads 4 {*}$argv]
+# Arguments as name value pairs: top, sdc, netlist, reports, stages, rtl, threads, gating
+set job [dict create threads 4 gating 1 {*}$argv]
 foreach name {top sdc netlist reports stages rtl} {
   if {![dict exists $job $name]} { error "synth.tcl: give $name" }
 }
@@ -54,6 +54,12 @@ if {[llength $gates]} { set_dont_touch $gates }
 set bypasses [get_cells -hierarchical -filter {ref_name == AOI22x1_ASAP7_75t_L}]
 puts "synth.tcl: [llength $bypasses] reset bypass cells kept"
 if {[llength $bypasses]} { set_dont_touch $bypasses }
+
+# Gate the clocks of registers that hold, on the ICG cell of the RTL's gates
+# Banks of four bits or more get a gate: an ICGx2 clock pin costs about what two flops' clock pins save.
+if {[dict get $job gating]} {
+  set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4
+}
 
 synthesize -stages [dict get $job stages]
 

@@ -16,6 +16,3 @@ SIM_TOOL := poppy
 # Equivalence of a netlist with the RTL
 EQUIV_TOOL := eqcheck
 EQUIV_RUN = tools/equiv.sh
-
-# ECO logic mapped onto the spare cells
-ECO_MAP_RUN = $(SYNTH_TOOL) tools/eco_map.tcl
