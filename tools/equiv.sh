@@ -2,9 +2,11 @@
 # Netlist against RTL, or against an earlier netlist
 
 set -euo pipefail
-usage="usage: equiv.sh FOLDER TOP NETLIST STAGES RTL...  or  equiv.sh --netlist FOLDER TOP GOLDEN CANDIDATE"
+usage="usage: equiv.sh FOLDER TOP NETLIST STAGES RTL...  or  equiv.sh --netlist FOLDER TOP GOLDEN CANDIDATE
+       or  equiv.sh --release FOLDER TOP GOLDEN CANDIDATE SRAM_MODEL..."
 against=rtl
 if [ "${1:-}" = "--netlist" ]; then against=netlist; shift; fi
+if [ "${1:-}" = "--release" ]; then against=release; shift; fi
 [ $# -ge 4 ] || { echo "$usage" >&2; exit 2; }
 folder=$1 top=$2
 here=$(cd "$(dirname "$0")" && pwd)
@@ -43,11 +45,23 @@ if [ $against = rtl ]; then
   if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$folder/in/ref.found"; then golden_x=dont_care; fi
   sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|${quoted%, }|" -e "s|@GOLDEN_X@|$golden_x|" \
     "$here/equiv.yaml" > "$folder/job.yaml"
-else
+elif [ $against = netlist ]; then
   netlist=$4
   cp "$3" "$folder/in/golden.v"
   cp "$4" "$folder/in/candidate.v"
   sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|${quoted%, }|" "$here/equiv_netlist.yaml" > "$folder/job.yaml"
+else
+  # SRAMs as gate models in both netlists, so that a gated SRAM clock is compared as an enable of its words
+  golden=$3 netlist=$4
+  shift 4
+  [ $# -ge 1 ] || { echo "$usage" >&2; exit 2; }
+  cat "$golden" "$@" > "$folder/golden_full.v"
+  cat "$netlist" "$@" > "$folder/candidate_full.v"
+  python3 "$here/../scripts/drop_ports.py" "$folder/golden_full.v" "$folder/in/golden.v" --top "$top" --port scan_out
+  python3 "$here/../scripts/drop_ports.py" "$folder/candidate_full.v" "$folder/in/candidate.v" --top "$top" --port scan_out
+  rm "$folder/golden_full.v" "$folder/candidate_full.v"
+  cell_libs=$(printf "'%s', " "${lib_files[@]}" | sed -e "s|'[^']*fakeram[^']*', ||g")
+  sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|${cell_libs%, }|" "$here/equiv_release.yaml" > "$folder/job.yaml"
 fi
 
 echo "equiv: checking $netlist"

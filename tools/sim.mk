@@ -14,3 +14,14 @@ SCAN_SIM_TOP = --top
 # Two-state run of the design, every register from 0, for the gate reset test
 GATE_RESET_SIM = poppy sim --threads 4 --two-state=0 --two-state-module corvo_bfw
 GATE_RESET_SIM_TOP = --top
+
+# Options of the gate reset check on the synthesized netlist (tests/reset/gate_reset_netlist.py)
+# The RTL runs in four states and from each reference start, the netlist from each netlist start.
+# Sixteen random starts keep a register that no reset sets from matching every run by chance.
+# The SRAM wrappers' access assertion fires on a random start before the reset arrives, so the
+# two-state runs drop the design's assertions.
+GATE_NETLIST_SIM_ARGS = --simulator="poppy sim --threads 4" --top-option=--top \
+  --start-option="--two-state={start} --two-state-module corvo_bfw --two-state-no-assert" \
+  --reference-starts 0 1 random:11 random:12 random:13 random:14 random:15 random:16 random:17 \
+    random:18 random:19 random:20 random:21 random:22 random:23 random:24 random:25 random:26 \
+  --netlist-starts 0 1 random:31

@@ -16,3 +16,6 @@ SIM_TOOL := poppy
 # Equivalence of a netlist with the RTL
 EQUIV_TOOL := eqcheck
 EQUIV_RUN = tools/equiv.sh
+
+# SRAM simulation models as gates, for the equivalence with an earlier release
+SRAM_MODEL_RUN = $(SYNTH_TOOL) tools/sram_model.tcl
