@@ -344,8 +344,9 @@ changed it.
      - bench run ``registers`` and the ring link unit bench (broadcast
        commit cut by a ring reset, and a ring reset while a broadcast
        commit waits behind one in flight, the core's set then checked),
-       ``ring_reset`` (commit and reset); the second commit after a resend
-       is not run
+       ``ring_reset`` (commit and reset); ``make unit``: ring link unit
+       bench case ``broadcast: cut commit sent again`` (second commit
+       after the resend, the core's set and status bits 15:12 checked)
    * - 32
      - A commit waits behind one in flight, and a broadcast then writes a
        shadow register. One sentence sent the waiting commit with the new
@@ -371,7 +372,9 @@ changed it.
        acknowledgement is seen, so a write at that edge is not in the set.
        A ring master cannot see that edge, so it commits again after such
        a write.
-     - none: no run places a write on that edge (listed)
+     - ``make unit``: ring link unit bench case
+       ``broadcast: write at the acknowledge edge`` (the copied set checked
+       bit for bit, then a second commit carries the write)
    * - 35
      - In a ring of release 1.0 and 1.1 nodes a broadcast comes back
        unchanged whether any node wrote or not, so a master cannot learn
@@ -397,7 +400,9 @@ changed it.
      - The commit waits, is sent once the core has left reset, and commit
        bit 0 reads 1 until it is acknowledged.
      - bench run ``core_reset`` (a commit in flight across a core reset is
-       sent again); a commit written during the core reset is not run
+       sent again); ``make unit``: ring link unit bench case
+       ``broadcast: commit during a core reset`` (commit bit 0 and the
+       copied set checked)
    * - 38
      - A broadcast write to the id or status register had no stated
        result.

@@ -213,6 +213,24 @@ module ring_link_tb #(
     copy_data = config_held;
   end
 
+  // Keep every set that the core copies
+  logic [26:0] copied_sets[$];
+
+  always @(posedge clk) begin
+    if (u_link.copy) begin
+      copied_sets.push_back(config_held);
+    end
+  end
+
+  // Count copies in status bits 15:12 as the core does, when asked to
+  logic count_copies = 1'b0;
+
+  always @(negedge clk) begin
+    if (count_copies && cfg_copied && !reset) begin
+      status_word[15:12] = status_word[15:12] + 4'd1;
+    end
+  end
+
   // Score status transfers
   int          status_sends = 0;
   int          status_stale = 0;
@@ -400,6 +418,14 @@ module ring_link_tb #(
     ring_write(8'h03, {14'd0, set.comb});
     ring_write(8'h04, {8'd0, set.root});
     ring_write(8'h05, {4'd0, set.users});
+  endtask
+
+  task automatic broadcast_shadow(input config_set_t set);
+    ring_broadcast(8'h01, {13'd0, set.prb});
+    ring_broadcast(8'h02, {14'd0, set.symbols});
+    ring_broadcast(8'h03, {14'd0, set.comb});
+    ring_broadcast(8'h04, {8'd0, set.root});
+    ring_broadcast(8'h05, {4'd0, set.users});
   endtask
 
   task automatic expect_active(input config_set_t set);
@@ -784,6 +810,204 @@ module ring_link_tb #(
     check_quiet(set_b);
   endtask
 
+  // Report one case of the release 1.1 review
+  task automatic case_result(input string name, input int errors_before);
+    if (errors == errors_before) begin
+      $display("%s: PASS", name);
+    end else begin
+      $display("%s: FAIL, %0d errors", name, errors - errors_before);
+    end
+  endtask
+
+  task automatic test_review_cut_resend();
+    // Review row 31: a node that took a broadcast commit cut by a ring reset commits again when it is resent
+    string       name = "broadcast: cut commit sent again";
+    int          errors_before = errors;
+    config_set_t set_e = '{users: 12'h96B, root: 8'd200, comb: 2'd3, symbols: 2'd1, prb: 3'd2};
+    $display("%s", name);
+    copy_allowed = 1'b1;
+    change_status(16'h7C3A);
+    wait_ring(8);
+    expect_read(8'h07, 16'h7C3A);
+    count_copies = 1'b1;
+    copies_before = copy_count;
+
+    // This node takes the whole broadcast and its core copies the set, then a ring reset cuts the
+    // broadcast at a later node
+    broadcast_shadow(set_e);
+    ring_broadcast(8'h06, 16'h0000);
+    wait_copies(copies_before + 1, 100);
+    pulse_ring_reset(RING_RESET_PS);
+    wait (!ring_out_ready);
+    wait (ring_out_ready);
+    wait_ring(12);
+    if (cfg_pending || copy_count != copies_before + 1) begin
+      fail($sformatf("%0d copies after the cut commit, expected 1", copy_count - copies_before));
+    end
+    expect_active(set_e);
+    expect_read(8'h01, 16'h0000);
+    expect_read(8'h05, 16'h0000);
+    expect_read(8'h06, 16'h0000);
+    expect_read(8'h07, 16'h8C3A);
+
+    // Write the shadow registers again and send the commit again
+    broadcast_shadow(set_e);
+    ring_broadcast(8'h06, 16'h0000);
+    wait_copies(copies_before + 2, 100);
+    wait_ring(12);
+    if (copy_count != copies_before + 2) begin
+      fail($sformatf("%0d copies after the resend, expected 2", copy_count - copies_before));
+    end
+    if (copied_sets[$] !== set_e) begin
+      fail($sformatf("resent commit copied %h, expected %h", copied_sets[$], set_e));
+    end
+    expect_active(set_e);
+    expect_read(8'h06, 16'h0000);
+    expect_read(8'h07, 16'h9C3A);
+    count_copies = 1'b0;
+    case_result(name, errors_before);
+  endtask
+
+  task automatic test_review_acknowledge_edge();
+    // Review row 34: a write taken at the edge where the acknowledge is seen is not in the waiting commit's set
+    string       name = "broadcast: write at the acknowledge edge";
+    int          errors_before = errors;
+    int          sets_before;
+    int          waited = 0;
+    logic [15:0] header;
+    logic [15:0] data;
+    config_set_t set_g = '{users: 12'h5A1, root: 8'd19, comb: 2'd0, symbols: 2'd2, prb: 3'd4};
+    config_set_t set_h = '{users: 12'h0F0, root: 8'h42, comb: 2'd2, symbols: 2'd3, prb: 3'd1};
+    config_set_t set_w = '{users: 12'h0F0, root: 8'hBD, comb: 2'd2, symbols: 2'd3, prb: 3'd1};
+    $display("%s", name);
+    copy_allowed = 1'b0;
+    copies_before = copy_count;
+    sets_before = copied_sets.size();
+
+    // One commit held at the core and a broadcast commit waiting behind it
+    broadcast_shadow(set_g);
+    ring_broadcast(8'h06, 16'h0000);
+    broadcast_shadow(set_h);
+    ring_broadcast(8'h06, 16'h0000);
+    expect_read(8'h06, 16'h0001);
+    if (!cfg_pending || config_held !== set_g) begin
+      fail($sformatf("set in flight %h pending %b, expected %h", config_held, cfg_pending, set_g));
+    end
+
+    // Hold a broadcast write of root between its words, let the core copy, and give the data word
+    // in the cycle that ends at the edge where the node sees the acknowledge and sends the waiting commit
+    header = {2'b11, 6'd63, 8'h04};
+    data = {8'h00, set_w.root};
+    @(negedge ring_clk);
+    out_words.delete();
+    ring_in_valid = 1'b1;
+    ring_in_data = header;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    copy_allowed = 1'b1;
+    while (!u_node.send_commit && waited < 100) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (!u_node.send_commit) begin
+      fail("waiting commit not sent after the acknowledge");
+    end
+    ring_in_valid = 1'b1;
+    ring_in_data = data;
+    #1;
+    if (!u_node.register_write || !u_node.send_commit) begin
+      fail("the write is not taken at the edge where the waiting commit is sent");
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    wait_ring(2);
+    if (out_words.size() != 2 || out_words[0] !== header || out_words[1] !== data) begin
+      fail("broadcast at the acknowledge edge not passed unchanged");
+    end
+
+    // The waiting commit carries the old root, the write is in the shadow register
+    wait_copies(copies_before + 2, 200);
+    if (copied_sets.size() != sets_before + 2) begin
+      fail($sformatf("%0d sets copied, expected 2", copied_sets.size() - sets_before));
+    end else begin
+      if (copied_sets[sets_before] !== set_g) begin
+        fail($sformatf("first copy %h, expected %h", copied_sets[sets_before], set_g));
+      end
+      if (copied_sets[sets_before + 1] !== set_h) begin
+        fail($sformatf("waiting commit copied %h, expected %h without the write at the acknowledge edge",
+                       copied_sets[sets_before + 1], set_h));
+      end
+    end
+    expect_active(set_h);
+    expect_read(8'h04, {8'd0, set_w.root});
+
+    // A second commit carries the write
+    ring_broadcast(8'h06, 16'h0000);
+    wait_copies(copies_before + 3, 200);
+    wait_ring(8);
+    if (copy_count != copies_before + 3) begin
+      fail($sformatf("%0d copies, expected 3", copy_count - copies_before));
+    end
+    if (copied_sets[$] !== set_w) begin
+      fail($sformatf("second commit copied %h, expected %h", copied_sets[$], set_w));
+    end
+    expect_active(set_w);
+    expect_read(8'h06, 16'h0000);
+    case_result(name, errors_before);
+  endtask
+
+  task automatic test_review_core_reset_commit();
+    // Review row 37: a broadcast commit written during a core reset waits, is sent after it, and
+    // commit bit 0 reads 1 until it is acknowledged
+    string       name = "broadcast: commit during a core reset";
+    int          errors_before = errors;
+    int          sets_before;
+    int          waited = 0;
+    config_set_t set_f = '{users: 12'hC3E, root: 8'd7, comb: 2'd1, symbols: 2'd0, prb: 3'd3};
+    $display("%s", name);
+    copy_allowed = 1'b0;
+    copies_before = copy_count;
+    sets_before = copied_sets.size();
+    expect_read(8'h06, 16'h0000);
+
+    // Write and commit by broadcast with the core in reset
+    rst_n = 1'b0;
+    status_word = 16'h0000;
+    wait_ring(4);
+    broadcast_shadow(set_f);
+    ring_broadcast(8'h06, 16'h0000);
+    expect_read(8'h06, 16'h0001);
+    wait_ring(20);
+    expect_read(8'h06, 16'h0001);
+    if (cfg_pending || cfg_valid || copy_count != copies_before) begin
+      fail("a commit reached the core in reset");
+    end
+
+    // Leave reset: the commit is sent and reads 1 until the core acknowledges it
+    rst_n = 1'b1;
+    while (!cfg_pending && waited < 100) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (!cfg_pending || config_held !== set_f) begin
+      fail($sformatf("set %h pending %b after the core reset, expected %h", config_held, cfg_pending, set_f));
+    end
+    wait_ring(4);
+    expect_read(8'h06, 16'h0001);
+    copy_allowed = 1'b1;
+    wait_copies(copies_before + 1, 100);
+    wait_ring(8);
+    if (copy_count != copies_before + 1) begin
+      fail($sformatf("%0d copies, expected 1", copy_count - copies_before));
+    end
+    if (copied_sets.size() != sets_before + 1 || copied_sets[$] !== set_f) begin
+      fail($sformatf("core copied %h, expected %h", copied_sets[$], set_f));
+    end
+    expect_read(8'h06, 16'h0000);
+    check_quiet(set_f);
+    case_result(name, errors_before);
+  endtask
+
   task automatic test_core_reset();
     // Reset the core alone while a set is in flight
     $display("core reset: mid-handshake, shorter than a ring cycle");
@@ -1032,6 +1256,9 @@ module ring_link_tb #(
     test_commit();
     test_status();
     test_broadcast();
+    test_review_cut_resend();
+    test_review_acknowledge_edge();
+    test_review_core_reset_commit();
     test_core_reset();
     test_ring_reset();
     test_stopped_clocks();
