@@ -8,6 +8,7 @@
     "rtl/corvo_bank_array.sv",
     "rtl/corvo_bfw.sv",
     "rtl/corvo_clock_gate.sv",
+    "rtl/corvo_change_gate.sv",
     "rtl/corvo_config_link.sv",
     "rtl/corvo_descrambler.sv",
     "rtl/corvo_dot_unit.sv",

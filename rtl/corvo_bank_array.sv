@@ -69,8 +69,27 @@ module corvo_bank_array
 
   always_ff @(posedge clk) begin
     access_address <= port_address;
-    bank_data <= read_data;
     bank_data_address <= access_address;
+  end
+
+  // Clock each bank's output register only when its word moves
+  // The read data moves only after an access, so this register's clock runs about as often as the bank is used.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_output
+    logic output_clock;
+
+    corvo_change_gate #(
+      .WIDTH (128)
+    ) u_change_gate (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .next_value (read_data[bank]),
+      .value      (bank_data[bank]),
+      .gated_clk  (output_clock)
+    );
+
+    always_ff @(posedge output_clock) begin
+      bank_data[bank] <= read_data[bank];
+    end
   end
 
   // check one access per bank and cycle

@@ -48,6 +48,12 @@ module corvo_idft (
     .gated_clk (gated_clk)
   );
 
+  // Check that the gate is shut while no sample half is held and no pass runs
+  always @(posedge clk) begin
+    assert (!(clock_enable === 1'b1 && reset === 1'b0 && sample_busy === '0 && sample_full === '0
+              && running === 1'b0));
+  end
+
   // Group control
   logic       read_half;
   logic       estimate_half;

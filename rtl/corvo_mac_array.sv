@@ -327,6 +327,12 @@ module corvo_mac_array
     .gated_clk (lane_clock)
   );
 
+  // Check that the lane gate is shut while no valid tag is in stages 3 to 7
+  always @(posedge clk) begin
+    assert (!(lane_enable === 1'b1 && reset === 1'b0 && tag_stage[3].valid === 1'b0 && tag_stage[4].valid === 1'b0
+              && tag_stage[5].valid === 1'b0 && tag_stage[6].valid === 1'b0 && tag_stage[7].valid === 1'b0));
+  end
+
   // instantiate lanes
   logic [511:0]                     vector_b;
   logic                             keep_old;

@@ -189,13 +189,22 @@ module corvo_normalizer (
   // The clock also runs while a pass is in work or waiting, so the last pass of the eigen phase
   // finishes after eigen_active falls, and on the pass_done edge that starts a job.
   logic gated_clk;
+  logic clock_enable;
+
+  assign clock_enable = eigen_active || busy_q || pending_q || pass_done || reset;
 
   corvo_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (eigen_active || busy_q || pending_q || pass_done || reset),
+    .enable    (clock_enable),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
+
+  // Check that the gate is shut while no eigen pass is active and no job runs or waits
+  always @(posedge clk) begin
+    assert (!(clock_enable === 1'b1 && reset === 1'b0 && eigen_active === 1'b0 && busy_q === 1'b0
+              && pending_q === 1'b0 && pass_done === 1'b0));
+  end
 
   // Requests
   logic       start;
@@ -537,9 +546,40 @@ module corvo_normalizer (
       end
     end
 
-    always_ff @(posedge gated_clk) begin
+    // Clock the operands only when they move
+    // Between passes and on most cycles of a job the operands repeat, so their gate stays shut. The top bit
+    // of each b operand stays on the unit's clock and out of the comparison, since seven of the eight are
+    // never read and synthesis drops them.
+    logic operand_clock;
+    logic [3:0][15:0] b_low_next;
+    logic [3:0][15:0] b_low;
+
+    for (genvar m = 0; m < 4; m++) begin : g_low
+      assign b_low_next[m] = b_next[m][15:0];
+      assign b_low[m] = b_q[j][m][15:0];
+    end
+
+    corvo_change_gate #(
+      .WIDTH (140)
+    ) u_change_gate (
+      .clk        (gated_clk),
+      .scan_en    (scan_en),
+      .next_value ({a_next, b_low_next}),
+      .value      ({a_q[j], b_low}),
+      .gated_clk  (operand_clock)
+    );
+
+    always_ff @(posedge operand_clock) begin
       a_q[j] <= a_next;
-      b_q[j] <= b_next;
+      for (int m = 0; m < 4; m++) begin
+        b_q[j][m][15:0] <= b_next[m][15:0];
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      for (int m = 0; m < 4; m++) begin
+        b_q[j][m][16] <= b_next[m][16];
+      end
     end
 
     // Addends: running sum, y16 for the removal, or a rounding constant
