@@ -48,7 +48,8 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts_before.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts_after.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 FLOW_CTS_MAX_SKEW ?= 20
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -max_skew $(FLOW_CTS_MAX_SKEW)
+FLOW_CTS_BUFFERS ?= BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(FLOW_CTS_BUFFERS)} -max_skew $(FLOW_CTS_MAX_SKEW)
 export HOLD_SLACK_MARGIN = 5
 
 # Routing and the final report

@@ -42,20 +42,24 @@ proc place_by_driver {buffer block name x y} {
   $buffer setLocation [expr {round($driver_x + $share * ($x - $driver_x))}] [expr {round($driver_y + $share * ($y - $driver_y))}]
 }
 
-# Hang each SRAM clock pin on the register tree, about 40 ps ahead of its bank-side registers
-# Each SRAM gets two buffers of its own: a tap beside the driver of the tree net it hangs on, and a driver
-# 4 um outside its pin edge. The tree then sees neither the 25 fF pin nor the long wire to it. Hung from
-# the SRAM alone, those wires slowed the upper tree nets to 95 ps of slew and their registers by up to
-# 70 ps; with the tap alone, the wire left 260 to 380 ps of slew at the SRAM pins.
+# Hang each SRAM's clock gate on the register tree, about 40 ps ahead of its bank-side registers
+# The gate sits beside a tap next to the driver of the tree net it hangs on, and drives a buffer 4 um outside
+# the SRAM's pin edge, so the tree sees neither the 25 fF pin nor the long wire to it. Hung from the SRAM
+# alone, those wires slowed the upper tree nets to 95 ps of slew and their registers by up to 70 ps. The gate
+# driving the pin itself left 65 to 120 ps of slew there, and a gate beside the buffer 96 ps at its own clock pin.
 # The advance is read at the fast corner, where hold into the SRAM (50 ps) is tightest.
 set advance 40.0
 set tap_masters [lmap cell {BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} { [ord::get_db] findMaster $cell }]
 set buffer_masters [lmap cell {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} { [ord::get_db] findMaster $cell }]
+set gate_masters [lmap cell {ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L} { [ord::get_db] findMaster $cell }]
 set index 0
 foreach entry $::flow_sram_clocks {
-  lassign $entry name clock_net
+  lassign $entry name gate_name clock_net
   set sram [$block findInst $name]
   set sram_clock [$sram findITerm clk]
+  set gate [$block findInst $gate_name]
+  set gate_clock [$gate findITerm CLK]
+  set gated_net [$sram_clock getNet]
 
   # Find the bank-side registers: flops within two cells of the read data
   set leaves {}
@@ -70,24 +74,24 @@ foreach entry $::flow_sram_clocks {
   set mean [expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : 0.0}]
 
   # List the tree nets above the registers that carry the SRAM's own clock
-  # Where the registers sit behind a clock gate, the search starts above the gate, since the SRAM was never gated.
+  # Where the registers sit behind clock gates, the search climbs over each gate.
   set candidates {}
   if {[dict size $leaves]} {
     set path [tree_path [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
-    if {[lindex $path end] ne $clock_net} {
+    while {[llength $path] && [lindex $path end] ne $clock_net} {
       set driver [get_pins -quiet -of_objects [get_nets [lindex $path end]] -filter "direction == output"]
-      set gate_clock [expr {[llength $driver] == 1 ? [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/CLK] : {}}]
-      set path [expr {[llength $gate_clock] ? [tree_path [get_full_name [get_nets -of_objects $gate_clock]]] : {}}]
+      set upper_clock [expr {[llength $driver] == 1 ? [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/CLK] : {}}]
+      set path [expr {[llength $upper_clock] ? [tree_path [get_full_name [get_nets -of_objects $upper_clock]]] : {}}]
     }
     if {[llength $path] && [lindex $path end] eq $clock_net} { set candidates $path }
   }
   if {![llength $candidates]} {
-    utl::warn FLW 521 "cts_after.tcl: no tree net found for $name; its clock pin goes back on $clock_net"
-    $sram_clock connect [$block findNet $clock_net]
+    utl::warn FLW 521 "cts_after.tcl: no tree net found for $name; its clock gate goes back on $clock_net"
+    $gate_clock connect [$block findNet $clock_net]
     continue
   }
 
-  # Make the SRAM's buffer beside its pin, and the tap that feeds it
+  # Make the SRAM's buffer beside its pin with the gate just outside it, and the tap that feeds the gate
   lassign [$sram_clock getAvgXY] found pin_x pin_y
   set box [$sram getBBox]
   set outward [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -4 * $dbu : 4 * $dbu}]
@@ -97,14 +101,17 @@ foreach entry $::flow_sram_clocks {
   $buffer_net setSigType CLOCK
   $buffer setLocation [expr {$edge + $outward}] $pin_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm Y] connect $buffer_net
+  $sram_clock disconnect
   $sram_clock connect $buffer_net
+  [$buffer findITerm Y] connect $buffer_net
+  [$buffer findITerm A] connect $gated_net
+  $gate setPlacementStatus PLACED
   set tap [odb::dbInst_create $block [lindex $tap_masters 0] flow_sram_tap_$index]
   set tap_net [odb::dbNet_create $block flow_sram_tap_net_$index]
   $tap_net setSigType CLOCK
   $tap setPlacementStatus PLACED
   [$tap findITerm Y] connect $tap_net
-  [$buffer findITerm A] connect $tap_net
+  $gate_clock connect $tap_net
   incr index
 
   # Try each tree net and pair of sizes, and keep the one whose advance comes nearest the aim
@@ -113,30 +120,36 @@ foreach entry $::flow_sram_clocks {
   set best_gap 1e9
   foreach net $candidates {
     place_by_driver $tap $block $net $pin_x $pin_y
+    place_by_driver $gate $block $net $pin_x $pin_y
     [$tap findITerm A] connect [$block findNet $net]
     foreach tap_master $tap_masters {
       $tap swapMaster $tap_master
-      foreach master $buffer_masters {
-        $buffer swapMaster $master
-        estimate_parasitics -placement
-        set gap [expr {abs($mean - [fast_arrival [get_pins $name/clk]] - $advance)}]
-        if {[get_property [get_pins $name/clk] slew_max_rise] > 45.0} { set gap [expr {$gap + 1000.0}] }
-        if {$gap < $best_gap} {
-          set best [list $net $tap_master $master]
-          set best_gap $gap
+      foreach gate_master $gate_masters {
+        $gate swapMaster $gate_master
+        foreach master $buffer_masters {
+          $buffer swapMaster $master
+          estimate_parasitics -placement
+          set gap [expr {abs($mean - [fast_arrival [get_pins $name/clk]] - $advance)}]
+          if {[get_property [get_pins $name/clk] slew_max_rise] > 45.0} { set gap [expr {$gap + 1000.0}] }
+          if {$gap < $best_gap} {
+            set best [list $net $tap_master $gate_master $master]
+            set best_gap $gap
+          }
         }
       }
     }
     [$tap findITerm A] disconnect
   }
-  lassign $best best tap_master master
+  lassign $best best tap_master gate_master master
   place_by_driver $tap $block $best $pin_x $pin_y
+  place_by_driver $gate $block $best $pin_x $pin_y
   [$tap findITerm A] connect [$block findNet $best]
   $tap swapMaster $tap_master
+  $gate swapMaster $gate_master
   $buffer swapMaster $master
   estimate_parasitics -placement
-  puts [format "cts_after.tcl: %s on %s through %s and %s, %.1f ps ahead of %d registers, %.1f ps of slew" $name $best \
-    [$tap_master getName] [$master getName] [expr {$mean - [fast_arrival [get_pins $name/clk]]}] [llength $arrivals] \
+  puts [format "cts_after.tcl: %s on %s through %s, %s and %s, %.1f ps ahead of %d registers, %.1f ps of slew" $name $best \
+    [$tap_master getName] [$gate_master getName] [$master getName] [expr {$mean - [fast_arrival [get_pins $name/clk]]}] [llength $arrivals] \
     [get_property [get_pins $name/clk] slew_max_rise]]
 }
 global_connect

@@ -55,3 +55,16 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan_swap.tcl: $swapped flops swapped for scan flops, $kept without a scan twin kept"
+
+# Open every clock gate that synthesis added in scan shift
+# Synthesis ties their test enables low, so without this their registers would hold through the shift.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] eq $scan_enable} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+}
+puts "scan_swap.tcl: $opened clock gates opened by scan_en"

@@ -7,7 +7,8 @@ import os
 import re
 import sys
 
-# Start utilization: (synthesized cells + SRAMs) / core, within one point of 48%
+# Start utilization: (synthesized cells + SRAMs) / core, at most one point over 48%
+# The die was derived at 48% for release 1.0 and is frozen since, so a smaller netlist fills it less.
 UTILIZATION = 0.48
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = (1.0, 1.4)
@@ -310,10 +311,10 @@ def check(args):
             outline = json.load(text)
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         start = (outline["cell_area_um2"] + outline["macro_area_um2"]) / core_area
-        if abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE:
-            passed(f"start utilization {100 * start:.1f}% (48% within one point)")
+        if start <= UTILIZATION + UTILIZATION_TOLERANCE:
+            passed(f"start utilization {100 * start:.1f}% (at most one point over 48%)")
         else:
-            fail(f"start utilization {100 * start:.1f}%, not within one point of 48%")
+            fail(f"start utilization {100 * start:.1f}%, over 48% by more than one point")
 
     # SRAMs: orientation and keep-outs
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", 0))
