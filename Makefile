@@ -14,7 +14,8 @@ BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open(
 MODEL_FILES := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v tb/models/AOI22x1_ASAP7_75t_L.v
 TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split()[0].split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: all cases schedule sim bench xcheck gate-reset resets signoff signoff-record clean
+.PHONY: all cases schedule sim bench xcheck gate-reset gate-reset-rtl gate-reset-netlist gate-reset-netlist-fault resets \
+  equiv-release signoff signoff-record clean
 
 all: sim
 
@@ -53,12 +54,26 @@ xcheck:
 	@grep -q "^XCHECK PASS" build/xcheck/xcheck.log
 
 # Registers behind clock gates take the reset with the gates closed at power-up
-gate-reset:
+# The RTL run covers the gates of the RTL by name, the netlist run every gate of the synthesized netlist.
+gate-reset: gate-reset-rtl gate-reset-netlist
+
+gate-reset-rtl:
 	mkdir -p build/gate_reset
 	$(GATE_RESET_SIM) $(GATE_RESET_SIM_TOP) corvo_bfw_gate_reset_tb $(RTL_FILES) $(MODEL_FILES) \
 	  tests/reset/corvo_bfw_gate_reset_tb.sv > build/gate_reset/run.log 2>&1 || true
 	@grep "^gate_reset\|^ERROR\|^GATE RESET" build/gate_reset/run.log
 	@grep -q "^GATE RESET PASS" build/gate_reset/run.log
+
+GATE_NETLIST_CHECK = $(PYTHON) tests/reset/gate_reset_netlist.py $(GATE_NETLIST_SIM_ARGS) \
+  --netlist $(FLOW_RESULTS)/1_synth.v --registers $(FLOW_REPORTS)/synth_registers.tsv \
+  --rtl-json design.json --cells $(FLOW_SCAN)/cells.v --work build/gate_reset_netlist/$(FLOW_VARIANT)
+
+gate-reset-netlist: $(FLOW_NETLIST) $(FLOW_SCAN)/cells.v
+	$(GATE_NETLIST_CHECK)
+
+# The same check on a copy with the ENA of the gate in front of the most reset registers tied low
+gate-reset-netlist-fault: $(FLOW_NETLIST) $(FLOW_SCAN)/cells.v
+	$(GATE_NETLIST_CHECK) --plant-fault
 
 # Reset assertion reaches sampled inputs only through a flop of their clock
 resets:
@@ -75,7 +90,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) layout
 	$(MAKE) views
-	$(MAKE) xcheck gate-reset resets scan-sim scan-sim-break check-views
+	$(MAKE) xcheck gate-reset gate-reset-netlist-fault resets scan-sim scan-sim-break check-views equiv-release
 	$(PYTHON) scripts/bank_schedule.py --check
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 

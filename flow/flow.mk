@@ -42,7 +42,7 @@ define flow_def
 endef
 
 .PHONY: synth floorplan place cts route final gds layout scan-sim scan-sim-break flow-ci equiv equiv-place \
-  layout-image layout-image-routed placement-image flow-snapshot flow-clean FORCE
+  layout-image layout-image-routed placement-image flow-snapshot flow-clean equiv-release FORCE
 
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
@@ -226,6 +226,36 @@ equiv-place: $(FLOW_RESULTS)/3_place.odb
 	FLOW_ODB=$< FLOW_VERILOG=$(FLOW_RESULTS)/3_place.v $(PNR_EXE) -exit flow/write_verilog.tcl \
 	  > $(FLOW_LOGS)/3_place_verilog.log 2>&1
 	$(EQUIV_RUN) --netlist $(FLOW_WORK)/equiv/$(FLOW_VARIANT)_place $(FLOW_TOP) $(FLOW_NETLIST) $(FLOW_RESULTS)/3_place.v
+
+# Equivalence of the final netlist with release 1.1's function
+# Release 1.1's RTL comes from the commit that folded its change into the source, and is synthesized without the
+# clock gates that synthesis adds. Both netlists get the SRAMs as gates, so each SRAM clock gate is proved as the
+# enable of the words behind it.
+RELEASE_REFERENCE := a4be4ee
+FLOW_RELEASE := $(FLOW_WORK)/release_1_1
+
+$(FLOW_RELEASE)/source.sha: FORCE
+	@mkdir -p $(FLOW_RELEASE)
+	@git rev-parse --verify --quiet $(RELEASE_REFERENCE)^{commit} > $@.new \
+	  || { echo "equiv-release: commit $(RELEASE_REFERENCE) is not in this clone"; rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_RELEASE)/1_synth.v: $(FLOW_RELEASE)/source.sha tools/synth.tcl
+	rm -rf $(FLOW_RELEASE)/source $(FLOW_RELEASE)/stages
+	mkdir -p $(FLOW_RELEASE)/source
+	git archive $(RELEASE_REFERENCE) rtl design.json constraints | tar -x -C $(FLOW_RELEASE)/source
+	cd $(FLOW_RELEASE)/source && $(SYNTH_RUN:tools/%=$(CURDIR)/tools/%) gating 0 top $(FLOW_TOP) sdc constraints/corvo_bfw_func.sdc netlist $@ \
+	  reports $(FLOW_RELEASE)/reports stages $(FLOW_RELEASE)/stages \
+	  rtl "$$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")" \
+	  > $(FLOW_RELEASE)/synth.log 2>&1 || { tail -20 $(FLOW_RELEASE)/synth.log; exit 1; }
+
+$(FLOW_RELEASE)/%.v: tb/models/%.v tools/sram_model.tcl
+	@mkdir -p $(FLOW_RELEASE)
+	$(SRAM_MODEL_RUN) top $* model $< netlist $@ > $(FLOW_RELEASE)/$*.log 2>&1 || { tail -20 $(FLOW_RELEASE)/$*.log; exit 1; }
+
+equiv-release: $(FLOW_RESULTS)/6_final.v $(FLOW_RELEASE)/1_synth.v $(FLOW_RELEASE)/fakeram_256x128.v $(FLOW_RELEASE)/fakeram_256x64.v
+	$(EQUIV_RUN) --release $(FLOW_WORK)/equiv/$(FLOW_VARIANT)_release $(FLOW_TOP) $(FLOW_RELEASE)/1_synth.v \
+	  $(FLOW_RESULTS)/6_final.v $(FLOW_RELEASE)/fakeram_256x128.v $(FLOW_RELEASE)/fakeram_256x64.v
 
 # Picture of the placed layout
 layout-image: $(FLOW_RESULTS)/3_place.def

@@ -3,10 +3,14 @@ include = "signoff/corvo_bfw.limits.toml"
 design = "design.json"
 patience = 4
 
+# Layout variant under build/flow, for trials beside the product's own
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/corvo_bfw/base/1_synth.v"
-def = "build/flow/results/asap7/corvo_bfw/base/6_final.def"
-gds = "build/flow/results/asap7/corvo_bfw/base/6_final.gds"
+synth = "build/flow/results/asap7/corvo_bfw/$variant/1_synth.v"
+def = "build/flow/results/asap7/corvo_bfw/$variant/6_final.def"
+gds = "build/flow/results/asap7/corvo_bfw/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -27,6 +31,29 @@ model = ["tb/models/fakeram_256x64.v"]
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Release 1.1's ports, pins and outline
+# Release 1.2 is a new layout that must drop into release 1.1's place, so its die, rows and pins are held to a
+# DEF that scripts/start_def.py wrote from release 1.1's routed database (commit 76ed5c5, run v11).
+[frozen]
+start = "signoff/release_1_1_start.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# Power goals of release 1.2, on the workload at SS
+# macro_power_mw holds the SRAMs' Liberty power and the specification's fixed 30.4 mW for the ten macros.
+[[goal]]
+figure = "power_mw"
+max = 83.2
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 24.8
+
+# No cycle added by the clock gates
+[[goal]]
+figure = "bench_deadline_cycles"
+max = 23229
 
 # Clock and reset pins in the functional mode
 [[timing.port]]
@@ -88,7 +115,7 @@ says = "XCHECK FAIL"
 
 [[fault]]
 patch = "tests/faults/idft_gate_reset.patch"
-command = "make gate-reset"
+command = "make gate-reset-rtl"
 says = "GATE RESET FAIL"
 
 [[fault]]
