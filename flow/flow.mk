@@ -137,10 +137,14 @@ final: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6
   $(FLOW_REPORTS)/6_final_check.txt
 
 $(FLOW_STAMPS)/final.sha: $(FLOW_RESULTS)/5_route.odb FORCE
-	$(call flow_stamp,final,$(FLOW_RESULTS)/5_route.odb flow/final_before.tcl)
+	$(call flow_stamp,final,$(FLOW_RESULTS)/5_route.odb flow/final_before.tcl flow/vt_recover.tcl $(FLOW_SDC))
 
+# Fill, then LVT and SLVT logic cells with setup to spare swapped to RVT in place, then the final database
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sha
-	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_recover.tcl RUN_LOG_NAME_STEM=6_1_vt \
+	  FLOW_VT_ODB=6_1_fill.odb FLOW_VT_SDC=$(CURDIR)/$(FLOW_SDC)
+	$(FLOW_ORFS) do-6_final.sdc do-6_report
 
 $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.odb
 	@:
