@@ -409,3 +409,108 @@ changed it.
      - minor
      - The id and status registers ignore writes.
      - bench run ``registers`` (broadcasts to id and status, then read)
+
+Review of the release 1.2 clock gating
+--------------------------------------
+
+The clock gating of release 1.2 was reviewed by a reader who had no part in
+it and was given only the requirements and the plan's sections "Clocks,
+resets and modes" and "Power". Rows 39 to 47 are its findings. The RTL was
+not changed for any of them; the plan was corrected or completed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 39
+     - A unit gate is shut in cycle n while a register behind it must load
+       at edge n+1: the first lane operand when stages 3 to 7 are empty,
+       or a setting that the configuration copy loads while every unit is
+       idle.
+     - serious
+     - No fault in the design: the lanes' first registers load on the edge
+       that moves a valid tag out of stage 3, which the lane enable holds,
+       and the copied configuration sits in the link's registers on the
+       ungated clock. The plan now states the rule that a unit gate's
+       enable must hold every load behind it.
+     - every bench run, bit-exact (sign-off ``bench``); gate-level runs of
+       the final netlist (sign-off ``gatesim``)
+   * - 40
+     - The plan put the synchronized reset into every gate's enable, and
+       said the holding banks need none. With it the SRAM assertion would
+       fire in reset; without it a reset register could keep a wrong
+       value behind a closed gate.
+     - moderate
+     - A table in the plan gives each gate kind's reset term. Only the
+       three unit gates carry the reset; no register behind a holding bank
+       has a reset; the SRAM requests are reset, so the chip enable is low.
+       The netlist check fails on any reset register that misses its value.
+     - ``make gate-reset`` (RTL and netlist runs: 1,318 reset registers
+       behind 3 of 571 gates, and 3,499 ungated ones, checked)
+   * - 41
+     - The plan asserted the SRAM gates shut while ``scan_en`` is high, but
+       their test enable opens them in shift, so the assertion would fire
+       in every shift.
+     - moderate
+     - The assertion is on the gate's enable, the chip enable, which is
+       low in shift. The plan now says that the test enable opens the gate
+       and the SRAM sees edges with its chip enable low. Every gate stays
+       open in shift.
+     - ``make scan-sim`` (every chain shifted on the final netlist)
+   * - 42
+     - Enable timing was not budgeted: a gate's enable is checked at its
+       own clock pin, ahead of its registers, and port-driven enables
+       (``sounding_tvalid``, ``weight_tready``) and the 128-bit comparison
+       behind the SRAM read data have less time than the hold
+       multiplexers had.
+     - moderate
+     - Sign-off times every clock-gating check in both modes and at every
+       corner; the plan says so. Change gates are used only where the
+       comparison fits (IDFT sums, Zadoff-Chu and descrambler registers
+       stay ungated for that reason).
+     - sign-off ``slack`` (gating checks included)
+   * - 43
+     - The bank output gates open on 34% of the cycles, more than the read
+       share that the bank clocks (at most 36%) allow.
+     - serious
+     - No fault: a write also returns the old word, so the output
+       register changes after writes as well as reads, and 34% is below
+       the access share. The plan now says so.
+     - sign-off's activity on the final netlist (trial g6)
+   * - 44
+     - The release 1.1 breakdown summed to 94.4 mW, since leakage was
+       listed beside groups that already hold it, and the SRAM saving was
+       not marked as resting on the typical SRAM model.
+     - moderate
+     - The plan now gives leakage as part of each group and marks the SRAM
+       figures as estimates. Sign-off's ``macro_power_mw`` holds the
+       Liberty power and the specification's fixed power of each macro.
+     - run p03; sign-off ``power``
+   * - 45
+     - A gate over n bits that is open on a share s costs more than it
+       saves unless n(1 - s) is over 2, and some holding banks are open on
+       79% of the cycles.
+     - minor
+     - Checked on the workload: all 548 synthesized gates meet the rule
+       (the smallest margin is at the 79% banks of 13 to 14 bits).
+     - trial g6 activity, in the run record of the gating trials
+   * - 46
+     - The synthesized gates are not behind the RTL's gate wrapper, and a
+       holding gate held open need not fail a bit-exact check.
+     - minor
+     - The RTL's own gates are all behind ``corvo_clock_gate``. The
+       synthesized gates come from the RTL's load enables on the same
+       cell, and the equivalence with release 1.1, gate as enable, covers
+       them in place of an assertion.
+     - ``make equiv-release``
+   * - 47
+     - "Every register uses the synchronized reset" contradicted the
+       reset-free lanes and banks.
+     - minor
+     - Now "every register that has a reset".
+     - none needed: wording

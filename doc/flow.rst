@@ -361,117 +361,76 @@ third random start, because the testbench armed its ring reset checks
 before the ring reset synchronizer's plain flops had taken the reset. The
 testbench now arms them two ring clock edges into the reset.
 
-Functional ECO
---------------
+Releases and the frozen outline
+-------------------------------
 
-Release 1.1 (the broadcast write and the new id of the register ring) is
-made in the metal layers of the release 1.0 database. The RTL, the bench
-and the scripts of release 1.0 stay as they are, so ``make layout`` still
-rebuilds that database. The change lives in ``eco/broadcast.patch``, and
-``eco/eco.mk`` runs the stage:
+Release 1.1 was made as a metal-only ECO on the release 1.0 database, on 18
+of the spare cells, and its scripts, patch and sign-off configuration are
+in commit 76ed5c5, whose ``make signoff`` rebuilds both releases. From
+release 1.2 on, release 1.1's change is part of the RTL and every layer is
+built anew, so the ECO stage has left the tree.
 
-1. ``make eco-source`` copies the tree to ``build/eco/source`` and applies
-   the patch. ``make eco-sim`` and ``make eco-unit`` run the benches there.
-2. ``make eco-synth`` synthesizes the copy with the base's script and
-   constraints.
-3. ``make eco-plan`` runs ``scripts/eco_plan.py plan`` on the base's
-   routed netlist and the copy's synthesized one. It simulates both on the
-   same 16,384 random register states and inputs, with registers paired by
-   name, and lists the registers whose next state differs. Any such
-   register outside ``u_ring`` stops the stage. For each changed register
-   it first tries to keep the old next-state net and correct it: where the
-   change only clears bits, the new next state is the old one AND NOT x,
-   and where it only sets bits, the old one OR x, with x one base net, or
-   the AND of two or three base nets near the register. Because few random
-   states reach a change, a correction found on that draw must also hold
-   on a draw of 2^20 states of its own fan-in. A register with no such
-   correction gets its new fan-in from the copy's netlist, walked back from
-   its D pin to the nets whose value, or its inverse, a base net already
-   has (the one whose driver is nearest the register). Synthesis maps the
-   new logic onto the spare masters alone (``tools/``), and ``eco_plan.py
-   connect`` turns the result into an edit list, after it has simulated
-   the base with the edit on another draw and found every register's next
-   state equal to the copy's.
-4. ``make eco-layout`` runs ``flow/eco.tcl`` on the base's final database.
-   It gives each new cell, in turn, the free spare of its master nearest to
-   the drivers of its base inputs, and then moves cells to other free
-   spares, or swaps two of one master, while the sum of the squared spans
-   of their nets falls. Base nets weigh ten times as much there, because
-   their drivers, the ring ports' input buffers among them, were sized for
-   their old loads. It then moves the spares' inputs from the tie nets to
-   the new nets, moves each changed register's D pin to its new logic,
-   destroys the wires of every net whose pins changed and routes them again
-   with incremental global routing and the detailed router. No cell is
-   added, moved or resized, the filler cells stay, and an old next-state
-   net that the new logic does not read keeps its driver with no load. The
-   result is the fill-stage database of the ``eco`` variant, and the flow's
-   final stage writes its extraction, DEF, netlist and GDS.
-5. ``make eco-views``, ``eco-checks``, ``eco-check-views`` and
-   ``eco-signoff`` build the views of release 1.1 and judge it with
-   ``signoff/corvo_bfw_eco.toml``. ``make signoff`` runs them all after
-   the base's sign-off.
+Release 1.2 must drop into release 1.1's place, so its die, core rows and
+pins are release 1.1's. The outline and pin scripts make them unchanged,
+and sign-off holds them to a DEF of release 1.1's die, rows and pins,
+``signoff/release_1_1_start.def``. ``scripts/start_def.py`` wrote it from
+the final DEF of run v11 (``[frozen]`` with ports, pins, pin order and
+outline kept). The start utilization of the smaller gated netlist in that
+die is 46.4%, and the floorplan check allows at most one point over the 48%
+from which release 1.0 derived the die.
 
-Three registers change: ``u_ring.serve_packet``, which now also serves a
-broadcast header, and ``u_ring.ring_out_data[0]`` and ``[1]``, which carry
-the id's two changed bits. Bit 0 keeps its old next state AND NOT the AND
-of two base nets, bit 1 its old one OR the AND of three (one of them bit
-0's old next state), and ``serve_packet`` gets its new fan-in, four gates
-of the copy's netlist over 13 base nets. The new logic maps onto 18
-spares in five clusters, the nearest to the ring node:
-
-============ ====== =========
-Master       Used   Available
-============ ====== =========
-INVx2        5      40
-NAND2x1      9      40
-NOR2x1       2      40
-AO22x1       2      20
-============ ====== =========
-
-The sign-off configuration bounds the nets that the ECO may route again.
-The edit changes the pins of four kinds of net: the 17 base nets that the
-new logic reads (two of them old next-state nets), the 18 nets that the
-spares drive (three of them the registers' new D nets), the one old
-next-state net that loses its only load, and the tie nets of the 5
-clusters whose spares are taken, 41 in all. The detailed router may rip up
-a neighbour to finish, so the bound allows a quarter more, 52 nets. Run
-e01 routed 42.
-
-The table of ``[frozen]`` keeps the ports, pins, pin order, outline, clock
-tree, placement and base layers of the release 1.0 database. It has no
-except entry, since the spares are neither moved nor resized, so no kept
-item changes for them. Sign-off refuses an except entry that matches no
-change, as it did for a list of the spares of a first plan in run e01.
+``make equiv-release`` proves the final netlist equal to release 1.1's
+function. It synthesizes release 1.1's RTL from commit a4be4ee, which folded
+the broadcast change into the source, without the gates that synthesis adds,
+and synthesizes the SRAM simulation models to gates as well. The equivalence
+checker then compares the final netlist with that netlist, both with the
+SRAMs as gates, register by register and each clock gate as the enable of
+the registers behind it, with ``scan_en`` held at 0 and the scan outputs
+left out. The SRAM words are registers there, so an SRAM clock gate is
+proved as the enable of every word. A clone without that commit cannot run
+the check, and it fails.
 
 Clocks
 ------
 
 The clock tree is built by the ``cts`` target. Its root is the ``clk``
 pin at the middle of the north edge. Clock wires are estimated on M5, and
-the tree is built of BUFx12. The tree builder would otherwise spend skew
+the tree is built of BUFx12 (a tree of BUFx6f, BUFx8 and BUFx12 had less
+skew but drew no less power, trials g4 and g5). The tree builder would otherwise spend skew
 on timing, so its skew is bounded to 20 ps (``-max_skew``). Run r08 gives
 the figures.
 
-The SRAM clock pins are taken off ``clk`` before the tree is built, since
-the tree builder would give the SRAMs a tree of their own, far ahead of
-their registers. Afterwards each SRAM is hung on the register tree about
+Release 1.2 has 571 clock gates (plan, "Power"): the 548 that synthesis
+puts in front of holding banks, the three unit gates, ten SRAM gates and ten
+change gates. Global placement places each gate by its connections, which
+are mostly the registers that it drives and the logic of its enable. The
+tree builder takes every gate's clock pin as a sink of the tree above it,
+builds a tree behind each gate for its registers, and balances the gated
+branches against the free ones within the same 20 ps bound. The clock
+report below measures the result over every register, gated or not.
+
+The SRAMs' gates are taken off ``clk`` before the tree is built, since the
+tree builder would give the SRAMs a tree of their own, far ahead of their
+registers. Afterwards each SRAM's gate is hung on the register tree about
 40 ps ahead of its bank-side registers (the flops within two cells of its
 read data). The advance buys hold margin into the SRAM (50 ps at every
 corner) and gives the read path 40 ps more, while the address and write
-paths into the SRAM lose 40 ps of setup, which they have to spare (190 ps
-in r04). The advance is read at the FF corner, where the hold is
-tightest.
+paths into the SRAM lose as much setup, which they have to spare (at least
+138 ps at SS in trial g5). The advance is read at the FF corner, where the
+hold is tightest.
 
-Each SRAM is fed by two buffers of its own. A tap stands 3 um from the
-driver of the tree net that it hangs on, and a second buffer stands 4 um
-outside the SRAM's pin edge and drives the 25 fF clock pin. The tree net
-therefore sees one buffer input close to its driver, and neither the long
-wire to the SRAM nor its pin. The hook tries each tree net above the
-registers' commonest leaf, through buffers only, with a BUFx6f or BUFx12
-tap and a BUFx4, BUFx6f or BUFx8 at the pin, and keeps the choice whose
-advance comes nearest 40 ps among those that leave at most 45 ps of slew
-at the SRAM's clock pin at SS. Where the registers sit behind a clock
-gate, the search starts above the gate.
+Each SRAM is fed by a tap, its gate and a buffer of its own. The tap stands
+3 um from the driver of the tree net that it hangs on, the gate beside it,
+and the buffer 4 um outside the SRAM's pin edge, where it drives the 25 fF
+clock pin. The tree net therefore sees one buffer input close to its
+driver, and neither the long wire to the SRAM nor its pin. A gate beside
+the SRAM, driving its pin itself, left 65 to 120 ps of slew there, and one
+beside the buffer left 96 ps at its own clock pin (trials g1 and g2). The
+hook tries each tree net above the registers' commonest leaf, through
+buffers and over any gates in front of those registers, with a BUFx6f or
+BUFx12 tap, an ICGx2 or ICGx4 gate and a BUFx4, BUFx6f or BUFx8 at the pin,
+and keeps the choice whose advance comes nearest 40 ps among those that
+leave at most 45 ps of slew at the SRAM's clock pin at SS.
 
 After the SRAMs are hung, ``clock_tree_built`` is set and the SDC is read
 again, so that the port budgets count from the tree's mean clock arrival,
@@ -531,8 +490,22 @@ close the rows.
 Final results
 -------------
 
-The ``final`` target extracts the parasitics, writes the final database,
-DEF and netlist, and merges the GDS. Before the drop analysis of the
+The ``final`` target fills the rows, recovers threshold, extracts the
+parasitics, writes the final database, DEF and netlist, and merges the
+GDS.
+
+Threshold recovery (``flow/vt_recover.tcl``) runs on the filled database.
+It extracts the routed wires, reads them back from a SPEF file and times the
+functional mode at SS, as sign-off does. Timed on the extraction held in
+memory, the same wires read 52 ps more setup and 45 ps less hold, so the
+file is read back. Every LVT and SLVT logic cell off the clock network is
+then a candidate for its RVT twin, which has the same footprint and pins,
+so no wire moves. Cells go over in rounds, those with more than 150, 80, 40
+and 20 ps of setup slack at their outputs, and each cell whose own slack
+then falls under 15 ps goes back, until the worst setup slack is no lower
+than 15 ps, or than it was where it was lower. A slower data cell only adds
+hold margin, and clock buffers and gates keep their threshold, so hold is
+not traded. Leakage is small at these corners, so the stage saves little. Before the drop analysis of the
 final report, ``flow/final_before.tcl`` gives M8 and M9 the extraction
 rules' resistance, which the platform leaves at zero.
 
@@ -751,8 +724,9 @@ Target                  Does
 ``cts``                 clock tree, SRAM clocks, repair, and the timing report
 ``route``               global routing with repair, detailed routing and filler
                         cells
-``final``               extraction, the final DEF, netlist and GDS, timing in
-                        each mode and corner, and the clock report
+``final``               fill, threshold recovery, extraction, the final DEF,
+                        netlist and GDS, timing in each mode and corner, and
+                        the clock report
 ``gds``                 the GDS alone, merged by KLayout
 ``layout``              every stage from synthesis to the GDS, each one only
                         where its inputs changed
@@ -764,6 +738,8 @@ Target                  Does
 ``equiv``               proves the synthesized netlist equal to the RTL
 ``equiv-place``         proves the placed netlist equal to the synthesized one,
                         with ``scan_en`` held at 0
+``equiv-release``       proves the final netlist equal to release 1.1's
+                        synthesized RTL, SRAMs as gates
 ``layout-image``        a picture of the placed layout
 ``flow-snapshot``       freezes the working tree's RTL in ``build/flow/source``
 ``flow-clean``          removes every result

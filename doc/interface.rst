@@ -5,7 +5,9 @@ Corvo-BFW has two AXI4-Stream interfaces on ``clk``, a register ring on
 ``ring_clk``, and scan ports. This document gives what you see at every port
 and register, including what happens during and right after each reset.
 Releases 1.0 and 1.1 differ only in the register ring, where release 1.1
-adds a broadcast write and a new id.
+adds a broadcast write and a new id. Release 1.2 has release 1.1's function
+at every port and register, at lower power, and keeps its id, so a ring
+master cannot tell releases 1.1 and 1.2 apart.
 
 Ports
 -----
@@ -156,7 +158,8 @@ Registers
 ======= ========== ====== ================================================
 Address Name       Access Content
 ======= ========== ====== ================================================
-0x00    id         R      0xC0B1 in release 1.0, 0xC0B2 in release 1.1
+0x00    id         R      0xC0B1 in release 1.0, 0xC0B2 in releases 1.1
+                          and 1.2
 0x01    prb        RW     bits 2:0, n_prb / 8 - 1
 0x02    symbols    RW     bits 1:0, n_sym - 1
 0x03    comb       RW     bits 1:0, comb offset
@@ -193,8 +196,8 @@ Broadcast write
 ~~~~~~~~~~~~~~~
 
 A write header with done 1 and hop count 63 is a broadcast write. A node of
-release 1.1 writes the addressed register from the data word, exactly as it
-does for a served write, and forwards both words unchanged. One packet thus
+release 1.1 or 1.2 writes the addressed register from the data word, exactly
+as it does for a served write, and forwards both words unchanged. One packet thus
 writes the register at every node, and a broadcast to ``commit`` commits at
 every node. A node of release 1.0 passes a broadcast unchanged and writes
 nothing. Read the id register to tell the two apart.

@@ -387,9 +387,9 @@ Clocks, resets and modes
 ------------------------
 
 ``clk`` runs the data path at 1.0 GHz; ``ring_clk`` runs the ring node at
-100 MHz, asynchronous to ``clk``. Every register other than the reset
-synchronizers' first two stages uses its domain's synchronized reset
-synchronously, because no ASAP7 scan flop has an asynchronous reset. A reset
+100 MHz, asynchronous to ``clk``. Every register that has a reset, other
+than the reset synchronizers' first two stages, uses its domain's
+synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. A reset
 synchronizer has two flops that ``rst_n`` or ``ring_rst_n`` clears at once
 and that release on the second edge, followed by two plain flops. The plain
 flops make assertion synchronous as well: the cleared output changes at any
@@ -432,12 +432,162 @@ both clocks at 10 ns). Clock gates, each an ASAP7 ``ICG`` cell behind
 ``corvo_clock_gate`` with its test enable on ``scan_en``, stop the IDFT when
 both of its buffers are empty and it is idle, the lanes when idle, and the
 normalizer outside the eigen phase. The synchronized core reset is part of
-every gate's enable, so the registers behind a gate take the reset even if
-the gate was closed at power-up or when the reset came. The lanes hold no
+each of these three gates' enables, so the registers behind a gate take the
+reset even if the gate was closed at power-up or when the reset came. The lanes hold no
 reset register, since their results are qualified by valid bits on the
 ungated clock. ``make gate-reset`` powers the core up in two states, every
 register at 0 but the registers behind the gates, which it sets to wrong
 values, with the gates closed, and checks that a reset clears them. Every SRAM chip enable is forced low while ``scan_en`` is high.
+Release 1.2 adds further gates, which the next section describes.
+
+Power
+-----
+
+Release 1.2 has release 1.1's function at lower power. On the workload,
+release 1.1 drew 92.4 mW at SS: 59.4 mW in the SRAMs (the specification's
+fixed 30.4 mW and their Liberty power, which charges the clock pin's energy
+on every edge whatever the chip enable), 16.7 mW in registers, 6.6 mW in the
+clock tree and 9.7 mW in combinational cells, leakage included in each
+(2.0 mW in all, run p03). Sign-off adds the specification's fixed power of
+each macro to its Liberty power, so the SRAM figures and their saving rest
+on the typical-only SRAM model and are estimates. Most registers that hold did so through a multiplexer on a clock that
+ran every cycle, and every SRAM took every edge. Release 1.2 stops those
+clocks. Every gate is an ``ICGx2_ASAP7_75t_L`` (a latch and an AND) whose
+enable is latched while the clock is low, so an enable computed by the end of
+cycle n decides whether the registers behind it take edge n+1. No gate
+changes what a register takes on an edge that reaches it, so the design's
+registers have release 1.1's next-state functions, with each gate read as an
+enable, and no cycle is added anywhere. Every gate's test enable is on
+``scan_en``, so every gate is open in scan shift.
+
+The gates fall into four kinds. The open share is the share of the
+workload's cycles on which a gate passes an edge, bit-weighted over its
+registers, from sign-off's activity on the final netlist of layout trial g6
+(a layout of this RTL).
+
+============================== ======= ====== ================================== ==========
+Gate                           Gates   Bits   Enable                             Open share
+============================== ======= ====== ================================== ==========
+vector store words             288     3,264  the write enables of the words     under 1%
+weight output vector           75      1,110  the vector load of a new job       under 1%
+operand register, vector       75      1,024  the load of a new vector or        1.3%
+loader                                        operand
+IDFT holding registers         52      740    the hold registers' loads          7.9%
+other holding banks            58      484    each bank's load enable            0 to 79%
+SRAM clocks                    10      (10    the chip enable, read or write     21 to 36%
+                                       SRAMs)
+bank output registers          8       1,024  the read data differs from the     34%
+                                              held word
+normalizer operands            2       280    the next operands differ from      8 to 10%
+                                              the held ones
+IDFT, lanes, normalizer        3       3,532  the unit's work, as in release     80 to 99%
+(unit gates)                                  1.0
+============================== ======= ====== ================================== ==========
+
+Holding banks. Synthesis turns every enable that four or more register bits
+share into a gate in front of them, in place of their hold multiplexers
+(548 gates, 6,622 bits). The enable is the RTL's own load condition, which
+the logic of cycle n computes from registers and inputs, as it computed the
+multiplexer's select before; a word's bits may be split over several gates.
+An ``ICGx2`` clock pin costs about what two flops' clock pins cost, so a
+gate over n bits that is open on a share s of the cycles pays where
+n(1 - s) is over 2. Synthesis gates banks of four bits and more, and every
+one of the 548 gates meets that rule on the workload (trial g6). None of the
+registers behind these gates has a reset, so their enables need no reset
+term; the netlist gate reset check finds none there, and fails on any
+register with a reset that a closed gate keeps from its value.
+
+=============================== ===========================================
+Gate                            Reset term in the enable
+=============================== ===========================================
+holding banks                   none: no register behind them has a reset
+SRAM clocks                     none: the requests are reset, so the chip
+                                enable is low in reset
+change gates                    through the next value, which holds the
+                                reset value where a register has a reset
+IDFT, lanes, normalizer         the synchronized core reset
+=============================== ===========================================
+
+A unit gate's enable in cycle n must hold every load, at edge n+1, of the
+registers behind it. The lanes' first registers load from the stage-3
+operands on the edge that moves a valid tag from stage 3 to stage 4, and
+the lane gate's enable holds the valid bits of stages 3 to 7. The
+configuration that the core copies between slots is held in registers of
+the link, on the ungated clock, so the copy needs no unit gate open.
+
+SRAM clocks. Each SRAM wrapper gates the macro's clock with the chip enable,
+which is the registered read or write request of the bank array, or the
+grant of a buffer, in the cycle of the access. A cycle without an access
+gives the macro no edge, which it would have ignored, so the macro's
+contents and read data are unchanged. The saving rests on the typical SRAM
+Liberty model, which charges the clock pin's energy on every edge.
+
+Change gates. ``corvo_change_gate`` opens only on a cycle in which a bank's
+next value differs from the one it holds, and the comparison is the
+enable. It is used where a register has no load enable but takes the same
+value on most cycles, and where the data arrive early enough for the
+comparison and the gate's setup. Each bank's output register takes the SRAM's
+read data every cycle in release 1.1, and that data moves only after an
+access. A write returns the old word too, so the gate opens after reads and
+writes, on about a third of the cycles (34% against the bank clocks' 36%).
+A gate opened by the registered read strobe would save the comparators, but
+the output register would then differ from release 1.1's after a write, and
+the equivalence would rest on the SRAM holding its read data. Each normalizer
+unit's operands repeat between passes and on most cycles of a job. The top
+bit of each b operand stays on the unit's clock and out of the comparison,
+since seven of the eight are never read and synthesis removes them.
+
+Unit gates. The IDFT, lane and normalizer gates are release 1.0's. They run
+on most of the workload, since the workload keeps the MAC array and the
+normalizer busy, and the change gates of the normalizer sit behind its unit
+gate.
+
+Assertions in the RTL hold each gate to the phases in which it must be
+shut, so that a gate held open, which would change no output, fails the
+bench:
+
+=========================== ===============================================
+Gate                        Shut while
+=========================== ===============================================
+SRAM clock                  no read or write request (its enable, the chip
+                            enable, is also low while ``scan_en`` is high;
+                            the test enable then opens the gate, and the
+                            SRAM sees edges with its chip enable low)
+change gate                 the next value equals the held one
+IDFT                        no sample half is busy or full and no pass runs
+lanes                       no valid tag is in stages 3 to 7
+normalizer                  no eigen pass is active and no job runs or
+                            waits
+=========================== ===============================================
+
+The holding banks' gates are not in the RTL, so no assertion can name them.
+Their enables are the RTL's load conditions, and the equivalence with
+release 1.1, which reads each gate as an enable, covers them: a gate held
+open is a register that loads where release 1.1 holds. The RTL's own gates
+are all behind ``corvo_clock_gate``.
+
+Each gate's enable is timed against the gate's own clock pin, which the
+clock reaches before the registers behind it, as a clock-gating setup and
+hold check in both modes and at every corner. A bank loaded by a port
+(``sounding_tvalid`` with ``sounding_tready``, or ``weight_tready``) keeps
+the port budget and loses the branch's delay behind the gate; sign-off's
+slack figures include these checks.
+
+These registers stay on an ungated clock:
+
+- The lanes' data path, shuffles, operation and tag stages, which take a new
+  value on 30% to 50% of the workload's cycles behind the lane gate or on
+  the free clock. A change gate there would switch nearly as often as the
+  registers.
+- The descrambler, Zadoff-Chu generator and IDFT sums, which change on 1% to
+  20% of the cycles but whose next values arrive 50 to 140 ps before the edge
+  at SS. The comparison and the gate's setup need about 150 ps, so a change
+  gate there would cost timing repair power where it saves clock power.
+- Registers that take a new value on most cycles, and registers whose
+  next-state function would have to change to gate them by phase. A gate
+  that opens only in a unit's active phase would, in the idle phase, stop a
+  register that release 1.1 loads with a different value, and the
+  equivalence with release 1.1 is proved register by register.
 
 Verification
 ------------
