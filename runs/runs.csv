@@ -34,3 +34,4 @@ v1,2026-12-20,2b74888,signoff,38.9,0.0,8.0,0,0,13463.3,82828,release 1.0: make s
 e01,2026-12-20,fd46a9e,eco,38.9,0.0,8.0,0,0,13463.3,82828,release 1.1 ECO on the rebuilt release 1.0 database (equal to v1's); 3 registers changed; 18 spares in 5 clusters; 42 nets routed again; first plan of 38 spares failed slew on 145 pins
 e02,2026-12-20,fd46a9e,signoff,38.9,0.0,8.0,0,0,13463.3,82683,make eco-all with --record in the working tree; SIGNOFF PASS corvo_bfw-eco 31 passed; 0 cells added moved or resized; IR 1.07%; 92.4 mW; mutants 93.3/100%
 v11,2026-12-20,76ed5c5,signoff,38.9,0.0,8.0,0,0,13463.3,82683,release 1.1: make signoff with --release on a fresh clone; base SIGNOFF PASS 30 passed and equal to v1; ECO SIGNOFF PASS 31 passed; record 20 of 20 each; 0 cells added moved or resized; 42 nets routed again
+p03,2026-12-20,a4be4ee+layout:76ed5c5,power,,,,,,,,v11 power at SS split by unit and register group with change and access shares from an RTL probe of the workload: SRAMs 59.4 of 92.4 mW; enable registers 6.14 mW changing on 5.0% of edges power-weighted; u_store idle 86.6% and u_normalizer 83.1% of edges; bank SRAMs accessed on 33.5 to 38.3%
