@@ -57,8 +57,10 @@ if {[llength $bypasses]} { set_dont_touch $bypasses }
 
 # Gate the clocks of registers that hold, on the ICG cell of the RTL's gates
 # Banks of four bits or more get a gate: an ICGx2 clock pin costs about what two flops' clock pins save.
+# The sounding receiver's registers stay ungated: their enable comes from the port, and behind a gate the
+# port's timing model differed from the flat layout by up to 11 ps.
 if {[dict get $job gating]} {
-  set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4
+  set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4 -except {u_front.u_sounding_rx.*}
 }
 
 synthesize -stages [dict get $job stages]
