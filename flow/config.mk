@@ -26,6 +26,8 @@ export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2.808
 export MACRO_ROWS_HALO_Y = 1.08
 export IO_CONSTRAINTS = $(FLOW_ROOT)/flow/pins.tcl
+# Release 1.1's pins, which release 1.2 keeps
+export FLOW_PIN_DEF = $(FLOW_ROOT)/signoff/release_1_1_start.def
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scan_swap.tcl
 export PDN_TCL = $(FLOW_ROOT)/flow/pdn.tcl
 export REMOVE_ABC_BUFFERS = 1
