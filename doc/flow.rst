@@ -125,8 +125,13 @@ north       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, M5
             from 6 um east of the middle to 90% of the width
 =========== ====================================================== =====
 
-``flow/pins.tcl`` sets these regions, and the pin placer picks the places
-within them after the first global placement.
+``flow/pins.tcl`` sets these regions. Up to release 1.1 the pin placer
+picked the places within them after the first global placement. It
+follows the netlist, and with release 1.2's netlist it moved 200 of the 218
+signal pins. Since release 1.2 keeps release 1.1's pins, the script now
+places every signal pin with the layer, shape and place that it has in
+``signoff/release_1_1_start.def`` (``FLOW_PIN_DEF`` in the settings), and
+the pin placer leaves placed pins where they are.
 
 Placement by unit
 -----------------

@@ -35,3 +35,11 @@ e01,2026-12-20,fd46a9e,eco,38.9,0.0,8.0,0,0,13463.3,82828,release 1.1 ECO on the
 e02,2026-12-20,fd46a9e,signoff,38.9,0.0,8.0,0,0,13463.3,82683,make eco-all with --record in the working tree; SIGNOFF PASS corvo_bfw-eco 31 passed; 0 cells added moved or resized; IR 1.07%; 92.4 mW; mutants 93.3/100%
 v11,2026-12-20,76ed5c5,signoff,38.9,0.0,8.0,0,0,13463.3,82683,release 1.1: make signoff with --release on a fresh clone; base SIGNOFF PASS 30 passed and equal to v1; ECO SIGNOFF PASS 31 passed; record 20 of 20 each; 0 cells added moved or resized; 42 nets routed again
 p03,2026-12-20,a4be4ee+layout:76ed5c5,power,,,,,,,,v11 power at SS split by unit and register group with change and access shares from an RTL probe of the workload: SRAMs 59.4 of 92.4 mW; enable registers 6.14 mW changing on 5.0% of edges power-weighted; u_store idle 86.6% and u_normalizer 83.1% of edges; bank SRAMs accessed on 33.5 to 38.3%
+g1,2026-12-20,d2372e7+rtl:sram-gates,signoff-power,20.4,0.0,7.0,,,,,gated RTL and synthesis gates (541 for 6527 bits); SRAM gate drives the pin; power 68.34 mW; logic 26.62 mW; sample buffer gate on the clock root (262 ps ahead at SS)
+g2,2026-12-20,d2372e7+flow:gate-by-buffer,final,19.2,0.0,8.6,,,,,SRAM gate beside the pin buffer; 96 ps slew at its clock pin at TT; equivalence with release 1.1 proved with SRAMs as gates
+g3,2026-12-20,d2372e7+rtl:sram-gates+flow:gate-by-tap,signoff-power,25.2,0.0,7.6,,,,,SRAM gate beside the tap; power 68.44 mW; logic 26.72 mW
+g4,2026-12-20,d2372e7+rtl:sram-gates+flow:gate-by-tap+cts:mixed,signoff-power,17.2,0.0,7.1,,,,,g3 with a BUFx6f BUFx8 BUFx12 tree; skew 25.7 ps at SS; power 68.20 mW; logic 26.48 mW
+g5,2026-12-20,bd3999f+cts:mixed,signoff-power,20.8,0.0,6.4,,,,,change gates on bank outputs and normalizer operands; mixed tree; power 68.75 mW; logic 27.16 mW
+g6,2026-12-20,bd3999f,signoff-power,21.5,0.0,7.7,,,,,change gates; BUFx12 tree; power 68.09 mW; logic 26.49 mW
+s06,2026-12-20,1e371b3,views,15.0,0.0,6.1,,,,,first make signoff of the gated design; model check failed at the sounding port by up to 11.05 ps (limit 2 ps) with the receiver's registers gated
+s07,2026-12-20,2690324,signoff,13.5,0.0,6.1,,0,13208.8,74961,SIGNOFF FAIL 28 passed; frozen (start without cells; then pins 200 changes) rebuilt goals (logic power 25.661 mW over 24.8) record; power 67.34 mW
