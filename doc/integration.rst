@@ -47,14 +47,15 @@ On the views of run r13 they agree within 0.65 ps at every corner. There
 is no model of the shift mode, so time the scan ports at the top against
 the budgets under Test below.
 
-Release 1.1 is the release 1.0 layout with a metal-only ECO (the broadcast
-write and the new id of the register ring). ``make eco-views`` writes its
-views into ``build/views/eco``, and the LEF and Liberty models of release
-1.1 are committed in ``views/eco``. The ECO moves no cell and changes no
-pin, so its LEF equals release 1.0's. Its models are written from the ECO
-database and its own extraction, so their tables differ from release
-1.0's in small amounts, and ``make eco-check-views`` found them within
-0.65 ps of the flat ECO layout at every corner (run e02).
+Release 1.2 replaces release 1.1 in place. It has release 1.1's function,
+pins and outline at lower power: its die, rows and every signal pin's layer,
+shape and place are release 1.1's, and its LEF has release 1.1's size and
+pins. What you see change is in the Liberty models: the power of each arc
+and state, the timing arcs (the clock tree and the logic behind each port
+are new), and the leakage. Swap the views and change nothing else. Ring
+masters read id 0xC0B2 from both releases and cannot tell them apart
+("Corvo-BFW interface", "Register ring"). The views of release 1.1 are
+those of commit 76ed5c5 (``views/eco``).
 
 Outline
 -------
