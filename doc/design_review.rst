@@ -451,7 +451,7 @@ not changed for any of them; the plan was corrected or completed.
        has a reset; the SRAM requests are reset, so the chip enable is low.
        The netlist check fails on any reset register that misses its value.
      - ``make gate-reset`` (RTL and netlist runs: 1,318 reset registers
-       behind 3 of 571 gates, and 3,499 ungated ones, checked)
+       behind 5 of 566 gates, and 3,499 ungated ones, checked)
    * - 41
      - The plan asserted the SRAM gates shut while ``scan_en`` is high, but
        their test enable opens them in shift, so the assertion would fire
@@ -481,7 +481,7 @@ not changed for any of them; the plan was corrected or completed.
      - No fault: a write also returns the old word, so the output
        register changes after writes as well as reads, and 34% is below
        the access share. The plan now says so.
-     - sign-off's activity on the final netlist (trial g6)
+     - sign-off's activity on the final netlist (run s08)
    * - 44
      - The release 1.1 breakdown summed to 94.4 mW, since leakage was
        listed beside groups that already hold it, and the SRAM saving was
@@ -496,9 +496,11 @@ not changed for any of them; the plan was corrected or completed.
        saves unless n(1 - s) is over 2, and some holding banks are open on
        79% of the cycles.
      - minor
-     - Checked on the workload: all 548 synthesized gates meet the rule
-       (the smallest margin is at the 79% banks of 13 to 14 bits).
-     - trial g6 activity, in the run record of the gating trials
+     - Checked on the workload: all but one of the 543 synthesized gates
+       meet the rule. The one, a 9-bit bank of the Zadoff-Chu generator
+       open on 79% of the cycles, costs about 0.1 uW, and synthesis has no
+       way to know the open share; it is left as it is.
+     - sign-off's activity on the final netlist (run s08)
    * - 46
      - The synthesized gates are not behind the RTL's gate wrapper, and a
        holding gate held open need not fail a bit-exact check.

@@ -405,7 +405,7 @@ skew but drew no less power, trials g4 and g5). The tree builder would otherwise
 on timing, so its skew is bounded to 20 ps (``-max_skew``). Run r08 gives
 the figures.
 
-Release 1.2 has 571 clock gates (plan, "Power"): the 548 that synthesis
+Release 1.2 has 566 clock gates (plan, "Power"): the 543 that synthesis
 puts in front of holding banks, the three unit gates, ten SRAM gates and ten
 change gates. Global placement places each gate by its connections, which
 are mostly the registers that it drives and the logic of its enable. The

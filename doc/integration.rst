@@ -1,7 +1,7 @@
 Corvo-BFW integration guide
 ===========================
 
-Corvo-BFW is a hard block of about 91,000 placed cells and ten SRAMs in
+Corvo-BFW is a hard block of about 85,000 placed cells and ten SRAMs in
 ASAP7, with a 1.0 GHz core clock and a 100 MHz register ring. The radio
 unit's baseband chip places eight instances, one for each polarization and
 carrier quarter, and links their register rings into one ring. This guide
@@ -9,10 +9,13 @@ gives what you need to place, connect, time, supply and test them. Port
 behaviour is in "Corvo-BFW interface", and the layout itself in "Corvo-BFW
 layout flow".
 
-Figures that follow from the layout name the run that made them. They are
-from the three-lane layout of the RTL freeze (run r13, commit 8f10628), its
-sign-off (run s05) and its power run (run p02). The rules that make them
-(outline, pin edges, grid pitch) stay with any later layout.
+Figures that follow from the layout name the run that made them. The
+outline, pins and straps are those of the three-lane layout of the RTL
+freeze (run r13, commit 8f10628), which every later release keeps. Timing,
+power and the drop are release 1.2's (run v12, commit 67693b2) where the
+run is v12, and release 1.0's (runs r13, s05 and p02) where it is one of
+those. The rules that make them (outline, pin edges, grid pitch) stay with
+any later layout.
 
 Views
 -----
@@ -78,6 +81,9 @@ die aspect               1.374                        r13
 synthesized cells, SRAMs 11,841 + 12,640 um2          r13
 start utilization        47.9%                        r13
 placed cells             91,211, spares included      s05
+synthesized cells, SRAMs 11,358 + 12,640 um2          v12
+start utilization        47.0%                        v12
+placed cells             84,996, spares included      v12
 ======================== ============================ ======
 
 The SRAMs stand in four columns of two, 42.12 um in from the west and east
@@ -183,7 +189,8 @@ Ports                Clock      Budget       For the top
 
 Every budget has a minimum of 0, so an input may change at the block's
 register clock edge. At SS the block's clock tree puts its registers
-315 ps after the ``clk`` pin on average, with 22 ps of skew (run s05).
+313 ps after the ``clk`` pin on average, with 35 ps of skew (run v12;
+315 and 22 ps in release 1.0, run s05).
 The models carry the block's own setup, hold and clock-to-output times
 against the clock pin, so a top timed with them counts that latency
 itself. An input on ``clk`` must therefore be held for up to about 0.2 ns
@@ -192,8 +199,13 @@ all three corners, or balance your tree so that the registers next to
 each instance see the clock at about the same time as the block's own
 registers do.
 
-The models of run r13 give these times against the clock pin, the worst
-of each group of ports, in ps at a 5 fF load (``make check-views``):
+The models of run r13 (release 1.0) give these times against the clock
+pin, the worst of each group of ports, in ps at a 5 fF load. Release 1.2's
+models differ from them by up to about 30 ps (``ring_in_*`` setup at SS:
+524 against 492 ps), since the logic and tree behind each port are new; ``make check-views`` prints their worst
+times beside the flat layout's, and on run v12's views the two agree
+within 0.70 ps at every corner. Time your top with the models that you
+integrate, not with this table:
 
 =================== =============== ============== ============== ==============
 Ports               Time            SS             TT             FF
@@ -281,27 +293,31 @@ Power and supply
 Power is that of the workload run of the testbench (two slots of 64 PRBs,
 four symbols and 12 users, back to back, 115.2 us at 1.0 GHz) on the final
 netlist with its extracted parasitics. Sign-off gives the SS column (run
-s05), and the project's power script gives TT and FF from the same
-activity by the same method (run p02). Glitches are not counted.
+v12), and the project's power script (``scripts/power_corner.tcl``) gives
+TT and FF from the same activity by the same method; run at SS, it gives
+sign-off's total to the last digit. Glitches are not counted. Release 1.2
+draws about a quarter less than release 1.1 at every corner:
 
-===================== ========== ========== ==========
-Figure                SS (s05)   TT (p02)   FF (p02)
-===================== ========== ========== ==========
-supply                0.63 V     0.70 V     0.77 V
-SRAMs                 59.4 mW    59.4 mW    59.4 mW
-clock tree            6.6 mW     8.3 mW     11.0 mW
-registers             16.7 mW    20.9 mW    26.7 mW
-combinational logic   9.7 mW     11.2 mW    14.6 mW
-total                 92.4 mW    99.8 mW    111.7 mW
-of it leakage         2.0 mW     1.4 mW     1.4 mW
-mean supply current   147 mA     143 mA     145 mA
-===================== ========== ========== ==========
+===================== ========== ========== ========== ============
+Figure                SS (v12)   TT (v12)   FF (v12)   SS (1.1)
+===================== ========== ========== ========== ============
+supply                0.63 V     0.70 V     0.77 V     0.63 V
+SRAMs                 41.6 mW    41.6 mW    41.6 mW    59.4 mW
+clock tree            5.2 mW     6.4 mW     8.5 mW     6.6 mW
+registers             10.7 mW    13.3 mW    17.0 mW    16.7 mW
+combinational logic   9.8 mW     11.8 mW    15.4 mW    9.7 mW
+total                 67.3 mW    73.1 mW    82.6 mW    92.4 mW
+of it leakage         1.9 mW     1.4 mW     1.3 mW     2.0 mW
+mean supply current   107 mA     104 mA     107 mA     147 mA
+===================== ========== ========== ========== ============
 
 The SRAMs have a typical Liberty view only, at every corner, and each
 carries the specification's additional 3.5 mW (256x128) or 1.2 mW
-(256x64), so their power and every total are estimates. The most power is
-drawn at FF, so size the chip's supply for 111.7 mW an instance, 894 mW
-for all eight (run p02).
+(256x64), so their power and every total are estimates. Most of the SRAMs'
+saving is the clock pin's energy that their Liberty charges on every edge,
+which the SRAM clock gates remove on idle cycles. The most power is drawn
+at FF, so size the chip's supply for 82.6 mW an instance, 661 mW for all
+eight (run v12).
 
 Supply straps
 ~~~~~~~~~~~~~
@@ -326,12 +342,12 @@ has one strap fewer than VSS. If you mirror an instance, the centres
 mirror with it.
 
 The static drop within the block, from ideal supplies at the M9 straps,
-is 5.1 mV (0.80%) on VDD and 6.8 mV (1.07%) on VSS at SS, against the
-specification's 3% (run s05). No bump map was given, so the drop from
+is 5.95 mV (0.94%) on VDD and 9.92 mV (1.58%) on VSS at SS, against the
+specification's 3% (run v12; 0.80% and 1.07% in release 1.0, run s05). No bump map was given, so the drop from
 your bumps to the straps is yours and adds to these. The figures rest on
 the SRAMs' estimated power. At SS the straps of one instance carry
-147 mA on each net, about 6 mA a strap, and the current is about the same
-at TT and FF (run p02).
+107 mA on each net, about 4.5 mA a strap, and the current is about the
+same at TT and FF (run v12).
 
 Test
 ----

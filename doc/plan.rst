@@ -462,8 +462,7 @@ enable, and no cycle is added anywhere. Every gate's test enable is on
 
 The gates fall into four kinds. The open share is the share of the
 workload's cycles on which a gate passes an edge, bit-weighted over its
-registers, from sign-off's activity on the final netlist of layout trial g6
-(a layout of this RTL).
+registers, from sign-off's activity on the final netlist (run s08).
 
 ============================== ======= ====== ================================== ==========
 Gate                           Gates   Bits   Enable                             Open share
@@ -473,7 +472,7 @@ weight output vector           75      1,110  the vector load of a new job      
 operand register, vector       75      1,024  the load of a new vector or        1.3%
 loader                                        operand
 IDFT holding registers         52      740    the hold registers' loads          7.9%
-other holding banks            58      484    each bank's load enable            0 to 79%
+other holding banks            53      408    each bank's load enable            0 to 79%
 SRAM clocks                    10      (10    the chip enable, read or write     21 to 36%
                                        SRAMs)
 bank output registers          8       1,024  the read data differs from the     34%
@@ -486,13 +485,17 @@ IDFT, lanes, normalizer        3       3,532  the unit's work, as in release    
 
 Holding banks. Synthesis turns every enable that four or more register bits
 share into a gate in front of them, in place of their hold multiplexers
-(548 gates, 6,622 bits). The enable is the RTL's own load condition, which
+(543 gates, 6,546 bits). The sounding receiver's registers are left out:
+their enable comes from the port, and behind gates the port's timing model
+differed from the flat layout by up to 11 ps. The enable is the RTL's own load condition, which
 the logic of cycle n computes from registers and inputs, as it computed the
 multiplexer's select before; a word's bits may be split over several gates.
 An ``ICGx2`` clock pin costs about what two flops' clock pins cost, so a
 gate over n bits that is open on a share s of the cycles pays where
-n(1 - s) is over 2. Synthesis gates banks of four bits and more, and every
-one of the 548 gates meets that rule on the workload (trial g6). None of the
+n(1 - s) is over 2. Synthesis gates banks of four bits and more, and all
+but one of the 543 gates meet that rule on the workload (run s08); the one
+is a 9-bit bank of the Zadoff-Chu generator open on 79% of the cycles
+(n(1 - s) = 1.86), which costs about 0.1 uW. None of the
 registers behind these gates has a reset, so their enables need no reset
 term; the netlist gate reset check finds none there, and fails on any
 register with a reset that a closed gate keeps from its value.
