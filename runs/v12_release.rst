@@ -7,7 +7,11 @@ commit, in the project's parent folder, with an empty build folder,
 to GDS, the views and the own checks, and ran the whole sign-off with the
 release bars. CI ran on another clean clone of the same commit at the same
 time and passed in 38 minutes, slowed by the release run beside it; run
-alone afterwards on a third clone it took @CI_TIME@. The release run took
+alone afterwards on a third clone it took 33.8 minutes, 20 of them
+compiling the bench at four lanes as one file on one core. Commit a3decfd
+splits that compile and runs it at -O1 on 8 jobs, and CI on a clean clone
+of a3decfd with an empty HOME passed in 16.5 minutes, coverage and
+mutants included. The release run took
 42 minutes and printed::
 
     SIGNOFF FAIL corvo_bfw (not signed off): 31 passed; failed: goals; not applicable: antenna, levels
