@@ -7,7 +7,8 @@ SIM_FOUR_STATE_TOP = --top
 # Two-state compiled simulator, as sign-off runs the bench
 # The model is split into files of about 20,000 statements and compiled at -O1 on 8 jobs: as one file at
 # the default level the bench took over 20 minutes to compile on one core, and 9 minutes so.
-SIM_TWO_STATE = verilator --binary --timing -j 8 -Wno-fatal --assert --output-split 20000 \
+SIM_JOBS ?= 8
+SIM_TWO_STATE = verilator --binary --timing -j $(SIM_JOBS) -Wno-fatal --assert --output-split 20000 \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
 # Four-state gate-level simulation from X, without delays, for the scan shift
