@@ -41,7 +41,7 @@ define flow_def
 	  $(PNR_EXE) -exit flow/write_def.tcl > $(FLOW_LOGS)/$(1)_def.log 2>&1
 endef
 
-.PHONY: synth floorplan place cts route final gds layout scan-sim scan-sim-break flow-ci equiv equiv-place \
+.PHONY: synth floorplan place cts route final gds layout scan-sim scan-sim-break flow-ci equiv equiv-place speed-paths \
   layout-image layout-image-routed placement-image flow-snapshot flow-clean equiv-release FORCE
 
 synth: $(FLOW_NETLIST)
@@ -294,3 +294,19 @@ flow-clean:
 FORCE:
 
 .DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)
+
+# Setup endpoints by unit and register group, at the placement or the routed database
+# SPEED_STAGE is place or route; SPEED_MODE a mode's SDC; endpoints below SPEED_SLACK_MAX ps are listed.
+SPEED_STAGE ?= route
+SPEED_MODE ?= func
+SPEED_SLACK_MAX ?= 0
+SPEED_TABLE := $(FLOW_REPORTS)/speed_$(SPEED_STAGE)_$(SPEED_MODE).tsv
+speed_route_args := SPEED_ODB=6_final.odb SPEED_SPEF=6_final.spef SPEED_TREE_BUILT=1
+speed_place_args := SPEED_ODB=3_place.odb
+
+speed-paths:
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/speed_paths.tcl RUN_LOG_NAME_STEM=speed_$(SPEED_STAGE)_$(SPEED_MODE) \
+	  $(speed_$(SPEED_STAGE)_args) SPEED_TABLE=$(SPEED_TABLE) SPEED_SDC=$(CURDIR)/constraints/corvo_bfw_$(SPEED_MODE).sdc \
+	  SPEED_CORNER=WC SPEED_SLACK_MAX=$(SPEED_SLACK_MAX) > /dev/null
+	python3 scripts/speed_paths.py $(if $(filter place,$(SPEED_STAGE)),--ideal) \
+	  "$(FLOW_VARIANT) $(SPEED_STAGE) $(SPEED_MODE) SS=$(SPEED_TABLE)" | tee $(FLOW_REPORTS)/speed_$(SPEED_STAGE)_$(SPEED_MODE).txt

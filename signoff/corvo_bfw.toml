@@ -33,27 +33,31 @@ mode = "func"
 workload = "test=workload"
 
 # Release 1.1's ports, pins and outline
-# Release 1.2 is a new layout that must drop into release 1.1's place, so its die, rows and pins are held to a
+# Releases 1.2 and 1.3 are new layouts that must drop into release 1.1's place, so their die, rows and pins are held to a
 # DEF that scripts/start_def.py wrote from release 1.1's routed database (commit 76ed5c5, run v11).
 [frozen]
 start = "signoff/release_1_1_start.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# Power goals of release 1.2, on the workload at SS
-# macro_power_mw holds the SRAMs' Liberty power and the specification's fixed 30.4 mW for the ten macros.
+# Goals of release 1.3, the 1.2 GHz grade
+# The power budget is release 1.2's, so that the faster grade fits the same supply, and the workload energy
+# may rise at most 5% over release 1.2's 7,750 nJ. The deadline cycles leave release 1.2's 23,229 room
+# for the stages that the faster clock adds, within the 26,480 that the specification allows at three lanes.
+[[goal]]
+figure = "period_ns"
+max = 0.8333
+
 [[goal]]
 figure = "power_mw"
 max = 83.2
 
 [[goal]]
-figure = "logic_power_mw"
-value = "power_mw - macro_power_mw"
-max = 24.8
+figure = "workload_energy_nj"
+max = 8140
 
-# No cycle added by the clock gates
 [[goal]]
 figure = "bench_deadline_cycles"
-max = 23229
+max = 24000
 
 # Clock and reset pins in the functional mode
 [[timing.port]]
