@@ -2,11 +2,18 @@
 # Netlist against RTL, or against an earlier netlist
 
 set -euo pipefail
+
+# A step that fails before the check is no answer, never a difference
+trap 'echo "equiv: stopped before the check"; exit 5' ERR
 usage="usage: equiv.sh FOLDER TOP NETLIST STAGES RTL...  or  equiv.sh --netlist FOLDER TOP GOLDEN CANDIDATE
-       or  equiv.sh --release FOLDER TOP GOLDEN CANDIDATE SRAM_MODEL..."
+       or  equiv.sh --release FOLDER TOP GOLDEN CANDIDATE SRAM_MODEL...
+       or  equiv.sh --unit [--threads N] FOLDER TOP GOLDEN CANDIDATE CLOCKS [SRAM_MODEL...]"
 against=rtl
+threads=4
 if [ "${1:-}" = "--netlist" ]; then against=netlist; shift; fi
 if [ "${1:-}" = "--release" ]; then against=release; shift; fi
+if [ "${1:-}" = "--unit" ]; then against=unit; shift; fi
+if [ "${1:-}" = "--threads" ]; then threads=$2; shift 2; fi
 [ $# -ge 4 ] || { echo "$usage" >&2; exit 2; }
 folder=$1 top=$2
 here=$(cd "$(dirname "$0")" && pwd)
@@ -50,6 +57,41 @@ elif [ $against = netlist ]; then
   cp "$3" "$folder/in/golden.v"
   cp "$4" "$folder/in/candidate.v"
   sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|${quoted%, }|" "$here/equiv_netlist.yaml" > "$folder/job.yaml"
+elif [ $against = unit ]; then
+  # One unit synthesized from two sources, with black boxes and SRAM models where the netlists use them
+  golden=$3 netlist=$4 clocks=$5
+  shift 5
+  cp "$golden" "$folder/in/golden.v"
+  cp "$netlist" "$folder/in/candidate.v"
+  cell_libs=("${lib_files[@]}")
+  for model in "$@"; do
+    macro=$(basename "$model" .v)
+    if grep -qE "^ *$macro " "$folder/in/golden.v" "$folder/in/candidate.v"; then
+      echo "equiv: $macro as the gates of its model"
+      cat "$model" >> "$folder/in/golden.v"
+      cat "$model" >> "$folder/in/candidate.v"
+      cell_libs=("${cell_libs[@]/*$macro.lib}")
+    fi
+  done
+  cell_quoted=$(printf "'%s', " "${cell_libs[@]}" | sed -e "s|'', ||g")
+  golden_inputs="'in/golden.v'" candidate_inputs="'in/candidate.v'"
+  for side in golden candidate; do
+    boxes=${golden%.v}.boxes
+    [ $side = candidate ] && boxes=${netlist%.v}.boxes
+    if [ -f "$boxes" ]; then
+      cp "$boxes" "$folder/in/$side.boxes"
+      if [ $side = golden ]; then golden_inputs+=", 'in/golden.boxes'"; else candidate_inputs+=", 'in/candidate.boxes'"; fi
+    fi
+  done
+
+  # Clocks as given, scan_en held only where the unit has it, and the pulse guard only for a single clock
+  clock_list=$(printf "'%s', " $clocks)
+  sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|${cell_quoted%, }|" -e "s|@THREADS@|$threads|" \
+    -e "s|@GOLDEN@|$golden_inputs|" -e "s|@CANDIDATE@|$candidate_inputs|" -e "s|@CLOCKS@|${clock_list%, }|" \
+    "$here/equiv_unit.yaml" > "$folder/job.yaml"
+  [ -n "$clocks" ] || sed -i -e '/^clock:/d' "$folder/job.yaml"
+  [ $(wc -w <<< "$clocks") -gt 1 ] || sed -i -e '/^control_rule:/d' "$folder/job.yaml"
+  grep -qE "^ *input +scan_en;" "$folder/in/golden.v" || sed -i -e '/^constants:/d' "$folder/job.yaml"
 else
   # SRAMs as gate models in both netlists, so that a gated SRAM clock is compared as an enable of its words
   golden=$3 netlist=$4

@@ -1,9 +1,9 @@
 # Corvo-BFW SRAM model as gates
 
-# Arguments as name value pairs: top, model, netlist
-set job [dict create {*}$argv]
+# Arguments as name value pairs: top, model, netlist, threads
+set job [dict create threads 4 {*}$argv]
 set libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set_thread_count 4
+set_thread_count [dict get $job threads]
 
 read_liberty [list \
   $libs/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \

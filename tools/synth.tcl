@@ -1,7 +1,7 @@
 # Corvo-BFW synthesis
 
-# Arguments as name value pairs: top, sdc, netlist, reports, stages, rtl, threads, gating
-set job [dict create threads 4 gating 1 {*}$argv]
+# Arguments as name value pairs: top, sdc, netlist, reports, stages, rtl, threads, gating, boxes
+set job [dict create threads 4 gating 1 boxes {} {*}$argv]
 foreach name {top sdc netlist reports stages rtl} {
   if {![dict exists $job $name]} { error "synth.tcl: give $name" }
 }
@@ -41,9 +41,20 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Design and constraints
-read_rtl -top [dict get $job top] {*}[dict get $job rtl]
+# Design and constraints, with the modules in boxes as black boxes
+set box_options {}
+foreach module [dict get $job boxes] { lappend box_options -blackbox $module }
+read_rtl -top [dict get $job top] {*}$box_options {*}[dict get $job rtl]
 read_sdc -read_dir /opt/signoff [dict get $job sdc]
+
+# Write the black boxes' ports beside the netlist, for the equivalence check
+# The reference that carries them is of no further use, so it goes.
+if {[llength [dict get $job boxes]]} {
+  set reference [file rootname [dict get $job netlist]]_boxes.v
+  write_reference $reference
+  file rename -force $reference.boxes [file rootname [dict get $job netlist]].boxes
+  file delete $reference
+}
 
 # Keep the clock gates
 set gates [get_cells -hierarchical -filter {ref_name =~ ICG*}]

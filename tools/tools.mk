@@ -19,3 +19,10 @@ EQUIV_RUN = tools/equiv.sh
 
 # SRAM simulation models as gates, for the equivalence with an earlier release
 SRAM_MODEL_RUN = $(SYNTH_TOOL) tools/sram_model.tcl
+
+# Unit by unit equivalence with an earlier release, one thread a job
+# The checker keeps a helper thread busy beside its one-thread search, at about 1.5 cores a job.
+UNIT_THREADS := 1
+UNIT_SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl threads $(UNIT_THREADS)
+UNIT_EQUIV_RUN = tools/equiv.sh --unit --threads $(UNIT_THREADS)
+UNIT_SRAM_MODEL_RUN = $(SYNTH_TOOL) tools/sram_model.tcl threads $(UNIT_THREADS)
