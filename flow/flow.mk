@@ -42,7 +42,7 @@ define flow_def
 endef
 
 .PHONY: synth floorplan place cts route final gds layout scan-sim scan-sim-break flow-ci equiv equiv-place \
-  layout-image layout-image-routed placement-image flow-snapshot flow-clean equiv-release FORCE
+  layout-image layout-image-routed placement-image flow-snapshot flow-clean equiv-release equiv-units FORCE
 
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
@@ -260,6 +260,80 @@ $(FLOW_RELEASE)/%.v: tb/models/%.v tools/sram_model.tcl
 equiv-release: $(FLOW_RESULTS)/6_final.v $(FLOW_RELEASE)/1_synth.v $(FLOW_RELEASE)/fakeram_256x128.v $(FLOW_RELEASE)/fakeram_256x64.v
 	$(EQUIV_RUN) --release $(FLOW_WORK)/equiv/$(FLOW_VARIANT)_release $(FLOW_TOP) $(FLOW_RELEASE)/1_synth.v \
 	  $(FLOW_RESULTS)/6_final.v $(FLOW_RELEASE)/fakeram_256x128.v $(FLOW_RELEASE)/fakeram_256x64.v
+
+# Equivalence of each unit that keeps its registers with release 1.2
+# Both sources are synthesized one unit at a time as top, without the clock gates that synthesis adds. The units
+# under change enter their parents as black boxes and are compared at their pins, and the SRAMs enter as the
+# gates of their simulation models. Every run starts afresh, so that no earlier result can stand for this one.
+UNITS_REFERENCE := 67693b2
+EQUIV_UNITS_CHANGED ?= corvo_mac_lane corvo_normalizer corvo_dot_unit corvo_zc_gen corvo_descrambler corvo_idft \
+  corvo_sounding_rx corvo_front_end
+EQUIV_UNITS ?= $(filter-out $(EQUIV_UNITS_CHANGED),\
+  $(shell python3 scripts/equiv_units.py --design $(FLOW_SOURCE)/design.json list --reference $(UNITS_REFERENCE)))
+FLOW_UNITS := $(FLOW_WORK)/equiv_units
+UNITS_MODELS := $(FLOW_UNITS)/models/fakeram_256x128.v $(FLOW_UNITS)/models/fakeram_256x64.v
+UNITS_REFERENCE_RTL = $(addprefix $(FLOW_UNITS)/source/,\
+  $(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_UNITS)/source/design.json'))['files']))"))
+
+# Two jobs of one thread each stay within four threads, with the checker's helper thread.
+EQUIV_UNITS_JOBS ?= 2
+
+$(FLOW_UNITS)/models/%.v: tb/models/%.v tools/sram_model.tcl
+	@mkdir -p $(@D)
+	$(UNIT_SRAM_MODEL_RUN) top $* model $< netlist $@.new > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	mv $@.new $@
+
+.PRECIOUS: $(FLOW_UNITS)/%/clocks.txt $(FLOW_UNITS)/%/reference.v $(FLOW_UNITS)/%/working.v
+
+$(FLOW_UNITS)/%/clocks.txt:
+	@mkdir -p $(@D)
+	@python3 scripts/equiv_units.py --design $(FLOW_SOURCE)/design.json clocks $* --sdc $(@D)/clocks.sdc > $@
+
+# Each step keeps its own time, since the jobs of other units run between them
+$(FLOW_UNITS)/%/reference.v: $(FLOW_UNITS)/%/clocks.txt
+	@start=$$(date +%s); \
+	$(UNIT_SYNTH_RUN) gating 0 top $* boxes "$(filter-out $*,$(EQUIV_UNITS_CHANGED))" sdc $(@D)/clocks.sdc \
+	  netlist $@ reports $(@D)/reference_reports stages $(@D)/reference_stages rtl "$(UNITS_REFERENCE_RTL)" \
+	  > $(@D)/reference.log 2>&1 || { echo "equiv-units: $* synthesis of release 1.2 failed, see $(@D)/reference.log"; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(@D)/reference.seconds
+
+$(FLOW_UNITS)/%/working.v: $(FLOW_UNITS)/%/clocks.txt
+	@start=$$(date +%s); \
+	$(UNIT_SYNTH_RUN) gating 0 top $* boxes "$(filter-out $*,$(EQUIV_UNITS_CHANGED))" sdc $(@D)/clocks.sdc \
+	  netlist $@ reports $(@D)/working_reports stages $(@D)/working_stages rtl "$(FLOW_RTL)" \
+	  > $(@D)/working.log 2>&1 || { echo "equiv-units: $* synthesis of the working tree failed, see $(@D)/working.log"; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(@D)/working.seconds
+
+# Name the checker's answer, with the time of both syntheses and the check
+$(FLOW_UNITS)/%/result: $(FLOW_UNITS)/%/reference.v $(FLOW_UNITS)/%/working.v $(UNITS_MODELS)
+	@start=$$(date +%s); status=0; \
+	$(UNIT_EQUIV_RUN) $(@D)/check $* $(@D)/reference.v $(@D)/working.v "$$(cat $(@D)/clocks.txt)" $(UNITS_MODELS) \
+	  > $(@D)/check.log 2>&1 || status=$$?; \
+	case $$status in 0) answer=EQUIVALENT ;; 1) answer="NOT EQUIVALENT" ;; *) answer="NO ANSWER (exit $$status)" ;; esac; \
+	seconds=$$(( $$(date +%s) - start + $$(cat $(@D)/reference.seconds) + $$(cat $(@D)/working.seconds) )); \
+	echo "equiv-units: $* $$answer, $$seconds s" | tee $@
+
+# Every listed unit must be proved equal: a failed synthesis, a crash or no answer fails the target
+equiv-units: $(UNITS_MODELS)
+	@test -n "$(strip $(EQUIV_UNITS))" || { echo "equiv-units: no unit to check"; exit 1; }
+	@git rev-parse --verify --quiet $(UNITS_REFERENCE)^{commit} > /dev/null \
+	  || { echo "equiv-units: commit $(UNITS_REFERENCE) is not in this clone"; exit 1; }
+	rm -rf $(FLOW_UNITS)/source $(addprefix $(FLOW_UNITS)/,$(EQUIV_UNITS))
+	mkdir -p $(FLOW_UNITS)/source
+	git archive $(UNITS_REFERENCE) rtl design.json | tar -x -C $(FLOW_UNITS)/source
+	@echo "equiv-units: $(words $(EQUIV_UNITS)) units against $(UNITS_REFERENCE), $(EQUIV_UNITS_JOBS) at a time"
+	@echo "equiv-units: under change and left to simulation: $(EQUIV_UNITS_CHANGED)"
+	-@$(MAKE) --no-print-directory -k -j$(EQUIV_UNITS_JOBS) EQUIV_UNITS="$(EQUIV_UNITS)" \
+	  EQUIV_UNITS_CHANGED="$(EQUIV_UNITS_CHANGED)" $(foreach unit,$(EQUIV_UNITS),$(FLOW_UNITS)/$(unit)/result)
+	@proved=0; failed=""; for unit in $(EQUIV_UNITS); do \
+	  result=$(FLOW_UNITS)/$$unit/result; \
+	  if [ ! -f $$result ]; then echo "equiv-units: $$unit NO ANSWER, no result in $(FLOW_UNITS)/$$unit"; \
+	    failed="$$failed $$unit"; \
+	  elif grep -q " $$unit EQUIVALENT, " $$result; then proved=$$((proved + 1)); \
+	  else failed="$$failed $$unit"; fi; \
+	done; \
+	echo "equiv-units: $$proved of $(words $(EQUIV_UNITS)) units equivalent to release 1.2"; \
+	test -z "$$failed" || { echo "equiv-units: FAIL,$$failed"; exit 1; }
 
 # Picture of the placed layout
 layout-image: $(FLOW_RESULTS)/3_place.def
