@@ -321,7 +321,7 @@ equiv-units: $(UNITS_MODELS)
 	rm -rf $(FLOW_UNITS)/source $(addprefix $(FLOW_UNITS)/,$(EQUIV_UNITS))
 	mkdir -p $(FLOW_UNITS)/source
 	git archive $(UNITS_REFERENCE) rtl design.json | tar -x -C $(FLOW_UNITS)/source
-	@echo "equiv-units: $(words $(EQUIV_UNITS)) units against $(UNITS_REFERENCE), $(EQUIV_UNITS_JOBS) at a time"
+	@echo "equiv-units: units checked against $(UNITS_REFERENCE): $(words $(EQUIV_UNITS)), $(EQUIV_UNITS_JOBS) at a time"
 	@echo "equiv-units: under change and left to simulation: $(EQUIV_UNITS_CHANGED)"
 	-@$(MAKE) --no-print-directory -k -j$(EQUIV_UNITS_JOBS) EQUIV_UNITS="$(EQUIV_UNITS)" \
 	  EQUIV_UNITS_CHANGED="$(EQUIV_UNITS_CHANGED)" $(foreach unit,$(EQUIV_UNITS),$(FLOW_UNITS)/$(unit)/result)

@@ -119,6 +119,11 @@ command = "make gate-reset-rtl"
 says = "GATE RESET FAIL"
 
 [[fault]]
+patch = "tests/faults/weight_pointer_reset.patch"
+command = "make equiv-units EQUIV_UNITS=corvo_weight_tx"
+says = "corvo_weight_tx NOT EQUIVALENT"
+
+[[fault]]
 name = "dropped_model_arc"
 build = "python3 scripts/break_model.py build/views/corvo_bfw_ss.lib"
 command = "make check-views"
