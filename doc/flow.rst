@@ -395,6 +395,40 @@ left out. The SRAM words are registers there, so an SRAM clock gate is
 proved as the enable of every word. A clone without that commit cannot run
 the check, and it fails.
 
+``make equiv-units`` proves, unit by unit, that every unit which keeps its
+registers in the 1.2 GHz grade is equal to release 1.2 (commit 67693b2).
+Each unit in both releases' file lists is synthesized as top from that
+commit and from the working tree, both without the gates that synthesis
+adds, and the equivalence checker compares the two netlists register by
+register. The top and the units under change are left out. The units
+under change are being retimed or restructured, rest on simulation, and
+are listed in ``EQUIV_UNITS_CHANGED``: the MAC lane, the normalizer and its
+dot unit, the Zadoff-Chu generator, the descrambler, the IDFT, the
+sounding receiver, and the front end, which may change.
+
+Inside a unit that is checked, a unit under change is a black box,
+compared at its pins, so the MAC array is proved around its lanes. A
+unit whose ports change in its own branch therefore fails its parent's
+check as well. The SRAM wrappers and the units that hold them take the
+SRAMs as the gates of their simulation models. Parameters take their
+default values, so a unit such as corvo_change_gate is proved at its
+default width only.
+
+Each unit prints one line, ``EQUIVALENT``, ``NOT EQUIVALENT`` or ``NO
+ANSWER``, with the seconds spent on its two syntheses and its check. The
+target fails unless every listed unit is equivalent, and a unit whose
+synthesis or check stopped counts as no answer. Two units run at a time,
+on one thread each. You can check a few units, or move a unit out of the
+changed list once its branch has landed::
+
+    make equiv-units EQUIV_UNITS="corvo_weight_tx corvo_mac_array"
+    make equiv-units EQUIV_UNITS_CHANGED="corvo_mac_lane corvo_normalizer corvo_dot_unit"
+
+Results and logs go to ``build/flow/equiv_units/UNIT``, and every run
+starts them afresh. The sign-off fault ``weight_pointer_reset`` gives the
+weight FIFO's read pointer a reset value of 1, and the check must then
+print ``corvo_weight_tx NOT EQUIVALENT``.
+
 Clocks
 ------
 
@@ -745,6 +779,8 @@ Target                  Does
                         with ``scan_en`` held at 0
 ``equiv-release``       proves the final netlist equal to release 1.1's
                         synthesized RTL, SRAMs as gates
+``equiv-units``         proves each unit that keeps its registers equal to
+                        release 1.2's, unit by unit
 ``layout-image``        a picture of the placed layout
 ``flow-snapshot``       freezes the working tree's RTL in ``build/flow/source``
 ``flow-clean``          removes every result
