@@ -46,3 +46,4 @@ s07,2026-12-20,2690324,signoff,13.5,0.0,6.1,,0,13208.8,74961,SIGNOFF FAIL 28 pas
 s08,2026-12-20,23cdb70,signoff,19.1,0.0,7.3,0,0,13117.0,74961,make signoff-record in the working tree; SIGNOFF FAIL 29 passed; rebuilt (views not yet committed) failed; goals open (logic power 25.633 mW); power 67.25 mW; frozen pins and outline kept; figures written to runs/signoff.csv
 v12,2026-12-20,67693b2,signoff,19.1,0.0,7.3,0,0,13117.0,74961,release 1.2: make signoff with --release on a fresh clone; SIGNOFF FAIL 31 passed failed goals (logic power 25.633 mW over 24.8; open in pending); power 67.25 mW; DEF netlist SPEF equal to s08
 ci12,2026-12-20,a3decfd,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 16.5 min (33.8 min on 67693b2 before the bench compile was split)
+q01,2026-12-21,05acc6c,equiv,,,,,,,,make equiv-units: 22 of 22 units that keep their registers equal to release 1.2 (67693b2) in 1.5 min on two one-thread jobs; planted read pointer reset in corvo_weight_tx caught (NOT EQUIVALENT)
