@@ -5,6 +5,7 @@ set -euo pipefail
 
 # A step that fails before the check is no answer, never a difference
 trap 'echo "equiv: stopped before the check"; exit 5' ERR
+
 usage="usage: equiv.sh FOLDER TOP NETLIST STAGES RTL...  or  equiv.sh --netlist FOLDER TOP GOLDEN CANDIDATE
        or  equiv.sh --release FOLDER TOP GOLDEN CANDIDATE SRAM_MODEL...
        or  equiv.sh --unit [--threads N] FOLDER TOP GOLDEN CANDIDATE CLOCKS [SRAM_MODEL...]"
