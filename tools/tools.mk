@@ -21,7 +21,7 @@ EQUIV_RUN = tools/equiv.sh
 SRAM_MODEL_RUN = $(SYNTH_TOOL) tools/sram_model.tcl
 
 # Unit by unit equivalence with an earlier release, one thread a job
-# The checker keeps a helper thread busy beside its one-thread search, at about 1.5 cores a job.
+# A one-thread check still keeps a second thread busy beside its search, at about 1.5 cores a job.
 UNIT_THREADS := 1
 UNIT_SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl threads $(UNIT_THREADS)
 UNIT_EQUIV_RUN = tools/equiv.sh --unit --threads $(UNIT_THREADS)
