@@ -275,7 +275,7 @@ UNITS_MODELS := $(FLOW_UNITS)/models/fakeram_256x128.v $(FLOW_UNITS)/models/fake
 UNITS_REFERENCE_RTL = $(addprefix $(FLOW_UNITS)/source/,\
   $(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_UNITS)/source/design.json'))['files']))"))
 
-# Two jobs of one thread each stay within four threads, with the checker's helper thread.
+# Two jobs of one thread each stay within four threads, counting the second thread that each check keeps busy.
 EQUIV_UNITS_JOBS ?= 2
 
 $(FLOW_UNITS)/models/%.v: tb/models/%.v tools/sram_model.tcl
