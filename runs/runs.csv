@@ -49,3 +49,4 @@ ci12,2026-12-20,a3decfd,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: p
 a01r,2026-12-21,acad071,route,-152.0,-323075.6,,,,,,release 1.2's routed database (run v12) timed at 833 ps in func at SS; shift has no failing endpoint
 a01p,2026-12-21,acad071+netlist:67693b2,place,-67.3,-4537.4,0.6,,,,,release 1.2's netlist placed and repaired at 833 ps; six units fail (runs/a01_speed_analysis.rst)
 a01s,2026-12-21,acad071,place,-87.8,-21974.6,-0.2,,,,76364,release 1.2's RTL synthesized and placed at 833 ps
+q01,2026-12-21,05acc6c,equiv,,,,,,,,make equiv-units: 22 of 22 units that keep their registers equal to release 1.2 (67693b2) in 1.5 min on two one-thread jobs; planted read pointer reset in corvo_weight_tx caught (NOT EQUIVALENT)
