@@ -462,6 +462,9 @@ register clock
 
 The final stage writes both (``6_final_clock.tsv`` and
 ``6_final_clock.txt`` in the reports folder) on the extracted parasitics.
+Below the summary the report lists every SRAM with the tree net that its
+feed hangs on, the feed's cells from tap to pin, their routed wire length
+and the SRAM's advance at each corner.
 ``tests/test_clock_report.py`` runs the report on a small table and on
 three broken copies of it (a late register, a slow clock pin and a late
 SRAM), each of which must fail.

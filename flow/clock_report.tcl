@@ -18,11 +18,36 @@ if {[info exists ::env(FLOW_CLOCK_SPEF)]} {
 
 # Register, clock gate and SRAM clock pins
 set pins [get_pins -hierarchical */CLK]
+set sram_terms {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend pins [get_pins [$inst getName]/clk] }
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [get_pins [$inst getName]/clk]
+  lappend pins $pin
+  dict set sram_terms [get_full_name $pin] [$inst findITerm clk]
 }
 
-# Write each pin's clock, late and early arrival and slew, in ps
+# Cells, tree net and wire length in um that feed an SRAM clock pin
+proc sram_feed {iterm} {
+  set cells {}
+  set wire 0.0
+  while {1} {
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} break
+    if {[$net getWire] ne "NULL"} { set wire [expr {$wire + [[$net getWire] getLength] / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set cells [linsert $cells 0 [[$inst getMaster] getName]]
+    set iterm [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} break
+  }
+  list [$net getName] [join $cells ,] [format %.1f $wire]
+}
+
+# Write each pin's clock, late and early arrival and slew, in ps, and an SRAM pin's feed after them
 set table [open $::env(FLOW_CLOCK_TABLE) a]
 set written 0
 foreach pin $pins {
@@ -34,8 +59,10 @@ foreach pin $pins {
     fakeram* { set kind sram }
     default { set kind register }
   }
-  puts $table [format "%s\t%s\t%s\t%s\t%.2f\t%.2f\t%.2f" $corner [get_name $clocks] $kind [get_full_name $pin] \
+  set line [format "%s\t%s\t%s\t%s\t%.2f\t%.2f\t%.2f" $corner [get_name $clocks] $kind [get_full_name $pin] \
     [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [get_property $pin slew_max_rise]]
+  if {$kind eq "sram"} { append line \t[join [sram_feed [dict get $sram_terms [get_full_name $pin]]] \t] }
+  puts $table $line
   incr written
 }
 close $table

@@ -14,6 +14,7 @@ MAX_LATENCY = 450.0
 MAX_SLEW = 60.0
 SLEW_CORNER = "TC"
 SRAM_ADVANCE = (0.0, 200.0)
+CORNER_ORDER = ["WC", "TC", "BC"]
 
 
 def read_table(path):
@@ -21,12 +22,46 @@ def read_table(path):
     with open(path) as text:
         for line in text:
             words = line.rstrip("\n").split("\t")
-            if len(words) != 7 or words[0].startswith("#"):
+            if len(words) not in (7, 10) or words[0].startswith("#"):
                 continue
-            corner, clock, kind, pin, late, early, slew = words
-            rows.append({"corner": corner, "clock": clock, "kind": kind, "pin": pin,
-                         "late": float(late), "early": float(early), "slew": float(slew)})
+            corner, clock, kind, pin, late, early, slew = words[:7]
+            row = {"corner": corner, "clock": clock, "kind": kind, "pin": pin,
+                   "late": float(late), "early": float(early), "slew": float(slew)}
+            if len(words) == 10:
+                row.update(tree_net=words[7], feed=words[8], wire=float(words[9]))
+            rows.append(row)
     return rows
+
+
+def print_srams(rows):
+    late = collections.defaultdict(list)
+    for row in rows:
+        if row["kind"] == "register":
+            late[row["corner"], row["clock"]].append(row["late"])
+    advances = collections.defaultdict(dict)
+    feeds = {}
+    for row in rows:
+        if row["kind"] != "sram" or not late[row["corner"], row["clock"]]:
+            continue
+        advances[row["pin"]][row["corner"]] = statistics.fmean(late[row["corner"], row["clock"]]) - row["late"]
+        if "feed" in row or row["pin"] not in feeds:
+            feeds[row["pin"]] = row
+    if not advances:
+        return
+
+    # Print one line per SRAM with its advance at each corner, slow corner first
+    corners = sorted({corner for values in advances.values() for corner in values},
+                     key=lambda corner: (CORNER_ORDER.index(corner) if corner in CORNER_ORDER else 9, corner))
+    print()
+    print(f"{'SRAM clock pin':52} {'tree net':22} {'feed cells':34} {'wire um':>7} "
+          + " ".join(f"{corner + ' ps':>7}" for corner in corners))
+    for pin in sorted(advances):
+        feed = feeds[pin]
+        cells = ",".join(cell.split("_")[0] for cell in feed.get("feed", "-").split(","))
+        wire = f"{feed['wire']:7.1f}" if "wire" in feed else f"{'-':>7}"
+        values = " ".join(f"{advances[pin][corner]:7.1f}" if corner in advances[pin] else f"{'-':>7}"
+                          for corner in corners)
+        print(f"{pin:52} {feed.get('tree_net', '-'):22} {cells:34} {wire} {values}")
 
 
 def report(rows, limits):
@@ -74,6 +109,7 @@ def report(rows, limits):
                 fail(f"{clock} at {corner}: {row['pin']} {advance:.1f} ps ahead of the mean register, "
                      f"outside {limits.sram_advance[0]:.0f} to {limits.sram_advance[1]:.0f}")
 
+    print_srams(rows)
     print(f"clock_report: {len(failures)} failures")
     return 1 if failures else 0
 

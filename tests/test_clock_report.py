@@ -8,17 +8,18 @@ import tempfile
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 REPORT = os.path.join(ROOT, "scripts", "clock_report.py")
 
-# Corner, clock, kind, pin, late and early arrival, slew (ps)
+# Corner, clock, kind, pin, late and early arrival, slew (ps), and for an SRAM its tree net, feed cells and wire (um)
+FEED = ("clknet_2_0_0_clk", "BUFx12_ASAP7_75t_L,ICGx4_ASAP7_75t_L,BUFx8_ASAP7_75t_L", 38.5)
 ROWS = [
     ("WC", "clk", "register", "a_q/CLK", 330.0, 320.0, 30.0),
     ("WC", "clk", "register", "b_q/CLK", 345.0, 335.0, 32.0),
     ("WC", "clk", "register", "c_q/CLK", 352.0, 341.0, 35.0),
     ("WC", "clk", "gate", "u_icg/CLK", 210.0, 205.0, 40.0),
-    ("WC", "clk", "sram", "u_bank/clk", 300.0, 292.0, 28.0),
+    ("WC", "clk", "sram", "u_bank/clk", 300.0, 292.0, 28.0) + FEED,
     ("WC", "ring_clk", "register", "r_q/CLK", 140.0, 138.0, 25.0),
     ("BC", "clk", "register", "a_q/CLK", 200.0, 195.0, 20.0),
     ("BC", "clk", "register", "b_q/CLK", 210.0, 204.0, 21.0),
-    ("BC", "clk", "sram", "u_bank/clk", 180.0, 176.0, 18.0),
+    ("BC", "clk", "sram", "u_bank/clk", 180.0, 176.0, 18.0) + FEED,
     ("BC", "ring_clk", "register", "r_q/CLK", 90.0, 88.0, 15.0),
     ("TC", "clk", "register", "a_q/CLK", 260.0, 255.0, 26.0),
     ("TC", "clk", "register", "b_q/CLK", 270.0, 264.0, 27.0),
@@ -61,6 +62,12 @@ def test_late_sram_fails():
     result = run_report(rows)
     assert result.returncode == 1, result.stdout
     assert "u_bank/clk -17.7 ps ahead of the mean register" in result.stdout
+
+
+def test_sram_table():
+    result = run_report(ROWS)
+    lines = [line.split() for line in result.stdout.splitlines() if line.startswith("u_bank/clk")]
+    assert lines == [["u_bank/clk", "clknet_2_0_0_clk", "BUFx12,ICGx4,BUFx8", "38.5", "42.3", "30.0", "25.0"]], result.stdout
 
 
 def main():
