@@ -103,6 +103,11 @@ foreach entry $::flow_sram_clocks {
   $buffer setPlacementStatus PLACED
   $sram_clock disconnect
   $sram_clock connect $buffer_net
+
+  # Estimate the gate's output wire as a clock wire
+  # The net comes from the netlist as a signal net, whose wire RC made a 170 um run 68 ps where the routed wire
+  # takes 20 ps. The search then took taps near the root, and the SRAMs came out up to 104 ps ahead at FF.
+  $gated_net setSigType CLOCK
   [$buffer findITerm Y] connect $buffer_net
   [$buffer findITerm A] connect $gated_net
   $gate setPlacementStatus PLACED
