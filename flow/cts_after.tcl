@@ -91,8 +91,26 @@ foreach entry $::flow_sram_clocks {
     continue
   }
 
-  # Make the SRAM's buffer beside its pin with the gate just outside it, and the tap that feeds the gate
+  # Add the tree nets driven within 60 um of the SRAM's pin
+  # A tap there needs little wire to the SRAM, and the estimate of a short wire holds after routing. Nets that
+  # come too late for the aim even without the feed's three cells are left out.
   lassign [$sram_clock getAvgXY] found pin_x pin_y
+  set tree [list [$block findNet $clock_net]]
+  for {set i 0} {$i < [llength $tree]} {incr i} {
+    foreach iterm [[lindex $tree $i] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL"} continue
+      lappend tree $net
+      lassign [$inst getLocation] x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > 60 * $dbu || [$net getName] in $candidates} continue
+      set arrival [fast_arrival [get_pins [$inst getName]/Y]]
+      if {$arrival ne "" && $arrival < $mean - $advance - 20.0} { lappend candidates [$net getName] }
+    }
+  }
+
+  # Make the SRAM's buffer beside its pin with the gate just outside it, and the tap that feeds the gate
   set box [$sram getBBox]
   set outward [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -4 * $dbu : 4 * $dbu}]
   set edge [expr {$outward < 0 ? [$box xMin] : [$box xMax]}]
@@ -121,9 +139,15 @@ foreach entry $::flow_sram_clocks {
 
   # Try each tree net and pair of sizes, and keep the one whose advance comes nearest the aim
   # A choice that leaves more than 45 ps of slew at the SRAM's clock pin at the slow corner is taken only where no other is left.
+  # Each SRAM tap already on a net counts 10 ps against it, because every tap lengthens the net's routed wire and
+  # delays its registers. Two taps within 3 um of the driver of clknet_2_1__f_clk added 27 um and 5 ps at SS.
   set best {}
   set best_gap 1e9
   foreach net $candidates {
+    set taps 0
+    foreach iterm [[$block findNet $net] getITerms] {
+      if {[string match flow_sram_tap_* [[$iterm getInst] getName]]} { incr taps }
+    }
     place_by_driver $tap $block $net $pin_x $pin_y
     place_by_driver $gate $block $net $pin_x $pin_y
     [$tap findITerm A] connect [$block findNet $net]
@@ -134,7 +158,7 @@ foreach entry $::flow_sram_clocks {
         foreach master $buffer_masters {
           $buffer swapMaster $master
           estimate_parasitics -placement
-          set gap [expr {abs($mean - [fast_arrival [get_pins $name/clk]] - $advance)}]
+          set gap [expr {abs($mean - [fast_arrival [get_pins $name/clk]] - $advance) + 10.0 * $taps}]
           if {[get_property [get_pins $name/clk] slew_max_rise] > 45.0} { set gap [expr {$gap + 1000.0}] }
           if {$gap < $best_gap} {
             set best [list $net $tap_master $gate_master $master]
