@@ -420,9 +420,10 @@ registers. Afterwards each SRAM's gate is hung on the register tree about
 40 ps ahead of its bank-side registers (the flops within two cells of its
 read data). The advance buys hold margin into the SRAM (50 ps at every
 corner) and gives the read path 40 ps more, while the address and write
-paths into the SRAM lose as much setup, which they have to spare (at least
-138 ps at SS in trial g5). The advance is read at the FF corner, where the
-hold is tightest.
+paths into the SRAM lose as much setup. The advance is read at the FF
+corner, where the hold is tightest. The SRAM's feed and the register tree
+slow down together, so the advance grows with the latency, by 1.4 to 1.7
+times at SS.
 
 Each SRAM is fed by a tap, its gate and a buffer of its own. The tap stands
 3 um from the driver of the tree net that it hangs on, the gate beside it,
@@ -430,12 +431,42 @@ and the buffer 4 um outside the SRAM's pin edge, where it drives the 25 fF
 clock pin. The tree net therefore sees one buffer input close to its
 driver, and neither the long wire to the SRAM nor its pin. A gate beside
 the SRAM, driving its pin itself, left 65 to 120 ps of slew there, and one
-beside the buffer left 96 ps at its own clock pin (trials g1 and g2). The
-hook tries each tree net above the registers' commonest leaf, through
-buffers and over any gates in front of those registers, with a BUFx6f or
-BUFx12 tap, an ICGx2 or ICGx4 gate and a BUFx4, BUFx6f or BUFx8 at the pin,
-and keeps the choice whose advance comes nearest 40 ps among those that
-leave at most 45 ps of slew at the SRAM's clock pin at SS.
+beside the buffer left 96 ps at its own clock pin (trials g1 and g2).
+
+The hook tries each tree net above the registers' commonest leaf, through
+buffers and over any gates in front of those registers, and every tree
+net driven within 60 um of the SRAM's clock pin that is early enough for
+the aim. It tries each net with a BUFx6f or BUFx12 tap, an ICGx2 or ICGx4
+gate and a BUFx4, BUFx6f or BUFx8 at the pin, and keeps the choice whose
+advance comes nearest 40 ps among those that leave at most 45 ps of slew
+at the SRAM's clock pin at SS. Each SRAM tap already on a net counts 10 ps
+against that net, because every tap lengthens the net's routed wire and
+delays the registers below it.
+
+The net from the gate to the SRAM's buffer comes from the netlist as a
+signal net, and the hook marks it as a clock net. The placement estimate
+then gives it the clock wire RC, as it gives the rest of the tree. In
+release 1.2 it was still a signal net, and the estimate made a 170 um run
+68 ps long where the routed wire takes 20 ps. The hook hung nine of the ten
+SRAMs on the top three tree nets, with 100 to 180 um of wire to each. On
+the 833 ps layout they came out 17 to 60 ps earlier than the hook had
+estimated, and the three versions of the hook gave these advances:
+
+=================================== ============= ============= =============
+Hook                                FF            TT            SS
+=================================== ============= ============= =============
+release 1.2 (gate net as a signal)  48 to 102 ps  56 to 126 ps  71 to 167 ps
+gate net as a clock                 24 to 70 ps   29 to 81 ps   34 to 100 ps
+and the tree nets near each SRAM    36 to 71 ps   41 to 82 ps   52 to 100 ps
+=================================== ============= ============= =============
+
+Eight SRAMs come within 9 ps of the aim at FF. Bank 3 has no tree net
+near its pin that is early enough, and the estimate buffer keeps a 152 um
+feed, so they stay at 71 and 60 ps at FF. Note that the taps now hang
+below the top of the tree, where the wire that each one adds delays only
+part of the registers. On the same layout the register skew at SS grew
+from 40 to 53 ps, although the placement estimate sees less than 1 ps of
+it.
 
 After the SRAMs are hung, ``clock_tree_built`` is set and the SDC is read
 again, so that the port budgets count from the tree's mean clock arrival,
@@ -456,9 +487,16 @@ skew over the registers (late       40 ps, every corner
 arrival, largest less smallest)
 latency at a register               450 ps, every corner
 slew at any clock pin               60 ps at TT, as sign-off judges it
-SRAM clock ahead of the mean        0 to 150 ps, every corner
+SRAM clock ahead of the mean        0 to 120 ps, every corner
 register clock
 =================================== ===================================
+
+The limit on the SRAM advance is set for SS, where the advance is
+largest. The aim of 40 ps at FF grows to 56 to 68 ps there, and the hook lands up to about 30 ps past its aim at FF (bank 3),
+which is up to 100 ps at SS. At 833 ps an advance of 120 ps leaves the
+address and write paths into the SRAMs 628 ps at SS, after the 30 ps of
+setup uncertainty and the SRAM's setup of 55 ps (50 ps and its 10%
+derate). The read paths out of the SRAMs gain what these lose.
 
 The final stage writes both (``6_final_clock.tsv`` and
 ``6_final_clock.txt`` in the reports folder) on the extracted parasitics.
@@ -466,8 +504,9 @@ Below the summary the report lists every SRAM with the tree net that its
 feed hangs on, the feed's cells from tap to pin, their routed wire length
 and the SRAM's advance at each corner.
 ``tests/test_clock_report.py`` runs the report on a small table and on
-three broken copies of it (a late register, a slow clock pin and a late
-SRAM), each of which must fail.
+four broken copies of it (a late register, a slow clock pin, a late SRAM
+and an SRAM too far ahead), each of which must fail. It also checks the
+SRAM table and that the SRAM advance limit in this guide is the script's.
 
 Routing
 -------

@@ -7,13 +7,13 @@ import statistics
 import sys
 
 # Limits in ps: skew, latency and SRAM advance at every corner, clock pin slew at the typical corner (TC)
-# The SRAM advance costs the address and write paths into the SRAMs as much setup; with the SRAMs' clock
-# gates it reached 170 ps at SS, where those paths kept 138 ps of setup (trial g5).
+# The SRAM advance costs the address and write paths into the SRAMs as much setup. At 120 ps they keep 628 ps
+# of the 833 ps cycle at SS, and the hook's aim of 40 ps at FF comes to at most 100 ps there.
 MAX_SKEW = 40.0
 MAX_LATENCY = 450.0
 MAX_SLEW = 60.0
 SLEW_CORNER = "TC"
-SRAM_ADVANCE = (0.0, 200.0)
+SRAM_ADVANCE = (0.0, 120.0)
 CORNER_ORDER = ["WC", "TC", "BC"]
 
 

@@ -1,12 +1,15 @@
 """Clock tree report on a small hand-made table."""
 
+import importlib.util
 import os
+import re
 import subprocess
 import sys
 import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 REPORT = os.path.join(ROOT, "scripts", "clock_report.py")
+GUIDE = os.path.join(ROOT, "doc", "flow.rst")
 
 # Corner, clock, kind, pin, late and early arrival, slew (ps), and for an SRAM its tree net, feed cells and wire (um)
 FEED = ("clknet_2_0_0_clk", "BUFx12_ASAP7_75t_L,ICGx4_ASAP7_75t_L,BUFx8_ASAP7_75t_L", 38.5)
@@ -64,10 +67,27 @@ def test_late_sram_fails():
     assert "u_bank/clk -17.7 ps ahead of the mean register" in result.stdout
 
 
+def test_early_sram_fails():
+    rows = [row if row[3] != "u_bank/clk" or row[0] != "WC" else row[:4] + (220.0, 212.0, 28.0) + FEED for row in ROWS]
+    result = run_report(rows)
+    assert result.returncode == 1, result.stdout
+    assert "u_bank/clk 122.3 ps ahead of the mean register" in result.stdout
+
+
 def test_sram_table():
     result = run_report(ROWS)
     lines = [line.split() for line in result.stdout.splitlines() if line.startswith("u_bank/clk")]
     assert lines == [["u_bank/clk", "clknet_2_0_0_clk", "BUFx12,ICGx4,BUFx8", "38.5", "42.3", "30.0", "25.0"]], result.stdout
+
+
+def test_limit_matches_guide():
+    spec = importlib.util.spec_from_file_location("clock_report", REPORT)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    with open(GUIDE) as text:
+        found = re.search(r"^SRAM clock ahead of the mean +(\d+) to (\d+) ps", text.read(), re.MULTILINE)
+    assert found, "no SRAM advance limit in doc/flow.rst"
+    assert tuple(float(value) for value in found.groups()) == module.SRAM_ADVANCE, found.group(0)
 
 
 def main():
