@@ -26,7 +26,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set sram_terms [get_full_name $pin] [$inst findITerm clk]
 }
 
-# Cells, tree net and wire length in um that feed an SRAM clock pin
+# Trace an SRAM clock pin's feed back to the first net that fans out, with its cells and routed wire in um
 proc sram_feed {iterm} {
   set cells {}
   set wire 0.0
