@@ -237,7 +237,13 @@ module corvo_sounding_rx (
   end
 
   // Keep a waiting configuration out of a new slot in the same cycle
-  assign beat_ready = ready & ~reset & ~(cfg_pending & ~active);
+  // Count a slot start that waits in the beat register as the slot begun, as the port took it
+  // before any configuration copy could start. The copy then waits for the slot's end, as it did
+  // when the framing read the port directly.
+  logic slot_held;
+
+  assign slot_held = active | (beat_valid & beat_user[0]);
+  assign beat_ready = ready & ~reset & ~(cfg_pending & ~slot_held);
   assign sounding_tready = beat_ready;
 
   // Take a new beat as the registered one is used
@@ -257,7 +263,7 @@ module corvo_sounding_rx (
     end
   end
 
-  assign between_slots = ~active;
+  assign between_slots = ~slot_held;
 
   // Check the half hand-over
   always_ff @(posedge clk) begin
