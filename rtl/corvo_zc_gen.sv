@@ -300,43 +300,49 @@ module corvo_zc_gen (
 
   // Sequence length and phase gain
   logic [7:0]  sequence_length;
+  logic [21:0] length_gain;
   logic [21:0] phase_gain;
 
   always_comb begin
     case (cfg_prb_code)
       3'd0: begin
         sequence_length = 8'd23;
-        phase_gain = 22'd2917777;
+        length_gain = 22'd2917777;
       end
       3'd1: begin
         sequence_length = 8'd47;
-        phase_gain = 22'd1427848;
+        length_gain = 22'd1427848;
       end
       3'd2: begin
         sequence_length = 8'd71;
-        phase_gain = 22'd945195;
+        length_gain = 22'd945195;
       end
       3'd3: begin
         sequence_length = 8'd89;
-        phase_gain = 22'd754032;
+        length_gain = 22'd754032;
       end
       3'd4: begin
         sequence_length = 8'd113;
-        phase_gain = 22'd593884;
+        length_gain = 22'd593884;
       end
       3'd5: begin
         sequence_length = 8'd139;
-        phase_gain = 22'd482798;
+        length_gain = 22'd482798;
       end
       3'd6: begin
         sequence_length = 8'd167;
-        phase_gain = 22'd401849;
+        length_gain = 22'd401849;
       end
       default: begin
         sequence_length = 8'd191;
-        phase_gain = 22'd351355;
+        length_gain = 22'd351355;
       end
     endcase
+  end
+
+  // Hold the gain, which is first read after the root has settled
+  always_ff @(posedge clk) begin
+    phase_gain <= length_gain;
   end
 
   // Reduce the root modulo the sequence length
@@ -400,7 +406,6 @@ module corvo_zc_gen (
       position <= 4'd0;
       sequence_index <= 8'd0;
       phase_numerator <= 8'd0;
-      phase_step <= 8'd0;
       step_from_root <= 1'b1;
       reduce_pending <= 1'b0;
     end else if (zc_symbol_start) begin
@@ -425,10 +430,21 @@ module corvo_zc_gen (
           step_from_root <= 1'b1;
         end else begin
           phase_numerator <= reduce_sum(numerator_sum, sequence_length);
-          phase_step <= reduce_sum(step_sum, sequence_length);
           step_from_root <= 1'b0;
         end
       end
+    end
+  end
+
+  // Update the step apart from the symbol start
+  // The step is read only once a later reduction has cleared step_from_root, and that reduction
+  // writes it too, so a write in the cycle of a symbol start is never seen. Leaving the start out
+  // keeps the input port off the step's enable.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase_step <= 8'd0;
+    end else if (reduce_pending && !sequence_wrap) begin
+      phase_step <= reduce_sum(step_sum, sequence_length);
     end
   end
 
@@ -475,12 +491,11 @@ module corvo_zc_gen (
     gain_low <= phase_numerator[3:0] * phase_gain;
     gain_high <= phase_numerator[7:4] * phase_gain;
     phase_product <= gain_low + {gain_high, 4'b0000};
-    phase <= phase_product[25:16] + {9'd0, phase_round};
   end
 
   assign phase_round = phase_product[15] & ((|phase_product[14:0]) | phase_product[16]);
 
-  // Fold the phase into the first quadrant
+  // Round the phase and fold it into the first quadrant
   logic [1:0] quadrant;
   logic [8:0] fraction;
   logic [8:0] complement;
@@ -489,6 +504,7 @@ module corvo_zc_gen (
   logic       cosine_negative;
   logic       sine_negative;
 
+  assign phase = phase_product[25:16] + {9'd0, phase_round};
   assign quadrant = phase[9:8];
   assign fraction = {1'b0, phase[7:0]};
   assign complement = 9'd256 - fraction;
@@ -506,66 +522,99 @@ module corvo_zc_gen (
   logic [14:0] sine_magnitude;
   logic [14:0] cosine_tap;
   logic [14:0] sine_tap;
-  logic        cosine_negative_late;
-  logic        sine_negative_late;
+  logic [1:0]  negative_magnitude;
 
   always_ff @(posedge clk) begin
     cosine_magnitude <= quarter_sine(cosine_index);
     sine_magnitude <= quarter_sine(sine_index);
     cosine_tap <= window_tap(position);
     sine_tap <= window_tap(position);
-    cosine_negative_late <= cosine_negative;
-    sine_negative_late <= sine_negative;
+    negative_magnitude <= {sine_negative, cosine_negative};
   end
 
-  // Apply the window in quarter products
-  // The byte halves of the magnitude and the tap give four products that fit one cycle, and the
-  // next stage adds them.
-  logic [59:0] cosine_quarters;
-  logic [59:0] sine_quarters;
-  logic [29:0] cosine_product;
-  logic [29:0] sine_product;
-  logic [1:0]  negative_product;
-  logic [1:0]  negative_window;
+  // Apply the window as a carry-save sum of the tap's rows
+  logic [1:0][29:0] cosine_rows;
+  logic [1:0][29:0] sine_rows;
+  logic [1:0]       negative_rows;
 
   always_ff @(posedge clk) begin
-    cosine_quarters <= window_quarters(cosine_magnitude, cosine_tap);
-    sine_quarters <= window_quarters(sine_magnitude, sine_tap);
-    negative_window <= {sine_negative_late, cosine_negative_late};
-    cosine_product <= join_quarters(cosine_quarters);
-    sine_product <= join_quarters(sine_quarters);
-    negative_product <= negative_window;
+    cosine_rows <= window_rows(cosine_magnitude, cosine_tap);
+    sine_rows <= window_rows(sine_magnitude, sine_tap);
+    negative_rows <= negative_magnitude;
   end
 
-  // Pack high by high, high by low, low by high and low by low
-  function automatic logic [59:0] window_quarters(input logic [14:0] magnitude, input logic [14:0] factor);
-    logic [13:0] high_high;
-    logic [14:0] high_low;
-    logic [14:0] low_high;
-    logic [15:0] low_low;
-    high_high = magnitude[14:8] * factor[14:8];
-    high_low = magnitude[14:8] * factor[7:0];
-    low_high = magnitude[7:0] * factor[14:8];
-    low_low = magnitude[7:0] * factor[7:0];
-    window_quarters = {high_high, high_low, low_high, low_low};
+  // Add the low half and find the rounding
+  logic [30:0] cosine_upper;
+  logic [30:0] sine_upper;
+  logic [1:0]  negative_upper;
+
+  always_ff @(posedge clk) begin
+    cosine_upper <= settle_low(cosine_rows);
+    sine_upper <= settle_low(sine_rows);
+    negative_upper <= negative_rows;
+  end
+
+  // Add the high half and apply the sign
+  // A negative value is inverted here and gets its one with the rounding in the last stage.
+  logic [16:0] cosine_signed;
+  logic [16:0] sine_signed;
+
+  always_ff @(posedge clk) begin
+    cosine_signed <= settle_high(cosine_upper, negative_upper[0]);
+    sine_signed <= settle_high(sine_upper, negative_upper[1]);
+  end
+
+  function automatic logic [1:0][29:0] carry_save(input logic [29:0] first, input logic [29:0] second,
+                                                   input logic [29:0] third);
+    carry_save[0] = first ^ second ^ third;
+    carry_save[1] = ((first & second) | (first & third) | (second & third)) << 1;
   endfunction
 
-  // The outer products join without a carry
-  function automatic logic [29:0] join_quarters(input logic [59:0] quarters);
-    join_quarters = {quarters[59:46], quarters[15:0]} + {7'd0, quarters[45:31], 8'd0} + {7'd0, quarters[30:16], 8'd0};
+  // Reduce the fifteen rows of magnitude by factor to a sum and a carry row
+  function automatic logic [1:0][29:0] window_rows(input logic [14:0] magnitude, input logic [14:0] factor);
+    logic [14:0][29:0] rows;
+    logic [9:0][29:0]  level_1;
+    logic [6:0][29:0]  level_2;
+    logic [4:0][29:0]  level_3;
+    logic [3:0][29:0]  level_4;
+    logic [2:0][29:0]  level_5;
+    for (int row = 0; row < 15; row++) begin
+      rows[row] = factor[row] ? 30'(magnitude) << row : 30'd0;
+    end
+    for (int group = 0; group < 5; group++) begin
+      {level_1[2*group+1], level_1[2*group]} = carry_save(rows[3*group], rows[3*group+1], rows[3*group+2]);
+    end
+    for (int group = 0; group < 3; group++) begin
+      {level_2[2*group+1], level_2[2*group]} = carry_save(level_1[3*group], level_1[3*group+1], level_1[3*group+2]);
+    end
+    level_2[6] = level_1[9];
+    for (int group = 0; group < 2; group++) begin
+      {level_3[2*group+1], level_3[2*group]} = carry_save(level_2[3*group], level_2[3*group+1], level_2[3*group+2]);
+    end
+    level_3[4] = level_2[6];
+    {level_4[1], level_4[0]} = carry_save(level_3[0], level_3[1], level_3[2]);
+    level_4[3:2] = level_3[4:3];
+    {level_5[1], level_5[0]} = carry_save(level_4[0], level_4[1], level_4[2]);
+    level_5[2] = level_4[3];
+    window_rows = carry_save(level_5[0], level_5[1], level_5[2]);
   endfunction
 
-  // Round, restore the sign and present the coefficient
-  logic [15:0] cosine_rounded;
-  logic [15:0] sine_rounded;
+  // Keep bits 29 to 16 of both rows, the carry into bit 16, bit 15 and the rounding at bit 15
+  function automatic logic [30:0] settle_low(input logic [1:0][29:0] rows);
+    logic [16:0] low;
+    logic        up;
+    low = {1'b0, rows[0][15:0]} + {1'b0, rows[1][15:0]};
+    up = low[14] & ((|low[13:0]) | low[15]);
+    settle_low = {rows[1][29:16], rows[0][29:16], low[16], low[15], up};
+  endfunction
 
-  assign cosine_rounded = round_product(cosine_product);
-  assign sine_rounded = round_product(sine_product);
-
-  function automatic logic [15:0] round_product(input logic [29:0] product);
-    logic up;
-    up = product[14] & ((|product[13:0]) | product[15]);
-    round_product = {1'b0, product[29:15]} + {15'd0, up};
+  // Form bits 29 to 15, inverted when negative, and the one to add
+  function automatic logic [16:0] settle_high(input logic [30:0] upper, input logic negative);
+    logic [13:0] high;
+    logic [15:0] magnitude;
+    high = upper[30:17] + upper[16:3] + {13'd0, upper[2]};
+    magnitude = {1'b0, high, upper[1]};
+    settle_high = {magnitude ^ {16{negative}}, upper[0] ^ negative};
   endfunction
 
   // Keep a copy of the coefficient for each sample of the beat to halve its load
@@ -575,8 +624,8 @@ module corvo_zc_gen (
         coefficient_real[copy] <= FIRST_COEFFICIENT;
         coefficient_imag[copy] <= 16'sd0;
       end else if (pipeline_valid[7]) begin
-        coefficient_real[copy] <= negative_product[0] ? -cosine_rounded : cosine_rounded;
-        coefficient_imag[copy] <= negative_product[1] ? -sine_rounded : sine_rounded;
+        coefficient_real[copy] <= cosine_signed[16:1] + {15'd0, cosine_signed[0]};
+        coefficient_imag[copy] <= sine_signed[16:1] + {15'd0, sine_signed[0]};
       end
     end
   end
