@@ -73,38 +73,38 @@ module corvo_descrambler (
     assign factor_real = coefficient_real[sample];
     assign factor_imag = coefficient_imag[sample];
 
-    // Reduce the partial products of each part to six rows
+    // Reduce the partial products of each part to eight rows
     // The real part takes the imaginary product as the product of the inverted sample plus the
     // factor, so that no row needs a negation.
-    logic [5:0][32:0] real_rows;
-    logic [5:0][32:0] imag_rows;
+    logic [7:0][32:0] real_rows;
+    logic [7:0][32:0] imag_rows;
 
     always_ff @(posedge clk) begin
       real_rows <= early_tree(part_rows(sample_real, factor_real, ~sample_imag, factor_imag, 1'b1));
       imag_rows <= early_tree(part_rows(sample_real, factor_imag, sample_imag, factor_real, 1'b0));
     end
 
-    // Finish the carry-save sum and add the low byte
-    logic [1:0]  real_byte;
-    logic [1:0]  imag_byte;
-    logic [49:0] real_upper_rows;
-    logic [49:0] imag_upper_rows;
+    // Finish the carry-save sum and add the low nibble
+    logic [1:0]  real_nibble;
+    logic [1:0]  imag_nibble;
+    logic [57:0] real_upper_rows;
+    logic [57:0] imag_upper_rows;
 
     always_ff @(posedge clk) begin
-      {real_upper_rows, real_byte} <= settle_low(late_tree(real_rows));
-      {imag_upper_rows, imag_byte} <= settle_low(late_tree(imag_rows));
+      {real_upper_rows, real_nibble} <= settle_low(late_tree(real_rows));
+      {imag_upper_rows, imag_nibble} <= settle_low(late_tree(imag_rows));
     end
 
-    // Add the middle bits and round
-    logic [33:0] real_high;
-    logic [33:0] imag_high;
+    // Add the middle bits and find the rounding
+    logic [35:0] real_high;
+    logic [35:0] imag_high;
 
     always_ff @(posedge clk) begin
-      real_high <= settle_middle(real_upper_rows, real_byte);
-      imag_high <= settle_middle(imag_upper_rows, imag_byte);
+      real_high <= settle_middle(real_upper_rows, real_nibble);
+      imag_high <= settle_middle(imag_upper_rows, imag_nibble);
     end
 
-    // Add the high bits and saturate
+    // Round, add the high bits and saturate
     always_ff @(posedge clk) begin
       out_data[32*sample +: 16] <= round_saturate(real_high);
       out_data[32*sample+16 +: 16] <= round_saturate(imag_high);
@@ -145,12 +145,11 @@ module corvo_descrambler (
     carry_save[1] = ((first & second) | (first & third) | (second & third)) << 1;
   endfunction
 
-  // Five carry-save levels, 35 rows to 6
-  function automatic logic [5:0][32:0] early_tree(input logic [34:0][32:0] rows);
+  // Four carry-save levels, 35 rows to 8
+  function automatic logic [7:0][32:0] early_tree(input logic [34:0][32:0] rows);
     logic [23:0][32:0] level_1;
     logic [15:0][32:0] level_2;
     logic [10:0][32:0] level_3;
-    logic [7:0][32:0]  level_4;
     for (int group = 0; group < 11; group++) begin
       {level_1[2*group+1], level_1[2*group]} = carry_save(rows[3*group], rows[3*group+1], rows[3*group+2]);
     end
@@ -164,65 +163,72 @@ module corvo_descrambler (
     end
     level_3[10] = level_2[15];
     for (int group = 0; group < 3; group++) begin
-      {level_4[2*group+1], level_4[2*group]} = carry_save(level_3[3*group], level_3[3*group+1], level_3[3*group+2]);
+      {early_tree[2*group+1], early_tree[2*group]} = carry_save(level_3[3*group], level_3[3*group+1], level_3[3*group+2]);
     end
-    level_4[6] = level_3[9];
-    level_4[7] = level_3[10];
-    for (int group = 0; group < 2; group++) begin
-      {early_tree[2*group+1], early_tree[2*group]} = carry_save(level_4[3*group], level_4[3*group+1], level_4[3*group+2]);
-    end
-    early_tree[4] = level_4[6];
-    early_tree[5] = level_4[7];
+    early_tree[6] = level_3[9];
+    early_tree[7] = level_3[10];
   endfunction
 
-  // Three carry-save levels, 6 rows to a sum and a carry row
-  function automatic logic [1:0][32:0] late_tree(input logic [5:0][32:0] rows);
+  // Four carry-save levels, 8 rows to a sum and a carry row
+  function automatic logic [1:0][32:0] late_tree(input logic [7:0][32:0] rows);
+    logic [5:0][32:0] level_5;
     logic [3:0][32:0] level_6;
     logic [2:0][32:0] level_7;
-    {level_6[1], level_6[0]} = carry_save(rows[0], rows[1], rows[2]);
-    {level_6[3], level_6[2]} = carry_save(rows[3], rows[4], rows[5]);
+    {level_5[1], level_5[0]} = carry_save(rows[0], rows[1], rows[2]);
+    {level_5[3], level_5[2]} = carry_save(rows[3], rows[4], rows[5]);
+    level_5[5:4] = rows[7:6];
+    {level_6[1], level_6[0]} = carry_save(level_5[0], level_5[1], level_5[2]);
+    {level_6[3], level_6[2]} = carry_save(level_5[3], level_5[4], level_5[5]);
     {level_7[1], level_7[0]} = carry_save(level_6[0], level_6[1], level_6[2]);
     level_7[2] = level_6[3];
     late_tree = carry_save(level_7[0], level_7[1], level_7[2]);
   endfunction
 
-  // Keep bits 32 to 8 of both rows, the carry out of the low byte and whether the byte is nonzero
-  function automatic logic [51:0] settle_low(input logic [1:0][32:0] rows);
-    logic [8:0] low;
-    low = {1'b0, rows[0][7:0]} + {1'b0, rows[1][7:0]};
-    settle_low = {rows[1][32:8], rows[0][32:8], low[8], |low[7:0]};
+  // Keep bits 32 to 4 of both rows, the carry out of the low nibble and whether the nibble is nonzero
+  function automatic logic [59:0] settle_low(input logic [1:0][32:0] rows);
+    logic [4:0] low;
+    low = {1'b0, rows[0][3:0]} + {1'b0, rows[1][3:0]};
+    settle_low = {rows[1][32:4], rows[0][32:4], low[4], |low[3:0]};
   endfunction
 
-  // Add bits 16 to 8, round at bit 15 and leave bits 32 to 17 in carry-save form
-  function automatic logic [33:0] settle_middle(input logic [49:0] rows, input logic [1:0] low);
-    logic [24:0] sum_row;
-    logic [24:0] carry_row;
-    logic [9:0]  middle;
+  // Add bits 16 to 4, keeping bits 16 and 15, the carry into bit 17 and the rounding at bit 15
+  function automatic logic [35:0] settle_middle(input logic [57:0] rows, input logic [1:0] low);
+    logic [28:0] sum_row;
+    logic [28:0] carry_row;
+    logic [13:0] middle;
     logic        sticky;
     logic        up;
-    logic [2:0]  rounded_low;
-    logic [15:0] carry_in;
-    logic [1:0][15:0] high;
     {carry_row, sum_row} = rows;
-    middle = {1'b0, sum_row[8:0]} + {1'b0, carry_row[8:0]} + {9'd0, low[1]};
-    sticky = low[0] | (|middle[5:0]);
-    up = middle[6] & (sticky | middle[7]);
-    rounded_low = {1'b0, middle[8:7]} + {2'b00, up};
-    carry_in = {15'd0, middle[9]} + {15'd0, rounded_low[2]};
-    high[0] = sum_row[24:9] ^ carry_row[24:9] ^ carry_in;
-    high[1] = ((sum_row[24:9] & carry_row[24:9]) | (sum_row[24:9] & carry_in) | (carry_row[24:9] & carry_in)) << 1;
-    settle_middle = {high[1], high[0], rounded_low[1:0]};
+    middle = {1'b0, sum_row[12:0]} + {1'b0, carry_row[12:0]} + {13'd0, low[1]};
+    sticky = low[0] | (|middle[9:0]);
+    up = middle[10] & (sticky | middle[11]);
+    settle_middle = {carry_row[28:13], sum_row[28:13], middle[13], middle[12:11], up};
   endfunction
 
-  function automatic logic [15:0] round_saturate(input logic [33:0] high);
-    logic signed [17:0] rounded;
-    rounded = {high[33:18] + high[17:2], high[1:0]};
-    if (rounded > 18'sd32767) begin
-      round_saturate = 16'h7fff;
-    end else if (rounded < -18'sd32768) begin
-      round_saturate = 16'h8000;
-    end else begin
+  // Round at bit 15 and add bits 32 to 17 in two halves, the upper one for both carries
+  function automatic logic [15:0] round_saturate(input logic [35:0] high);
+    logic [15:0]      sum_row;
+    logic [15:0]      carry_row;
+    logic [2:0]       rounded_low;
+    logic [1:0]       carry_in;
+    logic [1:0][15:0] upper;
+    logic [8:0]       lower_half;
+    logic [7:0]       upper_half;
+    logic [7:0]       upper_half_carry;
+    logic [17:0]      rounded;
+    {carry_row, sum_row} = high[35:4];
+    rounded_low = {1'b0, high[2:1]} + {2'b00, high[0]};
+    carry_in = {1'b0, high[3]} + {1'b0, rounded_low[2]};
+    upper[0] = sum_row ^ carry_row ^ {14'd0, carry_in};
+    upper[1] = ((sum_row & carry_row) | (sum_row & {14'd0, carry_in}) | (carry_row & {14'd0, carry_in})) << 1;
+    lower_half = {1'b0, upper[0][7:0]} + {1'b0, upper[1][7:0]};
+    upper_half = upper[0][15:8] + upper[1][15:8];
+    upper_half_carry = upper[0][15:8] + upper[1][15:8] + 8'd1;
+    rounded = {lower_half[8] ? upper_half_carry : upper_half, lower_half[7:0], rounded_low[1:0]};
+    if (rounded[17:15] == 3'b000 || rounded[17:15] == 3'b111) begin
       round_saturate = rounded[15:0];
+    end else begin
+      round_saturate = rounded[17] ? 16'h8000 : 16'h7fff;
     end
   endfunction
 

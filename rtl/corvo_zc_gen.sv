@@ -300,49 +300,43 @@ module corvo_zc_gen (
 
   // Sequence length and phase gain
   logic [7:0]  sequence_length;
-  logic [21:0] length_gain;
   logic [21:0] phase_gain;
 
   always_comb begin
     case (cfg_prb_code)
       3'd0: begin
         sequence_length = 8'd23;
-        length_gain = 22'd2917777;
+        phase_gain = 22'd2917777;
       end
       3'd1: begin
         sequence_length = 8'd47;
-        length_gain = 22'd1427848;
+        phase_gain = 22'd1427848;
       end
       3'd2: begin
         sequence_length = 8'd71;
-        length_gain = 22'd945195;
+        phase_gain = 22'd945195;
       end
       3'd3: begin
         sequence_length = 8'd89;
-        length_gain = 22'd754032;
+        phase_gain = 22'd754032;
       end
       3'd4: begin
         sequence_length = 8'd113;
-        length_gain = 22'd593884;
+        phase_gain = 22'd593884;
       end
       3'd5: begin
         sequence_length = 8'd139;
-        length_gain = 22'd482798;
+        phase_gain = 22'd482798;
       end
       3'd6: begin
         sequence_length = 8'd167;
-        length_gain = 22'd401849;
+        phase_gain = 22'd401849;
       end
       default: begin
         sequence_length = 8'd191;
-        length_gain = 22'd351355;
+        phase_gain = 22'd351355;
       end
     endcase
-  end
-
-  // Hold the gain, which is first read after the root has settled
-  always_ff @(posedge clk) begin
-    phase_gain <= length_gain;
   end
 
   // Reduce the root modulo the sequence length
@@ -481,16 +475,14 @@ module corvo_zc_gen (
   end
 
   // Multiply the numerator by the phase gain
-  logic [25:0] gain_low;
-  logic [21:0] gain_high;
-  logic [25:0] phase_product;
+  logic [1:0][25:0] gain_rows;
+  logic [25:0]      phase_product;
   logic        phase_round;
   logic [9:0]  phase;
 
   always_ff @(posedge clk) begin
-    gain_low <= phase_numerator[3:0] * phase_gain;
-    gain_high <= phase_numerator[7:4] * phase_gain;
-    phase_product <= gain_low + {gain_high, 4'b0000};
+    gain_rows <= numerator_rows(phase_numerator, phase_gain);
+    phase_product <= gain_rows[0] + gain_rows[1];
   end
 
   assign phase_round = phase_product[15] & ((|phase_product[14:0]) | phase_product[16]);
@@ -533,8 +525,8 @@ module corvo_zc_gen (
   end
 
   // Apply the window as a carry-save sum of the tap's rows
-  logic [1:0][29:0] cosine_rows;
-  logic [1:0][29:0] sine_rows;
+  logic [2:0][29:0] cosine_rows;
+  logic [2:0][29:0] sine_rows;
   logic [1:0]       negative_rows;
 
   always_ff @(posedge clk) begin
@@ -543,9 +535,9 @@ module corvo_zc_gen (
     negative_rows <= negative_magnitude;
   end
 
-  // Add the low half and find the rounding
-  logic [30:0] cosine_upper;
-  logic [30:0] sine_upper;
+  // Finish the carry-save sum and add the low bits
+  logic [33:0] cosine_upper;
+  logic [33:0] sine_upper;
   logic [1:0]  negative_upper;
 
   always_ff @(posedge clk) begin
@@ -554,15 +546,41 @@ module corvo_zc_gen (
     negative_upper <= negative_rows;
   end
 
-  // Add the high half and apply the sign
-  // A negative value is inverted here and gets its one with the rounding in the last stage.
-  logic [16:0] cosine_signed;
-  logic [16:0] sine_signed;
+  // Add the high bits and find the rounding
+  logic [15:0] cosine_rounding;
+  logic [15:0] sine_rounding;
+  logic [1:0]  negative_rounding;
 
   always_ff @(posedge clk) begin
-    cosine_signed <= settle_high(cosine_upper, negative_upper[0]);
-    sine_signed <= settle_high(sine_upper, negative_upper[1]);
+    cosine_rounding <= settle_high(cosine_upper);
+    sine_rounding <= settle_high(sine_upper);
+    negative_rounding <= negative_upper;
   end
+
+  // Reduce the eight rows of numerator by gain to a sum and a carry row
+  function automatic logic [1:0][25:0] numerator_rows(input logic [7:0] numerator, input logic [21:0] gain);
+    logic [7:0][25:0] rows;
+    logic [5:0][25:0] level_1;
+    logic [3:0][25:0] level_2;
+    logic [2:0][25:0] level_3;
+    for (int row = 0; row < 8; row++) begin
+      rows[row] = numerator[row] ? 26'(gain) << row : 26'd0;
+    end
+    {level_1[1], level_1[0]} = narrow_carry_save(rows[0], rows[1], rows[2]);
+    {level_1[3], level_1[2]} = narrow_carry_save(rows[3], rows[4], rows[5]);
+    level_1[5:4] = rows[7:6];
+    {level_2[1], level_2[0]} = narrow_carry_save(level_1[0], level_1[1], level_1[2]);
+    {level_2[3], level_2[2]} = narrow_carry_save(level_1[3], level_1[4], level_1[5]);
+    {level_3[1], level_3[0]} = narrow_carry_save(level_2[0], level_2[1], level_2[2]);
+    level_3[2] = level_2[3];
+    numerator_rows = narrow_carry_save(level_3[0], level_3[1], level_3[2]);
+  endfunction
+
+  function automatic logic [1:0][25:0] narrow_carry_save(input logic [25:0] first, input logic [25:0] second,
+                                                          input logic [25:0] third);
+    narrow_carry_save[0] = first ^ second ^ third;
+    narrow_carry_save[1] = ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
 
   function automatic logic [1:0][29:0] carry_save(input logic [29:0] first, input logic [29:0] second,
                                                    input logic [29:0] third);
@@ -570,14 +588,13 @@ module corvo_zc_gen (
     carry_save[1] = ((first & second) | (first & third) | (second & third)) << 1;
   endfunction
 
-  // Reduce the fifteen rows of magnitude by factor to a sum and a carry row
-  function automatic logic [1:0][29:0] window_rows(input logic [14:0] magnitude, input logic [14:0] factor);
+  // Reduce the fifteen rows of magnitude by factor to three rows
+  function automatic logic [2:0][29:0] window_rows(input logic [14:0] magnitude, input logic [14:0] factor);
     logic [14:0][29:0] rows;
     logic [9:0][29:0]  level_1;
     logic [6:0][29:0]  level_2;
     logic [4:0][29:0]  level_3;
     logic [3:0][29:0]  level_4;
-    logic [2:0][29:0]  level_5;
     for (int row = 0; row < 15; row++) begin
       rows[row] = factor[row] ? 30'(magnitude) << row : 30'd0;
     end
@@ -594,40 +611,64 @@ module corvo_zc_gen (
     level_3[4] = level_2[6];
     {level_4[1], level_4[0]} = carry_save(level_3[0], level_3[1], level_3[2]);
     level_4[3:2] = level_3[4:3];
-    {level_5[1], level_5[0]} = carry_save(level_4[0], level_4[1], level_4[2]);
-    level_5[2] = level_4[3];
-    window_rows = carry_save(level_5[0], level_5[1], level_5[2]);
+    {window_rows[1], window_rows[0]} = carry_save(level_4[0], level_4[1], level_4[2]);
+    window_rows[2] = level_4[3];
   endfunction
 
-  // Keep bits 29 to 16 of both rows, the carry into bit 16, bit 15 and the rounding at bit 15
-  function automatic logic [30:0] settle_low(input logic [1:0][29:0] rows);
-    logic [16:0] low;
+  // Keep bits 29 to 14 of the last two rows, the carry into bit 14 and whether bits 13 to 0 are nonzero
+  function automatic logic [33:0] settle_low(input logic [2:0][29:0] rows);
+    logic [1:0][29:0] last;
+    logic [14:0]      low;
+    last = carry_save(rows[0], rows[1], rows[2]);
+    low = {1'b0, last[0][13:0]} + {1'b0, last[1][13:0]};
+    settle_low = {last[1][29:14], last[0][29:14], low[14], |low[13:0]};
+  endfunction
+
+  // Form bits 29 to 15 and the rounding at bit 15
+  function automatic logic [15:0] settle_high(input logic [33:0] upper);
+    logic [15:0] sum;
     logic        up;
-    low = {1'b0, rows[0][15:0]} + {1'b0, rows[1][15:0]};
-    up = low[14] & ((|low[13:0]) | low[15]);
-    settle_low = {rows[1][29:16], rows[0][29:16], low[16], low[15], up};
+    sum = upper[33:18] + upper[17:2] + {15'd0, upper[1]};
+    up = sum[0] & (upper[0] | sum[1]);
+    settle_high = {sum[15:1], up};
   endfunction
 
-  // Form bits 29 to 15, inverted when negative, and the one to add
-  function automatic logic [16:0] settle_high(input logic [30:0] upper, input logic negative);
-    logic [13:0] high;
-    logic [15:0] magnitude;
-    high = upper[30:17] + upper[16:3] + {13'd0, upper[2]};
-    magnitude = {1'b0, high, upper[1]};
-    settle_high = {magnitude ^ {16{negative}}, upper[0] ^ negative};
+  // Round and negate in one add
+  // The negative value is the inverted magnitude plus the inverted rounding bit.
+  function automatic logic [15:0] apply_sign(input logic [15:0] rounding, input logic negative);
+    apply_sign = ({1'b0, rounding[15:1]} ^ {16{negative}}) + {15'd0, rounding[0] ^ negative};
   endfunction
 
   // Keep a copy of the coefficient for each sample of the beat to halve its load
+  // The symbol start arrives late from the input port, so it only sets a flag that selects the first
+  // coefficient at the output, and the coefficient registers load from the pipeline alone.
+  logic [1:0]       first_coefficient;
+  logic [1:0][15:0] coefficient_real_held;
+  logic [1:0][15:0] coefficient_imag_held;
+
+  always_ff @(posedge clk) begin
+    if (reset || zc_symbol_start) begin
+      first_coefficient <= 2'b11;
+    end else if (pipeline_valid[7]) begin
+      first_coefficient <= 2'b00;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int copy = 0; copy < 2; copy++) begin
-      if (reset || zc_symbol_start) begin
-        coefficient_real[copy] <= FIRST_COEFFICIENT;
-        coefficient_imag[copy] <= 16'sd0;
+      if (reset) begin
+        coefficient_real_held[copy] <= FIRST_COEFFICIENT;
+        coefficient_imag_held[copy] <= 16'sd0;
       end else if (pipeline_valid[7]) begin
-        coefficient_real[copy] <= cosine_signed[16:1] + {15'd0, cosine_signed[0]};
-        coefficient_imag[copy] <= sine_signed[16:1] + {15'd0, sine_signed[0]};
+        coefficient_real_held[copy] <= apply_sign(cosine_rounding, negative_rounding[0]);
+        coefficient_imag_held[copy] <= apply_sign(sine_rounding, negative_rounding[1]);
       end
     end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    assign coefficient_real[copy] = first_coefficient[copy] ? FIRST_COEFFICIENT : coefficient_real_held[copy];
+    assign coefficient_imag[copy] = first_coefficient[copy] ? 16'd0 : coefficient_imag_held[copy];
   end
 
 endmodule
