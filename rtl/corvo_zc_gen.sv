@@ -384,83 +384,76 @@ module corvo_zc_gen (
   logic [7:0] phase_step;
   logic       step_from_root;
   logic       reduce_pending;
-  logic [8:0] numerator_sum;
-  logic [8:0] step_sum;
-  logic       sequence_wrap;
+  logic       symbol_restart;
   logic [7:0] step_current;
   logic       wrap_now;
+
+  // Register the comb RE end and the symbol start
+  // Both arrive late from the input port, so the sequence steps and restarts a cycle later. The
+  // numerator and the step are reduced in that same cycle, and the output shows the first
+  // coefficient from the registered start.
+  always_ff @(posedge clk) begin
+    if (reset || zc_symbol_start) begin
+      reduce_pending <= 1'b0;
+    end else begin
+      reduce_pending <= zc_advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      symbol_restart <= 1'b0;
+    end else begin
+      symbol_restart <= zc_symbol_start;
+    end
+  end
 
   // Take the first step from the reduced root
   // The reduced root settles two cycles after a configuration change, well before the first step.
   assign step_current = step_from_root ? root_reduced : phase_step;
   assign wrap_now = sequence_index == sequence_length - 8'd1;
 
+  // Step to the next comb RE and reduce the sums modulo the sequence length
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || symbol_restart) begin
       position <= 4'd0;
       sequence_index <= 8'd0;
       phase_numerator <= 8'd0;
       step_from_root <= 1'b1;
-      reduce_pending <= 1'b0;
-    end else if (zc_symbol_start) begin
-      position <= 4'd0;
-      sequence_index <= 8'd0;
-      phase_numerator <= 8'd0;
-      step_from_root <= 1'b1;
-      reduce_pending <= 1'b0;
-    end else begin
-      reduce_pending <= zc_advance;
-
-      // Step to the next comb RE
-      if (zc_advance) begin
-        position <= (position == 4'd11) ? 4'd0 : position + 4'd1;
-        sequence_index <= wrap_now ? 8'd0 : sequence_index + 8'd1;
-      end
-
-      // Reduce the sums modulo the sequence length
-      if (reduce_pending) begin
-        if (sequence_wrap) begin
-          phase_numerator <= 8'd0;
-          step_from_root <= 1'b1;
-        end else begin
-          phase_numerator <= reduce_sum(numerator_sum, sequence_length);
-          step_from_root <= 1'b0;
-        end
-      end
+    end else if (reduce_pending) begin
+      position <= (position == 4'd11) ? 4'd0 : position + 4'd1;
+      sequence_index <= wrap_now ? 8'd0 : sequence_index + 8'd1;
+      phase_numerator <= wrap_now ? 8'd0 : reduce_sum(phase_numerator, step_current, sequence_length);
+      step_from_root <= wrap_now;
     end
   end
 
   // Update the step apart from the symbol start
   // The step is read only once a later reduction has cleared step_from_root, and that reduction
-  // writes it too, so a write in the cycle of a symbol start is never seen. Leaving the start out
-  // keeps the input port off the step's enable.
+  // writes it too, so a write in the cycle of a symbol start is never seen.
   always_ff @(posedge clk) begin
     if (reset) begin
       phase_step <= 8'd0;
-    end else if (reduce_pending && !sequence_wrap) begin
-      phase_step <= reduce_sum(step_sum, sequence_length);
+    end else if (reduce_pending && !wrap_now) begin
+      phase_step <= reduce_sum(step_current, root_reduced, sequence_length);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (zc_advance) begin
-      numerator_sum <= {1'b0, phase_numerator} + {1'b0, step_current};
-      step_sum <= {1'b0, step_current} + {1'b0, root_reduced};
-      sequence_wrap <= wrap_now;
-    end
-  end
-
-  function automatic logic [7:0] reduce_sum(input logic [8:0] sum, input logic [7:0] length);
-    logic [7:0] difference;
-    difference = sum[7:0] - length;
-    reduce_sum = (sum >= {1'b0, length}) ? difference : sum[7:0];
+  // Add two residues and subtract the length once if the sum reaches it
+  // One prefix add of the sum and the inverted length gives both the difference and the comparison.
+  function automatic logic [7:0] reduce_sum(input logic [7:0] first, input logic [7:0] second, input logic [7:0] length);
+    logic [32:0] sum;
+    logic [32:0] difference;
+    sum = fast_add({24'd0, first}, {24'd0, second}, 1'b0);
+    difference = fast_add({23'd0, sum[8:0]}, {23'd0, ~{1'b0, length}}, 1'b1);
+    reduce_sum = difference[9] ? difference[7:0] : sum[7:0];
   endfunction
 
   // Track which stages hold the new comb RE
   logic [7:0] pipeline_valid;
 
   always_ff @(posedge clk) begin
-    if (reset || zc_symbol_start) begin
+    if (reset || symbol_restart) begin
       pipeline_valid <= 8'd0;
     end else begin
       pipeline_valid <= {pipeline_valid[6:0], reduce_pending};
@@ -482,7 +475,7 @@ module corvo_zc_gen (
 
   always_ff @(posedge clk) begin
     gain_rows <= numerator_rows(phase_numerator, phase_gain);
-    phase_product <= gain_rows[0] + gain_rows[1];
+    phase_product <= 26'(fast_add({6'd0, gain_rows[0]}, {6'd0, gain_rows[1]}, 1'b0));
   end
 
   assign phase_round = phase_product[15] & ((|phase_product[14:0]) | phase_product[16]);
@@ -525,8 +518,8 @@ module corvo_zc_gen (
   end
 
   // Apply the window as a carry-save sum of the tap's rows
-  logic [2:0][29:0] cosine_rows;
-  logic [2:0][29:0] sine_rows;
+  logic [3:0][29:0] cosine_rows;
+  logic [3:0][29:0] sine_rows;
   logic [1:0]       negative_rows;
 
   always_ff @(posedge clk) begin
@@ -588,13 +581,12 @@ module corvo_zc_gen (
     carry_save[1] = ((first & second) | (first & third) | (second & third)) << 1;
   endfunction
 
-  // Reduce the fifteen rows of magnitude by factor to three rows
-  function automatic logic [2:0][29:0] window_rows(input logic [14:0] magnitude, input logic [14:0] factor);
+  // Reduce the fifteen rows of magnitude by factor to four rows
+  function automatic logic [3:0][29:0] window_rows(input logic [14:0] magnitude, input logic [14:0] factor);
     logic [14:0][29:0] rows;
     logic [9:0][29:0]  level_1;
     logic [6:0][29:0]  level_2;
     logic [4:0][29:0]  level_3;
-    logic [3:0][29:0]  level_4;
     for (int row = 0; row < 15; row++) begin
       rows[row] = factor[row] ? 30'(magnitude) << row : 30'd0;
     end
@@ -609,28 +601,59 @@ module corvo_zc_gen (
       {level_3[2*group+1], level_3[2*group]} = carry_save(level_2[3*group], level_2[3*group+1], level_2[3*group+2]);
     end
     level_3[4] = level_2[6];
-    {level_4[1], level_4[0]} = carry_save(level_3[0], level_3[1], level_3[2]);
-    level_4[3:2] = level_3[4:3];
-    {window_rows[1], window_rows[0]} = carry_save(level_4[0], level_4[1], level_4[2]);
-    window_rows[2] = level_4[3];
+    {window_rows[1], window_rows[0]} = carry_save(level_3[0], level_3[1], level_3[2]);
+    window_rows[3:2] = level_3[4:3];
   endfunction
 
   // Keep bits 29 to 14 of the last two rows, the carry into bit 14 and whether bits 13 to 0 are nonzero
-  function automatic logic [33:0] settle_low(input logic [2:0][29:0] rows);
+  // The low sum is zero exactly when each bit of the two rows' exclusive or equals the inclusive or
+  // of the bit below, so that test needs no carries.
+  function automatic logic [33:0] settle_low(input logic [3:0][29:0] rows);
+    logic [2:0][29:0] level_4;
     logic [1:0][29:0] last;
-    logic [14:0]      low;
-    last = carry_save(rows[0], rows[1], rows[2]);
-    low = {1'b0, last[0][13:0]} + {1'b0, last[1][13:0]};
-    settle_low = {last[1][29:14], last[0][29:14], low[14], |low[13:0]};
+    logic [32:0]      low;
+    logic             nonzero;
+    {level_4[1], level_4[0]} = carry_save(rows[0], rows[1], rows[2]);
+    level_4[2] = rows[3];
+    last = carry_save(level_4[0], level_4[1], level_4[2]);
+    low = fast_add({18'd0, last[0][13:0]}, {18'd0, last[1][13:0]}, 1'b0);
+    nonzero = |((last[0][13:0] ^ last[1][13:0]) ^ ((last[0][13:0] | last[1][13:0]) << 1));
+    settle_low = {last[1][29:14], last[0][29:14], low[14], nonzero};
   endfunction
 
   // Form bits 29 to 15 and the rounding at bit 15
   function automatic logic [15:0] settle_high(input logic [33:0] upper);
-    logic [15:0] sum;
+    logic [32:0] sum;
     logic        up;
-    sum = upper[33:18] + upper[17:2] + {15'd0, upper[1]};
+    sum = fast_add({16'd0, upper[17:2]}, {16'd0, upper[33:18]}, upper[1]);
     up = sum[0] & (upper[0] | sum[1]);
     settle_high = {sum[15:1], up};
+  endfunction
+
+  // Parallel-prefix add of two 32-bit words and a carry
+  // The sum is written as generate and propagate terms, because synthesis maps a plain add to a
+  // ripple-carry chain that takes a whole cycle at 16 bits.
+  function automatic logic [32:0] fast_add(input logic [31:0] first, input logic [31:0] second, input logic carry);
+    logic [31:0] generate_term;
+    logic [31:0] propagate_term;
+    logic [31:0] group_generate;
+    logic [31:0] group_propagate;
+    logic [32:0] carries;
+    generate_term = first & second;
+    propagate_term = first ^ second;
+    group_generate = generate_term;
+    group_propagate = propagate_term;
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int bit_index = 31; bit_index >= span; bit_index--) begin
+        group_generate[bit_index] = group_generate[bit_index] | (group_propagate[bit_index] & group_generate[bit_index-span]);
+        group_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index-span];
+      end
+    end
+    carries[0] = carry;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      carries[bit_index+1] = group_generate[bit_index] | (group_propagate[bit_index] & carry);
+    end
+    fast_add = {carries[32], propagate_term ^ carries[31:0]};
   endfunction
 
   // Round and negate in one add
@@ -640,14 +663,14 @@ module corvo_zc_gen (
   endfunction
 
   // Keep a copy of the coefficient for each sample of the beat to halve its load
-  // The symbol start arrives late from the input port, so it only sets a flag that selects the first
-  // coefficient at the output, and the coefficient registers load from the pipeline alone.
+  // The registered symbol start and a flag that it sets select the first coefficient at the output
+  // until the pipeline delivers the next one.
   logic [1:0]       first_coefficient;
   logic [1:0][15:0] coefficient_real_held;
   logic [1:0][15:0] coefficient_imag_held;
 
   always_ff @(posedge clk) begin
-    if (reset || zc_symbol_start) begin
+    if (reset || symbol_restart) begin
       first_coefficient <= 2'b11;
     end else if (pipeline_valid[7]) begin
       first_coefficient <= 2'b00;
@@ -667,8 +690,8 @@ module corvo_zc_gen (
   end
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
-    assign coefficient_real[copy] = first_coefficient[copy] ? FIRST_COEFFICIENT : coefficient_real_held[copy];
-    assign coefficient_imag[copy] = first_coefficient[copy] ? 16'd0 : coefficient_imag_held[copy];
+    assign coefficient_real[copy] = (symbol_restart || first_coefficient[copy]) ? FIRST_COEFFICIENT : coefficient_real_held[copy];
+    assign coefficient_imag[copy] = (symbol_restart || first_coefficient[copy]) ? 16'd0 : coefficient_imag_held[copy];
   end
 
 endmodule
