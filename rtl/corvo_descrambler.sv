@@ -84,24 +84,22 @@ module corvo_descrambler (
       imag_rows <= early_tree(part_rows(sample_real, factor_imag, sample_imag, factor_real, 1'b0));
     end
 
-    // Finish the carry-save sum and add the low nibble
-    logic [1:0]  real_nibble;
-    logic [1:0]  imag_nibble;
-    logic [57:0] real_upper_rows;
-    logic [57:0] imag_upper_rows;
+    // Finish the carry-save sum
+    logic [1:0][32:0] real_pair;
+    logic [1:0][32:0] imag_pair;
 
     always_ff @(posedge clk) begin
-      {real_upper_rows, real_nibble} <= settle_low(late_tree(real_rows));
-      {imag_upper_rows, imag_nibble} <= settle_low(late_tree(imag_rows));
+      real_pair <= late_tree(real_rows);
+      imag_pair <= late_tree(imag_rows);
     end
 
-    // Add the middle bits and find the rounding
-    logic [35:0] real_high;
-    logic [35:0] imag_high;
+    // Add the low bits and find the rounding
+    logic [34:0] real_high;
+    logic [34:0] imag_high;
 
     always_ff @(posedge clk) begin
-      real_high <= settle_middle(real_upper_rows, real_nibble);
-      imag_high <= settle_middle(imag_upper_rows, imag_nibble);
+      real_high <= settle_low(real_pair);
+      imag_high <= settle_low(imag_pair);
     end
 
     // Round, add the high bits and saturate
@@ -184,47 +182,57 @@ module corvo_descrambler (
     late_tree = carry_save(level_7[0], level_7[1], level_7[2]);
   endfunction
 
-  // Keep bits 32 to 4 of both rows, the carry out of the low nibble and whether the nibble is nonzero
-  function automatic logic [59:0] settle_low(input logic [1:0][32:0] rows);
-    logic [4:0] low;
-    low = {1'b0, rows[0][3:0]} + {1'b0, rows[1][3:0]};
-    settle_low = {rows[1][32:4], rows[0][32:4], low[4], |low[3:0]};
-  endfunction
-
-  // Add bits 16 to 4, keeping bits 16 and 15, the carry into bit 17 and the rounding at bit 15
-  function automatic logic [35:0] settle_middle(input logic [57:0] rows, input logic [1:0] low);
-    logic [28:0] sum_row;
-    logic [28:0] carry_row;
-    logic [13:0] middle;
-    logic        sticky;
+  // Add bits 16 to 0, keeping bits 16 and 15 and the rounding at bit 15
+  // The carry into bit 17 joins the high rows, whose carry row then leaves its lowest bit free for
+  // the carry of the rounding.
+  function automatic logic [34:0] settle_low(input logic [1:0][32:0] rows);
+    logic [32:0] low;
     logic        up;
-    {carry_row, sum_row} = rows;
-    middle = {1'b0, sum_row[12:0]} + {1'b0, carry_row[12:0]} + {13'd0, low[1]};
-    sticky = low[0] | (|middle[9:0]);
-    up = middle[10] & (sticky | middle[11]);
-    settle_middle = {carry_row[28:13], sum_row[28:13], middle[13], middle[12:11], up};
+    logic [1:0][15:0] high;
+    low = fast_add({15'd0, rows[0][16:0]}, {15'd0, rows[1][16:0]}, 1'b0);
+    up = low[14] & ((|low[13:0]) | low[15]);
+    high[0] = rows[0][32:17] ^ rows[1][32:17] ^ {15'd0, low[17]};
+    high[1] = ((rows[0][32:17] & rows[1][32:17]) | ({15'd0, low[17]} & (rows[0][32:17] | rows[1][32:17]))) << 1;
+    settle_low = {high[1], high[0], low[16:15], up};
   endfunction
 
-  // Round at bit 15 and add bits 32 to 17 in two halves, the upper one for both carries
-  function automatic logic [15:0] round_saturate(input logic [35:0] high);
-    logic [15:0]      sum_row;
-    logic [15:0]      carry_row;
-    logic [2:0]       rounded_low;
-    logic [1:0]       carry_in;
-    logic [1:0][15:0] upper;
-    logic [8:0]       lower_half;
-    logic [7:0]       upper_half;
-    logic [7:0]       upper_half_carry;
-    logic [17:0]      rounded;
-    {carry_row, sum_row} = high[35:4];
+  // Parallel-prefix add of two 32-bit words and a carry
+  // The sum is written as generate and propagate terms, because synthesis maps a plain add to a
+  // ripple-carry chain that takes a whole cycle at 16 bits.
+  function automatic logic [32:0] fast_add(input logic [31:0] first, input logic [31:0] second, input logic carry);
+    logic [31:0] generate_term;
+    logic [31:0] propagate_term;
+    logic [31:0] group_generate;
+    logic [31:0] group_propagate;
+    logic [32:0] carries;
+    generate_term = first & second;
+    propagate_term = first ^ second;
+    group_generate = generate_term;
+    group_propagate = propagate_term;
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int bit_index = 31; bit_index >= span; bit_index--) begin
+        group_generate[bit_index] = group_generate[bit_index] | (group_propagate[bit_index] & group_generate[bit_index-span]);
+        group_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index-span];
+      end
+    end
+    carries[0] = carry;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      carries[bit_index+1] = group_generate[bit_index] | (group_propagate[bit_index] & carry);
+    end
+    fast_add = {carries[32], propagate_term ^ carries[31:0]};
+  endfunction
+
+  // Round at bit 15, add bits 32 to 17 and saturate
+  function automatic logic [15:0] round_saturate(input logic [34:0] high);
+    logic [15:0] sum_row;
+    logic [15:0] carry_row;
+    logic [2:0]  rounded_low;
+    logic [32:0] high_sum;
+    logic [17:0] rounded;
+    {carry_row, sum_row} = high[34:3];
     rounded_low = {1'b0, high[2:1]} + {2'b00, high[0]};
-    carry_in = {1'b0, high[3]} + {1'b0, rounded_low[2]};
-    upper[0] = sum_row ^ carry_row ^ {14'd0, carry_in};
-    upper[1] = ((sum_row & carry_row) | (sum_row & {14'd0, carry_in}) | (carry_row & {14'd0, carry_in})) << 1;
-    lower_half = {1'b0, upper[0][7:0]} + {1'b0, upper[1][7:0]};
-    upper_half = upper[0][15:8] + upper[1][15:8];
-    upper_half_carry = upper[0][15:8] + upper[1][15:8] + 8'd1;
-    rounded = {lower_half[8] ? upper_half_carry : upper_half, lower_half[7:0], rounded_low[1:0]};
+    high_sum = fast_add({16'd0, sum_row}, {16'd0, carry_row[15:1], rounded_low[2]}, 1'b0);
+    rounded = {high_sum[15:0], rounded_low[1:0]};
     if (rounded[17:15] == 3'b000 || rounded[17:15] == 3'b111) begin
       round_saturate = rounded[15:0];
     end else begin
