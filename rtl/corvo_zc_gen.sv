@@ -429,8 +429,8 @@ module corvo_zc_gen (
   end
 
   // Update the step apart from the symbol start
-  // The step is read only once a later reduction has cleared step_from_root, and that reduction
-  // writes it too, so a write in the cycle of a symbol start is never seen.
+  // The step keeps its value over a symbol start. It is read only after a reduction has cleared
+  // step_from_root, and that reduction writes it too.
   always_ff @(posedge clk) begin
     if (reset) begin
       phase_step <= 8'd0;
@@ -470,8 +470,8 @@ module corvo_zc_gen (
   // Multiply the numerator by the phase gain
   logic [1:0][25:0] gain_rows;
   logic [25:0]      phase_product;
-  logic        phase_round;
-  logic [9:0]  phase;
+  logic             phase_round;
+  logic [9:0]       phase;
 
   always_ff @(posedge clk) begin
     gain_rows <= numerator_rows(phase_numerator, phase_gain);
