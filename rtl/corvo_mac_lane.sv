@@ -126,8 +126,9 @@ module corvo_mac_lane (
     return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
   endfunction
 
-  // reduce 18 rows to a sum and a carry row
-  function automatic logic [1:0][WIDTH-1:0] carry_save(input logic [17:0][WIDTH-1:0] rows);
+  // Reduce 18 rows to three. The last 3:2 level is taken at the start of
+  // the next stage, which has the room for it.
+  function automatic logic [2:0][WIDTH-1:0] carry_save(input logic [17:0][WIDTH-1:0] rows);
     logic [11:0][WIDTH-1:0] twelve;
     logic [7:0][WIDTH-1:0]  eight;
     logic [5:0][WIDTH-1:0]  six;
@@ -149,14 +150,15 @@ module corvo_mac_lane (
     end
     three[1:0] = add_three(four[0], four[1], four[2]);
     three[2] = four[3];
-    return add_three(three[0], three[1], three[2]);
+    return three;
   endfunction
 
-  // register operands at stage 4
+  // Register operands at stage 4. The second operand is kept as its Booth
+  // digits, so the recoding and its fanout stay out of the multiplier stage.
   logic signed [15:0] a_real;
   logic signed [15:0] a_imag;
-  logic [15:0]        b_real;
-  logic [15:0]        b_imag;
+  digits_t            real_digits;
+  digits_t            imag_digits;
   logic [63:0]        old_4;
   logic               accumulate_4;
   logic               negate_imag_imag;
@@ -170,8 +172,8 @@ module corvo_mac_lane (
       a_real <= round_entry(entry[31:0], exponent, 1'b0);
       a_imag <= round_entry(entry[63:32], exponent, conj);
     end
-    b_real <= vector_b[32 * col +: 16];
-    b_imag <= vector_b[32 * col + 16 +: 16];
+    real_digits <= recode(vector_b[32 * col +: 16]);
+    imag_digits <= recode(vector_b[32 * col + 16 +: 16]);
     old_4 <= keep_old ? entry : '0;
     accumulate_4 <= accumulate;
 
@@ -184,16 +186,11 @@ module corvo_mac_lane (
   assign operand_imag = a_imag;
 
   // form both components in carry-save rows
-  logic [1:0][WIDTH-1:0] save_real;
-  logic [1:0][WIDTH-1:0] save_imag;
+  logic [2:0][WIDTH-1:0] save_real;
+  logic [2:0][WIDTH-1:0] save_imag;
   logic                  old_low_real;
   logic                  old_low_imag;
   logic                  accumulate_5;
-  digits_t               real_digits;
-  digits_t               imag_digits;
-
-  assign real_digits = recode(b_real);
-  assign imag_digits = recode(b_imag);
 
   always_ff @(posedge clk) begin
     save_real <= carry_save(product_rows({a_imag, a_real}, {imag_digits, real_digits},
@@ -252,16 +249,36 @@ module corvo_mac_lane (
     return propagate_bits ^ {group_generate[WIDTH-2:0], carry_in};
   endfunction
 
-  // Add the rows. An update keeps old + rne(product, 6), whose rounding
+  // finish the carry-save sum and add
+  function automatic logic [WIDTH-1:0] resolve(input logic [2:0][WIDTH-1:0] save);
+    logic [1:0][WIDTH-1:0] two;
+
+    two = add_three(save[0], save[1], save[2]);
+    return prefix_add(two[0], two[1], 1'b0);
+  endfunction
+
+  logic [WIDTH-1:0] sum_real;
+  logic [WIDTH-1:0] sum_imag;
+  logic             old_low_real_6;
+  logic             old_low_imag_6;
+  logic             accumulate_6;
+
+  always_ff @(posedge clk) begin
+    sum_real <= resolve(save_real);
+    sum_imag <= resolve(save_imag);
+    old_low_real_6 <= old_low_real;
+    old_low_imag_6 <= old_low_imag;
+    accumulate_6 <= accumulate_5;
+  end
+
+  // Scale the sum. An update keeps old + rne(product, 6), whose rounding
   // needs bit 6 of the product alone, so the old bit there is taken out.
   // The round-up bit goes along in bit 0.
-  function automatic logic [33:0] resolve(input logic [1:0][WIDTH-1:0] save,
-                                          input logic old_low,
-                                          input logic update);
-    logic [WIDTH-1:0] total;
-    logic             odd;
+  function automatic logic [33:0] scale(input logic [WIDTH-1:0] total,
+                                        input logic old_low,
+                                        input logic update);
+    logic odd;
 
-    total = prefix_add(save[0], save[1], 1'b0);
     odd = total[6] ^ old_low;
     if (update) begin
       return {total[38:6], total[5] && (total[4:0] != '0 || odd)};
@@ -271,13 +288,9 @@ module corvo_mac_lane (
 
   logic [33:0] high_real;
   logic [33:0] high_imag;
-  logic        accumulate_6;
 
-  always_ff @(posedge clk) begin
-    high_real <= resolve(save_real, old_low_real, accumulate_5);
-    high_imag <= resolve(save_imag, old_low_imag, accumulate_5);
-    accumulate_6 <= accumulate_5;
-  end
+  assign high_real = scale(sum_real, old_low_real_6, accumulate_6);
+  assign high_imag = scale(sum_imag, old_low_imag_6, accumulate_6);
 
   // Find where an update leaves 32 bits once rounded up, so that the add
   // stage only selects the bound.
