@@ -126,14 +126,13 @@ module corvo_mac_lane (
     return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
   endfunction
 
-  // Reduce 18 rows to three. The last 3:2 level is taken at the start of
-  // the next stage, which has the room for it.
-  function automatic logic [2:0][WIDTH-1:0] carry_save(input logic [17:0][WIDTH-1:0] rows);
+  // Reduce 18 rows to four. The last two 3:2 levels are taken in the next
+  // stage, which leaves the multiplier stage with four full-adder levels.
+  function automatic logic [3:0][WIDTH-1:0] carry_save(input logic [17:0][WIDTH-1:0] rows);
     logic [11:0][WIDTH-1:0] twelve;
     logic [7:0][WIDTH-1:0]  eight;
     logic [5:0][WIDTH-1:0]  six;
     logic [3:0][WIDTH-1:0]  four;
-    logic [2:0][WIDTH-1:0]  three;
 
     for (int group = 0; group < 6; group++) begin
       twelve[2 * group +: 2] = add_three(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
@@ -148,9 +147,16 @@ module corvo_mac_lane (
     for (int group = 0; group < 2; group++) begin
       four[2 * group +: 2] = add_three(six[3 * group], six[3 * group + 1], six[3 * group + 2]);
     end
-    three[1:0] = add_three(four[0], four[1], four[2]);
-    three[2] = four[3];
-    return three;
+    return four;
+  endfunction
+
+  // reduce four rows to a sum and a carry row
+  function automatic logic [1:0][WIDTH-1:0] carry_pair(input logic [3:0][WIDTH-1:0] rows);
+    logic [2:0][WIDTH-1:0] three;
+
+    three[1:0] = add_three(rows[0], rows[1], rows[2]);
+    three[2] = rows[3];
+    return add_three(three[0], three[1], three[2]);
   endfunction
 
   // Register operands at stage 4. The second operand is kept as its Booth
@@ -186,8 +192,8 @@ module corvo_mac_lane (
   assign operand_imag = a_imag;
 
   // form both components in carry-save rows
-  logic [2:0][WIDTH-1:0] save_real;
-  logic [2:0][WIDTH-1:0] save_imag;
+  logic [3:0][WIDTH-1:0] save_real;
+  logic [3:0][WIDTH-1:0] save_imag;
   logic                  old_low_real;
   logic                  old_low_imag;
   logic                  accumulate_5;
@@ -249,36 +255,31 @@ module corvo_mac_lane (
     return propagate_bits ^ {group_generate[WIDTH-2:0], carry_in};
   endfunction
 
-  // finish the carry-save sum and add
-  function automatic logic [WIDTH-1:0] resolve(input logic [2:0][WIDTH-1:0] save);
-    logic [1:0][WIDTH-1:0] two;
-
-    two = add_three(save[0], save[1], save[2]);
-    return prefix_add(two[0], two[1], 1'b0);
-  endfunction
-
-  logic [WIDTH-1:0] sum_real;
-  logic [WIDTH-1:0] sum_imag;
-  logic             old_low_real_6;
-  logic             old_low_imag_6;
-  logic             accumulate_6;
+  // finish the carry-save rows
+  logic [1:0][WIDTH-1:0] pair_real;
+  logic [1:0][WIDTH-1:0] pair_imag;
+  logic                  old_low_real_6;
+  logic                  old_low_imag_6;
+  logic                  accumulate_6;
 
   always_ff @(posedge clk) begin
-    sum_real <= resolve(save_real);
-    sum_imag <= resolve(save_imag);
+    pair_real <= carry_pair(save_real);
+    pair_imag <= carry_pair(save_imag);
     old_low_real_6 <= old_low_real;
     old_low_imag_6 <= old_low_imag;
     accumulate_6 <= accumulate_5;
   end
 
-  // Scale the sum. An update keeps old + rne(product, 6), whose rounding
+  // Add the rows. An update keeps old + rne(product, 6), whose rounding
   // needs bit 6 of the product alone, so the old bit there is taken out.
   // The round-up bit goes along in bit 0.
-  function automatic logic [33:0] scale(input logic [WIDTH-1:0] total,
-                                        input logic old_low,
-                                        input logic update);
-    logic odd;
+  function automatic logic [33:0] resolve(input logic [1:0][WIDTH-1:0] save,
+                                          input logic old_low,
+                                          input logic update);
+    logic [WIDTH-1:0] total;
+    logic             odd;
 
+    total = prefix_add(save[0], save[1], 1'b0);
     odd = total[6] ^ old_low;
     if (update) begin
       return {total[38:6], total[5] && (total[4:0] != '0 || odd)};
@@ -286,14 +287,18 @@ module corvo_mac_lane (
     return {total[32:0], 1'b0};
   endfunction
 
-  logic [33:0] high_real;
-  logic [33:0] high_imag;
+  logic [33:0] rounded_real;
+  logic [33:0] rounded_imag;
+  logic        accumulate_7;
 
-  assign high_real = scale(sum_real, old_low_real_6, accumulate_6);
-  assign high_imag = scale(sum_imag, old_low_imag_6, accumulate_6);
+  always_ff @(posedge clk) begin
+    rounded_real <= resolve(pair_real, old_low_real_6, accumulate_6);
+    rounded_imag <= resolve(pair_imag, old_low_imag_6, accumulate_6);
+    accumulate_7 <= accumulate_6;
+  end
 
-  // Find where an update leaves 32 bits once rounded up, so that the add
-  // stage only selects the bound.
+  // Find where an update leaves 32 bits once rounded up. The check runs
+  // beside the adder of the last stage, so only its final select waits.
   function automatic logic [1:0] bounds(input logic [33:0] high, input logic update);
     logic ones;
 
@@ -301,18 +306,6 @@ module corvo_mac_lane (
     return {update && !high[33] && (high[32] || ones),
             update && high[33] && !high[32] && !ones};
   endfunction
-
-  logic [33:0] rounded_real;
-  logic [33:0] rounded_imag;
-  logic [1:0]  limit_real;
-  logic [1:0]  limit_imag;
-
-  always_ff @(posedge clk) begin
-    rounded_real <= high_real;
-    rounded_imag <= high_imag;
-    limit_real <= bounds(high_real, accumulate_6);
-    limit_imag <= bounds(high_imag, accumulate_6);
-  end
 
   // start or extend the partial sum, or write the saturated entry
   function automatic logic signed [36:0] extend(input logic signed [36:0] total,
@@ -335,8 +328,8 @@ module corvo_mac_lane (
   logic signed [36:0] total_imag;
 
   always_ff @(posedge clk) begin
-    total_real <= extend(total_real, sum_first, rounded_real, limit_real);
-    total_imag <= extend(total_imag, sum_first, rounded_imag, limit_imag);
+    total_real <= extend(total_real, sum_first, rounded_real, bounds(rounded_real, accumulate_7));
+    total_imag <= extend(total_imag, sum_first, rounded_imag, bounds(rounded_imag, accumulate_7));
   end
 
   assign result = {38'(total_imag), 38'(total_real)};
