@@ -65,14 +65,14 @@ module corvo_mac_lane (
     return shifted ^ (low_ones(shifted) & {16{up}});
   endfunction
 
-  // recode a multiplier into radix-4 Booth digits
+  // recode a multiplier into radix-4 Booth digits, negated on request
   typedef struct packed {
     logic [7:0] one;
     logic [7:0] two;
     logic [7:0] negative;
   } digits_t;
 
-  function automatic digits_t recode(input logic [15:0] multiplier);
+  function automatic digits_t recode(input logic [15:0] multiplier, input logic negate);
     logic [16:0] bits;
     digits_t     digits;
 
@@ -81,18 +81,17 @@ module corvo_mac_lane (
       digits.one[digit] = bits[2 * digit + 1] ^ bits[2 * digit];
       digits.two[digit] = (bits[2 * digit + 2] && !bits[2 * digit + 1] && !bits[2 * digit])
                           || (!bits[2 * digit + 2] && bits[2 * digit + 1] && bits[2 * digit]);
-      digits.negative[digit] = bits[2 * digit + 2];
+      digits.negative[digit] = bits[2 * digit + 2] ^ negate;
     end
     return digits;
   endfunction
 
   // Rows of the sum of two products, plus old * 64 and the sign constant.
-  // A row is the selected multiple, inverted when its digit is negative or
-  // its product is negated, with the sign bit inverted once more. The +1 of
-  // an inverted row goes into a free bit of the next row of its product.
+  // A row is the selected multiple, inverted when its digit is negative,
+  // with the sign bit inverted once more. The +1 of an inverted row goes
+  // into a free bit of the next row of its product.
   function automatic logic [17:0][WIDTH-1:0] product_rows(input logic [1:0][15:0] multiplicand,
                                                          input digits_t [1:0] digits,
-                                                         input logic [1:0] negate,
                                                          input logic [31:0] old);
     logic [17:0][WIDTH-1:0] rows;
     logic [1:0]             carry;
@@ -103,7 +102,7 @@ module corvo_mac_lane (
     carry = '0;
     for (int digit = 0; digit < 8; digit++) begin
       for (int product = 0; product < 2; product++) begin
-        negative = digits[product].negative[digit] ^ negate[product];
+        negative = digits[product].negative[digit];
         value = ({17{digits[product].one[digit]}} & {multiplicand[product][15], multiplicand[product]})
                 | ({17{digits[product].two[digit]}} & {multiplicand[product], 1'b0});
         value ^= {17{negative}};
@@ -159,16 +158,26 @@ module corvo_mac_lane (
     return add_three(three[0], three[1], three[2]);
   endfunction
 
-  // Register operands at stage 4. The second operand is kept as its Booth
-  // digits, so the recoding and its fanout stay out of the multiplier stage.
+  // Register operands at stage 4. The second operand is kept as the Booth
+  // digits of each product, with the sign of the product in them, so the
+  // recoding and its fanout stay out of the multiplier stage.
   logic signed [15:0] a_real;
   logic signed [15:0] a_imag;
-  digits_t            real_digits;
-  digits_t            imag_digits;
+  digits_t [1:0]      real_digits;
+  digits_t [1:0]      imag_digits;
   logic [63:0]        old_4;
   logic               accumulate_4;
+  logic [15:0]        b_real;
+  logic [15:0]        b_imag;
   logic               negate_imag_imag;
   logic               negate_imag_real;
+
+  assign b_real = vector_b[32 * col +: 16];
+  assign b_imag = vector_b[32 * col + 16 +: 16];
+
+  // choose signs for h[row] conj(h[col]), conj(entry) v or entry v
+  assign negate_imag_imag = !accumulate && !conj;
+  assign negate_imag_real = !accumulate && conj;
 
   always_ff @(posedge clk) begin
     if (accumulate) begin
@@ -178,14 +187,10 @@ module corvo_mac_lane (
       a_real <= round_entry(entry[31:0], exponent, 1'b0);
       a_imag <= round_entry(entry[63:32], exponent, conj);
     end
-    real_digits <= recode(vector_b[32 * col +: 16]);
-    imag_digits <= recode(vector_b[32 * col + 16 +: 16]);
+    real_digits <= {recode(b_imag, negate_imag_imag), recode(b_real, 1'b0)};
+    imag_digits <= {recode(b_real, negate_imag_real), recode(b_imag, accumulate)};
     old_4 <= keep_old ? entry : '0;
     accumulate_4 <= accumulate;
-
-    // choose signs for h[row] conj(h[col]), conj(entry) v or entry v
-    negate_imag_imag <= !accumulate && !conj;
-    negate_imag_real <= !accumulate && conj;
   end
 
   assign operand_real = a_real;
@@ -199,10 +204,8 @@ module corvo_mac_lane (
   logic                  accumulate_5;
 
   always_ff @(posedge clk) begin
-    save_real <= carry_save(product_rows({a_imag, a_real}, {imag_digits, real_digits},
-                                         {negate_imag_imag, 1'b0}, old_4[31:0]));
-    save_imag <= carry_save(product_rows({a_imag, a_real}, {real_digits, imag_digits},
-                                         {negate_imag_real, accumulate_4}, old_4[63:32]));
+    save_real <= carry_save(product_rows({a_imag, a_real}, real_digits, old_4[31:0]));
+    save_imag <= carry_save(product_rows({a_imag, a_real}, imag_digits, old_4[63:32]));
     old_low_real <= old_4[0];
     old_low_imag <= old_4[32];
     accumulate_5 <= accumulate_4;
