@@ -125,13 +125,12 @@ module corvo_mac_lane (
     return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
   endfunction
 
-  // Reduce 18 rows to four. The last two 3:2 levels are taken in the next
-  // stage, which leaves the multiplier stage with four full-adder levels.
-  function automatic logic [3:0][WIDTH-1:0] carry_save(input logic [17:0][WIDTH-1:0] rows);
+  // Reduce 18 rows to six. The last three 3:2 levels are taken in the next
+  // stage, which leaves the multiplier stage with three full-adder levels.
+  function automatic logic [5:0][WIDTH-1:0] carry_save(input logic [17:0][WIDTH-1:0] rows);
     logic [11:0][WIDTH-1:0] twelve;
     logic [7:0][WIDTH-1:0]  eight;
     logic [5:0][WIDTH-1:0]  six;
-    logic [3:0][WIDTH-1:0]  four;
 
     for (int group = 0; group < 6; group++) begin
       twelve[2 * group +: 2] = add_three(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
@@ -143,18 +142,19 @@ module corvo_mac_lane (
       six[2 * group +: 2] = add_three(eight[3 * group], eight[3 * group + 1], eight[3 * group + 2]);
     end
     six[5:4] = eight[7:6];
-    for (int group = 0; group < 2; group++) begin
-      four[2 * group +: 2] = add_three(six[3 * group], six[3 * group + 1], six[3 * group + 2]);
-    end
-    return four;
+    return six;
   endfunction
 
-  // reduce four rows to a sum and a carry row
-  function automatic logic [1:0][WIDTH-1:0] carry_pair(input logic [3:0][WIDTH-1:0] rows);
+  // reduce six rows to a sum and a carry row
+  function automatic logic [1:0][WIDTH-1:0] carry_pair(input logic [5:0][WIDTH-1:0] rows);
+    logic [3:0][WIDTH-1:0] four;
     logic [2:0][WIDTH-1:0] three;
 
-    three[1:0] = add_three(rows[0], rows[1], rows[2]);
-    three[2] = rows[3];
+    for (int group = 0; group < 2; group++) begin
+      four[2 * group +: 2] = add_three(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+    end
+    three[1:0] = add_three(four[0], four[1], four[2]);
+    three[2] = four[3];
     return add_three(three[0], three[1], three[2]);
   endfunction
 
@@ -197,8 +197,8 @@ module corvo_mac_lane (
   assign operand_imag = a_imag;
 
   // form both components in carry-save rows
-  logic [3:0][WIDTH-1:0] save_real;
-  logic [3:0][WIDTH-1:0] save_imag;
+  logic [5:0][WIDTH-1:0] save_real;
+  logic [5:0][WIDTH-1:0] save_imag;
   logic                  old_low_real;
   logic                  old_low_imag;
   logic                  accumulate_5;
