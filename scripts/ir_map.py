@@ -48,6 +48,33 @@ def read_srams(def_path, lef_dir):
     return boxes
 
 
+def read_places(def_path):
+    places = {}
+    with open(def_path) as layout:
+        for line in layout:
+            match = re.match(r"\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                places[match.group(1).replace("\\", "")] = (match.group(2), int(match.group(3)) / 1000, int(match.group(4)) / 1000)
+            if line.startswith("END COMPONENTS"):
+                break
+    return places
+
+
+def neighbours(worst, places, power_path, supply, reach):
+    """Print the cells that draw the most current on the rows beside a node."""
+    currents = {}
+    with open(power_path) as table:
+        for row in csv.DictReader(table, delimiter="\t"):
+            currents[row["instance"].replace("\\", "")] = float(row["total_w"]) / supply * 1e6
+    x, y = worst[0], worst[1]
+    near = [(currents.get(name, 0.0), name, cell, px, py) for name, (cell, px, py) in places.items()
+            if abs(px - x) <= reach and -0.3 <= py - y <= 0.01 and not cell.startswith("fakeram")]
+    total = sum(item[0] for item in near)
+    print(f"ir_map:   {len(near)} cells within {reach:g} um on the rows at y = {y:.2f} um draw {total:.1f} uA")
+    for current, name, cell, px, py in sorted(near, reverse=True)[:5]:
+        print(f"ir_map:   {current:7.2f} uA ({100 * current / total:4.1f}%) {name} {cell} at {px:.3f} {py:.3f} um")
+
+
 def grid_of(points, width, height):
     columns, rows = int(numpy.ceil(width / BIN_UM)), int(numpy.ceil(height / BIN_UM))
     grid = numpy.full((rows, columns), numpy.nan)
@@ -65,6 +92,8 @@ def main():
     parser.add_argument("--supply", type=float, required=True, help="VDD at the corner, in V")
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF, for the die and the SRAMs")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
+    parser.add_argument("--power", help="power of each instance (sign-off's power/instances.tsv), to list the cells beside each worst node")
+    parser.add_argument("--reach", type=float, default=10.8, help="half width of that list's window along the rows, in um")
     parser.add_argument("--title", default="")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -77,6 +106,7 @@ def main():
     width, height = int(die.group(1)) / 1000, int(die.group(2)) / 1000
     srams = read_srams(args.def_path, args.lef_dir)
     rails = {"VDD": read_nodes(args.vdd, args.supply), "VSS": read_nodes(args.vss, 0.0)}
+    places = read_places(args.def_path) if args.power else {}
 
     # Draw the worst drop in each bin, on one scale for both rails
     top = max(max(p[2] for p in points) for points in rails.values())
@@ -94,6 +124,8 @@ def main():
         axis.set_xlabel("x (um)")
         axis.set_ylabel("y (um)")
         print(f"ir_map: {net} worst {worst[2]:.3f} mV at {worst[0]:.2f} {worst[1]:.2f} um, {worst[3]}, {len(points)} nodes")
+        if args.power:
+            neighbours(worst, places, args.power, args.supply, args.reach)
     figure.colorbar(image, ax=axes, label="static drop (mV)", shrink=0.9)
     if args.title:
         figure.suptitle(args.title)
