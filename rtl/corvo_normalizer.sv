@@ -580,31 +580,26 @@ module corvo_normalizer (
     end
 
     // Clock the operands only when they move
-    // Between passes and on most cycles of a job the operands repeat, so their gate stays shut. The top bit
+    // Between passes and on most cycles of a job the operands repeat, so their gates stay shut. The top bit
     // of each b operand stays on the unit's clock and out of the comparison, since seven of the eight are
-    // never read and synthesis drops them.
-    logic operand_clock;
-    logic [3:0][15:0] b_low_next;
-    logic [3:0][15:0] b_low;
+    // never read and synthesis drops them. Each product's pair of operands has a gate of its own: a gate
+    // over all 140 bits sat high in the unit's clock tree, and its wide comparison missed the gate's
+    // setup at 833 ps.
+    for (genvar m = 0; m < 4; m++) begin : g_product
+      logic operand_clock;
 
-    for (genvar m = 0; m < 4; m++) begin : g_low
-      assign b_low_next[m] = b_next[m][15:0];
-      assign b_low[m] = b_q[j][m][15:0];
-    end
+      corvo_change_gate #(
+        .WIDTH (35)
+      ) u_change_gate (
+        .clk        (gated_clk),
+        .scan_en    (scan_en),
+        .next_value ({a_next[m], b_next[m][15:0]}),
+        .value      ({a_q[j][m], b_q[j][m][15:0]}),
+        .gated_clk  (operand_clock)
+      );
 
-    corvo_change_gate #(
-      .WIDTH (140)
-    ) u_change_gate (
-      .clk        (gated_clk),
-      .scan_en    (scan_en),
-      .next_value ({a_next, b_low_next}),
-      .value      ({a_q[j], b_low}),
-      .gated_clk  (operand_clock)
-    );
-
-    always_ff @(posedge operand_clock) begin
-      a_q[j] <= a_next;
-      for (int m = 0; m < 4; m++) begin
+      always_ff @(posedge operand_clock) begin
+        a_q[j][m] <= a_next[m];
         b_q[j][m][15:0] <= b_next[m][15:0];
       end
     end
