@@ -17,6 +17,7 @@ FLOW_TOP ?= corvo_bfw
 FLOW_SOURCE ?= .
 FLOW_RTL ?= $(addprefix $(FLOW_SOURCE)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_SOURCE)/design.json'))['files']))"))
 FLOW_SDC := constraints/corvo_bfw_func.sdc
+FLOW_SYNTH_SDC ?= constraints/corvo_bfw_synth.sdc
 FLOW_LAYOUT_SDC := constraints/corvo_bfw_layout.sdc
 FLOW_NETLIST := $(FLOW_RESULTS)/1_synth.v
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -50,12 +51,12 @@ place: $(FLOW_RESULTS)/3_place.def $(FLOW_REPORTS)/3_place_timing.txt
 
 # Synthesis
 $(FLOW_STAMPS)/synth.sha: FORCE
-	$(call flow_stamp,synthesis,$(FLOW_RTL) tools/synth.tcl $(FLOW_SDC))
+	$(call flow_stamp,synthesis,$(FLOW_RTL) tools/synth.tcl $(FLOW_SYNTH_SDC) $(FLOW_SDC))
 
 $(FLOW_NETLIST): $(FLOW_STAMPS)/synth.sha
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
 	rm -rf $(FLOW_STAGES)
-	$(SYNTH_RUN) top $(FLOW_TOP) sdc $(FLOW_SDC) netlist $@ reports $(FLOW_REPORTS) \
+	$(SYNTH_RUN) top $(FLOW_TOP) sdc $(FLOW_SYNTH_SDC) netlist $@ reports $(FLOW_REPORTS) \
 	  stages $(FLOW_STAGES) rtl "$(FLOW_RTL)" > $(FLOW_LOGS)/1_0_netlist.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/1_0_netlist.log; exit 1; }
 	cp $@ $(FLOW_RESULTS)/1_2_yosys.v
