@@ -53,6 +53,11 @@ FLOW_CTS_MAX_SKEW ?= 20
 FLOW_CTS_BUFFERS ?= BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(FLOW_CTS_BUFFERS)} -max_skew $(FLOW_CTS_MAX_SKEW)
 export HOLD_SLACK_MARGIN = 5
+# Setup repair leaves 20 ps for what routing adds: at 833 ps the router's detours and the hold buffers
+# took up to 38 ps from paths that the repair after global route had left at zero.
+FLOW_SETUP_MARGIN ?= 20
+export FLOW_SETUP_MARGIN
+export SETUP_SLACK_MARGIN = $(FLOW_SETUP_MARGIN)
 
 # Routing and the final report
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/grt_before.tcl
