@@ -477,7 +477,7 @@ SRAM clocks                    10      (10    the chip enable, read or write    
                                        SRAMs)
 bank output registers          8       1,024  the read data differs from the     34%
                                               held word
-normalizer operands            2       280    the next operands differ from      8 to 10%
+normalizer operands            8       280    the next operands differ from      8 to 10%
                                               the held ones
 IDFT, lanes, normalizer        3       3,532  the unit's work, as in release     80 to 99%
 (unit gates)                                  1.0
@@ -591,6 +591,93 @@ These registers stay on an ungated clock:
   that opens only in a unit's active phase would, in the idle phase, stop a
   register that release 1.1 loads with a different value, and the
   equivalence with release 1.1 is proved register by register.
+
+Speed grade
+-----------
+
+Release 1.3 is the 1.2 GHz grade of release 1.2: ``clk`` runs at 833 ps,
+and the function, pins, outline and id 0xC0B2 stay. The port budgets,
+uncertainties, derates, the ring clock and the scan shift are absolute and
+do not change, so the sounding port's 400 ps and the weight port's 500 ps
+input and output delays now take about half the period. The crossing and
+reset bounds follow the core period.
+
+Timed at 833 ps, release 1.2's synthesized netlist placed with repair still
+misses in six units, by 36 to 67 ps, and each of them has a stage with room
+beside the failing one (run a01p, ``runs/a01_speed_analysis.rst``). The
+read-latency network, the change gates' comparisons and the SRAM paths keep
+at least 34 ps and are not changed. Every change below moves logic between
+existing stages except the sounding receiver's, which adds one register
+stage at the port.
+
+===================== ====================================== ========================================== ======
+Unit                  Path that calls for it (run a01p)      Change                                     Cycles
+===================== ====================================== ========================================== ======
+sounding receiver     port to the slot counters and ready,   the beat is registered at the port and     +1
+                      -36.5 ps, with 400 ps of the period    framed from the register (see below)
+                      outside the block
+Zadoff-Chu generator  window product to the cosine           the window product in carry-save rows      0
+                      quarters, -67.3 ps, and the sine       over a stage freed by folding the phase
+                      product, -46.1 ps                      rounding into the fold; the comb RE end
+                                                             and the symbol start are registered
+descrambler           quarter products to the middle sums,   each part of the complex product as        0
+                      -54.3 ps                               partial-product rows, reduced over two
+                                                             stages, the wide adds as prefix trees
+IDFT                  sine sign to the accumulator,          the square-root-of-3 product reduced in    0
+                      -41.1 ps, and the product, -20.9 ps    the word stage, the accumulators in three
+                                                             7-bit parts with registered carries, the
+                                                             bin sums' middle carry added at the output
+MAC lanes             second operand to the carry-save       the Booth digits of the second operand,    0
+                      rows of stage 5, -62.2 ps              with each product's sign, registered in
+                                                             stage 4; stage 5 reduces 18 rows to six,
+                                                             stage 6 six to two, stage 7 adds and rounds
+normalizer            operands to the dot unit products,     each product as Booth rows in carry-save   0
+                      -43.3 ps, pair sum, -13.3 ps, energy   form, the odd products and the fixed
+                      sum, -10.4 ps                          addends registered a cycle early, the
+                                                             energy summed in carry-save form; one
+                                                             change gate for each product's operands
+===================== ====================================== ========================================== ======
+
+The sounding receiver's register takes a beat from the port while the
+framing can use the beat that it holds, so the port still moves a beat on
+every cycle, ``sounding_tready`` keeps release 1.2's expression of
+registers, and no beat is lost or repeated. Every beat reaches the framing,
+the sample buffer and the Zadoff-Chu generator one cycle later. A slot start
+that waits in the register counts as a begun slot, so a configuration copy
+that becomes pending meanwhile waits for the slot's end, as it did when the
+framing read the port.
+
+The lanes' operand register stays in stage 4 and the write-back address
+still leaves at cycle 9, so the read latency is unchanged: 4 cycles from the
+read address register to the operand register, 5 for a held entry, against
+the bound of 5, with no multicycle path. The bank schedules are unchanged.
+The normalizer's turnaround stays 33 cycles in the first run and 46 in the
+second, against the 75 cycles that the other matrix's pass leaves at three
+lanes and 53 at four, so the lanes still never wait at either count.
+
+The deadline at three lanes, estimated before the RTL changed, is the
+"Deadline" table's 23,540 cycles plus the receiver's one cycle, 23,541, of
+the 26,480 allowed. Release 1.2 measured 23,229 cycles. The workload run of
+release 1.3 measures 23,230 cycles, 19.36 us at 1.2 GHz, against release
+1.2's 23.23 us at 1.0 GHz.
+
+The changes add about 3,000 registers: rows held in carry-save form in the
+lanes, the descrambler and the normalizer, the carries of the IDFT's
+accumulators, and the receiver's beat register. Synthesis gates the new
+registers that hold, as it does every bank. Every clock gate of release 1.2
+stays, with its close assertion, its test enable on ``scan_en`` and the
+netlist reset check. Each normalizer unit's operand gate over 140 bits became
+four gates of 35 bits, one for each product's operands: the single gate
+sat high in the unit's clock tree, about 100 ps ahead of the registers that
+launch its enable, and its wide comparison missed the gate's setup by 34 ps
+(run i3). Each smaller gate opens only when its own product's operands
+change.
+
+Synthesis works to a late derate of 10%, 5% above the layout's, so that it
+keeps fast adders where layout needs them (``constraints/corvo_bfw_synth.sdc``).
+Without it, synthesis built 16-bit ripple chains where its own estimate left
+room, and the placed netlist missed by up to 77 ps (run i2). The layout guide
+gives the floorplan, clock and repair changes.
 
 Verification
 ------------
