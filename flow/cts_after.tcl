@@ -42,69 +42,6 @@ proc place_by_driver {buffer block name x y} {
   $buffer setLocation [expr {round($driver_x + $share * ($x - $driver_x))}] [expr {round($driver_y + $share * ($y - $driver_y))}]
 }
 
-# Clock buffers beyond the last supply stack of their rails
-# Rows that stop at an SRAM keep-out or at the core edge leave rail ends fed from one side only, up to 10 um past
-# the nearest stack of the net. A clock buffer draws 20 to 40 uA, ten times a register, so it is kept within 2.7 um,
-# a quarter of the M9 pitch, of that stack. The row is taken at the buffer's middle, since the buffers that this
-# script adds are not yet on a row.
-proc move_to_stacks {block reach apply} {
-  # List the rail to M9 stacks by rail height
-  set stacks [dict create]
-  foreach name {VDD VSS} {
-    foreach swire [[$block findNet $name] getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia]} continue
-        set via [$box getBlockVia]
-        if {$via eq "NULL"} { set via [$box getTechVia] }
-        if {[[$via getBottomLayer] getName] ne "M2"} continue
-        dict lappend stacks [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
-      }
-    }
-  }
-  set rows {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-
-  # Find how far each clock buffer must go to come within reach of the outer stacks of both its rails
-  set shifts {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
-    set clock_driver 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_driver 1 }
-    }
-    if {!$clock_driver} continue
-    set box [$inst getBBox]
-    set center [expr {([$box xMin] + [$box xMax]) / 2}]
-    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-    set low -1e12
-    set high 1e12
-    foreach row $rows {
-      lassign $row x0 y0 x1 y1
-      if {$center < $x0 || $center > $x1 || $middle < $y0 || $middle >= $y1} continue
-      foreach rail [list $y0 $y1] {
-        if {![dict exists $stacks $rail]} continue
-        set xs [lsort -integer [lmap x [dict get $stacks $rail] { expr {$x >= $x0 && $x <= $x1 ? $x : [continue]} }]]
-        if {![llength $xs]} continue
-        set low [expr {max($low, [lindex $xs 0] - $reach)}]
-        set high [expr {min($high, [lindex $xs end] + $reach)}]
-      }
-    }
-    set shift 0
-    if {$center > $high} { set shift [expr {$high - $center}] }
-    if {$center < $low} { set shift [expr {$low - $center}] }
-    if {$shift == 0} continue
-    lappend shifts [expr {abs($shift)}]
-    if {$apply} {
-      lassign [$inst getLocation] x y
-      $inst setLocation [expr {$x + $shift}] $y
-    }
-  }
-  return $shifts
-}
-
 # Hang each SRAM's clock gate on the register tree, about 40 ps ahead of its bank-side registers
 # The gate sits beside a tap next to the driver of the tree net it hangs on, and drives a buffer 4 um outside
 # the SRAM's pin edge, so the tree sees neither the 25 fF pin nor the long wire to it. Hung from the SRAM
@@ -246,12 +183,6 @@ foreach entry $::flow_sram_clocks {
 }
 global_connect
 
-# Move clock buffers off the far ends of the rails
-set reach [expr {round(2.7 * $dbu)}]
-set shifts [move_to_stacks $block $reach 1]
-puts [format "cts_after.tcl: %d clock buffers moved towards the supply stacks of their rails, at most %.2f um" \
-  [llength $shifts] [expr {[tcl::mathfunc::max 0 {*}$shifts] / double($dbu)}]]
-
 # Read the constraints again, so that port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
@@ -260,12 +191,6 @@ read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
-
-# Move again the buffers that legalizing pushed back
-set shifts [move_to_stacks $block $reach 1]
-detailed_placement
-puts "cts_after.tcl: [llength $shifts] clock buffers moved again after legalizing,\
-  [llength [move_to_stacks $block [expr {$reach + round(0.5 * $dbu)}] 0]] left more than 3.2 um past the last stack"
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
