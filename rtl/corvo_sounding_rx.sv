@@ -236,27 +236,31 @@ module corvo_sounding_rx (
     end
   end
 
-  // Keep a waiting configuration out of a new slot in the same cycle
-  // Count a slot start that waits in the beat register as the slot begun, as the port took it
-  // before any configuration copy could start. The copy then waits for the slot's end, as it did
-  // when the framing read the port directly.
+  // Keep a waiting configuration out of a new slot
+  // The framing takes a held slot start as a begun slot, so a configuration that becomes pending
+  // meanwhile waits for the slot's end. The port refuses a beat while a configuration waits and no
+  // slot runs after the held beat, as it did when the framing read the port directly.
   logic slot_held;
+  logic slot_ends;
+  logic port_ready;
 
   assign slot_held = active | (beat_valid & beat_user[0]);
+  assign slot_ends = beat_valid & (slot_done | frame_error);
   assign beat_ready = ready & ~reset & ~(cfg_pending & ~slot_held);
-  assign sounding_tready = beat_ready;
+  assign port_ready = (~beat_valid | beat_ready) & ready & ~reset & ~(cfg_pending & ~(active & ~slot_ends));
+  assign sounding_tready = port_ready;
 
   // Take a new beat as the registered one is used
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_valid <= 1'b0;
-    end else if (beat_ready) begin
-      beat_valid <= sounding_tvalid;
+    end else if (~beat_valid | beat_ready) begin
+      beat_valid <= sounding_tvalid & port_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_ready) begin
+    if (port_ready) begin
       beat_data <= sounding_tdata;
       beat_last <= sounding_tlast;
       beat_user <= sounding_tuser;
