@@ -28,9 +28,10 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# The workload runs the core clock at the SDC's 833 ps
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload +period_ns=0.833"
 
 # Release 1.1's ports, pins and outline
 # Releases 1.2 and 1.3 are new layouts that must drop into release 1.1's place, so their die, rows and pins are held to a
