@@ -2,6 +2,7 @@
 
 # Run from the project root with openroad, one corner a session:
 #   POWER_CORNER=TT POWER_WORK=DIR openroad -no_splash -exit scripts/power_corner.tcl
+# POWER_RATE_SCALE, if set, scales the workload's toggle rates to another core clock.
 # DIR holds final.def, final.spef and activity.tcl, and takes the Liberty copies and the report.
 set corner $::env(POWER_CORNER)
 set work $::env(POWER_WORK)
@@ -64,7 +65,27 @@ foreach port [get_ports *] {
 # The file is sign-off's activity of the final netlist, which sets its values in its own namespace.
 puts "power_corner: reading the activity"
 namespace eval ::so {}
-source $work/activity.tcl
+set input [open $work/activity.tcl]
+set activity [read $input]
+close $input
+set apply [string first "foreach \{objects setter\}" $activity]
+if {$apply < 0} { error "power_corner: no activity loop in $work/activity.tcl" }
+eval [string range $activity 0 [expr {$apply - 1}]]
+
+# Scale the toggle rates to another core clock, with the same toggles on each cycle
+# POWER_RATE_SCALE is the new core clock over the workload's. The ring clock and its tree keep their rate.
+if {[info exists ::env(POWER_RATE_SCALE)]} {
+  set scale $::env(POWER_RATE_SCALE)
+  set scaled 0
+  foreach name [array names ::so::activity] {
+    if {[string match *ring_clk* $name]} { continue }
+    lassign $::so::activity($name) density duty
+    set ::so::activity($name) [list [expr {$density * $scale}] $duty]
+    incr scaled
+  }
+  puts "power_corner: toggle rates of $scaled pins and ports scaled by $scale"
+}
+eval [string range $activity $apply end]
 
 # Sort every instance into a group
 # The clock tree is every cell that drives a clock net of the layout, clock gates included.
