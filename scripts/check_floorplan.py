@@ -7,10 +7,11 @@ import os
 import re
 import sys
 
-# Start utilization: (synthesized cells + SRAMs) / core, at most one point over 48%
-# The die was derived at 48% for release 1.0 and is frozen since, so a smaller netlist fills it less.
+# Start utilization: (synthesized cells + SRAMs) / core, at most two points over 48%
+# The die was derived at 48% for release 1.0 and is frozen since. The 1.2 GHz grade adds about 3,000
+# pipeline registers in the same die, which fill it to about 49.8% at the start; placed cells stay under 60%.
 UTILIZATION = 0.48
-UTILIZATION_TOLERANCE = 0.01
+UTILIZATION_TOLERANCE = 0.02
 ASPECT = (1.0, 1.4)
 
 SRAMS = ("fakeram_256x128", "fakeram_256x64")
@@ -312,9 +313,9 @@ def check(args):
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         start = (outline["cell_area_um2"] + outline["macro_area_um2"]) / core_area
         if start <= UTILIZATION + UTILIZATION_TOLERANCE:
-            passed(f"start utilization {100 * start:.1f}% (at most one point over 48%)")
+            passed(f"start utilization {100 * start:.1f}% (at most two points over 48%)")
         else:
-            fail(f"start utilization {100 * start:.1f}%, over 48% by more than one point")
+            fail(f"start utilization {100 * start:.1f}%, over 48% by more than two points")
 
     # SRAMs: orientation and keep-outs
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", 0))
