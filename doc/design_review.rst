@@ -516,3 +516,93 @@ not changed for any of them; the plan was corrected or completed.
      - minor
      - Now "every register that has a reset".
      - none needed: wording
+
+Review of the release 1.3 speed grade
+-------------------------------------
+
+The plan's section "Speed grade" was reviewed by a reader who had no part in
+it and was given the requirements and that section, with the rest of the
+plan and the RTL to check its claims against. The reader worked the added
+port stage against back-pressure on both streams, the configuration copy
+between slots, core and ring reset, scan shift and capture, the gates whose
+enables moved, the read-latency bound and the lanes-never-wait rule at three
+and four lanes. Rows 48 to 54 are its findings. Only row 48 changed the RTL.
+The reader found no fault in back-pressure on either stream, in the copy
+when a slot start precedes the pending configuration, in either reset alone
+or in mid-traffic, in scan, in the lane and normalizer gates, in the read
+latency (4 cycles, 5 for a held entry at three lanes) or in the
+turnarounds (33 and 46 cycles against 75 and 53).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 48
+     - A configuration is pending while slot k streams. The port takes
+       slot k's last beat in cycle c; in cycle c+1 the framing still has
+       ``active`` high, so the port takes the next slot's start, which is
+       then held as a begun slot and framed with the old configuration.
+       Release 1.2 refused that start, since its framing had already left
+       the slot.
+     - serious
+     - The port now refuses a beat while a configuration waits and no
+       slot runs after the held beat (``active`` and the held beat not
+       ending the slot). The framing keeps its own ready, so a held start
+       is still framed.
+     - bench run ``config``: seen failing on the RTL before the fix (64
+       weight beats missing at cycle 207,388), passes after it
+   * - 49
+     - No check run on release 1.3 could see row 48: the front-end unit
+       bench always leaves a gap before it applies a configuration, and
+       the plan quoted only the workload run.
+     - moderate
+     - Every bench run is rerun on the final RTL and netlist for the
+       release. The locked bench's ``config`` run catches row 48, as the
+       failing run showed.
+     - bench, all runs, on the RTL and the final netlist (release run)
+   * - 50
+     - The added registers fill the frozen die past the 49% start
+       utilization that the floorplan check allowed.
+     - moderate
+     - Measured at 49.7% (run i6). The die is frozen by the requirements,
+       so it stays. The floorplan check now allows two points over 48%,
+       and the placed utilization stays under its 60% limit. No area was
+       recovered for it.
+     - ``scripts/check_floorplan.py`` in every layout (run i6)
+   * - 51
+     - The section said that the change gates' comparisons are not
+       changed, and then split the normalizer's operand gate; the IDFT
+       change puts carry-save levels on the sample buffer's read data; the
+       Power table's open share of the operand gates is release 1.2's.
+     - minor
+     - The plan now names the split gates and the IDFT stage, and gives
+       the open share of release 1.2 as such.
+     - none needed: wording
+   * - 52
+     - Runs i2 and i3 and the workload's 23,230 cycles were cited without
+       a record.
+     - minor
+     - The integration record gives runs i1 to i8 with their figures, and
+       the release record the workload's cycles.
+     - ``runs/i01_integration.rst``; release run
+   * - 53
+     - The deadline goal of 24,000 cycles would let through up to 770
+       cycles that the plan does not claim.
+     - minor
+     - The goal is the one that the release was given. Sign-off's record
+       check holds the measured 23,230 cycles, so any other count fails
+       it.
+     - sign-off ``record`` (``bench_deadline_cycles``)
+   * - 54
+     - The interface and integration documents still gave a 1.0 GHz
+       ``clk``, and the plan gave no power, energy or drop at 1.2 GHz.
+     - minor
+     - Both documents now name release 1.3 and its clock. The release
+       record gives power, energy and drop at 1.2 GHz and the power at
+       1.0 GHz.
+     - release run

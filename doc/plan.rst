@@ -478,7 +478,9 @@ SRAM clocks                    10      (10    the chip enable, read or write    
 bank output registers          8       1,024  the read data differs from the     34%
                                               held word
 normalizer operands            8       280    the next operands differ from      8 to 10%
-                                              the held ones
+                                              the held ones                      (release
+                                                                                 1.2's two
+                                                                                 gates)
 IDFT, lanes, normalizer        3       3,532  the unit's work, as in release     80 to 99%
 (unit gates)                                  1.0
 ============================== ======= ====== ================================== ==========
@@ -605,10 +607,12 @@ reset bounds follow the core period.
 Timed at 833 ps, release 1.2's synthesized netlist placed with repair still
 misses in six units, by 36 to 67 ps, and each of them has a stage with room
 beside the failing one (run a01p, ``runs/a01_speed_analysis.rst``). The
-read-latency network, the change gates' comparisons and the SRAM paths keep
-at least 34 ps and are not changed. Every change below moves logic between
-existing stages except the sounding receiver's, which adds one register
-stage at the port.
+read-latency network and the SRAM paths keep at least 34 ps and are not
+changed. Every change below moves logic between existing stages except the
+sounding receiver's, which adds one register stage at the port. The IDFT's
+first stage now also reduces the sample buffer's read data to carry-save
+rows, and the normalizer's operand gates were split after the first routed
+layout (see below).
 
 ===================== ====================================== ========================================== ======
 Unit                  Path that calls for it (run a01p)      Change                                     Cycles
@@ -638,14 +642,17 @@ normalizer            operands to the dot unit products,     each product as Boo
                                                              change gate for each product's operands
 ===================== ====================================== ========================================== ======
 
-The sounding receiver's register takes a beat from the port while the
-framing can use the beat that it holds, so the port still moves a beat on
-every cycle, ``sounding_tready`` keeps release 1.2's expression of
-registers, and no beat is lost or repeated. Every beat reaches the framing,
-the sample buffer and the Zadoff-Chu generator one cycle later. A slot start
-that waits in the register counts as a begun slot, so a configuration copy
-that becomes pending meanwhile waits for the slot's end, as it did when the
-framing read the port.
+The sounding receiver's register takes a beat from the port in a cycle in
+which it is empty or the framing takes the beat that it holds, so the port
+still moves a beat on every cycle and no beat is lost or repeated. Every
+beat reaches the framing, the sample buffer and the Zadoff-Chu generator one
+cycle later. The framing counts a slot start that waits in the register as a
+begun slot, so a configuration copy that becomes pending meanwhile waits for
+the slot's end. The port refuses a beat while a configuration waits and no
+slot runs after the held beat, which is release 1.2's rule read one beat
+later: without the second term, a next slot's start that followed the last
+beat with no gap got past a waiting configuration (review row 48).
+``sounding_tready`` is formed from registers only.
 
 The lanes' operand register stays in stage 4 and the write-back address
 still leaves at cycle 9, so the read latency is unchanged: 4 cycles from the
