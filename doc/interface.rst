@@ -7,7 +7,12 @@ and register, including what happens during and right after each reset.
 Releases 1.0 and 1.1 differ only in the register ring, where release 1.1
 adds a broadcast write and a new id. Release 1.2 has release 1.1's function
 at every port and register, at lower power, and keeps its id, so a ring
-master cannot tell releases 1.1 and 1.2 apart.
+master cannot tell releases 1.1 and 1.2 apart. Release 1.3 is the 1.2 GHz
+grade of release 1.2, with the same function, registers and id. Every
+sounding beat reaches the framing one ``clk`` cycle later, so the weights
+of a slot leave one cycle later, and nothing else changes at the ports. A
+ring master cannot tell the grades apart, so the views and documents name
+the grade.
 
 Ports
 -----
@@ -15,7 +20,7 @@ Ports
 ==================== ===== ====== ========== =========================================
 Port                 Dir   Width  Clock      Function
 ==================== ===== ====== ========== =========================================
-clk                  in    1                 core clock, 1.0 GHz
+clk                  in    1                 core clock, 1.0 GHz, or 1.2 GHz in release 1.3
 ring_clk             in    1                 ring clock, 100 MHz, asynchronous
 rst_n                in    1      async      core reset, active low
 ring_rst_n           in    1      async      ring reset, active low
@@ -159,7 +164,7 @@ Registers
 Address Name       Access Content
 ======= ========== ====== ================================================
 0x00    id         R      0xC0B1 in release 1.0, 0xC0B2 in releases 1.1
-                          and 1.2
+                          to 1.3
 0x01    prb        RW     bits 2:0, n_prb / 8 - 1
 0x02    symbols    RW     bits 1:0, n_sym - 1
 0x03    comb       RW     bits 1:0, comb offset
@@ -196,7 +201,7 @@ Broadcast write
 ~~~~~~~~~~~~~~~
 
 A write header with done 1 and hop count 63 is a broadcast write. A node of
-release 1.1 or 1.2 writes the addressed register from the data word, exactly
+release 1.1, 1.2 or 1.3 writes the addressed register from the data word, exactly
 as it does for a served write, and forwards both words unchanged. One packet thus
 writes the register at every node, and a broadcast to ``commit`` commits at
 every node. A node of release 1.0 passes a broadcast unchanged and writes
