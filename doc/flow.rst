@@ -434,10 +434,14 @@ Clocks
 
 The clock tree is built by the ``cts`` target. Its root is the ``clk``
 pin at the middle of the north edge. Clock wires are estimated on M5, and
-the tree is built of BUFx12 (a tree of BUFx6f, BUFx8 and BUFx12 had less
-skew but drew no less power, trials g4 and g5). The tree builder would otherwise spend skew
-on timing, so its skew is bounded to 20 ps (``-max_skew``). Run r08 gives
-the figures.
+the tree is built of BUFx16f. Release 1.2 used BUFx12 (a tree of BUFx6f,
+BUFx8 and BUFx12 had less skew but drew no less power, trials g4 and g5).
+At 833 ps, with the SRAM taps hung lower in the tree, a BUFx12 tree reached
+41.4 ps of skew at SS (run i6) and a BUFx16f tree 23.8 ps, with 41 ps less
+latency (run i8). The tree builder would otherwise spend skew on timing,
+so its skew is bounded to 20 ps (``-max_skew``). A bound of 12 ps changed
+nothing: the builder reported 22.5 ps for its tree and about as much again
+for routing (run i7).
 
 Release 1.2 has 566 clock gates (plan, "Power"): the 543 that synthesis
 puts in front of holding banks, the three unit gates, ten SRAM gates and ten

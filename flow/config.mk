@@ -50,7 +50,9 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts_before.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts_after.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 FLOW_CTS_MAX_SKEW ?= 20
-FLOW_CTS_BUFFERS ?= BUFx12_ASAP7_75t_L
+# A tree of BUFx16f met the 40 ps skew bound at SS with 24 ps, where one of BUFx12 reached 41 ps once the
+# SRAM taps hung below the top of the tree (runs i6 and i8).
+FLOW_CTS_BUFFERS ?= BUFx16f_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(FLOW_CTS_BUFFERS)} -max_skew $(FLOW_CTS_MAX_SKEW)
 export HOLD_SLACK_MARGIN = 5
 # Setup repair leaves 20 ps for what routing adds: at 833 ps the router's detours and the hold buffers
