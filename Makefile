@@ -90,7 +90,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) layout
 	$(MAKE) views
-	$(MAKE) xcheck gate-reset gate-reset-netlist-fault resets scan-sim scan-sim-break check-views equiv-release
+	$(MAKE) xcheck gate-reset gate-reset-netlist-fault resets scan-sim scan-sim-break check-views equiv-units
 	$(PYTHON) scripts/bank_schedule.py --check
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 
