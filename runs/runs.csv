@@ -50,3 +50,11 @@ a01r,2026-12-21,acad071,route,-152.0,-323075.6,,,,,,release 1.2's routed databas
 a01p,2026-12-21,acad071+netlist:67693b2,place,-67.3,-4537.4,0.6,,,,,release 1.2's netlist placed and repaired at 833 ps; six units fail (runs/a01_speed_analysis.rst)
 a01s,2026-12-21,acad071,place,-87.8,-21974.6,-0.2,,,,76364,release 1.2's RTL synthesized and placed at 833 ps
 q01,2026-12-21,05acc6c,equiv,,,,,,,,make equiv-units: 22 of 22 units that keep their registers equal to release 1.2 (67693b2) in 1.5 min on two one-thread jobs; planted read pointer reset in corvo_weight_tx caught (NOT EQUIVALENT)
+i1,2026-12-21,bac4a5d,place,-76.7,-300.2,-0.5,,,,81121,receiver Zadoff-Chu descrambler IDFT and normalizer changes at 833 ps; only the lanes fail
+i2,2026-12-21,bce7c0d,final,-78.6,-648.8,7.2,,,,82102,all six unit changes; synthesis built ripple adders (IDFT product 16 full adders); skew 42.1 ps
+i3,2026-12-21,bce7c0d+synth-derate,final,-33.7,-218.2,7.1,,,,82305,synthesis to a 10% late derate: place +4.7 ps; normalizer operand gate enable -33.7 ps
+i4,2026-12-21,bce7c0d+synth-derate-uncertainty,place,-137.0,-8718.2,-2.7,,,,90100,50 ps setup uncertainty in synthesis as well; rejected
+i5,2026-12-21,51a7ecd+gate-split,final,11.9,0.0,8.1,,,,82763,operand gates split; 20 ps repair margin; clock buffers moved to the supply stacks: clock slew 65.9 ps at TT and skew 42.4 ps
+i6,2026-12-21,b0e5a62+port-ready,final,5.0,0.0,6.7,,,,81780,buffer moves dropped; port ready fixed; skew 41.4 ps over the flow's 40
+i7,2026-12-21,b0e5a62+port-ready,final,5.0,0.0,6.7,,,,81780,i6 with -max_skew 12: the same tree
+i8,2026-12-21,b0e5a62+port-ready,final,7.8,0.0,6.8,,,,81780,i6 with a BUFx16f tree: skew 23.8 ps at SS; every flow check passes
