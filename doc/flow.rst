@@ -400,11 +400,11 @@ registers in the 1.2 GHz grade is equal to release 1.2 (commit 67693b2).
 Each unit in both releases' file lists is synthesized as top from that
 commit and from the working tree, both without the gates that synthesis
 adds, and the equivalence checker compares the two netlists register by
-register. The top and the units under change are left out. The units
-under change are being retimed or restructured, rest on simulation, and
-are listed in ``EQUIV_UNITS_CHANGED``: the MAC lane, the normalizer and its
-dot unit, the Zadoff-Chu generator, the descrambler, the IDFT, the
-sounding receiver, and the front end, which may change.
+register. The units under change are left out. They were retimed or
+restructured for the 1.2 GHz grade, rest on simulation, and are listed in
+``EQUIV_UNITS_CHANGED``: the MAC lane, the normalizer and its dot unit, the
+Zadoff-Chu generator, the descrambler, the IDFT and the sounding receiver.
+The top and the front end are proved with them as black boxes.
 
 Inside a unit that is checked, a unit under change is a black box,
 compared at its pins, so the MAC array is proved around its lanes. A

@@ -39,11 +39,11 @@ def list_units(args):
                                           capture_output=True, text=True).stdout)
     kept = set(design_files(reference))
 
-    # A unit is a module in a file of its own name, in both file lists
+    # A unit is a module in a file of its own name, in both file lists, the top included
     units = []
     for path in design_files(design):
         module = path.rsplit("/", 1)[-1][:-3]
-        if path in kept and module != design["top"] and declares(source(args, path), module):
+        if path in kept and declares(source(args, path), module):
             units.append(module)
     print(" ".join(units))
 
