@@ -58,4 +58,4 @@ i5,2026-12-21,51a7ecd+gate-split,final,11.9,0.0,8.1,,,,82763,operand gates split
 i6,2026-12-21,b0e5a62+port-ready,final,5.0,0.0,6.7,,,,81780,buffer moves dropped; port ready fixed; skew 41.4 ps over the flow's 40
 i7,2026-12-21,b0e5a62+port-ready,final,5.0,0.0,6.7,,,,81780,i6 with -max_skew 12: the same tree
 i8,2026-12-21,b0e5a62+port-ready,final,7.8,0.0,6.8,,,,81780,i6 with a BUFx16f tree: skew 23.8 ps at SS; every flow check passes
-p04,2026-12-21,52f0f1a,analysis,,,,,,,,release 1.2's VSS drop of 1.58%: 8.45 mV of the 9.92 mV from one BUFx12 clock buffer at a rail end fed from one side beside an SRAM keep-out (runs/p04_ir_rise.rst)
+p04,2026-12-21,2a6fa25,analysis,,,,,,,,release 1.2's VSS drop of 1.58%: 8.45 mV of the 9.92 mV from one BUFx12 clock buffer at a rail end fed from one side beside an SRAM keep-out (runs/p04_ir_rise.rst)
