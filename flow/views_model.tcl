@@ -48,7 +48,10 @@ proc scale_values {line factor} {
 set source [open $written]
 set model [open $::env(FLOW_VIEWS_LIB) w]
 gets $source
-puts $model "/* Corvo-BFW timing model $library, func mode, written by flow/views_model.tcl (make views)"
+set period [format %.0f [get_property [get_clocks clk] period]]
+set grade [format %.1f [expr {1000.0 / $period}]]
+puts $model "/* Corvo-BFW timing model $library, the $grade GHz grade (clk at $period ps), func mode,"
+puts $model "   written by flow/views_model.tcl (make views)"
 puts $model "   from the routed database and its parasitics, with the func SDC less its driving cells,"
 puts $model "   and its clock-to-output and combinational delays derated by $derate(late) late and $derate(early) early */"
 set group {}
