@@ -1,7 +1,8 @@
 Corvo-BFW layout flow
 =====================
 
-Corvo-BFW is hardened flat in ASAP7 at a 1.0 GHz core clock. The layout
+Corvo-BFW is hardened flat in ASAP7 at a 1.2 GHz core clock (release 1.3;
+1.0 GHz up to release 1.2). The layout
 holds the synthesized logic and ten SRAMs: eight ``fakeram_256x128``
 covariance banks and two ``fakeram_256x64`` buffers. The tools that run
 each step, and their versions, are listed in "Corvo-BFW tools" in the
@@ -380,9 +381,32 @@ pins are release 1.1's. The outline and pin scripts make them unchanged,
 and sign-off holds them to a DEF of release 1.1's die, rows and pins,
 ``signoff/release_1_1_start.def``. ``scripts/start_def.py`` wrote it from
 the final DEF of run v11 (``[frozen]`` with ports, pins, pin order and
-outline kept). The start utilization of the smaller gated netlist in that
-die is 46.4%, and the floorplan check allows at most one point over the 48%
-from which release 1.0 derived the die.
+outline kept). The start utilization of release 1.2's smaller gated
+netlist in that die was 46.4%, against the 48% from which release 1.0
+derived the die.
+
+Release 1.3 is the 1.2 GHz grade of release 1.2 in the same die, rows and
+pins, which sign-off holds to the same DEF. Its layout changes are these,
+each from a run record:
+
+- Floorplan and pins are unchanged. Every path that release 1.2 failed at
+  833 ps lay inside one unit, with 0 to 2% of its delay in wire and at most
+  16 ps of skew (run a01r, ``runs/a01_speed_analysis.rst``), so no SRAM,
+  pin or unit had to move. The paths between the banks and the lanes kept
+  at least 34 ps once placed for 833 ps (run a01p).
+- Synthesis works to a late derate 5% above the layout's
+  (``constraints/corvo_bfw_synth.sdc``). Without it synthesis built ripple
+  adders where its estimate left room, and placement missed by 77 ps
+  (run i2, ``runs/i01_integration.rst``).
+- Every setup repair leaves 20 ps of margin (``FLOW_SETUP_MARGIN``), since
+  routing and the hold buffers took 38 ps from the worst path between
+  placement and routing (run i3).
+- The clock tree is built of BUFx16f, and the SRAM clock hook places each
+  SRAM's feed nearer its aim (see Clocks).
+- The threshold recovery after routing stays. It moves about 12,000 cells
+  with more than 40 ps of setup to spare to RVT.
+- The start utilization of the larger netlist in the frozen die is 49.7%,
+  and the floorplan check allows two points over 48%.
 
 ``make equiv-release`` proves the final netlist equal to release 1.1's
 function. It synthesizes release 1.1's RTL from commit a4be4ee, which folded
@@ -496,15 +520,17 @@ Hook                                FF            TT            SS
 release 1.2 (gate net as a signal)  48 to 102 ps  56 to 126 ps  71 to 167 ps
 gate net as a clock                 24 to 70 ps   29 to 81 ps   34 to 100 ps
 and the tree nets near each SRAM    36 to 71 ps   41 to 82 ps   52 to 100 ps
+the same, BUFx16f tree (run i8)     36 to 72 ps   37 to 81 ps   39 to 95 ps
 =================================== ============= ============= =============
 
 Eight SRAMs come within 9 ps of the aim at FF. Bank 3 has no tree net
 near its pin that is early enough, and the estimate buffer keeps a 152 um
 feed, so they stay at 71 and 60 ps at FF. Note that the taps now hang
 below the top of the tree, where the wire that each one adds delays only
-part of the registers. On the same layout the register skew at SS grew
-from 40 to 53 ps, although the placement estimate sees less than 1 ps of
-it.
+part of the registers. On the same BUFx12 layout the register skew at SS
+grew from 40 to 53 ps, although the placement estimate sees less than 1 ps
+of it. The BUFx16f tree of release 1.3 has 23.8 ps of skew at SS with the
+same hook (run i8).
 
 After the SRAMs are hung, ``clock_tree_built`` is set and the SDC is read
 again, so that the port budgets count from the tree's mean clock arrival,
