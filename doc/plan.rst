@@ -682,8 +682,8 @@ change.
 
 Synthesis works to a late derate of 10%, 5% above the layout's, so that it
 keeps fast adders where layout needs them (``constraints/corvo_bfw_synth.sdc``).
-Without it, synthesis built 16-bit ripple chains where its own estimate left
-room, and the placed netlist missed by up to 77 ps (run i2). The layout guide
+Without it, synthesis built 16-bit ripple chains on paths that the placed
+netlist then missed by up to 77 ps (run i2). The layout guide
 gives the floorplan, clock and repair changes.
 
 Verification
