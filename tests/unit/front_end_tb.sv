@@ -158,6 +158,14 @@ module front_end_tb;
     end
   end
 
+  // Check that the receiver frames no beat while the reset is asserted
+  // A beat that the port took just before the reset waits in the receiver's beat register.
+  always @(posedge clk) begin
+    if (reset) begin
+      check(!dut.u_sounding_rx.accept, "beat framed during a reset");
+    end
+  end
+
   // Check that no beat enters between slots while a configuration waits
   always @(posedge clk) begin
     if (sounding_tvalid && sounding_tready && cfg_pending && between_slots) begin
