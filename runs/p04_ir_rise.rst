@@ -71,8 +71,11 @@ With internal and switching power scaled by 1.2 and leakage and the SRAMs'
 fixed power unchanged, the replay of v12 gives 11.9 mV (1.89%) on VSS and
 7.14 mV (1.13%) on VDD, within the 3% limit. The margin rests on where the
 tree builder drops its strongest buffers: one drawing 45 uA at the far end
-of an 8.5 um overhang would see about 13 mV (2.1%). Release 1.3's own drop
-is in its release record.
+of an 8.5 um overhang would see about 13 mV (2.1%). Release 1.3 (run v13)
+drops 8.85 mV (1.40%) on VSS, worst again at a clock buffer at a rail end
+beside a keep-out (``clkbuf_0__019479_``, a BUFx16f at (183.28, 41.04) um,
+at the row ends west of banks 4 and 5, where VSS runs 6.86 um past its last
+stack), and 7.23 mV (1.15%) on VDD.
 
 Not checked: dynamic drop, package and bump resistance, and current
 density. The SRAMs' current is sign-off's estimate from their typical

@@ -59,3 +59,5 @@ i6,2026-12-21,b0e5a62+port-ready,final,5.0,0.0,6.7,,,,81780,buffer moves dropped
 i7,2026-12-21,b0e5a62+port-ready,final,5.0,0.0,6.7,,,,81780,i6 with -max_skew 12: the same tree
 i8,2026-12-21,b0e5a62+port-ready,final,7.8,0.0,6.8,,,,81780,i6 with a BUFx16f tree: skew 23.8 ps at SS; every flow check passes
 p04,2026-12-21,2a6fa25,analysis,,,,,,,,release 1.2's VSS drop of 1.58%: 8.45 mV of the 9.92 mV from one BUFx12 clock buffer at a rail end fed from one side beside an SRAM keep-out (runs/p04_ir_rise.rst)
+s13,2026-12-21,a9055db,signoff,15.1,0.0,7.1,0,0,14982.0,81770,make signoff in the working tree; SIGNOFF FAIL 31 passed failed record (release 1.2's figures); goals 8 of 8; power 81.99 mW; energy 7883 nJ; IR 1.40%; mutants 90.0%
+s14,2026-12-21,214492e,signoff,15.1,0.0,7.1,0,0,14982.0,81770,make signoff-record in the working tree; SIGNOFF PASS 31 passed; figures equal to s13 and written to runs/signoff.csv
