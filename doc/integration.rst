@@ -1,8 +1,9 @@
 Corvo-BFW integration guide
 ===========================
 
-Corvo-BFW is a hard block of about 85,000 placed cells and ten SRAMs in
-ASAP7, with a 1.0 GHz core clock and a 100 MHz register ring. The radio
+Corvo-BFW is a hard block of about 94,000 placed cells and ten SRAMs in
+ASAP7, with a 1.2 GHz core clock (release 1.3; 1.0 GHz up to release 1.2)
+and a 100 MHz register ring. The radio
 unit's baseband chip places eight instances, one for each polarization and
 carrier quarter, and links their register rings into one ring. This guide
 gives what you need to place, connect, time, supply and test them. Port
@@ -12,9 +13,9 @@ layout flow".
 Figures that follow from the layout name the run that made them. The
 outline, pins and straps are those of the three-lane layout of the RTL
 freeze (run r13, commit 8f10628), which every later release keeps. Timing,
-power and the drop are release 1.2's (run v12, commit 67693b2) where the
-run is v12, and release 1.0's (runs r13, s05 and p02) where it is one of
-those. The rules that make them (outline, pin edges, grid pitch) stay with
+power and the drop are release 1.3's where the run is v13, release 1.2's
+(commit 67693b2) where it is v12, and release 1.0's (runs r13, s05 and
+p02) where it is one of those. The rules that make them (outline, pin edges, grid pitch) stay with
 any later layout.
 
 Views
@@ -46,7 +47,7 @@ with the block's own constraints, less the driving cells. Their
 clock-to-output and combinational arcs carry the block's 5% derate, as
 the setup and hold arcs do. ``make check-views`` times the ports of each
 model in a wrapper and compares them with the flat layout at each corner.
-On the views of run r13 they agree within 0.65 ps at every corner. There
+On the views of run v13 they agree within 0.86 ps at every corner. There
 is no model of the shift mode, so time the scan ports at the top against
 the budgets under Test below.
 
@@ -59,6 +60,16 @@ are new), and the leakage. Swap the views and change nothing else. Ring
 masters read id 0xC0B2 from both releases and cannot tell them apart
 ("Corvo-BFW interface", "Register ring"). The views of release 1.1 are
 those of commit 76ed5c5 (``views/eco``).
+
+Release 1.3 is the 1.2 GHz grade of release 1.2 and replaces it in the same
+way: the same function, id, die, rows, pins and LEF, byte for byte. What
+you see change is the core clock, now 833 ps, and the Liberty models:
+their timing arcs and their power. Each model's title names the grade
+and its clock period, since the ring id cannot tell the grades apart.
+Every sounding beat reaches the block's framing one cycle later, so a
+slot's weights leave one ``clk`` cycle later than in release 1.2, which
+no port protocol sees. Swap the views, set the clock, and change nothing
+else. Release 1.2's views are those of commit 67693b2.
 
 Outline
 -------
@@ -156,7 +167,8 @@ Clocks and timing
 ================== ========== ========= =====================================
 Clock              func       shift     Notes
 ================== ========== ========= =====================================
-``clk``            1.0 GHz    100 MHz   core; root at the north pin
+``clk``            1.2 GHz    100 MHz   core; root at the north pin
+                                        (1.0 GHz up to release 1.2)
 ``ring_clk``       100 MHz    100 MHz   asynchronous to ``clk``
 ================== ========== ========= =====================================
 
@@ -177,20 +189,20 @@ Ports                Clock      Budget       For the top
 ``sounding_*`` in    ``clk``    400 ps       your path to the pin may take up to
                                              400 ps after the block's register
                                              clock
-``sounding_tready``  ``clk``    400 ps       the block drives it within 600 ps
-``weight_*`` out     ``clk``    500 ps       the block drives them within 500 ps,
+``sounding_tready``  ``clk``    400 ps       the block drives it within 433 ps
+``weight_*`` out     ``clk``    500 ps       the block drives them within 333 ps,
                                              which leaves you 500 ps
 ``weight_tready``    ``clk``    500 ps       your path may take up to 500 ps
 ``ring_in_*``        ring_clk   4.5 ns       your path may take up to 4.5 ns
 ``ring_out_*``       ring_clk   4.5 ns       the block drives them within 5.5 ns
-``rst_n``,           none       1 ns         wire from the pin to the
+``rst_n``,           none       833 ps       wire from the pin to the
 ``ring_rst_n``                               synchronizers
 ==================== ========== ============ =====================================
 
 Every budget has a minimum of 0, so an input may change at the block's
 register clock edge. At SS the block's clock tree puts its registers
-313 ps after the ``clk`` pin on average, with 35 ps of skew (run v12;
-315 and 22 ps in release 1.0, run s05).
+295 ps after the ``clk`` pin on average, with 22 ps of skew (run v13;
+313 and 35 ps in release 1.2, run v12).
 The models carry the block's own setup, hold and clock-to-output times
 against the clock pin, so a top timed with them counts that latency
 itself. An input on ``clk`` must therefore be held for up to about 0.2 ns
@@ -199,39 +211,38 @@ all three corners, or balance your tree so that the registers next to
 each instance see the clock at about the same time as the block's own
 registers do.
 
-The models of run r13 (release 1.0) give these times against the clock
-pin, the worst of each group of ports, in ps at a 5 fF load. Release 1.2's
-models differ from them by up to about 30 ps (``ring_in_*`` setup at SS:
-524 against 492 ps), since the logic and tree behind each port are new; ``make check-views`` prints their worst
-times beside the flat layout's, and on run v12's views the two agree
-within 0.70 ps at every corner. Time your top with the models that you
-integrate, not with this table:
+The models of run v13 give these times against the clock pin, the worst
+of each group of ports, in ps at a 5 fF load. ``make check-views`` prints
+them beside the flat layout's, and the two agree within 0.86 ps at every
+corner. The sounding inputs now end at the receiver's beat register, so
+their setup time is far shorter than release 1.2's. Time your top with the
+models that you integrate, not with this table:
 
 =================== =============== ============== ============== ==============
 Ports               Time            SS             TT             FF
 =================== =============== ============== ============== ==============
-``sounding_*`` in   setup           220.8          145.1          110.7
-                    hold            199.4          163.4          141.1
-``sounding_tready`` clock to output 432.6 to 655.7 314.7 to 475.4 247.6 to 374.7
-``weight_*`` out    clock to output 527.3 to 602.7 383.0 to 437.3 299.1 to 342.4
-``weight_tready``   setup           56.8           40.1           37.0
-                    hold            202.3          156.7          130.2
-``ring_in_*``       setup           491.9          321.3          226.6
-                    hold            -1.5           6.3            7.7
-``ring_out_*``      clock to output 236.3 to 291.7 161.5 to 192.8 118.7 to 138.0
+``sounding_*`` in   setup           -8.8           -33.6          -42.2
+                    hold            206.9          162.9          139.1
+``sounding_tready`` clock to output 427.9 to 663.8 323.1 to 487.7 264.3 to 391.7
+``weight_*`` out    clock to output 439.1 to 529.4 321.7 to 380.2 256.5 to 299.5
+``weight_tready``   setup           -35.0          -45.3          -46.1
+                    hold            186.9          150.1          128.4
+``ring_in_*``       setup           397.2          254.0          174.1
+                    hold            45.8           41.7           37.5
+``ring_out_*``      clock to output 322.8 to 380.5 223.8 to 259.2 167.3 to 192.3
 =================== =============== ============== ============== ==============
 
 Setup and hold are the largest of the group, and each clock-to-output
 range runs from the earliest to the latest time.
 
 The block's own side of each interface meets its budget with the slack
-that run s05 found on the flat layout (sign-off's ``sdc`` and ``slack``
+that run v13 found on the flat layout (sign-off's ``sdc`` and ``slack``
 checks), so the models show at least the room that the budgets give.
 Note that the budgets of two linked instances do not add up. One
 instance may drive ``ring_out_*`` as late as 5.5 ns by its budget, while
 the next counts on ``ring_in_*`` by 4.5 ns. Time the ring links with the
-models, which give far shorter times (at most 292 ps from ``ring_clk`` to
-``ring_out_*`` at SS, run r13).
+models, which give far shorter times (at most 381 ps from ``ring_clk`` to
+``ring_out_*`` at SS, run v13).
 
 The reset pins carry only a setup arc to their own clock in the models
 (``rst_n`` to ``clk``, ``ring_rst_n`` to ``ring_clk``). The scan bypass of
@@ -284,40 +295,40 @@ One broadcast writes a register at all eight instances, and a broadcast to
 ``commit`` commits all eight, each core taking the set at its own next slot
 boundary. The packet comes back to the master unchanged. An instance of
 release 1.0 passes a broadcast and writes nothing, so read the id register of
-every instance after start-up (0xC0B1 for release 1.0, 0xC0B2 for release
-1.1) and write any 1.0 instance with addressed packets.
+every instance after start-up (0xC0B1 for release 1.0, 0xC0B2 for releases
+1.1 to 1.3) and write any 1.0 instance with addressed packets.
 
 Power and supply
 ----------------
 
 Power is that of the workload run of the testbench (two slots of 64 PRBs,
-four symbols and 12 users, back to back, 115.2 us at 1.0 GHz) on the final
+four symbols and 12 users, back to back, 96.2 us at 1.2 GHz) on the final
 netlist with its extracted parasitics. Sign-off gives the SS column (run
-v12), and the project's power script (``scripts/power_corner.tcl``) gives
+v13), and the project's power script (``scripts/power_corner.tcl``) gives
 TT and FF from the same activity by the same method; run at SS, it gives
-sign-off's total to the last digit. Glitches are not counted. Release 1.2
-draws about a quarter less than release 1.1 at every corner:
+sign-off's total to the last digit. Glitches are not counted. The last
+column is release 1.2 at 1.0 GHz:
 
 ===================== ========== ========== ========== ============
-Figure                SS (v12)   TT (v12)   FF (v12)   SS (1.1)
+Figure                SS (v13)   TT (v13)   FF (v13)   SS (v12)
 ===================== ========== ========== ========== ============
 supply                0.63 V     0.70 V     0.77 V     0.63 V
-SRAMs                 41.6 mW    41.6 mW    41.6 mW    59.4 mW
-clock tree            5.2 mW     6.4 mW     8.5 mW     6.6 mW
-registers             10.7 mW    13.3 mW    17.0 mW    16.7 mW
-combinational logic   9.8 mW     11.8 mW    15.4 mW    9.7 mW
-total                 67.3 mW    73.1 mW    82.6 mW    92.4 mW
-of it leakage         1.9 mW     1.4 mW     1.3 mW     2.0 mW
-mean supply current   107 mA     104 mA     107 mA     147 mA
+SRAMs                 43.8 mW    43.8 mW    43.8 mW    41.6 mW
+clock tree            9.1 mW     11.2 mW    15.0 mW    5.2 mW
+registers             16.9 mW    20.9 mW    26.8 mW    10.7 mW
+combinational logic   12.2 mW    14.7 mW    19.1 mW    9.7 mW
+total                 82.0 mW    90.6 mW    104.6 mW   67.3 mW
+of it leakage         2.2 mW     1.4 mW     1.4 mW     1.9 mW
+mean supply current   130 mA     129 mA     136 mA     107 mA
 ===================== ========== ========== ========== ============
 
-The SRAMs have a typical Liberty view only, at every corner, and each
-carries the specification's additional 3.5 mW (256x128) or 1.2 mW
-(256x64), so their power and every total are estimates. Most of the SRAMs'
-saving is the clock pin's energy that their Liberty charges on every edge,
-which the SRAM clock gates remove on idle cycles. The most power is drawn
-at FF, so size the chip's supply for 82.6 mW an instance, 661 mW for all
-eight (run v12).
+On a 1.0 GHz clock, with the same toggles on each cycle, release 1.3 draws
+73.7 mW at SS, 6.5 mW more than release 1.2, for its added registers and
+larger clock tree. The SRAMs have a typical Liberty view only, at every
+corner, and each carries the specification's additional 3.5 mW (256x128)
+or 1.2 mW (256x64), so their power and every total are estimates. The most
+power is drawn at FF, so size the chip's supply for 104.6 mW an instance,
+837 mW for all eight (run v13).
 
 Supply straps
 ~~~~~~~~~~~~~
@@ -342,12 +353,12 @@ has one strap fewer than VSS. If you mirror an instance, the centres
 mirror with it.
 
 The static drop within the block, from ideal supplies at the M9 straps,
-is 5.95 mV (0.94%) on VDD and 9.92 mV (1.58%) on VSS at SS, against the
-specification's 3% (run v12; 0.80% and 1.07% in release 1.0, run s05). No bump map was given, so the drop from
-your bumps to the straps is yours and adds to these. The figures rest on
-the SRAMs' estimated power. At SS the straps of one instance carry
-107 mA on each net, about 4.5 mA a strap, and the current is about the
-same at TT and FF (run v12).
+is 7.23 mV (1.15%) on VDD and 8.85 mV (1.40%) on VSS at SS, against the
+specification's 3% (run v13; 0.94% and 1.58% in release 1.2, run v12). No
+bump map was given, so the drop from your bumps to the straps is yours and
+adds to these. The figures rest on the SRAMs' estimated power. At SS the
+straps of one instance carry 130 mA on each net, about 5.4 mA a strap, and
+the current is about the same at TT and a little more at FF (run v13).
 
 Test
 ----

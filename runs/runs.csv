@@ -61,3 +61,5 @@ i8,2026-12-21,b0e5a62+port-ready,final,7.8,0.0,6.8,,,,81780,i6 with a BUFx16f tr
 p04,2026-12-21,2a6fa25,analysis,,,,,,,,release 1.2's VSS drop of 1.58%: 8.45 mV of the 9.92 mV from one BUFx12 clock buffer at a rail end fed from one side beside an SRAM keep-out (runs/p04_ir_rise.rst)
 s13,2026-12-21,a9055db,signoff,15.1,0.0,7.1,0,0,14982.0,81770,make signoff in the working tree; SIGNOFF FAIL 31 passed failed record (release 1.2's figures); goals 8 of 8; power 81.99 mW; energy 7883 nJ; IR 1.40%; mutants 90.0%
 s14,2026-12-21,214492e,signoff,15.1,0.0,7.1,0,0,14982.0,81770,make signoff-record in the working tree; SIGNOFF PASS 31 passed; figures equal to s13 and written to runs/signoff.csv
+v13,2026-12-21,c1893f1,signoff,15.1,0.0,7.1,0,0,14982.0,81770,release 1.3: make signoff with --release on a fresh clone; SIGNOFF PASS 32 passed in 41 min; DEF and netlist equal to s13 and s14; power 81.99 mW; energy 7883 nJ
+ci13,2026-12-21,c1893f1,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the release run: pass in 20.0 min
