@@ -634,7 +634,7 @@ IDFT                  sine sign to the accumulator,          the square-root-of-
 MAC lanes             second operand to the carry-save       the Booth digits of the second operand,    0
                       rows of stage 5, -62.2 ps              with each product's sign, registered in
                                                              stage 4; stage 5 reduces 18 rows to six,
-                                                             stage 6 six to two, stage 7 adds and rounds
+                                                             stage 6 six to two; stage 7 adds, rounds
 normalizer            operands to the dot unit products,     each product as Booth rows in carry-save   0
                       -43.3 ps, pair sum, -13.3 ps, energy   form, the odd products and the fixed
                       sum, -10.4 ps                          addends registered a cycle early, the

@@ -10,11 +10,12 @@ router's extraction. The figures that sign off are the release run's.
 ====== ================================ ====== ====== ======== ======== ===== ========= =====================================
 Run    Change over the run before       Cells  Regs   Place ps Route ps Hold  Skew SS   Result
 ====== ================================ ====== ====== ======== ======== ===== ========= =====================================
-i1     receiver, Zadoff-Chu, descrambler 81,121 16,941 -76.7   (placed)                  only the lanes fail
-       IDFT and normalizer changes
+i1     receiver, Zadoff-Chu,            81,121 16,941 -76.7    (placed)                 only the lanes fail
+       descrambler, IDFT and
+       normalizer changes
 i2     the lane change                  82,102 18,324 -76.6    -78.6    +7.2  42.1      ripple adders from synthesis
 i3     synthesis to a 10% late derate   82,305 18,324 +4.7     -33.7    +7.1  36.9      operand gate enable, pair sum
-i4     i3 with 50 ps setup uncertainty  90,100 18,324 -137.0   (placed)                  rejected
+i4     i3 with 50 ps setup uncertainty  90,100 18,324 -137.0   (placed)                 rejected
        in synthesis too
 i5     operand gates split, 20 ps       82,763 18,324 +35.2    +11.9    +8.1  42.4      clock slew 65.9 ps at TT, skew
        repair margin, buffers moved                                                     (buffer moves dropped)
