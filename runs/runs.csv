@@ -63,3 +63,4 @@ s13,2026-12-21,a9055db,signoff,15.1,0.0,7.1,0,0,14982.0,81770,make signoff in th
 s14,2026-12-21,214492e,signoff,15.1,0.0,7.1,0,0,14982.0,81770,make signoff-record in the working tree; SIGNOFF PASS 31 passed; figures equal to s13 and written to runs/signoff.csv
 v13,2026-12-21,c1893f1,signoff,15.1,0.0,7.1,0,0,14982.0,81770,release 1.3: make signoff with --release on a fresh clone; SIGNOFF PASS 32 passed in 41 min; DEF and netlist equal to s13 and s14; power 81.99 mW; energy 7883 nJ
 ci13,2026-12-21,c1893f1,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the release run: pass in 20.0 min
+ci13b,2026-12-21,d3ed032,ci,,,,,,,,.ci/run on a clean clone with an empty HOME, alone: pass in 17.8 min
