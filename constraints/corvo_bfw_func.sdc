@@ -1,9 +1,7 @@
 # Corvo-BFW func mode
 
 # Clocks
-# The 1.2 GHz speed grade: the core clock at 833 ps; bounds tied to the core period follow it.
-set core_period 833
-create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
@@ -74,15 +72,15 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[16]}]
 
 # Resets
 # Both resets are asserted asynchronously and released through two-stage synchronizers, so only their wires are bounded.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Hold is no concern on an asynchronous reset, whose synchronizers take it at any time.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings between clk and ring_clk
 # The toggle handshakes hold their data until the far side has synchronized the toggle, and each reset reaches the other domain through a synchronizer; bound the wires only.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Same handshakes and reset synchronizers, from the ring side.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The far side samples the held data no earlier than two cycles after the toggle, so hold cannot fail.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Same handshakes and reset synchronizers, from the ring side.

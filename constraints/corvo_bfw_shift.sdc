@@ -59,9 +59,9 @@ set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # Crossings between clk and ring_clk
 # The toggle handshakes hold their data until the far side has synchronized the toggle, and each reset reaches the other domain through a synchronizer; bound the wires only.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Same handshakes and reset synchronizers, from the ring side.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The far side samples the held data no earlier than two cycles after the toggle, so hold cannot fail.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Same handshakes and reset synchronizers, from the ring side.

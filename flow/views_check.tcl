@@ -16,7 +16,7 @@ if {$side eq "flat"} {
 }
 
 # Clocks at the pins, with neither uncertainty nor driving cells
-create_clock -name clk -period 833 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_load 5 [all_outputs]

@@ -63,180 +63,112 @@ module corvo_descrambler (
 
   // Multiply both samples of the beat
   for (genvar sample = 0; sample < 2; sample++) begin : g_sample
-    logic [15:0] sample_real;
-    logic [15:0] sample_imag;
-    logic [15:0] factor_real;
-    logic [15:0] factor_imag;
+    logic signed [15:0] sample_real;
+    logic signed [15:0] sample_imag;
+    logic signed [15:0] factor_real;
+    logic signed [15:0] factor_imag;
 
     assign sample_real = in_data[32*sample +: 16];
     assign sample_imag = in_data[32*sample+16 +: 16];
     assign factor_real = coefficient_real[sample];
     assign factor_imag = coefficient_imag[sample];
 
-    // Reduce the partial products of each part to eight rows
-    // The real part takes the imaginary product as the product of the inverted sample plus the
-    // factor, so that no row needs a negation.
-    logic [7:0][32:0] real_rows;
-    logic [7:0][32:0] imag_rows;
+    // Form the quarter products of the four real products
+    // Each 16 x 16 product splits into four 8 x 8 products, which fit one cycle, and the next
+    // stage adds them.
+    logic [3:0][15:0] real_real_quarter;
+    logic [3:0][15:0] imag_imag_quarter;
+    logic [3:0][15:0] real_imag_quarter;
+    logic [3:0][15:0] imag_real_quarter;
 
     always_ff @(posedge clk) begin
-      real_rows <= early_tree(part_rows(sample_real, factor_real, ~sample_imag, factor_imag, 1'b1));
-      imag_rows <= early_tree(part_rows(sample_real, factor_imag, sample_imag, factor_real, 1'b0));
+      real_real_quarter <= quarter_products(sample_real, factor_real);
+      imag_imag_quarter <= quarter_products(sample_imag, factor_imag);
+      real_imag_quarter <= quarter_products(sample_real, factor_imag);
+      imag_real_quarter <= quarter_products(sample_imag, factor_real);
     end
 
-    // Finish the carry-save sum
-    logic [1:0][32:0] real_pair;
-    logic [1:0][32:0] imag_pair;
+    // Add the quarters of equal weight
+    // The real part takes the products of the imaginary parts negated.
+    logic signed [17:0] real_low;
+    logic signed [17:0] real_middle;
+    logic signed [16:0] real_high;
+    logic signed [17:0] imag_low;
+    logic signed [17:0] imag_middle;
+    logic signed [16:0] imag_high;
 
     always_ff @(posedge clk) begin
-      real_pair <= late_tree(real_rows);
-      imag_pair <= late_tree(imag_rows);
+      real_low <= 18'(low_part(real_real_quarter)) - 18'(low_part(imag_imag_quarter));
+      real_middle <= 18'(middle_part(real_real_quarter)) - 18'(middle_part(imag_imag_quarter));
+      real_high <= 17'(high_part(real_real_quarter)) - 17'(high_part(imag_imag_quarter));
+      imag_low <= 18'(low_part(real_imag_quarter)) + 18'(low_part(imag_real_quarter));
+      imag_middle <= 18'(middle_part(real_imag_quarter)) + 18'(middle_part(imag_real_quarter));
+      imag_high <= 17'(high_part(real_imag_quarter)) + 17'(high_part(imag_real_quarter));
     end
 
-    // Add the low bits and find the rounding
-    logic [34:0] real_high;
-    logic [34:0] imag_high;
+    // Combine into the complex product
+    logic signed [32:0] product_real;
+    logic signed [32:0] product_imag;
 
     always_ff @(posedge clk) begin
-      real_high <= settle_low(real_pair);
-      imag_high <= settle_low(imag_pair);
+      product_real <= (33'(real_high) <<< 16) + (33'(real_middle) <<< 8) + 33'(real_low);
+      product_imag <= (33'(imag_high) <<< 16) + (33'(imag_middle) <<< 8) + 33'(imag_low);
     end
 
-    // Round, add the high bits and saturate
+    // Round and saturate
     always_ff @(posedge clk) begin
-      out_data[32*sample +: 16] <= round_saturate(real_high);
-      out_data[32*sample+16 +: 16] <= round_saturate(imag_high);
+      out_data[32*sample +: 16] <= round_saturate(product_real);
+      out_data[32*sample+16 +: 16] <= round_saturate(product_imag);
     end
   end
 
-  // Rows of one signed 16 x 16 product
-  // Each row holds its partial product with the sign bit inverted, and part_rows adds the constant
-  // that restores the sign extension. The last row takes the inverted value, and part_rows adds the
-  // missing one.
-  function automatic logic [15:0][32:0] product_rows(input logic [15:0] value, input logic [15:0] factor);
-    logic [15:0] partial;
-    for (int row = 0; row < 16; row++) begin
-      partial = factor[row] ? ((row == 15) ? ~value : value) : 16'd0;
-      product_rows[row] = 33'({~partial[15], partial[14:0]}) << row;
-    end
+  // Low by low, low by high, high by low and high by high, the low bytes unsigned
+  function automatic logic [3:0][15:0] quarter_products(input logic signed [15:0] value, input logic signed [15:0] factor);
+    logic signed [8:0]  value_low;
+    logic signed [8:0]  factor_low;
+    logic signed [7:0]  value_high;
+    logic signed [7:0]  factor_high;
+    logic [15:0]        low_low;
+    logic signed [16:0] low_high;
+    logic signed [16:0] high_low;
+    logic signed [15:0] high_high;
+    value_low = {1'b0, value[7:0]};
+    factor_low = {1'b0, factor[7:0]};
+    value_high = value[15:8];
+    factor_high = factor[15:8];
+    low_low = value[7:0] * factor[7:0];
+    low_high = value_low * factor_high;
+    high_low = value_high * factor_low;
+    high_high = value_high * factor_high;
+    quarter_products[0] = low_low;
+    quarter_products[1] = low_high[15:0];
+    quarter_products[2] = high_low[15:0];
+    quarter_products[3] = high_high;
   endfunction
 
-  // Rows of first value by first factor plus second value by second factor
-  function automatic logic [34:0][32:0] part_rows(input logic [15:0] first_value, input logic [15:0] first_factor,
-                                                  input logic [15:0] second_value, input logic [15:0] second_factor,
-                                                  input logic subtract);
-    logic [32:0] offset;
-    part_rows[15:0] = product_rows(first_value, first_factor);
-    part_rows[31:16] = product_rows(second_value, second_factor);
-    part_rows[32] = subtract ? 33'({~second_factor[15], second_factor[14:0]}) : 33'd0;
-    part_rows[33] = (33'(first_factor[15]) + 33'(second_factor[15])) << 15;
-    offset = subtract ? -(33'd1 << 15) : 33'd0;
-    for (int row = 0; row < 16; row++) begin
-      offset = offset - (33'd2 << (15 + row));
-    end
-    part_rows[34] = offset;
+  function automatic logic signed [16:0] low_part(input logic [3:0][15:0] quarters);
+    low_part = {1'b0, quarters[0]};
   endfunction
 
-  function automatic logic [1:0][32:0] carry_save(input logic [32:0] first, input logic [32:0] second,
-                                                   input logic [32:0] third);
-    carry_save[0] = first ^ second ^ third;
-    carry_save[1] = ((first & second) | (first & third) | (second & third)) << 1;
+  function automatic logic signed [16:0] middle_part(input logic [3:0][15:0] quarters);
+    middle_part = 17'(signed'(quarters[1])) + 17'(signed'(quarters[2]));
   endfunction
 
-  // Four carry-save levels, 35 rows to 8
-  function automatic logic [7:0][32:0] early_tree(input logic [34:0][32:0] rows);
-    logic [23:0][32:0] level_1;
-    logic [15:0][32:0] level_2;
-    logic [10:0][32:0] level_3;
-    for (int group = 0; group < 11; group++) begin
-      {level_1[2*group+1], level_1[2*group]} = carry_save(rows[3*group], rows[3*group+1], rows[3*group+2]);
-    end
-    level_1[22] = rows[33];
-    level_1[23] = rows[34];
-    for (int group = 0; group < 8; group++) begin
-      {level_2[2*group+1], level_2[2*group]} = carry_save(level_1[3*group], level_1[3*group+1], level_1[3*group+2]);
-    end
-    for (int group = 0; group < 5; group++) begin
-      {level_3[2*group+1], level_3[2*group]} = carry_save(level_2[3*group], level_2[3*group+1], level_2[3*group+2]);
-    end
-    level_3[10] = level_2[15];
-    for (int group = 0; group < 3; group++) begin
-      {early_tree[2*group+1], early_tree[2*group]} = carry_save(level_3[3*group], level_3[3*group+1], level_3[3*group+2]);
-    end
-    early_tree[6] = level_3[9];
-    early_tree[7] = level_3[10];
+  function automatic logic signed [15:0] high_part(input logic [3:0][15:0] quarters);
+    high_part = quarters[3];
   endfunction
 
-  // Four carry-save levels, 8 rows to a sum and a carry row
-  function automatic logic [1:0][32:0] late_tree(input logic [7:0][32:0] rows);
-    logic [5:0][32:0] level_5;
-    logic [3:0][32:0] level_6;
-    logic [2:0][32:0] level_7;
-    {level_5[1], level_5[0]} = carry_save(rows[0], rows[1], rows[2]);
-    {level_5[3], level_5[2]} = carry_save(rows[3], rows[4], rows[5]);
-    level_5[5:4] = rows[7:6];
-    {level_6[1], level_6[0]} = carry_save(level_5[0], level_5[1], level_5[2]);
-    {level_6[3], level_6[2]} = carry_save(level_5[3], level_5[4], level_5[5]);
-    {level_7[1], level_7[0]} = carry_save(level_6[0], level_6[1], level_6[2]);
-    level_7[2] = level_6[3];
-    late_tree = carry_save(level_7[0], level_7[1], level_7[2]);
-  endfunction
-
-  // Add bits 16 to 0, keeping bits 16 and 15 and the rounding at bit 15
-  // The carry into bit 17 joins the high rows, whose carry row then leaves its lowest bit free for
-  // the carry of the rounding.
-  function automatic logic [34:0] settle_low(input logic [1:0][32:0] rows);
-    logic [32:0] low;
-    logic        up;
-    logic [1:0][15:0] high;
-    low = fast_add({15'd0, rows[0][16:0]}, {15'd0, rows[1][16:0]}, 1'b0);
-    up = low[14] & ((|low[13:0]) | low[15]);
-    high[0] = rows[0][32:17] ^ rows[1][32:17] ^ {15'd0, low[17]};
-    high[1] = ((rows[0][32:17] & rows[1][32:17]) | ({15'd0, low[17]} & (rows[0][32:17] | rows[1][32:17]))) << 1;
-    settle_low = {high[1], high[0], low[16:15], up};
-  endfunction
-
-  // Parallel-prefix add of two 32-bit words and a carry
-  // The sum is written as generate and propagate terms, because synthesis maps a plain add to a
-  // ripple-carry chain that takes a whole cycle at 16 bits.
-  function automatic logic [32:0] fast_add(input logic [31:0] first, input logic [31:0] second, input logic carry);
-    logic [31:0] generate_term;
-    logic [31:0] propagate_term;
-    logic [31:0] group_generate;
-    logic [31:0] group_propagate;
-    logic [32:0] carries;
-    generate_term = first & second;
-    propagate_term = first ^ second;
-    group_generate = generate_term;
-    group_propagate = propagate_term;
-    for (int span = 1; span < 32; span = span * 2) begin
-      for (int bit_index = 31; bit_index >= span; bit_index--) begin
-        group_generate[bit_index] = group_generate[bit_index] | (group_propagate[bit_index] & group_generate[bit_index-span]);
-        group_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index-span];
-      end
-    end
-    carries[0] = carry;
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      carries[bit_index+1] = group_generate[bit_index] | (group_propagate[bit_index] & carry);
-    end
-    fast_add = {carries[32], propagate_term ^ carries[31:0]};
-  endfunction
-
-  // Round at bit 15, add bits 32 to 17 and saturate
-  function automatic logic [15:0] round_saturate(input logic [34:0] high);
-    logic [15:0] sum_row;
-    logic [15:0] carry_row;
-    logic [2:0]  rounded_low;
-    logic [32:0] high_sum;
-    logic [17:0] rounded;
-    {carry_row, sum_row} = high[34:3];
-    rounded_low = {1'b0, high[2:1]} + {2'b00, high[0]};
-    high_sum = fast_add({16'd0, sum_row}, {16'd0, carry_row[15:1], rounded_low[2]}, 1'b0);
-    rounded = {high_sum[15:0], rounded_low[1:0]};
-    if (rounded[17:15] == 3'b000 || rounded[17:15] == 3'b111) begin
-      round_saturate = rounded[15:0];
+  function automatic logic [15:0] round_saturate(input logic signed [32:0] value);
+    logic signed [17:0] rounded;
+    logic               up;
+    up = value[14] & ((|value[13:0]) | value[15]);
+    rounded = value[32:15] + {17'd0, up};
+    if (rounded > 18'sd32767) begin
+      round_saturate = 16'h7fff;
+    end else if (rounded < -18'sd32768) begin
+      round_saturate = 16'h8000;
     end else begin
-      round_saturate = rounded[17] ? 16'h8000 : 16'h7fff;
+      round_saturate = rounded[15:0];
     end
   endfunction
 

@@ -140,8 +140,6 @@ module corvo_idft (
   logic        word_pass;
   logic [2:0]  word_pair;
   logic [63:0] word;
-  logic [3:0][30:0] word_sum;
-  logic [3:0][30:0] word_carries;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -165,28 +163,15 @@ module corvo_idft (
     end
   end
 
-  // Reduce each component's root-three product to two rows as it is captured
-  // The read data arrives early in the cycle, so the carry-save rows are formed here and the
-  // two stages after it are left for the carry chain.
-  always_ff @(posedge gated_clk) begin
-    if (fetch_valid) begin
-      for (int component = 0; component < 4; component++) begin
-        {word_carries[component], word_sum[component]} <= root3_rows(sample_read_data[16*component +: 16]);
-      end
-    end
-  end
-
-  // Add the low 17 bits of the two rows
-  // The high part of both rows and the carry out of bit 16 go on to the next stage.
+  // Multiply by the root-three constant in two parts
+  // 28378 is 111 * 256 - 38, so the product is the difference of two short products.
   logic               partial_valid;
   logic [3:0]         partial_position;
   logic               partial_pass;
   logic [2:0]         partial_pair;
   logic [63:0]        partial_word;
-  logic [3:0][16:0]   product_low;
-  logic [3:0]         product_carry;
-  logic [3:0][13:0]   product_sum;
-  logic [3:0][13:0]   product_carries;
+  logic [3:0][22:0]   upper_product;
+  logic [3:0][21:0]   lower_product;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -202,9 +187,8 @@ module corvo_idft (
     partial_pair <= word_pair;
     partial_word <= word;
     for (int component = 0; component < 4; component++) begin
-      {product_carry[component], product_low[component]} <= {1'b0, word_sum[component][16:0]} + {1'b0, word_carries[component][16:0]} + 18'd1;
-      product_sum[component] <= word_sum[component][30:17];
-      product_carries[component] <= word_carries[component][30:17];
+      upper_product[component] <= 23'(signed'(word[16*component +: 16])) * 23'sd111;
+      lower_product[component] <= 22'(signed'(word[16*component +: 16])) * 22'sd38;
     end
   end
 
@@ -236,7 +220,7 @@ module corvo_idft (
     operand_pair <= partial_pair;
     operand_word <= partial_word;
     for (int component = 0; component < 4; component++) begin
-      {root3_high[component], root3_up[component]} <= round_root3(product_sum[component], product_carries[component], product_carry[component], product_low[component]);
+      {root3_high[component], root3_up[component]} <= round_root3(upper_product[component], lower_product[component]);
     end
     for (int antenna = 0; antenna < 2; antenna++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
@@ -259,10 +243,6 @@ module corvo_idft (
   logic [SLOTS-1:0][1:0][20:0] sum_q;
   logic [SLOTS-1:0][1:0][20:0] sum_r;
   logic [SLOTS-1:0][1:0][20:0] sum_s;
-  logic [SLOTS-1:0][1:0][1:0]  carry_p;
-  logic [SLOTS-1:0][1:0][1:0]  carry_q;
-  logic [SLOTS-1:0][1:0][1:0]  carry_r;
-  logic [SLOTS-1:0][1:0][1:0]  carry_s;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
@@ -305,14 +285,11 @@ module corvo_idft (
         assign s_negative = sine_negative[slot][antenna];
       end
 
-      // Add each term in three parts, the carries between them a cycle late
-      // The carries out of bits 6 and 13 are added into the next part with the next term, so no
-      // carry chain crosses the whole sum. Each sum is its parts plus the pending carries.
       always_ff @(posedge gated_clk) begin
-        {carry_p[slot][antenna], sum_p[slot][antenna]} <= add_term(first ? 21'sd0 : sum_p[slot][antenna], first ? 2'd0 : carry_p[slot][antenna], cosine_code, cosine_negative[slot][antenna], x, root3_x, up_x);
-        {carry_r[slot][antenna], sum_r[slot][antenna]} <= add_term(first ? 21'sd0 : sum_r[slot][antenna], first ? 2'd0 : carry_r[slot][antenna], cosine_code, cosine_negative[slot][antenna], y, root3_y, up_y);
-        {carry_q[slot][antenna], sum_q[slot][antenna]} <= add_term(first ? 21'sd0 : sum_q[slot][antenna], first ? 2'd0 : carry_q[slot][antenna], sine_code, q_negative, sine_of_q, root3_y, up_y);
-        {carry_s[slot][antenna], sum_s[slot][antenna]} <= add_term(first ? 21'sd0 : sum_s[slot][antenna], first ? 2'd0 : carry_s[slot][antenna], sine_code, s_negative, sine_of_s, root3_x, up_x);
+        sum_p[slot][antenna] <= add_term(first ? 21'sd0 : sum_p[slot][antenna], cosine_code, cosine_negative[slot][antenna], x, root3_x, up_x);
+        sum_r[slot][antenna] <= add_term(first ? 21'sd0 : sum_r[slot][antenna], cosine_code, cosine_negative[slot][antenna], y, root3_y, up_y);
+        sum_q[slot][antenna] <= add_term(first ? 21'sd0 : sum_q[slot][antenna], sine_code, q_negative, sine_of_q, root3_y, up_y);
+        sum_s[slot][antenna] <= add_term(first ? 21'sd0 : sum_s[slot][antenna], sine_code, s_negative, sine_of_s, root3_x, up_x);
       end
     end
   end
@@ -360,14 +337,10 @@ module corvo_idft (
 
   always_ff @(posedge gated_clk) begin
     if (pass_complete) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        for (int antenna = 0; antenna < 2; antenna++) begin
-          hold_p[slot][antenna] <= settle(sum_p[slot][antenna], carry_p[slot][antenna]);
-          hold_q[slot][antenna] <= settle(sum_q[slot][antenna], carry_q[slot][antenna]);
-          hold_r[slot][antenna] <= settle(sum_r[slot][antenna], carry_r[slot][antenna]);
-          hold_s[slot][antenna] <= settle(sum_s[slot][antenna], carry_s[slot][antenna]);
-        end
-      end
+      hold_p <= sum_p;
+      hold_q <= sum_q;
+      hold_r <= sum_r;
+      hold_s <= sum_s;
       hold_pass <= complete_pass;
       hold_pair <= complete_pair;
     end else if (sum_load && hold_count[0]) begin
@@ -383,7 +356,6 @@ module corvo_idft (
   // Form the bin sums of the first slot, u on an even count and 12 - u on an odd one
   logic               difference;
   logic [3:0][21:0]   bin_sum;
-  logic [3:0]         bin_carry;
   logic [7:0]         sum_address;
 
   assign difference = hold_count[0];
@@ -405,14 +377,13 @@ module corvo_idft (
     if (sum_load) begin
       sum_address <= {estimate_half, drain_bin(hold_pass, hold_count), hold_pair};
       for (int antenna = 0; antenna < 2; antenna++) begin
-        {bin_carry[2*antenna], bin_sum[2*antenna]} <= add_halves(hold_p[0][antenna], hold_q[0][antenna], difference);
-        {bin_carry[2*antenna+1], bin_sum[2*antenna+1]} <= add_halves(hold_r[0][antenna], hold_s[0][antenna], ~difference);
+        bin_sum[2*antenna] <= difference ? widen(hold_p[0][antenna]) - widen(hold_q[0][antenna]) : widen(hold_p[0][antenna]) + widen(hold_q[0][antenna]);
+        bin_sum[2*antenna+1] <= difference ? widen(hold_r[0][antenna]) + widen(hold_s[0][antenna]) : widen(hold_r[0][antenna]) - widen(hold_s[0][antenna]);
       end
     end
   end
 
   // Round the bin sums into an estimate word
-  // The carry between the halves of a bin sum is added in here, ahead of the rounding.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       out_valid <= 1'b0;
@@ -427,7 +398,7 @@ module corvo_idft (
     if (out_load) begin
       estimate_write_address <= sum_address;
       for (int component = 0; component < 4; component++) begin
-        estimate_write_data[16*component +: 16] <= round_estimate({bin_sum[component][21:11] + 11'(bin_carry[component]), bin_sum[component][10:0]});
+        estimate_write_data[16*component +: 16] <= round_estimate(bin_sum[component]);
       end
     end
   end
@@ -441,42 +412,13 @@ module corvo_idft (
     end
   end
 
-  // Reduce x * 28378 to a sum row and a carry row
-  // 28378 is 2^15 - 2^12 - 2^8 - 2^5 - 2^2 - 2^1. The five inverted terms need 5 more, which
-  // go in as the free low bit of each of the four carry rows and as the carry into bit 0 when
-  // the rows are added.
-  function automatic logic [61:0] root3_rows(input logic signed [15:0] x);
-    logic [30:0] wide;
-    logic [30:0] sum_a;
-    logic [30:0] carry_a;
-    logic [30:0] sum_b;
-    logic [30:0] carry_b;
-    logic [30:0] sum_c;
-    logic [30:0] carry_c;
-    logic [30:0] sum_d;
-    logic [30:0] carry_d;
-    wide = 31'(x);
-    {carry_a, sum_a} = compress(wide << 15, ~(wide << 12), ~(wide << 8));
-    {carry_b, sum_b} = compress(~(wide << 5), ~(wide << 2), ~(wide << 1));
-    {carry_c, sum_c} = compress(sum_a, carry_a, sum_b);
-    {carry_d, sum_d} = compress(sum_c, carry_c, carry_b);
-    root3_rows = {carry_d, sum_d};
-  endfunction
-
-  // Add three rows into a sum row and a carry row, with a 1 in the carry row's free bit
-  function automatic logic [61:0] compress(input logic [30:0] a, input logic [30:0] b, input logic [30:0] c);
-    logic [30:0] majority;
-    majority = (a & b) | (a & c) | (b & c);
-    compress = {majority[29:0], 1'b1, a ^ b ^ c};
-  endfunction
-
   // Round x * 28378 / 2^14 half to even, as the high part and a carry
-  function automatic logic [17:0] round_root3(input logic [13:0] sum, input logic [13:0] carries, input logic carry, input logic [16:0] low);
-    logic [13:0] high;
-    logic        up;
-    high = sum + carries + 14'(carry);
-    up = low[13] & ((|low[12:0]) | low[14]);
-    round_root3 = {high, low[16:14], up};
+  function automatic logic [17:0] round_root3(input logic signed [22:0] upper, input logic signed [21:0] lower);
+    logic signed [30:0] product;
+    logic               up;
+    product = {upper, 8'd0} - 31'(lower);
+    up = product[13] & ((|product[12:0]) | product[14]);
+    round_root3 = {product[30:14], up};
   endfunction
 
   // Twiddle index u * r mod 12 of a slot
@@ -520,13 +462,9 @@ module corvo_idft (
   endfunction
 
   // Add or subtract one term, with the rounding carry of a root-three product as the carry in
-  function automatic logic [22:0] add_term(input logic [20:0] base, input logic [1:0] base_carries, input logic [1:0] magnitude, input logic negative, input logic signed [15:0] value, input logic signed [16:0] root3_value, input logic root3_carry);
+  function automatic logic signed [20:0] add_term(input logic signed [20:0] base, input logic [1:0] magnitude, input logic negative, input logic signed [15:0] value, input logic signed [16:0] root3_value, input logic root3_carry);
     logic signed [20:0] term;
-    logic [20:0]        addend;
     logic               carry;
-    logic [7:0]         low;
-    logic [7:0]         middle;
-    logic [6:0]         high;
     case (magnitude)
       ONE: term = 21'(value);
       TWO: term = 21'(value) <<< 1;
@@ -534,11 +472,7 @@ module corvo_idft (
       default: term = 21'sd0;
     endcase
     carry = negative ^ ((magnitude == ROOT3) & root3_carry);
-    addend = negative ? ~term : term;
-    low = {1'b0, base[6:0]} + {1'b0, addend[6:0]} + 8'(carry);
-    middle = {1'b0, base[13:7]} + {1'b0, addend[13:7]} + 8'(base_carries[0]);
-    high = base[20:14] + addend[20:14] + 7'(base_carries[1]);
-    add_term = {middle[7], low[7], high, middle[6:0], low[6:0]};
+    add_term = base + (negative ? ~term : term) + 21'(carry);
   endfunction
 
   // Bin of a drained word: the first slot gives bins 6 and 0 in the first pass
@@ -552,25 +486,9 @@ module corvo_idft (
     end
   endfunction
 
-  // Add the pending carries of a sum into its upper parts
-  function automatic logic [20:0] settle(input logic [20:0] sum, input logic [1:0] carries);
-    settle = {sum[20:7] + 14'({carries[1], 6'd0, carries[0]}), sum[6:0]};
-  endfunction
-
   // Sign-extend a held sum by one bit
   function automatic logic [21:0] widen(input logic [20:0] sum);
     widen = {sum[20], sum};
-  endfunction
-
-  // Add or subtract two held sums, the upper half without the carry out of the lower one
-  function automatic logic [22:0] add_halves(input logic [20:0] sum, input logic [20:0] other, input logic subtract);
-    logic [21:0] addend;
-    logic [11:0] low;
-    logic [10:0] high;
-    addend = subtract ? ~widen(other) : widen(other);
-    low = {1'b0, sum[10:0]} + {1'b0, addend[10:0]} + 12'(subtract);
-    high = {sum[20], sum[20:11]} + addend[21:11];
-    add_halves = {low[11], high, low[10:0]};
   endfunction
 
   function automatic logic [15:0] round_estimate(input logic [21:0] sum);

@@ -65,14 +65,14 @@ module corvo_mac_lane (
     return shifted ^ (low_ones(shifted) & {16{up}});
   endfunction
 
-  // recode a multiplier into radix-4 Booth digits, negated on request
+  // recode a multiplier into radix-4 Booth digits
   typedef struct packed {
     logic [7:0] one;
     logic [7:0] two;
     logic [7:0] negative;
   } digits_t;
 
-  function automatic digits_t recode(input logic [15:0] multiplier, input logic negate);
+  function automatic digits_t recode(input logic [15:0] multiplier);
     logic [16:0] bits;
     digits_t     digits;
 
@@ -81,17 +81,18 @@ module corvo_mac_lane (
       digits.one[digit] = bits[2 * digit + 1] ^ bits[2 * digit];
       digits.two[digit] = (bits[2 * digit + 2] && !bits[2 * digit + 1] && !bits[2 * digit])
                           || (!bits[2 * digit + 2] && bits[2 * digit + 1] && bits[2 * digit]);
-      digits.negative[digit] = bits[2 * digit + 2] ^ negate;
+      digits.negative[digit] = bits[2 * digit + 2];
     end
     return digits;
   endfunction
 
   // Rows of the sum of two products, plus old * 64 and the sign constant.
-  // A row is the selected multiple, inverted when its digit is negative,
-  // with the sign bit inverted once more. The +1 of an inverted row goes
-  // into a free bit of the next row of its product.
+  // A row is the selected multiple, inverted when its digit is negative or
+  // its product is negated, with the sign bit inverted once more. The +1 of
+  // an inverted row goes into a free bit of the next row of its product.
   function automatic logic [17:0][WIDTH-1:0] product_rows(input logic [1:0][15:0] multiplicand,
                                                          input digits_t [1:0] digits,
+                                                         input logic [1:0] negate,
                                                          input logic [31:0] old);
     logic [17:0][WIDTH-1:0] rows;
     logic [1:0]             carry;
@@ -102,7 +103,7 @@ module corvo_mac_lane (
     carry = '0;
     for (int digit = 0; digit < 8; digit++) begin
       for (int product = 0; product < 2; product++) begin
-        negative = digits[product].negative[digit];
+        negative = digits[product].negative[digit] ^ negate[product];
         value = ({17{digits[product].one[digit]}} & {multiplicand[product][15], multiplicand[product]})
                 | ({17{digits[product].two[digit]}} & {multiplicand[product], 1'b0});
         value ^= {17{negative}};
@@ -125,12 +126,13 @@ module corvo_mac_lane (
     return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
   endfunction
 
-  // Reduce 18 rows to six. The last three 3:2 levels are taken in the next
-  // stage, which leaves the multiplier stage with three full-adder levels.
-  function automatic logic [5:0][WIDTH-1:0] carry_save(input logic [17:0][WIDTH-1:0] rows);
+  // reduce 18 rows to a sum and a carry row
+  function automatic logic [1:0][WIDTH-1:0] carry_save(input logic [17:0][WIDTH-1:0] rows);
     logic [11:0][WIDTH-1:0] twelve;
     logic [7:0][WIDTH-1:0]  eight;
     logic [5:0][WIDTH-1:0]  six;
+    logic [3:0][WIDTH-1:0]  four;
+    logic [2:0][WIDTH-1:0]  three;
 
     for (int group = 0; group < 6; group++) begin
       twelve[2 * group +: 2] = add_three(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
@@ -142,42 +144,23 @@ module corvo_mac_lane (
       six[2 * group +: 2] = add_three(eight[3 * group], eight[3 * group + 1], eight[3 * group + 2]);
     end
     six[5:4] = eight[7:6];
-    return six;
-  endfunction
-
-  // reduce six rows to a sum and a carry row
-  function automatic logic [1:0][WIDTH-1:0] carry_pair(input logic [5:0][WIDTH-1:0] rows);
-    logic [3:0][WIDTH-1:0] four;
-    logic [2:0][WIDTH-1:0] three;
-
     for (int group = 0; group < 2; group++) begin
-      four[2 * group +: 2] = add_three(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+      four[2 * group +: 2] = add_three(six[3 * group], six[3 * group + 1], six[3 * group + 2]);
     end
     three[1:0] = add_three(four[0], four[1], four[2]);
     three[2] = four[3];
     return add_three(three[0], three[1], three[2]);
   endfunction
 
-  // Register operands at stage 4. The second operand is kept as the Booth
-  // digits of each product, with the sign of the product in them, so the
-  // recoding and its fanout stay out of the multiplier stage.
+  // register operands at stage 4
   logic signed [15:0] a_real;
   logic signed [15:0] a_imag;
-  digits_t [1:0]      real_digits;
-  digits_t [1:0]      imag_digits;
-  logic [63:0]        old_4;
-  logic               accumulate_4;
   logic [15:0]        b_real;
   logic [15:0]        b_imag;
+  logic [63:0]        old_4;
+  logic               accumulate_4;
   logic               negate_imag_imag;
   logic               negate_imag_real;
-
-  assign b_real = vector_b[32 * col +: 16];
-  assign b_imag = vector_b[32 * col + 16 +: 16];
-
-  // choose signs for h[row] conj(h[col]), conj(entry) v or entry v
-  assign negate_imag_imag = !accumulate && !conj;
-  assign negate_imag_real = !accumulate && conj;
 
   always_ff @(posedge clk) begin
     if (accumulate) begin
@@ -187,25 +170,36 @@ module corvo_mac_lane (
       a_real <= round_entry(entry[31:0], exponent, 1'b0);
       a_imag <= round_entry(entry[63:32], exponent, conj);
     end
-    real_digits <= {recode(b_imag, negate_imag_imag), recode(b_real, 1'b0)};
-    imag_digits <= {recode(b_real, negate_imag_real), recode(b_imag, accumulate)};
+    b_real <= vector_b[32 * col +: 16];
+    b_imag <= vector_b[32 * col + 16 +: 16];
     old_4 <= keep_old ? entry : '0;
     accumulate_4 <= accumulate;
+
+    // choose signs for h[row] conj(h[col]), conj(entry) v or entry v
+    negate_imag_imag <= !accumulate && !conj;
+    negate_imag_real <= !accumulate && conj;
   end
 
   assign operand_real = a_real;
   assign operand_imag = a_imag;
 
   // form both components in carry-save rows
-  logic [5:0][WIDTH-1:0] save_real;
-  logic [5:0][WIDTH-1:0] save_imag;
+  logic [1:0][WIDTH-1:0] save_real;
+  logic [1:0][WIDTH-1:0] save_imag;
   logic                  old_low_real;
   logic                  old_low_imag;
   logic                  accumulate_5;
+  digits_t               real_digits;
+  digits_t               imag_digits;
+
+  assign real_digits = recode(b_real);
+  assign imag_digits = recode(b_imag);
 
   always_ff @(posedge clk) begin
-    save_real <= carry_save(product_rows({a_imag, a_real}, real_digits, old_4[31:0]));
-    save_imag <= carry_save(product_rows({a_imag, a_real}, imag_digits, old_4[63:32]));
+    save_real <= carry_save(product_rows({a_imag, a_real}, {imag_digits, real_digits},
+                                         {negate_imag_imag, 1'b0}, old_4[31:0]));
+    save_imag <= carry_save(product_rows({a_imag, a_real}, {real_digits, imag_digits},
+                                         {negate_imag_real, accumulate_4}, old_4[63:32]));
     old_low_real <= old_4[0];
     old_low_imag <= old_4[32];
     accumulate_5 <= accumulate_4;
@@ -258,21 +252,6 @@ module corvo_mac_lane (
     return propagate_bits ^ {group_generate[WIDTH-2:0], carry_in};
   endfunction
 
-  // finish the carry-save rows
-  logic [1:0][WIDTH-1:0] pair_real;
-  logic [1:0][WIDTH-1:0] pair_imag;
-  logic                  old_low_real_6;
-  logic                  old_low_imag_6;
-  logic                  accumulate_6;
-
-  always_ff @(posedge clk) begin
-    pair_real <= carry_pair(save_real);
-    pair_imag <= carry_pair(save_imag);
-    old_low_real_6 <= old_low_real;
-    old_low_imag_6 <= old_low_imag;
-    accumulate_6 <= accumulate_5;
-  end
-
   // Add the rows. An update keeps old + rne(product, 6), whose rounding
   // needs bit 6 of the product alone, so the old bit there is taken out.
   // The round-up bit goes along in bit 0.
@@ -290,18 +269,18 @@ module corvo_mac_lane (
     return {total[32:0], 1'b0};
   endfunction
 
-  logic [33:0] rounded_real;
-  logic [33:0] rounded_imag;
-  logic        accumulate_7;
+  logic [33:0] high_real;
+  logic [33:0] high_imag;
+  logic        accumulate_6;
 
   always_ff @(posedge clk) begin
-    rounded_real <= resolve(pair_real, old_low_real_6, accumulate_6);
-    rounded_imag <= resolve(pair_imag, old_low_imag_6, accumulate_6);
-    accumulate_7 <= accumulate_6;
+    high_real <= resolve(save_real, old_low_real, accumulate_5);
+    high_imag <= resolve(save_imag, old_low_imag, accumulate_5);
+    accumulate_6 <= accumulate_5;
   end
 
-  // Find where an update leaves 32 bits once rounded up. The check runs
-  // beside the adder of the last stage, so only its final select waits.
+  // Find where an update leaves 32 bits once rounded up, so that the add
+  // stage only selects the bound.
   function automatic logic [1:0] bounds(input logic [33:0] high, input logic update);
     logic ones;
 
@@ -309,6 +288,18 @@ module corvo_mac_lane (
     return {update && !high[33] && (high[32] || ones),
             update && high[33] && !high[32] && !ones};
   endfunction
+
+  logic [33:0] rounded_real;
+  logic [33:0] rounded_imag;
+  logic [1:0]  limit_real;
+  logic [1:0]  limit_imag;
+
+  always_ff @(posedge clk) begin
+    rounded_real <= high_real;
+    rounded_imag <= high_imag;
+    limit_real <= bounds(high_real, accumulate_6);
+    limit_imag <= bounds(high_imag, accumulate_6);
+  end
 
   // start or extend the partial sum, or write the saturated entry
   function automatic logic signed [36:0] extend(input logic signed [36:0] total,
@@ -331,8 +322,8 @@ module corvo_mac_lane (
   logic signed [36:0] total_imag;
 
   always_ff @(posedge clk) begin
-    total_real <= extend(total_real, sum_first, rounded_real, bounds(rounded_real, accumulate_7));
-    total_imag <= extend(total_imag, sum_first, rounded_imag, bounds(rounded_imag, accumulate_7));
+    total_real <= extend(total_real, sum_first, rounded_real, limit_real);
+    total_imag <= extend(total_imag, sum_first, rounded_imag, limit_imag);
   end
 
   assign result = {38'(total_imag), 38'(total_real)};

@@ -144,36 +144,16 @@ module corvo_normalizer (
     value.energy = in_range(count, ENERGY, ENERGY + 3);
     value.scale = in_range(count, SCALE, SCALE + 3);
 
-    // The odd products join the pair sums from the product stage, one cycle after the loads
-    value.pair = (run && in_range(count, CAPTURE + 1, CAPTURE + 8)) || in_range(count, REMOVE + 1, REMOVE + 8)
-                 || in_range(count, ENERGY + 1, ENERGY + 4);
-
-    // Fixed addends, registered one cycle ahead of their sums
-    value.add_y = in_range(count, REMOVE + 1, REMOVE + 8);
-    value.round13 = unit == 0 && run && int'(count) == CAPTURE + 1;
-    value.round14 = int'(count) == NEWTON + 1;
-    value.round15 = int'(count) == SEED + 1;
-    value.round17 = in_range(count, SCALE + 1, SCALE + 4);
-
     // Sums, two cycles after the loads
+    value.pair = (run && in_range(count, CAPTURE + 2, CAPTURE + 9)) || in_range(count, REMOVE + 2, REMOVE + 9)
+                 || in_range(count, ENERGY + 2, ENERGY + 5);
     value.accumulate = (run && in_range(count, CAPTURE + 3, CAPTURE + 9)) || in_range(count, ENERGY + 3, ENERGY + 5);
+    value.add_y = in_range(count, REMOVE + 2, REMOVE + 9);
+    value.round13 = unit == 0 && run && int'(count) == CAPTURE + 2;
+    value.round14 = int'(count) == NEWTON + 2;
+    value.round15 = int'(count) == SEED + 2;
+    value.round17 = in_range(count, SCALE + 2, SCALE + 5);
     return value;
-  endfunction
-
-  // Sum of two 36-bit rows by a Kogge-Stone prefix tree, written out so that synthesis keeps its depth
-  function automatic logic [35:0] prefix_add(input logic [35:0] first, input logic [35:0] second);
-    logic [35:0] propagate_bits;
-    logic [35:0] group_generate;
-    logic [35:0] group_propagate;
-
-    propagate_bits = first ^ second;
-    group_generate = first & second;
-    group_propagate = propagate_bits;
-    for (int span = 1; span < 36; span *= 2) begin
-      group_generate = group_generate | (group_propagate & (group_generate << span));
-      group_propagate = group_propagate & ((group_propagate << span) | 36'((64'd1 << span) - 1));
-    end
-    return propagate_bits ^ {group_generate[34:0], 1'b0};
   endfunction
 
   function automatic logic [5:0] bit_length(input logic [36:0] value);
@@ -463,8 +443,6 @@ module corvo_normalizer (
   localparam int SMALL_NORM_BITS = 18;
 
   logic [35:0] energy_q;
-  logic [35:0] energy_sum;
-  logic [35:0] energy_carry;
   logic        small_norm_q;
   logic [4:0]  half_shift_q;
   logic [5:0]  energy_length;
@@ -473,17 +451,6 @@ module corvo_normalizer (
   logic [15:0] level_rounded_q;
 
   assign wtx_invalid = small_norm_q;
-
-  // Add the four pair sums in carry-save form before the one carry chain
-  always_comb begin
-    logic [35:0] sum;
-    logic [35:0] carry;
-
-    sum = pair_sum[0][0] ^ pair_sum[0][1] ^ pair_sum[1][0];
-    carry = (pair_sum[0][0] & pair_sum[0][1] | pair_sum[0][0] & pair_sum[1][0] | pair_sum[0][1] & pair_sum[1][0]) << 1;
-    energy_sum = sum ^ carry ^ pair_sum[1][1];
-    energy_carry = (sum & carry | sum & pair_sum[1][1] | carry & pair_sum[1][1]) << 1;
-  end
 
   assign energy_length = bit_length({1'b0, energy_q});
   assign level = energy_q << {half_shift_q, 1'b0};
@@ -580,26 +547,31 @@ module corvo_normalizer (
     end
 
     // Clock the operands only when they move
-    // Between passes and on most cycles of a job the operands repeat, so their gates stay shut. The top bit
+    // Between passes and on most cycles of a job the operands repeat, so their gate stays shut. The top bit
     // of each b operand stays on the unit's clock and out of the comparison, since seven of the eight are
-    // never read and synthesis drops them. Each product's pair of operands has a gate of its own: a gate
-    // over all 140 bits sat high in the unit's clock tree, and its wide comparison missed the gate's
-    // setup at 833 ps.
-    for (genvar m = 0; m < 4; m++) begin : g_product
-      logic operand_clock;
+    // never read and synthesis drops them.
+    logic operand_clock;
+    logic [3:0][15:0] b_low_next;
+    logic [3:0][15:0] b_low;
 
-      corvo_change_gate #(
-        .WIDTH (35)
-      ) u_change_gate (
-        .clk        (gated_clk),
-        .scan_en    (scan_en),
-        .next_value ({a_next[m], b_next[m][15:0]}),
-        .value      ({a_q[j][m], b_q[j][m][15:0]}),
-        .gated_clk  (operand_clock)
-      );
+    for (genvar m = 0; m < 4; m++) begin : g_low
+      assign b_low_next[m] = b_next[m][15:0];
+      assign b_low[m] = b_q[j][m][15:0];
+    end
 
-      always_ff @(posedge operand_clock) begin
-        a_q[j][m] <= a_next[m];
+    corvo_change_gate #(
+      .WIDTH (140)
+    ) u_change_gate (
+      .clk        (gated_clk),
+      .scan_en    (scan_en),
+      .next_value ({a_next, b_low_next}),
+      .value      ({a_q[j], b_low}),
+      .gated_clk  (operand_clock)
+    );
+
+    always_ff @(posedge operand_clock) begin
+      a_q[j] <= a_next;
+      for (int m = 0; m < 4; m++) begin
         b_q[j][m][15:0] <= b_next[m][15:0];
       end
     end
@@ -611,21 +583,14 @@ module corvo_normalizer (
     end
 
     // Addends: running sum, y16 for the removal, or a rounding constant
-    // The fixed addends are formed a cycle early, from the same read of v as remove_y_q, so that only
-    // the running sum is selected in the cycle of the sum.
     for (genvar p = 0; p < 2; p++) begin : g_addend
       logic [15:0] y;
-      logic [35:0] fixed_addend_q;
 
-      assign y = vector_quad[2 * control_q.read_half + j][16 * p +: 16];
-
-      always_ff @(posedge gated_clk) begin
-        fixed_addend_q <= ({36{unit_q[j].add_y}} & {{6{y[15]}}, y, !y[0], {13{y[0]}}})
-                          | 36'({unit_q[j].round17, 1'b0, unit_q[j].round15, unit_q[j].round14, unit_q[j].round13,
-                                 13'd0});
-      end
-
-      assign addend[j][p] = ({36{unit_q[j].accumulate}} & pair_sum[j][p]) | fixed_addend_q;
+      assign y = remove_y_q[j][p];
+      assign addend[j][p] = ({36{unit_q[j].accumulate}} & pair_sum[j][p])
+                            | ({36{unit_q[j].add_y}} & {{6{y[15]}}, y, !y[0], {13{y[0]}}})
+                            | 36'({unit_q[j].round17, 1'b0, unit_q[j].round15, unit_q[j].round14, unit_q[j].round13,
+                                   13'd0});
     end
   end
 
@@ -719,7 +684,7 @@ module corvo_normalizer (
     end
 
     if (control_q.norm_sum) begin
-      energy_q <= prefix_add(energy_sum, energy_carry);
+      energy_q <= pair_sum[0][0] + pair_sum[0][1] + pair_sum[1][0] + pair_sum[1][1];
     end
 
     // A zero norm gives the largest shift

@@ -30,15 +30,6 @@ module corvo_sounding_rx (
   output logic [3:0]  status_dropped_slots
 );
 
-  // Register the beat at the port
-  // The port's ready is the framing's own ready, which comes from registers. The framing takes
-  // the registered beat, so its decisions no longer share the cycle with the port's input delay.
-  logic        beat_valid;
-  logic        beat_ready;
-  logic [63:0] beat_data;
-  logic        beat_last;
-  logic [1:0]  beat_user;
-
   // Framing state
   logic        active;
   logic [12:0] beat_count;
@@ -61,8 +52,8 @@ module corvo_sounding_rx (
   logic start_mark;
   logic in_slot;
 
-  assign accept = beat_valid & beat_ready;
-  assign start_mark = beat_user[0];
+  assign accept = sounding_tvalid & sounding_tready;
+  assign start_mark = sounding_tuser[0];
   assign in_slot = active | start_mark;
 
   // Place the beat in its symbol
@@ -95,12 +86,12 @@ module corvo_sounding_rx (
   logic slot_done;
   logic restart_drop;
 
-  assign count_error = in_slot & (beat_last != last_beat);
-  assign symbol_end = in_slot & beat_last & last_beat;
+  assign count_error = in_slot & (sounding_tlast != last_beat);
+  assign symbol_end = in_slot & sounding_tlast & last_beat;
   assign final_symbol = symbol_index == cfg_sym_code;
-  assign mark_error = symbol_end & (beat_user[1] != final_symbol);
+  assign mark_error = symbol_end & (sounding_tuser[1] != final_symbol);
   assign frame_error = count_error | mark_error;
-  assign slot_done = symbol_end & ~mark_error & beat_user[1];
+  assign slot_done = symbol_end & ~mark_error & sounding_tuser[1];
   assign restart_drop = start_mark & active;
 
   // Decide the buffer actions
@@ -214,7 +205,7 @@ module corvo_sounding_rx (
       item_half <= write_half;
       item_tags <= {slot_done, first_group_now, symbol_end | (group_now > {1'b0, cfg_prb_code})};
       item_address <= {write_half, position_now[3:0], pair};
-      item_data <= beat_data;
+      item_data <= sounding_tdata;
     end
   end
 
@@ -236,38 +227,10 @@ module corvo_sounding_rx (
     end
   end
 
-  // Keep a waiting configuration out of a new slot
-  // The framing takes a held slot start as a begun slot, so a configuration that becomes pending
-  // meanwhile waits for the slot's end. The port refuses a beat while a configuration waits and no
-  // slot runs after the held beat, as it did when the framing read the port directly.
-  logic slot_held;
-  logic slot_ends;
-  logic port_ready;
+  // Keep a waiting configuration out of a new slot in the same cycle
+  assign sounding_tready = ready & ~reset & ~(cfg_pending & ~active);
 
-  assign slot_held = active | (beat_valid & beat_user[0]);
-  assign slot_ends = beat_valid & (slot_done | frame_error);
-  assign beat_ready = ready & ~reset & ~(cfg_pending & ~slot_held);
-  assign port_ready = (~beat_valid | beat_ready) & ready & ~reset & ~(cfg_pending & ~(active & ~slot_ends));
-  assign sounding_tready = port_ready;
-
-  // Take a new beat as the registered one is used
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      beat_valid <= 1'b0;
-    end else if (~beat_valid | beat_ready) begin
-      beat_valid <= sounding_tvalid & port_ready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (port_ready) begin
-      beat_data <= sounding_tdata;
-      beat_last <= sounding_tlast;
-      beat_user <= sounding_tuser;
-    end
-  end
-
-  assign between_slots = ~slot_held;
+  assign between_slots = ~active;
 
   // Check the half hand-over
   always_ff @(posedge clk) begin

@@ -384,76 +384,73 @@ module corvo_zc_gen (
   logic [7:0] phase_step;
   logic       step_from_root;
   logic       reduce_pending;
-  logic       symbol_restart;
+  logic [8:0] numerator_sum;
+  logic [8:0] step_sum;
+  logic       sequence_wrap;
   logic [7:0] step_current;
   logic       wrap_now;
-
-  // Register the comb RE end and the symbol start
-  // Both arrive late from the input port, so the sequence steps and restarts a cycle later. The
-  // numerator and the step are reduced in that same cycle, and the output shows the first
-  // coefficient from the registered start.
-  always_ff @(posedge clk) begin
-    if (reset || zc_symbol_start) begin
-      reduce_pending <= 1'b0;
-    end else begin
-      reduce_pending <= zc_advance;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      symbol_restart <= 1'b0;
-    end else begin
-      symbol_restart <= zc_symbol_start;
-    end
-  end
 
   // Take the first step from the reduced root
   // The reduced root settles two cycles after a configuration change, well before the first step.
   assign step_current = step_from_root ? root_reduced : phase_step;
   assign wrap_now = sequence_index == sequence_length - 8'd1;
 
-  // Step to the next comb RE and reduce the sums modulo the sequence length
   always_ff @(posedge clk) begin
-    if (reset || symbol_restart) begin
+    if (reset) begin
+      position <= 4'd0;
+      sequence_index <= 8'd0;
+      phase_numerator <= 8'd0;
+      phase_step <= 8'd0;
+      step_from_root <= 1'b1;
+      reduce_pending <= 1'b0;
+    end else if (zc_symbol_start) begin
       position <= 4'd0;
       sequence_index <= 8'd0;
       phase_numerator <= 8'd0;
       step_from_root <= 1'b1;
-    end else if (reduce_pending) begin
-      position <= (position == 4'd11) ? 4'd0 : position + 4'd1;
-      sequence_index <= wrap_now ? 8'd0 : sequence_index + 8'd1;
-      phase_numerator <= wrap_now ? 8'd0 : reduce_sum(phase_numerator, step_current, sequence_length);
-      step_from_root <= wrap_now;
+      reduce_pending <= 1'b0;
+    end else begin
+      reduce_pending <= zc_advance;
+
+      // Step to the next comb RE
+      if (zc_advance) begin
+        position <= (position == 4'd11) ? 4'd0 : position + 4'd1;
+        sequence_index <= wrap_now ? 8'd0 : sequence_index + 8'd1;
+      end
+
+      // Reduce the sums modulo the sequence length
+      if (reduce_pending) begin
+        if (sequence_wrap) begin
+          phase_numerator <= 8'd0;
+          step_from_root <= 1'b1;
+        end else begin
+          phase_numerator <= reduce_sum(numerator_sum, sequence_length);
+          phase_step <= reduce_sum(step_sum, sequence_length);
+          step_from_root <= 1'b0;
+        end
+      end
     end
   end
 
-  // Update the step apart from the symbol start
-  // The step keeps its value over a symbol start. It is read only after a reduction has cleared
-  // step_from_root, and that reduction writes it too.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      phase_step <= 8'd0;
-    end else if (reduce_pending && !wrap_now) begin
-      phase_step <= reduce_sum(step_current, root_reduced, sequence_length);
+    if (zc_advance) begin
+      numerator_sum <= {1'b0, phase_numerator} + {1'b0, step_current};
+      step_sum <= {1'b0, step_current} + {1'b0, root_reduced};
+      sequence_wrap <= wrap_now;
     end
   end
 
-  // Add two residues and subtract the length once if the sum reaches it
-  // One prefix add of the sum and the inverted length gives both the difference and the comparison.
-  function automatic logic [7:0] reduce_sum(input logic [7:0] first, input logic [7:0] second, input logic [7:0] length);
-    logic [32:0] sum;
-    logic [32:0] difference;
-    sum = fast_add({24'd0, first}, {24'd0, second}, 1'b0);
-    difference = fast_add({23'd0, sum[8:0]}, {23'd0, ~{1'b0, length}}, 1'b1);
-    reduce_sum = difference[9] ? difference[7:0] : sum[7:0];
+  function automatic logic [7:0] reduce_sum(input logic [8:0] sum, input logic [7:0] length);
+    logic [7:0] difference;
+    difference = sum[7:0] - length;
+    reduce_sum = (sum >= {1'b0, length}) ? difference : sum[7:0];
   endfunction
 
   // Track which stages hold the new comb RE
   logic [7:0] pipeline_valid;
 
   always_ff @(posedge clk) begin
-    if (reset || symbol_restart) begin
+    if (reset || zc_symbol_start) begin
       pipeline_valid <= 8'd0;
     end else begin
       pipeline_valid <= {pipeline_valid[6:0], reduce_pending};
@@ -468,19 +465,22 @@ module corvo_zc_gen (
   end
 
   // Multiply the numerator by the phase gain
-  logic [1:0][25:0] gain_rows;
-  logic [25:0]      phase_product;
-  logic             phase_round;
-  logic [9:0]       phase;
+  logic [25:0] gain_low;
+  logic [21:0] gain_high;
+  logic [25:0] phase_product;
+  logic        phase_round;
+  logic [9:0]  phase;
 
   always_ff @(posedge clk) begin
-    gain_rows <= numerator_rows(phase_numerator, phase_gain);
-    phase_product <= 26'(fast_add({6'd0, gain_rows[0]}, {6'd0, gain_rows[1]}, 1'b0));
+    gain_low <= phase_numerator[3:0] * phase_gain;
+    gain_high <= phase_numerator[7:4] * phase_gain;
+    phase_product <= gain_low + {gain_high, 4'b0000};
+    phase <= phase_product[25:16] + {9'd0, phase_round};
   end
 
   assign phase_round = phase_product[15] & ((|phase_product[14:0]) | phase_product[16]);
 
-  // Round the phase and fold it into the first quadrant
+  // Fold the phase into the first quadrant
   logic [1:0] quadrant;
   logic [8:0] fraction;
   logic [8:0] complement;
@@ -489,7 +489,6 @@ module corvo_zc_gen (
   logic       cosine_negative;
   logic       sine_negative;
 
-  assign phase = phase_product[25:16] + {9'd0, phase_round};
   assign quadrant = phase[9:8];
   assign fraction = {1'b0, phase[7:0]};
   assign complement = 9'd256 - fraction;
@@ -507,191 +506,79 @@ module corvo_zc_gen (
   logic [14:0] sine_magnitude;
   logic [14:0] cosine_tap;
   logic [14:0] sine_tap;
-  logic [1:0]  negative_magnitude;
+  logic        cosine_negative_late;
+  logic        sine_negative_late;
 
   always_ff @(posedge clk) begin
     cosine_magnitude <= quarter_sine(cosine_index);
     sine_magnitude <= quarter_sine(sine_index);
     cosine_tap <= window_tap(position);
     sine_tap <= window_tap(position);
-    negative_magnitude <= {sine_negative, cosine_negative};
+    cosine_negative_late <= cosine_negative;
+    sine_negative_late <= sine_negative;
   end
 
-  // Apply the window as a carry-save sum of the tap's rows
-  logic [3:0][29:0] cosine_rows;
-  logic [3:0][29:0] sine_rows;
-  logic [1:0]       negative_rows;
+  // Apply the window in quarter products
+  // The byte halves of the magnitude and the tap give four products that fit one cycle, and the
+  // next stage adds them.
+  logic [59:0] cosine_quarters;
+  logic [59:0] sine_quarters;
+  logic [29:0] cosine_product;
+  logic [29:0] sine_product;
+  logic [1:0]  negative_product;
+  logic [1:0]  negative_window;
 
   always_ff @(posedge clk) begin
-    cosine_rows <= window_rows(cosine_magnitude, cosine_tap);
-    sine_rows <= window_rows(sine_magnitude, sine_tap);
-    negative_rows <= negative_magnitude;
+    cosine_quarters <= window_quarters(cosine_magnitude, cosine_tap);
+    sine_quarters <= window_quarters(sine_magnitude, sine_tap);
+    negative_window <= {sine_negative_late, cosine_negative_late};
+    cosine_product <= join_quarters(cosine_quarters);
+    sine_product <= join_quarters(sine_quarters);
+    negative_product <= negative_window;
   end
 
-  // Finish the carry-save sum and add the low bits
-  logic [33:0] cosine_upper;
-  logic [33:0] sine_upper;
-  logic [1:0]  negative_upper;
-
-  always_ff @(posedge clk) begin
-    cosine_upper <= settle_low(cosine_rows);
-    sine_upper <= settle_low(sine_rows);
-    negative_upper <= negative_rows;
-  end
-
-  // Add the high bits and find the rounding
-  logic [15:0] cosine_rounding;
-  logic [15:0] sine_rounding;
-  logic [1:0]  negative_rounding;
-
-  always_ff @(posedge clk) begin
-    cosine_rounding <= settle_high(cosine_upper);
-    sine_rounding <= settle_high(sine_upper);
-    negative_rounding <= negative_upper;
-  end
-
-  // Reduce the eight rows of numerator by gain to a sum and a carry row
-  function automatic logic [1:0][25:0] numerator_rows(input logic [7:0] numerator, input logic [21:0] gain);
-    logic [7:0][25:0] rows;
-    logic [5:0][25:0] level_1;
-    logic [3:0][25:0] level_2;
-    logic [2:0][25:0] level_3;
-    for (int row = 0; row < 8; row++) begin
-      rows[row] = numerator[row] ? 26'(gain) << row : 26'd0;
-    end
-    {level_1[1], level_1[0]} = narrow_carry_save(rows[0], rows[1], rows[2]);
-    {level_1[3], level_1[2]} = narrow_carry_save(rows[3], rows[4], rows[5]);
-    level_1[5:4] = rows[7:6];
-    {level_2[1], level_2[0]} = narrow_carry_save(level_1[0], level_1[1], level_1[2]);
-    {level_2[3], level_2[2]} = narrow_carry_save(level_1[3], level_1[4], level_1[5]);
-    {level_3[1], level_3[0]} = narrow_carry_save(level_2[0], level_2[1], level_2[2]);
-    level_3[2] = level_2[3];
-    numerator_rows = narrow_carry_save(level_3[0], level_3[1], level_3[2]);
+  // Pack high by high, high by low, low by high and low by low
+  function automatic logic [59:0] window_quarters(input logic [14:0] magnitude, input logic [14:0] factor);
+    logic [13:0] high_high;
+    logic [14:0] high_low;
+    logic [14:0] low_high;
+    logic [15:0] low_low;
+    high_high = magnitude[14:8] * factor[14:8];
+    high_low = magnitude[14:8] * factor[7:0];
+    low_high = magnitude[7:0] * factor[14:8];
+    low_low = magnitude[7:0] * factor[7:0];
+    window_quarters = {high_high, high_low, low_high, low_low};
   endfunction
 
-  function automatic logic [1:0][25:0] narrow_carry_save(input logic [25:0] first, input logic [25:0] second,
-                                                          input logic [25:0] third);
-    narrow_carry_save[0] = first ^ second ^ third;
-    narrow_carry_save[1] = ((first & second) | (first & third) | (second & third)) << 1;
+  // The outer products join without a carry
+  function automatic logic [29:0] join_quarters(input logic [59:0] quarters);
+    join_quarters = {quarters[59:46], quarters[15:0]} + {7'd0, quarters[45:31], 8'd0} + {7'd0, quarters[30:16], 8'd0};
   endfunction
 
-  function automatic logic [1:0][29:0] carry_save(input logic [29:0] first, input logic [29:0] second,
-                                                   input logic [29:0] third);
-    carry_save[0] = first ^ second ^ third;
-    carry_save[1] = ((first & second) | (first & third) | (second & third)) << 1;
-  endfunction
+  // Round, restore the sign and present the coefficient
+  logic [15:0] cosine_rounded;
+  logic [15:0] sine_rounded;
 
-  // Reduce the fifteen rows of magnitude by factor to four rows
-  function automatic logic [3:0][29:0] window_rows(input logic [14:0] magnitude, input logic [14:0] factor);
-    logic [14:0][29:0] rows;
-    logic [9:0][29:0]  level_1;
-    logic [6:0][29:0]  level_2;
-    logic [4:0][29:0]  level_3;
-    for (int row = 0; row < 15; row++) begin
-      rows[row] = factor[row] ? 30'(magnitude) << row : 30'd0;
-    end
-    for (int group = 0; group < 5; group++) begin
-      {level_1[2*group+1], level_1[2*group]} = carry_save(rows[3*group], rows[3*group+1], rows[3*group+2]);
-    end
-    for (int group = 0; group < 3; group++) begin
-      {level_2[2*group+1], level_2[2*group]} = carry_save(level_1[3*group], level_1[3*group+1], level_1[3*group+2]);
-    end
-    level_2[6] = level_1[9];
-    for (int group = 0; group < 2; group++) begin
-      {level_3[2*group+1], level_3[2*group]} = carry_save(level_2[3*group], level_2[3*group+1], level_2[3*group+2]);
-    end
-    level_3[4] = level_2[6];
-    {window_rows[1], window_rows[0]} = carry_save(level_3[0], level_3[1], level_3[2]);
-    window_rows[3:2] = level_3[4:3];
-  endfunction
+  assign cosine_rounded = round_product(cosine_product);
+  assign sine_rounded = round_product(sine_product);
 
-  // Keep bits 29 to 14 of the last two rows, the carry into bit 14 and whether bits 13 to 0 are nonzero
-  // The low sum is zero exactly when each bit of the two rows' exclusive or equals the inclusive or
-  // of the bit below, so that test needs no carries.
-  function automatic logic [33:0] settle_low(input logic [3:0][29:0] rows);
-    logic [2:0][29:0] level_4;
-    logic [1:0][29:0] last;
-    logic [32:0]      low;
-    logic             nonzero;
-    {level_4[1], level_4[0]} = carry_save(rows[0], rows[1], rows[2]);
-    level_4[2] = rows[3];
-    last = carry_save(level_4[0], level_4[1], level_4[2]);
-    low = fast_add({18'd0, last[0][13:0]}, {18'd0, last[1][13:0]}, 1'b0);
-    nonzero = |((last[0][13:0] ^ last[1][13:0]) ^ ((last[0][13:0] | last[1][13:0]) << 1));
-    settle_low = {last[1][29:14], last[0][29:14], low[14], nonzero};
-  endfunction
-
-  // Form bits 29 to 15 and the rounding at bit 15
-  function automatic logic [15:0] settle_high(input logic [33:0] upper);
-    logic [32:0] sum;
-    logic        up;
-    sum = fast_add({16'd0, upper[17:2]}, {16'd0, upper[33:18]}, upper[1]);
-    up = sum[0] & (upper[0] | sum[1]);
-    settle_high = {sum[15:1], up};
-  endfunction
-
-  // Parallel-prefix add of two 32-bit words and a carry
-  // The sum is written as generate and propagate terms, because synthesis maps a plain add to a
-  // ripple-carry chain that takes a whole cycle at 16 bits.
-  function automatic logic [32:0] fast_add(input logic [31:0] first, input logic [31:0] second, input logic carry);
-    logic [31:0] generate_term;
-    logic [31:0] propagate_term;
-    logic [31:0] group_generate;
-    logic [31:0] group_propagate;
-    logic [32:0] carries;
-    generate_term = first & second;
-    propagate_term = first ^ second;
-    group_generate = generate_term;
-    group_propagate = propagate_term;
-    for (int span = 1; span < 32; span = span * 2) begin
-      for (int bit_index = 31; bit_index >= span; bit_index--) begin
-        group_generate[bit_index] = group_generate[bit_index] | (group_propagate[bit_index] & group_generate[bit_index-span]);
-        group_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index-span];
-      end
-    end
-    carries[0] = carry;
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      carries[bit_index+1] = group_generate[bit_index] | (group_propagate[bit_index] & carry);
-    end
-    fast_add = {carries[32], propagate_term ^ carries[31:0]};
-  endfunction
-
-  // Round and negate in one add
-  // The negative value is the inverted magnitude plus the inverted rounding bit.
-  function automatic logic [15:0] apply_sign(input logic [15:0] rounding, input logic negative);
-    apply_sign = ({1'b0, rounding[15:1]} ^ {16{negative}}) + {15'd0, rounding[0] ^ negative};
+  function automatic logic [15:0] round_product(input logic [29:0] product);
+    logic up;
+    up = product[14] & ((|product[13:0]) | product[15]);
+    round_product = {1'b0, product[29:15]} + {15'd0, up};
   endfunction
 
   // Keep a copy of the coefficient for each sample of the beat to halve its load
-  // The registered symbol start and a flag that it sets select the first coefficient at the output
-  // until the pipeline delivers the next one.
-  logic [1:0]       first_coefficient;
-  logic [1:0][15:0] coefficient_real_held;
-  logic [1:0][15:0] coefficient_imag_held;
-
-  always_ff @(posedge clk) begin
-    if (reset || symbol_restart) begin
-      first_coefficient <= 2'b11;
-    end else if (pipeline_valid[7]) begin
-      first_coefficient <= 2'b00;
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int copy = 0; copy < 2; copy++) begin
-      if (reset) begin
-        coefficient_real_held[copy] <= FIRST_COEFFICIENT;
-        coefficient_imag_held[copy] <= 16'sd0;
+      if (reset || zc_symbol_start) begin
+        coefficient_real[copy] <= FIRST_COEFFICIENT;
+        coefficient_imag[copy] <= 16'sd0;
       end else if (pipeline_valid[7]) begin
-        coefficient_real_held[copy] <= apply_sign(cosine_rounding, negative_rounding[0]);
-        coefficient_imag_held[copy] <= apply_sign(sine_rounding, negative_rounding[1]);
+        coefficient_real[copy] <= negative_product[0] ? -cosine_rounded : cosine_rounded;
+        coefficient_imag[copy] <= negative_product[1] ? -sine_rounded : sine_rounded;
       end
     end
-  end
-
-  for (genvar copy = 0; copy < 2; copy++) begin : g_copy
-    assign coefficient_real[copy] = (symbol_restart || first_coefficient[copy]) ? FIRST_COEFFICIENT : coefficient_real_held[copy];
-    assign coefficient_imag[copy] = (symbol_restart || first_coefficient[copy]) ? 16'd0 : coefficient_imag_held[copy];
   end
 
 endmodule
