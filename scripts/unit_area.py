@@ -433,7 +433,65 @@ def trace(instances, cells, aliases):
             unit[index] = MACROS
         elif unit[index] is None:
             unit[index] = REST
-    return unit
+    return unit, (drivers, loads, root)
+
+
+ADDER = re.compile(r"^(FA|HA|MAJ|XOR|XNOR)")
+PARTS = ["registers", "output inverters", "hold and select gates", "adder cells", "other logic",
+         "clock gates"]
+
+
+def overheads(instances, cells, nets):
+    """Part of every standard cell: register, its output inverter, the gate at its data pin that reads the
+    register's own output (a hold or select multiplexer), adder cells, other logic or a clock gate."""
+    drivers, loads, root = nets
+    part = [None] * len(instances)
+    output_of = {}
+    inverted = {}
+    for index, (cell, _, pins) in enumerate(instances):
+        kind = cells[cell]["kind"]
+        if kind == "register":
+            part[index] = "registers"
+            for pin, bits in pins:
+                if cells[cell]["pins"].get(pin) == "output":
+                    for bit in bits:
+                        if bit is not None:
+                            output_of[root(bit)] = index
+        elif kind == "icg":
+            part[index] = "clock gates"
+    # Inverters whose input is a register's output
+    for index, (cell, _, pins) in enumerate(instances):
+        if part[index] is None and cell.startswith("INV"):
+            ins = [root(bit) for pin, bits in pins if cells[cell]["pins"].get(pin) == "input"
+                   for bit in bits if bit is not None]
+            if len(ins) == 1 and ins[0] in output_of:
+                part[index] = "output inverters"
+                for pin, bits in pins:
+                    if cells[cell]["pins"].get(pin) == "output":
+                        for bit in bits:
+                            if bit is not None:
+                                inverted[root(bit)] = output_of[ins[0]]
+    # Gates at a register's data pin that read that register's output, directly or inverted
+    for index, (cell, _, pins) in enumerate(instances):
+        if part[index] is not None or cells[cell]["kind"] not in ("logic",):
+            continue
+        outs = [root(bit) for pin, bits in pins if cells[cell]["pins"].get(pin) == "output"
+                for bit in bits if bit is not None]
+        ins = {root(bit) for pin, bits in pins if cells[cell]["pins"].get(pin) == "input"
+               for bit in bits if bit is not None}
+        fed = {load for bit in outs for load in loads.get(bit, [])
+               if cells[instances[load][0]]["kind"] == "register"}
+        own = {output_of.get(bit, inverted.get(bit)) for bit in ins} - {None}
+        if fed & own:
+            part[index] = "hold and select gates"
+        elif ADDER.match(cell):
+            part[index] = "adder cells"
+        elif cells[cell]["kind"] == "logic" or True:
+            part[index] = part[index] or "other logic"
+    for index in range(len(instances)):
+        if part[index] is None:
+            part[index] = "other logic" if cells[instances[index][0]]["kind"] != "macro" else None
+    return part
 
 
 def table_order(units):
@@ -457,6 +515,9 @@ def main():
     parser.add_argument("--expect-cells", type=int, help="instances the synthesis report gives")
     parser.add_argument("--expect-registers", type=int, help="registers the synthesis report gives")
     parser.add_argument("--expect-area", type=float, help="area the synthesis report gives, in um2")
+    parser.add_argument("--overheads", action="store_true",
+                        help="also split each unit's area into registers, their output inverters, hold and "
+                             "select gates at their data pins, adder cells and other logic")
     args = parser.parse_args()
 
     try:
@@ -469,7 +530,7 @@ def main():
         names = [instance for _, instance, _ in instances]
         if len(set(names)) != len(names):
             raise Failure(f"{args.netlist}: instance names repeat")
-        units = trace(instances, cells, aliases)
+        units, nets = trace(instances, cells, aliases)
 
         # Sum every instance into its row
         rows = defaultdict(lambda: {"cells": 0, "logic": 0, "registers": 0, "area": 0.0})
@@ -533,6 +594,35 @@ def main():
         print(f"{'netlist':<{width}} {totals['cells']:>9,} {totals['logic']:>9,} "
               f"{totals['registers']:>9,} {totals['area']:>9,.1f}")
         print(rule)
+
+        if args.overheads:
+            parts = overheads(instances, cells, nets)
+            split = defaultdict(lambda: defaultdict(float))
+            for (cell, _, _), label, kind in zip(instances, units, parts):
+                if kind is not None:
+                    split[label][kind] += cells[cell]["area"]
+                    split["standard cells"][kind] += cells[cell]["area"]
+            for lane in lanes:
+                for kind, area in split[f"MAC lane {lane}"].items():
+                    split[f"MAC lanes, {len(lanes)} together"][kind] += area
+            checked = sum(split["standard cells"].values())
+            if abs(checked - standard["area"]) > 1e-6:
+                raise Failure(f"parts give {checked:.6f} um2, the standard cells {standard['area']:.6f}")
+            heads = ["Registers", "Out. inv.", "Hold/sel.", "Adders", "Other", "ICG"]
+            rule = "=" * width + " " + " ".join(["=" * 9] * len(heads))
+            print()
+            print("Area by part, um2")
+            print(rule)
+            print(f"{'Unit':<{width}} " + " ".join(f"{head:>9}" for head in heads))
+            print(rule)
+            labels = []
+            for label in order:
+                labels.append(label)
+                if lanes and label == f"MAC lane {lanes[-1]}":
+                    labels.append(f"MAC lanes, {len(lanes)} together")
+            for label in labels + ["standard cells"]:
+                print(f"{label:<{width}} " + " ".join(f"{split[label][kind]:>9,.1f}" for kind in PARTS))
+            print(rule)
     except Failure as failure:
         say(f"FAIL {failure}")
         return 1
