@@ -8,11 +8,9 @@ module corvo_dot_unit #(
   input  logic [3:0][18:0] operand_a,
   input  logic [3:0][16:0] operand_b,
 
-  input  logic             pair,
   input  logic [1:0][35:0] addend,
 
-  output logic [1:0][35:0] pair_sum,
-  output logic [1:0][33:0] single_sum
+  output logic [1:0][35:0] pair_sum
 );
 
   // Stage 1: each product as two partial products, split at bit 8 of b
@@ -36,25 +34,19 @@ module corvo_dot_unit #(
     end
   end
 
-  // Stage 2: products in pairs with an addend, and the odd products alone for scaling
+  // Stage 2: products in pairs with an addend
+  // A step that needs single products loads zero into the odd operands.
   logic signed [35:0] low_sum [4];
   logic signed [35:0] high_sum [4];
 
   for (genvar m = 0; m < 4; m++) begin : g_term
-    if (m % 2 == 0) begin : g_even
-      assign low_sum[m] = 36'(low_q[m]);
-      assign high_sum[m] = 36'(high_q[m]) <<< 8;
-    end else begin : g_odd
-      assign low_sum[m] = pair ? 36'(low_q[m]) : 36'sd0;
-      assign high_sum[m] = pair ? 36'(high_q[m]) <<< 8 : 36'sd0;
-    end
+    assign low_sum[m] = 36'(low_q[m]);
+    assign high_sum[m] = 36'(high_q[m]) <<< 8;
   end
 
-  // The single sums serve only the scaling, so they carry its rounding constant
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       pair_sum[p] <= low_sum[2 * p] + high_sum[2 * p] + low_sum[2 * p + 1] + high_sum[2 * p + 1] + $signed(addend[p]);
-      single_sum[p] <= 34'(low_q[2 * p + 1]) + (34'(high_q[2 * p + 1]) <<< 8) + 34'sd131072;
     end
   end
 

@@ -41,7 +41,8 @@ module corvo_normalizer (
   // Job schedule in cycles after the start
   // Operands loaded in cycle c give their sums in c + 2, and the results are taken in c + 3. A step
   // loads its pair or quad q in its first cycle + q. The first run has no projection or removal and
-  // jumps from the last capture to the residual exponent, which is then zero.
+  // jumps from the last capture to the residual exponent, which is then zero. The scaling takes one
+  // element per unit and cycle, which needs only the pair sums.
   localparam int SHIFT = 1;
   localparam int CAPTURE = SHIFT + 1;
   localparam int REMOVE = CAPTURE + 10;
@@ -52,7 +53,7 @@ module corvo_normalizer (
   localparam int SEED = NORM_LENGTH + 2;
   localparam int NEWTON = SEED + 3;
   localparam int SCALE = NEWTON + 3;
-  localparam int FINISH = SCALE + 7;
+  localparam int FINISH = SCALE + 11;
 
   localparam logic [5:0] CAPTURE_LAST = 6'(CAPTURE + 7);
 
@@ -82,7 +83,6 @@ module corvo_normalizer (
     logic remove;
     logic energy;
     logic scale;
-    logic pair;
     logic accumulate;
     logic add_y;
     logic round13;
@@ -97,6 +97,7 @@ module corvo_normalizer (
 
   function automatic control_t decode(input logic [5:0] count, input logic run, input logic slot);
     control_t value;
+    int       first;
 
     value = '0;
     for (int g = 0; g < 8; g++) begin
@@ -108,10 +109,11 @@ module corvo_normalizer (
     // One read port on v: y16 for the removal sums, the residual for the squares, then the
     // rounded residual for the scaling
     for (int q = 0; q < 4; q++) begin
-      value.read_quad[slot][q] = in_range(count, REMOVE + 1 + 2 * q, REMOVE + 2 + 2 * q) || int'(count) == ENERGY + q
-                                 || int'(count) == SCALE + q;
+      value.read_quad[slot][q] = in_range(count, REMOVE + 2 + 2 * q, REMOVE + 3 + 2 * q) || int'(count) == ENERGY + q
+                                 || in_range(count, SCALE + 2 * q, SCALE + 1 + 2 * q);
     end
-    value.read_half = in_range(count, REMOVE + 1, REMOVE + 8) && (int'(count) - REMOVE - 1) % 2 == 1;
+    value.read_half = (in_range(count, REMOVE + 2, REMOVE + 9) && (int'(count) - REMOVE - 2) % 2 == 1)
+                      || (in_range(count, SCALE, SCALE + 7) && (int'(count) - SCALE) % 2 == 1);
     value.remove_first = int'(count) == REMOVE;
     value.residual_length = int'(count) == RESIDUAL_LENGTH;
     value.norm_sum = int'(count) == NORM_SUM;
@@ -120,18 +122,19 @@ module corvo_normalizer (
     value.newton = int'(count) == NEWTON;
     value.scale_first = int'(count) == SCALE;
 
-    // Writes to v of the job's slot: y16 and the residual in pairs, the rounded residual and the
-    // result in quads
+    // Writes to v of the job's slot: y16, the residual and the result in pairs, the rounded residual
+    // in quads
     value.write_y16 = in_range(count, CAPTURE, CAPTURE + 7);
     value.write_residual = in_range(count, REMOVE + 3, REMOVE + 10);
     value.write_rounded = in_range(count, ENERGY, ENERGY + 3);
-    value.write_result = in_range(count, SCALE + 3, SCALE + 6);
-    if (value.write_y16 || value.write_residual) begin
-      value.write_mask = (int'(count) - (value.write_y16 ? CAPTURE : REMOVE + 3)) % 2 == 0 ? 4'b0011 : 4'b1100;
-      value.write_quad = 2'((int'(count) - (value.write_y16 ? CAPTURE : REMOVE + 3)) / 2);
-    end else if (value.write_rounded || value.write_result) begin
+    value.write_result = in_range(count, SCALE + 3, SCALE + 10);
+    if (value.write_y16 || value.write_residual || value.write_result) begin
+      first = value.write_y16 ? CAPTURE : value.write_residual ? REMOVE + 3 : SCALE + 3;
+      value.write_mask = (int'(count) - first) % 2 == 0 ? 4'b0011 : 4'b1100;
+      value.write_quad = 2'((int'(count) - first) / 2);
+    end else if (value.write_rounded) begin
       value.write_mask = 4'b1111;
-      value.write_quad = 2'(int'(count) - (value.write_rounded ? ENERGY : SCALE + 3));
+      value.write_quad = 2'(int'(count) - ENERGY);
     end
     return value;
   endfunction
@@ -142,17 +145,15 @@ module corvo_normalizer (
     value.project = run && in_range(count, CAPTURE, CAPTURE + 7);
     value.remove = in_range(count, REMOVE, REMOVE + 7);
     value.energy = in_range(count, ENERGY, ENERGY + 3);
-    value.scale = in_range(count, SCALE, SCALE + 3);
+    value.scale = in_range(count, SCALE, SCALE + 7);
 
     // Sums, two cycles after the loads
-    value.pair = (run && in_range(count, CAPTURE + 2, CAPTURE + 9)) || in_range(count, REMOVE + 2, REMOVE + 9)
-                 || in_range(count, ENERGY + 2, ENERGY + 5);
     value.accumulate = (run && in_range(count, CAPTURE + 3, CAPTURE + 9)) || in_range(count, ENERGY + 3, ENERGY + 5);
     value.add_y = in_range(count, REMOVE + 2, REMOVE + 9);
     value.round13 = unit == 0 && run && int'(count) == CAPTURE + 2;
     value.round14 = int'(count) == NEWTON + 2;
     value.round15 = int'(count) == SEED + 2;
-    value.round17 = in_range(count, SCALE + 2, SCALE + 5);
+    value.round17 = in_range(count, SCALE + 2, SCALE + 9);
     return value;
   endfunction
 
@@ -307,7 +308,8 @@ module corvo_normalizer (
   logic [3:0][1:0][18:0]  work_read;
   logic [1:0][1:0][18:0]  residual;
   logic [3:0][1:0][15:0]  residual16;
-  logic [3:0][31:0]       scaled_value;
+  logic [1:0][31:0]       half_read;
+  logic [1:0][31:0]       scaled_value;
 
   always_comb begin
     vector_quad = '0;
@@ -323,6 +325,9 @@ module corvo_normalizer (
         work_read[e][p][15:0] = vector_quad[e][16 * p +: 16];
         work_read[e][p][18:16] = job_run_q ? residual_top[e][p] : {3{vector_quad[e][16 * p + 15]}};
       end
+    end
+    for (int j = 0; j < 2; j++) begin
+      half_read[j] = vector_quad[2 * control_q.read_half + j];
     end
   end
 
@@ -342,7 +347,7 @@ module corvo_normalizer (
                                        | ({32{control_q.write_residual}}
                                           & {residual[l % 2][1][15:0], residual[l % 2][0][15:0]})
                                        | ({32{control_q.write_rounded}} & {residual16[l][1], residual16[l][0]})
-                                       | ({32{control_q.write_result}} & scaled_value[l]);
+                                       | ({32{control_q.write_result}} & scaled_value[l % 2]);
     end
   end
 
@@ -361,19 +366,16 @@ module corvo_normalizer (
   logic [1:0][3:0][16:0] b_q;
   logic [1:0][1:0][35:0] addend;
   logic [1:0][1:0][35:0] pair_sum;
-  logic [1:0][1:0][33:0] single_sum;
 
   for (genvar j = 0; j < 2; j++) begin : g_unit
     corvo_dot_unit #(
       .FIRST_B_BITS (j == 0 ? 17 : 16)
     ) u_dot (
-      .clk        (gated_clk),
-      .operand_a  (a_q[j]),
-      .operand_b  (b_q[j]),
-      .pair       (unit_q[j].pair),
-      .addend     (addend[j]),
-      .pair_sum   (pair_sum[j]),
-      .single_sum (single_sum[j])
+      .clk       (gated_clk),
+      .operand_a (a_q[j]),
+      .operand_b (b_q[j]),
+      .addend    (addend[j]),
+      .pair_sum  (pair_sum[j])
     );
   end
 
@@ -393,8 +395,8 @@ module corvo_normalizer (
 
   // Residual after the removal
   // The sum holds y16 * 2^14 minus the removed product, plus 2^13 when y16 is even and 2^13 - 1 when
-  // it is odd. The rounding then moves by at most the last bit, which gives half to even.
-  logic [1:0][1:0][15:0] remove_y_q;
+  // it is odd. The rounding then moves by at most the last bit, which gives half to even. The sum takes
+  // y16 straight from v, which keeps it until the residual overwrites it a cycle later.
   logic [1:0][1:0]       remove_odd_q;
   logic [17:0]           residual_magnitude;
   logic [2:0]            residual_high_q;
@@ -403,8 +405,7 @@ module corvo_normalizer (
   always_ff @(posedge gated_clk) begin
     for (int j = 0; j < 2; j++) begin
       for (int p = 0; p < 2; p++) begin
-        remove_y_q[j][p] <= vector_quad[2 * control_q.read_half + j][16 * p +: 16];
-        remove_odd_q[j][p] <= remove_y_q[j][p][0];
+        remove_odd_q[j][p] <= half_read[j][16 * p];
       end
     end
   end
@@ -486,7 +487,7 @@ module corvo_normalizer (
   for (genvar j = 0; j < 2; j++) begin : g_operand
     logic [3:0][18:0] a_next;
     logic [3:0][16:0] b_next;
-    logic [3:0][18:0] scaled;
+    logic [1:0][18:0] scaled;
 
     assign u_part[j][0] = u_pair[32 * j +: 16];
     assign u_part[j][1] = u_pair[32 * j + 16 +: 16];
@@ -494,8 +495,8 @@ module corvo_normalizer (
     assign u_negated[j][1] = -u_part[j][1];
 
     // Scale the rounded residual by 2^k, which keeps it below 2^18 since its square is at most the norm
-    for (genvar m = 0; m < 4; m++) begin : g_scaled
-      assign scaled[m] = 19'($signed(vector_quad[2 * j + m / 2][16 * (m % 2) +: 16])) << half_shift_q;
+    for (genvar p = 0; p < 2; p++) begin : g_scaled
+      assign scaled[p] = 19'($signed(half_read[j][16 * p +: 16])) << half_shift_q;
     end
 
     always_comb begin
@@ -529,12 +530,17 @@ module corvo_normalizer (
       b_next[2] = b_next[2] | ({17{unit_q[j].remove}} & 17'($signed(u_negated[j][1])));
       b_next[3] = b_next[3] | ({17{unit_q[j].remove}} & 17'($signed(u_negated[j][0])));
 
-      // Squares of two elements, and the scaling of the same two
+      // Squares of two elements
       for (int m = 0; m < 4; m++) begin
         a_next[m] = a_next[m] | ({19{unit_q[j].energy}} & 19'($signed(residual16[2 * j + m / 2][m % 2])));
         b_next[m] = b_next[m] | ({17{unit_q[j].energy}} & 17'($signed(residual16[2 * j + m / 2][m % 2])));
-        a_next[m] = a_next[m] | ({19{unit_q[j].scale}} & scaled[m]);
-        b_next[m] = b_next[m] | ({17{unit_q[j].scale && !small_norm_q}} & 17'(gain));
+      end
+
+      // Scaling of one element, real part on product 0 and imaginary part on product 2
+      // Products 1 and 3 stay at zero, because every sum takes all four products.
+      for (int p = 0; p < 2; p++) begin
+        a_next[2 * p] = a_next[2 * p] | ({19{unit_q[j].scale}} & scaled[p]);
+        b_next[2 * p] = b_next[2 * p] | ({17{unit_q[j].scale && !small_norm_q}} & 17'(gain));
       end
 
       // Seed and Newton step on the first product of unit 0
@@ -586,7 +592,7 @@ module corvo_normalizer (
     for (genvar p = 0; p < 2; p++) begin : g_addend
       logic [15:0] y;
 
-      assign y = remove_y_q[j][p];
+      assign y = half_read[j][16 * p +: 16];
       assign addend[j][p] = ({36{unit_q[j].accumulate}} & pair_sum[j][p])
                             | ({36{unit_q[j].add_y}} & {{6{y[15]}}, y, !y[0], {13{y[0]}}})
                             | 36'({unit_q[j].round17, 1'b0, unit_q[j].round15, unit_q[j].round14, unit_q[j].round13,
@@ -602,9 +608,8 @@ module corvo_normalizer (
   endfunction
 
   for (genvar j = 0; j < 2; j++) begin : g_result
-    for (genvar p = 0; p < 2; p++) begin : g_element
-      assign scaled_value[2 * j + p][15:0] = scaled_result(pair_sum[j][p]);
-      assign scaled_value[2 * j + p][31:16] = scaled_result(36'($signed(single_sum[j][p])));
+    for (genvar p = 0; p < 2; p++) begin : g_part
+      assign scaled_value[j][16 * p +: 16] = scaled_result(pair_sum[j][p]);
     end
   end
 
