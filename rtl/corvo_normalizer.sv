@@ -39,18 +39,16 @@ module corvo_normalizer (
 );
 
   // Job schedule in cycles after the start
-  // Operands loaded in cycle c give their sums in c + 2, and the results are taken in c + 3. A step
-  // loads its pair or quad q in its first cycle + q. The first run has no projection or removal and
-  // jumps from the last capture to the residual exponent, which is then zero. The scaling takes one
-  // element per unit and cycle, which needs only the pair sums.
+  // Operands loaded in cycle c give their sums in c + 2, and the results are taken in c + 3. Each unit
+  // takes one element a cycle, so a step loads element pair k in its first cycle + k. The first run has
+  // no projection or removal and jumps from the last capture to the squares, with a residual exponent
+  // of zero.
   localparam int SHIFT = 1;
   localparam int CAPTURE = SHIFT + 1;
-  localparam int REMOVE = CAPTURE + 10;
-  localparam int RESIDUAL_LENGTH = REMOVE + 11;
-  localparam int ENERGY = RESIDUAL_LENGTH + 1;
-  localparam int NORM_SUM = ENERGY + 6;
-  localparam int NORM_LENGTH = NORM_SUM + 1;
-  localparam int SEED = NORM_LENGTH + 2;
+  localparam int REMOVE = CAPTURE + 11;
+  localparam int ENERGY = REMOVE + 11;
+  localparam int NORM_SUM = ENERGY + 10;
+  localparam int SEED = NORM_SUM + 2;
   localparam int NEWTON = SEED + 3;
   localparam int SCALE = NEWTON + 3;
   localparam int FINISH = SCALE + 11;
@@ -62,11 +60,10 @@ module corvo_normalizer (
     logic [7:0]      u_group;
     logic [1:0][3:0] read_quad;
     logic            read_half;
-    logic            remove_first;
+    logic            project_load;
     logic [7:0]      residual_group;
     logic            residual_length;
     logic            norm_sum;
-    logic            norm_length;
     logic            seed;
     logic            newton;
     logic            scale_first;
@@ -107,34 +104,31 @@ module corvo_normalizer (
     end
 
     // One read port on v: y16 for the removal sums, the residual for the squares, then the
-    // rounded residual for the scaling
+    // rounded residual for the scaling, one element pair a cycle
     for (int q = 0; q < 4; q++) begin
-      value.read_quad[slot][q] = in_range(count, REMOVE + 2 + 2 * q, REMOVE + 3 + 2 * q) || int'(count) == ENERGY + q
+      value.read_quad[slot][q] = in_range(count, REMOVE + 2 + 2 * q, REMOVE + 3 + 2 * q)
+                                 || in_range(count, ENERGY + 2 * q, ENERGY + 1 + 2 * q)
                                  || in_range(count, SCALE + 2 * q, SCALE + 1 + 2 * q);
     end
     value.read_half = (in_range(count, REMOVE + 2, REMOVE + 9) && (int'(count) - REMOVE - 2) % 2 == 1)
+                      || (in_range(count, ENERGY, ENERGY + 7) && (int'(count) - ENERGY) % 2 == 1)
                       || (in_range(count, SCALE, SCALE + 7) && (int'(count) - SCALE) % 2 == 1);
-    value.remove_first = int'(count) == REMOVE;
-    value.residual_length = int'(count) == RESIDUAL_LENGTH;
+    value.project_load = int'(count) == REMOVE - 1;
+    value.residual_length = int'(count) == REMOVE + 10;
     value.norm_sum = int'(count) == NORM_SUM;
-    value.norm_length = int'(count) == NORM_LENGTH;
     value.seed = int'(count) == SEED;
     value.newton = int'(count) == NEWTON;
     value.scale_first = int'(count) == SCALE;
 
-    // Writes to v of the job's slot: y16, the residual and the result in pairs, the rounded residual
-    // in quads
+    // Writes to v of the job's slot in pairs: y16, the residual, the rounded residual and the result
     value.write_y16 = in_range(count, CAPTURE, CAPTURE + 7);
     value.write_residual = in_range(count, REMOVE + 3, REMOVE + 10);
-    value.write_rounded = in_range(count, ENERGY, ENERGY + 3);
+    value.write_rounded = in_range(count, ENERGY, ENERGY + 7);
     value.write_result = in_range(count, SCALE + 3, SCALE + 10);
-    if (value.write_y16 || value.write_residual || value.write_result) begin
-      first = value.write_y16 ? CAPTURE : value.write_residual ? REMOVE + 3 : SCALE + 3;
+    if (value.write_y16 || value.write_residual || value.write_rounded || value.write_result) begin
+      first = value.write_y16 ? CAPTURE : value.write_residual ? REMOVE + 3 : value.write_rounded ? ENERGY : SCALE + 3;
       value.write_mask = (int'(count) - first) % 2 == 0 ? 4'b0011 : 4'b1100;
       value.write_quad = 2'((int'(count) - first) / 2);
-    end else if (value.write_rounded) begin
-      value.write_mask = 4'b1111;
-      value.write_quad = 2'(int'(count) - ENERGY);
     end
     return value;
   endfunction
@@ -144,11 +138,11 @@ module corvo_normalizer (
 
     value.project = run && in_range(count, CAPTURE, CAPTURE + 7);
     value.remove = in_range(count, REMOVE, REMOVE + 7);
-    value.energy = in_range(count, ENERGY, ENERGY + 3);
+    value.energy = in_range(count, ENERGY, ENERGY + 7);
     value.scale = in_range(count, SCALE, SCALE + 7);
 
     // Sums, two cycles after the loads
-    value.accumulate = (run && in_range(count, CAPTURE + 3, CAPTURE + 9)) || in_range(count, ENERGY + 3, ENERGY + 5);
+    value.accumulate = (run && in_range(count, CAPTURE + 3, CAPTURE + 9)) || in_range(count, ENERGY + 3, ENERGY + 9);
     value.add_y = in_range(count, REMOVE + 2, REMOVE + 9);
     value.round13 = unit == 0 && run && int'(count) == CAPTURE + 2;
     value.round14 = int'(count) == NEWTON + 2;
@@ -244,7 +238,7 @@ module corvo_normalizer (
     end else if (norm_done) begin
       count_next = '0;
     end else if (busy_q && count_q != 6'(FINISH)) begin
-      count_next = count_q == CAPTURE_LAST && !job_run_q ? 6'(RESIDUAL_LENGTH) : count_q + 6'd1;
+      count_next = count_q == CAPTURE_LAST && !job_run_q ? 6'(ENERGY) : count_q + 6'd1;
     end
   end
 
@@ -305,10 +299,10 @@ module corvo_normalizer (
   logic [3:0][31:0]       vector_quad;
   logic [15:0][1:0][2:0]  residual_top_q;
   logic [3:0][1:0][2:0]   residual_top;
-  logic [3:0][1:0][18:0]  work_read;
-  logic [1:0][1:0][18:0]  residual;
-  logic [3:0][1:0][15:0]  residual16;
   logic [1:0][31:0]       half_read;
+  logic [1:0][1:0][18:0]  work_read;
+  logic [1:0][1:0][18:0]  residual;
+  logic [1:0][1:0][15:0]  residual16;
   logic [1:0][31:0]       scaled_value;
 
   always_comb begin
@@ -320,14 +314,12 @@ module corvo_normalizer (
         residual_top = residual_top | ({24{control_q.read_quad[slot][q]}} & residual_top_q[4 * q +: 4]);
       end
     end
-    for (int e = 0; e < 4; e++) begin
-      for (int p = 0; p < 2; p++) begin
-        work_read[e][p][15:0] = vector_quad[e][16 * p +: 16];
-        work_read[e][p][18:16] = job_run_q ? residual_top[e][p] : {3{vector_quad[e][16 * p + 15]}};
-      end
-    end
     for (int j = 0; j < 2; j++) begin
       half_read[j] = vector_quad[2 * control_q.read_half + j];
+      for (int p = 0; p < 2; p++) begin
+        work_read[j][p][15:0] = half_read[j][16 * p +: 16];
+        work_read[j][p][18:16] = job_run_q ? residual_top[2 * control_q.read_half + j][p] : {3{half_read[j][16 * p + 15]}};
+      end
     end
   end
 
@@ -346,7 +338,7 @@ module corvo_normalizer (
       norm_write_value[32 * l +: 32] = ({32{control_q.write_y16}} & {y16[2 * (l % 2) + 1], y16[2 * (l % 2)]})
                                        | ({32{control_q.write_residual}}
                                           & {residual[l % 2][1][15:0], residual[l % 2][0][15:0]})
-                                       | ({32{control_q.write_rounded}} & {residual16[l][1], residual16[l][0]})
+                                       | ({32{control_q.write_rounded}} & {residual16[l % 2][1], residual16[l % 2][0]})
                                        | ({32{control_q.write_result}} & scaled_value[l % 2]);
     end
   end
@@ -362,16 +354,21 @@ module corvo_normalizer (
   end
 
   // Multiply units
-  logic [1:0][3:0][18:0] a_q;
-  logic [1:0][3:0][16:0] b_q;
+  // A unit has a shared product that enters both sums and one own product for each sum. The complex
+  // products of the projection and the removal put (x.re + x.im) * u.re on the shared product, so they
+  // need three multiplies instead of four.
+  logic [1:0][19:0]      shared_a_q;
+  logic [1:0][15:0]      shared_b_q;
+  logic [1:0][1:0][18:0] a_q;
+  logic [1:0][1:0][16:0] b_q;
   logic [1:0][1:0][35:0] addend;
   logic [1:0][1:0][35:0] pair_sum;
 
   for (genvar j = 0; j < 2; j++) begin : g_unit
-    corvo_dot_unit #(
-      .FIRST_B_BITS (j == 0 ? 17 : 16)
-    ) u_dot (
+    corvo_dot_unit u_dot (
       .clk       (gated_clk),
+      .shared_a  (shared_a_q[j]),
+      .shared_b  (shared_b_q[j]),
       .operand_a (a_q[j]),
       .operand_b (b_q[j]),
       .addend    (addend[j]),
@@ -385,13 +382,15 @@ module corvo_normalizer (
   logic [35:0]       project_imag_sum;
   logic [1:0][18:0]  project_next;
   logic [1:0][18:0]  project_q;
-  logic [1:0][18:0]  project;
+  logic [19:0]       project_negated_sum;
 
   assign project_real_sum = pair_sum[0][0] + pair_sum[1][0];
   assign project_imag_sum = pair_sum[0][1] + pair_sum[1][1];
   assign project_next[0] = {project_real_sum[32:15], project_real_sum[14] && project_real_sum[13:0] != '0};
   assign project_next[1] = {project_imag_sum[32:15], project_imag_sum[14] && project_imag_sum[13:0] != '0};
-  assign project = control_q.remove_first ? project_next : project_q;
+
+  // The removal starts a cycle after the capture, so its shared operand comes from the register
+  assign project_negated_sum = -($signed(20'($signed(project_q[0]))) + $signed(20'($signed(project_q[1]))));
 
   // Residual after the removal
   // The sum holds y16 * 2^14 minus the removed product, plus 2^13 when y16 is even and 2^13 - 1 when
@@ -425,7 +424,7 @@ module corvo_normalizer (
   end
 
   // Block shift of the residual, folded into the energy operand loads
-  for (genvar e = 0; e < 4; e++) begin : g_residual
+  for (genvar e = 0; e < 2; e++) begin : g_residual
     for (genvar p = 0; p < 2; p++) begin : g_part
       logic signed [19:0] source_guard;
       logic [16:0]        shifted;
@@ -443,6 +442,7 @@ module corvo_normalizer (
   // Squared norm and the reciprocal square root operand in [2^14, 2^16)
   localparam int SMALL_NORM_BITS = 18;
 
+  logic [35:0] energy;
   logic [35:0] energy_q;
   logic        small_norm_q;
   logic [4:0]  half_shift_q;
@@ -453,7 +453,8 @@ module corvo_normalizer (
 
   assign wtx_invalid = small_norm_q;
 
-  assign energy_length = bit_length({1'b0, energy_q});
+  assign energy = pair_sum[0][0] + pair_sum[0][1] + pair_sum[1][0] + pair_sum[1][1];
+  assign energy_length = bit_length({1'b0, energy});
   assign level = energy_q << {half_shift_q, 1'b0};
   assign level_rounded = 17'(level[35:20]) + 17'(level[19] && (level[18:0] != '0 || level[20]));
 
@@ -481,18 +482,27 @@ module corvo_normalizer (
   assign gain = control_q.scale_first ? gain_next : gain_q;
 
   // Operand loads
-  logic [1:0][1:0][15:0] u_part;
-  logic [1:0][1:0][15:0] u_negated;
-
   for (genvar j = 0; j < 2; j++) begin : g_operand
-    logic [3:0][18:0] a_next;
-    logic [3:0][16:0] b_next;
+    logic [19:0]      shared_a_next;
+    logic [15:0]      shared_b_next;
+    logic [1:0][18:0] a_next;
+    logic [1:0][16:0] b_next;
     logic [1:0][18:0] scaled;
+    logic [15:0]      ur;
+    logic [15:0]      ui;
+    logic [16:0]      u_sum;
+    logic [16:0]      u_difference;
+    logic [15:0]      yr;
+    logic [15:0]      yi;
+    logic [16:0]      y_sum;
 
-    assign u_part[j][0] = u_pair[32 * j +: 16];
-    assign u_part[j][1] = u_pair[32 * j + 16 +: 16];
-    assign u_negated[j][0] = -u_part[j][0];
-    assign u_negated[j][1] = -u_part[j][1];
+    assign ur = u_pair[32 * j +: 16];
+    assign ui = u_pair[32 * j + 16 +: 16];
+    assign u_sum = 17'($signed(ur)) + 17'($signed(ui));
+    assign u_difference = 17'($signed(ur)) - 17'($signed(ui));
+    assign yr = y16[2 * j];
+    assign yi = y16[2 * j + 1];
+    assign y_sum = 17'($signed(yr)) + 17'($signed(yi));
 
     // Scale the rounded residual by 2^k, which keeps it below 2^18 since its square is at most the norm
     for (genvar p = 0; p < 2; p++) begin : g_scaled
@@ -500,50 +510,32 @@ module corvo_normalizer (
     end
 
     always_comb begin
-      logic [15:0] yr;
-      logic [15:0] yi;
-      logic [15:0] ur;
-      logic [15:0] ui;
-
-      yr = y16[2 * j];
-      yi = y16[2 * j + 1];
-      ur = u_part[j][0];
-      ui = u_part[j][1];
-
-      // Projection: real part from products 0 and 1, imaginary part from 2 and 3
-      a_next[0] = {19{unit_q[j].project}} & 19'($signed(yr));
-      a_next[1] = {19{unit_q[j].project}} & 19'($signed(yi));
-      a_next[2] = {19{unit_q[j].project}} & 19'($signed(yi));
-      a_next[3] = {19{unit_q[j].project}} & 19'($signed(yr));
-      b_next[0] = {17{unit_q[j].project}} & 17'($signed(ur));
-      b_next[1] = {17{unit_q[j].project}} & 17'($signed(ui));
-      b_next[2] = {17{unit_q[j].project}} & 17'($signed(ur));
-      b_next[3] = {17{unit_q[j].project}} & 17'($signed(u_negated[j][1]));
+      // Projection y16 * conj(u)
+      // The real part is (yr + yi) ur - yi (ur - ui), the imaginary part (yr + yi) ur - yr (ur + ui).
+      shared_a_next = {20{unit_q[j].project}} & 20'($signed(y_sum));
+      a_next[0] = {19{unit_q[j].project}} & -19'($signed(yi));
+      a_next[1] = {19{unit_q[j].project}} & -19'($signed(yr));
+      b_next[0] = {17{unit_q[j].project}} & u_difference;
+      b_next[1] = {17{unit_q[j].project}} & u_sum;
 
       // Removal: the negated product, so that the sum can add y16
-      a_next[0] = a_next[0] | ({19{unit_q[j].remove}} & project[0]);
-      a_next[1] = a_next[1] | ({19{unit_q[j].remove}} & project[1]);
-      a_next[2] = a_next[2] | ({19{unit_q[j].remove}} & project[0]);
-      a_next[3] = a_next[3] | ({19{unit_q[j].remove}} & project[1]);
-      b_next[0] = b_next[0] | ({17{unit_q[j].remove}} & 17'($signed(u_negated[j][0])));
-      b_next[1] = b_next[1] | ({17{unit_q[j].remove}} & 17'($signed(ui)));
-      b_next[2] = b_next[2] | ({17{unit_q[j].remove}} & 17'($signed(u_negated[j][1])));
-      b_next[3] = b_next[3] | ({17{unit_q[j].remove}} & 17'($signed(u_negated[j][0])));
+      // The real part is -(pr + pi) ur + pi (ur + ui), the imaginary part -(pr + pi) ur + pr (ur - ui).
+      shared_a_next = shared_a_next | ({20{unit_q[j].remove}} & project_negated_sum);
+      a_next[0] = a_next[0] | ({19{unit_q[j].remove}} & project_q[1]);
+      a_next[1] = a_next[1] | ({19{unit_q[j].remove}} & project_q[0]);
+      b_next[0] = b_next[0] | ({17{unit_q[j].remove}} & u_sum);
+      b_next[1] = b_next[1] | ({17{unit_q[j].remove}} & u_difference);
+      shared_b_next = {16{unit_q[j].project || unit_q[j].remove}} & ur;
 
-      // Squares of two elements
-      for (int m = 0; m < 4; m++) begin
-        a_next[m] = a_next[m] | ({19{unit_q[j].energy}} & 19'($signed(residual16[2 * j + m / 2][m % 2])));
-        b_next[m] = b_next[m] | ({17{unit_q[j].energy}} & 17'($signed(residual16[2 * j + m / 2][m % 2])));
-      end
-
-      // Scaling of one element, real part on product 0 and imaginary part on product 2
-      // Products 1 and 3 stay at zero, because every sum takes all four products.
+      // Squares and scaling of one element, with the shared product at zero
       for (int p = 0; p < 2; p++) begin
-        a_next[2 * p] = a_next[2 * p] | ({19{unit_q[j].scale}} & scaled[p]);
-        b_next[2 * p] = b_next[2 * p] | ({17{unit_q[j].scale && !small_norm_q}} & 17'(gain));
+        a_next[p] = a_next[p] | ({19{unit_q[j].energy}} & 19'($signed(residual16[j][p])));
+        b_next[p] = b_next[p] | ({17{unit_q[j].energy}} & 17'($signed(residual16[j][p])));
+        a_next[p] = a_next[p] | ({19{unit_q[j].scale}} & scaled[p]);
+        b_next[p] = b_next[p] | ({17{unit_q[j].scale && !small_norm_q}} & 17'(gain));
       end
 
-      // Seed and Newton step on the first product of unit 0
+      // Seed and Newton step on the first own product of unit 0
       if (j == 0) begin
         a_next[0] = a_next[0] | ({19{control_q.seed}} & 19'(table_square));
         b_next[0] = b_next[0] | ({17{control_q.seed}} & 17'(level_rounded_q));
@@ -553,39 +545,24 @@ module corvo_normalizer (
     end
 
     // Clock the operands only when they move
-    // Between passes and on most cycles of a job the operands repeat, so their gate stays shut. The top bit
-    // of each b operand stays on the unit's clock and out of the comparison, since seven of the eight are
-    // never read and synthesis drops them.
+    // Between passes and on most cycles of a job the operands repeat, so their gate stays shut.
     logic operand_clock;
-    logic [3:0][15:0] b_low_next;
-    logic [3:0][15:0] b_low;
-
-    for (genvar m = 0; m < 4; m++) begin : g_low
-      assign b_low_next[m] = b_next[m][15:0];
-      assign b_low[m] = b_q[j][m][15:0];
-    end
 
     corvo_change_gate #(
-      .WIDTH (140)
+      .WIDTH (108)
     ) u_change_gate (
       .clk        (gated_clk),
       .scan_en    (scan_en),
-      .next_value ({a_next, b_low_next}),
-      .value      ({a_q[j], b_low}),
+      .next_value ({shared_a_next, shared_b_next, a_next, b_next}),
+      .value      ({shared_a_q[j], shared_b_q[j], a_q[j], b_q[j]}),
       .gated_clk  (operand_clock)
     );
 
     always_ff @(posedge operand_clock) begin
+      shared_a_q[j] <= shared_a_next;
+      shared_b_q[j] <= shared_b_next;
       a_q[j] <= a_next;
-      for (int m = 0; m < 4; m++) begin
-        b_q[j][m][15:0] <= b_next[m][15:0];
-      end
-    end
-
-    always_ff @(posedge gated_clk) begin
-      for (int m = 0; m < 4; m++) begin
-        b_q[j][m][16] <= b_next[m][16];
-      end
+      b_q[j] <= b_next;
     end
 
     // Addends: running sum, y16 for the removal, or a rounding constant
@@ -673,7 +650,7 @@ module corvo_normalizer (
       y_shift_q <= y_length > 6'd15 ? 5'(y_length - 6'd15) : 5'd0;
     end
 
-    if (control_q.remove_first) begin
+    if (control_q.project_load) begin
       project_q <= project_next;
     end
 
@@ -684,24 +661,27 @@ module corvo_normalizer (
       residual_high_q <= residual_high_q | residual_magnitude[17:15];
     end
 
-    if (control_q.residual_length) begin
-      residual_shift_q <= 2'(bit_length({34'd0, residual_high_q}));
+    // Take the shift with the last residual group, or zero in a first run
+    if (start) begin
+      residual_shift_q <= '0;
+    end else if (control_q.residual_length) begin
+      residual_shift_q <= 2'(bit_length({34'd0, residual_high_q | residual_magnitude[17:15]}));
     end
 
     if (control_q.norm_sum) begin
-      energy_q <= pair_sum[0][0] + pair_sum[0][1] + pair_sum[1][0] + pair_sum[1][1];
+      energy_q <= energy;
     end
 
     // A zero norm gives the largest shift
-    if (control_q.norm_length) begin
+    if (control_q.norm_sum) begin
       half_shift_q <= 5'((6'd36 - energy_length) >> 1);
     end
 
     // Flag the last pass of a run below 2^18 as rounding residue, which scales with a zero gain
     // Earlier passes keep a small residue, because the second run starts from the first run's start column
     // and its first residue can be small for a well separated second eigenvector.
-    if (control_q.norm_length) begin
-      small_norm_q <= job_last_q && energy_q[35:SMALL_NORM_BITS] == '0;
+    if (control_q.norm_sum) begin
+      small_norm_q <= job_last_q && energy[35:SMALL_NORM_BITS] == '0;
     end
 
     level_rounded_q <= level_rounded[16] ? 16'hffff : level_rounded[15:0];
@@ -719,7 +699,7 @@ module corvo_normalizer (
   always_ff @(posedge gated_clk) begin
     if (!reset) begin
       assert (!(pass_done && busy_q && pending_q));
-      if (control_q.remove_first) begin
+      if (control_q.project_load) begin
         assert (project_real_sum[35:32] == {4{project_real_sum[32]}});
         assert (project_imag_sum[35:32] == {4{project_imag_sum[32]}});
       end

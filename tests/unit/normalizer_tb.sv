@@ -10,7 +10,8 @@ module normalizer_tb
 );
 
   localparam int PASSES = 10;
-  localparam int BUDGET = 50;
+  // Turnaround window of a pass at four lanes, ceil(256 / 4) - 11, the shortest that must hold
+  localparam int BUDGET = 53;
   localparam int PASS_LENGTH = EIGEN_CYCLES;
   localparam int LANE_DELAY = 6;
 
