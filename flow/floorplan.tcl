@@ -85,12 +85,15 @@ lassign [lmap entry [lsort -integer -index 0 $ranked] { lindex $entry 2 }] sampl
 puts "floorplan.tcl: sample buffer [$sample_buffer getName], estimate buffer [$estimate_buffer getName], write data [lmap entry [lsort -integer -index 0 $ranked] { lrange $entry 0 1 }]"
 
 # Column positions
-# The west band takes 38/240 of the core width, and the east band mirrors it.
+# The west band takes 38/240 of the core width for the front end and both buffers. The east columns stand at
+# the core's east edge: in releases 1.0 to 1.3 a mirrored east band held little but the weight pins and spare
+# cells, and the weight pins' wires cross the columns above the SRAMs' M4 obstruction.
 set channel 5.5
 set band [snap [expr {$core_width * 38.0 / 240.0}] 0.216]
+set east_edge 2.16
 set west_outer [expr {$core_x0 + $band}]
 set west_inner [snap_up [expr {$west_outer + $bank_width + $channel}] 0.054]
-set east_outer [expr {$core_x1 - $band - $bank_width}]
+set east_outer [snap [expr {$core_x1 - $east_edge - $bank_width}] 0.054]
 set east_inner [expr {[snap [expr {$east_outer - $channel - $bank_width}] 0.054]}]
 
 # Bank rows with equal room below, between and above the banks, on the M4 track and row grid
@@ -126,7 +129,9 @@ place_macro -macro_name [$estimate_buffer getName] -location [list $buffer_x $es
 # so that the detailed placer may still legalize a cell into them.
 set gap_bottom [expr {round(($lower_y + $bank_height) * $dbu)}]
 set gap_top [expr {round($upper_y * $dbu)}]
-foreach {left right} [list $west_outer [expr {$west_inner + $bank_width}] $east_inner [expr {$east_outer + $bank_width}]] {
+# On the east the band runs on to the core edge, since the strip of rows beside the outer column there is too
+# narrow for a spare cluster and lies over 40 um from any other.
+foreach {left right} [list $west_outer [expr {$west_inner + $bank_width}] $east_inner $core_x1] {
   set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] $gap_bottom [expr {round($right * $dbu)}] $gap_top]
   $blockage setSoft
 }

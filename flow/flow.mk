@@ -19,6 +19,8 @@ FLOW_RTL ?= $(addprefix $(FLOW_SOURCE)/,$(shell python3 -c "import json; print('
 FLOW_SDC := constraints/corvo_bfw_func.sdc
 FLOW_SYNTH_SDC ?= $(FLOW_SDC)
 FLOW_LAYOUT_SDC := constraints/corvo_bfw_layout.sdc
+# Pin names, edges and order that every layout keeps: release 1.1's
+FLOW_PIN_ORDER := signoff/release_1_1_start.def
 FLOW_NETLIST := $(FLOW_RESULTS)/1_synth.v
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -67,7 +69,7 @@ $(FLOW_STAMPS)/floorplan.sha: $(FLOW_NETLIST) FORCE
 	  flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
-	python3 flow/outline.py $(FLOW_NETLIST) --make $(FLOW_WORK)/outline_$(FLOW_VARIANT).mk --json $(FLOW_REPORTS)/outline.json
+	python3 flow/outline.py $(FLOW_NETLIST) $(FLOW_OUTLINE_ARGS) --make $(FLOW_WORK)/outline_$(FLOW_VARIANT).mk --json $(FLOW_REPORTS)/outline.json
 	cp $(FLOW_LAYOUT_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_ORFS) do-1_synth do-floorplan
 	$(call flow_def,2_floorplan)
@@ -159,7 +161,7 @@ $(FLOW_FINAL_TIMING): $(FLOW_REPORTS)/6_final_timing_%.txt: $(FLOW_RESULTS)/6_fi
 # Floorplan checks and those of the routed layout
 $(FLOW_REPORTS)/6_final_check.txt: $(FLOW_RESULTS)/6_final.def scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --def $< --outline $(FLOW_REPORTS)/outline.json --config flow/config.mk \
-	  --pdn flow/pdn.tcl --placed --final > $@.new; status=$$?; cat $@.new; test $$status = 0 && mv $@.new $@
+	  --pdn flow/pdn.tcl --pin-order $(FLOW_PIN_ORDER) --placed --final > $@.new; status=$$?; cat $@.new; test $$status = 0 && mv $@.new $@
 
 # GDS, merged with the cell layouts by the stock KLayout script
 gds: $(FLOW_RESULTS)/6_final.gds
@@ -221,7 +223,7 @@ flow-ci: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check \
 	  FLOW_CHECK_ODB=3_3_place_gp.odb FLOW_SDC_FILE=$(CURDIR)/$(FLOW_SDC)
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_3_place_gp.def \
-	  --outline $(FLOW_REPORTS)/outline.json --config flow/config.mk --pdn flow/pdn.tcl
+	  --outline $(FLOW_REPORTS)/outline.json --config flow/config.mk --pdn flow/pdn.tcl --pin-order $(FLOW_PIN_ORDER)
 
 # Equivalence: the synthesized netlist with the RTL, the placed one with the synthesized
 equiv: $(FLOW_NETLIST)

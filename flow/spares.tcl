@@ -65,7 +65,8 @@ proc spare_place {x y rows blockages width} {
 }
 
 # Measure the largest distance from a point of the rows, sampled every step, to the nearest cluster centre
-proc spare_reach {rows places width step} {
+# Points under a soft blockage are left out, since the placer puts no logic there.
+proc spare_reach {rows places width step blockages} {
   set worst 0
   set last_y ""
   foreach row [lsort -integer -index 1 $rows] {
@@ -73,6 +74,12 @@ proc spare_reach {rows places width step} {
     if {$last_y ne "" && $y0 - $last_y < $step && $y0 != $last_y} continue
     set last_y $y0
     for {set x $x0} {$x <= $x1} {incr x $step} {
+      set blocked 0
+      foreach blockage $blockages {
+        lassign $blockage bx0 by0 bx1 by1
+        if {$x >= $bx0 && $x <= $bx1 && $y0 >= $by0 && $y0 < $by1} { set blocked 1 }
+      }
+      if {$blocked} continue
       set nearest ""
       foreach place $places {
         lassign $place px py
@@ -104,7 +111,7 @@ while 1 {
       lappend places [list {*}$place $line $column]
     }
   }
-  set worst [spare_reach $rows $places $cluster_width $step]
+  set worst [spare_reach $rows $places $cluster_width $step $blockages]
   if {$worst <= $reach} break
   if {$columns * $lines > 10000} { utl::error FLW 544 "spares.tcl: no grid of clusters reaches every row" }
   if {$core_width / $columns >= $core_height / $lines} { incr columns } else { incr lines }

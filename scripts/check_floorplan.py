@@ -7,11 +7,11 @@ import os
 import re
 import sys
 
-# Start utilization: (synthesized cells + SRAMs) / core, at most two points over 48%
-# The die was derived at 48% for release 1.0 and is frozen since. The 1.2 GHz grade adds about 3,000
-# pipeline registers in the same die, which fill it to about 49.8% at the start; placed cells stay under 60%.
+# Start utilization: (synthesized cells + SRAMs) / core, at most one point over 48%
+# The outline is derived at 48% from the netlist of its RTL freeze. Release 1.3, the 1.2 GHz grade in release
+# 1.1's die, started at 49.7% and was checked with two points; that allowance belongs to its commit alone.
 UTILIZATION = 0.48
-UTILIZATION_TOLERANCE = 0.02
+UTILIZATION_TOLERANCE = 0.01
 ASPECT = (1.0, 1.4)
 
 SRAMS = ("fakeram_256x128", "fakeram_256x64")
@@ -313,9 +313,9 @@ def check(args):
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         start = (outline["cell_area_um2"] + outline["macro_area_um2"]) / core_area
         if start <= UTILIZATION + UTILIZATION_TOLERANCE:
-            passed(f"start utilization {100 * start:.1f}% (at most two points over 48%)")
+            passed(f"start utilization {100 * start:.1f}% (at most one point over 48%)")
         else:
-            fail(f"start utilization {100 * start:.1f}%, over 48% by more than two points")
+            fail(f"start utilization {100 * start:.1f}%, over 48% by more than one point")
 
     # SRAMs: orientation and keep-outs
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", 0))
@@ -380,6 +380,41 @@ def check(args):
         fail(f"{len(wrong)} pins on the wrong edge")
     else:
         passed(f"{len(layout.pins)} pins on their edges")
+
+    # Pin names, edges and order against a reference layout
+    if args.pin_order:
+        reference = Def(args.pin_order)
+        reference_die = tuple(v / reference.units for v in reference.die)
+
+        def edges_of(pins, box, scale):
+            edges = {}
+            for name, pin in pins.items():
+                if pin["use"] in ("POWER", "GROUND") or pin["x"] is None:
+                    continue
+                x, y = pin["x"] / scale, pin["y"] / scale
+                side = min((abs(x - box[0]), "west"), (abs(box[2] - x), "east"),
+                           (abs(y - box[1]), "south"), (abs(box[3] - y), "north"))[1]
+                edges.setdefault(side, []).append((x if side in ("north", "south") else y, name))
+            return {side: [name for _, name in sorted(pins)] for side, pins in edges.items()}
+
+        ours = edges_of(layout.pins, die, units)
+        theirs = edges_of(reference.pins, reference_die, reference.units)
+        named = {n for names in ours.values() for n in names}
+        wanted = {n for names in theirs.values() for n in names}
+        problems = [f"{n} missing" for n in sorted(wanted - named)] + [f"{n} not in the reference" for n in sorted(named - wanted)]
+        for side in sorted(set(ours) | set(theirs)):
+            mine, other = ours.get(side, []), theirs.get(side, [])
+            if mine != other:
+                first = next((i for i, (a, b) in enumerate(zip(mine, other)) if a != b), min(len(mine), len(other)))
+                problems.append(f"{side} edge differs from position {first}: "
+                                f"{mine[first] if first < len(mine) else 'end'} where the reference has "
+                                f"{other[first] if first < len(other) else 'end'}")
+        for text in problems[:10]:
+            print(f"check_floorplan: {text}")
+        if problems:
+            fail(f"pin names, edges or order differ from {os.path.basename(args.pin_order)}")
+        else:
+            passed(f"{len(named)} signal pins in the names, edges and order of {os.path.basename(args.pin_order)}")
 
     # Routing layers
     signal_top = settings.get("MAX_ROUTING_LAYER", "M7")
@@ -454,6 +489,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--pdn", default="flow/pdn.tcl")
     parser.add_argument("--outline", help="outline.json from the derivation")
+    parser.add_argument("--pin-order", help="DEF whose signal pin names, edges and order the layout must keep")
     parser.add_argument("--placed", action="store_true", help="cells are legal, so check each against the keep-outs")
     parser.add_argument("--final", action="store_true", help="routed layout: threshold mix, utilization and chains")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))

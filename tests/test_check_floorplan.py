@@ -76,7 +76,7 @@ def make_def(pins=PINS, banks=BANKS, cells=(), nets=()):
     return "\n".join(lines) + "\n"
 
 
-def run_check(text, final=False):
+def run_check(text, final=False, reference=None):
     with tempfile.TemporaryDirectory() as folder:
         layout = os.path.join(folder, "layout.def")
         with open(layout, "w") as out:
@@ -88,6 +88,11 @@ def run_check(text, final=False):
         command = [sys.executable, CHECK, "--def", layout, "--outline", outline,
                    "--config", os.path.join(ROOT, "flow", "config.mk"), "--pdn", os.path.join(ROOT, "flow", "pdn.tcl"),
                    "--lef-dir", LEF_DIR, "--placed"] + (["--final"] if final else [])
+        if reference is not None:
+            path = os.path.join(folder, "reference.def")
+            with open(path, "w") as out:
+                out.write(reference)
+            command += ["--pin-order", path]
         return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -102,6 +107,20 @@ def test_sounding_pin_on_north_edge_fails():
     result = run_check(make_def(pins=pins))
     assert result.returncode == 1, result.stdout
     assert "sounding_tdata[0] on the north edge, not west" in result.stdout
+
+
+def test_same_pin_order_passes():
+    moved = [("sounding_tdata[0]", 0, 80000, "M4")] + PINS[1:]
+    result = run_check(make_def(pins=moved), reference=make_def())
+    assert result.returncode == 0, result.stdout
+    assert "signal pins in the names, edges and order" in result.stdout
+
+
+def test_swapped_pin_order_fails():
+    pins = PINS[:3] + [("scan_in[0]", 120000, 186300, "M5")]
+    result = run_check(make_def(pins=pins), reference=make_def())
+    assert result.returncode == 1, result.stdout
+    assert "north edge differs from position 0: scan_in[0] where the reference has clk" in result.stdout
 
 
 def test_turned_bank_fails():
