@@ -183,9 +183,25 @@ module corvo_mac_lane (
   assign operand_real = a_real;
   assign operand_imag = a_imag;
 
+  // The carry row never holds a carry into bits 0 to 4 or 35, so those
+  // bits are not registered.
+  typedef struct packed {
+    logic [WIDTH-1:36] carry_high;
+    logic [34:5]       carry_low;
+    logic [WIDTH-1:0]  sum;
+  } save_t;
+
+  function automatic save_t pack_rows(input logic [1:0][WIDTH-1:0] rows);
+    return {rows[1][WIDTH-1:36], rows[1][34:5], rows[0]};
+  endfunction
+
+  function automatic logic [1:0][WIDTH-1:0] unpack_rows(input save_t save);
+    return {save.carry_high, 1'b0, save.carry_low, 5'b00000, save.sum};
+  endfunction
+
   // form both components in carry-save rows
-  logic [1:0][WIDTH-1:0] save_real;
-  logic [1:0][WIDTH-1:0] save_imag;
+  save_t                 save_real;
+  save_t                 save_imag;
   logic                  old_low_real;
   logic                  old_low_imag;
   logic                  accumulate_5;
@@ -196,10 +212,10 @@ module corvo_mac_lane (
   assign imag_digits = recode(b_imag);
 
   always_ff @(posedge clk) begin
-    save_real <= carry_save(product_rows({a_imag, a_real}, {imag_digits, real_digits},
-                                         {negate_imag_imag, 1'b0}, old_4[31:0]));
-    save_imag <= carry_save(product_rows({a_imag, a_real}, {real_digits, imag_digits},
-                                         {negate_imag_real, accumulate_4}, old_4[63:32]));
+    save_real <= pack_rows(carry_save(product_rows({a_imag, a_real}, {imag_digits, real_digits},
+                                                   {negate_imag_imag, 1'b0}, old_4[31:0])));
+    save_imag <= pack_rows(carry_save(product_rows({a_imag, a_real}, {real_digits, imag_digits},
+                                                   {negate_imag_real, accumulate_4}, old_4[63:32])));
     old_low_real <= old_4[0];
     old_low_imag <= old_4[32];
     accumulate_5 <= accumulate_4;
@@ -274,8 +290,8 @@ module corvo_mac_lane (
   logic        accumulate_6;
 
   always_ff @(posedge clk) begin
-    high_real <= resolve(save_real, old_low_real, accumulate_5);
-    high_imag <= resolve(save_imag, old_low_imag, accumulate_5);
+    high_real <= resolve(unpack_rows(save_real), old_low_real, accumulate_5);
+    high_imag <= resolve(unpack_rows(save_imag), old_low_imag, accumulate_5);
     accumulate_6 <= accumulate_5;
   end
 
