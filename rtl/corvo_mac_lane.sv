@@ -221,48 +221,39 @@ module corvo_mac_lane (
     accumulate_5 <= accumulate_4;
   end
 
-  // Sum with a carry in, by a Han-Carlson prefix tree. The synthesis area
+  // Sum with a carry in, by a Brent-Kung prefix tree. The synthesis area
   // recovery turns a plain + into a ripple chain as deep as the clock allows,
   // while this form keeps its depth.
   function automatic logic [WIDTH-1:0] prefix_add(input logic [WIDTH-1:0] a,
                                                   input logic [WIDTH-1:0] b,
                                                   input logic carry_in);
-    logic [WIDTH-1:0] generate_bits;
     logic [WIDTH-1:0] propagate_bits;
     logic [WIDTH-1:0] group_generate;
     logic [WIDTH-1:0] group_propagate;
-    logic [WIDTH-1:0] next_generate;
-    logic [WIDTH-1:0] next_propagate;
+    int               top;
 
     propagate_bits = a ^ b;
-    generate_bits = a & b;
-    generate_bits[0] = generate_bits[0] || (propagate_bits[0] && carry_in);
-    group_generate = generate_bits;
+    group_generate = a & b;
+    group_generate[0] = group_generate[0] || (propagate_bits[0] && carry_in);
     group_propagate = propagate_bits;
 
-    // combine odd bits with their even neighbour
-    for (int index = 1; index < WIDTH; index += 2) begin
-      group_generate[index] = generate_bits[index] || (propagate_bits[index] && generate_bits[index - 1]);
-      group_propagate[index] = propagate_bits[index] && propagate_bits[index - 1];
-    end
-
-    // span the odd bits
-    for (int span = 2; span < WIDTH; span *= 2) begin
-      next_generate = group_generate;
-      next_propagate = group_propagate;
-      for (int index = span + 1; index < WIDTH; index += 2) begin
-        next_generate[index] = group_generate[index]
-                               || (group_propagate[index] && group_generate[index - span]);
-        next_propagate[index] = group_propagate[index] && group_propagate[index - span];
+    // combine spans of doubling length up the tree
+    top = 1;
+    for (int span = 1; span < WIDTH; span *= 2) begin
+      for (int index = 2 * span - 1; index < WIDTH; index += 2 * span) begin
+        group_generate[index] = group_generate[index]
+                                || (group_propagate[index] && group_generate[index - span]);
+        group_propagate[index] = group_propagate[index] && group_propagate[index - span];
       end
-      group_generate = next_generate;
-      group_propagate = next_propagate;
+      top = span;
     end
 
-    // fill in the even bits
-    for (int index = 2; index < WIDTH; index += 2) begin
-      group_generate[index] = group_generate[index]
-                              || (group_propagate[index] && group_generate[index - 1]);
+    // fill in the remaining bits down the tree
+    for (int span = top / 2; span >= 1; span /= 2) begin
+      for (int index = 3 * span - 1; index < WIDTH; index += 2 * span) begin
+        group_generate[index] = group_generate[index]
+                                || (group_propagate[index] && group_generate[index - span]);
+      end
     end
 
     return propagate_bits ^ {group_generate[WIDTH-2:0], carry_in};
