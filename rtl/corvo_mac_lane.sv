@@ -286,42 +286,37 @@ module corvo_mac_lane (
     accumulate_6 <= accumulate_5;
   end
 
-  // Find where an update leaves 32 bits once rounded up, so that the add
-  // stage only selects the bound.
-  function automatic logic [1:0] bounds(input logic [33:0] high, input logic update);
+  // Put the bound in place of an update that leaves 32 bits once rounded
+  // up. An update always starts a new sum, so the add stage passes the bound
+  // on unchanged.
+  function automatic logic [33:0] saturate(input logic [33:0] high, input logic update);
     logic ones;
 
     ones = &high[31:1] && high[0];
-    return {update && !high[33] && (high[32] || ones),
-            update && high[33] && !high[32] && !ones};
+    if (update && !high[33] && (high[32] || ones)) begin
+      return {33'h0_7FFF_FFFF, 1'b0};
+    end
+    if (update && high[33] && !high[32] && !ones) begin
+      return {33'h1_8000_0000, 1'b0};
+    end
+    return high;
   endfunction
 
   logic [33:0] rounded_real;
   logic [33:0] rounded_imag;
-  logic [1:0]  limit_real;
-  logic [1:0]  limit_imag;
 
   always_ff @(posedge clk) begin
-    rounded_real <= high_real;
-    rounded_imag <= high_imag;
-    limit_real <= bounds(high_real, accumulate_6);
-    limit_imag <= bounds(high_imag, accumulate_6);
+    rounded_real <= saturate(high_real, accumulate_6);
+    rounded_imag <= saturate(high_imag, accumulate_6);
   end
 
-  // start or extend the partial sum, or write the saturated entry
+  // start or extend the partial sum
   function automatic logic signed [36:0] extend(input logic signed [36:0] total,
                                                input logic first,
-                                               input logic [33:0] rounded,
-                                               input logic [1:0] limit);
+                                               input logic [33:0] rounded);
     logic [WIDTH-1:0] sum;
 
     sum = prefix_add(first ? '0 : WIDTH'(total), WIDTH'(signed'(rounded[33:1])), rounded[0]);
-    if (limit[1]) begin
-      return 37'sh0_7FFF_FFFF;
-    end
-    if (limit[0]) begin
-      return -37'sh0_8000_0000;
-    end
     return sum[36:0];
   endfunction
 
@@ -329,8 +324,8 @@ module corvo_mac_lane (
   logic signed [36:0] total_imag;
 
   always_ff @(posedge clk) begin
-    total_real <= extend(total_real, sum_first, rounded_real, limit_real);
-    total_imag <= extend(total_imag, sum_first, rounded_imag, limit_imag);
+    total_real <= extend(total_real, sum_first, rounded_real);
+    total_imag <= extend(total_imag, sum_first, rounded_imag);
   end
 
   assign result = {38'(total_imag), 38'(total_real)};
