@@ -119,37 +119,169 @@ module corvo_mac_lane (
     return rows;
   endfunction
 
-  // add three rows into a sum row and a carry row
-  function automatic logic [1:0][WIDTH-1:0] add_three(input logic [WIDTH-1:0] a,
-                                                      input logic [WIDTH-1:0] b,
-                                                      input logic [WIDTH-1:0] c);
-    return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
+  // Reduce the rows column by column, Dadda's way: each level adds only
+  // as many bits as it must to bring every column down to its target
+  // height, so no adder just moves two bits along. The plan of adders is
+  // fixed by which bits of the rows can be set.
+  localparam int ROWS = 18;
+  localparam int LEVELS = 6;
+  localparam int HEAP = 64;
+
+  typedef logic [ROWS-1:0][WIDTH-1:0] rows_t;
+
+  typedef struct packed {
+    logic [LEVELS:0][WIDTH-1:0][5:0]  height;
+    logic [LEVELS-1:0][WIDTH-1:0][5:0] full;
+    logic [LEVELS-1:0][WIDTH-1:0][5:0] half;
+    logic [ROWS-1:0][WIDTH-1:0][5:0]  slot;
+    logic [WIDTH-1:0][7:0]           position;
+  } plan_t;
+
+  // mark the bits of the rows that can be set
+  function automatic rows_t live_rows();
+    rows_t live;
+
+    live = '0;
+    for (int digit = 0; digit < 8; digit++) begin
+      for (int product = 0; product < 2; product++) begin
+        live[2 * digit + product] = WIDTH'(17'h1_FFFF) << (2 * digit);
+        if (digit > 0) begin
+          live[2 * digit + product][2 * digit - 2] = 1'b1;
+        end
+      end
+    end
+    live[16] = WIDTH'(32'hFFFF_FFFF) << 6;
+    live[17] = SIGN_CONSTANT | (WIDTH'(2'b11) << 14);
+    return live;
   endfunction
 
-  // reduce 18 rows to a sum and a carry row
-  function automatic logic [1:0][WIDTH-1:0] carry_save(input logic [17:0][WIDTH-1:0] rows);
-    logic [11:0][WIDTH-1:0] twelve;
-    logic [7:0][WIDTH-1:0]  eight;
-    logic [5:0][WIDTH-1:0]  six;
-    logic [3:0][WIDTH-1:0]  four;
-    logic [2:0][WIDTH-1:0]  three;
+  localparam rows_t LIVE = live_rows();
 
-    for (int group = 0; group < 6; group++) begin
-      twelve[2 * group +: 2] = add_three(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+  // plan the adders of every level, with Dadda's targets 13, 9, 6, 4, 3, 2
+  function automatic plan_t make_plan();
+    plan_t plan;
+    int    targets [LEVELS];
+    int    carry_in;
+    int    total;
+    int    excess;
+    int    count;
+    int    source;
+
+    targets = '{13, 9, 6, 4, 3, 2};
+    // The sign constant and old rows are ready first, so they take the
+    // first slots and go into the first adders.
+    for (int column = 0; column < WIDTH; column++) begin
+      count = 0;
+      for (int step = 0; step < ROWS; step++) begin
+        source = (step + ROWS - 2) % ROWS;
+        plan.slot[source][column] = 6'(count);
+        count += int'(LIVE[source][column]);
+      end
+      plan.height[0][column] = 6'(count);
     end
-    for (int group = 0; group < 4; group++) begin
-      eight[2 * group +: 2] = add_three(twelve[3 * group], twelve[3 * group + 1], twelve[3 * group + 2]);
+
+    for (int level = 0; level < LEVELS; level++) begin
+      carry_in = 0;
+      for (int column = 0; column < WIDTH; column++) begin
+        total = int'(plan.height[level][column]) + carry_in;
+        excess = total > targets[level] ? total - targets[level] : 0;
+        plan.full[level][column] = 6'(excess / 2);
+        plan.half[level][column] = 6'(excess % 2);
+        plan.height[level + 1][column] = 6'(total - excess);
+        carry_in = excess / 2 + excess % 2;
+      end
     end
-    for (int group = 0; group < 2; group++) begin
-      six[2 * group +: 2] = add_three(eight[3 * group], eight[3 * group + 1], eight[3 * group + 2]);
+
+    count = 0;
+    for (int column = 0; column < WIDTH; column++) begin
+      plan.position[column] = 8'(count);
+      count += int'(plan.height[LEVELS][column]);
     end
-    six[5:4] = eight[7:6];
-    for (int group = 0; group < 2; group++) begin
-      four[2 * group +: 2] = add_three(six[3 * group], six[3 * group + 1], six[3 * group + 2]);
+    return plan;
+  endfunction
+
+  localparam plan_t PLAN = make_plan();
+  localparam int SAVE_BITS = int'(PLAN.position[WIDTH-1]) + int'(PLAN.height[LEVELS][WIDTH-1]);
+
+  // reduce the rows to the bits of at most two per column
+  function automatic logic [SAVE_BITS-1:0] carry_save(input rows_t rows);
+    logic [WIDTH-1:0][HEAP-1:0] heap;
+    logic [WIDTH-1:0][HEAP-1:0] next;
+    logic [SAVE_BITS-1:0]       save;
+    int                         full;
+    int                         half;
+    int                         passed;
+    int                         above;
+    logic [2:0]                 bits;
+
+    // gather the bits that can be set into their columns
+    heap = '0;
+    for (int column = 0; column < WIDTH; column++) begin
+      for (int source = 0; source < ROWS; source++) begin
+        if (LIVE[source][column]) begin
+          heap[column][PLAN.slot[source][column]] = rows[source][column];
+        end
+      end
     end
-    three[1:0] = add_three(four[0], four[1], four[2]);
-    three[2] = four[3];
-    return add_three(three[0], three[1], three[2]);
+
+    // Each column puts the bits it passes on first, since they are ready
+    // earliest, then its sums, and then the carries of the column below.
+    for (int level = 0; level < LEVELS; level++) begin
+      next = '0;
+      for (int column = 0; column < WIDTH; column++) begin
+        full = int'(PLAN.full[level][column]);
+        half = int'(PLAN.half[level][column]);
+        passed = int'(PLAN.height[level][column]) - 3 * full - 2 * half;
+        above = column + 1 < WIDTH ? int'(PLAN.height[level][column + 1]) - 2 * int'(PLAN.full[level][column + 1])
+                                     - int'(PLAN.half[level][column + 1]) : 0;
+        for (int index = 0; index < HEAP / 2; index++) begin
+          if (index < passed) begin
+            next[column][index] = heap[column][3 * full + 2 * half + index];
+          end
+        end
+        for (int index = 0; index < HEAP / 3; index++) begin
+          if (index < full) begin
+            bits = heap[column][3 * index +: 3];
+            next[column][passed + index] = ^bits;
+            if (column + 1 < WIDTH) begin
+              next[column + 1][above + index] = bits[0] & bits[1] | bits[0] & bits[2] | bits[1] & bits[2];
+            end
+          end
+        end
+        if (half > 0) begin
+          bits = {1'b0, heap[column][3 * full +: 2]};
+          next[column][passed + full] = ^bits;
+          if (column + 1 < WIDTH) begin
+            next[column + 1][above + full] = bits[0] & bits[1];
+          end
+        end
+      end
+      heap = next;
+    end
+
+    for (int column = 0; column < WIDTH; column++) begin
+      for (int index = 0; index < 2; index++) begin
+        if (index < int'(PLAN.height[LEVELS][column])) begin
+          save[int'(PLAN.position[column]) + index] = heap[column][index];
+        end
+      end
+    end
+    return save;
+  endfunction
+
+  // lay the saved bits out as two rows for the adder
+  function automatic logic [1:0][WIDTH-1:0] unpack_rows(input logic [SAVE_BITS-1:0] save);
+    logic [1:0][WIDTH-1:0] rows;
+
+    rows = '0;
+    for (int column = 0; column < WIDTH; column++) begin
+      for (int index = 0; index < 2; index++) begin
+        if (index < int'(PLAN.height[LEVELS][column])) begin
+          rows[index][column] = save[int'(PLAN.position[column]) + index];
+        end
+      end
+    end
+    return rows;
   endfunction
 
   // register operands at stage 4
@@ -183,25 +315,9 @@ module corvo_mac_lane (
   assign operand_real = a_real;
   assign operand_imag = a_imag;
 
-  // The carry row never holds a carry into bits 0 to 4 or 35, so those
-  // bits are not registered.
-  typedef struct packed {
-    logic [WIDTH-1:36] carry_high;
-    logic [34:5]       carry_low;
-    logic [WIDTH-1:0]  sum;
-  } save_t;
-
-  function automatic save_t pack_rows(input logic [1:0][WIDTH-1:0] rows);
-    return {rows[1][WIDTH-1:36], rows[1][34:5], rows[0]};
-  endfunction
-
-  function automatic logic [1:0][WIDTH-1:0] unpack_rows(input save_t save);
-    return {save.carry_high, 1'b0, save.carry_low, 5'b00000, save.sum};
-  endfunction
-
   // form both components in carry-save rows
-  save_t                 save_real;
-  save_t                 save_imag;
+  logic [SAVE_BITS-1:0]  save_real;
+  logic [SAVE_BITS-1:0]  save_imag;
   logic                  old_low_real;
   logic                  old_low_imag;
   logic                  accumulate_5;
@@ -212,10 +328,10 @@ module corvo_mac_lane (
   assign imag_digits = recode(b_imag);
 
   always_ff @(posedge clk) begin
-    save_real <= pack_rows(carry_save(product_rows({a_imag, a_real}, {imag_digits, real_digits},
-                                                   {negate_imag_imag, 1'b0}, old_4[31:0])));
-    save_imag <= pack_rows(carry_save(product_rows({a_imag, a_real}, {real_digits, imag_digits},
-                                                   {negate_imag_real, accumulate_4}, old_4[63:32])));
+    save_real <= carry_save(product_rows({a_imag, a_real}, {imag_digits, real_digits},
+                                         {negate_imag_imag, 1'b0}, old_4[31:0]));
+    save_imag <= carry_save(product_rows({a_imag, a_real}, {real_digits, imag_digits},
+                                         {negate_imag_real, accumulate_4}, old_4[63:32]));
     old_low_real <= old_4[0];
     old_low_imag <= old_4[32];
     accumulate_5 <= accumulate_4;
