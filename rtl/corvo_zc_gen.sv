@@ -383,6 +383,7 @@ module corvo_zc_gen (
   logic [7:0] phase_numerator;
   logic [7:0] phase_step;
   logic       step_from_root;
+  logic       advance;
   logic       reduce_pending;
   logic [8:0] numerator_sum;
   logic [8:0] step_sum;
@@ -402,18 +403,22 @@ module corvo_zc_gen (
       phase_numerator <= 8'd0;
       phase_step <= 8'd0;
       step_from_root <= 1'b1;
+      advance <= 1'b0;
       reduce_pending <= 1'b0;
     end else if (zc_symbol_start) begin
       position <= 4'd0;
       sequence_index <= 8'd0;
       phase_numerator <= 8'd0;
       step_from_root <= 1'b1;
+      advance <= 1'b0;
       reduce_pending <= 1'b0;
     end else begin
-      reduce_pending <= zc_advance;
+      // Step one cycle after the comb RE ends, so that the path from the stream ends at one register
+      advance <= zc_advance;
+      reduce_pending <= advance;
 
       // Step to the next comb RE
-      if (zc_advance) begin
+      if (advance) begin
         position <= (position == 4'd11) ? 4'd0 : position + 4'd1;
         sequence_index <= wrap_now ? 8'd0 : sequence_index + 8'd1;
       end
@@ -433,7 +438,7 @@ module corvo_zc_gen (
   end
 
   always_ff @(posedge clk) begin
-    if (zc_advance) begin
+    if (advance) begin
       numerator_sum <= {1'b0, phase_numerator} + {1'b0, step_current};
       step_sum <= {1'b0, step_current} + {1'b0, root_reduced};
       sequence_wrap <= wrap_now;
@@ -447,20 +452,20 @@ module corvo_zc_gen (
   endfunction
 
   // Track which stages hold the new comb RE
-  logic [7:0] pipeline_valid;
+  logic [8:0] pipeline_valid;
 
   always_ff @(posedge clk) begin
     if (reset || zc_symbol_start) begin
-      pipeline_valid <= 8'd0;
+      pipeline_valid <= 9'd0;
     end else begin
-      pipeline_valid <= {pipeline_valid[6:0], reduce_pending};
+      pipeline_valid <= {pipeline_valid[7:0], reduce_pending};
     end
   end
 
   // Check that comb REs leave time for the pipeline
   always_ff @(posedge clk) begin
     if (!reset && zc_advance) begin
-      assert (!reduce_pending && pipeline_valid == 8'd0);
+      assert (!advance && !reduce_pending && pipeline_valid == 9'd0);
     end
   end
 
@@ -481,12 +486,14 @@ module corvo_zc_gen (
   assign phase_round = phase_product[15] & ((|phase_product[14:0]) | phase_product[16]);
 
   // Fold the phase into the first quadrant
+  // The cosine enters the table first and the sine one cycle later, so one table and one window
+  // multiplier serve both.
   logic [1:0] quadrant;
   logic [8:0] fraction;
   logic [8:0] complement;
-  logic [8:0] cosine_index;
+  logic [8:0] table_index;
+  logic       table_negative;
   logic [8:0] sine_index;
-  logic       cosine_negative;
   logic       sine_negative;
 
   assign quadrant = phase[9:8];
@@ -494,47 +501,41 @@ module corvo_zc_gen (
   assign complement = 9'd256 - fraction;
 
   always_ff @(posedge clk) begin
-    cosine_index <= quadrant[0] ? fraction : complement;
+    if (pipeline_valid[3]) begin
+      table_index <= quadrant[0] ? fraction : complement;
+      table_negative <= quadrant[0] ^ quadrant[1];
+    end else begin
+      table_index <= sine_index;
+      table_negative <= sine_negative;
+    end
     sine_index <= quadrant[0] ? complement : fraction;
-    cosine_negative <= quadrant[0] ^ quadrant[1];
     sine_negative <= quadrant[1];
   end
 
-  // Look up the magnitudes and the window tap
-  // The tap is kept twice to halve the load on each copy.
-  logic [14:0] cosine_magnitude;
-  logic [14:0] sine_magnitude;
-  logic [14:0] cosine_tap;
-  logic [14:0] sine_tap;
-  logic        cosine_negative_late;
-  logic        sine_negative_late;
+  // Look up the magnitude and the window tap
+  logic [14:0] magnitude;
+  logic [14:0] tap;
+  logic        magnitude_negative;
 
   always_ff @(posedge clk) begin
-    cosine_magnitude <= quarter_sine(cosine_index);
-    sine_magnitude <= quarter_sine(sine_index);
-    cosine_tap <= window_tap(position);
-    sine_tap <= window_tap(position);
-    cosine_negative_late <= cosine_negative;
-    sine_negative_late <= sine_negative;
+    magnitude <= quarter_sine(table_index);
+    tap <= window_tap(position);
+    magnitude_negative <= table_negative;
   end
 
   // Apply the window in quarter products
   // The byte halves of the magnitude and the tap give four products that fit one cycle, and the
   // next stage adds them.
-  logic [59:0] cosine_quarters;
-  logic [59:0] sine_quarters;
-  logic [29:0] cosine_product;
-  logic [29:0] sine_product;
-  logic [1:0]  negative_product;
-  logic [1:0]  negative_window;
+  logic [59:0] quarters;
+  logic [29:0] product;
+  logic        quarters_negative;
+  logic        product_negative;
 
   always_ff @(posedge clk) begin
-    cosine_quarters <= window_quarters(cosine_magnitude, cosine_tap);
-    sine_quarters <= window_quarters(sine_magnitude, sine_tap);
-    negative_window <= {sine_negative_late, cosine_negative_late};
-    cosine_product <= join_quarters(cosine_quarters);
-    sine_product <= join_quarters(sine_quarters);
-    negative_product <= negative_window;
+    quarters <= window_quarters(magnitude, tap);
+    quarters_negative <= magnitude_negative;
+    product <= join_quarters(quarters);
+    product_negative <= quarters_negative;
   end
 
   // Pack high by high, high by low, low by high and low by low
@@ -556,11 +557,11 @@ module corvo_zc_gen (
   endfunction
 
   // Round, restore the sign and present the coefficient
-  logic [15:0] cosine_rounded;
-  logic [15:0] sine_rounded;
+  logic [15:0] rounded;
+  logic [15:0] signed_rounded;
 
-  assign cosine_rounded = round_product(cosine_product);
-  assign sine_rounded = round_product(sine_product);
+  assign rounded = round_product(product);
+  assign signed_rounded = product_negative ? -rounded : rounded;
 
   function automatic logic [15:0] round_product(input logic [29:0] product);
     logic up;
@@ -569,14 +570,19 @@ module corvo_zc_gen (
   endfunction
 
   // Keep a copy of the coefficient for each sample of the beat to halve its load
+  // The real part is written one cycle before the imaginary part, long before the next comb RE.
   always_ff @(posedge clk) begin
     for (int copy = 0; copy < 2; copy++) begin
       if (reset || zc_symbol_start) begin
         coefficient_real[copy] <= FIRST_COEFFICIENT;
         coefficient_imag[copy] <= 16'sd0;
-      end else if (pipeline_valid[7]) begin
-        coefficient_real[copy] <= negative_product[0] ? -cosine_rounded : cosine_rounded;
-        coefficient_imag[copy] <= negative_product[1] ? -sine_rounded : sine_rounded;
+      end else begin
+        if (pipeline_valid[7]) begin
+          coefficient_real[copy] <= signed_rounded;
+        end
+        if (pipeline_valid[8]) begin
+          coefficient_imag[copy] <= signed_rounded;
+        end
       end
     end
   end
