@@ -21,7 +21,7 @@ module corvo_descrambler (
   output logic [63:0]        out_data
 );
 
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 3;
 
   // Delay the markers with the data
   logic [LATENCY-1:0] write_delay;
@@ -88,31 +88,14 @@ module corvo_descrambler (
       imag_real_quarter <= quarter_products(sample_imag, factor_real);
     end
 
-    // Add the quarters of equal weight
+    // Combine the quarters into the complex product
     // The real part takes the products of the imaginary parts negated.
-    logic signed [17:0] real_low;
-    logic signed [17:0] real_middle;
-    logic signed [16:0] real_high;
-    logic signed [17:0] imag_low;
-    logic signed [17:0] imag_middle;
-    logic signed [16:0] imag_high;
-
-    always_ff @(posedge clk) begin
-      real_low <= 18'(low_part(real_real_quarter)) - 18'(low_part(imag_imag_quarter));
-      real_middle <= 18'(middle_part(real_real_quarter)) - 18'(middle_part(imag_imag_quarter));
-      real_high <= 17'(high_part(real_real_quarter)) - 17'(high_part(imag_imag_quarter));
-      imag_low <= 18'(low_part(real_imag_quarter)) + 18'(low_part(imag_real_quarter));
-      imag_middle <= 18'(middle_part(real_imag_quarter)) + 18'(middle_part(imag_real_quarter));
-      imag_high <= 17'(high_part(real_imag_quarter)) + 17'(high_part(imag_real_quarter));
-    end
-
-    // Combine into the complex product
     logic signed [32:0] product_real;
     logic signed [32:0] product_imag;
 
     always_ff @(posedge clk) begin
-      product_real <= (33'(real_high) <<< 16) + (33'(real_middle) <<< 8) + 33'(real_low);
-      product_imag <= (33'(imag_high) <<< 16) + (33'(imag_middle) <<< 8) + 33'(imag_low);
+      product_real <= join_quarters(real_real_quarter) - join_quarters(imag_imag_quarter);
+      product_imag <= join_quarters(real_imag_quarter) + join_quarters(imag_real_quarter);
     end
 
     // Round and saturate
@@ -146,16 +129,10 @@ module corvo_descrambler (
     quarter_products[3] = high_high;
   endfunction
 
-  function automatic logic signed [16:0] low_part(input logic [3:0][15:0] quarters);
-    low_part = {1'b0, quarters[0]};
-  endfunction
-
-  function automatic logic signed [16:0] middle_part(input logic [3:0][15:0] quarters);
-    middle_part = 17'(signed'(quarters[1])) + 17'(signed'(quarters[2]));
-  endfunction
-
-  function automatic logic signed [15:0] high_part(input logic [3:0][15:0] quarters);
-    high_part = quarters[3];
+  // Sum the four quarters with their weights
+  function automatic logic signed [32:0] join_quarters(input logic [3:0][15:0] quarters);
+    join_quarters = (33'(signed'(quarters[3])) <<< 16) + (33'(signed'(quarters[1])) <<< 8) + (33'(signed'(quarters[2])) <<< 8)
+                    + 33'(quarters[0]);
   endfunction
 
   function automatic logic [15:0] round_saturate(input logic signed [32:0] value);
