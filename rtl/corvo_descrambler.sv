@@ -73,29 +73,29 @@ module corvo_descrambler (
     assign factor_real = coefficient_real[sample];
     assign factor_imag = coefficient_imag[sample];
 
-    // Form the quarter products of the four real products
-    // Each 16 x 16 product splits into four 8 x 8 products, which fit one cycle, and the next
-    // stage adds them.
-    logic [3:0][15:0] real_real_quarter;
-    logic [3:0][15:0] imag_imag_quarter;
-    logic [3:0][15:0] real_imag_quarter;
-    logic [3:0][15:0] imag_real_quarter;
+    // Form the half products of the four real products
+    // Each 16 x 16 product splits into the products of the sample with the two bytes of the
+    // coefficient, which fit one cycle, and the next stage adds them.
+    logic [1:0][23:0] real_real_half;
+    logic [1:0][23:0] imag_imag_half;
+    logic [1:0][23:0] real_imag_half;
+    logic [1:0][23:0] imag_real_half;
 
     always_ff @(posedge clk) begin
-      real_real_quarter <= quarter_products(sample_real, factor_real);
-      imag_imag_quarter <= quarter_products(sample_imag, factor_imag);
-      real_imag_quarter <= quarter_products(sample_real, factor_imag);
-      imag_real_quarter <= quarter_products(sample_imag, factor_real);
+      real_real_half <= half_products(sample_real, factor_real);
+      imag_imag_half <= half_products(sample_imag, factor_imag);
+      real_imag_half <= half_products(sample_real, factor_imag);
+      imag_real_half <= half_products(sample_imag, factor_real);
     end
 
-    // Combine the quarters into the complex product
+    // Combine the halves into the complex product
     // The real part takes the products of the imaginary parts negated.
     logic signed [32:0] product_real;
     logic signed [32:0] product_imag;
 
     always_ff @(posedge clk) begin
-      product_real <= join_quarters(real_real_quarter) - join_quarters(imag_imag_quarter);
-      product_imag <= join_quarters(real_imag_quarter) + join_quarters(imag_real_quarter);
+      product_real <= join_halves(real_real_half) - join_halves(imag_imag_half);
+      product_imag <= join_halves(real_imag_half) + join_halves(imag_real_half);
     end
 
     // Round and saturate
@@ -105,34 +105,22 @@ module corvo_descrambler (
     end
   end
 
-  // Low by low, low by high, high by low and high by high, the low bytes unsigned
-  function automatic logic [3:0][15:0] quarter_products(input logic signed [15:0] value, input logic signed [15:0] factor);
-    logic signed [8:0]  value_low;
+  // Sample by low byte, unsigned, and sample by high byte
+  function automatic logic [1:0][23:0] half_products(input logic signed [15:0] value, input logic signed [15:0] factor);
     logic signed [8:0]  factor_low;
-    logic signed [7:0]  value_high;
     logic signed [7:0]  factor_high;
-    logic [15:0]        low_low;
-    logic signed [16:0] low_high;
-    logic signed [16:0] high_low;
-    logic signed [15:0] high_high;
-    value_low = {1'b0, value[7:0]};
+    logic signed [23:0] by_low;
+    logic signed [23:0] by_high;
     factor_low = {1'b0, factor[7:0]};
-    value_high = value[15:8];
     factor_high = factor[15:8];
-    low_low = value[7:0] * factor[7:0];
-    low_high = value_low * factor_high;
-    high_low = value_high * factor_low;
-    high_high = value_high * factor_high;
-    quarter_products[0] = low_low;
-    quarter_products[1] = low_high[15:0];
-    quarter_products[2] = high_low[15:0];
-    quarter_products[3] = high_high;
+    by_low = 24'(value) * 24'(factor_low);
+    by_high = 24'(value) * 24'(factor_high);
+    half_products = {by_high, by_low};
   endfunction
 
-  // Sum the four quarters with their weights
-  function automatic logic signed [32:0] join_quarters(input logic [3:0][15:0] quarters);
-    join_quarters = (33'(signed'(quarters[3])) <<< 16) + (33'(signed'(quarters[1])) <<< 8) + (33'(signed'(quarters[2])) <<< 8)
-                    + 33'(quarters[0]);
+  // Sum the two halves with their weights
+  function automatic logic signed [32:0] join_halves(input logic [1:0][23:0] halves);
+    join_halves = (33'(signed'(halves[1])) <<< 8) + 33'(signed'(halves[0]));
   endfunction
 
   function automatic logic [15:0] round_saturate(input logic signed [32:0] value);
