@@ -452,34 +452,30 @@ module corvo_zc_gen (
   endfunction
 
   // Track which stages hold the new comb RE
-  logic [8:0] pipeline_valid;
+  logic [7:0] pipeline_valid;
 
   always_ff @(posedge clk) begin
     if (reset || zc_symbol_start) begin
-      pipeline_valid <= 9'd0;
+      pipeline_valid <= 8'd0;
     end else begin
-      pipeline_valid <= {pipeline_valid[7:0], reduce_pending};
+      pipeline_valid <= {pipeline_valid[6:0], reduce_pending};
     end
   end
 
   // Check that comb REs leave time for the pipeline
   always_ff @(posedge clk) begin
     if (!reset && zc_advance) begin
-      assert (!advance && !reduce_pending && pipeline_valid == 9'd0);
+      assert (!advance && !reduce_pending && pipeline_valid == 8'd0);
     end
   end
 
   // Multiply the numerator by the phase gain
-  logic [25:0] gain_low;
-  logic [21:0] gain_high;
   logic [25:0] phase_product;
   logic        phase_round;
   logic [9:0]  phase;
 
   always_ff @(posedge clk) begin
-    gain_low <= phase_numerator[3:0] * phase_gain;
-    gain_high <= phase_numerator[7:4] * phase_gain;
-    phase_product <= gain_low + {gain_high, 4'b0000};
+    phase_product <= phase_numerator * phase_gain;
     phase <= phase_product[25:16] + {9'd0, phase_round};
   end
 
@@ -501,7 +497,7 @@ module corvo_zc_gen (
   assign complement = 9'd256 - fraction;
 
   always_ff @(posedge clk) begin
-    if (pipeline_valid[3]) begin
+    if (pipeline_valid[2]) begin
       table_index <= quadrant[0] ? fraction : complement;
       table_negative <= quadrant[0] ^ quadrant[1];
     end else begin
@@ -577,10 +573,10 @@ module corvo_zc_gen (
         coefficient_real[copy] <= FIRST_COEFFICIENT;
         coefficient_imag[copy] <= 16'sd0;
       end else begin
-        if (pipeline_valid[7]) begin
+        if (pipeline_valid[6]) begin
           coefficient_real[copy] <= signed_rounded;
         end
-        if (pipeline_valid[8]) begin
+        if (pipeline_valid[7]) begin
           coefficient_imag[copy] <= signed_rounded;
         end
       end
