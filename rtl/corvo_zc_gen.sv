@@ -452,20 +452,20 @@ module corvo_zc_gen (
   endfunction
 
   // Track which stages hold the new comb RE
-  logic [7:0] pipeline_valid;
+  logic [6:0] pipeline_valid;
 
   always_ff @(posedge clk) begin
     if (reset || zc_symbol_start) begin
-      pipeline_valid <= 8'd0;
+      pipeline_valid <= 7'd0;
     end else begin
-      pipeline_valid <= {pipeline_valid[6:0], reduce_pending};
+      pipeline_valid <= {pipeline_valid[5:0], reduce_pending};
     end
   end
 
   // Check that comb REs leave time for the pipeline
   always_ff @(posedge clk) begin
     if (!reset && zc_advance) begin
-      assert (!advance && !reduce_pending && pipeline_valid == 8'd0);
+      assert (!advance && !reduce_pending && pipeline_valid == 7'd0);
     end
   end
 
@@ -519,38 +519,14 @@ module corvo_zc_gen (
     magnitude_negative <= table_negative;
   end
 
-  // Apply the window in quarter products
-  // The byte halves of the magnitude and the tap give four products that fit one cycle, and the
-  // next stage adds them.
-  logic [59:0] quarters;
+  // Apply the window
   logic [29:0] product;
-  logic        quarters_negative;
   logic        product_negative;
 
   always_ff @(posedge clk) begin
-    quarters <= window_quarters(magnitude, tap);
-    quarters_negative <= magnitude_negative;
-    product <= join_quarters(quarters);
-    product_negative <= quarters_negative;
+    product <= magnitude * tap;
+    product_negative <= magnitude_negative;
   end
-
-  // Pack high by high, high by low, low by high and low by low
-  function automatic logic [59:0] window_quarters(input logic [14:0] magnitude, input logic [14:0] factor);
-    logic [13:0] high_high;
-    logic [14:0] high_low;
-    logic [14:0] low_high;
-    logic [15:0] low_low;
-    high_high = magnitude[14:8] * factor[14:8];
-    high_low = magnitude[14:8] * factor[7:0];
-    low_high = magnitude[7:0] * factor[14:8];
-    low_low = magnitude[7:0] * factor[7:0];
-    window_quarters = {high_high, high_low, low_high, low_low};
-  endfunction
-
-  // The outer products join without a carry
-  function automatic logic [29:0] join_quarters(input logic [59:0] quarters);
-    join_quarters = {quarters[59:46], quarters[15:0]} + {7'd0, quarters[45:31], 8'd0} + {7'd0, quarters[30:16], 8'd0};
-  endfunction
 
   // Round, restore the sign and present the coefficient
   logic [15:0] rounded;
@@ -573,10 +549,10 @@ module corvo_zc_gen (
         coefficient_real[copy] <= FIRST_COEFFICIENT;
         coefficient_imag[copy] <= 16'sd0;
       end else begin
-        if (pipeline_valid[6]) begin
+        if (pipeline_valid[5]) begin
           coefficient_real[copy] <= signed_rounded;
         end
-        if (pipeline_valid[7]) begin
+        if (pipeline_valid[6]) begin
           coefficient_imag[copy] <= signed_rounded;
         end
       end
