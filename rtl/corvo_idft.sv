@@ -163,15 +163,15 @@ module corvo_idft (
     end
   end
 
-  // Multiply by the root-three constant in two parts
-  // 28378 is 111 * 256 - 38, so the product is the difference of two short products.
+  // Multiply by the root-three constant
+  // 28378 is 2^15 - 2^12 - 2^8 - 2^5 - 2^2 - 2^1, so the product is one sum of six shifted samples.
+  // Only the bits from the rounding bit up and the sticky bit of those below it are kept.
   logic               partial_valid;
   logic [3:0]         partial_position;
   logic               partial_pass;
   logic [2:0]         partial_pair;
   logic [63:0]        partial_word;
-  logic [3:0][22:0]   upper_product;
-  logic [3:0][21:0]   lower_product;
+  logic [3:0][18:0]   partial_product;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -187,8 +187,7 @@ module corvo_idft (
     partial_pair <= word_pair;
     partial_word <= word;
     for (int component = 0; component < 4; component++) begin
-      upper_product[component] <= 23'(signed'(word[16*component +: 16])) * 23'sd111;
-      lower_product[component] <= 22'(signed'(word[16*component +: 16])) * 22'sd38;
+      partial_product[component] <= root3_product(word[16*component +: 16]);
     end
   end
 
@@ -220,7 +219,7 @@ module corvo_idft (
     operand_pair <= partial_pair;
     operand_word <= partial_word;
     for (int component = 0; component < 4; component++) begin
-      {root3_high[component], root3_up[component]} <= round_root3(upper_product[component], lower_product[component]);
+      {root3_high[component], root3_up[component]} <= round_root3(partial_product[component]);
     end
     for (int antenna = 0; antenna < 2; antenna++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
@@ -412,13 +411,20 @@ module corvo_idft (
     end
   end
 
-  // Round x * 28378 / 2^14 half to even, as the high part and a carry
-  function automatic logic [17:0] round_root3(input logic signed [22:0] upper, input logic signed [21:0] lower);
+  // Form x * 28378 as bits 30 to 13 and the OR of bits 12 to 0
+  function automatic logic [18:0] root3_product(input logic signed [15:0] value);
+    logic signed [30:0] sample;
     logic signed [30:0] product;
-    logic               up;
-    product = {upper, 8'd0} - 31'(lower);
-    up = product[13] & ((|product[12:0]) | product[14]);
-    round_root3 = {product[30:14], up};
+    sample = 31'(value);
+    product = (sample <<< 15) - (sample <<< 12) - (sample <<< 8) - (sample <<< 5) - (sample <<< 2) - (sample <<< 1);
+    root3_product = {product[30:13], |product[12:0]};
+  endfunction
+
+  // Round the product by 2^14 half to even, as the high part and a carry
+  function automatic logic [17:0] round_root3(input logic [18:0] product);
+    logic up;
+    up = product[1] & (product[0] | product[2]);
+    round_root3 = {product[18:2], up};
   endfunction
 
   // Twiddle index u * r mod 12 of a slot
