@@ -60,13 +60,12 @@ module corvo_idft (
   logic [2:0] group_tags;
   logic [4:0] passes_held;
   logic [2:0] hold_count;
-  logic       sum_valid;
   logic       out_valid;
   logic       start;
   logic       finish;
 
   assign start = ~running & sample_full[read_half] & ~estimate_busy[estimate_half];
-  assign finish = running & (passes_held == 5'd16) & (hold_count == 3'd0) & ~sum_valid & ~out_valid;
+  assign finish = running & (passes_held == 5'd16) & (hold_count == 3'd0) & ~out_valid;
 
   assign estimate_claim_valid = start;
   assign estimate_claim_half = estimate_half;
@@ -304,7 +303,6 @@ module corvo_idft (
   logic               hold_pass;
   logic [2:0]         hold_pair;
   logic               sum_load;
-  logic               out_load;
   logic               out_taken;
 
   always_ff @(posedge gated_clk) begin
@@ -352,41 +350,17 @@ module corvo_idft (
     end
   end
 
-  // Form the bin sums of the first slot, u on an even count and 12 - u on an odd one
-  logic               difference;
-  logic [3:0][21:0]   bin_sum;
-  logic [7:0]         sum_address;
+  // Round the bin sums of the first slot into an estimate word, u on an even count and 12 - u on an odd one
+  logic difference;
 
   assign difference = hold_count[0];
   assign out_taken = out_valid & estimate_write_grant;
-  assign out_load = sum_valid & (~out_valid | out_taken);
-  assign sum_load = (hold_count != 3'd0) & (~sum_valid | out_load);
+  assign sum_load = (hold_count != 3'd0) & (~out_valid | out_taken);
 
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      sum_valid <= 1'b0;
-    end else if (sum_load) begin
-      sum_valid <= 1'b1;
-    end else if (out_load) begin
-      sum_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (sum_load) begin
-      sum_address <= {estimate_half, drain_bin(hold_pass, hold_count), hold_pair};
-      for (int antenna = 0; antenna < 2; antenna++) begin
-        bin_sum[2*antenna] <= difference ? widen(hold_p[0][antenna]) - widen(hold_q[0][antenna]) : widen(hold_p[0][antenna]) + widen(hold_q[0][antenna]);
-        bin_sum[2*antenna+1] <= difference ? widen(hold_r[0][antenna]) + widen(hold_s[0][antenna]) : widen(hold_r[0][antenna]) - widen(hold_s[0][antenna]);
-      end
-    end
-  end
-
-  // Round the bin sums into an estimate word
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       out_valid <= 1'b0;
-    end else if (out_load) begin
+    end else if (sum_load) begin
       out_valid <= 1'b1;
     end else if (out_taken) begin
       out_valid <= 1'b0;
@@ -394,10 +368,11 @@ module corvo_idft (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (out_load) begin
-      estimate_write_address <= sum_address;
-      for (int component = 0; component < 4; component++) begin
-        estimate_write_data[16*component +: 16] <= round_estimate(bin_sum[component]);
+    if (sum_load) begin
+      estimate_write_address <= {estimate_half, drain_bin(hold_pass, hold_count), hold_pair};
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        estimate_write_data[32*antenna +: 16] <= round_estimate(difference ? widen(hold_p[0][antenna]) - widen(hold_q[0][antenna]) : widen(hold_p[0][antenna]) + widen(hold_q[0][antenna]));
+        estimate_write_data[32*antenna+16 +: 16] <= round_estimate(difference ? widen(hold_r[0][antenna]) + widen(hold_s[0][antenna]) : widen(hold_r[0][antenna]) - widen(hold_s[0][antenna]));
       end
     end
   end
