@@ -269,8 +269,8 @@ equiv-release: $(FLOW_RESULTS)/6_final.v $(FLOW_RELEASE)/1_synth.v $(FLOW_RELEAS
 # under change enter their parents as black boxes and are compared at their pins, and the SRAMs enter as the
 # gates of their simulation models. Every run starts afresh, so that no earlier result can stand for this one.
 UNITS_REFERENCE := 67693b2
-EQUIV_UNITS_CHANGED ?= corvo_mac_lane corvo_normalizer corvo_dot_unit corvo_zc_gen corvo_descrambler corvo_idft \
-  corvo_sounding_rx
+EQUIV_UNITS_CHANGED ?= corvo_zc_gen corvo_descrambler corvo_idft corvo_mac_lane corvo_normalizer corvo_dot_unit \
+  corvo_weight_tx
 EQUIV_UNITS ?= $(filter-out $(EQUIV_UNITS_CHANGED),\
   $(shell python3 scripts/equiv_units.py --design $(FLOW_SOURCE)/design.json list --reference $(UNITS_REFERENCE)))
 FLOW_UNITS := $(FLOW_WORK)/equiv_units
