@@ -33,7 +33,7 @@ covariance banks      eight ``fakeram_256x128``                     1 access a b
 exponent tracker      magnitude bits of each matrix                 at write-back
 vector store          v, y, start column and first eigenvector      two matrices
 normalizer            Gram-Schmidt, norm, reciprocal square root    between passes
-weight transmitter    two-vector FIFO and AXI4-Stream master        1 beat a cycle
+weight transmitter    one-vector buffer and AXI4-Stream master      1 beat a cycle
 ring node             register ring, shadow and commit registers    ``ring_clk``
 ===================== ============================================= ==================
 
@@ -370,18 +370,20 @@ three-lane store has two 76-bit adders and no read select. The magnitude bits
 are gathered from each row's final value: a whole row or a sum, never a first
 partial sum.
 
-The normalizer has two multiply units of four 19x16 multipliers. It runs
-the projection, the removal, the squares, the seed and Newton steps and the
-scaling back to back, and writes v in groups of four. In the last pass of a run
+The normalizer has two multiply units of three 19x16 multipliers. Each
+complex product of the projection and the removal takes three of them, and
+the squares and the scaling take one element a unit and cycle. It runs the
+projection, the removal, the squares, the seed and Newton steps and the
+scaling back to back, and writes v in pairs of elements. In the last pass of a run
 the squared norm is compared with ``N_min`` in the cycle after it is summed,
 and a smaller one sets the gain to zero, so the scaling writes a zero vector
 in the same cycles.
-The result of the last pass goes to the weight FIFO with the invalid flag.
-The turnaround from the end of a pass to the new v is 33 cycles in the first
-run and 46 in the second, against the 75 cycles that the other matrix's
-pass leaves at L = 3 and the 53 at L = 4.
-The MAC array asserts that the lanes never wait for the normalizer unless
-the weight FIFO is full.
+The result of the last pass goes to the weight transmitter's buffer with
+the invalid flag. The turnaround from the end of a pass to the new v is 39
+cycles in the first run and 53 in the second, against the 75 cycles that
+the other matrix's pass leaves at L = 3 and the 53 at L = 4 (release 1.2:
+33 and 46). The MAC array asserts that the lanes never wait for the
+normalizer unless the weight buffer is full.
 
 Clocks, resets and modes
 ------------------------
@@ -686,6 +688,117 @@ Without it, synthesis built 16-bit ripple chains on paths that the placed
 netlist then missed by up to 77 ps (run i2). The layout guide
 gives the floorplan, clock and repair changes.
 
+Area recovery
+-------------
+
+Release 1.4 is a cost-down derivative at the specification's 1.0 GHz: release
+1.2's function, ports and id 0xC0B2, with its standard-cell area recovered
+and its outline derived again from the recovered netlist at 48% (see
+RTL freeze). The chip carries eight instances, and in this outline every
+square micron of synthesized cells costs about 2.2 um2 of die. A die of at
+most 50,400 um2 needs at most 10,584 um2 of synthesized standard cells
+(area record, ``runs/a02_area_analysis.rst``).
+
+Every unit starts from release 1.2's RTL. Release 1.3's retiming for 833 ps
+adds 2,987 registers and 1,374 um2 at 1.0 GHz (run a02h), where release 1.2
+met timing without them. Synthesis runs at high effort, which took release
+1.2's RTL from 11,357.8 to 11,168.9 um2. The record sets each unit's area
+against what it holds and computes, and the changes below take the
+overheads that it names, largest first.
+
+================== ============================================ ====== ====== ==========================
+Unit               Change                                       Saved  Cycles Timing and power
+================== ============================================ ====== ====== ==========================
+normalizer         each complex product of the projection and   333    6, 7   two paths near zero at
+                   the removal from three multiplies, six                     synthesis; 376 fewer
+                   products in place of eight; the scaling and                registers, more cycles a
+                   the squares one element per unit and cycle,                job
+                   so the single sums, four operand shifters,
+                   two of four residual rounders and a 64-bit
+                   copy go
+weight transmitter one 512-bit vector in place of two, the beat 193    0      10 ps more at
+                   count in a Johnson code                                    ``weight_tready``; 521
+                                                                              fewer registers
+MAC lanes          rows reduced by a Dadda tree, prefix adders  156    0      stages 6 and 8 lose 70 to
+                   of fewer cells, saturation in stage 7,                     100 ps at synthesis;
+                   constant carry bits left unregistered                      about 600 fewer cells a
+                                                                              lane
+Zadoff-Chu         one table, window product and rounding       216    0      port paths gain 65 ps;
+generator          serve cosine and sine a cycle apart; the                   232 fewer registers, all
+                   phase product and the window product each                  clocked every cycle
+                   in one multiply; the comb RE end registered
+                   before it steps the sequence
+descrambler        each sample times the coefficient's low and  152    -1     stage 16 ps longer at
+                   high byte, joined into the complex product                 synthesis; 355 fewer
+                   in one stage                                               registers
+IDFT               the root-three product keeps only its        39     -1     product stage 39 ps
+                   rounding bits; bin sums rounded in the                     longer at synthesis;
+                   stage that forms them                                      201 fewer registers
+================== ============================================ ====== ====== ==========================
+
+Savings are in um2 of synthesized cells, for all three lanes in the lanes'
+row. Cycles are those added to the normalizer's turnaround in the first and
+second run, to the descrambler's latency, and to each pass of the IDFT's
+drain.
+
+The savings are measured at synthesis, each unit's changes alone against
+release 1.2's RTL at medium effort. Together, at high effort, they give
+10,194.4 um2 in 66,758 standard cells with 13,634 registers (run n3),
+against release 1.2's 11,357.8 um2, 74,961 cells and 15,337 registers, and
+the outline rule derives a die of 260.496 x 190.080 um (49,515 um2) from
+them. Of the 1,163 um2 below release 1.2's netlist, 189 come from the
+synthesis effort and 975 from the RTL (11,168.9 to 10,194.4 um2, both at
+high effort). The cell count is still 28% above the requirements' estimate
+of about 52,000. Two changes that the record suggested were not made, because they
+do not pay:
+
+- The lanes' complex product from three multiplies. Each lane would save
+  about 94 Booth select bits, 26 um2, and add three 17-bit pre-adders, a
+  seventh adder level and 18 registers, for no net gain, while its first
+  operand's register input is already the lane's slowest path.
+- The whole normalizer on one dot unit. The second run's turnaround would
+  grow by about 24 cycles, past the 53 that four lanes leave.
+
+Register output inverters (298 um2 in release 1.2) stay: every flip-flop
+has only an inverted output, and synthesis keeps each register's polarity
+for sign-off's RTL check. The double-buffered user vector (1,047 registers
+in the vector loader and update vector register) stays, since a single
+buffer would stall every update for its 8-cycle load. The vector store's
+v, first eigenvector and y, the bank-side read registers, scan, every
+clock gate and the spare clusters are part of the function or its test and
+are not touched.
+
+Cycles, deadline and the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The normalizer's turnaround becomes 39 cycles in the first run and 53 in
+the second. A turnaround must fit in ``ceil(256 / L) - 11`` cycles (see
+Eigen phase): 75 at three lanes, 53 at four. The lanes therefore still never
+wait at three or four lanes, with no cycle to spare in the second run at
+four. The added cycles show in the deadline only where the lanes have
+nothing else to run: at the end of each user's pair of matrices, 7 cycles
+for each of the 12 users, 84 cycles in all. The deadline at three lanes
+rises from release 1.2's 23,229 cycles to 23,313, against the 26,480
+allowed and the 24,000 of the release's goal. At four lanes it rises from
+17,333 to 17,417 of 21,360.
+
+The weight transmitter costs no cycle while ``weight_tready`` is high: the
+normalizer ends vectors at least one pass apart, 64 cycles or more, and a
+vector leaves in 8 beats. Under backpressure the core holds one vector and
+the beat in the output register, so a stall stops the eigen passes sooner
+than in release 1.2 (see the interface guide, "Weight stream").
+
+The front end gets faster, not slower: the descrambler's latency falls by
+a cycle and each IDFT pass drains a cycle sooner, so a group takes 284
+cycles at full rate against the 384 beats in which it arrives, and the
+deadline's IDFT term does not grow. The Zadoff-Chu coefficient of the next
+comb RE is ready 8 and 9 cycles after an RE ends, where the descrambler
+needs it 25 cycles or more later.
+
+No change touches the read path from bank to lane operand: the read latency
+stays 4 cycles, 5 for a held entry, against the bound of 5, and the bank
+schedules are unchanged.
+
 Verification
 ------------
 
@@ -806,7 +919,7 @@ mac_array   banks, shuffles,      two slots of special vectors, twelve users
 normalizer  vector store,         crafted and random matrix pairs from two
             normalizer and        seeds, with partial sums in the cycles of
             weight transmitter    the pass schedule and a turnaround of at
-                                  most 50 cycles
+                                  most 53 cycles
 ring_link   ring node and the     register map, forwarding, queued commits,
             core end of the       status, resets of either side during a
             handshakes            transfer or with the other clock stopped,
@@ -832,14 +945,22 @@ guide (``doc/flow.rst``). The bank map and schedules are in
 RTL freeze
 ----------
 
-The RTL is frozen with three MAC lanes, at the commit that sets ``LANES``
-to 3. The outline is frozen with it: a core of 265.680 x 192.240 um (51,074
-um2) inside a die of 270.000 x 196.560 um (53,071 um2, aspect 1.374). The
-core is the frozen netlist's 11,841 um2 of synthesized cells plus 12,640
-um2 of SRAMs at 48% utilization (47.9% once the width is rounded to its
-grid), with its height set by the bank columns and its width by the area.
-From now on an RTL change needs a reason from a report, a review or a
-failing test, written in its commit.
+Release 1.4's RTL is frozen at the commit that sets its outline in
+``flow/outline.py``. Its netlist has 10,194.41 um2 of synthesized cells,
+which with the ten SRAMs' 12,640.32 um2 at 48% give a core of 256.176 x
+185.760 um (47,587 um2) inside a die of 260.496 x 190.080 um (49,515 um2,
+aspect 1.370). The height follows the aspect rule, and the width rounded
+to its grid leaves the start utilization at 47.98%. The pins keep release
+1.1's names, edges, order and layers at places scaled to this die, and
+sign-off holds die, rows and pins to ``signoff/release_1_4_start.def`` (see
+the layout guide, "Releases and the frozen outline"). From now on an RTL
+change needs a reason from a report, a review or a failing test, written
+in its commit.
+
+Releases 1.0 to 1.3 kept the outline of the three-lane freeze: a core of
+265.680 x 192.240 um (51,074 um2) inside a die of 270.000 x 196.560 um
+(53,071 um2, aspect 1.374), from 11,841 um2 of synthesized cells and the
+SRAMs at 48% (47.9% once the width was rounded to its grid).
 
 The RTL was first frozen at commit 4780b62 with four lanes, in a core of
 268.704 x 194.400 um, and changed at f5dc5e8 for review cases 17 to 19 with

@@ -21,7 +21,9 @@ MARGIN = 2.16
 BANK_GAP = 4.32
 
 # Core frozen with the RTL, from its netlist at 48%
-FROZEN_CORE = (265.68, 192.24)
+# Release 1.4's freeze: 10,194.41 um2 of synthesized cells with the ten SRAMs. Releases 1.0 to 1.3 kept the
+# core of the three-lane freeze, 265.68 x 192.24 um.
+FROZEN_CORE = (256.176, 185.76)
 
 LEF_FILES = [
     "asap7sc7p5t_28_L_1x_220121a.lef",

@@ -28,33 +28,34 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
-# The workload runs the core clock at the SDC's 833 ps
 [power]
 mode = "func"
-workload = "test=workload +period_ns=0.833"
+workload = "test=workload"
 
-# Release 1.1's ports, pins and outline
-# Releases 1.2 and 1.3 are new layouts that must drop into release 1.1's place, so their die, rows and pins are held to a
-# DEF that scripts/start_def.py wrote from release 1.1's routed database (commit 76ed5c5, run v11).
+# Release 1.4's own outline, pins and pin order
+# The derivative's outline is derived at 48% from its frozen netlist, and its pins keep release 1.1's names,
+# edges, order and layers at new places. Its die, rows and pins are held to a DEF that scripts/start_def.py
+# wrote from the floorplan of its RTL freeze (make floorplan at the commit that froze the outline); run f2's
+# routed DEF gives the same die, rows, pins and SRAMs.
 [frozen]
-start = "signoff/release_1_1_start.def"
+start = "signoff/release_1_4_start.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# Goals of release 1.3, the 1.2 GHz grade
-# The power budget is release 1.2's, so that the faster grade fits the same supply, and the workload energy
-# may rise at most 5% over release 1.2's 7,750 nJ. The deadline cycles leave release 1.2's 23,229 room
-# for the stages that the faster clock adds, within the 26,480 that the specification allows at three lanes.
+# Goals of release 1.4, the compact 1.0 GHz derivative
+# The die is 5% below the 53,071 um2 of releases 1.0 to 1.3, and the power and workload energy are release
+# 1.2's on the same workload. The deadline keeps the room that release 1.3 had.
 [[goal]]
-figure = "period_ns"
-max = 0.8333
+figure = "derivative_die_area_um2"
+value = "die_area_um2"
+max = 50400
 
 [[goal]]
 figure = "power_mw"
-max = 83.2
+max = 67.25
 
 [[goal]]
 figure = "workload_energy_nj"
-max = 8140
+max = 7750
 
 [[goal]]
 figure = "bench_deadline_cycles"
@@ -124,9 +125,9 @@ command = "make gate-reset-rtl"
 says = "GATE RESET FAIL"
 
 [[fault]]
-patch = "tests/faults/weight_pointer_reset.patch"
-command = "make equiv-units EQUIV_UNITS=corvo_weight_tx"
-says = "corvo_weight_tx NOT EQUIVALENT"
+patch = "tests/faults/loader_half_reset.patch"
+command = "make equiv-units EQUIV_UNITS=corvo_vector_loader"
+says = "corvo_vector_loader NOT EQUIVALENT"
 
 [[fault]]
 name = "dropped_model_arc"
