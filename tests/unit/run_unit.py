@@ -48,13 +48,16 @@ def front_end_runs(work):
 
 
 def mac_array_runs(work):
-    """Two slots of special vectors, twelve users at 64 PRBs, and one idle cycle between updates."""
+    """Special vectors, twelve users at 64 PRBs, one idle cycle between updates, and entries at their bounds."""
     commands = []
     for name, case, plusargs in [("basic", "basic", []), ("full", "full", []),
                                  ("basic_odd_gaps", "basic", ["+gap_min=1", "+gap=1"])]:
         stimulus = os.path.join(work, case + ".txt")
         generate = [sys.executable, os.path.join(UNIT, "mac_array_expect.py"), "--case", case, "--output", stimulus]
         commands.append((name, [generate], [f"+case={stimulus}"] + plusargs))
+    stimulus = os.path.join(work, "corners.txt")
+    generate = [sys.executable, os.path.join(UNIT, "mac_array_corners.py"), "--output", stimulus]
+    commands.append(("corners", [generate], [f"+case={stimulus}"]))
     return commands
 
 
