@@ -62,12 +62,15 @@ def mac_array_runs(work):
 
 
 def normalizer_runs(work):
-    """Crafted and random matrix pairs from two seeds."""
+    """Crafted and random matrix pairs from two seeds, and full-scale y16 against every sign of u."""
     commands = []
     for seed in (1, 2):
         stimulus = os.path.join(work, f"cases_{seed}.txt")
         generate = [sys.executable, os.path.join(UNIT, "normalizer_expect.py"), "--seed", str(seed), "--out", stimulus]
         commands.append((f"seed_{seed}", [generate], [f"+cases={stimulus}"]))
+    stimulus = os.path.join(work, "corners.txt")
+    generate = [sys.executable, os.path.join(UNIT, "normalizer_corners.py"), "--out", stimulus]
+    commands.append(("corners", [generate], [f"+cases={stimulus}"]))
     return commands
 
 
