@@ -22,7 +22,7 @@ def lanes():
 
 
 def front_end_runs(work):
-    """Every case, then full input rate, a pending set, a reset, a restarted slot and other masks."""
+    """Every case, then full input rate, a pending set, a reset, a restarted slot, other masks and corner cases."""
     runs = []
     for case in sorted(name[:-4] for name in os.listdir(CASES) if name.endswith(".txt")):
         runs.append((case, [os.path.join(CASES, case + ".txt")], []))
@@ -44,6 +44,17 @@ def front_end_runs(work):
             case = os.path.join(work, name + ".txt")
             generate += ["--case-out", case]
         commands.append((name, [generate], [f"+case={case}", f"+expect={expect}"] + plusargs))
+
+    # generated corner cases: root-three ties, and back-to-back slots at full rate
+    full_rate = ["+gap=0", "+ready=100", f"+update_cycles={update_cycles}", "+transform_limit=300"]
+    for name, kind, plusargs in [("root3_ties", "root3", []),
+                                 ("slot_boundary_full_rate", "boundary", full_rate),
+                                 ("slot_boundary_pending", "boundary", ["+gap=0", "+ready=100", "+pending=40"])]:
+        case = os.path.join(work, name + ".txt")
+        expect = os.path.join(work, name + ".expect")
+        generators = [[sys.executable, os.path.join(UNIT, "front_end_corners.py"), kind, case],
+                      [sys.executable, os.path.join(UNIT, "front_end_expect.py"), case, expect]]
+        commands.append((name, generators, [f"+case={case}", f"+expect={expect}"] + plusargs))
     return commands
 
 
