@@ -50,13 +50,14 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts_before.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts_after.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 FLOW_CTS_MAX_SKEW ?= 20
-# A tree of BUFx16f met the 40 ps skew bound at SS with 24 ps, where one of BUFx12 reached 41 ps once the
-# SRAM taps hung below the top of the tree (runs i6 and i8).
-FLOW_CTS_BUFFERS ?= BUFx16f_ASAP7_75t_L
+# Release 1.4 builds the tree of BUFx12 again: in its smaller die that tree had 31 ps of skew at SS against
+# 24 ps for BUFx16f, and drew 4.48 mW of clock power against 5.20 on the workload (runs f3 and f2).
+# Release 1.3 needed BUFx16f, since in its die a BUFx12 tree reached 41 ps at 833 ps (runs i6 and i8).
+FLOW_CTS_BUFFERS ?= BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(FLOW_CTS_BUFFERS)} -max_skew $(FLOW_CTS_MAX_SKEW)
 export HOLD_SLACK_MARGIN = 5
 # Setup repair leaves 20 ps for what routing adds: at 833 ps the router's detours and the hold buffers
-# took up to 38 ps from paths that the repair after global route had left at zero.
+# took up to 38 ps from paths that the repair after global route had left at zero (run i3).
 FLOW_SETUP_MARGIN ?= 20
 export FLOW_SETUP_MARGIN
 export SETUP_SLACK_MARGIN = $(FLOW_SETUP_MARGIN)

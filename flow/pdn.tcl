@@ -11,13 +11,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.16
 
 # Straps at the rail ends
-# A rail that ends at an SRAM keep-out or the core edge was fed from one side by a stack up to 8 um away, and
-# a strong clock buffer there made the worst drop of releases 1.2 and 1.3. Where no strap of a rail's net
-# covers 0.8 um of it within 1.5 um of its end, a strap of that net goes into the nearest free gap inside the
-# core, if that comes closer. A gap of 3.8 um takes one 1.6 um strap with the 1.0 um spacing of wide M9.
+# A rail that ends at an SRAM keep-out or the core edge is fed from one side, and where the nearest stack of
+# its net stood several um away a strong clock buffer made the worst drop of releases 1.2 and 1.3. A rail end
+# that has no strap of its net over 0.5 um of the rail within 1.5 um of the end gets a narrow strap of that
+# net in the middle of the nearest free gap between the regular straps, if that comes closer. The regular
+# straps are VSS first, centred 2.16 um into the core and then every 5.4 um, so the gaps' middles lie 4.86 um
+# in and every 5.4 um. A strap of 0.544 um leaves 1.6 um to each neighbour; the grid generator drops a wider
+# one, or the regular straps beside it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
@@ -25,8 +27,9 @@ set core_width [expr {double([[$block getCoreArea] dx]) / $dbu}]
 set strap_width 1.6
 set strap_pitch 10.8
 set strap_offset 2.16
+set extra_width 0.544
 set gap_step [expr {$strap_pitch / 2.0}]
-set first_gap [expr {$strap_offset + $strap_width + 1.9}]
+set first_gap [expr {$strap_offset + $gap_step / 2.0}]
 set reach 1.5
 
 # Collect the rail ends, each with the side on which its row lies
@@ -37,55 +40,53 @@ foreach row [$block getRows] {
   dict set ends [format %.3f [expr {double([$box xMax]) / $dbu - $core_x0}]] -1 1
 }
 
-# Regular straps near a place, as net and span relative to the core
+# List the regular straps near a place as net, centre and width, relative to the core
 proc straps_near {place pitch offset width} {
   set found {}
   set first [expr {int(floor(($place - 12.0 - $offset) / $pitch))}]
   for {set k $first} {$k <= $first + 3} {incr k} {
-    set vdd [expr {$offset + $k * $pitch}]
-    set vss [expr {$vdd + $width + 3.8}]
-    lappend found [list VDD $vdd [expr {$vdd + $width}]] [list VSS $vss [expr {$vss + $width}]]
+    set vss [expr {$offset + $k * $pitch}]
+    lappend found [list VSS $vss $width] [list VDD [expr {$vss + $pitch / 2.0}] $width]
   }
   return $found
 }
 
+# Give each end without a near strap of each net one in the nearest free gap on the rail's side
 set added {}
 foreach end [lsort -real [dict keys $ends]] {
   foreach side [dict keys [dict get $ends $end]] {
     foreach net {VDD VSS} {
-
-      # Find the nearest strap of the net that lies over the rail
       set nearest 1e9
       foreach strap [concat [straps_near $end $strap_pitch $strap_offset $strap_width] $added] {
-        lassign $strap strap_net low high
-        if {$strap_net ne $net} continue
-        set over [expr {$side > 0 ? $high - $end : $end - $low}]
-        set inner [expr {max(0.0, $side > 0 ? $low - $end : $end - $high)}]
-        if {$over >= 0.8} { set nearest [expr {min($nearest, $inner)}] }
+        lassign $strap strap_net centre width
+        if {$strap_net ne $net || $side * ($centre - $end) + $width / 2.0 < 0.5} continue
+        set nearest [expr {min($nearest, max(0.0, $side * ($centre - $end) - $width / 2.0))}]
       }
       if {$nearest <= $reach} continue
 
-      # Add one in the nearest free gap on the rail's side
-      set gap [expr {$side > 0 ? ceil(($end - $first_gap) / $gap_step) : floor(($end - $first_gap) / $gap_step)}]
+      set gap [expr {$side > 0 ? ceil(($end + 0.5 - $extra_width / 2.0 - $first_gap) / $gap_step) : floor(($end - 0.5 + $extra_width / 2.0 - $first_gap) / $gap_step)}]
       while {1} {
         set centre [expr {$first_gap + $gap * $gap_step}]
-        set low [expr {$centre - $strap_width / 2.0}]
-        set taken [expr {$low < 0.0 || $low + $strap_width > $core_width}]
+        set taken [expr {$centre < $extra_width || $centre > $core_width - $extra_width}]
         foreach strap $added {
-          if {abs([lindex $strap 1] - $low) < 0.01} { set taken 1 }
+          if {abs([lindex $strap 1] - $centre) < 0.01} { set taken 1 }
         }
         if {!$taken} break
         set gap [expr {$gap + $side}]
       }
-      set distance [expr {$side > 0 ? max(0.0, $low - $end) : max(0.0, $end - $low - $strap_width)}]
+      set distance [expr {max(0.0, $side * ($centre - $end) - $extra_width / 2.0)}]
       if {$distance >= $nearest} continue
-      lappend added [list $net $low [expr {$low + $strap_width}]]
-      add_pdn_stripe -grid core -layer M9 -width $strap_width -offset [format %.3f $low] -pitch $strap_pitch \
+      lappend added [list $net $centre $extra_width]
+      add_pdn_stripe -grid core -layer M9 -width $extra_width -offset [format %.3f $centre] -pitch $strap_pitch \
         -number_of_straps 1 -nets $net
-      puts [format "pdn.tcl: rail end at %.3f um, %s strap added at %.3f um" [expr {$core_x0 + $end}] $net [expr {$core_x0 + $low}]]
+      puts [format "pdn.tcl: rail end at %.3f um, %s strap added at %.3f um, %.2f um from it where the nearest was %.2f um" \
+        [expr {$core_x0 + $end}] $net [expr {$core_x0 + $centre}] $distance $nearest]
     }
   }
 }
+
+# Regular straps, after the ones at the rail ends, which win where they meet
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing 3.8 -pitch $strap_pitch -offset $strap_offset
 
 # Vias
 # Stacks from the rails to M9 stay two cuts wide so that they block few M3 to M7 tracks.
