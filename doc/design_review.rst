@@ -606,3 +606,133 @@ turnarounds (33 and 46 cycles against 75 and 53).
        record gives power, energy and drop at 1.2 GHz and the power at
        1.0 GHz.
      - release run
+
+Area recovery (release 1.4)
+---------------------------
+
+The plan's section "Area recovery" was reviewed by a reader who had no part
+in it and was given only the requirements and that section. The reader
+worked bit-exactness at the extremes, the lanes-never-wait rule and the
+deadline at three and four lanes, the read-latency bound, the configuration
+copy, both resets, scan, the gate enables, the routability of the smaller
+core and the weight port under backpressure. Rows 55 to 64 are its findings.
+None changed the RTL. The reader's cases 1 to 5 became unit testbench runs,
+each checked bit for bit against the model and seen failing on a planted
+fault in a scratch copy of the RTL. The reader found no fault in the deadline
+arithmetic (23,313 cycles at three lanes, 17,417 at four), the read latency
+(4 cycles, 5 for a held entry), the descrambler's byte split (an unsigned low
+byte), the configuration copy, either reset or scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 55
+     - Two antennas at (-32768, -32768) give a product with a real part of
+       2^31. If the lane's stage 7 saturated the product and stage 8 then
+       added the stored entry, an entry of -1,000 would end one LSB low.
+     - none found
+     - The lane adds the stored entry to the rounded product in stage 6 and
+       saturates that 33-bit sum, as release 1.2 did. Stage 7 now puts the
+       bound in place of the sum, and stage 8 passes it, since an update
+       always starts a new sum. The plan names the stages.
+     - unit bench ``mac_array`` run ``corners``: 13,473 high and 2,085 low
+       saturations, 105 sums rounded up into the top bound; fails with the
+       top bound's round-up term removed
+   * - 56
+     - Registers called constant may carry the conjugate's +1 of a mirrored
+       entry in the eigen passes; tied to 0, an imaginary part of 7 would
+       become -8.
+     - none found
+     - The registers left out are carry-row bits 0 to 4 and 35, which the
+       Booth row layout never sets. The conjugate's +1 stays in the rows.
+     - ``mac_array`` run ``corners``: mirrored imaginary parts odd and even of
+       both signs, stored -32768 and 32767, operands at -32768; fails with the
+       -32767 clamp of a conjugated entry removed
+   * - 57
+     - A complex product from three multiplies needs 17-bit pre-adders and
+       33-bit products; at a = b = c = -32768 a 32-bit product would lose
+       2^31, and a conjugate of -32768 needs 17 bits.
+     - none found
+     - Each dot unit's shared product takes a 20-bit pre-added operand and
+       its own products 19 x 17 bits, and every sum is 36 bits wide, so no
+       bit is lost. The first eigenvector has a norm of 2^14, so u stays
+       within 16,378 of zero, and y16 carries the full-scale values.
+     - unit bench ``normalizer`` run ``corners``: y16 at all 16 corner
+       combinations against every sign of u; fails with y16 negated in 16
+       bits in the shared product
+   * - 58
+     - Keeping only the rounding bits of the IDFT's root-three product, or
+       removing rounders in the normalizer, rounds a value just above a tie
+       as a tie.
+     - none found
+     - The IDFT's product keeps every bit down to the rounding point that the
+       model's half-to-even rounding needs. The normalizer keeps its rounding
+       points: its squares take one element a cycle, so two of its four
+       residual rounders serve them, and the plan says so.
+     - unit bench ``front_end`` run ``root3_ties``: samples on, and 2 steps
+       either side of, every tie for both signs; fails with half-up rounding
+   * - 59
+     - A slot with comb offset 3 whose last RE is a comb RE, followed with no
+       gap by a slot with comb offset 0, needs the Zadoff-Chu coefficient
+       1 cycle after the RE ends, against the 8 and 9 cycles it takes.
+     - none found
+     - A configuration is copied only while the front end, the array and
+       the eigen phase are idle, and the receiver holds the stream while one
+       is pending, so a comb change always follows a gap (about 400 cycles).
+       Back-to-back slots keep their comb offset.
+     - ``front_end`` runs ``slot_boundary_full_rate`` (comb 3 to comb 3 and
+       comb 0 to comb 0 with no gap, full-scale edges) and
+       ``slot_boundary_pending``
+   * - 60
+     - The outline is frozen before a routed check, and the centre keeps
+       the same 2,000 bits of bank data in a core 6.7% smaller.
+     - moderate
+     - The frozen netlist was placed and routed in the derived outline
+       before the freeze: no overflow after global routing (17.3% of the
+       resources, M4 the fullest at 22.1%), no violation after detailed
+       routing, setup +12.3 ps at SS.
+     - run f2; the release run
+   * - 61
+     - With one buffered vector, ``weight_tready`` may stay low for only
+       about 78 cycles at three lanes after a vector ends before the passes
+       stop; software cannot tell releases 1.2 and 1.4 apart by the id.
+     - moderate
+     - No requirement breaks: the beats stay stable in the output register,
+       and the deadline holds ``weight_tready`` high. The id stays 0xC0B2,
+       as the release must keep it. The interface and integration guides
+       say where a stall stops the passes.
+     - bench run ``backpressure`` (random ``weight_tready`` with long
+       stalls), on the RTL and the final netlist
+   * - 62
+     - The second run's turnaround fills the 53 cycles at four lanes; one
+       more cycle makes the lanes wait in every pass pair.
+     - minor
+     - The turnaround is a fixed schedule in the RTL, not a timing figure,
+       so the layout cannot move it. The plan says that there is no cycle to
+       spare at four lanes.
+     - bench at four lanes (``make sim LANES=4``, in CI), whose lanes-never-
+       wait assertion fires at a turnaround of 54
+   * - 63
+     - Removing the second vector and the normalizer's 64-bit copy may leave
+       clock gates with nothing behind them.
+     - none found
+     - Synthesis puts its gates in front of the banks that exist, and went
+       from 566 gates to 528. Every gate of the frozen netlist drives
+       registers, but the ten SRAM gates, which drive their SRAM's clock.
+     - ``make gate-reset-netlist`` on the frozen netlist (528 gates listed
+       with their registers)
+   * - 64
+     - The area figures mixed medium and high effort, the die cost per um2
+       of cells was given as 2.1, and the timing column gave changes at
+       synthesis without a routed slack.
+     - minor
+     - The plan now gives the 975 um2 that the RTL saves at high effort
+       apart from the 189 of the effort, 2.2 um2 of die per um2 of cells, and
+       the routed slack of run f2.
+     - none needed: wording; run f2

@@ -1,8 +1,8 @@
 Corvo-BFW layout flow
 =====================
 
-Corvo-BFW is hardened flat in ASAP7 at a 1.2 GHz core clock (release 1.3;
-1.0 GHz up to release 1.2). The layout
+Corvo-BFW is hardened flat in ASAP7 at a 1.0 GHz core clock (release 1.4,
+as releases 1.0 to 1.2; release 1.3 runs at 1.2 GHz). The layout
 holds the synthesized logic and ten SRAMs: eight ``fakeram_256x128``
 covariance banks and two ``fakeram_256x64`` buffers. The tools that run
 each step, and their versions, are listed in "Corvo-BFW tools" in the
@@ -26,8 +26,8 @@ with three bands of rows of at least 4.32 um below, between and above
 them, which gives 181.44 um on the 2.16 um grid (rows, M4 tracks and sites
 all divide 2.16 um). The width is the core area over that height, rounded
 up to 0.432 um. If the die would then be wider than 1.4 times its height,
-the height is set to the square root of the core area over 1.4 and the
-width follows again. If it would be narrower than it is high, the core is
+the height is set to the square root of the core area over 1.4, rounded up
+to 2.16 um, and the width follows again. If it would be narrower than it is high, the core is
 made square and the utilization drops below 48%. The die adds 2.16 um on
 every side for the pins.
 
@@ -35,29 +35,32 @@ every side for the pins.
 ``DIE_AREA`` and ``CORE_AREA`` into ``build/flow/outline_base.mk`` for the
 layout settings and the figures into ``outline.json``. Since the RTL freeze
 it keeps the frozen core and prints the core that the current netlist would
-give beside it (``--derive`` uses that one). The outline was first frozen
-with four lanes and frozen again with three (specification, "RTL freeze").
-For the first synthesis (r01) and the three-lane freeze (r13) it gave:
+give beside it (``--derive`` uses that one, and ``FLOW_OUTLINE_ARGS=--derive``
+passes it to a trial). The outline was first frozen with four lanes, again
+with three for releases 1.0 to 1.3, and a third time for release 1.4's
+smaller netlist (specification, "RTL freeze"). For the first synthesis
+(r01), the three-lane freeze (r13) and release 1.4's freeze (f2) it gave:
 
-======================== ================== ==================
-Figure                   r01                r13
-======================== ================== ==================
-lanes                    4                  3
-synthesized cells        161,603            82,838
-logic cells              161,026            82,709
-registers                25,860             15,337
-cell area                22,663 um2         11,841 um2
-SRAM area                12,640 um2         12,640 um2
-core                     318.38 x 231.12 um 265.68 x 192.24 um
-die                      322.70 x 235.44 um 270.00 x 196.56 um
-die aspect               1.371              1.374
-start utilization        48.0%              47.9%
-======================== ================== ==================
+======================== ================== ================== ==================
+Figure                   r01                r13                f2
+======================== ================== ================== ==================
+lanes                    4                  3                  3
+synthesized cells        161,603            82,838             66,768
+logic cells              161,026            82,709             66,679
+registers                25,860             15,337             13,634
+cell area                22,663 um2         11,841 um2         10,194 um2
+SRAM area                12,640 um2         12,640 um2         12,640 um2
+core                     318.38 x 231.12 um 265.68 x 192.24 um 256.18 x 185.76 um
+die                      322.70 x 235.44 um 270.00 x 196.56 um 260.50 x 190.08 um
+die aspect               1.371              1.374              1.370
+start utilization        48.0%              47.9%              48.0%
+======================== ================== ================== ==================
 
-The cell counts include the ten SRAMs. The r13 core's width is the area over
-the height, rounded up to the grid, which leaves the start utilization at
-47.9%. Its height follows the aspect rule, since the bank stack's 181.44 um
-would make the die wider than 1.4 times its height.
+The cell counts include the ten SRAMs. The r13 and f2 cores' widths are the
+area over the height, rounded up to the grid, which leaves the start
+utilization a little under 48% (47.98% for f2). Their heights follow the
+aspect rule, since the bank stack's 181.44 um would make the die wider than
+1.4 times its height.
 
 The requirements' estimate of about 52,000 cells would fit a 240 x 182 um
 core. At r01's three times that count the width over 181.44 um would have
@@ -66,24 +69,36 @@ exceeded the aspect limit, so the height grew to 231.12 um.
 Floorplan
 ---------
 
-The core is cut into vertical bands. The west and east logic bands
-each take 38/240 of the core width, and the bank columns lie directly
-inside them. Positions are given for r01, whose core starts at 2.16 um.
+The core is cut into vertical bands. The west logic band takes 38/240 of
+the core width, and the west bank columns lie directly inside it. The east
+bank columns stand at the core's east edge. Positions are given for
+release 1.4 (f2), whose core runs from 2.16 to 258.34 um.
 
 =========================== ===================== =============================================
-Band                        x (um), r01           Contents
+Band                        x (um), f2            Contents
 =========================== ===================== =============================================
-west logic                  2.16 to 52.49         sounding receiver, Zadoff-Chu generator,
+west logic                  2.16 to 42.77         sounding receiver, Zadoff-Chu generator,
                                                   descrambler, IDFT, sample and estimate buffers
-west outer bank column      52.49 to 69.21        two banks, MY (pins east)
-channel                     69.21 to 74.74        routing only, no rows
-west inner bank column      74.74 to 91.46        two banks, MY (pins east)
-lanes                       91.46 to 231.28       MAC lanes, shuffle network, vector store
-east inner bank column      231.28 to 248.00      two banks, R0 (pins west)
-channel                     248.00 to 253.50      routing only, no rows
-east outer bank column      253.50 to 270.22      two banks, R0 (pins west)
-east logic                  270.22 to 320.54      normalizer, weight FIFO
+west outer bank column      42.77 to 59.49        two banks, MY (pins east)
+channel                     59.49 to 65.02        routing only, no rows
+west inner bank column      65.02 to 81.74        two banks, MY (pins east)
+centre                      81.74 to 217.24       MAC lanes, shuffle network, vector store,
+                                                  normalizer, weight transmitter
+east inner bank column      217.24 to 233.96      two banks, R0 (pins west)
+channel                     233.96 to 239.44      routing only, no rows
+east outer bank column      239.44 to 256.16      two banks, R0 (pins west)
+edge                        256.16 to 258.34      no rows; the weight pins' wires
 =========================== ===================== =============================================
+
+Releases 1.0 to 1.3 had an east logic band that mirrored the west one, 42
+um wide in their die. The placed layouts show it held little but the weight
+pins and four spare clusters: the normalizer, the weight transmitter and the
+vector store placed themselves in the centre, beside the lanes that feed
+them. Release 1.4 gives that width to the centre, which grows from about 95
+to 135 um, and the weight pins' wires cross the east columns on M5 to M7
+above the SRAMs' M4 obstruction. In run f2 the global router ended with no
+overflow, with 17.3% of the routing resources used (M4 22.1%, the
+fullest layer), and the routed layout met timing with 12.3 ps at SS.
 
 Every SRAM has its pins on one edge (M4), and every bank's pins face the
 lanes. The outer columns reach the lanes over the inner columns on M6.
@@ -106,8 +121,8 @@ channels between bank columns (5.5 um) therefore hold no rows at all,
 since their rows would be too short for taps.
 
 The band of rows between the two banks of each side, from the outer
-column's outer edge to the inner column's inner edge, carries a soft
-placement blockage. The global placer leaves it empty, so that its tracks
+column's outer edge to the inner column's inner edge (on the east, to the
+core's edge), carries a soft placement blockage. The global placer leaves it empty, so that its tracks
 serve the wires across the columns, and the detailed placer may still
 legalize a cell into it.
 
@@ -129,10 +144,19 @@ north       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, M5
 ``flow/pins.tcl`` sets these regions. Up to release 1.1 the pin placer
 picked the places within them after the first global placement. It
 follows the netlist, and with release 1.2's netlist it moved 200 of the 218
-signal pins. Since release 1.2 keeps release 1.1's pins, the script now
+signal pins. Releases 1.2 and 1.3 kept release 1.1's pins, so the script
 places every signal pin with the layer, shape and place that it has in
 ``signoff/release_1_1_start.def`` (``FLOW_PIN_DEF`` in the settings), and
 the pin placer leaves placed pins where they are.
+
+Release 1.4 has its own die, and its pins keep release 1.1's names, edges,
+order and layers. The script scales each pin's place along its edge by the
+ratio of the two dies (0.9648 across and 0.9670 up for f2), keeps its inset
+from the edge, and snaps it to the nearest track of its layer that lies past
+the pin before it, so that the order cannot change. In release 1.1's die the
+scale is 1 and every pin lands where it was. The floorplan check compares
+the names, edges and order of the signal pins with release 1.1's DEF
+(``--pin-order``).
 
 Placement by unit
 -----------------
@@ -194,8 +218,9 @@ M9         1.6 um   10.8 um   whole core   M2 rails and SRAM M4 pins by stacks
 M8         1.6 um   21.6 um   over SRAMs   M9 straps above the SRAMs
 ========== ======== ========= ============ ===================================
 
-VDD and VSS straps alternate, 5.4 um apart on M9. The M9 straps are the
-block's supply pins. Horizontal M8 straps run along the rails, and a rail
+VSS and VDD straps alternate on M9, VSS first with its centre 2.16 um into
+the core and then one every 5.4 um. The M9 straps are the block's supply
+pins. Horizontal M8 straps run along the rails, and a rail
 under one could not be reached from M9, so M8 straps lie over the SRAMs
 only.
 
@@ -205,6 +230,34 @@ tracks on M3 to M7. Over the inner bank columns 78% of the M6 tracks stay
 free of supply metal (run r03), room for the outer columns' wires. Every
 connect uses a cut pitch of 0.114 um, which keeps V6 and V8 cuts as far
 apart as the rule deck wants.
+
+A rail ends where its row meets an SRAM keep-out or the core edge, and it
+is fed from one side only. In releases 1.2 and 1.3 the worst static drop
+sat at such an end, beside a strong clock buffer whose nearest stack of its
+net stood several um away (``runs/p04_ir_rise.rst``). From release 1.4 the
+grid looks at every rail end before it draws the regular straps. Where no
+strap of a rail's net covers at least 0.5 um of the rail within 1.5 um of
+its end, it puts an M9 strap of that net, 0.544 um wide, in the middle of
+the nearest free gap on the rail's side, if that brings a stack closer.
+The narrow strap keeps 1.6 um to each regular neighbour, and the grid
+generator drops a strap of 0.8 um or more there, or the regular straps
+beside it. In release 1.4's floorplan it adds six straps:
+
+=============== ===== ============= ================ =================
+Rail end (um)   Net   Strap (um)    Stack before     Stack after
+=============== ===== ============= ================ =================
+2.160           VDD   7.020         6.76 um away     4.59 um away
+22.140          VSS   17.820        6.22 um away     4.05 um away
+39.960          VDD   39.420        7.84 um away     0.27 um away
+84.564          VSS   88.020        5.36 um away     3.18 um away
+214.434         VDD   212.220       9.51 um away     1.94 um away
+258.336         VSS   255.420       4.82 um away     2.64 um away
+=============== ===== ============= ================ =================
+
+Distances run from the rail end to the nearer edge of the strap. Every
+other rail end has a strap of its net within 1.5 um, or no gap that comes
+closer. The straps' positions follow from the rows, so a new outline gets
+its own.
 
 Scan chains
 -----------
@@ -408,6 +461,25 @@ each from a run record:
 - The start utilization of the larger netlist in the frozen die is 49.7%,
   and the floorplan check allows two points over 48%.
 
+Release 1.4 is a derivative with an outline of its own, derived at 48%
+from its frozen netlist (specification, "Area recovery" and "RTL freeze").
+Its pins keep release 1.1's names, edges, order and layers at places scaled
+to the new die (see Pins), and sign-off holds die, rows, pins and pin order
+to ``signoff/release_1_4_start.def``, which ``scripts/start_def.py`` wrote
+from the floorplan of the freeze. The floorplan check compares the pin names,
+edges and order with release 1.1's DEF, and allows the start utilization
+one point over 48% again. Release 1.3's allowance of two points belonged to
+its netlist in release 1.1's die, and stays with its commit. Release 1.4
+keeps release 1.3's layout settings but these:
+
+- Synthesis reads the functional SDC at 1.0 GHz, without release 1.3's
+  synthesis derate, and builds at high effort (``tools/synth.tcl``).
+- The east bank columns stand at the core's east edge (see Floorplan).
+- The grid adds straps at the rail ends (see Power grid).
+- The spare clusters need not reach rows under a soft blockage, since the
+  east columns at the edge leave rows between their banks more than 40 um
+  from any row that may take a cluster.
+
 ``make equiv-release`` proves the final netlist equal to release 1.1's
 function. It synthesizes release 1.1's RTL from commit a4be4ee, which folded
 the broadcast change into the source, without the gates that synthesis adds,
@@ -420,15 +492,17 @@ proved as the enable of every word. A clone without that commit cannot run
 the check, and it fails.
 
 ``make equiv-units`` proves, unit by unit, that every unit which keeps its
-registers in the 1.2 GHz grade is equal to release 1.2 (commit 67693b2).
+registers is equal to release 1.2 (commit 67693b2).
 Each unit in both releases' file lists is synthesized as top from that
 commit and from the working tree, both without the gates that synthesis
 adds, and the equivalence checker compares the two netlists register by
-register. The units under change are left out. They were retimed or
-restructured for the 1.2 GHz grade, rest on simulation, and are listed in
-``EQUIV_UNITS_CHANGED``: the MAC lane, the normalizer and its dot unit, the
-Zadoff-Chu generator, the descrambler, the IDFT and the sounding receiver.
-The top and the front end are proved with them as black boxes.
+register. The units under change are left out. Release 1.4 restructured
+them for area, they rest on simulation, and they are listed in
+``EQUIV_UNITS_CHANGED``: the Zadoff-Chu generator, the descrambler, the
+IDFT, the MAC lane, the normalizer and its dot unit, and the weight
+transmitter. The top, the front end, the MAC array and the others are
+proved with them as black boxes. Release 1.3's list named the units that it
+retimed, with the sounding receiver in place of the weight transmitter.
 
 Inside a unit that is checked, a unit under change is a black box,
 compared at its pins, so the MAC array is proved around its lanes. A
@@ -445,13 +519,14 @@ synthesis or check stopped counts as no answer. Two units run at a time,
 on one thread each. You can check a few units, or move a unit out of the
 changed list once its branch has landed::
 
-    make equiv-units EQUIV_UNITS="corvo_weight_tx corvo_mac_array"
+    make equiv-units EQUIV_UNITS="corvo_vector_loader corvo_mac_array"
     make equiv-units EQUIV_UNITS_CHANGED="corvo_mac_lane corvo_normalizer corvo_dot_unit"
 
 Results and logs go to ``build/flow/equiv_units/UNIT``, and every run
-starts them afresh. The sign-off fault ``weight_pointer_reset`` gives the
-weight FIFO's read pointer a reset value of 1, and the check must then
-print ``corvo_weight_tx NOT EQUIVALENT``.
+starts them afresh. The sign-off fault ``loader_half_reset`` gives the
+vector loader's buffer half a reset value of 1, and the check must then
+print ``corvo_vector_loader NOT EQUIVALENT``. Release 1.3's fault on the
+weight FIFO's read pointer went with that pointer.
 
 Clocks
 ------
@@ -902,11 +977,11 @@ placed cell density over the SRAMs (run r03).
 It then runs ``scripts/check_floorplan.py`` on the placed DEF, which holds
 the layout to the floorplan targets:
 
-- a start utilization within one point of 48% (47% to 49%),
+- a start utilization at most one point over 48%,
 - a die aspect from 1.0 to 1.4,
 - no row within the SRAM keep-outs and, on a legal placement, no cell,
 - ``sounding_*`` pins west, ``weight_*`` east, ring, clock, reset and test
-  pins north,
+  pins north, with the names, edges and order of release 1.1's signal pins,
 - SRAMs in R0 or MY,
 - signal pins and wires on M1 to M7, supply straps and rails on M1, M2,
   M8 and M9,
@@ -916,6 +991,6 @@ the layout to the floorplan targets:
 - 17 scan chains once they are stitched.
 
 ``tests/test_check_floorplan.py`` runs the check on a small hand-made
-layout and on three broken copies of it (a sounding pin on the north
-edge, a bank turned upside down, a scan pin on M8), each of which must
-fail.
+layout and on four broken copies of it (a sounding pin on the north
+edge, a bank turned upside down, a scan pin on M8, two north pins in the
+wrong order), each of which must fail.

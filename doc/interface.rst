@@ -12,7 +12,12 @@ grade of release 1.2, with the same function, registers and id. Every
 sounding beat reaches the framing one ``clk`` cycle later, so the weights
 of a slot leave one cycle later, and nothing else changes at the ports. A
 ring master cannot tell the grades apart, so the views and documents name
-the grade.
+the grade. Release 1.4 is a smaller derivative at 1.0 GHz with release 1.2's
+function, registers and id. Every beat and weight is the same as in release
+1.2, and while ``weight_tready`` is high every weight leaves in the same
+cycle. The core holds one finished vector instead of two in front of the
+weight port, so under backpressure its passes stop sooner (see Weight
+stream). A ring master cannot tell releases 1.2 and 1.4 apart either.
 
 Ports
 -----
@@ -20,7 +25,7 @@ Ports
 ==================== ===== ====== ========== =========================================
 Port                 Dir   Width  Clock      Function
 ==================== ===== ====== ========== =========================================
-clk                  in    1                 core clock, 1.0 GHz, or 1.2 GHz in release 1.3
+clk                  in    1                 core clock, 1.0 GHz (1.2 GHz in release 1.3)
 ring_clk             in    1                 ring clock, 100 MHz, asynchronous
 rst_n                in    1      async      core reset, active low
 ring_rst_n           in    1      async      ring reset, active low
@@ -119,6 +124,16 @@ For each user of the mask, in increasing order, the vectors leave as subband
 ``weight_tvalid`` is low while the core is in reset. A core reset in the
 middle of a vector leaves a partial vector, so reset the beamformer's input
 with the core.
+
+The core holds one finished vector besides the beat in the output register
+(two vectors up to release 1.3). The normalizer hands over the next vector
+only once the held one has moved its last beat into the output register, and
+the eigen passes wait for the normalizer meanwhile. With ``weight_tready``
+held high a vector leaves in 8 cycles and no pass waits. A stall of
+``weight_tready`` longer than the time to the next finished vector, about one
+pass, therefore stops the passes for the rest of the stall and delays every
+later weight of the slot by as much. Each beat stays valid and unchanged
+until it is taken.
 
 Register ring
 -------------

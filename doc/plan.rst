@@ -337,8 +337,10 @@ The figures are estimates, rounded up. The 36 pending updates take
 ``ceil(136 / L)`` cycles each, and the write-backs of the last end 56 cycles
 after its start at L = 3 and 43 at L = 4 (``35 x 46 + 56`` and
 ``35 x 34 + 43``). At three lanes the estimate leaves about 2,940 cycles of
-the 26,480 allowed, and the workload run measures 23,229
+the 26,480 allowed, and the workload run measured 23,229
 cycles (margin 3,251, run r12). At four lanes it measured 17,333 (run s04).
+Release 1.4's longer normalizer turnaround adds 84 cycles: 23,313 at three
+lanes (margin 3,167) and 17,417 at four (see Area recovery).
 The passes alone need two matrices in flight: with 240 exposed turnarounds
 of about 40 cycles the eigen phase would take 9,600 cycles more and miss the
 deadline at either lane count.
@@ -598,6 +600,10 @@ These registers stay on an ungated clock:
 
 Speed grade
 -----------
+
+Release 1.4 starts again from release 1.2's RTL (see Area recovery), so
+the changes in this section belong to release 1.3 alone and are rebuilt
+from its commit, c1893f1.
 
 Release 1.3 is the 1.2 GHz grade of release 1.2: ``clk`` runs at 833 ps,
 and the function, pins, outline and id 0xC0B2 stay. The port budgets,

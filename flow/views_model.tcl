@@ -50,8 +50,11 @@ set model [open $::env(FLOW_VIEWS_LIB) w]
 gets $source
 set period [format %.0f [get_property [get_clocks clk] period]]
 set grade [format %.1f [expr {1000.0 / $period}]]
-puts $model "/* Corvo-BFW timing model $library, the $grade GHz grade (clk at $period ps), func mode,"
-puts $model "   written by flow/views_model.tcl (make views)"
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set die_size [format "%.3f x %.3f um" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+puts $model "/* Corvo-BFW timing model $library, the $grade GHz grade (clk at $period ps) in a die of $die_size,"
+puts $model "   func mode, written by flow/views_model.tcl (make views)"
 puts $model "   from the routed database and its parasitics, with the func SDC less its driving cells,"
 puts $model "   and its clock-to-output and combinational delays derated by $derate(late) late and $derate(early) early */"
 set group {}

@@ -64,3 +64,13 @@ s14,2026-12-21,214492e,signoff,15.1,0.0,7.1,0,0,14982.0,81770,make signoff-recor
 v13,2026-12-21,c1893f1,signoff,15.1,0.0,7.1,0,0,14982.0,81770,release 1.3: make signoff with --release on a fresh clone; SIGNOFF PASS 32 passed in 41 min; DEF and netlist equal to s13 and s14; power 81.99 mW; energy 7883 nJ
 ci13,2026-12-21,c1893f1,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the release run: pass in 20.0 min
 ci13b,2026-12-21,d3ed032,ci,,,,,,,,.ci/run on a clean clone with an empty HOME, alone: pass in 17.8 min
+a02v,2026-12-21,67693b2,synth,-328.6,-62864.5,,,,11357.8,74971,release 1.2's synthesized netlist (run v12) split by unit with overheads (runs/a02_area_analysis.rst)
+a02h,2026-12-21,5a138a7,synth,-115.1,,,,,12732.2,81822,head RTL (release 1.3's units) synthesized at 1.0 GHz; die 276.480 x 198.720 um derived
+a02e,2026-12-21,67693b2+synth:high,synth,-274.1,,,,,11168.9,72046,release 1.2's RTL at high synthesis effort
+a02m,2026-12-21,67693b2+synth:max,synth,-220.8,,,,,11172.5,,release 1.2's RTL at max synthesis effort
+a02g,2026-12-21,67693b2+synth:high+area,synth,,,,,,11187.3,,release 1.2's RTL at high effort with the area goal
+a02p,2026-12-21,67693b2+synth:polarity,synth,-328.6,,,,,11357.8,74971,release 1.2's RTL without the same-polarity rule: the same netlist
+n3,2026-12-21,838e5d3,synth,-322.4,,,,,10194.4,66768,the frozen RTL: 13634 registers; derived die 260.496 x 190.080 um (49515 um2)
+f1,2026-12-21,d45ea5b+flow:f5560ef,final,15.0,0.0,5.4,0,0,,,derived die 266.112 x 192.240 um; power 67.81 mW; drop 0.85%; spare placer first failed (runs/l01_derivative_layout.rst)
+f2,2026-12-21,838e5d3,final,12.3,0.0,7.3,0,0,,,frozen RTL in its derived die 260.496 x 190.080 um; power 66.20 mW; energy 7639 nJ; drop 1.39% at a rail end (no added strap reached the grid)
+f3,2026-12-21,838e5d3+cts:BUFx12,final,12.2,0.0,7.3,0,0,,,f2 with a BUFx12 tree: skew 31.0 ps at SS; power 65.49 mW; clock 4.48 mW against 5.20
