@@ -49,6 +49,12 @@ proc place_by_driver {buffer block name x y} {
 # driving the pin itself left 65 to 120 ps of slew there, and a gate beside the buffer 96 ps at its own clock pin.
 # The advance is read at the fast corner, where hold into the SRAM (50 ps) is tightest.
 set advance 40.0
+
+# Keep every estimate within 55 ps at the fast corner
+# Routing adds up to 31 ps to the advance at FF on a feed from the top of the tree (release 1.4, run s1), and
+# the advance at SS is about 1.5 times that at FF, so an estimate above 55 ps can leave the 0 to 120 ps
+# limit of the clock report at SS.
+set advance_most 55.0
 set tap_masters [lmap cell {BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} { [ord::get_db] findMaster $cell }]
 set buffer_masters [lmap cell {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} { [ord::get_db] findMaster $cell }]
 set gate_masters [lmap cell {ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L} { [ord::get_db] findMaster $cell }]
@@ -138,7 +144,8 @@ foreach entry $::flow_sram_clocks {
   incr index
 
   # Try each tree net and pair of sizes, and keep the one whose advance comes nearest the aim
-  # A choice that leaves more than 45 ps of slew at the SRAM's clock pin at the slow corner is taken only where no other is left.
+  # A choice that leaves more than 45 ps of slew at the SRAM's clock pin at the slow corner, or an advance over
+  # 55 ps at the fast one, is taken only where no other is left.
   # Each SRAM tap already on a net counts 10 ps against it, because every tap lengthens the net's routed wire and
   # delays its registers. Two taps within 3 um of the driver of clknet_2_1__f_clk added 27 um and 5 ps at SS.
   set best {}
@@ -158,8 +165,10 @@ foreach entry $::flow_sram_clocks {
         foreach master $buffer_masters {
           $buffer swapMaster $master
           estimate_parasitics -placement
-          set gap [expr {abs($mean - [fast_arrival [get_pins $name/clk]] - $advance) + 10.0 * $taps}]
+          set ahead [expr {$mean - [fast_arrival [get_pins $name/clk]]}]
+          set gap [expr {abs($ahead - $advance) + 10.0 * $taps}]
           if {[get_property [get_pins $name/clk] slew_max_rise] > 45.0} { set gap [expr {$gap + 1000.0}] }
+          if {$ahead > $advance_most} { set gap [expr {$gap + 1000.0}] }
           if {$gap < $best_gap} {
             set best [list $net $tap_master $gate_master $master]
             set best_gap $gap

@@ -178,8 +178,7 @@ $(FLOW_REPORTS)/6_final_clock.tsv: $(FLOW_RESULTS)/6_final.odb flow/clock_report
 	done
 
 $(FLOW_REPORTS)/6_final_clock.txt: $(FLOW_REPORTS)/6_final_clock.tsv scripts/clock_report.py
-	python3 scripts/clock_report.py $< | tee $@.new
-	mv $@.new $@
+	python3 scripts/clock_report.py $< > $@.new; status=$$?; cat $@.new; test $$status = 0 && mv $@.new $@
 
 # Everything from synthesis to GDS, each stage only where its inputs changed
 layout: synth floorplan place cts route final
