@@ -96,9 +96,18 @@ pins and four spare clusters: the normalizer, the weight transmitter and the
 vector store placed themselves in the centre, beside the lanes that feed
 them. Release 1.4 gives that width to the centre, which grows from about 95
 to 135 um, and the weight pins' wires cross the east columns on M5 to M7
-above the SRAMs' M4 obstruction. In run f2 the global router ended with no
-overflow, with 17.3% of the routing resources used (M4 22.1%, the
-fullest layer), and the routed layout met timing with 12.3 ps at SS.
+above the SRAMs' M4 obstruction.
+
+The global router's congestion report sized the rest. On release 1.4's
+layout (run f5, which the release run rebuilt) its first routes overflowed
+3,459 tracks on 1,708 gcell edges, and four rounds of rerouting left none.
+The routes use 17.4% of the resources (M4 22.5%, the fullest layer). The
+tightest area lies in the middle of the centre, at (159.6, 93.5) um between
+the lanes and the vector store, at 114% of what detailed routing can fill,
+and 0.5% of the die is above 100%. No tight area lies at the bank columns,
+their 5.5 um channels or the M6 tracks over the inner columns (78% free of
+supply metal), so the channels keep release 1.0's width, and the detailed
+router left no violation.
 
 Every SRAM has its pins on one edge (M4), and every bank's pins face the
 lanes. The outer columns reach the lanes over the inner columns on M6.
@@ -175,35 +184,35 @@ takes any other placed DEF with the LEF files (``--def``, ``--lef`` and
 
 .. image:: placement.png
 
-The picture shows the placed layout of run r13, the three-lane layout of
-the RTL freeze, with the spare cells. The sounding data enter on the west
-through the front end and the two buffers, the lanes and their bank ports
-lie between the bank columns, and the vector store, the normalizer and the
-weight transmitter lead to the weight pins on the east. The weight
-transmitter's FIFO registers gather around the vector store, which fills
-them.
+The picture shows the placed layout of release 1.4 (run f5, whose layout
+the release run rebuilt), with the spare cells. The sounding data enter on
+the west through the front end and the two buffers. The lanes and their
+bank ports lie between the west bank columns and the middle of the centre,
+and the vector store, the normalizer and the weight transmitter fill its
+east half, next to the east bank columns, which the weight pins' wires
+cross. The east edge of the core holds no logic.
 
 ============================ ================================================ ======
 Unit                         Names                                            Cells
 ============================ ================================================ ======
-receiver to IDFT             ``u_front.u_sounding_rx``, ``u_zc_gen``,         19,761
+receiver to IDFT             ``u_front.u_sounding_rx``, ``u_zc_gen``,         16,192
                              ``u_descrambler``, ``u_idft``
-sample, estimate buffers     ``u_front.u_sample_buffer``,                     1,305
+sample, estimate buffers     ``u_front.u_sample_buffer``,                        313
                              ``u_front.u_estimate_buffer``
-vector loader                ``u_front.u_vector_loader``                      1,185
-MAC lanes                    ``u_array.g_lane``                               14,510
-shuffle networks             ``u_array.u_shuffle_forward``,                   3,048
+vector loader                ``u_front.u_vector_loader``                         670
+MAC lanes                    ``u_array.g_lane``                               11,712
+shuffle networks             ``u_array.u_shuffle_forward``,                    2,563
                              ``u_array.u_shuffle_reverse``
-sequencers                   ``u_array.u_accumulate_sequencer``,              3,457
+sequencers                   ``u_array.u_accumulate_sequencer``,               3,233
                              ``u_eigen_sequencer``, ``u_exponent_tracker``,
                              ``u_array.tag_stage``
-bank ports, operands         the rest of ``u_array``                          12,673
-vector store                 ``u_store``                                      13,279
-normalizer                   ``u_normalizer``                                 15,034
-weight transmitter           ``u_weight_tx``                                  4,449
-ring node and link           ``u_ring``, ``u_link``                           846
-spare cells                  ``spare_*``                                      200
-other cells                  reset synchronizers, and cells that reach no     42
+bank ports, operands         the rest of ``u_array``                          13,788
+vector store                 ``u_store``                                       9,672
+normalizer                   ``u_normalizer``                                 12,233
+weight transmitter           ``u_weight_tx``                                   1,603
+ring node and link           ``u_ring``, ``u_link``                              835
+spare cells                  ``spare_*``                                         200
+other cells                  reset synchronizers, and cells that reach no        598
                              register through the nets searched
 ============================ ================================================ ======
 
@@ -533,11 +542,13 @@ Clocks
 
 The clock tree is built by the ``cts`` target. Its root is the ``clk``
 pin at the middle of the north edge. Clock wires are estimated on M5, and
-the tree is built of BUFx16f. Release 1.2 used BUFx12 (a tree of BUFx6f,
-BUFx8 and BUFx12 had less skew but drew no less power, trials g4 and g5).
-At 833 ps, with the SRAM taps hung lower in the tree, a BUFx12 tree reached
-41.4 ps of skew at SS (run i6) and a BUFx16f tree 23.8 ps, with 41 ps less
-latency (run i8). The tree builder would otherwise spend skew on timing,
+the tree is built of BUFx12, as in release 1.2 (a tree of BUFx6f, BUFx8
+and BUFx12 had less skew but drew no less power, trials g4 and g5).
+Release 1.3 built it of BUFx16f: at 833 ps, with the SRAM taps hung lower
+in the tree, a BUFx12 tree reached 41.4 ps of skew at SS (run i6) and a
+BUFx16f tree 23.8 ps, with 41 ps less latency (run i8). In release 1.4's
+smaller die a BUFx12 tree has 31 ps of skew at SS and draws 0.73 mW less
+on the workload than a BUFx16f tree (runs f3 and f2). The tree builder would otherwise spend skew on timing,
 so its skew is bounded to 20 ps (``-max_skew``). A bound of 12 ps changed
 nothing: the builder reported 22.5 ps for its tree and about as much again
 for routing (run i7).
@@ -576,7 +587,12 @@ net driven within 60 um of the SRAM's clock pin that is early enough for
 the aim. It tries each net with a BUFx6f or BUFx12 tap, an ICGx2 or ICGx4
 gate and a BUFx4, BUFx6f or BUFx8 at the pin, and keeps the choice whose
 advance comes nearest 40 ps among those that leave at most 45 ps of slew
-at the SRAM's clock pin at SS. Each SRAM tap already on a net counts 10 ps
+at the SRAM's clock pin at SS and an advance of at most 55 ps at FF.
+Routing adds up to 31 ps at FF to the advance of a feed that hangs at the
+top of the tree, and the advance at SS is about 1.5 times that at FF. In
+release 1.4's first layout (run s1) the estimate buffer's feed, estimated
+at 58.8 ps, came out 122.7 ps ahead at SS; with the bound it hangs on a
+lower net and comes out 90.5 ps ahead (run f5). Each SRAM tap already on a net counts 10 ps
 against that net, because every tap lengthens the net's routed wire and
 delays the registers below it.
 
@@ -596,6 +612,8 @@ release 1.2 (gate net as a signal)  48 to 102 ps  56 to 126 ps  71 to 167 ps
 gate net as a clock                 24 to 70 ps   29 to 81 ps   34 to 100 ps
 and the tree nets near each SRAM    36 to 71 ps   41 to 82 ps   52 to 100 ps
 the same, BUFx16f tree (run i8)     36 to 72 ps   37 to 81 ps   39 to 95 ps
+release 1.4, BUFx12 tree (run s1)   30 to 81 ps   35 to 96 ps   45 to 123 ps
+and at most 55 ps estimated (f5)    31 to 73 ps   36 to 88 ps   46 to 112 ps
 =================================== ============= ============= =============
 
 Eight SRAMs come within 9 ps of the aim at FF. Bank 3 has no tree net
@@ -635,10 +653,14 @@ largest. The aim of 40 ps at FF grows to 56 to 68 ps there, and the hook lands u
 which is up to 100 ps at SS. At 833 ps an advance of 120 ps leaves the
 address and write paths into the SRAMs 628 ps at SS, after the 30 ps of
 setup uncertainty and the SRAM's setup of 55 ps (50 ps and its 10%
-derate). The read paths out of the SRAMs gain what these lose.
+derate), and at 1.0 GHz 795 ps. The read paths out of the SRAMs gain
+what these lose.
 
 The final stage writes both (``6_final_clock.tsv`` and
-``6_final_clock.txt`` in the reports folder) on the extracted parasitics.
+``6_final_clock.txt`` in the reports folder) on the extracted parasitics,
+and a failure of the report stops the ``final`` target. Up to release 1.4's
+run s1 the report's status was lost in a pipe, and that run's layout passed
+the flow with an SRAM 122.7 ps ahead.
 Below the summary the report lists every SRAM with the tree net that its
 feed hangs on, the feed's cells from tap to pin, their routed wire length
 and the SRAM's advance at each corner.
@@ -713,8 +735,9 @@ file that the flow writes for the results folder, so that the LEF paths
 in it count from the DEF's own folder. A DEF streamed from another folder
 would lose its vias with only a warning.
 
-The picture shows the routed layout of r13, with the supply hidden
-(``make layout-image-routed``).
+The picture shows the routed layout of release 1.4 (run f5, whose layout
+the release run rebuilt), with the supply hidden (``make
+layout-image-routed``).
 
 .. image:: layout.png
 

@@ -1,22 +1,24 @@
 Corvo-BFW integration guide
 ===========================
 
-Corvo-BFW is a hard block of about 94,000 placed cells and ten SRAMs in
-ASAP7, with a 1.2 GHz core clock (release 1.3; 1.0 GHz up to release 1.2)
-and a 100 MHz register ring. The radio
+Corvo-BFW is a hard block of about 75,000 placed cells and ten SRAMs in
+ASAP7, with a 1.0 GHz core clock (release 1.4, as releases 1.0 to 1.2;
+1.2 GHz in release 1.3) and a 100 MHz register ring. The radio
 unit's baseband chip places eight instances, one for each polarization and
 carrier quarter, and links their register rings into one ring. This guide
 gives what you need to place, connect, time, supply and test them. Port
 behaviour is in "Corvo-BFW interface", and the layout itself in "Corvo-BFW
 layout flow".
 
-Figures that follow from the layout name the run that made them. The
-outline, pins and straps are those of the three-lane layout of the RTL
-freeze (run r13, commit 8f10628), which every later release keeps. Timing,
-power and the drop are release 1.3's where the run is v13, release 1.2's
-(commit 67693b2) where it is v12, and release 1.0's (runs r13, s05 and
-p02) where it is one of those. The rules that make them (outline, pin edges, grid pitch) stay with
-any later layout.
+Figures that follow from the layout name the run that made them. Release
+1.4's are those of run v14 (its release run) or of its RTL freeze (run f2,
+commit ba8a3df), which fixed its outline. Releases 1.0 to 1.3 kept the
+outline, pins and straps of the three-lane layout of the first RTL freeze
+(run r13, commit 8f10628); their timing, power and drop are release 1.3's
+where the run is v13, release 1.2's (commit 67693b2) where it is v12, and
+release 1.0's (runs r13, s05 and p02) where it is one of those. The rules
+that make them (outline, pin edges, pin order, grid pitch) stay with any
+later layout.
 
 Views
 -----
@@ -47,7 +49,8 @@ with the block's own constraints, less the driving cells. Their
 clock-to-output and combinational arcs carry the block's 5% derate, as
 the setup and hold arcs do. ``make check-views`` times the ports of each
 model in a wrapper and compares them with the flat layout at each corner.
-On the views of run v13 they agree within 0.86 ps at every corner. There
+On the views of release 1.4 (run s2, whose layout the release run v14
+rebuilt) they agree within 1.27 ps at every corner. There
 is no model of the shift mode, so time the scan ports at the top against
 the budgets under Test below.
 
@@ -71,6 +74,19 @@ slot's weights leave one ``clk`` cycle later than in release 1.2, which
 no port protocol sees. Swap the views, set the clock, and change nothing
 else. Release 1.2's views are those of commit 67693b2.
 
+Release 1.4 is a smaller derivative at 1.0 GHz and does not drop into the
+place of the others. What you see change is the outline (260.496 x 190.080
+um against 270.000 x 196.560 um), the place of every pin along its edge
+and the M9 supply straps (see Outline, Pins and Supply straps), and the
+Liberty models: their timing arcs and their power. What does not change is
+the function at every port and register, the pin names, their edges, their
+order along each edge and their layers, and the id 0xC0B2, which ring
+masters read from releases 1.1 to 1.4 alike. Each model's title names the
+grade and the die, so that the views of releases 1.2 and 1.4 can be told
+apart. Under backpressure on the weight port the block holds one finished
+vector instead of two ("Corvo-BFW interface", "Weight stream"). Release
+1.3's views are those of commit c1893f1.
+
 Outline
 -------
 
@@ -80,26 +96,25 @@ limit of 1.4, because a core only as high as two stacked SRAM banks
 (181.44 um) would make the die too wide. The die adds 2.16 um on every
 side, which holds the pins and nothing else.
 
-======================== ============================ ======
-Figure                   Value                        Run
-======================== ============================ ======
-die                      270.000 x 196.560 um         r13
-die area                 53,071 um2                   r13
-core                     265.680 x 192.240 um,        r13
-                         from (2.160, 2.160) um
-core area                51,074 um2                   r13
-die aspect               1.374                        r13
-synthesized cells, SRAMs 11,841 + 12,640 um2          r13
-start utilization        47.9%                        r13
-placed cells             91,211, spares included      s05
-synthesized cells, SRAMs 11,358 + 12,640 um2          v12
-start utilization        47.0%                        v12
-placed cells             84,996, spares included      v12
-======================== ============================ ======
+======================== ============================ ============================
+Figure                   Release 1.4 (f2, v14)        Releases 1.0 to 1.3 (r13)
+======================== ============================ ============================
+die                      260.496 x 190.080 um         270.000 x 196.560 um
+die area                 49,515 um2                   53,071 um2
+core                     256.176 x 185.760 um,        265.680 x 192.240 um,
+                         from (2.160, 2.160) um       from (2.160, 2.160) um
+core area                47,587 um2                   51,074 um2
+die aspect               1.370                        1.374
+synthesized cells, SRAMs 10,194 + 12,640 um2          11,841 + 12,640 um2
+start utilization        48.0%                        47.9%
+placed cells             75,530, spares included      91,211 (s05), 84,996 (v12)
+======================== ============================ ============================
 
-The SRAMs stand in four columns of two, 42.12 um in from the west and east
-core edges (about a sixth of the core width), with the two 256x64 buffers
-behind the west outer column. The placed cells count neither taps nor
+In release 1.4 the SRAMs stand in four columns of two: the west columns
+40.6 um in from the core's west edge (about a sixth of the core width),
+with the two 256x64 buffers behind the west outer column, and the east
+columns against the core's east edge, 2.18 um inside it. Up to release 1.3
+both column pairs stood 42.12 um in from their core edges. The placed cells count neither taps nor
 fillers. The picture in "Corvo-BFW layout flow", Final results, shows the
 routed layout.
 
@@ -108,27 +123,32 @@ Pins
 
 Every signal pin is a 0.024 x 0.084 um shape on the die edge, on a routing
 track of its layer (0.048 um pitch), at least two tracks from the next pin.
-The pin placer chooses the places within the regions below, so their
-spans move with each layout.
+The order of the pins along each edge is release 1.1's in every release.
+Release 1.4 takes each pin's place from release 1.1's, scaled to its die
+(by 0.9648 across and 0.9670 up) and moved to the nearest free track in
+that order; up to release 1.3 the places were release 1.1's own.
 
-=========== ================================ ===== ============ ======================
-Edge        Ports                            Layer Pins (r13)   Span (r13)
-=========== ================================ ===== ============ ======================
-west        ``sounding_*``                   M4    69           y = 3.564 to 187.500
-east        ``weight_*``                     M4    74           y = 10.284 to 188.460
-north       ``ring_*``, ``ring_clk``,        M5    37           x = 92.652 to 108.108
+=========== ================================ ===== ===== ====================== ======================
+Edge        Ports                            Layer Pins  Span, release 1.4      Span, r13
+=========== ================================ ===== ===== ====================== ======================
+west        ``sounding_*``                   M4    69    y = 3.468 to 181.308   y = 3.564 to 187.500
+east        ``weight_*``                     M4    74    y = 9.948 to 182.268   y = 10.284 to 188.460
+north       ``ring_*``, ``ring_clk``,        M5    37    x = 89.388 to 104.316  x = 92.652 to 108.108
             ``ring_rst_n``
-north       ``clk``, ``rst_n``               M5    2            x = 131.052, 131.340
-north       ``scan_en``, ``test_mode``,      M5    36           x = 141.036 to 231.660
+north       ``clk``, ``rst_n``               M5    2     x = 126.444, 126.732   x = 131.052, 131.340
+north       ``scan_en``, ``test_mode``,      M5    36    x = 136.092 to 223.500 x = 141.036 to 231.660
             ``scan_in``, ``scan_out``
-=========== ================================ ===== ============ ======================
+=========== ================================ ===== ===== ====================== ======================
 
 The regions on the north edge are fixed by rule. ``clk`` and ``rst_n`` lie
-within 4 um of the middle (``rst_n`` at x = 131.052 and ``clk`` at
-131.340 um in r13), the ring ports between a quarter of the width
-and 6 um west of the middle, and the test ports between 6 um east of the
-middle and 90% of the width. The west and east regions take the whole
-edge, and the south edge has no pins.
+within 4 um of the middle (``rst_n`` at x = 126.444 and ``clk`` at 126.732
+um in release 1.4), the ring ports between a quarter of the width and 6 um
+west of the middle, and the test ports between 6 um east of the middle and
+90% of the width. Scaled into release 1.4's die, the first test pin lies
+5.84 um east of the middle, 0.16 um inside the 6 um that the rule gives
+the pin placer. The west and east regions take the whole edge, and the
+south edge has no pins. ``signoff/release_1_4_start.def`` holds every pin
+of release 1.4 with its layer, shape and place.
 
 Layers and routing over the block
 ---------------------------------
@@ -167,8 +187,8 @@ Clocks and timing
 ================== ========== ========= =====================================
 Clock              func       shift     Notes
 ================== ========== ========= =====================================
-``clk``            1.2 GHz    100 MHz   core; root at the north pin
-                                        (1.0 GHz up to release 1.2)
+``clk``            1.0 GHz    100 MHz   core; root at the north pin
+                                        (1.2 GHz in release 1.3)
 ``ring_clk``       100 MHz    100 MHz   asynchronous to ``clk``
 ================== ========== ========= =====================================
 
@@ -189,20 +209,21 @@ Ports                Clock      Budget       For the top
 ``sounding_*`` in    ``clk``    400 ps       your path to the pin may take up to
                                              400 ps after the block's register
                                              clock
-``sounding_tready``  ``clk``    400 ps       the block drives it within 433 ps
-``weight_*`` out     ``clk``    500 ps       the block drives them within 333 ps,
+``sounding_tready``  ``clk``    400 ps       the block drives it within 600 ps
+``weight_*`` out     ``clk``    500 ps       the block drives them within 500 ps,
                                              which leaves you 500 ps
 ``weight_tready``    ``clk``    500 ps       your path may take up to 500 ps
 ``ring_in_*``        ring_clk   4.5 ns       your path may take up to 4.5 ns
 ``ring_out_*``       ring_clk   4.5 ns       the block drives them within 5.5 ns
-``rst_n``,           none       833 ps       wire from the pin to the
+``rst_n``,           none       1 ns         wire from the pin to the
 ``ring_rst_n``                               synchronizers
 ==================== ========== ============ =====================================
 
 Every budget has a minimum of 0, so an input may change at the block's
 register clock edge. At SS the block's clock tree puts its registers
-295 ps after the ``clk`` pin on average, with 22 ps of skew (run v13;
-313 and 35 ps in release 1.2, run v12).
+294 ps after the ``clk`` pin on average, with 28 ps of skew (run s2, as
+sign-off measures them; 295 and 22 ps in release 1.3, run v13, and 313 and
+35 ps in release 1.2, run v12).
 The models carry the block's own setup, hold and clock-to-output times
 against the clock pin, so a top timed with them counts that latency
 itself. An input on ``clk`` must therefore be held for up to about 0.2 ns
@@ -211,38 +232,37 @@ all three corners, or balance your tree so that the registers next to
 each instance see the clock at about the same time as the block's own
 registers do.
 
-The models of run v13 give these times against the clock pin, the worst
-of each group of ports, in ps at a 5 fF load. ``make check-views`` prints
-them beside the flat layout's, and the two agree within 0.86 ps at every
-corner. The sounding inputs now end at the receiver's beat register, so
-their setup time is far shorter than release 1.2's. Time your top with the
-models that you integrate, not with this table:
+The models of release 1.4 (run s2) give these times against the clock
+pin, the worst of each group of ports, in ps at a 5 fF load. ``make
+check-views`` prints them beside the flat layout's, and the two agree within
+1.27 ps at every corner. Time your top with the models that you integrate,
+not with this table:
 
 =================== =============== ============== ============== ==============
 Ports               Time            SS             TT             FF
 =================== =============== ============== ============== ==============
-``sounding_*`` in   setup           -8.8           -33.6          -42.2
-                    hold            206.9          162.9          139.1
-``sounding_tready`` clock to output 427.9 to 663.8 323.1 to 487.7 264.3 to 391.7
-``weight_*`` out    clock to output 439.1 to 529.4 321.7 to 380.2 256.5 to 299.5
-``weight_tready``   setup           -35.0          -45.3          -46.1
-                    hold            186.9          150.1          128.4
-``ring_in_*``       setup           397.2          254.0          174.1
-                    hold            45.8           41.7           37.5
-``ring_out_*``      clock to output 322.8 to 380.5 223.8 to 259.2 167.3 to 192.3
+``sounding_*`` in   setup           244.2          166.1          127.5
+                    hold            175.0          130.7          110.8
+``sounding_tready`` clock to output 475.3 to 674.7 340.2 to 478.0 262.9 to 365.5
+``weight_*`` out    clock to output 527.0 to 644.6 374.7 to 446.0 285.2 to 334.1
+``weight_tready``   setup           121.0          57.0           27.2
+                    hold            132.4          114.1          102.2
+``ring_in_*``       setup           549.8          354.2          244.6
+                    hold            40.2           38.0           34.5
+``ring_out_*``      clock to output 323.3 to 386.0 222.4 to 260.5 165.1 to 190.2
 =================== =============== ============== ============== ==============
 
 Setup and hold are the largest of the group, and each clock-to-output
 range runs from the earliest to the latest time.
 
 The block's own side of each interface meets its budget with the slack
-that run v13 found on the flat layout (sign-off's ``sdc`` and ``slack``
+that run s2 found on the flat layout (sign-off's ``sdc`` and ``slack``
 checks), so the models show at least the room that the budgets give.
 Note that the budgets of two linked instances do not add up. One
 instance may drive ``ring_out_*`` as late as 5.5 ns by its budget, while
 the next counts on ``ring_in_*`` by 4.5 ns. Time the ring links with the
-models, which give far shorter times (at most 381 ps from ``ring_clk`` to
-``ring_out_*`` at SS, run v13).
+models, which give far shorter times (at most 386 ps from ``ring_clk`` to
+``ring_out_*`` at SS, run s2).
 
 The reset pins carry only a setup arc to their own clock in the models
 (``rst_n`` to ``clk``, ``ring_rst_n`` to ``ring_clk``). The scan bypass of
@@ -296,69 +316,72 @@ One broadcast writes a register at all eight instances, and a broadcast to
 boundary. The packet comes back to the master unchanged. An instance of
 release 1.0 passes a broadcast and writes nothing, so read the id register of
 every instance after start-up (0xC0B1 for release 1.0, 0xC0B2 for releases
-1.1 to 1.3) and write any 1.0 instance with addressed packets.
+1.1 to 1.4) and write any 1.0 instance with addressed packets.
 
 Power and supply
 ----------------
 
 Power is that of the workload run of the testbench (two slots of 64 PRBs,
-four symbols and 12 users, back to back, 96.2 us at 1.2 GHz) on the final
+four symbols and 12 users, back to back, 115.4 us at 1.0 GHz) on the final
 netlist with its extracted parasitics. Sign-off gives the SS column (run
-v13), and the project's power script (``scripts/power_corner.tcl``) gives
-TT and FF from the same activity by the same method; run at SS, it gives
-sign-off's total to the last digit. Glitches are not counted. The last
-column is release 1.2 at 1.0 GHz:
+s2, whose layout the release run v14 rebuilt), and the project's power
+script (``scripts/power_corner.tcl``) gives TT and FF from the same
+activity by the same method; run at SS, it gives sign-off's total to the
+last digit. Glitches are not counted. The last two columns are release 1.3
+at 1.2 GHz and release 1.2:
 
-===================== ========== ========== ========== ============
-Figure                SS (v13)   TT (v13)   FF (v13)   SS (v12)
-===================== ========== ========== ========== ============
-supply                0.63 V     0.70 V     0.77 V     0.63 V
-SRAMs                 43.8 mW    43.8 mW    43.8 mW    41.6 mW
-clock tree            9.1 mW     11.2 mW    15.0 mW    5.2 mW
-registers             16.9 mW    20.9 mW    26.8 mW    10.7 mW
-combinational logic   12.2 mW    14.7 mW    19.1 mW    9.7 mW
-total                 82.0 mW    90.6 mW    104.6 mW   67.3 mW
-of it leakage         2.2 mW     1.4 mW     1.4 mW     1.9 mW
-mean supply current   130 mA     129 mA     136 mA     107 mA
-===================== ========== ========== ========== ============
+===================== ========== ========== ========== ============ ============
+Figure                SS (s2)    TT (s2)    FF (s2)    SS (v13)     SS (v12)
+===================== ========== ========== ========== ============ ============
+supply                0.63 V     0.70 V     0.77 V     0.63 V       0.63 V
+SRAMs                 41.7 mW    41.7 mW    41.7 mW    43.8 mW      41.6 mW
+clock tree            4.5 mW     5.5 mW     7.4 mW     9.1 mW       5.2 mW
+registers             9.9 mW     12.2 mW    15.6 mW    16.9 mW      10.7 mW
+combinational logic   9.4 mW     11.2 mW    14.6 mW    12.2 mW      9.7 mW
+total                 65.4 mW    70.6 mW    79.3 mW    82.0 mW      67.3 mW
+of it leakage         1.9 mW     1.4 mW     1.3 mW     2.2 mW       1.9 mW
+mean supply current   104 mA     101 mA     103 mA     130 mA       107 mA
+===================== ========== ========== ========== ============ ============
 
-On a 1.0 GHz clock, with the same toggles on each cycle, release 1.3 draws
-73.7 mW at SS, 6.5 mW more than release 1.2, for its added registers and
-larger clock tree. The SRAMs have a typical Liberty view only, at every
-corner, and each carries the specification's additional 3.5 mW (256x128)
-or 1.2 mW (256x64), so their power and every total are estimates. The most
-power is drawn at FF, so size the chip's supply for 104.6 mW an instance,
-837 mW for all eight (run v13).
+The SRAMs have a typical Liberty view only, at every corner, and each
+carries the specification's additional 3.5 mW (256x128) or 1.2 mW
+(256x64), so their power and every total are estimates. The most power is
+drawn at FF, so size the chip's supply for 79.3 mW an instance, 634 mW for
+all eight (run s2).
 
 Supply straps
 ~~~~~~~~~~~~~
 
 The block is fed on its M9 straps, which are its ``VDD`` and ``VSS`` pins.
-They are vertical, 1.6 um wide on a 10.8 um pitch for each net, and run
-the height of the core (y = 2.15 to 194.41 um on VDD and 2.12 to
-194.44 um on VSS, run r13). Your grid must land on every strap.
+They are vertical and run the height of the core (y = 2.151 to 187.929 um
+on VDD and 2.120 to 187.960 um on VSS in release 1.4). The regular straps
+are 1.6 um wide on a 10.8 um pitch for each net. Release 1.4 adds three
+narrow straps of each net, 0.544 um wide, where a rail ends at an SRAM
+keep-out or the core edge ("Corvo-BFW layout flow", Power grid). Your grid
+must land on every strap.
 
-====== ============================= ============= ============
-Net    Strap centres, x in the die   k (r13)       Straps (r13)
-====== ============================= ============= ============
-VSS    4.32 + 10.8 k um              0 to 24       25
-VDD    9.72 + 10.8 k um              0 to 23       24
-====== ============================= ============= ============
+====== ============================= =========================== =============
+Net    Regular strap centres, x      Narrow strap centres, x     Straps
+       in the die                    (release 1.4)               (1.4 / r13)
+====== ============================= =========================== =============
+VSS    4.32 + 10.8 k um, k = 0 to 23 17.82, 88.02, 255.42 um     27 / 25
+VDD    9.72 + 10.8 k um, k = 0 to 23 7.02, 39.42, 212.22 um      27 / 24
+====== ============================= =========================== =============
 
 The pitch and the offset of the first VSS strap from the core edge
 (2.16 um, set by the grid script) stay with any later layout, but the
-number of straps follows the core width. In r13 a 25th VDD strap would
-lie at x = 268.92 um, outside the core, which ends at 267.84 um, so VDD
-has one strap fewer than VSS. If you mirror an instance, the centres
-mirror with it.
+number of regular straps follows the core width, and the narrow straps
+follow the rows' ends. In release 1.4 the last VDD strap, at x = 258.12 um,
+reaches 0.58 um past the core, which ends at 258.336 um. If you mirror an
+instance, the centres mirror with it.
 
-The static drop within the block, from ideal supplies at the M9 straps,
-is 7.23 mV (1.15%) on VDD and 8.85 mV (1.40%) on VSS at SS, against the
-specification's 3% (run v13; 0.94% and 1.58% in release 1.2, run v12). No
-bump map was given, so the drop from your bumps to the straps is yours and
-adds to these. The figures rest on the SRAMs' estimated power. At SS the
-straps of one instance carry 130 mA on each net, about 5.4 mA a strap, and
-the current is about the same at TT and a little more at FF (run v13).
+The static drop within the block, from ideal supplies at the M9 straps, is
+4.94 mV (0.78%) on VDD and 4.60 mV (0.73%) on VSS at SS, against the
+specification's 3% (run s2; 1.15% and 1.40% in release 1.3, run v13, and
+0.94% and 1.58% in release 1.2, run v12). No bump map was given, so the
+drop from your bumps to the straps is yours and adds to these. The figures
+rest on the SRAMs' estimated power. At SS the straps of one instance carry
+104 mA on each net, about 3.9 mA a strap (run s2).
 
 Test
 ----
@@ -367,24 +390,26 @@ Every flop without an asynchronous reset is a scan flop. The chains are
 stitched by location, and each one starts and ends on the north edge:
 
 ======== ============== ============================ =================
-Chain    Clock          Ports                        Flops (r13)
+Chain    Clock          Ports                        Flops (release
+                                                     1.4)
 ======== ============== ============================ =================
-0 to 15  ``clk``        ``scan_in[15:0]``,           951 in even
-                        ``scan_out[15:0]``           chains, 950 in
-                                                     odd ones
+0 to 15  ``clk``        ``scan_in[15:0]``,           844, and 845 in
+                        ``scan_out[15:0]``           chain 7
 16       ``ring_clk``   ``scan_in[16]``,             117
                         ``scan_out[16]``
 ======== ============== ============================ =================
 
 The scan flops have an inverting output, so a chain of odd length gives
-its bits out inverted. In r13 these are chains 0, 2, 4, 6, 8, 10, 12, 14
-and 16, and the longest chain sets 951 shift cycles. The order of every
+its bits out inverted. In release 1.4 these are chains 7 and 16 (in r13,
+chains 0 to 14 of even index and 16), and the longest chain sets 845 shift
+cycles (951 in r13). The order of every
 chain is in ``scan_chains.txt`` of the layout's results.
 
 In shift, hold ``scan_en`` and ``test_mode`` high, run both clocks at
 10 ns, and hold ``rst_n`` and ``ring_rst_n`` high. ``test_mode`` takes the
 resets past their synchronizers, so a reset during shift would clear the
-chains. ``scan_en`` is the test enable of the three clock gates, which it
+chains. ``scan_en`` is the test enable of every clock gate (528 in release
+1.4), which it
 holds open, and it holds every SRAM chip enable and write strobe low, so
 the SRAMs keep their contents and are not tested by the chains. The twelve
 asynchronously cleared flops of the reset synchronizers are in no chain,
@@ -396,7 +421,8 @@ Spare cells
 
 The block carries 200 spare cells in 20 clusters of ten, named
 ``spare_*`` and spread over the rows so that every point of the rows lies
-within about 40 um of a cluster (run r13). Each cluster holds two
+within about 40 um of a cluster (20 clusters in release 1.4 as in r13; the
+rows between the east banks, under a soft blockage, need none). Each cluster holds two
 inverters, two NAND2, two NOR2, an AO22, two scan flops and a tie-low
 cell, which ties every input of the cluster. The outputs are left open,
 and the flops are on no clock net and in no scan chain. The spares are
@@ -414,6 +440,9 @@ layout flow", Spare cells.
 Estimates and known limits
 --------------------------
 
+- In release 1.4 the block holds one finished vector in front of the
+  weight port, so a long stall of ``weight_tready`` stops the eigen passes
+  sooner than in release 1.2.
 - The SRAMs have typical timing and power views only. Paths through them,
   the SRAM power at every corner, the total power and the IR drop are
   estimates. Their timing carries 10% derate each way in its place.

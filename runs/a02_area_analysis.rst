@@ -44,7 +44,9 @@ standard cells                11,357.8 15,337 12,732.2 18,324
 ============================= ======== ====== ======== ====== ==============================================
 
 Every unit of release 1.3 that was retimed grew, and the others are within
-1% of release 1.2's. Release 1.3's retiming added 2,987 registers and
+1% of release 1.2's. Release 1.3's own synthesis, at 833 ps with its 10%
+late derate (run a02t, commit c1893f1), gives 81,770 cells and 12,721.8
+um2, so the slower clock alone takes almost nothing off the head's area. Release 1.3's retiming added 2,987 registers and
 1,374.4 um2 at 1.0 GHz, where release 1.2 met timing without them.
 
 Overheads
@@ -148,3 +150,32 @@ head at 1.0 GHz (a02h)            12,732.2   276.480 x 198.720  54,942
 release 1.2's RTL, high effort    11,168.9   265.680 x 194.400  51,649
 the goal's bound                  10,584.0   261.792 x 192.240  50,327
 ================================= ========== ================== ==========
+
+Syntheses of the release
+------------------------
+
+Each step of the area recovery was synthesized whole and counted. The
+first four rows are each unit's changes alone on release 1.2's RTL at
+medium effort, the others the main line at high effort. The requirements
+estimate about 52,000 cells, which is not among their targets.
+
+=================================== ======== ========= ========= ==========
+Netlist                             Cells    Registers Area um2  Cells over
+                                                                 52,000
+=================================== ======== ========= ========= ==========
+release 1.2 (a02v)                  74,961   15,337    11,357.8  1.44
+normalizer alone                    72,166   14,961    10,957.8  1.39
+weight transmitter alone            n/a      14,816    11,148.3  n/a
+MAC lanes alone                     n/a      15,319    11,182.8  n/a
+front end alone                     n/a      14,549    10,942.2  n/a
+release 1.2's RTL, high effort      72,036   15,337    11,168.9  1.39
+and the normalizer (n1)             72,166   14,961    10,957.8  1.39
+and the transmitter and lanes (n2)  69,790   14,422    10,649.3  1.34
+and the front end, frozen (n3)      66,758   13,634    10,194.4  1.28
+=================================== ======== ========= ========= ==========
+
+Cells count the standard cells without the SRAMs. The units' own runs
+report no cell count where only their area and registers were taken. At
+high effort synthesis also builds at medium and keeps the better by its
+estimate, and for the normalizer's netlist (n1) it kept the medium build,
+cell for cell the same as the normalizer's own run.

@@ -74,3 +74,9 @@ n3,2026-12-21,838e5d3,synth,-322.4,,,,,10194.4,66768,the frozen RTL: 13634 regis
 f1,2026-12-21,d45ea5b+flow:f5560ef,final,15.0,0.0,5.4,0,0,,,derived die 266.112 x 192.240 um; power 67.81 mW; drop 0.85%; spare placer first failed (runs/l01_derivative_layout.rst)
 f2,2026-12-21,838e5d3,final,12.3,0.0,7.3,0,0,,,frozen RTL in its derived die 260.496 x 190.080 um; power 66.20 mW; energy 7639 nJ; drop 1.39% at a rail end (no added strap reached the grid)
 f3,2026-12-21,838e5d3+cts:BUFx12,final,12.2,0.0,7.3,0,0,,,f2 with a BUFx12 tree: skew 31.0 ps at SS; power 65.49 mW; clock 4.48 mW against 5.20
+a02t,2026-12-21,c1893f1,synth,,,,,,12721.8,81770,release 1.3's RTL with its own synthesis at 833 ps and 10% late derate
+n1,2026-12-21,d45ea5b,synth,,,,,,10957.8,72166,release 1.2's RTL at high effort with the normalizer change
+n2,2026-12-21,b36a72e,synth,,,,,,10649.3,69790,and the weight transmitter and lane changes
+s1,2026-12-21,4b7ffe5,signoff,19.8,0.0,5.0,0,0,11717.8,75530,make signoff in the working tree: SIGNOFF FAIL 30 passed failed rebuilt record (views and figures not yet written); power 65.11 mW; IR 0.79%; estimate buffer clock 122.7 ps ahead at SS, which the flow's clock report missed
+f5,2026-12-21,5f26ecf,final,14.0,0.0,6.5,0,0,,,SRAM clock advance estimated at most 55 ps at FF: 30.5 to 111.5 ps at every corner; DEF equal to the base layout of s2
+s2,2026-12-21,9282d35,signoff,17.0,0.0,4.4,0,0,11750.9,75597,make signoff-record in the working tree: SIGNOFF PASS 31 passed (record written); power 65.41 mW; energy 7548 nJ; IR 0.78% VDD / 0.73% VSS; mutants 93.3%
