@@ -80,3 +80,5 @@ n2,2026-12-21,b36a72e,synth,,,,,,10649.3,69790,and the weight transmitter and la
 s1,2026-12-21,4b7ffe5,signoff,19.8,0.0,5.0,0,0,11717.8,75530,make signoff in the working tree: SIGNOFF FAIL 30 passed failed rebuilt record (views and figures not yet written); power 65.11 mW; IR 0.79%; estimate buffer clock 122.7 ps ahead at SS, which the flow's clock report missed
 f5,2026-12-21,5f26ecf,final,14.0,0.0,6.5,0,0,,,SRAM clock advance estimated at most 55 ps at FF: 30.5 to 111.5 ps at every corner; DEF equal to the base layout of s2
 s2,2026-12-21,9282d35,signoff,17.0,0.0,4.4,0,0,11750.9,75597,make signoff-record in the working tree: SIGNOFF PASS 31 passed (record written); power 65.41 mW; energy 7548 nJ; IR 0.78% VDD / 0.73% VSS; mutants 93.3%
+ci14,2026-12-21,a8ec058,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the release run: pass in 22.1 min
+v14,2026-12-21,a8ec058,signoff,17.0,0.0,4.4,0,0,11750.9,75597,release 1.4: make signoff with --release on a fresh clone; SIGNOFF PASS 32 passed in 47 min; DEF and netlists equal to s2's; power 65.41 mW; energy 7548 nJ; die 49515 um2
