@@ -745,7 +745,9 @@ IDFT               the root-three product keeps only its        39     -1     pr
 Savings are in um2 of synthesized cells, for all three lanes in the lanes'
 row. Cycles are those added to the normalizer's turnaround in the first and
 second run, to the descrambler's latency, and to each pass of the IDFT's
-drain.
+drain. The timing figures are changes in synthesis's own estimate, before
+any repair. Routed, the frozen netlist met 1.0 GHz with 12.3 ps of setup at
+SS in its first layout (run f2) and with 17.0 ps in the release (run v14).
 
 The savings are measured at synthesis, each unit's changes alone against
 release 1.2's RTL at medium effort. Together, at high effort, they give
