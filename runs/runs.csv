@@ -82,3 +82,4 @@ f5,2026-12-21,5f26ecf,final,14.0,0.0,6.5,0,0,,,SRAM clock advance estimated at m
 s2,2026-12-21,9282d35,signoff,17.0,0.0,4.4,0,0,11750.9,75597,make signoff-record in the working tree: SIGNOFF PASS 31 passed (record written); power 65.41 mW; energy 7548 nJ; IR 0.78% VDD / 0.73% VSS; mutants 93.3%
 ci14,2026-12-21,a8ec058,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the release run: pass in 22.1 min
 v14,2026-12-21,a8ec058,signoff,17.0,0.0,4.4,0,0,11750.9,75597,release 1.4: make signoff with --release on a fresh clone; SIGNOFF PASS 32 passed in 47 min; DEF and netlists equal to s2's; power 65.41 mW; energy 7548 nJ; die 49515 um2
+ci14b,2026-12-21,a8ec058,ci,,,,,,,,.ci/run on a clean clone with an empty HOME, alone: pass in 19.1 min

@@ -187,8 +187,9 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` passed on a clean clone of the release commit with an empty
-HOME in 22.1 minutes, beside the release run (run ci14), with coverage and
-mutants. It ran sign-off's lock check outside the project's folder, where
+HOME in 22.1 minutes beside the release run (run ci14), and in 19.1
+minutes alone on another clean clone (run ci14b), with coverage and
+mutants each time. It ran sign-off's lock check outside the project's folder, where
 there is no lock to compare, so that check was not applicable there; the
 release run compared it.
 
