@@ -2,7 +2,7 @@
 package corvo_pkg;
 
   // MAC lanes, 3 to 6
-  localparam int LANES = 3;
+  localparam int LANES = 4;
 
   // Cycles of one rank-one update and one matrix-vector pass
   localparam int UPDATE_CYCLES = (136 + LANES - 1) / LANES;
