@@ -500,26 +500,23 @@ left out. The SRAM words are registers there, so an SRAM clock gate is
 proved as the enable of every word. A clone without that commit cannot run
 the check, and it fails.
 
-``make equiv-units`` proves, unit by unit, that every unit which keeps its
-registers is equal to release 1.2 (commit 67693b2).
-Each unit in both releases' file lists is synthesized as top from that
-commit and from the working tree, both without the gates that synthesis
-adds, and the equivalence checker compares the two netlists register by
-register. The units under change are left out. Release 1.4 restructured
-them for area, they rest on simulation, and they are listed in
-``EQUIV_UNITS_CHANGED``: the Zadoff-Chu generator, the descrambler, the
-IDFT, the MAC lane, the normalizer and its dot unit, and the weight
-transmitter. The top, the front end, the MAC array and the others are
-proved with them as black boxes. Release 1.3's list named the units that it
-retimed, with the sounding receiver in place of the weight transmitter.
+``make equiv-units`` proves, unit by unit, that every unit is equal to
+release 1.4 (commit a8ec058) at four lanes. Each unit in both releases'
+file lists is synthesized as top from that commit and from the working
+tree, both without the gates that synthesis adds and both with the package's
+``LANES`` line set to ``UNITS_LANES`` (4 by default), and the equivalence
+checker compares the two netlists register by register. Release 1.5 changes
+no unit, so ``EQUIV_UNITS_CHANGED`` is empty and no unit is a black box.
+``make equiv-units-three`` runs the same check at three lanes, which proves
+that the working tree still builds release 1.4 when ``LANES`` is 3.
 
-Inside a unit that is checked, a unit under change is a black box,
-compared at its pins, so the MAC array is proved around its lanes. A
-unit whose ports change in its own branch therefore fails its parent's
-check as well. The SRAM wrappers and the units that hold them take the
-SRAMs as the gates of their simulation models. Parameters take their
-default values, so a unit such as corvo_change_gate is proved at its
-default width only.
+A unit listed in ``EQUIV_UNITS_CHANGED`` is a black box inside the units
+that hold it and is compared at its pins, so the MAC array, for example, can
+be proved around its lanes while a lane is under change. A unit whose ports
+change in its own branch therefore fails its parent's check as well. The
+SRAM wrappers and the units that hold them take the SRAMs as the gates of
+their simulation models. Parameters take their default values, so a unit
+such as corvo_change_gate is proved at its default width only.
 
 Each unit prints one line, ``EQUIVALENT``, ``NOT EQUIVALENT`` or ``NO
 ANSWER``, with the seconds spent on its two syntheses and its check. The
@@ -531,11 +528,12 @@ changed list once its branch has landed::
     make equiv-units EQUIV_UNITS="corvo_vector_loader corvo_mac_array"
     make equiv-units EQUIV_UNITS_CHANGED="corvo_mac_lane corvo_normalizer corvo_dot_unit"
 
-Results and logs go to ``build/flow/equiv_units/UNIT``, and every run
-starts them afresh. The sign-off fault ``loader_half_reset`` gives the
-vector loader's buffer half a reset value of 1, and the check must then
-print ``corvo_vector_loader NOT EQUIVALENT``. Release 1.3's fault on the
-weight FIFO's read pointer went with that pointer.
+Results and logs go to ``build/flow/equiv_units_LN/UNIT`` (``N`` is the lane
+count), and every run starts them afresh. The sign-off fault
+``loader_half_reset`` gives the vector loader's buffer half a reset value of
+1, and the check must then print ``corvo_vector_loader NOT EQUIVALENT``.
+Release 1.3's fault on the weight FIFO's read pointer went with that
+pointer.
 
 Clocks
 ------

@@ -45,7 +45,7 @@ define flow_def
 endef
 
 .PHONY: synth floorplan place cts route final gds layout scan-sim scan-sim-break flow-ci equiv equiv-place speed-paths \
-  layout-image layout-image-routed placement-image flow-snapshot flow-clean equiv-release equiv-units FORCE
+  layout-image layout-image-routed placement-image flow-snapshot flow-clean equiv-release equiv-units equiv-units-three FORCE
 
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
@@ -263,19 +263,24 @@ equiv-release: $(FLOW_RESULTS)/6_final.v $(FLOW_RELEASE)/1_synth.v $(FLOW_RELEAS
 	$(EQUIV_RUN) --release $(FLOW_WORK)/equiv/$(FLOW_VARIANT)_release $(FLOW_TOP) $(FLOW_RELEASE)/1_synth.v \
 	  $(FLOW_RESULTS)/6_final.v $(FLOW_RELEASE)/fakeram_256x128.v $(FLOW_RELEASE)/fakeram_256x64.v
 
-# Equivalence of each unit that keeps its registers with release 1.2
-# Both sources are synthesized one unit at a time as top, without the clock gates that synthesis adds. The units
-# under change enter their parents as black boxes and are compared at their pins, and the SRAMs enter as the
-# gates of their simulation models. Every run starts afresh, so that no earlier result can stand for this one.
-UNITS_REFERENCE := 67693b2
-EQUIV_UNITS_CHANGED ?= corvo_zc_gen corvo_descrambler corvo_idft corvo_mac_lane corvo_normalizer corvo_dot_unit \
-  corvo_weight_tx
+# Equivalence of each unit that keeps its registers with release 1.4
+# Both sources are synthesized one unit at a time as top, without the clock gates that synthesis adds, at the lane
+# count UNITS_LANES written into both copies of the package. Units listed as changed enter their parents as black
+# boxes and are compared at their pins, and the SRAMs enter as the gates of their simulation models. Every run
+# starts afresh, so that no earlier result can stand for this one.
+UNITS_REFERENCE := a8ec058
+UNITS_REFERENCE_NAME := release 1.4
+UNITS_LANES ?= 4
+EQUIV_UNITS_CHANGED ?=
+FLOW_UNITS ?= $(FLOW_WORK)/equiv_units_L$(UNITS_LANES)
 EQUIV_UNITS ?= $(filter-out $(EQUIV_UNITS_CHANGED),\
   $(shell python3 scripts/equiv_units.py --design $(FLOW_SOURCE)/design.json list --reference $(UNITS_REFERENCE)))
-FLOW_UNITS := $(FLOW_WORK)/equiv_units
 UNITS_MODELS := $(FLOW_UNITS)/models/fakeram_256x128.v $(FLOW_UNITS)/models/fakeram_256x64.v
 UNITS_REFERENCE_RTL = $(addprefix $(FLOW_UNITS)/source/,\
   $(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_UNITS)/source/design.json'))['files']))"))
+UNITS_WORKING_RTL = $(addprefix $(FLOW_UNITS)/working/,\
+  $(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_UNITS)/working/design.json'))['files']))"))
+UNITS_LANES_LINE := ^\( *localparam int LANES = \)[0-9]*;
 
 # Two jobs of one thread each stay within four threads, counting the second thread that each check keeps busy.
 EQUIV_UNITS_JOBS ?= 2
@@ -296,13 +301,13 @@ $(FLOW_UNITS)/%/reference.v: $(FLOW_UNITS)/%/clocks.txt
 	@start=$$(date +%s); \
 	$(UNIT_SYNTH_RUN) gating 0 top $* boxes "$(filter-out $*,$(EQUIV_UNITS_CHANGED))" sdc $(@D)/clocks.sdc \
 	  netlist $@ reports $(@D)/reference_reports stages $(@D)/reference_stages rtl "$(UNITS_REFERENCE_RTL)" \
-	  > $(@D)/reference.log 2>&1 || { echo "equiv-units: $* synthesis of release 1.2 failed, see $(@D)/reference.log"; exit 1; }; \
+	  > $(@D)/reference.log 2>&1 || { echo "equiv-units: $* synthesis of $(UNITS_REFERENCE_NAME) failed, see $(@D)/reference.log"; exit 1; }; \
 	echo $$(( $$(date +%s) - start )) > $(@D)/reference.seconds
 
 $(FLOW_UNITS)/%/working.v: $(FLOW_UNITS)/%/clocks.txt
 	@start=$$(date +%s); \
 	$(UNIT_SYNTH_RUN) gating 0 top $* boxes "$(filter-out $*,$(EQUIV_UNITS_CHANGED))" sdc $(@D)/clocks.sdc \
-	  netlist $@ reports $(@D)/working_reports stages $(@D)/working_stages rtl "$(FLOW_RTL)" \
+	  netlist $@ reports $(@D)/working_reports stages $(@D)/working_stages rtl "$(UNITS_WORKING_RTL)" \
 	  > $(@D)/working.log 2>&1 || { echo "equiv-units: $* synthesis of the working tree failed, see $(@D)/working.log"; exit 1; }; \
 	echo $$(( $$(date +%s) - start )) > $(@D)/working.seconds
 
@@ -316,17 +321,25 @@ $(FLOW_UNITS)/%/result: $(FLOW_UNITS)/%/reference.v $(FLOW_UNITS)/%/working.v $(
 	echo "equiv-units: $* $$answer, $$seconds s" | tee $@
 
 # Every listed unit must be proved equal: a failed synthesis, a crash or no answer fails the target
+# Both copies get the same lane count, and a package without its LANES line stops the run.
 equiv-units: $(UNITS_MODELS)
 	@test -n "$(strip $(EQUIV_UNITS))" || { echo "equiv-units: no unit to check"; exit 1; }
 	@git rev-parse --verify --quiet $(UNITS_REFERENCE)^{commit} > /dev/null \
 	  || { echo "equiv-units: commit $(UNITS_REFERENCE) is not in this clone"; exit 1; }
-	rm -rf $(FLOW_UNITS)/source $(addprefix $(FLOW_UNITS)/,$(EQUIV_UNITS))
-	mkdir -p $(FLOW_UNITS)/source
+	rm -rf $(FLOW_UNITS)/source $(FLOW_UNITS)/working $(addprefix $(FLOW_UNITS)/,$(EQUIV_UNITS))
+	mkdir -p $(FLOW_UNITS)/source $(FLOW_UNITS)/working
 	git archive $(UNITS_REFERENCE) rtl design.json | tar -x -C $(FLOW_UNITS)/source
-	@echo "equiv-units: units checked against $(UNITS_REFERENCE): $(words $(EQUIV_UNITS)), $(EQUIV_UNITS_JOBS) at a time"
-	@echo "equiv-units: under change and left to simulation: $(EQUIV_UNITS_CHANGED)"
-	-@$(MAKE) --no-print-directory -k -j$(EQUIV_UNITS_JOBS) EQUIV_UNITS="$(EQUIV_UNITS)" \
-	  EQUIV_UNITS_CHANGED="$(EQUIV_UNITS_CHANGED)" $(foreach unit,$(EQUIV_UNITS),$(FLOW_UNITS)/$(unit)/result)
+	cp -rp $(FLOW_SOURCE)/rtl $(FLOW_SOURCE)/design.json $(FLOW_UNITS)/working/
+	@for copy in source working; do \
+	  package=$(FLOW_UNITS)/$$copy/rtl/corvo_pkg.sv; \
+	  grep -q '$(UNITS_LANES_LINE)' $$package || { echo "equiv-units: no LANES line in $$package"; exit 1; }; \
+	  sed -i 's/$(UNITS_LANES_LINE)/\1$(UNITS_LANES);/' $$package; \
+	  grep -q '^ *localparam int LANES = $(UNITS_LANES);' $$package || { echo "equiv-units: LANES not set in $$package"; exit 1; }; \
+	done
+	@echo "equiv-units: units checked against $(UNITS_REFERENCE_NAME) (commit $(UNITS_REFERENCE)) at $(UNITS_LANES) lanes: $(words $(EQUIV_UNITS)), $(EQUIV_UNITS_JOBS) at a time"
+	@echo "equiv-units: under change and left to simulation: $(if $(strip $(EQUIV_UNITS_CHANGED)),$(EQUIV_UNITS_CHANGED),none)"
+	-@$(MAKE) --no-print-directory -k -j$(EQUIV_UNITS_JOBS) EQUIV_UNITS="$(EQUIV_UNITS)" UNITS_LANES=$(UNITS_LANES) \
+	  FLOW_UNITS=$(FLOW_UNITS) EQUIV_UNITS_CHANGED="$(EQUIV_UNITS_CHANGED)" $(foreach unit,$(EQUIV_UNITS),$(FLOW_UNITS)/$(unit)/result)
 	@proved=0; failed=""; for unit in $(EQUIV_UNITS); do \
 	  result=$(FLOW_UNITS)/$$unit/result; \
 	  if [ ! -f $$result ]; then echo "equiv-units: $$unit NO ANSWER, no result in $(FLOW_UNITS)/$$unit"; \
@@ -334,8 +347,12 @@ equiv-units: $(UNITS_MODELS)
 	  elif grep -q " $$unit EQUIVALENT, " $$result; then proved=$$((proved + 1)); \
 	  else failed="$$failed $$unit"; fi; \
 	done; \
-	echo "equiv-units: $$proved of $(words $(EQUIV_UNITS)) units equivalent to release 1.2"; \
+	echo "equiv-units: $$proved of $(words $(EQUIV_UNITS)) units equivalent to $(UNITS_REFERENCE_NAME) at $(UNITS_LANES) lanes"; \
 	test -z "$$failed" || { echo "equiv-units: FAIL,$$failed"; exit 1; }
+
+# The three-lane build of the working tree against release 1.4 as it was released
+equiv-units-three:
+	$(MAKE) --no-print-directory equiv-units UNITS_LANES=3
 
 # Picture of the placed layout
 layout-image: $(FLOW_RESULTS)/3_place.def
