@@ -14,7 +14,7 @@ BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open(
 MODEL_FILES := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v tb/models/AOI22x1_ASAP7_75t_L.v
 TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split()[0].split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: all cases schedule sim bench xcheck gate-reset gate-reset-rtl gate-reset-netlist gate-reset-netlist-fault resets \
+.PHONY: all cases schedule sim bench pacing xcheck gate-reset gate-reset-rtl gate-reset-netlist gate-reset-netlist-fault resets \
   equiv-release signoff signoff-record clean
 
 all: sim
@@ -44,6 +44,28 @@ sim: build/sim/obj/Vcorvo_bfw_tb
 	  grep -q "^BENCH PASS" build/sim/$$run.log || exit 1; \
 	done
 endif
+
+# Share of offered sounding beats that the core holds off, in the workload run at full input rate
+# make pacing LANES=n runs it on the copy of the sources with that lane count.
+PACING_TEST ?= workload
+ifdef LANES
+PACING_SOURCE := lanes-source-$(LANES)
+PACING_RTL = $(addprefix $(LANES_WORK)/L$(LANES)/source/,$(RTL_FILES))
+PACING_WORK := build/pacing/L$(LANES)
+else
+PACING_SOURCE :=
+PACING_RTL = $(RTL_FILES)
+PACING_WORK := build/pacing/product
+endif
+
+pacing: $(PACING_SOURCE)
+	mkdir -p $(PACING_WORK)
+	$(SIM_TWO_STATE) --top-module corvo_pacing_probe -Mdir $(PACING_WORK)/obj $(PACING_RTL) $(MODEL_FILES) $(BENCH_FILES) \
+	  tests/pacing/corvo_pacing_probe.sv > $(PACING_WORK)/build.log 2>&1 || { tail -20 $(PACING_WORK)/build.log; exit 1; }
+	$(PACING_WORK)/obj/Vcorvo_pacing_probe +test=$(PACING_TEST) > $(PACING_WORK)/$(PACING_TEST).log 2>&1 \
+	  || { tail -20 $(PACING_WORK)/$(PACING_TEST).log; exit 1; }
+	@grep "^BENCH\|^FIGURE\|^PACING" $(PACING_WORK)/$(PACING_TEST).log
+	@grep -q "^BENCH PASS" $(PACING_WORK)/$(PACING_TEST).log && grep -q "^PACING offered" $(PACING_WORK)/$(PACING_TEST).log
 
 # Four-state check that no control output is unknown after reset
 xcheck:
