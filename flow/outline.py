@@ -21,9 +21,9 @@ MARGIN = 2.16
 BANK_GAP = 4.32
 
 # Core frozen with the RTL, from its netlist at 48%
-# Release 1.4's freeze: 10,194.41 um2 of synthesized cells with the ten SRAMs. Releases 1.0 to 1.3 kept the
-# core of the three-lane freeze, 265.68 x 192.24 um.
-FROZEN_CORE = (256.176, 185.76)
+# Release 1.5's freeze: 10,538.26 um2 of synthesized cells at four lanes with the ten SRAMs. Release 1.4 froze
+# 256.176 x 185.76 um from its three-lane netlist, and releases 1.0 to 1.3 kept 265.68 x 192.24 um.
+FROZEN_CORE = (260.064, 185.76)
 
 LEF_FILES = [
     "asap7sc7p5t_28_L_1x_220121a.lef",

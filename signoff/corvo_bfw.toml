@@ -32,34 +32,34 @@ model = ["tb/models/fakeram_256x64.v"]
 mode = "func"
 workload = "test=workload"
 
-# Release 1.4's own outline, pins and pin order
-# The derivative's outline is derived at 48% from its frozen netlist, and its pins keep release 1.1's names,
+# Release 1.5's own outline, pins and pin order
+# The four-lane grade's outline is derived at 48% from its frozen netlist, and its pins keep release 1.1's names,
 # edges, order and layers at new places. Its die, rows and pins are held to a DEF that scripts/start_def.py
-# wrote from the floorplan of its RTL freeze (make floorplan at the commit that froze the outline); run f2's
-# routed DEF gives the same die, rows, pins and SRAMs.
+# wrote from the floorplan of its freeze (make floorplan at the commit that froze the outline).
 [frozen]
-start = "signoff/release_1_4_start.def"
+start = "signoff/release_1_5_start.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# Goals of release 1.4, the compact 1.0 GHz derivative
-# The die is 5% below the 53,071 um2 of releases 1.0 to 1.3, and the power and workload energy are release
-# 1.2's on the same workload. The deadline keeps the room that release 1.3 had.
+# Goals of release 1.5, the four-lane grade at 1.0 GHz
+# The deadline keeps about 3% of room at four lanes, and the die is 3% below the three-lane die of releases 1.0 to
+# 1.3. The workload energy is release 1.4's, since the same work in fewer cycles must take no more, and the power
+# is release 1.3's, the envelope that a chip's supply already serves for this block.
 [[goal]]
-figure = "derivative_die_area_um2"
-value = "die_area_um2"
-max = 50400
+figure = "bench_deadline_cycles"
+max = 18000
 
 [[goal]]
-figure = "power_mw"
-max = 67.25
+figure = "grade_die_area_um2"
+value = "die_area_um2"
+max = 51500
 
 [[goal]]
 figure = "workload_energy_nj"
-max = 7750
+max = 7548
 
 [[goal]]
-figure = "bench_deadline_cycles"
-max = 24000
+figure = "power_mw"
+max = 82
 
 # Clock and reset pins in the functional mode
 [[timing.port]]
