@@ -72,42 +72,61 @@ Floorplan
 The core is cut into vertical bands. The west logic band takes 38/240 of
 the core width, and the west bank columns lie directly inside it. The east
 bank columns stand at the core's east edge. Positions are given for
-release 1.4 (f2), whose core runs from 2.16 to 258.34 um.
+release 1.5 (run q1), whose core runs from 2.16 to 262.224 um.
 
 =========================== ===================== =============================================
-Band                        x (um), f2            Contents
+Band                        x (um), q1            Contents
 =========================== ===================== =============================================
-west logic                  2.16 to 42.77         sounding receiver, Zadoff-Chu generator,
+west logic                  2.16 to 43.42         sounding receiver, Zadoff-Chu generator,
                                                   descrambler, IDFT, sample and estimate buffers
-west outer bank column      42.77 to 59.49        two banks, MY (pins east)
-channel                     59.49 to 65.02        routing only, no rows
-west inner bank column      65.02 to 81.74        two banks, MY (pins east)
-centre                      81.74 to 217.24       MAC lanes, shuffle network, vector store,
-                                                  normalizer, weight transmitter
-east inner bank column      217.24 to 233.96      two banks, R0 (pins west)
-channel                     233.96 to 239.44      routing only, no rows
-east outer bank column      239.44 to 256.16      two banks, R0 (pins west)
-edge                        256.16 to 258.34      no rows; the weight pins' wires
+west outer bank column      43.42 to 60.14        two banks, MY (pins east)
+channel                     60.14 to 65.66        routing only, no rows
+west inner bank column      65.66 to 82.38        two banks, MY (pins east)
+centre                      82.38 to 221.13       four MAC lanes, shuffle networks, bank-side
+                                                  registers, vector store, normalizer, weight
+                                                  transmitter
+east inner bank column      221.13 to 237.85      two banks, R0 (pins west)
+channel                     237.85 to 243.32      routing only, no rows
+east outer bank column      243.32 to 260.04      two banks, R0 (pins west)
+edge                        260.04 to 262.22      no rows; the weight pins' wires
 =========================== ===================== =============================================
 
 Releases 1.0 to 1.3 had an east logic band that mirrored the west one, 42
 um wide in their die. The placed layouts show it held little but the weight
 pins and four spare clusters: the normalizer, the weight transmitter and the
 vector store placed themselves in the centre, beside the lanes that feed
-them. Release 1.4 gives that width to the centre, which grows from about 95
+them. Release 1.4 gave that width to the centre, which grew from about 95
 to 135 um, and the weight pins' wires cross the east columns on M5 to M7
 above the SRAMs' M4 obstruction.
 
-The global router's congestion report sized the rest. On release 1.4's
-layout (run f5, which the release run rebuilt) its first routes overflowed
-3,459 tracks on 1,708 gcell edges, and four rounds of rerouting left none.
-The routes use 17.4% of the resources (M4 22.5%, the fullest layer). The
-tightest area lies in the middle of the centre, at (159.6, 93.5) um between
-the lanes and the vector store, at 114% of what detailed routing can fill,
-and 0.5% of the die is above 100%. No tight area lies at the bank columns,
-their 5.5 um channels or the M6 tracks over the inner columns (78% free of
-supply metal), so the channels keep release 1.0's width, and the detailed
-router left no violation.
+Release 1.5 places its fourth lane in the centre with the other three.
+Every lane reads one operand pair a cycle from any of the eight banks
+through the forward shuffle and writes back to any of them through the
+bank-side registers, so each lane's shortest wires lie between the two
+pairs of bank columns, and a lane outside them would carry about 500 bits
+of operands and results across a column. The placer puts the lanes in the
+lower half of the centre and along its east side, nearest the bank pins,
+with the vector store and normalizer above them, as it did for three.
+The centre is 138.7 um wide, 3.9 um more than release 1.4's, since the
+outline grows by one width step and the columns keep their widths and
+channels.
+
+The global router's congestion map sized the rest. On the first layout at
+four lanes (run q1) its first pattern routes overflowed 18,861 tracks on
+2,281 gcell edges, five times release 1.4's 3,459 on 1,708, because four
+operand and result buses now run side by side through the centre. Maze
+routing brought that to 90 tracks on 86 edges (release 1.4: 103 on 94),
+and rerouting left none. The tightest area lies in the middle of the
+centre, at (135.7, 93.5) um, at 107% of what detailed routing can fill,
+and 0.1% of the die is above 100% (release 1.4: 114% and 0.5%). Of the
+90 tracks left after maze routing, 26 lie at the east mouth of the
+crossing between the upper and lower banks of the west columns (x 75 to
+90 um, y 90 to 105 um), where the front end's data meets the lanes, and
+the rest are scattered over the centre. None lies at the east columns,
+at either channel or over the outer columns, so the channels keep release
+1.0's 5.5 um, the columns keep their places, and the detailed router left
+no violation. The routes use 16.8% of the resources (M4 22.2%, the
+fullest layer).
 
 Every SRAM has its pins on one edge (M4), and every bank's pins face the
 lanes. The outer columns reach the lanes over the inner columns on M6.

@@ -216,12 +216,14 @@ L  update pass deadline
 6  23     43   16,240
 == ====== ==== ========
 
-The product has three lanes. The requirements estimate about 52,000 cells,
-which is not among their targets, and accept three to six lanes once trial
-synthesis gives the area. Every count was synthesized, and three lanes come
-nearest the estimate with every target met. The planned size is therefore
-the three-lane netlist of the freeze (run r13): 82,828 standard cells with
-15,337 registers and 11,841 um2, plus ten SRAMs. By unit:
+Release 1.5 has four lanes, the count that the requirements plan and at
+which they give the deadline. Releases 1.0 to 1.4 had three. The
+requirements estimate about 52,000 cells, which is not among their
+targets, and accept three to six lanes once trial synthesis gives the area.
+Every count was synthesized, and three lanes came nearest the estimate with
+every target met, so the first releases were sized on the three-lane
+netlist of the first freeze (run r13): 82,828 standard cells with 15,337
+registers and 11,841 um2, plus ten SRAMs. By unit:
 
 ====================================== ====== =========
 Unit                                   Cells  Registers
@@ -249,6 +251,13 @@ inverter and most often a hold multiplexer, about 40% of the cells. The
 split, the figures at every lane count and the choice are in the lane-count
 record (``runs/sizing.rst``). Five and six lanes elaborate and are
 bit-exact, but their lanes wait for the normalizer (see Eigen phase).
+
+After the area recovery of release 1.4, four lanes take 68,858 standard
+cells with 13,943 registers and 10,538 um2, 344 um2 more than three
+(``runs/a03_four_lanes.rst``). The fourth lane adds 625 um2, and at four
+lanes no word is split, so the reverse shuffle's merge of half-words, the
+forward shuffle's hold registers and the vector store's partial-sum adders
+are not built.
 
 Bank map and schedules
 ----------------------
@@ -309,7 +318,7 @@ normalizer works on the other. A turnaround must fit in the other
 matrix's pass less the 11 cycles from the last issue of a pass to its end
 at the vector store, ``ceil(256 / L) - 11`` cycles: 75 at L = 3 and 53 at
 L = 4. At five and six lanes this window is 41 and 32 cycles, shorter than
-the second run's turnaround of 46, so the lanes wait for the normalizer
+the second run's turnaround of 53, so the lanes wait for the normalizer
 there (see Sizing). The weights leave in the order A first, B first,
 A second, B second.
 
@@ -317,7 +326,7 @@ Deadline
 --------
 
 The last weight must leave within ``6,000 + 61,440 / L`` cycles of the last
-sounding beat with ``weight_tready`` held high. The product has three lanes
+sounding beat with ``weight_tready`` held high. Release 1.5 has four lanes
 (see Sizing). The work after the last beat is:
 
 ============================================================ ====== ======
@@ -340,7 +349,8 @@ after its start at L = 3 and 43 at L = 4 (``35 x 46 + 56`` and
 the 26,480 allowed, and the workload run measured 23,229
 cycles (margin 3,251, run r12). At four lanes it measured 17,333 (run s04).
 Release 1.4's longer normalizer turnaround adds 84 cycles: 23,313 at three
-lanes (margin 3,167) and 17,417 at four (see Area recovery).
+lanes (margin 3,167, release 1.4) and 17,418 at four (margin 3,942, release
+1.5; see Area recovery).
 The passes alone need two matrices in flight: with 240 exposed turnarounds
 of about 40 cycles the eigen phase would take 9,600 cycles more and miss the
 deadline at either lane count.
@@ -953,17 +963,26 @@ guide (``doc/flow.rst``). The bank map and schedules are in
 RTL freeze
 ----------
 
-Release 1.4's RTL is frozen at the commit that sets its outline in
-``flow/outline.py``. Its netlist has 10,194.41 um2 of synthesized cells,
-which with the ten SRAMs' 12,640.32 um2 at 48% give a core of 256.176 x
-185.760 um (47,587 um2) inside a die of 260.496 x 190.080 um (49,515 um2,
-aspect 1.370). The height follows the aspect rule, and the width rounded
-to its grid leaves the start utilization at 47.98%. The pins keep release
-1.1's names, edges, order and layers at places scaled to this die, and
-sign-off holds die, rows and pins to ``signoff/release_1_4_start.def`` (see
-the layout guide, "Releases and the frozen outline"). From now on an RTL
-change needs a reason from a report, a review or a failing test, written
-in its commit.
+Release 1.5's RTL is release 1.4's with ``LANES = 4``, and it is frozen at
+the commit that sets its outline in ``flow/outline.py``. Its netlist has
+10,538.26 um2 of synthesized cells, which with the ten SRAMs' 12,640.32 um2
+at 48% give a core of 260.064 x 185.760 um (48,309 um2) inside a die of
+264.384 x 190.080 um (50,254 um2, aspect 1.391). The height follows the
+aspect rule, and the width rounded to its grid leaves the start utilization
+at 47.98%. The pins keep release 1.1's names, edges, order and layers at
+places scaled to this die, and sign-off holds die, rows and pins to
+``signoff/release_1_5_start.def`` (see the layout guide, "Releases and the
+frozen outline"). Every unit at four lanes is proved equal to release 1.4's
+RTL built at four lanes, and the whole design at three lanes to release 1.4
+itself (``make equiv-units`` and ``make equiv-units-three``), so release
+1.4 is what the head builds at ``LANES = 3``. From now on an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit.
+
+Release 1.4's RTL was frozen with three lanes in a core of 256.176 x
+185.760 um inside a die of 260.496 x 190.080 um (49,515 um2), from
+10,194.41 um2 of synthesized cells, and sign-off held it to
+``signoff/release_1_4_start.def``.
 
 Releases 1.0 to 1.3 kept the outline of the three-lane freeze: a core of
 265.680 x 192.240 um (51,074 um2) inside a die of 270.000 x 196.560 um
