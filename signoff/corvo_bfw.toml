@@ -125,6 +125,11 @@ command = "make gate-reset-rtl"
 says = "GATE RESET FAIL"
 
 [[fault]]
+patch = "tests/faults/reset_sync_first_stage.patch"
+command = "make resets"
+says = "RESET TRACE FAIL"
+
+[[fault]]
 patch = "tests/faults/loader_half_reset.patch"
 command = "make equiv-units EQUIV_UNITS=corvo_vector_loader"
 says = "corvo_vector_loader NOT EQUIVALENT"
