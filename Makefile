@@ -15,7 +15,7 @@ MODEL_FILES := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/
 TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split()[0].split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 
 .PHONY: all cases schedule sim bench xcheck gate-reset gate-reset-rtl gate-reset-netlist gate-reset-netlist-fault resets \
-  equiv-release signoff signoff-record clean
+  resets-netlist resets-netlist-fault equiv-release signoff signoff-record clean
 
 all: sim
 
@@ -75,10 +75,23 @@ gate-reset-netlist: $(FLOW_NETLIST) $(FLOW_SCAN)/cells.v
 gate-reset-netlist-fault: $(FLOW_NETLIST) $(FLOW_SCAN)/cells.v
 	$(GATE_NETLIST_CHECK) --plant-fault
 
-# Reset assertion reaches sampled inputs only through a flop of their clock
+# Reset assertion reaches sampled inputs only through a flop of their clock, and every
+# reset synchronizer has its stages
 resets:
 	mkdir -p build/resets
 	$(PYTHON) scripts/check_resets.py --keep build/resets/corvo_bfw.json
+
+# The same trace on the synthesized netlist, or on the netlist that RESET_NETLIST names
+RESET_NETLIST ?= $(FLOW_NETLIST)
+RESET_NETLIST_WORK = build/resets/$(notdir $(patsubst %/,%,$(dir $(RESET_NETLIST))))/$(notdir $(basename $(RESET_NETLIST)))
+
+resets-netlist: $(RESET_NETLIST)
+	$(PYTHON) scripts/check_resets.py --netlist $(RESET_NETLIST) --keep $(RESET_NETLIST_WORK)/netlist.json
+
+# The stage count on a copy of the netlist with the first stage of u_link.u_ring_reset_sync dropped
+resets-netlist-fault: $(RESET_NETLIST)
+	$(PYTHON) scripts/check_resets.py --netlist $(RESET_NETLIST) --keep $(RESET_NETLIST_WORK)/netlist.json \
+	  --plant-fault --fault-chain u_link.u_ring_reset_sync
 
 # Sign-off checks that need only the sources
 bench:
@@ -90,7 +103,9 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) layout
 	$(MAKE) views
-	$(MAKE) xcheck gate-reset gate-reset-netlist-fault resets scan-sim scan-sim-break check-views equiv-units
+	$(MAKE) xcheck gate-reset gate-reset-netlist-fault resets resets-netlist resets-netlist-fault scan-sim \
+	  scan-sim-break check-views equiv-units
+	$(MAKE) resets-netlist RESET_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(PYTHON) scripts/bank_schedule.py --check
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 

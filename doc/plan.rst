@@ -410,7 +410,11 @@ the crossing check see no arc from the reset pin through the cell, so the
 reset pins reach only the first two flops of their own synchronizer.
 ``make resets`` traces every sampled input of the RTL back to the reset pins
 and to asynchronously cleared flops, and fails if any reaches one other than
-through such a plain flop.
+through such a plain flop. It also counts the flops of each of the six
+synchronizers, from its reset pin or the other domain's synchronized reset to
+the first register or logic that takes the result, and fails unless there are
+two cleared and two plain stages on the synchronizer's own clock.
+``make resets-netlist`` runs the same trace on the synthesized netlist.
 
 Configuration moves from ring to core, and status from core to ring, by a
 request and acknowledge toggle handshake. Each domain's synchronized reset is
