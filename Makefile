@@ -65,7 +65,7 @@ pacing: $(PACING_SOURCE)
 	$(PACING_WORK)/obj/Vcorvo_pacing_probe +test=$(PACING_TEST) > $(PACING_WORK)/$(PACING_TEST).log 2>&1 \
 	  || { tail -20 $(PACING_WORK)/$(PACING_TEST).log; exit 1; }
 	@grep "^BENCH\|^FIGURE\|^PACING" $(PACING_WORK)/$(PACING_TEST).log
-	@grep -q "^BENCH PASS" $(PACING_WORK)/$(PACING_TEST).log && grep -q "^PACING offered" $(PACING_WORK)/$(PACING_TEST).log
+	@grep -q "^BENCH PASS" $(PACING_WORK)/$(PACING_TEST).log && grep -q "^PACING [0-9]* slots" $(PACING_WORK)/$(PACING_TEST).log
 
 # Four-state check that no control output is unknown after reset
 xcheck:
