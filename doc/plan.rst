@@ -322,6 +322,13 @@ the second run's turnaround of 53, so the lanes wait for the normalizer
 there (see Sizing). The weights leave in the order A first, B first,
 A second, B second.
 
+The rule covers the passes. At a user boundary the next user's second
+start column needs the normalizer's last result of the user before, which
+arrives 11 cycles after the diagonal search ends, so the lanes wait 11
+cycles there (121 cycles in a slot of 12 users, at every lane count). The
+deadline below counts them, and the lanes-never-wait assertion covers the
+passes only (design review, row 67).
+
 Deadline
 --------
 
@@ -335,17 +342,17 @@ Item                                                         L = 3  L = 4
 IDFT of the last group (two passes of three bin pairs)       300    300
 updates still pending, three groups of 12 with both buffers  1,670  1,240
 full
-diagonal searches and start-column loads, 69 a user          830    830
+diagonal searches and start-column loads, 80 a user          960    960
 240 passes of ``ceil(256 / L)`` cycles                       20,640 15,360
 last turnaround and the last eigenvector's 8 beats           100    100
-total                                                        23,540 17,830
+total                                                        23,670 17,960
 allowed                                                      26,480 21,360
 ============================================================ ====== ======
 
 The figures are estimates, rounded up. The 36 pending updates take
 ``ceil(136 / L)`` cycles each, and the write-backs of the last end 56 cycles
 after its start at L = 3 and 43 at L = 4 (``35 x 46 + 56`` and
-``35 x 34 + 43``). At three lanes the estimate leaves about 2,940 cycles of
+``35 x 34 + 43``). At three lanes the estimate leaves about 2,810 cycles of
 the 26,480 allowed, and the workload run measured 23,229
 cycles (margin 3,251, run r12). At four lanes it measured 17,333 (run s04).
 Release 1.4's longer normalizer turnaround adds 84 cycles: 23,313 at three
@@ -356,11 +363,27 @@ of about 40 cycles the eigen phase would take 9,600 cycles more and miss the
 deadline at either lane count.
 
 The updates also pace the input. A group of 12 comb REs arrives in 384
-beats and gives 12 updates, 552 cycles at L = 3 and 408 at L = 4, so at full
-input rate ``sounding_tready`` is low about 30% of the time at three lanes
-and 6% at four. The two buffers absorb the difference within a symbol, and
-the deadline counts from the last beat. The ``workload`` run offers beats
-at full rate and checks the deadline at the product's lane count.
+beats and gives 12 updates, 552 cycles at L = 3 and 408 at L = 4, so within
+a slot that follows an idle block, ``sounding_tready`` is low about 30% of
+the time at full input rate at three lanes and 6% at four. The two buffers
+absorb about four groups, not a whole symbol, and each later group adds its
+lag as hold. A slot whose beats arrive during the previous slot's eigen
+phase waits longer, since the banks hold that slot's matrices: once the
+buffers are full, ``sounding_tready`` stays low until the eigen phase ends.
+The deadline counts from the last beat. The ``workload`` run offers its two
+slots back to back at full rate and checks the deadline at the product's
+lane count. ``make pacing`` measures the share of each slot's cycles, from
+its first beat to its last, in which a beat was held off:
+
+======================== ============== ==============
+Workload slot            L = 3          L = 4
+======================== ============== ==============
+first (after reset)      28.5%          4.6%
+second (back to back)    56.9%, one     42.1%, one hold
+                         hold of 21,800 of 16,348 cycles
+both                     46.2%          28.0%
+======================== ============== ==============
+
 
 Vector store and normalizer
 ---------------------------
