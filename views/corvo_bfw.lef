@@ -9,13 +9,13 @@ END UNITS
 MACRO corvo_bfw
   FOREIGN corvo_bfw 0 0 ;
   CLASS BLOCK ;
-  SIZE 260.496 BY 190.08 ;
+  SIZE 264.384 BY 190.08 ;
   PIN clk
     DIRECTION INPUT ;
     USE CLOCK ;
     PORT
       LAYER M5 ;
-        RECT  126.72 189.996 126.744 190.08 ;
+        RECT  128.592 189.996 128.616 190.08 ;
     END
   END clk
   PIN ring_clk
@@ -23,7 +23,7 @@ MACRO corvo_bfw
     USE CLOCK ;
     PORT
       LAYER M5 ;
-        RECT  90.96 189.996 90.984 190.08 ;
+        RECT  92.304 189.996 92.328 190.08 ;
     END
   END ring_clk
   PIN ring_in_data[0]
@@ -31,7 +31,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.096 189.996 90.12 190.08 ;
+        RECT  91.488 189.996 91.512 190.08 ;
     END
   END ring_in_data[0]
   PIN ring_in_data[10]
@@ -39,7 +39,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96.144 189.996 96.168 190.08 ;
+        RECT  97.584 189.996 97.608 190.08 ;
     END
   END ring_in_data[10]
   PIN ring_in_data[11]
@@ -47,7 +47,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96.24 189.996 96.264 190.08 ;
+        RECT  97.68 189.996 97.704 190.08 ;
     END
   END ring_in_data[11]
   PIN ring_in_data[12]
@@ -55,7 +55,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.472 189.996 95.496 190.08 ;
+        RECT  96.912 189.996 96.936 190.08 ;
     END
   END ring_in_data[12]
   PIN ring_in_data[13]
@@ -63,7 +63,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.568 189.996 95.592 190.08 ;
+        RECT  97.008 189.996 97.032 190.08 ;
     END
   END ring_in_data[13]
   PIN ring_in_data[14]
@@ -71,7 +71,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.76 189.996 95.784 190.08 ;
+        RECT  97.2 189.996 97.224 190.08 ;
     END
   END ring_in_data[14]
   PIN ring_in_data[15]
@@ -79,7 +79,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  94.944 189.996 94.968 190.08 ;
+        RECT  96.336 189.996 96.36 190.08 ;
     END
   END ring_in_data[15]
   PIN ring_in_data[1]
@@ -87,7 +87,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.672 189.996 90.696 190.08 ;
+        RECT  92.016 189.996 92.04 190.08 ;
     END
   END ring_in_data[1]
   PIN ring_in_data[2]
@@ -95,7 +95,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  91.152 189.996 91.176 190.08 ;
+        RECT  92.496 189.996 92.52 190.08 ;
     END
   END ring_in_data[2]
   PIN ring_in_data[3]
@@ -103,7 +103,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  93.168 189.996 93.192 190.08 ;
+        RECT  94.56 189.996 94.584 190.08 ;
     END
   END ring_in_data[3]
   PIN ring_in_data[4]
@@ -111,7 +111,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  94.848 189.996 94.872 190.08 ;
+        RECT  96.24 189.996 96.264 190.08 ;
     END
   END ring_in_data[4]
   PIN ring_in_data[5]
@@ -119,7 +119,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  94.464 189.996 94.488 190.08 ;
+        RECT  95.904 189.996 95.928 190.08 ;
     END
   END ring_in_data[5]
   PIN ring_in_data[6]
@@ -127,7 +127,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.232 189.996 95.256 190.08 ;
+        RECT  96.624 189.996 96.648 190.08 ;
     END
   END ring_in_data[6]
   PIN ring_in_data[7]
@@ -135,7 +135,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  94.56 189.996 94.584 190.08 ;
+        RECT  96 189.996 96.024 190.08 ;
     END
   END ring_in_data[7]
   PIN ring_in_data[8]
@@ -143,7 +143,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.376 189.996 95.4 190.08 ;
+        RECT  96.816 189.996 96.84 190.08 ;
     END
   END ring_in_data[8]
   PIN ring_in_data[9]
@@ -151,7 +151,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.664 189.996 95.688 190.08 ;
+        RECT  97.104 189.996 97.128 190.08 ;
     END
   END ring_in_data[9]
   PIN ring_in_valid
@@ -159,7 +159,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.136 189.996 95.16 190.08 ;
+        RECT  96.528 189.996 96.552 190.08 ;
     END
   END ring_in_valid
   PIN ring_out_data[0]
@@ -167,7 +167,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  92.64 189.996 92.664 190.08 ;
+        RECT  93.984 189.996 94.008 190.08 ;
     END
   END ring_out_data[0]
   PIN ring_out_data[10]
@@ -175,7 +175,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.192 189.996 90.216 190.08 ;
+        RECT  91.536 189.996 91.56 190.08 ;
     END
   END ring_out_data[10]
   PIN ring_out_data[11]
@@ -183,7 +183,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  91.056 189.996 91.08 190.08 ;
+        RECT  92.4 189.996 92.424 190.08 ;
     END
   END ring_out_data[11]
   PIN ring_out_data[12]
@@ -191,7 +191,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  94.176 189.996 94.2 190.08 ;
+        RECT  95.616 189.996 95.64 190.08 ;
     END
   END ring_out_data[12]
   PIN ring_out_data[13]
@@ -199,7 +199,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.04 189.996 95.064 190.08 ;
+        RECT  96.432 189.996 96.456 190.08 ;
     END
   END ring_out_data[13]
   PIN ring_out_data[14]
@@ -207,7 +207,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  93.648 189.996 93.672 190.08 ;
+        RECT  95.04 189.996 95.064 190.08 ;
     END
   END ring_out_data[14]
   PIN ring_out_data[15]
@@ -215,7 +215,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  97.728 189.996 97.752 190.08 ;
+        RECT  99.168 189.996 99.192 190.08 ;
     END
   END ring_out_data[15]
   PIN ring_out_data[1]
@@ -223,7 +223,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  91.584 189.996 91.608 190.08 ;
+        RECT  92.976 189.996 93 190.08 ;
     END
   END ring_out_data[1]
   PIN ring_out_data[2]
@@ -231,7 +231,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  91.968 189.996 91.992 190.08 ;
+        RECT  93.36 189.996 93.384 190.08 ;
     END
   END ring_out_data[2]
   PIN ring_out_data[3]
@@ -239,7 +239,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  93.072 189.996 93.096 190.08 ;
+        RECT  94.464 189.996 94.488 190.08 ;
     END
   END ring_out_data[3]
   PIN ring_out_data[4]
@@ -247,7 +247,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  93.552 189.996 93.576 190.08 ;
+        RECT  94.944 189.996 94.968 190.08 ;
     END
   END ring_out_data[4]
   PIN ring_out_data[5]
@@ -255,7 +255,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  99.024 189.996 99.048 190.08 ;
+        RECT  100.512 189.996 100.536 190.08 ;
     END
   END ring_out_data[5]
   PIN ring_out_data[6]
@@ -263,7 +263,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  93.264 189.996 93.288 190.08 ;
+        RECT  94.656 189.996 94.68 190.08 ;
     END
   END ring_out_data[6]
   PIN ring_out_data[7]
@@ -271,7 +271,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.352 189.996 98.376 190.08 ;
+        RECT  99.84 189.996 99.864 190.08 ;
     END
   END ring_out_data[7]
   PIN ring_out_data[8]
@@ -279,7 +279,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.952 189.996 89.976 190.08 ;
+        RECT  91.296 189.996 91.32 190.08 ;
     END
   END ring_out_data[8]
   PIN ring_out_data[9]
@@ -287,7 +287,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.376 189.996 89.4 190.08 ;
+        RECT  90.72 189.996 90.744 190.08 ;
     END
   END ring_out_data[9]
   PIN ring_out_ready
@@ -295,7 +295,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  104.304 189.996 104.328 190.08 ;
+        RECT  105.84 189.996 105.864 190.08 ;
     END
   END ring_out_ready
   PIN ring_out_valid
@@ -303,7 +303,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96.768 189.996 96.792 190.08 ;
+        RECT  98.256 189.996 98.28 190.08 ;
     END
   END ring_out_valid
   PIN ring_rst_n
@@ -311,7 +311,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  103.44 189.996 103.464 190.08 ;
+        RECT  105.024 189.996 105.048 190.08 ;
     END
   END ring_rst_n
   PIN rst_n
@@ -319,7 +319,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  126.432 189.996 126.456 190.08 ;
+        RECT  128.304 189.996 128.328 190.08 ;
     END
   END rst_n
   PIN scan_en
@@ -327,7 +327,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  218.592 189.996 218.616 190.08 ;
+        RECT  221.856 189.996 221.88 190.08 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -335,7 +335,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.08 189.996 136.104 190.08 ;
+        RECT  138.096 189.996 138.12 190.08 ;
     END
   END scan_in[0]
   PIN scan_in[10]
@@ -343,7 +343,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.176 189.996 136.2 190.08 ;
+        RECT  138.192 189.996 138.216 190.08 ;
     END
   END scan_in[10]
   PIN scan_in[11]
@@ -351,7 +351,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.912 189.996 138.936 190.08 ;
+        RECT  141.024 189.996 141.048 190.08 ;
     END
   END scan_in[11]
   PIN scan_in[12]
@@ -359,7 +359,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  148.272 189.996 148.296 190.08 ;
+        RECT  150.48 189.996 150.504 190.08 ;
     END
   END scan_in[12]
   PIN scan_in[13]
@@ -367,7 +367,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.344 189.996 157.368 190.08 ;
+        RECT  159.696 189.996 159.72 190.08 ;
     END
   END scan_in[13]
   PIN scan_in[14]
@@ -375,7 +375,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  164.784 189.996 164.808 190.08 ;
+        RECT  167.232 189.996 167.256 190.08 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -383,7 +383,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  171.456 189.996 171.48 190.08 ;
+        RECT  174 189.996 174.024 190.08 ;
     END
   END scan_in[15]
   PIN scan_in[16]
@@ -391,7 +391,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.224 189.996 136.248 190.08 ;
+        RECT  138.288 189.996 138.312 190.08 ;
     END
   END scan_in[16]
   PIN scan_in[1]
@@ -399,7 +399,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.32 189.996 136.344 190.08 ;
+        RECT  138.384 189.996 138.408 190.08 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -407,7 +407,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.416 189.996 136.44 190.08 ;
+        RECT  138.48 189.996 138.504 190.08 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -415,7 +415,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.512 189.996 136.536 190.08 ;
+        RECT  138.576 189.996 138.6 190.08 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -423,7 +423,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.608 189.996 136.632 190.08 ;
+        RECT  138.672 189.996 138.696 190.08 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -431,7 +431,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.704 189.996 136.728 190.08 ;
+        RECT  138.768 189.996 138.792 190.08 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -439,7 +439,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.8 189.996 136.824 190.08 ;
+        RECT  138.864 189.996 138.888 190.08 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -447,7 +447,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.896 189.996 136.92 190.08 ;
+        RECT  138.96 189.996 138.984 190.08 ;
     END
   END scan_in[7]
   PIN scan_in[8]
@@ -455,7 +455,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.992 189.996 137.016 190.08 ;
+        RECT  139.008 189.996 139.032 190.08 ;
     END
   END scan_in[8]
   PIN scan_in[9]
@@ -463,7 +463,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.088 189.996 137.112 190.08 ;
+        RECT  139.104 189.996 139.128 190.08 ;
     END
   END scan_in[9]
   PIN scan_out[0]
@@ -471,7 +471,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.184 189.996 137.208 190.08 ;
+        RECT  139.2 189.996 139.224 190.08 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -479,7 +479,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.768 189.996 138.792 190.08 ;
+        RECT  140.832 189.996 140.856 190.08 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -487,7 +487,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  147.456 189.996 147.48 190.08 ;
+        RECT  149.664 189.996 149.688 190.08 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -495,7 +495,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  152.928 189.996 152.952 190.08 ;
+        RECT  155.184 189.996 155.208 190.08 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -503,7 +503,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.136 189.996 155.16 190.08 ;
+        RECT  157.44 189.996 157.464 190.08 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -511,7 +511,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  167.712 189.996 167.736 190.08 ;
+        RECT  170.256 189.996 170.28 190.08 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -519,7 +519,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  223.488 189.996 223.512 190.08 ;
+        RECT  226.848 189.996 226.872 190.08 ;
     END
   END scan_out[15]
   PIN scan_out[16]
@@ -527,7 +527,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.28 189.996 137.304 190.08 ;
+        RECT  139.296 189.996 139.32 190.08 ;
     END
   END scan_out[16]
   PIN scan_out[1]
@@ -535,7 +535,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.376 189.996 137.4 190.08 ;
+        RECT  139.392 189.996 139.416 190.08 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -543,7 +543,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.472 189.996 137.496 190.08 ;
+        RECT  139.488 189.996 139.512 190.08 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -551,7 +551,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.52 189.996 137.544 190.08 ;
+        RECT  139.584 189.996 139.608 190.08 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -559,7 +559,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.616 189.996 137.64 190.08 ;
+        RECT  139.68 189.996 139.704 190.08 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -567,7 +567,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.712 189.996 137.736 190.08 ;
+        RECT  139.776 189.996 139.8 190.08 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -575,7 +575,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.808 189.996 137.832 190.08 ;
+        RECT  139.872 189.996 139.896 190.08 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -583,7 +583,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.904 189.996 137.928 190.08 ;
+        RECT  139.968 189.996 139.992 190.08 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -591,7 +591,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138 189.996 138.024 190.08 ;
+        RECT  140.064 189.996 140.088 190.08 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -599,7 +599,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.096 189.996 138.12 190.08 ;
+        RECT  140.16 189.996 140.184 190.08 ;
     END
   END scan_out[9]
   PIN sounding_tdata[0]
@@ -1159,7 +1159,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.192 189.996 138.216 190.08 ;
+        RECT  140.256 189.996 140.28 190.08 ;
     END
   END test_mode
   PIN weight_tdata[0]
@@ -1167,7 +1167,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 88.848 260.496 88.872 ;
+        RECT  264.3 88.848 264.384 88.872 ;
     END
   END weight_tdata[0]
   PIN weight_tdata[10]
@@ -1175,7 +1175,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 94.32 260.496 94.344 ;
+        RECT  264.3 94.32 264.384 94.344 ;
     END
   END weight_tdata[10]
   PIN weight_tdata[11]
@@ -1183,7 +1183,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 93.12 260.496 93.144 ;
+        RECT  264.3 93.12 264.384 93.144 ;
     END
   END weight_tdata[11]
   PIN weight_tdata[12]
@@ -1191,7 +1191,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 100.272 260.496 100.296 ;
+        RECT  264.3 100.272 264.384 100.296 ;
     END
   END weight_tdata[12]
   PIN weight_tdata[13]
@@ -1199,7 +1199,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 95.04 260.496 95.064 ;
+        RECT  264.3 95.04 264.384 95.064 ;
     END
   END weight_tdata[13]
   PIN weight_tdata[14]
@@ -1207,7 +1207,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 104.352 260.496 104.376 ;
+        RECT  264.3 104.352 264.384 104.376 ;
     END
   END weight_tdata[14]
   PIN weight_tdata[15]
@@ -1215,7 +1215,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 96.528 260.496 96.552 ;
+        RECT  264.3 96.528 264.384 96.552 ;
     END
   END weight_tdata[15]
   PIN weight_tdata[16]
@@ -1223,7 +1223,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 89.328 260.496 89.352 ;
+        RECT  264.3 89.328 264.384 89.352 ;
     END
   END weight_tdata[16]
   PIN weight_tdata[17]
@@ -1231,7 +1231,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 103.584 260.496 103.608 ;
+        RECT  264.3 103.584 264.384 103.608 ;
     END
   END weight_tdata[17]
   PIN weight_tdata[18]
@@ -1239,7 +1239,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 86.256 260.496 86.28 ;
+        RECT  264.3 86.256 264.384 86.28 ;
     END
   END weight_tdata[18]
   PIN weight_tdata[19]
@@ -1247,7 +1247,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 92.832 260.496 92.856 ;
+        RECT  264.3 92.832 264.384 92.856 ;
     END
   END weight_tdata[19]
   PIN weight_tdata[1]
@@ -1255,7 +1255,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 99.984 260.496 100.008 ;
+        RECT  264.3 99.984 264.384 100.008 ;
     END
   END weight_tdata[1]
   PIN weight_tdata[20]
@@ -1263,7 +1263,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 100.8 260.496 100.824 ;
+        RECT  264.3 100.8 264.384 100.824 ;
     END
   END weight_tdata[20]
   PIN weight_tdata[21]
@@ -1271,7 +1271,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 93.312 260.496 93.336 ;
+        RECT  264.3 93.312 264.384 93.336 ;
     END
   END weight_tdata[21]
   PIN weight_tdata[22]
@@ -1279,7 +1279,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 94.992 260.496 95.016 ;
+        RECT  264.3 94.992 264.384 95.016 ;
     END
   END weight_tdata[22]
   PIN weight_tdata[23]
@@ -1287,7 +1287,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 92.448 260.496 92.472 ;
+        RECT  264.3 92.448 264.384 92.472 ;
     END
   END weight_tdata[23]
   PIN weight_tdata[24]
@@ -1295,7 +1295,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 95.232 260.496 95.256 ;
+        RECT  264.3 95.232 264.384 95.256 ;
     END
   END weight_tdata[24]
   PIN weight_tdata[25]
@@ -1303,7 +1303,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 92.736 260.496 92.76 ;
+        RECT  264.3 92.736 264.384 92.76 ;
     END
   END weight_tdata[25]
   PIN weight_tdata[26]
@@ -1311,7 +1311,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 99.792 260.496 99.816 ;
+        RECT  264.3 99.792 264.384 99.816 ;
     END
   END weight_tdata[26]
   PIN weight_tdata[27]
@@ -1319,7 +1319,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 86.064 260.496 86.088 ;
+        RECT  264.3 86.064 264.384 86.088 ;
     END
   END weight_tdata[27]
   PIN weight_tdata[28]
@@ -1327,7 +1327,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 87.984 260.496 88.008 ;
+        RECT  264.3 87.984 264.384 88.008 ;
     END
   END weight_tdata[28]
   PIN weight_tdata[29]
@@ -1335,7 +1335,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 104.256 260.496 104.28 ;
+        RECT  264.3 104.256 264.384 104.28 ;
     END
   END weight_tdata[29]
   PIN weight_tdata[2]
@@ -1343,7 +1343,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 97.2 260.496 97.224 ;
+        RECT  264.3 97.2 264.384 97.224 ;
     END
   END weight_tdata[2]
   PIN weight_tdata[30]
@@ -1351,7 +1351,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 98.784 260.496 98.808 ;
+        RECT  264.3 98.784 264.384 98.808 ;
     END
   END weight_tdata[30]
   PIN weight_tdata[31]
@@ -1359,7 +1359,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 89.376 260.496 89.4 ;
+        RECT  264.3 89.376 264.384 89.4 ;
     END
   END weight_tdata[31]
   PIN weight_tdata[32]
@@ -1367,7 +1367,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 90.528 260.496 90.552 ;
+        RECT  264.3 90.528 264.384 90.552 ;
     END
   END weight_tdata[32]
   PIN weight_tdata[33]
@@ -1375,7 +1375,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 95.136 260.496 95.16 ;
+        RECT  264.3 95.136 264.384 95.16 ;
     END
   END weight_tdata[33]
   PIN weight_tdata[34]
@@ -1383,7 +1383,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 180.576 260.496 180.6 ;
+        RECT  264.3 180.576 264.384 180.6 ;
     END
   END weight_tdata[34]
   PIN weight_tdata[35]
@@ -1391,7 +1391,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 9.936 260.496 9.96 ;
+        RECT  264.3 9.936 264.384 9.96 ;
     END
   END weight_tdata[35]
   PIN weight_tdata[36]
@@ -1399,7 +1399,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 90.816 260.496 90.84 ;
+        RECT  264.3 90.816 264.384 90.84 ;
     END
   END weight_tdata[36]
   PIN weight_tdata[37]
@@ -1407,7 +1407,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 89.472 260.496 89.496 ;
+        RECT  264.3 89.472 264.384 89.496 ;
     END
   END weight_tdata[37]
   PIN weight_tdata[38]
@@ -1415,7 +1415,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 98.88 260.496 98.904 ;
+        RECT  264.3 98.88 264.384 98.904 ;
     END
   END weight_tdata[38]
   PIN weight_tdata[39]
@@ -1423,7 +1423,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 178.608 260.496 178.632 ;
+        RECT  264.3 178.608 264.384 178.632 ;
     END
   END weight_tdata[39]
   PIN weight_tdata[3]
@@ -1431,7 +1431,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 85.488 260.496 85.512 ;
+        RECT  264.3 85.488 264.384 85.512 ;
     END
   END weight_tdata[3]
   PIN weight_tdata[40]
@@ -1439,7 +1439,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 83.088 260.496 83.112 ;
+        RECT  264.3 83.088 264.384 83.112 ;
     END
   END weight_tdata[40]
   PIN weight_tdata[41]
@@ -1447,7 +1447,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 87.36 260.496 87.384 ;
+        RECT  264.3 87.36 264.384 87.384 ;
     END
   END weight_tdata[41]
   PIN weight_tdata[42]
@@ -1455,7 +1455,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 90.624 260.496 90.648 ;
+        RECT  264.3 90.624 264.384 90.648 ;
     END
   END weight_tdata[42]
   PIN weight_tdata[43]
@@ -1463,7 +1463,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 90.96 260.496 90.984 ;
+        RECT  264.3 90.96 264.384 90.984 ;
     END
   END weight_tdata[43]
   PIN weight_tdata[44]
@@ -1471,7 +1471,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 16.512 260.496 16.536 ;
+        RECT  264.3 16.512 264.384 16.536 ;
     END
   END weight_tdata[44]
   PIN weight_tdata[45]
@@ -1479,7 +1479,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 96.288 260.496 96.312 ;
+        RECT  264.3 96.288 264.384 96.312 ;
     END
   END weight_tdata[45]
   PIN weight_tdata[46]
@@ -1487,7 +1487,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 10.224 260.496 10.248 ;
+        RECT  264.3 10.224 264.384 10.248 ;
     END
   END weight_tdata[46]
   PIN weight_tdata[47]
@@ -1495,7 +1495,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 10.128 260.496 10.152 ;
+        RECT  264.3 10.128 264.384 10.152 ;
     END
   END weight_tdata[47]
   PIN weight_tdata[48]
@@ -1503,7 +1503,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 82.416 260.496 82.44 ;
+        RECT  264.3 82.416 264.384 82.44 ;
     END
   END weight_tdata[48]
   PIN weight_tdata[49]
@@ -1511,7 +1511,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 91.44 260.496 91.464 ;
+        RECT  264.3 91.44 264.384 91.464 ;
     END
   END weight_tdata[49]
   PIN weight_tdata[4]
@@ -1519,7 +1519,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 94.224 260.496 94.248 ;
+        RECT  264.3 94.224 264.384 94.248 ;
     END
   END weight_tdata[4]
   PIN weight_tdata[50]
@@ -1527,7 +1527,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 108.528 260.496 108.552 ;
+        RECT  264.3 108.528 264.384 108.552 ;
     END
   END weight_tdata[50]
   PIN weight_tdata[51]
@@ -1535,7 +1535,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 97.008 260.496 97.032 ;
+        RECT  264.3 97.008 264.384 97.032 ;
     END
   END weight_tdata[51]
   PIN weight_tdata[52]
@@ -1543,7 +1543,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 95.712 260.496 95.736 ;
+        RECT  264.3 95.712 264.384 95.736 ;
     END
   END weight_tdata[52]
   PIN weight_tdata[53]
@@ -1551,7 +1551,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 178.896 260.496 178.92 ;
+        RECT  264.3 178.896 264.384 178.92 ;
     END
   END weight_tdata[53]
   PIN weight_tdata[54]
@@ -1559,7 +1559,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 102.672 260.496 102.696 ;
+        RECT  264.3 102.672 264.384 102.696 ;
     END
   END weight_tdata[54]
   PIN weight_tdata[55]
@@ -1567,7 +1567,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 180.096 260.496 180.12 ;
+        RECT  264.3 180.096 264.384 180.12 ;
     END
   END weight_tdata[55]
   PIN weight_tdata[56]
@@ -1575,7 +1575,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 84.864 260.496 84.888 ;
+        RECT  264.3 84.864 264.384 84.888 ;
     END
   END weight_tdata[56]
   PIN weight_tdata[57]
@@ -1583,7 +1583,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 85.968 260.496 85.992 ;
+        RECT  264.3 85.968 264.384 85.992 ;
     END
   END weight_tdata[57]
   PIN weight_tdata[58]
@@ -1591,7 +1591,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 91.728 260.496 91.752 ;
+        RECT  264.3 91.728 264.384 91.752 ;
     END
   END weight_tdata[58]
   PIN weight_tdata[59]
@@ -1599,7 +1599,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 174.624 260.496 174.648 ;
+        RECT  264.3 174.624 264.384 174.648 ;
     END
   END weight_tdata[59]
   PIN weight_tdata[5]
@@ -1607,7 +1607,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 88.56 260.496 88.584 ;
+        RECT  264.3 88.56 264.384 88.584 ;
     END
   END weight_tdata[5]
   PIN weight_tdata[60]
@@ -1615,7 +1615,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 106.464 260.496 106.488 ;
+        RECT  264.3 106.464 264.384 106.488 ;
     END
   END weight_tdata[60]
   PIN weight_tdata[61]
@@ -1623,7 +1623,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 91.824 260.496 91.848 ;
+        RECT  264.3 91.824 264.384 91.848 ;
     END
   END weight_tdata[61]
   PIN weight_tdata[62]
@@ -1631,7 +1631,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 91.152 260.496 91.176 ;
+        RECT  264.3 91.152 264.384 91.176 ;
     END
   END weight_tdata[62]
   PIN weight_tdata[63]
@@ -1639,7 +1639,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 96.432 260.496 96.456 ;
+        RECT  264.3 96.432 264.384 96.456 ;
     END
   END weight_tdata[63]
   PIN weight_tdata[6]
@@ -1647,7 +1647,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 93.84 260.496 93.864 ;
+        RECT  264.3 93.84 264.384 93.864 ;
     END
   END weight_tdata[6]
   PIN weight_tdata[7]
@@ -1655,7 +1655,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 93.024 260.496 93.048 ;
+        RECT  264.3 93.024 264.384 93.048 ;
     END
   END weight_tdata[7]
   PIN weight_tdata[8]
@@ -1663,7 +1663,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 94.704 260.496 94.728 ;
+        RECT  264.3 94.704 264.384 94.728 ;
     END
   END weight_tdata[8]
   PIN weight_tdata[9]
@@ -1671,7 +1671,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 88.08 260.496 88.104 ;
+        RECT  264.3 88.08 264.384 88.104 ;
     END
   END weight_tdata[9]
   PIN weight_tlast
@@ -1679,7 +1679,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 95.808 260.496 95.832 ;
+        RECT  264.3 95.808 264.384 95.832 ;
     END
   END weight_tlast
   PIN weight_tready
@@ -1687,7 +1687,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 180.672 260.496 180.696 ;
+        RECT  264.3 180.672 264.384 180.696 ;
     END
   END weight_tready
   PIN weight_tuser[0]
@@ -1695,7 +1695,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 181.008 260.496 181.032 ;
+        RECT  264.3 181.008 264.384 181.032 ;
     END
   END weight_tuser[0]
   PIN weight_tuser[1]
@@ -1703,7 +1703,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 181.488 260.496 181.512 ;
+        RECT  264.3 181.488 264.384 181.512 ;
     END
   END weight_tuser[1]
   PIN weight_tuser[2]
@@ -1711,7 +1711,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 182.256 260.496 182.28 ;
+        RECT  264.3 182.256 264.384 182.28 ;
     END
   END weight_tuser[2]
   PIN weight_tuser[3]
@@ -1719,7 +1719,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 182.064 260.496 182.088 ;
+        RECT  264.3 182.064 264.384 182.088 ;
     END
   END weight_tuser[3]
   PIN weight_tuser[4]
@@ -1727,7 +1727,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 98.496 260.496 98.52 ;
+        RECT  264.3 98.496 264.384 98.52 ;
     END
   END weight_tuser[4]
   PIN weight_tuser[5]
@@ -1735,7 +1735,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 97.824 260.496 97.848 ;
+        RECT  264.3 97.824 264.384 97.848 ;
     END
   END weight_tuser[5]
   PIN weight_tuser[6]
@@ -1743,7 +1743,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 181.872 260.496 181.896 ;
+        RECT  264.3 181.872 264.384 181.896 ;
     END
   END weight_tuser[6]
   PIN weight_tvalid
@@ -1751,7 +1751,7 @@ MACRO corvo_bfw
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  260.412 180.768 260.496 180.792 ;
+        RECT  264.3 180.768 264.384 180.792 ;
     END
   END weight_tvalid
   PIN VDD
@@ -1783,7 +1783,8 @@ MACRO corvo_bfw
         RECT  30.52 2.151 32.12 187.929 ;
         RECT  19.72 2.151 21.32 187.929 ;
         RECT  8.92 2.151 10.52 187.929 ;
-        RECT  211.948 2.151 212.492 187.929 ;
+        RECT  260.548 2.151 261.092 187.929 ;
+        RECT  217.348 2.151 217.892 187.929 ;
         RECT  39.148 2.151 39.692 187.929 ;
         RECT  6.748 2.151 7.292 187.929 ;
     END
@@ -1818,27 +1819,28 @@ MACRO corvo_bfw
         RECT  14.32 2.12 15.92 187.96 ;
         RECT  3.52 2.12 5.12 187.96 ;
         RECT  255.148 2.12 255.692 187.96 ;
+        RECT  211.948 2.12 212.492 187.96 ;
         RECT  87.748 2.12 88.292 187.96 ;
         RECT  17.548 2.12 18.092 187.96 ;
     END
   END VSS
   OBS
     LAYER M1 ;
-     RECT  0 0 260.496 190.08 ;
+     RECT  0 0 264.384 190.08 ;
     LAYER M2 ;
-     RECT  0 0 260.496 190.08 ;
+     RECT  0 0 264.384 190.08 ;
     LAYER M3 ;
-     RECT  0 0 260.496 190.08 ;
+     RECT  0 0 264.384 190.08 ;
     LAYER M4 ;
-     RECT  0 0 260.496 190.08 ;
+     RECT  0 0 264.384 190.08 ;
     LAYER M5 ;
-     RECT  0 0 260.496 190.08 ;
+     RECT  0 0 264.384 190.08 ;
     LAYER M6 ;
-     RECT  0 0 260.496 190.08 ;
+     RECT  0 0 264.384 190.08 ;
     LAYER M7 ;
-     RECT  0 0 260.496 190.08 ;
+     RECT  0 0 264.384 190.08 ;
     LAYER M8 ;
-     RECT  0 0 260.496 190.08 ;
+     RECT  0 0 264.384 190.08 ;
   END
 END corvo_bfw
 END LIBRARY
