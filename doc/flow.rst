@@ -1,8 +1,8 @@
 Corvo-BFW layout flow
 =====================
 
-Corvo-BFW is hardened flat in ASAP7 at a 1.0 GHz core clock (release 1.4,
-as releases 1.0 to 1.2; release 1.3 runs at 1.2 GHz). The layout
+Corvo-BFW is hardened flat in ASAP7 at a 1.0 GHz core clock (release 1.5,
+as releases 1.0 to 1.2 and 1.4; release 1.3 runs at 1.2 GHz). The layout
 holds the synthesized logic and ten SRAMs: eight ``fakeram_256x128``
 covariance banks and two ``fakeram_256x64`` buffers. The tools that run
 each step, and their versions, are listed in "Corvo-BFW tools" in the
@@ -37,28 +37,31 @@ layout settings and the figures into ``outline.json``. Since the RTL freeze
 it keeps the frozen core and prints the core that the current netlist would
 give beside it (``--derive`` uses that one, and ``FLOW_OUTLINE_ARGS=--derive``
 passes it to a trial). The outline was first frozen with four lanes, again
-with three for releases 1.0 to 1.3, and a third time for release 1.4's
-smaller netlist (specification, "RTL freeze"). For the first synthesis
-(r01), the three-lane freeze (r13) and release 1.4's freeze (f2) it gave:
+with three for releases 1.0 to 1.3, a third time for release 1.4's
+smaller netlist, and a fourth time for release 1.5's four lanes
+(specification, "RTL freeze"). For the first synthesis (r01), the
+three-lane freeze (r13), release 1.4's freeze (f2) and release 1.5's (q1)
+it gave:
 
-======================== ================== ================== ==================
-Figure                   r01                r13                f2
-======================== ================== ================== ==================
-lanes                    4                  3                  3
-synthesized cells        161,603            82,838             66,768
-logic cells              161,026            82,709             66,679
-registers                25,860             15,337             13,634
-cell area                22,663 um2         11,841 um2         10,194 um2
-SRAM area                12,640 um2         12,640 um2         12,640 um2
-core                     318.38 x 231.12 um 265.68 x 192.24 um 256.18 x 185.76 um
-die                      322.70 x 235.44 um 270.00 x 196.56 um 260.50 x 190.08 um
-die aspect               1.371              1.374              1.370
-start utilization        48.0%              47.9%              48.0%
-======================== ================== ================== ==================
+======================== ================== ================== ================== ==================
+Figure                   r01                r13                f2                 q1
+======================== ================== ================== ================== ==================
+lanes                    4                  3                  3                  4
+synthesized cells        161,603            82,838             66,768             68,868
+logic cells              161,026            82,709             66,679             68,776
+registers                25,860             15,337             13,634             13,943
+cell area                22,663 um2         11,841 um2         10,194 um2         10,538 um2
+SRAM area                12,640 um2         12,640 um2         12,640 um2         12,640 um2
+core                     318.38 x 231.12 um 265.68 x 192.24 um 256.18 x 185.76 um 260.06 x 185.76 um
+die                      322.70 x 235.44 um 270.00 x 196.56 um 260.50 x 190.08 um 264.38 x 190.08 um
+die aspect               1.371              1.374              1.370              1.391
+start utilization        48.0%              47.9%              48.0%              48.0%
+======================== ================== ================== ================== ==================
 
-The cell counts include the ten SRAMs. The r13 and f2 cores' widths are the
-area over the height, rounded up to the grid, which leaves the start
-utilization a little under 48% (47.98% for f2). Their heights follow the
+The cell counts include the ten SRAMs. The r13, f2 and q1 cores' widths
+are the area over the height, rounded up to the grid, which leaves the
+start utilization a little under 48% (47.98% for f2 and q1). The q1 core's
+aspect is exactly 1.4, so a larger netlist would next grow the height. Their heights follow the
 aspect rule, since the bank stack's 181.44 um would make the die wider than
 1.4 times its height.
 
@@ -177,9 +180,10 @@ places every signal pin with the layer, shape and place that it has in
 ``signoff/release_1_1_start.def`` (``FLOW_PIN_DEF`` in the settings), and
 the pin placer leaves placed pins where they are.
 
-Release 1.4 has its own die, and its pins keep release 1.1's names, edges,
-order and layers. The script scales each pin's place along its edge by the
-ratio of the two dies (0.9648 across and 0.9670 up for f2), keeps its inset
+Releases 1.4 and 1.5 have their own dies, and their pins keep release 1.1's
+names, edges, order and layers. The script scales each pin's place along
+its edge by the ratio of the two dies (0.9792 across and 0.9670 up for
+release 1.5, 0.9648 and 0.9670 for release 1.4), keeps its inset
 from the edge, and snaps it to the nearest track of its layer that lies past
 the pin before it, so that the order cannot change. In release 1.1's die the
 scale is 1 and every pin lands where it was. The floorplan check compares
@@ -203,13 +207,13 @@ takes any other placed DEF with the LEF files (``--def``, ``--lef`` and
 
 .. image:: placement.png
 
-The picture shows the placed layout of release 1.4 (run f5, whose layout
-the release run rebuilt), with the spare cells. The sounding data enter on
-the west through the front end and the two buffers. The lanes and their
-bank ports lie between the west bank columns and the middle of the centre,
-and the vector store, the normalizer and the weight transmitter fill its
-east half, next to the east bank columns, which the weight pins' wires
-cross. The east edge of the core holds no logic.
+The picture shows the placed layout of release 1.5 (run t1, whose layout
+equals run q1's), with the spare cells. The sounding data enter on the west
+through the front end and the two buffers. The four lanes and their bank
+ports fill the lower half of the centre and its east side, between the bank
+columns, and the vector store, the normalizer and the weight transmitter
+fill its upper half. The weight pins' wires cross the east bank columns,
+and the east edge of the core holds no logic.
 
 ============================ ================================================ ======
 Unit                         Names                                            Cells
@@ -269,17 +273,20 @@ its end, it puts an M9 strap of that net, 0.544 um wide, in the middle of
 the nearest free gap on the rail's side, if that brings a stack closer.
 The narrow strap keeps 1.6 um to each regular neighbour, and the grid
 generator drops a strap of 0.8 um or more there, or the regular straps
-beside it. In release 1.4's floorplan it adds six straps:
+beside it. In release 1.5's floorplan it adds eight straps (release 1.4's
+added six):
 
 =============== ===== ============= ================ =================
 Rail end (um)   Net   Strap (um)    Stack before     Stack after
 =============== ===== ============= ================ =================
 2.160           VDD   7.020         6.76 um away     4.59 um away
-22.140          VSS   17.820        6.22 um away     4.05 um away
-39.960          VDD   39.420        7.84 um away     0.27 um away
-84.564          VSS   88.020        5.36 um away     3.18 um away
-214.434         VDD   212.220       9.51 um away     1.94 um away
-258.336         VSS   255.420       4.82 um away     2.64 um away
+22.788          VSS   17.820        6.87 um away     4.70 um away
+40.608          VDD   39.420        8.49 um away     0.92 um away
+85.212          VSS   88.020        4.71 um away     2.54 um away
+218.322         VDD   217.620       2.60 um away     0.43 um away
+218.322         VSS   212.220       8.00 um away     5.83 um away
+262.224         VDD   260.820       3.30 um away     1.13 um away
+262.224         VSS   255.420       8.70 um away     6.53 um away
 =============== ===== ============= ================ =================
 
 Distances run from the rail end to the nearer edge of the strap. Every
@@ -508,6 +515,18 @@ keeps release 1.3's layout settings but these:
   east columns at the edge leave rows between their banks more than 40 um
   from any row that may take a cluster.
 
+Release 1.5 is the four-lane grade: release 1.4's RTL with ``LANES = 4``,
+in an outline derived again at 48% from its own netlist, and sign-off holds
+die, rows, pins and pin order to ``signoff/release_1_5_start.def``, which
+``scripts/start_def.py`` wrote from the floorplan of its freeze (run q1).
+Every layout setting is release 1.4's. The floorplan scales with the core,
+the grid adds eight rail-end straps where release 1.4's added six, and the
+SRAM clock hook, unchanged, leaves every SRAM's advance between 25 and 87
+ps (``runs/l02_four_lane_layout.rst``). Release 1.4 is rebuilt, layout
+and sign-off, from its commit a8ec058 with its own start DEF. Its RTL is
+also what the head builds with ``LANES = 3``, which ``make
+equiv-units-three`` proves unit by unit and for the whole top (see below).
+
 ``make equiv-release`` proves the final netlist equal to release 1.1's
 function. It synthesizes release 1.1's RTL from commit a4be4ee, which folded
 the broadcast change into the source, without the gates that synthesis adds,
@@ -631,6 +650,7 @@ and the tree nets near each SRAM    36 to 71 ps   41 to 82 ps   52 to 100 ps
 the same, BUFx16f tree (run i8)     36 to 72 ps   37 to 81 ps   39 to 95 ps
 release 1.4, BUFx12 tree (run s1)   30 to 81 ps   35 to 96 ps   45 to 123 ps
 and at most 55 ps estimated (f5)    31 to 73 ps   36 to 88 ps   46 to 112 ps
+release 1.5, the same hook (q1)     25 to 59 ps   27 to 69 ps   30 to 87 ps
 =================================== ============= ============= =============
 
 Eight SRAMs come within 9 ps of the aim at FF. Bank 3 has no tree net
@@ -752,9 +772,8 @@ file that the flow writes for the results folder, so that the LEF paths
 in it count from the DEF's own folder. A DEF streamed from another folder
 would lose its vias with only a warning.
 
-The picture shows the routed layout of release 1.4 (run f5, whose layout
-the release run rebuilt), with the supply hidden (``make
-layout-image-routed``).
+The picture shows the routed layout of release 1.5 (run t1, whose layout
+equals run q1's), with the supply hidden (``make layout-image-routed``).
 
 .. image:: layout.png
 
