@@ -18,6 +18,12 @@ function, registers and id. Every beat and weight is the same as in release
 cycle. The core holds one finished vector instead of two in front of the
 weight port, so under backpressure its passes stop sooner (see Weight
 stream). A ring master cannot tell releases 1.2 and 1.4 apart either.
+Release 1.5 is release 1.4 with four MAC lanes in place of three. Every
+beat, weight and register is the same, but the weights of a slot leave
+sooner (17,418 cycles after the last sounding beat on the workload, against
+23,313) and ``sounding_tready`` holds beats off less often (see Sounding
+stream). A ring master cannot tell releases 1.4 and 1.5 apart by the id or
+by any register.
 
 Ports
 -----
@@ -95,6 +101,14 @@ the slot in the status register's dropped-slot field.
 has been copied into the core after the reset, while a committed
 configuration waits to be copied at a slot boundary, and while both sample
 buffer halves are busy.
+
+The buffers fill when the covariance updates lag the input. Within a slot
+that follows an idle block, ``sounding_tready`` is low in about 5% of the
+slot's cycles at full input rate in release 1.5 and about 28% in release
+1.4. A slot that arrives while the previous slot's eigenvectors are still
+computed is held off, once its first four groups of REs are buffered,
+until that computation ends (42% of its cycles on the workload in release
+1.5, 57% in release 1.4).
 
 Weight stream
 -------------
