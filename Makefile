@@ -216,3 +216,39 @@ unit:
 	  grep -q "^PASS $$bench:" build/unit/$$bench.log || failed=1; \
 	  grep -q "^PASS $$bench:\|^FAIL $$bench:" build/unit/$$bench.log || echo "FAIL $$bench: no result"; \
 	done; exit $$failed
+
+# Zero-user slot whose successor's set is committed while it streams
+# The run fails on the current RTL and is kept as a listed miss (design review, zero-user slot case).
+# The bench reads its cases from tests/cases under the folder it runs in, so the probe runs the bench's own
+# boundary run in a folder whose tests/cases/boundary.txt is the zero-user case.
+ZERO_USER_WORK := build/zero_user
+ZERO_USER_RUN_SECONDS ?= 900
+
+.PHONY: zero-user-case
+
+tests/zero_user/zero_user.txt: tests/zero_user/make_zero_user_case.py model/make_cases.py model/corvo_model.py
+	$(PYTHON) tests/zero_user/make_zero_user_case.py --out tests/zero_user
+
+$(ZERO_USER_WORK)/obj/Vcorvo_zero_user_probe: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) \
+  tests/zero_user/corvo_zero_user_probe.sv
+	@mkdir -p $(ZERO_USER_WORK)
+	@echo "zero-user: building the bench with its probe"
+	@$(SIM_TWO_STATE) --top-module corvo_zero_user_probe -Mdir $(ZERO_USER_WORK)/obj $(RTL_FILES) $(MODEL_FILES) \
+	  $(BENCH_FILES) tests/zero_user/corvo_zero_user_probe.sv > $(ZERO_USER_WORK)/build.log 2>&1 \
+	  || { tail -20 $(ZERO_USER_WORK)/build.log; echo "FAIL zero-user-case: build"; exit 1; }
+
+zero-user-case: $(ZERO_USER_WORK)/obj/Vcorvo_zero_user_probe tests/zero_user/zero_user.txt
+	@mkdir -p $(ZERO_USER_WORK)/run/tests/cases
+	@ln -sfn $(CURDIR)/tests/zero_user/zero_user.txt $(ZERO_USER_WORK)/run/tests/cases/boundary.txt
+	@rm -f $(ZERO_USER_WORK)/run.log
+	@echo "zero-user: running the boundary run on the zero-user case"
+	@cd $(ZERO_USER_WORK)/run && timeout $(ZERO_USER_RUN_SECONDS) ../obj/Vcorvo_zero_user_probe +test=boundary \
+	  > ../run.log 2>&1; status=$$?; \
+	  grep "^case \|^zero-user\|^ERROR\|^BENCH\|^ZERO USER\|%Error\|Assertion" ../run.log; \
+	  if [ $$status != 0 ]; then echo "FAIL zero-user-case: run exit status $$status"; exit 1; fi; \
+	  grep -q "^case boundary: 2 slots, 1536 sounding beats, 32 weight beats" ../run.log \
+	    || { echo "FAIL zero-user-case: the run did not load the zero-user case"; exit 1; }; \
+	  if ! grep -q "^ZERO USER PASS" ../run.log; then echo "FAIL zero-user-case: $$(grep -m1 "^ZERO USER" ../run.log \
+	    || echo no result)"; exit 1; fi; \
+	  grep -q "^BENCH PASS" ../run.log || { echo "FAIL zero-user-case: no BENCH PASS"; exit 1; }; \
+	  echo "PASS zero-user-case"
