@@ -736,3 +736,138 @@ byte), the configuration copy, either reset or scan.
        apart from the 189 of the effort, 2.2 um2 of die per um2 of cells, and
        the routed slack of run f2.
      - none needed: wording; run f2
+
+Four lanes (release 1.5)
+------------------------
+
+The four-lane plan was reviewed by a reader who had no part in it and was
+given the requirements, the specification's sections on sizing, bank map
+and schedules, read latency, eigen phase, deadline, and vector store and
+normalizer, and the four-lane record (``runs/a03_four_lanes.rst``). The
+reader could read the RTL, the benches and the schedule prover, ran the
+prover once, and ran no simulation or layout. Rows 65 to 74 are its
+findings. Rows 66 and 67 changed the plan's text, rows 65, 68 and 69 are
+open, and none changed the RTL, since release 1.5 must build release 1.4 at
+three lanes (specification, "RTL freeze"). Row 65 is a fault of every
+release, which a directed run shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 65
+     - A slot with no user enabled (``cfg_users`` 0x000) while the next
+       configuration, with a user, is committed during its stream. The
+       loader releases the slot's last group as empty and the accumulate
+       sequencer takes the token, but ``array_idle`` is a register and
+       still reads idle one cycle later, so the configuration copy lands
+       in the cycle in which the eigen sequencer loads its user mask. The
+       empty slot then runs user 0 on stale banks and sends four weight
+       vectors that are not due. With any user enabled the copy cannot
+       land there.
+     - serious
+     - Open. The accumulate sequencer should hold the slot's user mask when
+       it takes the token and give that copy to the eigen sequencer (12
+       registers); in a scratch copy that change made the case pass and left
+       the 12 bench runs passing. It changes the function of every release
+       and lane count, and release 1.5 must build release 1.4 at three
+       lanes, so it waits for a later release. Until then, commit the next
+       configuration after a slot with no user has drained, or enable a user
+       in every slot.
+     - ``make zero-user-case`` (the bench's own run on a model case with a
+       zero-user slot and a commit during its stream): fails on the RTL,
+       slot 0 sends weight beats; a listed miss, not run in CI
+   * - 66
+     - The plan's share of cycles with ``sounding_tready`` low (30% at
+       three lanes, 6% at four) is the steady share within one slot, while
+       the workload offers its slots back to back, so the second slot's
+       beats wait through the first slot's eigen phase once the two
+       buffers hold four groups.
+     - minor
+     - The plan now gives the share for each slot of the workload, as
+       measured, and says that the buffers absorb about four groups, not a
+       whole symbol.
+     - ``make pacing`` and ``make pacing LANES=3`` (run a03)
+   * - 67
+     - After a user's last pass, the next user's start-column load needs
+       the normalizer's last result of the previous user, which arrives 11
+       cycles after the diagonal search ends, so the lanes wait 11 cycles
+       at every user boundary (121 cycles a slot of 12 users), against the
+       rule that the lanes never wait.
+     - minor
+     - No RTL change. The wait is inside the measured deadline (17,418
+       cycles against 21,360). The plan names the exception: the rule
+       covers the passes, and a user boundary costs 80 cycles, not 69. The
+       lanes-never-wait assertion covers only the passes.
+     - bench run ``workload`` (deadline figure, which includes the waits);
+       not asserted on its own
+   * - 68
+     - The normalizer's clock gate opens whenever the MAC array is busy,
+       so about 877 of its 1,093 registers are clocked with no job through
+       every accumulation, about 26,000 cycles of a workload slot.
+     - minor
+     - No RTL change in release 1.5, whose function and gates are release
+       1.4's. The power figures of the release include the waste, and the
+       goal of at most 82 mW at SS leaves room for it. A later release can
+       drop the term from the enable once a check holds the gate shut
+       while updates run and no job is busy or pending.
+     - release run (power by group); no check of the gate during
+       accumulation
+   * - 69
+     - In scan capture the bank output registers are clocked through
+       change gates whose enable compares SRAM read data, which is unknown
+       with the SRAMs as black boxes, and a pattern can set a bank's read
+       and write requests together, which fires the SRAM wrapper's
+       one-access assertion.
+     - minor
+     - The requirements ask for full scan with shift checked, and shift is
+       unaffected. Capture coverage of the eight comparators and of the
+       bank output registers is not measured; it is listed as open.
+     - ``make scan-sim`` (shift only); capture not simulated
+   * - 70
+     - The bank schedule and the read latency at four lanes: every cycle
+       reads two whole words from distinct banks of one set, and an entry
+       reaches its operand register 4 cycles after its read address, with
+       no held entry.
+     - none found
+     - None needed. No multicycle path is declared.
+     - schedule proof (``make schedule``); the MAC array's latency
+       assertion in every bench run
+   * - 71
+     - Write-back at even L: both halves of every word are written from
+       one stage, 9 cycles after the read, so always into the other bank
+       set, and updates start on a fixed parity, so any input gap is safe.
+     - none found
+     - None needed.
+     - schedule proof for gaps 0 to 10; bank wrapper assertion; bench runs
+       ``backpressure`` and ``sweep``
+   * - 72
+     - Weight backpressure with the one-vector buffer at four lanes: a job
+       stalls at its end with ``weight_tready`` low, the next waits as
+       pending, and the following pass waits with the buffer full.
+     - none found
+     - None needed. The weights keep their order, and the y buffer is read
+       before the next pass's first row arrives.
+     - bench run ``backpressure``; lanes-never-wait assertion
+   * - 73
+     - The second run's turnaround of exactly 53 cycles at four lanes.
+     - none found
+     - As row 62: the spare is exactly zero, and the y buffer reads end
+       before the first new row.
+     - lanes-never-wait assertion in every bench run;
+       ``make unit-normalizer`` (53 of 53 cycles)
+   * - 74
+     - Routability of the centre with four lanes' read and write-back data
+       (2,048 bits at the bank pins), and the outline's room to grow: the
+       die's aspect is 1.391, so one more width step would pass 1.4.
+     - none found
+     - None needed at this size: run q1's global route left nothing over
+       and its tightest area reads 107% (release 1.4: 114%). Any further
+       growth of the netlist must go into the core's height.
+     - runs q1 and the release run (global route, router violations,
+       sign-off ``drc`` and ``routing``)

@@ -1,9 +1,9 @@
 Corvo-BFW integration guide
 ===========================
 
-Corvo-BFW is a hard block of about 75,000 placed cells and ten SRAMs in
-ASAP7, with a 1.0 GHz core clock (release 1.4, as releases 1.0 to 1.2;
-1.2 GHz in release 1.3) and a 100 MHz register ring. The radio
+Corvo-BFW is a hard block of about 78,000 placed cells and ten SRAMs in
+ASAP7, with a 1.0 GHz core clock (release 1.5, as releases 1.0 to 1.2 and
+1.4; 1.2 GHz in release 1.3) and a 100 MHz register ring. The radio
 unit's baseband chip places eight instances, one for each polarization and
 carrier quarter, and links their register rings into one ring. This guide
 gives what you need to place, connect, time, supply and test them. Port
@@ -11,8 +11,10 @@ behaviour is in "Corvo-BFW interface", and the layout itself in "Corvo-BFW
 layout flow".
 
 Figures that follow from the layout name the run that made them. Release
-1.4's are those of run v14 (its release run) or of its RTL freeze (run f2,
-commit ba8a3df), which fixed its outline. Releases 1.0 to 1.3 kept the
+1.5's are those of run v15 (its release run), of run s3 (the sign-off of
+record in the working tree) or of its freeze (run q1), whose layouts are
+equal. Release 1.4's are those of run v14 (its release run) or of its RTL
+freeze (run f2, commit ba8a3df), which fixed its outline. Releases 1.0 to 1.3 kept the
 outline, pins and straps of the three-lane layout of the first RTL freeze
 (run r13, commit 8f10628); their timing, power and drop are release 1.3's
 where the run is v13, release 1.2's (commit 67693b2) where it is v12, and
@@ -49,8 +51,8 @@ with the block's own constraints, less the driving cells. Their
 clock-to-output and combinational arcs carry the block's 5% derate, as
 the setup and hold arcs do. ``make check-views`` times the ports of each
 model in a wrapper and compares them with the flat layout at each corner.
-On the views of release 1.4 (run s2, whose layout the release run v14
-rebuilt) they agree within 1.27 ps at every corner. There
+On the views of release 1.5 (run t1, whose layout the release run v15
+rebuilt) they agree within 0.96 ps at every corner (release 1.4: 1.27 ps). There
 is no model of the shift mode, so time the scan ports at the top against
 the budgets under Test below.
 
@@ -87,6 +89,24 @@ apart. Under backpressure on the weight port the block holds one finished
 vector instead of two ("Corvo-BFW interface", "Weight stream"). Release
 1.3's views are those of commit c1893f1.
 
+Release 1.5 is the four-lane grade of release 1.4 at 1.0 GHz and does not
+drop into release 1.4's place. What you see change is the outline (264.384
+x 190.080 um against 260.496 x 190.080 um), the place of every pin along
+its edge and the M9 supply straps (see Outline, Pins and Supply straps),
+the Liberty models (their timing arcs and their power), the deadline and
+the input pacing. The last weight of a slot leaves within 17,418 cycles of
+its last sounding beat on the workload, against 23,313 in release 1.4 (the
+requirements allow 21,360 at four lanes), and the block holds sounding beats
+off less: 4.6% of a slot's cycles at full input rate after an idle block,
+against 28.5% ("Corvo-BFW interface", "Sounding stream"). What does not
+change is the function at every port and register, the pin names, their
+edges, their order along each edge and their layers, and the id 0xC0B2. A
+ring master cannot tell releases 1.4 and 1.5 apart by the id or by any
+register; only the timing of the weights and of ``sounding_tready`` shows
+the grade. Each model's title names the grade and the die, so the views of
+the two releases can be told apart. Release 1.4's views are those of commit
+a8ec058.
+
 Outline
 -------
 
@@ -96,24 +116,26 @@ limit of 1.4, because a core only as high as two stacked SRAM banks
 (181.44 um) would make the die too wide. The die adds 2.16 um on every
 side, which holds the pins and nothing else.
 
-======================== ============================ ============================
-Figure                   Release 1.4 (f2, v14)        Releases 1.0 to 1.3 (r13)
-======================== ============================ ============================
-die                      260.496 x 190.080 um         270.000 x 196.560 um
-die area                 49,515 um2                   53,071 um2
-core                     256.176 x 185.760 um,        265.680 x 192.240 um,
-                         from (2.160, 2.160) um       from (2.160, 2.160) um
-core area                47,587 um2                   51,074 um2
-die aspect               1.370                        1.374
-synthesized cells, SRAMs 10,194 + 12,640 um2          11,841 + 12,640 um2
-start utilization        48.0%                        47.9%
-placed cells             75,530, spares included      91,211 (s05), 84,996 (v12)
-======================== ============================ ============================
+======================== ========================== ========================== ==========================
+Figure                   Release 1.5 (q1, v15)      Release 1.4 (f2, v14)      Releases 1.0 to 1.3 (r13)
+======================== ========================== ========================== ==========================
+lanes                    4                          3                          3
+die                      264.384 x 190.080 um       260.496 x 190.080 um       270.000 x 196.560 um
+die area                 50,254 um2                 49,515 um2                 53,071 um2
+core                     260.064 x 185.760 um,      256.176 x 185.760 um,      265.680 x 192.240 um,
+                         from (2.160, 2.160) um     from (2.160, 2.160) um     from (2.160, 2.160) um
+core area                48,309 um2                 47,587 um2                 51,074 um2
+die aspect               1.391                      1.370                      1.374
+synthesized cells, SRAMs 10,538 + 12,640 um2        10,194 + 12,640 um2        11,841 + 12,640 um2
+start utilization        48.0%                      48.0%                      47.9%
+placed cells             78,068, spares included    75,530, spares included    91,211 (s05), 84,996 (v12)
+======================== ========================== ========================== ==========================
 
-In release 1.4 the SRAMs stand in four columns of two: the west columns
-40.6 um in from the core's west edge (about a sixth of the core width),
-with the two 256x64 buffers behind the west outer column, and the east
-columns against the core's east edge, 2.18 um inside it. Up to release 1.3
+In releases 1.4 and 1.5 the SRAMs stand in four columns of two: the west
+columns about a sixth of the core width in from the core's west edge (41.3
+um in release 1.5, 40.6 um in release 1.4), with the two 256x64 buffers
+behind the west outer column, and the east columns against the core's east
+edge, 2.18 um inside it. Up to release 1.3
 both column pairs stood 42.12 um in from their core edges. The placed cells count neither taps nor
 fillers. The picture in "Corvo-BFW layout flow", Final results, shows the
 routed layout.
@@ -124,9 +146,10 @@ Pins
 Every signal pin is a 0.024 x 0.084 um shape on the die edge, on a routing
 track of its layer (0.048 um pitch), at least two tracks from the next pin.
 The order of the pins along each edge is release 1.1's in every release.
-Release 1.4 takes each pin's place from release 1.1's, scaled to its die
-(by 0.9648 across and 0.9670 up) and moved to the nearest free track in
-that order; up to release 1.3 the places were release 1.1's own.
+Releases 1.4 and 1.5 take each pin's place from release 1.1's, scaled to
+their die (release 1.5 by 0.9792 across and 0.9670 up, release 1.4 by
+0.9648 and 0.9670) and moved to the nearest free track in that order; up to
+release 1.3 the places were release 1.1's own.
 
 =========== ================================ ===== ===== ====================== ======================
 Edge        Ports                            Layer Pins  Span, release 1.4      Span, r13
@@ -232,28 +255,36 @@ all three corners, or balance your tree so that the registers next to
 each instance see the clock at about the same time as the block's own
 registers do.
 
-The models of release 1.4 (run s2) give these times against the clock
-pin, the worst of each group of ports, in ps at a 5 fF load. ``make
-check-views`` prints them beside the flat layout's, and the two agree within
-1.27 ps at every corner. Time your top with the models that you integrate,
-not with this table:
+The models of release 1.5 (run t1, whose views the release commit holds)
+give these times against the clock pin, the worst of each group of ports,
+in ps at a 5 fF load. ``make check-views`` prints them beside the flat
+layout's, and the two agree within 0.96 ps at every corner. Time your top
+with the models that you integrate, not with this table:
 
 =================== =============== ============== ============== ==============
 Ports               Time            SS             TT             FF
 =================== =============== ============== ============== ==============
-``sounding_*`` in   setup           244.2          166.1          127.5
-                    hold            175.0          130.7          110.8
-``sounding_tready`` clock to output 475.3 to 674.7 340.2 to 478.0 262.9 to 365.5
-``weight_*`` out    clock to output 527.0 to 644.6 374.7 to 446.0 285.2 to 334.1
-``weight_tready``   setup           121.0          57.0           27.2
-                    hold            132.4          114.1          102.2
-``ring_in_*``       setup           549.8          354.2          244.6
-                    hold            40.2           38.0           34.5
-``ring_out_*``      clock to output 323.3 to 386.0 222.4 to 260.5 165.1 to 190.2
+``sounding_*`` in   setup           208.2          128.3          95.6
+                    hold            228.5          179.2          150.3
+``sounding_tready`` clock to output 476.2 to 851.6 345.0 to 594.5 268.9 to 449.9
+``weight_*`` out    clock to output 467.6 to 659.2 338.6 to 461.8 263.7 to 349.5
+``weight_tready``   setup           108.3          47.7           19.9
+                    hold            173.6          141.2          123.3
+``ring_in_*``       setup           603.9          395.7          278.6
+                    hold            -1.1           7.2            9.5
+``ring_out_*``      clock to output 222.8 to 334.0 155.0 to 222.2 116.1 to 160.3
 =================== =============== ============== ============== ==============
 
 Setup and hold are the largest of the group, and each clock-to-output
-range runs from the earliest to the latest time.
+range runs from the earliest to the latest time of any port in the group,
+with propagated clocks, no input transition and 5 fF beyond each output
+pin's own capacitance. Release 1.4's table gave the largest early time of
+each group as the lower end instead, which a hold check at the top must
+not use. ``sounding_tready``'s latest time grew from 674.7 ps in release 1.4
+to 851.6 ps at SS. Its path runs from the core reset synchronizer's last
+stage through its scan bypass to the port, and meets the port's 400 ps
+budget with 25 ps to spare (timed on run t1's layout at SS with the
+router's extraction).
 
 The block's own side of each interface meets its budget with the slack
 that run s2 found on the flat layout (sign-off's ``sdc`` and ``slack``
@@ -322,66 +353,70 @@ Power and supply
 ----------------
 
 Power is that of the workload run of the testbench (two slots of 64 PRBs,
-four symbols and 12 users, back to back, 115.4 us at 1.0 GHz) on the final
-netlist with its extracted parasitics. Sign-off gives the SS column (run
-s2, whose layout the release run v14 rebuilt), and the project's power
-script (``scripts/power_corner.tcl``) gives TT and FF from the same
-activity by the same method; run at SS, it gives sign-off's total to the
-last digit. Glitches are not counted. The last two columns are release 1.3
-at 1.2 GHz and release 1.2:
+four symbols and 12 users, back to back, 86.4 us at 1.0 GHz with four
+lanes) on the final netlist with its extracted parasitics. Sign-off gives
+the SS column (run s3, whose layout the release run v15 rebuilt), and the
+project's power script (``scripts/power_corner.tcl``) gives TT and FF from
+the same activity by the same method; run at SS, it gives sign-off's total
+to the last digit. Glitches are not counted. The last two columns are
+release 1.4 (three lanes, 115.4 us) and release 1.3 at 1.2 GHz:
 
 ===================== ========== ========== ========== ============ ============
-Figure                SS (s2)    TT (s2)    FF (s2)    SS (v13)     SS (v12)
+Figure                SS (s3)    TT (t1)    FF (t1)    SS (v14)     SS (v13)
 ===================== ========== ========== ========== ============ ============
 supply                0.63 V     0.70 V     0.77 V     0.63 V       0.63 V
-SRAMs                 41.7 mW    41.7 mW    41.7 mW    43.8 mW      41.6 mW
-clock tree            4.5 mW     5.5 mW     7.4 mW     9.1 mW       5.2 mW
-registers             9.9 mW     12.2 mW    15.6 mW    16.9 mW      10.7 mW
-combinational logic   9.4 mW     11.2 mW    14.6 mW    12.2 mW      9.7 mW
-total                 65.4 mW    70.6 mW    79.3 mW    82.0 mW      67.3 mW
-of it leakage         1.9 mW     1.4 mW     1.3 mW     2.2 mW       1.9 mW
-mean supply current   104 mA     101 mA     103 mA     130 mA       107 mA
+SRAMs                 43.9 mW    43.9 mW    43.9 mW    41.7 mW      43.8 mW
+clock tree            4.6 mW     5.7 mW     7.6 mW     4.5 mW       9.1 mW
+registers             10.4 mW    12.8 mW    16.4 mW    9.9 mW       16.9 mW
+combinational logic   10.5 mW    12.6 mW    16.4 mW    9.4 mW       12.2 mW
+total                 69.4 mW    75.0 mW    84.4 mW    65.4 mW      82.0 mW
+of it leakage         1.9 mW     1.4 mW     1.3 mW     1.9 mW       2.2 mW
+mean supply current   110 mA     107 mA     110 mA     104 mA       130 mA
 ===================== ========== ========== ========== ============ ============
 
 The SRAMs have a typical Liberty view only, at every corner, and each
 carries the specification's additional 3.5 mW (256x128) or 1.2 mW
 (256x64), so their power and every total are estimates. The most power is
-drawn at FF, so size the chip's supply for 79.3 mW an instance, 634 mW for
-all eight (run s2).
+drawn at FF, so size the chip's supply for 84.4 mW an instance, 675 mW for
+all eight (run t1's layout and activity, ``scripts/power_corner.tcl``).
 
 Supply straps
 ~~~~~~~~~~~~~
 
 The block is fed on its M9 straps, which are its ``VDD`` and ``VSS`` pins.
 They are vertical and run the height of the core (y = 2.151 to 187.929 um
-on VDD and 2.120 to 187.960 um on VSS in release 1.4). The regular straps
-are 1.6 um wide on a 10.8 um pitch for each net. Release 1.4 adds three
+on VDD and 2.120 to 187.960 um on VSS in releases 1.4 and 1.5). The regular straps
+are 1.6 um wide on a 10.8 um pitch for each net. Release 1.5 adds four
 narrow straps of each net, 0.544 um wide, where a rail ends at an SRAM
-keep-out or the core edge ("Corvo-BFW layout flow", Power grid). Your grid
-must land on every strap.
+keep-out or the core edge ("Corvo-BFW layout flow", Power grid); release
+1.4 added three. Your grid must land on every strap.
 
-====== ============================= =========================== =============
-Net    Regular strap centres, x      Narrow strap centres, x     Straps
-       in the die                    (release 1.4)               (1.4 / r13)
-====== ============================= =========================== =============
-VSS    4.32 + 10.8 k um, k = 0 to 23 17.82, 88.02, 255.42 um     27 / 25
-VDD    9.72 + 10.8 k um, k = 0 to 23 7.02, 39.42, 212.22 um      27 / 24
-====== ============================= =========================== =============
+======= ====== ============================= =============================== =============
+Release Net    Regular strap centres, x      Narrow strap centres, x         Straps
+               in the die                    in the die
+======= ====== ============================= =============================== =============
+1.5     VSS    4.32 + 10.8 k um, k = 0 to 23 17.82, 88.02, 212.22, 255.42 um 28
+1.5     VDD    9.72 + 10.8 k um, k = 0 to 23 7.02, 39.42, 217.62, 260.82 um  28
+1.4     VSS    4.32 + 10.8 k um, k = 0 to 23 17.82, 88.02, 255.42 um         27
+1.4     VDD    9.72 + 10.8 k um, k = 0 to 23 7.02, 39.42, 212.22 um          27
+======= ====== ============================= =============================== =============
 
 The pitch and the offset of the first VSS strap from the core edge
 (2.16 um, set by the grid script) stay with any later layout, but the
 number of regular straps follows the core width, and the narrow straps
 follow the rows' ends. In release 1.4 the last VDD strap, at x = 258.12 um,
-reaches 0.58 um past the core, which ends at 258.336 um. If you mirror an
+reaches 0.58 um past the core, which ends at 258.336 um; in release 1.5 the
+core ends at 262.224 um and every strap lies inside it. If you mirror an
 instance, the centres mirror with it.
 
 The static drop within the block, from ideal supplies at the M9 straps, is
-4.94 mV (0.78%) on VDD and 4.60 mV (0.73%) on VSS at SS, against the
-specification's 3% (run s2; 1.15% and 1.40% in release 1.3, run v13, and
-0.94% and 1.58% in release 1.2, run v12). No bump map was given, so the
-drop from your bumps to the straps is yours and adds to these. The figures
-rest on the SRAMs' estimated power. At SS the straps of one instance carry
-104 mA on each net, about 3.9 mA a strap (run s2).
+4.48 mV (0.71%) on VDD and 4.09 mV (0.65%) on VSS at SS, against the
+specification's 3% (run t1; release 1.4 0.78% and 0.73%, run s2; 1.15% and
+1.40% in release 1.3, run v13, and 0.94% and 1.58% in release 1.2, run
+v12). No bump map was given, so the drop from your bumps to the straps is
+yours and adds to these. The figures rest on the SRAMs' estimated power.
+At SS the straps of one instance carry about 110 mA on each net (69.4 mW
+at 0.63 V), about 3.9 mA a strap (run t1).
 
 Test
 ----
@@ -391,25 +426,25 @@ stitched by location, and each one starts and ends on the north edge:
 
 ======== ============== ============================ =================
 Chain    Clock          Ports                        Flops (release
-                                                     1.4)
+                                                     1.5)
 ======== ============== ============================ =================
-0 to 15  ``clk``        ``scan_in[15:0]``,           844, and 845 in
-                        ``scan_out[15:0]``           chain 7
+0 to 15  ``clk``        ``scan_in[15:0]``,           863 or 864
+                        ``scan_out[15:0]``
 16       ``ring_clk``   ``scan_in[16]``,             117
                         ``scan_out[16]``
 ======== ============== ============================ =================
 
 The scan flops have an inverting output, so a chain of odd length gives
-its bits out inverted. In release 1.4 these are chains 7 and 16 (in r13,
-chains 0 to 14 of even index and 16), and the longest chain sets 845 shift
-cycles (951 in r13). The order of every
+its bits out inverted. In release 1.5 these are chains 0, 2, 4, 5, 7, 8,
+10, 12, 13, 15 and 16 (release 1.4: chains 7 and 16), and the longest chain
+sets 864 shift cycles (845 in release 1.4, 951 in r13). The order of every
 chain is in ``scan_chains.txt`` of the layout's results.
 
 In shift, hold ``scan_en`` and ``test_mode`` high, run both clocks at
 10 ns, and hold ``rst_n`` and ``ring_rst_n`` high. ``test_mode`` takes the
 resets past their synchronizers, so a reset during shift would clear the
-chains. ``scan_en`` is the test enable of every clock gate (528 in release
-1.4), which it
+chains. ``scan_en`` is the test enable of every clock gate (528 in
+releases 1.4 and 1.5), which it
 holds open, and it holds every SRAM chip enable and write strobe low, so
 the SRAMs keep their contents and are not tested by the chains. The twelve
 asynchronously cleared flops of the reset synchronizers are in no chain,
@@ -421,7 +456,7 @@ Spare cells
 
 The block carries 200 spare cells in 20 clusters of ten, named
 ``spare_*`` and spread over the rows so that every point of the rows lies
-within about 40 um of a cluster (20 clusters in release 1.4 as in r13; the
+within about 40 um of a cluster (20 clusters in releases 1.4 and 1.5 as in r13; the
 rows between the east banks, under a soft blockage, need none). Each cluster holds two
 inverters, two NAND2, two NOR2, an AO22, two scan flops and a tie-low
 cell, which ties every input of the cluster. The outputs are left open,
@@ -440,9 +475,13 @@ layout flow", Spare cells.
 Estimates and known limits
 --------------------------
 
-- In release 1.4 the block holds one finished vector in front of the
+- From release 1.4 the block holds one finished vector in front of the
   weight port, so a long stall of ``weight_tready`` stops the eigen passes
   sooner than in release 1.2.
+- A slot with no user enabled, whose successor's configuration is committed
+  while it streams, can send four weight vectors that are not due, in every
+  release (design review, row 65). Commit the next configuration after a
+  slot with no user has drained, or enable a user in every slot.
 - The SRAMs have typical timing and power views only. Paths through them,
   the SRAM power at every corner, the total power and the IR drop are
   estimates. Their timing carries 10% derate each way in its place.

@@ -466,7 +466,13 @@ idle and the normalizer has no job and no vector waiting. While a committed
 set waits, ``sounding_tready`` stays low outside a slot, so the next slot's
 first beat waits for the copy. Every group of a slot is therefore
 accumulated, and every eigenvector computed, under the configuration that
-the slot started with, even when the next slot follows without a gap.
+the slot started with, even when the next slot follows without a gap. One
+case breaks this rule: after a slot with no user enabled, the MAC array's
+idle flag is a register and still reads idle in the cycle after the
+accumulate sequencer takes the slot's end token, so a waiting set is copied
+just as the eigen sequencer loads its user mask, and the empty slot's
+eigen phase runs the new set's users. It is open in every release (design
+review, row 65; ``make zero-user-case``).
 
 The modes are ``func`` and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1,
 both clocks at 10 ns). Clock gates, each an ASAP7 ``ICG`` cell behind
