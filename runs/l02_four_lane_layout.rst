@@ -108,22 +108,23 @@ Clock tree
 
 The flow's clock report on q1 and t1 (``6_final_clock.txt``), with every
 SRAM's clock advance, the lead of its clock pin over the mean register
-clock:
+clock, in ps, beside release 1.4's (run f5, whose layout the release run
+v14 rebuilt):
 
-================================== ======== ======== ========
-SRAM clock pin                     SS ps    TT ps    FF ps
-================================== ======== ======== ========
-bank 0                             49.5     42.2     38.0
-bank 1                             76.8     57.4     46.6
-bank 2                             54.8     42.9     36.5
-bank 3                             50.3     39.4     33.2
-bank 4                             39.4     38.0     36.0
-bank 5                             77.3     57.5     45.9
-bank 6                             30.4     26.9     24.8
-bank 7                             69.4     50.9     40.1
-estimate buffer                    86.9     64.3     51.2
-sample buffer                      83.0     68.8     59.0
-================================== ======== ======== ========
+=================== ======== ======== ======== ======== ======== ========
+SRAM clock pin      1.5 SS   1.5 TT   1.5 FF   1.4 SS   1.4 TT   1.4 FF
+=================== ======== ======== ======== ======== ======== ========
+bank 0              49.5     42.2     38.0     59.2     47.1     40.6
+bank 1              76.8     57.4     46.6     72.6     59.3     51.2
+bank 2              54.8     42.9     36.5     52.7     43.0     38.1
+bank 3              50.3     39.4     33.2     64.8     50.0     41.8
+bank 4              39.4     38.0     36.0     46.4     36.0     30.5
+bank 5              77.3     57.5     45.9     63.7     53.5     47.5
+bank 6              30.4     26.9     24.8     82.1     66.5     56.2
+bank 7              69.4     50.9     40.1     64.1     53.5     47.2
+estimate buffer     86.9     64.3     51.2     90.5     69.5     57.1
+sample buffer       83.0     68.8     59.0     111.5    87.5     72.5
+=================== ======== ======== ======== ======== ======== ========
 
 Every advance lies between 24.8 and 86.9 ps, inside the report's 0 to 120
 ps with at least 33 ps to spare (release 1.4: 30.5 to 111.5 ps). The

@@ -83,3 +83,8 @@ s2,2026-12-21,9282d35,signoff,17.0,0.0,4.4,0,0,11750.9,75597,make signoff-record
 ci14,2026-12-21,a8ec058,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the release run: pass in 22.1 min
 v14,2026-12-21,a8ec058,signoff,17.0,0.0,4.4,0,0,11750.9,75597,release 1.4: make signoff with --release on a fresh clone; SIGNOFF PASS 32 passed in 47 min; DEF and netlists equal to s2's; power 65.41 mW; energy 7548 nJ; die 49515 um2
 ci14b,2026-12-21,a8ec058,ci,,,,,,,,.ci/run on a clean clone with an empty HOME, alone: pass in 19.1 min
+q1,2026-12-21,fbec160,synth,-258.1,-62318.7,,,,10538.3,68868,release 1.4's RTL at four lanes with release 1.4's synthesis settings; derived core 260.064 x 185.760 um and die 264.384 x 190.080 um (runs/a03_four_lanes.rst)
+q1,2026-12-21,fbec160+outline:derive,final,14.8,0.0,6.0,0,0,,,first four-lane layout in its derived outline; tightest global-route area 107%; SRAM clock advance 24.8 to 86.9 ps; clock slew 52.4 ps at TT (runs/l02_four_lane_layout.rst)
+r11b,2026-12-21,6967ac0,final,29.7,0.0,7.9,0,0,,,run r11's layout rebuilt for the congestion comparison: first routes 19715 tracks over on 4504 edges; tightest area 121% (runs/l02_four_lane_layout.rst)
+t1,2026-12-21,0bbc1a9+reset-trace,signoff,21.4,0.0,6.0,0,0,12162.6,78068,make signoff in the working tree: SIGNOFF FAIL 30 passed failed rebuilt record (views and figures not yet written); DEF equal to q1's; power 69.40 mW; energy 5995 nJ; IR 0.71% VDD / 0.65% VSS; mutants 96.7%
+s3,2026-12-21,3e03f5c,signoff,21.4,0.0,6.0,0,0,12162.6,78068,make signoff-record in the working tree: SIGNOFF PASS 31 passed (record written); figures equal to t1's but the bench's simulation time; power 69.40 mW; energy 5995 nJ; IR 0.71% VDD / 0.65% VSS; mutants 96.7%
