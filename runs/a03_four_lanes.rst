@@ -18,27 +18,27 @@ the frozen netlist of run n3 and the release build v14.
 Units
 -----
 
-===================================== ========= ===== ========= ===== ========
-Unit                                  1.4 um2   Regs  q1 um2    Regs  Change
-===================================== ========= ===== ========= ===== ========
-MAC lanes                             1,954.0   1,497 2,579.3   1,996 +625.3
-shuffle network, forward              352.5     320   380.9     256   +28.4
-shuffle network, reverse              145.4     360   27.4      56    -118.0
-array pipeline and outputs            378.0     1,080 434.1     1,237 +56.1
-covariance bank control               640.2     1,104 595.9     1,104 -44.3
-accumulate sequencer                  93.6      157   70.4      161   -23.2
-eigen sequencer                       135.8     160   101.6     177   -34.2
-exponent tracker and diagonal search  95.0      179   99.8      179   +4.8
-vector store                          1,521.7   3,301 1,414.8   3,301 -106.9
-normalizer                            1,548.9   1,093 1,522.9   1,093 -26.0
-front end (receiver to buffers)       2,237.3   2,544 2,208.2   2,544 -29.1
-vector loader, update vector register 339.4     1,047 339.2     1,047 -0.2
-weight transmitter                    215.4     597   215.8     597   +0.4
-ring node, link, synchronizers        101.5     191   101.5     191   0.0
-clock gates (528)                     146.3     0     146.3     0     0.0
-rest (top-level glue, shared logic)   289.5     4     300.2     4     +10.7
-standard cells                        10,194.4  13,634 10,538.3 13,943 +343.9
-===================================== ========= ===== ========= ===== ========
+===================================== ========= ====== ========= ====== ========
+Unit                                  1.4 um2   Regs   q1 um2    Regs   Change
+===================================== ========= ====== ========= ====== ========
+MAC lanes                             1,954.0   1,497  2,579.3   1,996  +625.3
+shuffle network, forward              352.5     320    380.9     256    +28.4
+shuffle network, reverse              145.4     360    27.4      56     -118.0
+array pipeline and outputs            378.0     1,080  434.1     1,237  +56.1
+covariance bank control               640.2     1,104  595.9     1,104  -44.3
+accumulate sequencer                  93.6      157    70.4      161    -23.2
+eigen sequencer                       135.8     160    101.6     177    -34.2
+exponent tracker and diagonal search  95.0      179    99.8      179    +4.8
+vector store                          1,521.7   3,301  1,414.8   3,301  -106.9
+normalizer                            1,548.9   1,093  1,522.9   1,093  -26.0
+front end (receiver to buffers)       2,237.3   2,544  2,208.2   2,544  -29.1
+vector loader, update vector register 339.4     1,047  339.2     1,047  -0.2
+weight transmitter                    215.4     597    215.8     597    +0.4
+ring node, link, synchronizers        101.5     191    101.5     191    0.0
+clock gates (528)                     146.3     0      146.3     0      0.0
+rest (top-level glue, shared logic)   289.5     4      300.2     4      +10.7
+standard cells                        10,194.4  13,634 10,538.3  13,943 +343.9
+===================================== ========= ====== ========= ====== ========
 
 The front end row adds the receiver, Zadoff-Chu generator, descrambler,
 IDFT and buffer control, which the fourth lane does not touch; their
@@ -80,7 +80,7 @@ deadline (worst slot of the workload)  23,313 cycles   17,418 cycles
 deadline allowed                       26,480          21,360
 normalizer turnaround, first / second  39 / 53 cycles  39 / 53 cycles
 cycles a pass leaves for it            75              53
-sounding_tready low, each slot        28.5 / 56.9%     4.6 / 42.1%
+sounding_tready low, each slot         28.5 / 56.9%    4.6 / 42.1%
 ====================================== =============== ===============
 
 At three lanes every figure is release 1.4's. At four lanes the deadline

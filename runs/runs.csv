@@ -88,3 +88,6 @@ q1,2026-12-21,fbec160+outline:derive,final,14.8,0.0,6.0,0,0,,,first four-lane la
 r11b,2026-12-21,6967ac0,final,29.7,0.0,7.9,0,0,,,run r11's layout rebuilt for the congestion comparison: first routes 19715 tracks over on 4504 edges; tightest area 121% (runs/l02_four_lane_layout.rst)
 t1,2026-12-21,0bbc1a9+reset-trace,signoff,21.4,0.0,6.0,0,0,12162.6,78068,make signoff in the working tree: SIGNOFF FAIL 30 passed failed rebuilt record (views and figures not yet written); DEF equal to q1's; power 69.40 mW; energy 5995 nJ; IR 0.71% VDD / 0.65% VSS; mutants 96.7%
 s3,2026-12-21,3e03f5c,signoff,21.4,0.0,6.0,0,0,12162.6,78068,make signoff-record in the working tree: SIGNOFF PASS 31 passed (record written); figures equal to t1's but the bench's simulation time; power 69.40 mW; energy 5995 nJ; IR 0.71% VDD / 0.65% VSS; mutants 96.7%
+v15,2026-12-21,6300a61,signoff,21.4,0.0,6.0,0,0,12162.6,78068,release 1.5: make signoff with --release on a fresh clone; SIGNOFF PASS 32 passed in 66 min beside CI run ci15; figures equal to s3's (record check 21 of 21); routed picture equal to t1's; power 69.40 mW; energy 5995 nJ; die 50254 um2
+ci15,2026-12-21,6300a61,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the release run: pass in 32.7 min
+ci15b,2026-12-21,6300a61,ci,,,,,,,,.ci/run on a clean clone with an empty HOME, alone: pass in 23.7 min
