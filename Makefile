@@ -12,7 +12,9 @@ include tools/sim.mk
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 MODEL_FILES := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v tb/models/AOI22x1_ASAP7_75t_L.v
-TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split()[0].split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+# Run names: the case name for a case run, else the test name
+RUN_NAME := sed 's/^+test=case .*+case=\([^ ]*\).*/\1/; s/^+test=\([^ ]*\).*/\1/'
+TESTS := $(shell $(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | $(RUN_NAME))
 
 .PHONY: all cases schedule sim bench pacing xcheck gate-reset gate-reset-rtl gate-reset-netlist gate-reset-netlist-fault \
   resets resets-netlist resets-netlist-fault equiv-release signoff signoff-record clean
@@ -36,13 +38,15 @@ build/sim/obj/Vcorvo_bfw_tb: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES)
 	$(SIM_TWO_STATE) --top-module corvo_bfw_tb -Mdir build/sim/obj $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 
 sim: build/sim/obj/Vcorvo_bfw_tb
-	@set -e; for run in $(TESTS); do \
-	  echo "run $$run"; \
-	  build/sim/obj/Vcorvo_bfw_tb +test=$$run > build/sim/$$run.log 2>&1 || { tail -20 build/sim/$$run.log; exit 1; }; \
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > build/sim/plusargs.txt
+	@set -e; while IFS= read -r args; do \
+	  run=$$(echo "$$args" | $(RUN_NAME)); \
+	  echo "run $$run ($$args)"; \
+	  build/sim/obj/Vcorvo_bfw_tb $$args > build/sim/$$run.log 2>&1 < /dev/null || { tail -20 build/sim/$$run.log; exit 1; }; \
 	  grep "^BENCH" build/sim/$$run.log | tail -1; \
 	  ! grep -q "^BENCH FAIL" build/sim/$$run.log || { grep -m10 "^ERROR" build/sim/$$run.log; exit 1; }; \
 	  grep -q "^BENCH PASS" build/sim/$$run.log || exit 1; \
-	done
+	done < build/sim/plusargs.txt
 endif
 
 # Share of offered sounding beats that the core holds off, in the workload run at full input rate
@@ -170,12 +174,12 @@ $(addprefix sim-lanes-,$(LANES_COUNTS)): sim-lanes-%: lanes-source-%
 	  || { tail -20 $(LANES_WORK)/L$*/build.log; echo "FAIL L=$* build"; exit 1; }
 	@mkdir -p $(LANES_WORK)/L$*/runs
 	@rm -f $(LANES_WORK)/L$*/runs/*.log
-	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(LANES_PLUSARGS)
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" \
+	  | while IFS= read -r args; do echo "$$(echo "$$args" | $(RUN_NAME)) $$args"; done > $(LANES_PLUSARGS)
 	@echo "lanes: L=$* running $(words $(TESTS)) runs, $(LANES_JOBS) at a time"
-	@tr '\n' '\0' < $(LANES_PLUSARGS) | xargs -0 -P $(LANES_JOBS) -I ARGS sh -c \
-	  'run=$$(echo "ARGS" | sed "s/^+test=\([^ ]*\).*/\1/"); \
-	   timeout $(LANES_RUN_SECONDS) $(LANES_WORK)/L$*/obj/Vcorvo_bfw_tb ARGS > $(LANES_WORK)/L$*/runs/$$run.log 2>&1; \
-	   echo "L=$* $$run: $$(grep "^BENCH" $(LANES_WORK)/L$*/runs/$$run.log | tail -1)"'
+	@xargs -P $(LANES_JOBS) -L 1 sh -c \
+	  'run=$$0; timeout $(LANES_RUN_SECONDS) $(LANES_WORK)/L$*/obj/Vcorvo_bfw_tb "$$@" > $(LANES_WORK)/L$*/runs/$$run.log 2>&1; \
+	   echo "L=$* $$run: $$(grep "^BENCH" $(LANES_WORK)/L$*/runs/$$run.log | tail -1)"' < $(LANES_PLUSARGS)
 	@failed=0; first=; for run in $(TESTS); do \
 	  log=$(LANES_WORK)/L$*/runs/$$run.log; \
 	  if ! grep -q "^BENCH PASS" $$log || grep -q "^BENCH FAIL" $$log; then \
@@ -216,39 +220,3 @@ unit:
 	  grep -q "^PASS $$bench:" build/unit/$$bench.log || failed=1; \
 	  grep -q "^PASS $$bench:\|^FAIL $$bench:" build/unit/$$bench.log || echo "FAIL $$bench: no result"; \
 	done; exit $$failed
-
-# Zero-user slot whose successor's set is committed while it streams
-# The run fails on the current RTL and is kept as a listed miss (design review, zero-user slot case).
-# The bench reads its cases from tests/cases under the folder it runs in, so the probe runs the bench's own
-# boundary run in a folder whose tests/cases/boundary.txt is the zero-user case.
-ZERO_USER_WORK := build/zero_user
-ZERO_USER_RUN_SECONDS ?= 900
-
-.PHONY: zero-user-case
-
-tests/zero_user/zero_user.txt: tests/zero_user/make_zero_user_case.py model/make_cases.py model/corvo_model.py
-	$(PYTHON) tests/zero_user/make_zero_user_case.py --out tests/zero_user
-
-$(ZERO_USER_WORK)/obj/Vcorvo_zero_user_probe: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) \
-  tests/zero_user/corvo_zero_user_probe.sv
-	@mkdir -p $(ZERO_USER_WORK)
-	@echo "zero-user: building the bench with its probe"
-	@$(SIM_TWO_STATE) --top-module corvo_zero_user_probe -Mdir $(ZERO_USER_WORK)/obj $(RTL_FILES) $(MODEL_FILES) \
-	  $(BENCH_FILES) tests/zero_user/corvo_zero_user_probe.sv > $(ZERO_USER_WORK)/build.log 2>&1 \
-	  || { tail -20 $(ZERO_USER_WORK)/build.log; echo "FAIL zero-user-case: build"; exit 1; }
-
-zero-user-case: $(ZERO_USER_WORK)/obj/Vcorvo_zero_user_probe tests/zero_user/zero_user.txt
-	@mkdir -p $(ZERO_USER_WORK)/run/tests/cases
-	@ln -sfn $(CURDIR)/tests/zero_user/zero_user.txt $(ZERO_USER_WORK)/run/tests/cases/boundary.txt
-	@rm -f $(ZERO_USER_WORK)/run.log
-	@echo "zero-user: running the boundary run on the zero-user case"
-	@cd $(ZERO_USER_WORK)/run && timeout $(ZERO_USER_RUN_SECONDS) ../obj/Vcorvo_zero_user_probe +test=boundary \
-	  > ../run.log 2>&1; status=$$?; \
-	  grep "^case \|^zero-user\|^ERROR\|^BENCH\|^ZERO USER\|%Error\|Assertion" ../run.log; \
-	  if [ $$status != 0 ]; then echo "FAIL zero-user-case: run exit status $$status"; exit 1; fi; \
-	  grep -q "^case boundary: 2 slots, 1536 sounding beats, 32 weight beats" ../run.log \
-	    || { echo "FAIL zero-user-case: the run did not load the zero-user case"; exit 1; }; \
-	  if ! grep -q "^ZERO USER PASS" ../run.log; then echo "FAIL zero-user-case: $$(grep -m1 "^ZERO USER" ../run.log \
-	    || echo no result)"; exit 1; fi; \
-	  grep -q "^BENCH PASS" ../run.log || { echo "FAIL zero-user-case: no BENCH PASS"; exit 1; }; \
-	  echo "PASS zero-user-case"

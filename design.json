@@ -83,7 +83,11 @@
       "+test=config",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=case +case=single_update",
+      "+test=case +case=zero_user",
+      "+test=case +case=short_slots",
+      "+test=case +case=short_eight"
     ]
   },
   "spec": "doc/plan.rst",

@@ -259,6 +259,7 @@ module corvo_bfw_tb;
   int expect_slot [$];
   int expect_index [$];
   bit vector_separated = 1'b0;
+  bit vector_single_update = 1'b0;
 
   function automatic void expect_weights(int slot);
     for (int i = 0; i < slot_weight_total[slot]; i++) begin
@@ -327,8 +328,11 @@ module corvo_bfw_tb;
                      expect_data[0], expect_side[0][7:1], expect_side[0][0]));
 
     // Hold a second eigenvector to the tight orthogonality limit where the model found the eigenvalues apart
-    if (index % 8 == 0)
+    // Note whether the vector comes from a slot of 8 PRBs and one symbol, whose matrices have one update each.
+    if (index % 8 == 0) begin
       vector_separated = expect_side[0][8];
+      vector_single_update = slot_config[slot][4:0] == 5'd0;
+    end
 
     void'(expect_data.pop_front());
     void'(expect_side.pop_front());
@@ -404,6 +408,9 @@ module corvo_bfw_tb;
         first_vectors[pair][part] = property_vector[part];
       return;
     end
+    // A matrix of a single update has no second eigenvector that the fixed point can resolve
+    if (vector_single_update && !invalid)
+      fail($sformatf("%s of a slot of 8 PRBs and one symbol is not flagged invalid", name));
     if (invalid || !first_valid[pair])
       return;
     inner_real = 0.0;
@@ -925,6 +932,22 @@ module corvo_bfw_tb;
     end
   endtask
 
+  // Check the deadline of every slot with weights, for runs with weight_tready held high
+  function automatic void check_deadlines(int first, int count);
+    longint limit;
+    longint cycles;
+
+    limit = 6000 + 61440 / LANES;
+    for (int slot = first; slot < first + count; slot++) begin
+      if (slot_weight_total[slot] == 0)
+        continue;
+      cycles = slot_weight_cycle[slot] - slot_end_cycle[slot];
+      $display("%s: last weight beat %0d cycles after the last sounding beat", slot_text(slot), cycles);
+      if (cycles > limit)
+        fail($sformatf("%s missed the deadline: %0d cycles, limit %0d", slot_text(slot), cycles, limit));
+    end
+  endfunction
+
   // Tests
   task automatic run_case(input string name, input int configs, input int dropped, input int good);
     int id;
@@ -933,6 +956,35 @@ module corvo_bfw_tb;
     power_up();
     run_slots(case_slot(id, 0), case_slot_total[id], 1'b1);
     drain();
+    check_deadlines(case_slot(id, 0), case_slot_total[id]);
+    wait_status(configs, dropped, good);
+  endtask
+
+  // Any case file, named by +case=NAME, with the status counts from the file unless +configs, +dropped or +good
+  // give them
+  task automatic test_case();
+    string name;
+    int id;
+    int configs;
+    int dropped;
+    int good;
+
+    if (!$value$plusargs("case=%s", name))
+      fatal("+test=case needs +case=NAME");
+    load_case(name, id);
+    configs = 0;
+    for (int number = 0; number < case_slot_total[id]; number++)
+      if (slot_configured[case_slot(id, number)])
+        configs++;
+    dropped = 0;
+    good = case_slot_total[id];
+    void'($value$plusargs("configs=%d", configs));
+    void'($value$plusargs("dropped=%d", dropped));
+    void'($value$plusargs("good=%d", good));
+    power_up();
+    run_slots(case_slot(id, 0), case_slot_total[id], 1'b1);
+    drain();
+    check_deadlines(case_slot(id, 0), case_slot_total[id]);
     wait_status(configs, dropped, good);
   endtask
 
@@ -945,6 +997,7 @@ module corvo_bfw_tb;
     power_up();
     run_slots(case_slot(config_id, 0), case_slot_total[config_id], 1'b1);
     drain();
+    check_deadlines(case_slot(config_id, 0), case_slot_total[config_id]);
     wait_status(2, 0, 2);
 
     // Follow with a subband split that moves between two slots without a gap
@@ -952,6 +1005,7 @@ module corvo_bfw_tb;
     wait_status(3, 0, 2);
     run_slots(case_slot(boundary_id, 0), case_slot_total[boundary_id], 1'b0);
     drain();
+    check_deadlines(case_slot(boundary_id, 0), case_slot_total[boundary_id]);
     wait_status(4, 0, 4);
   endtask
 
@@ -964,6 +1018,7 @@ module corvo_bfw_tb;
     power_up();
     run_slots(case_slot(extremes_id, 0), 1, 1'b1);
     drain();
+    check_deadlines(case_slot(extremes_id, 0), 1);
     wait_status(1, 0, 1);
 
     // Follow with the matrices of a single update, committed before the slot starts
@@ -971,6 +1026,7 @@ module corvo_bfw_tb;
     wait_status(2, 0, 1);
     run_slots(case_slot(rank_id, 0), 1, 1'b0);
     drain();
+    check_deadlines(case_slot(rank_id, 0), 1);
     wait_status(2, 0, 2);
   endtask
 
@@ -1510,7 +1566,7 @@ module corvo_bfw_tb;
     stream_random = 32'h9E3779B9 ^ seed;
     ready_random = 32'h85EBCA6B ^ (seed << 8);
     ring_random = 32'hC2B2AE35 ^ (seed << 16);
-    limit_us = test == "workload" || test == "extremes" ? 1000.0 : 500.0;
+    limit_us = test == "workload" || test == "extremes" || test == "case" ? 1000.0 : 500.0;
     $display("corvo_bfw_tb: test %s, seed %0d, %0d lanes, clk period %.3f ns", test, seed, LANES, period_ns);
 
     fork
@@ -1539,6 +1595,7 @@ module corvo_bfw_tb;
       end
       "broadcast": test_broadcast();
       "sweep": test_sweep();
+      "case": test_case();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
