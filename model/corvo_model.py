@@ -157,13 +157,16 @@ class Covariance:
         self.entries = {}
         self.magnitude = {}
         self.written = set()
+        self.updates = {}
 
     def start_slot(self):
         self.written = set()
+        self.updates = {}
 
     def update(self, matrix, h):
         first = matrix not in self.written
         self.written.add(matrix)
+        self.updates[matrix] = self.updates.get(matrix, 0) + 1
         store = self.entries.setdefault(matrix, {})
         mag = 0 if first else self.magnitude.get(matrix, 0)
         for i, j in upper_entries():
@@ -236,9 +239,9 @@ def rsqrt_terms(norm):
 NORM_THRESHOLD = 1 << 18
 
 
-def normalize(y16, last=False):
+def normalize(y16, last=False, unresolved=False):
     norm = sum(yr * yr + yi * yi for yr, yi in y16)
-    if norm == 0 or (last and norm < NORM_THRESHOLD):
+    if norm == 0 or (last and (unresolved or norm < NORM_THRESHOLD)):
         return [(0, 0)] * 16
     r1, k = rsqrt_terms(norm)
     shift = 18 - k
@@ -259,7 +262,7 @@ def orthogonalize(y16, u):
 PASSES = 5
 
 
-def eigenvectors(entries, magnitude):
+def eigenvectors(entries, magnitude, updates):
     exponent = matrix_exponent(magnitude)
     full = rounded_matrix(entries, exponent)
     diag = [full[i][i][0] for i in range(16)]
@@ -269,10 +272,11 @@ def eigenvectors(entries, magnitude):
     for p in range(PASSES):
         v = normalize(block_shift(matvec(full, v)), p == PASSES - 1)
     first = v
+    # A matrix of one update has rank one, so its second eigenvector is rounding residue alone
     v = start
     for p in range(PASSES):
         y16 = block_shift(matvec(full, v))
-        v = normalize(block_shift(orthogonalize(y16, first)), p == PASSES - 1)
+        v = normalize(block_shift(orthogonalize(y16, first)), p == PASSES - 1, updates == 1)
     return first, v, column, exponent
 
 
@@ -316,7 +320,7 @@ def process_slot(cfg, symbols, cov):
         results = {}
         for subband in (0, 1):
             m = 2 * u + subband
-            results[subband] = eigenvectors(cov.entries[m], cov.magnitude[m])
+            results[subband] = eigenvectors(cov.entries[m], cov.magnitude[m], cov.updates[m])
         for index in (0, 1):
             for subband in (0, 1):
                 weights.append((u, subband, index, results[subband][index]))

@@ -60,8 +60,21 @@ def one_antenna(rng):
     return [[h[a] if a == antenna else (0, 0) for a in range(16)]]
 
 
+def equal_updates(rng):
+    amplitude = 10 ** rng.uniform(1.5, 3.5)
+    return [random_vector(rng, amplitude)] * rng.choice([2, 4, 8, 16, 32])
+
+
+def few_lsb(rng):
+    amplitude = rng.uniform(2.0, 8.0)
+    return [random_vector(rng, amplitude) for _ in range(rng.choice([2, 4, 8, 16, 32]))]
+
+
 CLASSES = [("full rank", full_rank), ("two paths", two_paths), ("rank one", rank_one),
-           ("one antenna", one_antenna)]
+           ("one antenna", one_antenna), ("equal", equal_updates), ("few LSB", few_lsb)]
+
+# Classes whose flagged second eigenvectors the interface lists, so that a flag there fails no tolerance
+LISTED = ["few LSB"]
 
 
 def energy(v):
@@ -77,14 +90,14 @@ def inner(u, v):
 
 def measure(rng, make, trials):
     result = {"matrices": 0, "invalid first": 0, "invalid second": 0, "norm error": 0.0, "inner product": 0.0,
-              "inner close": 0.0, "invalid apart": 0, "residual": 0}
+              "inner close": 0.0, "invalid apart": 0, "residual": 0, "single valid": 0}
     plain = model.normalize
     norms = []
 
     # Record the squared norm entering every normalization
-    def recorded(y16, last=False):
+    def recorded(y16, last=False, unresolved=False):
         norms.append(energy(y16))
-        return plain(y16, last)
+        return plain(y16, last, unresolved)
 
     model.normalize = recorded
     for _ in range(trials):
@@ -93,7 +106,7 @@ def measure(rng, make, trials):
         for h in make(rng):
             cov.update(0, h)
         norms.clear()
-        first, second, _, _ = model.eigenvectors(cov.entries[0], cov.magnitude[0])
+        first, second, _, _ = model.eigenvectors(cov.entries[0], cov.magnitude[0], cov.updates[0])
         result["matrices"] += 1
         if energy(first) != 0:
             result["residual"] = max(result["residual"], norms[model.PASSES])
@@ -105,8 +118,11 @@ def measure(rng, make, trials):
             else:
                 result["norm error"] = max(result["norm error"], abs(n - UNIT) / UNIT)
             valid.append(n != 0)
+        # A single update has rank one, so rounding alone sets its second eigenvalue
         values = float_reference.true_eigenvectors(cov.entries[0])[2]
-        apart = values[0] > 0 and values[1] >= SEPARATION * values[0]
+        apart = cov.updates[0] > 1 and values[0] > 0 and values[1] >= SEPARATION * values[0]
+        if cov.updates[0] == 1 and valid[1]:
+            result["single valid"] += 1
         if apart and not valid[1]:
             result["invalid apart"] += 1
         if all(valid):
@@ -130,14 +146,17 @@ def main():
         results[name] = measure(rng, make, args.trials)
 
     print()
-    print("%-12s %8s %8s %8s %9s %12s %12s %12s %12s" % ("class", "matrices", "inv 1st", "inv 2nd", "inv apart",
-                                                         "norm error", "inner apart", "inner close", "residual"))
+    print("%-12s %8s %8s %8s %9s %12s %12s %12s %12s %12s" % ("class", "matrices", "inv 1st", "inv 2nd", "inv apart",
+                                                              "norm error", "inner apart", "inner close", "residual",
+                                                              "single valid"))
     for name, _ in CLASSES:
         r = results[name]
-        print("%-12s %8d %8d %8d %9d %12.3e %12.3e %12.3e %12d"
+        print("%-12s %8d %8d %8d %9d %12.3e %12.3e %12.3e %12d %12d"
               % (name, r["matrices"], r["invalid first"], r["invalid second"], r["invalid apart"], r["norm error"],
-                 r["inner product"], r["inner close"], r["residual"]))
-    print("apart: second eigenvalue at least %.0f%% of the first; close: below it" % (100 * SEPARATION))
+                 r["inner product"], r["inner close"], r["residual"], r["single valid"]))
+    print("apart: second eigenvalue at least %.0f%% of the first, more than one update; close: below it"
+          % (100 * SEPARATION))
+    print("single valid: second eigenvectors of single-update matrices not flagged invalid")
     print("residual: largest squared norm entering the first pass of the second run, valid first eigenvector")
 
     # Tolerances of the testbench, set from the full-rank class with margin and checked on every class
@@ -149,7 +168,8 @@ def main():
     print("loose inner product tolerance %.3e of 2^28 below the separation" % INNER_TOLERANCE_LOOSE)
     failed = [name for name, _ in CLASSES
               if results[name]["norm error"] > NORM_TOLERANCE or results[name]["inner product"] > INNER_TOLERANCE
-              or results[name]["inner close"] > INNER_TOLERANCE_LOOSE or results[name]["invalid apart"]]
+              or results[name]["inner close"] > INNER_TOLERANCE_LOOSE or results[name]["single valid"]
+              or (results[name]["invalid apart"] and name not in LISTED)]
     for name in failed:
         print("class %s exceeds a tolerance" % name)
     print("TOLERANCES %s" % ("FAIL" if failed else "PASS"))

@@ -141,6 +141,7 @@ module corvo_bfw
   logic [511:0] upd_vector;
   logic         between_slots;
   logic         front_idle;
+  logic         array_busy;
   logic [7:0]   status_good_slots;
   logic [3:0]   status_dropped_slots;
 
@@ -167,6 +168,7 @@ module corvo_bfw
     .upd_matrix           (upd_matrix),
     .upd_user             (upd_user),
     .upd_vector           (upd_vector),
+    .array_busy           (array_busy),
     .between_slots        (between_slots),
     .front_idle           (front_idle),
     .status_good_slots    (status_good_slots),
@@ -188,6 +190,7 @@ module corvo_bfw
   logic                   pass_run;
   logic                   pass_last;
   logic [3:0]             pass_user;
+  logic                   pass_single_update;
   logic [1:0][511:0]      v_vector;
   logic                   norm_done;
   logic                   norm_slot;
@@ -199,6 +202,7 @@ module corvo_bfw
     .reset            (reset),
     .scan_en          (scan_en),
     .cfg_users        (cfg_users),
+    .cfg_single_update (cfg_prb_code == 3'd0 && cfg_sym_code == 2'd0),
     .upd_valid        (upd_valid),
     .upd_ready        (upd_ready),
     .upd_slot_end     (upd_slot_end),
@@ -220,6 +224,7 @@ module corvo_bfw
     .pass_run         (pass_run),
     .pass_last        (pass_last),
     .pass_user        (pass_user),
+    .pass_single_update (pass_single_update),
     .v_vector         (v_vector),
     .norm_done        (norm_done),
     .norm_slot        (norm_slot),
@@ -280,6 +285,7 @@ module corvo_bfw
     .pass_run           (pass_run),
     .pass_last          (pass_last),
     .pass_user          (pass_user),
+    .pass_single_update (pass_single_update),
     .norm_done          (norm_done),
     .norm_slot          (norm_slot),
     .y_vector           (y_vector),
@@ -322,6 +328,9 @@ module corvo_bfw
     .weight_tlast  (weight_tlast),
     .weight_tuser  (weight_tuser)
   );
+
+  // Array state for the slot hold
+  assign array_busy = ~array_idle;
 
   // Configuration copy at a slot boundary with the core idle
   assign copy_allowed = between_slots & front_idle & array_idle & ~eigen_busy;

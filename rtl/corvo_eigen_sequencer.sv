@@ -7,7 +7,7 @@ module corvo_eigen_sequencer
   input  logic                     clk,
   input  logic                     reset,
 
-  input  logic [USERS-1:0]         cfg_users,
+  input  logic [USERS-1:0]         slot_users,
   input  logic                     eigen_start,
   output logic                     eigen_done,
 
@@ -110,9 +110,9 @@ module corvo_eigen_sequencer
       case (state)
         STATE_IDLE: begin
           if (eigen_start) begin
-            users_left <= cfg_users;
+            users_left <= slot_users;
             setup_step <= '0;
-            state <= cfg_users != '0 ? STATE_SETUP : STATE_FINISH;
+            state <= slot_users != '0 ? STATE_SETUP : STATE_FINISH;
           end
         end
         STATE_SETUP: begin

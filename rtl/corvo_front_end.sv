@@ -23,6 +23,7 @@ module corvo_front_end (
   output logic [4:0]   upd_matrix,
   output logic [3:0]   upd_user,
   output logic [511:0] upd_vector,
+  input  logic         array_busy,
   output logic         between_slots,
   output logic         front_idle,
   output logic [7:0]   status_good_slots,
@@ -89,6 +90,9 @@ module corvo_front_end (
   logic        estimate_release_half;
   logic        loader_idle;
 
+  // Slot tracking to receiver
+  logic        eigen_pending;
+
   corvo_sounding_rx u_sounding_rx (
     .clk                  (clk),
     .reset                (reset),
@@ -103,6 +107,7 @@ module corvo_front_end (
     .cfg_valid            (cfg_valid),
     .cfg_pending          (cfg_pending),
     .half_busy            (sample_busy),
+    .eigen_pending        (eigen_pending),
     .open_valid           (open_valid),
     .open_half            (open_half),
     .zc_symbol_start      (zc_symbol_start),
@@ -244,6 +249,64 @@ module corvo_front_end (
     .upd_vector     (upd_vector),
     .loader_idle    (loader_idle)
   );
+
+  // Follow the last good slot to the end of its eigen phase
+  // The array's idle flag is a register and can still read idle in the cycle after the end token is
+  // taken, so that cycle is skipped. An update taken after the token also shows that the phase is over.
+  typedef enum logic [1:0] {
+    SLOT_CLEAR,
+    SLOT_QUEUED,
+    SLOT_TAKEN,
+    SLOT_EIGEN
+  } slot_state_t;
+
+  slot_state_t slot_state;
+  logic        slot_sealed;
+  logic        token_taken;
+  logic        update_taken;
+
+  assign slot_sealed = item_seal & item_tags[2];
+  assign token_taken = upd_valid & upd_ready & upd_slot_end;
+  assign update_taken = upd_valid & upd_ready & ~upd_slot_end;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_state <= SLOT_CLEAR;
+    end else begin
+      case (slot_state)
+        SLOT_CLEAR: begin
+          if (slot_sealed) begin
+            slot_state <= SLOT_QUEUED;
+          end
+        end
+        SLOT_QUEUED: begin
+          if (token_taken) begin
+            slot_state <= SLOT_TAKEN;
+          end
+        end
+        SLOT_TAKEN: begin
+          slot_state <= SLOT_EIGEN;
+        end
+        default: begin
+          if (!array_busy || update_taken) begin
+            slot_state <= SLOT_CLEAR;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign eigen_pending = slot_state != SLOT_CLEAR;
+
+  // Check that one good slot at a time waits for its eigen phase
+  always_ff @(posedge clk) begin
+    if (!reset && slot_sealed) begin
+      assert (slot_state == SLOT_CLEAR);
+    end
+    if (!reset && token_taken) begin
+      assert (slot_state == SLOT_QUEUED);
+    end
+  end
 
   // Report idle when no group is anywhere in the front end
   assign front_idle = ~(|sample_busy) & ~(|sample_full) & ~(|estimate_busy) & ~(|estimate_full) & idft_idle & loader_idle;

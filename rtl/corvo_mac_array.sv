@@ -9,6 +9,7 @@ module corvo_mac_array
   input  logic                      scan_en,
 
   input  logic [USERS-1:0]          cfg_users,
+  input  logic                      cfg_single_update,
 
   input  logic                      upd_valid,
   output logic                      upd_ready,
@@ -34,6 +35,7 @@ module corvo_mac_array
   output logic                      pass_run,
   output logic                      pass_last,
   output logic [3:0]                pass_user,
+  output logic                      pass_single_update,
 
   input  logic [1:0][511:0]         v_vector,
   input  logic                      norm_done,
@@ -101,6 +103,23 @@ module corvo_mac_array
     .idle               (accumulate_idle)
   );
 
+  // Keep the slot's user mask and update count from its end token
+  // The idle flag is a register, so a waiting set can be copied in the cycle after the token is taken, ahead of
+  // the slot's eigen phase. The normalizer takes the count with each pass, since the next token can be taken
+  // while it still finishes the slot's last vectors.
+  logic [USERS-1:0]                 slot_users;
+  logic                             slot_single_update;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_users <= '0;
+      slot_single_update <= 1'b0;
+    end else if (token_take) begin
+      slot_users <= cfg_users;
+      slot_single_update <= cfg_single_update;
+    end
+  end
+
   // sequence the eigen phase
   logic [4:0]                       exponent_matrix;
   logic [4:0]                       exponent_value;
@@ -120,7 +139,7 @@ module corvo_mac_array
   corvo_eigen_sequencer u_eigen_sequencer (
     .clk               (clk),
     .reset             (reset),
-    .cfg_users         (cfg_users),
+    .slot_users        (slot_users),
     .eigen_start       (eigen_start),
     .eigen_done        (eigen_done),
     .exponent_matrix   (exponent_matrix),
@@ -503,6 +522,7 @@ module corvo_mac_array
     pass_run <= tag_stage[9].run;
     pass_last <= tag_stage[9].pass_last;
     pass_user <= tag_stage[9].user;
+    pass_single_update <= slot_single_update;
   end
 
   // Every lane operand must come from the word its own op read two cycles

@@ -11,6 +11,7 @@ module corvo_normalizer (
   input  logic                pass_run,
   input  logic                pass_last,
   input  logic [3:0]          pass_user,
+  input  logic                pass_single_update,
   output logic                norm_done,
   output logic                norm_slot,
 
@@ -170,10 +171,12 @@ module corvo_normalizer (
   logic       pending_run_q;
   logic       pending_last_q;
   logic [3:0] pending_user_q;
+  logic       pending_unresolved_q;
   logic       job_slot_q;
   logic       job_run_q;
   logic       job_last_q;
   logic [3:0] job_user_q;
+  logic       job_unresolved_q;
   logic [5:0] count_q;
   logic       vector_slot_q;
 
@@ -207,12 +210,16 @@ module corvo_normalizer (
   logic       request_run;
   logic       request_last;
   logic [3:0] request_user;
+  logic       request_unresolved;
 
   assign start = !busy_q && (pending_q || pass_done);
   assign request_slot = pending_q ? pending_slot_q : pass_slot;
   assign request_run = pending_q ? pending_run_q : pass_run;
   assign request_last = pending_q ? pending_last_q : pass_last;
   assign request_user = pending_q ? pending_user_q : pass_user;
+
+  // Mark the last pass of a second run of a single-update matrix, which has rank one
+  assign request_unresolved = pending_q ? pending_unresolved_q : pass_run && pass_last && pass_single_update;
 
   // Handshakes
   assign norm_done = busy_q && count_q == 6'(FINISH) && (!job_last_q || wtx_ready);
@@ -604,10 +611,12 @@ module corvo_normalizer (
       pending_run_q <= 1'b0;
       pending_last_q <= 1'b0;
       pending_user_q <= '0;
+      pending_unresolved_q <= 1'b0;
       job_slot_q <= 1'b0;
       job_run_q <= 1'b0;
       job_last_q <= 1'b0;
       job_user_q <= '0;
+      job_unresolved_q <= 1'b0;
       count_q <= '0;
       vector_slot_q <= 1'b0;
       control_q <= '0;
@@ -620,6 +629,7 @@ module corvo_normalizer (
         job_run_q <= request_run;
         job_last_q <= request_last;
         job_user_q <= request_user;
+        job_unresolved_q <= request_unresolved;
       end else if (norm_done) begin
         busy_q <= 1'b0;
       end
@@ -632,6 +642,7 @@ module corvo_normalizer (
         pending_run_q <= pass_run;
         pending_last_q <= pass_last;
         pending_user_q <= pass_user;
+        pending_unresolved_q <= pass_run && pass_last && pass_single_update;
       end
 
       // Decode the next step, with own register copies for each unit and for the kept vector select
@@ -677,11 +688,12 @@ module corvo_normalizer (
       half_shift_q <= 5'((6'd36 - energy_length) >> 1);
     end
 
-    // Flag the last pass of a run below 2^18 as rounding residue, which scales with a zero gain
+    // Flag the last pass of a run below 2^18 as rounding residue, which scales with a zero gain, and the
+    // second run of a single-update matrix however large its residue has grown
     // Earlier passes keep a small residue, because the second run starts from the first run's start column
     // and its first residue can be small for a well separated second eigenvector.
     if (control_q.norm_sum) begin
-      small_norm_q <= job_last_q && energy[35:SMALL_NORM_BITS] == '0;
+      small_norm_q <= job_last_q && (job_unresolved_q || energy[35:SMALL_NORM_BITS] == '0);
     end
 
     level_rounded_q <= level_rounded[16] ? 16'hffff : level_rounded[15:0];

@@ -14,6 +14,7 @@ module corvo_sounding_rx (
   input  logic        cfg_valid,
   input  logic        cfg_pending,
   input  logic [1:0]  half_busy,
+  input  logic        eigen_pending,
   output logic        open_valid,
   output logic        open_half,
   output logic        zc_symbol_start,
@@ -119,6 +120,7 @@ module corvo_sounding_rx (
   logic        owned_next;
   logic        write_half_next;
   logic [12:0] beat_count_next;
+  logic [1:0]  symbol_count_next;
   logic [3:0]  position_next;
   logic [3:0]  group_next;
 
@@ -127,12 +129,14 @@ module corvo_sounding_rx (
     owned_next = owned;
     write_half_next = write_half;
     beat_count_next = beat_count;
+    symbol_count_next = symbol_count;
     position_next = position;
     group_next = group;
     if (accept) begin
       active_next = in_slot & ~frame_error & ~slot_done;
       owned_next = (owned | open_group) & ~seal & ~discard;
       write_half_next = write_half ^ seal;
+      symbol_count_next = symbol_end ? symbol_index + 2'd1 : symbol_index;
       if (symbol_end) begin
         beat_count_next = 13'd0;
         position_next = 4'd0;
@@ -165,11 +169,11 @@ module corvo_sounding_rx (
       owned <= owned_next;
       write_half <= write_half_next;
       beat_count <= beat_count_next;
+      symbol_count <= symbol_count_next;
       position <= position_next;
       group <= group_next;
       if (accept) begin
         first_group <= first_group_now & ~seal;
-        symbol_count <= symbol_end ? symbol_index + 2'd1 : symbol_index;
       end
     end
   end
@@ -215,15 +219,21 @@ module corvo_sounding_rx (
   logic ready;
   logic next_beat_opens;
   logic group_may_open;
+  logic next_beat_ends_slot;
 
   assign next_beat_opens = active_next & (beat_count_next[4:3] == cfg_comb) & (beat_count_next[2:0] == 3'd0) & (position_next == 4'd0);
   assign group_may_open = ~owned_next & ((cfg_comb == 2'd0) | next_beat_opens);
+
+  // Hold the beat that would end the slot while an earlier slot's eigen phase has not finished
+  // Taking it sooner would start this slot's deadline while the array still owes the earlier slot
+  // its eigenvectors. A slot of up to four groups otherwise fits whole in the buffers.
+  assign next_beat_ends_slot = active_next & (beat_count_next == last_index) & (symbol_count_next == cfg_sym_code);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ready <= 1'b0;
     end else begin
-      ready <= cfg_valid & ~(group_may_open & half_busy[write_half_next]);
+      ready <= cfg_valid & ~(group_may_open & half_busy[write_half_next]) & ~(next_beat_ends_slot & eigen_pending);
     end
   end
 

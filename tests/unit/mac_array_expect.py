@@ -69,7 +69,7 @@ def power_method(entries, magnitude):
         products.append(y)
         v = model.normalize(model.block_shift(model.orthogonalize(model.block_shift(y), first)),
                             index == model.PASSES - 1)
-    assert (first, v, column, exponent) == model.eigenvectors(entries, magnitude)
+    assert (first, v, column, exponent) == model.eigenvectors(entries, magnitude, 2)
     return exponent, column, start, inputs, products
 
 

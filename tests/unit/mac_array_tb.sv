@@ -44,6 +44,7 @@ module mac_array_tb;
     .reset            (reset),
     .scan_en          (1'b0),
     .cfg_users        (cfg_users),
+    .cfg_single_update (1'b0),
     .upd_valid        (upd_valid),
     .upd_ready        (upd_ready),
     .upd_slot_end     (upd_slot_end),

@@ -298,7 +298,7 @@ def main():
                 full, check = matrix
                 start, passes, first, second = matrix_passes(full)
                 if check is not None:
-                    reference = model.eigenvectors(*check)
+                    reference = model.eigenvectors(*check, 2)
                     assert reference[0] == first and reference[1] == second
             results.append((start, passes, first, second))
         lines.append(f"{user:x}")

@@ -107,6 +107,7 @@ module normalizer_tb
     .pass_run           (pass_run),
     .pass_last          (pass_last),
     .pass_user          (pass_user),
+    .pass_single_update (1'b0),
     .norm_done          (norm_done),
     .norm_slot          (norm_slot),
     .y_vector           (y_vector),
