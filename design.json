@@ -72,7 +72,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
+      "+test=case +case=ports",
       "+test=workload",
       "+test=small",
       "+test=backpressure +seed=1",
@@ -83,11 +83,7 @@
       "+test=config",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=registers",
-      "+test=case +case=single_update",
-      "+test=case +case=zero_user",
-      "+test=case +case=short_slots",
-      "+test=case +case=short_eight"
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

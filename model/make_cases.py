@@ -328,19 +328,25 @@ def main():
         case.beats(random_slot(cfg, rng, full_scale))
     case.write(args.out)
 
-    # single_update: one update per matrix, from small channels and from random samples
+    # ports: the smoke slot again, then the cases of the port rules, each set committed during the slot before
+    # The bench holds at most twelve runs, so this case's run also stands for the smoke run. Its first slot
+    # comes from the smoke case's seed and equals tests/cases/smoke.txt.
+    case = CaseWriter("ports")
+    rng = random.Random(20261219)
+    cfg = model.Config(n_prb=8, n_sym=1, comb=1, root=5, user_mask=0b000000000101)
+    case.config(cfg)
+    case.beats(slot(cfg, [users_channels(cfg, rng, 1500.0)], rng))
+
+    # Give every matrix one update, from small channels and from random samples
     rng = random.Random(20261223)
-    case = CaseWriter("single_update")
     cfg = model.Config(n_prb=8, n_sym=1, comb=0, root=0, user_mask=0xFFF)
     case.config(cfg)
     case.beats(slot(cfg, [users_channels(cfg, rng, 60.0)], rng, noise=2.0))
     for _ in range(3):
         case.beats(random_slot(cfg, rng, False))
-    case.write(args.out)
 
-    # zero_user: a slot with no user, whose successor's set is committed while it streams
+    # Commit the next set while a slot with no user streams
     rng = random.Random(20261224)
-    case = CaseWriter("zero_user")
     empty = model.Config(n_prb=16, n_sym=2, comb=1, root=40, user_mask=0x000)
     second = model.Config(n_prb=16, n_sym=2, comb=2, root=90, user_mask=0x002)
     case.config(empty)
@@ -348,18 +354,15 @@ def main():
     case.config(second)
     chans = users_channels(second, rng, 1500.0)
     case.beats(slot(second, [chans, chans], rng))
-    case.write(args.out)
 
-    # short_slots and short_eight: slots of up to four groups, each following the last without a gap
+    # Send slots of up to four groups, each following the last without a gap
     rng = random.Random(20261225)
-    for name, n_prb in (("short_slots", 16), ("short_eight", 8)):
-        case = CaseWriter(name)
+    for n_prb in (16, 8):
         cfg = model.Config(n_prb=n_prb, n_sym=1, comb=1, root=33, user_mask=0xFFF)
         case.config(cfg)
         for _ in range(2):
             case.beats(slot(cfg, [users_channels(cfg, rng, 1500.0)], rng))
-        case.write(args.out)
-
+    case.write(args.out)
 
 if __name__ == "__main__":
     main()
