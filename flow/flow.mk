@@ -263,15 +263,17 @@ equiv-release: $(FLOW_RESULTS)/6_final.v $(FLOW_RELEASE)/1_synth.v $(FLOW_RELEAS
 	$(EQUIV_RUN) --release $(FLOW_WORK)/equiv/$(FLOW_VARIANT)_release $(FLOW_TOP) $(FLOW_RELEASE)/1_synth.v \
 	  $(FLOW_RESULTS)/6_final.v $(FLOW_RELEASE)/fakeram_256x128.v $(FLOW_RELEASE)/fakeram_256x64.v
 
-# Equivalence of each unit that keeps its registers with release 1.4
+# Equivalence of each unit that keeps its registers with release 1.5
 # Both sources are synthesized one unit at a time as top, without the clock gates that synthesis adds, at the lane
 # count UNITS_LANES written into both copies of the package. Units listed as changed enter their parents as black
 # boxes and are compared at their pins, and the SRAMs enter as the gates of their simulation models. Every run
 # starts afresh, so that no earlier result can stand for this one.
-UNITS_REFERENCE := a8ec058
-UNITS_REFERENCE_NAME := release 1.4
+# The changed units are those of the slot's user mask and update count, the second eigenvector's flag and the
+# short slot's hold, which the bench checks instead.
+UNITS_REFERENCE := 6300a61
+UNITS_REFERENCE_NAME := release 1.5
 UNITS_LANES ?= 4
-EQUIV_UNITS_CHANGED ?=
+EQUIV_UNITS_CHANGED ?= corvo_bfw corvo_mac_array corvo_eigen_sequencer corvo_normalizer corvo_front_end corvo_sounding_rx
 FLOW_UNITS ?= $(FLOW_WORK)/equiv_units_L$(UNITS_LANES)
 EQUIV_UNITS ?= $(filter-out $(EQUIV_UNITS_CHANGED),\
   $(shell python3 scripts/equiv_units.py --design $(FLOW_SOURCE)/design.json list --reference $(UNITS_REFERENCE)))
@@ -350,7 +352,7 @@ equiv-units: $(UNITS_MODELS)
 	echo "equiv-units: $$proved of $(words $(EQUIV_UNITS)) units equivalent to $(UNITS_REFERENCE_NAME) at $(UNITS_LANES) lanes"; \
 	test -z "$$failed" || { echo "equiv-units: FAIL,$$failed"; exit 1; }
 
-# The three-lane build of the working tree against release 1.4 as it was released
+# The three-lane build of the working tree against release 1.5 built at three lanes
 equiv-units-three:
 	$(MAKE) --no-print-directory equiv-units UNITS_LANES=3
 

@@ -156,6 +156,43 @@ def compare(corner, flat_path, model_path):
     return faults
 
 
+# Rows of the integration guide's port table: name, port pattern, direction
+TABLE_ROWS = [
+    ("sounding_* in", re.compile(r"^sounding_"), "input"),
+    ("sounding_tready", re.compile(r"^sounding_tready$"), "output"),
+    ("weight_* out", re.compile(r"^weight_"), "output"),
+    ("weight_tready", re.compile(r"^weight_tready$"), "input"),
+    ("ring_in_*", re.compile(r"^ring_in_"), "input"),
+    ("ring_out_*", re.compile(r"^ring_out_"), "output"),
+]
+
+
+def port_table(corners):
+    """Print the largest setup and hold, and the clock-to-output range, of each row at each corner."""
+    tables = {}
+    for name, path in corners:
+        try:
+            tables[name] = read_table(path)
+        except (OSError, ValueError) as error:
+            print(f"check_views: {name}: {error} FAIL")
+            return 1
+    print("check_views: model port times in ps, " + ", ".join(name for name, _ in corners))
+    for row, pattern, direction in TABLE_ROWS:
+        cells = []
+        for name, _ in corners:
+            found = [times(*entry) for port, entry in tables[name].items()
+                     if pattern.search(port) and entry[0] == direction]
+            if not found:
+                print(f"check_views: {row} has no {direction} port at {name} FAIL")
+                return 1
+            if direction == "input":
+                cells.append(f"setup {max(t['setup'] for t in found):.1f} hold {max(t['hold'] for t in found):.1f}")
+            else:
+                cells.append(f"{min(t['output min'] for t in found):.1f} to {max(t['output'] for t in found):.1f}")
+        print(f"check_views: {row:<16} " + " | ".join(cells))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -164,11 +201,15 @@ def main():
     wrapper.add_argument("verilog")
     check = commands.add_parser("compare", help="compare the model's port timing with the flat design's")
     check.add_argument("--corner", action="append", nargs=3, metavar=("NAME", "FLAT", "MODEL"), required=True)
+    table = commands.add_parser("table", help="print the integration guide's port times from the model reports")
+    table.add_argument("--corner", action="append", nargs=2, metavar=("NAME", "MODEL"), required=True)
     args = parser.parse_args()
 
     if args.command == "wrapper":
         write_wrapper(args.lef, args.verilog)
         return 0
+    if args.command == "table":
+        return port_table(args.corner)
     print(f"check_views: worst times flat/model in ps, tolerance {TOLERANCE_PS} ps")
     faults = sum(compare(name, flat, model) for name, flat, model in args.corner)
     print(f"MODEL CHECK {'FAIL' if faults else 'PASS'}: {faults} faults")

@@ -32,7 +32,7 @@ model = ["tb/models/fakeram_256x64.v"]
 mode = "func"
 workload = "test=workload"
 
-# Release 1.5's own outline, pins and pin order
+# The four-lane grade's outline, pins and pin order, from release 1.5 on
 # The four-lane grade's outline is derived at 48% from its frozen netlist, and its pins keep release 1.1's names,
 # edges, order and layers at new places. Its die, rows and pins are held to a DEF that scripts/start_def.py
 # wrote from the floorplan of its freeze (make floorplan at the commit that froze the outline).
@@ -40,7 +40,7 @@ workload = "test=workload"
 start = "signoff/release_1_5_start.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# Goals of release 1.5, the four-lane grade at 1.0 GHz
+# Goals of the four-lane grade at 1.0 GHz, releases 1.5 and 1.6
 # The deadline keeps about 3% of room at four lanes, and the die is 3% below the three-lane die of releases 1.0 to
 # 1.3. The workload energy is release 1.4's, since the same work in fewer cycles must take no more, and the power
 # is release 1.3's, the envelope that a chip's supply already serves for this block.
