@@ -170,11 +170,17 @@ changed only where that test failed.
      - serious
      - The last pass of a run with a squared norm below 2^18 sends a zero
        vector flagged invalid on ``weight_tuser[6]``, in the model and the
-       RTL. The threshold lies above the worst rank-one residue and flags
-       no second eigenvector whose eigenvalue is at least 1% of the first.
+       RTL, and so does the last pass of the second run of a matrix with a
+       single update, whatever its norm. The threshold lies above the
+       rank-one residue of the second run's first pass only: later passes
+       renormalize it and it can grow past 2^18, which left 27 of 96 second
+       eigenvectors of the ``single_update`` case valid until release 1.6.
+       No second eigenvector of several updates whose eigenvalue is at least
+       1% of the first is flagged, except for entries of a few LSB.
      - bench: norm and orthogonality of every vector in every run (failed
        on ten runs of the earlier design); ``rank_one`` case in the
-       ``extremes`` run
+       ``extremes`` run; ``single_update`` run, whose every second
+       eigenvector must be flagged
    * - 19
      - Words sent in the first ``ring_clk`` cycles after ``ring_rst_n``
        rises are lost while the node is still in reset, and a lost header
@@ -746,10 +752,10 @@ and schedules, read latency, eigen phase, deadline, and vector store and
 normalizer, and the four-lane record (``runs/a03_four_lanes.rst``). The
 reader could read the RTL, the benches and the schedule prover, ran the
 prover once, and ran no simulation or layout. Rows 65 to 74 are its
-findings. Rows 66 and 67 changed the plan's text, rows 65, 68 and 69 are
-open, and none changed the RTL, since release 1.5 must build release 1.4 at
-three lanes (specification, "RTL freeze"). Row 65 is a fault of every
-release, which a directed run shows.
+findings. Rows 66 and 67 changed the plan's text, and rows 68 and 69 are
+open. None changed release 1.5's RTL, since that release had to build
+release 1.4 at three lanes (specification, "RTL freeze"). Row 65 was a
+fault of every release up to 1.5 and is fixed in release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -771,17 +777,12 @@ release, which a directed run shows.
        vectors that are not due. With any user enabled the copy cannot
        land there.
      - serious
-     - Open. The accumulate sequencer should hold the slot's user mask when
-       it takes the token and give that copy to the eigen sequencer (12
-       registers); in a scratch copy that change made the case pass and left
-       the 12 bench runs passing. It changes the function of every release
-       and lane count, and release 1.5 must build release 1.4 at three
-       lanes, so it waits for a later release. Until then, commit the next
-       configuration after a slot with no user has drained, or enable a user
-       in every slot.
-     - ``make zero-user-case`` (the bench's own run on a model case with a
-       zero-user slot and a commit during its stream): fails on the RTL,
-       slot 0 sends weight beats; a listed miss, not run in CI
+     - Fixed in release 1.6. The MAC array holds the slot's user mask from
+       the cycle in which the accumulate sequencer takes the token and gives
+       that copy to the eigen sequencer (12 registers). Release 1.5 and
+       earlier keep the fault.
+     - bench run ``zero_user`` (a zero-user slot and a commit during its
+       stream), which fails on release 1.5
    * - 66
      - The plan's share of cycles with ``sounding_tready`` low (30% at
        three lanes, 6% at four) is the steady share within one slot, while

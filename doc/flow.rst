@@ -772,8 +772,8 @@ file that the flow writes for the results folder, so that the LEF paths
 in it count from the DEF's own folder. A DEF streamed from another folder
 would lose its vias with only a warning.
 
-The picture shows the routed layout of release 1.5 (run t1, whose layout
-equals run q1's), with the supply hidden (``make layout-image-routed``).
+The picture shows the routed layout of release 1.6 (run s7), with the
+supply hidden (``make layout-image-routed``).
 
 .. image:: layout.png
 

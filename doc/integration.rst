@@ -2,8 +2,8 @@ Corvo-BFW integration guide
 ===========================
 
 Corvo-BFW is a hard block of about 78,000 placed cells and ten SRAMs in
-ASAP7, with a 1.0 GHz core clock (release 1.5, as releases 1.0 to 1.2 and
-1.4; 1.2 GHz in release 1.3) and a 100 MHz register ring. The radio
+ASAP7, with a 1.0 GHz core clock (release 1.6, as releases 1.0 to 1.2,
+1.4 and 1.5; 1.2 GHz in release 1.3) and a 100 MHz register ring. The radio
 unit's baseband chip places eight instances, one for each polarization and
 carrier quarter, and links their register rings into one ring. This guide
 gives what you need to place, connect, time, supply and test them. Port
@@ -11,9 +11,11 @@ behaviour is in "Corvo-BFW interface", and the layout itself in "Corvo-BFW
 layout flow".
 
 Figures that follow from the layout name the run that made them. Release
-1.5's are those of run v15 (its release run), of run s3 (the sign-off of
-record in the working tree) or of its freeze (run q1), whose layouts are
-equal. Release 1.4's are those of run v14 (its release run) or of its RTL
+1.6's are those of run s7 (the sign-off of record in the working tree).
+Release 1.5's are those of run v15 (its release run), of run s3 (the
+sign-off of record in the working tree) or of its freeze (run q1), whose
+layouts are equal. Release 1.6 keeps release 1.5's outline, pins and
+straps. Release 1.4's are those of run v14 (its release run) or of its RTL
 freeze (run f2, commit ba8a3df), which fixed its outline. Releases 1.0 to 1.3 kept the
 outline, pins and straps of the three-lane layout of the first RTL freeze
 (run r13, commit 8f10628); their timing, power and drop are release 1.3's
@@ -51,8 +53,8 @@ with the block's own constraints, less the driving cells. Their
 clock-to-output and combinational arcs carry the block's 5% derate, as
 the setup and hold arcs do. ``make check-views`` times the ports of each
 model in a wrapper and compares them with the flat layout at each corner.
-On the views of release 1.5 (run t1, whose layout the release run v15
-rebuilt) they agree within 0.96 ps at every corner (release 1.4: 1.27 ps). There
+On the views of release 1.6 (run s7) they agree within 0.78 ps at every
+corner (release 1.5: 0.96 ps, release 1.4: 1.27 ps). There
 is no model of the shift mode, so time the scan ports at the top against
 the budgets under Test below.
 
@@ -106,6 +108,15 @@ register; only the timing of the weights and of ``sounding_tready`` shows
 the grade. Each model's title names the grade and the die, so the views of
 the two releases can be told apart. Release 1.4's views are those of commit
 a8ec058.
+
+Release 1.6 replaces release 1.5 in place: the same outline, pins, straps
+and id. Its Liberty models are new (the layout was redone), and three port
+rules are mended ("Corvo-BFW interface"). The second eigenvector of a
+single-update matrix (8 PRBs and one symbol) now always leaves flagged
+invalid, a slot with no user sends no vector when the next configuration
+is committed during it, and the last beat of a slot of up to four groups is
+held until the previous slot's eigen passes have ended, so that its
+deadline holds. Release 1.5's views are those of commit 6300a61.
 
 Outline
 -------
@@ -244,9 +255,8 @@ Ports                Clock      Budget       For the top
 
 Every budget has a minimum of 0, so an input may change at the block's
 register clock edge. At SS the block's clock tree puts its registers
-294 ps after the ``clk`` pin on average, with 28 ps of skew (run s2, as
-sign-off measures them; 295 and 22 ps in release 1.3, run v13, and 313 and
-35 ps in release 1.2, run v12).
+358 ps after the ``clk`` pin on average, with 32 ps of skew (run s7, as
+sign-off measures them; 324 and 31 ps in release 1.5, run s3).
 The models carry the block's own setup, hold and clock-to-output times
 against the clock pin, so a top timed with them counts that latency
 itself. An input on ``clk`` must therefore be held for up to about 0.2 ns
@@ -255,45 +265,44 @@ all three corners, or balance your tree so that the registers next to
 each instance see the clock at about the same time as the block's own
 registers do.
 
-The models of release 1.5 (run t1, whose views the release commit holds)
+The models of release 1.6 (run s7, whose views the release commit holds)
 give these times against the clock pin, the worst of each group of ports,
-in ps at a 5 fF load. ``make check-views`` prints them beside the flat
-layout's, and the two agree within 0.96 ps at every corner. Time your top
+in ps at a 5 fF load (``scripts/check_views.py table`` on the model reports
+of ``make check-views``). ``make check-views`` prints them beside the flat
+layout's, and the two agree within 0.78 ps at every corner. Time your top
 with the models that you integrate, not with this table:
 
 =================== =============== ============== ============== ==============
 Ports               Time            SS             TT             FF
 =================== =============== ============== ============== ==============
-``sounding_*`` in   setup           208.2          128.3          95.6
-                    hold            228.5          179.2          150.3
-``sounding_tready`` clock to output 476.2 to 851.6 345.0 to 594.5 268.9 to 449.9
-``weight_*`` out    clock to output 467.6 to 659.2 338.6 to 461.8 263.7 to 349.5
-``weight_tready``   setup           108.3          47.7           19.9
-                    hold            173.6          141.2          123.3
-``ring_in_*``       setup           603.9          395.7          278.6
-                    hold            -1.1           7.2            9.5
-``ring_out_*``      clock to output 222.8 to 334.0 155.0 to 222.2 116.1 to 160.3
+``sounding_*`` in   setup           157.8          94.4           68.7
+                    hold            256.0          200.8          169.1
+``sounding_tready`` clock to output 600.5 to 855.1 432.3 to 612.6 336.9 to 475.6
+``weight_*`` out    clock to output 483.7 to 693.8 351.2 to 489.0 276.6 to 373.5
+``weight_tready``   setup           -22.9          -29.8          -32.2
+                    hold            196.4          157.4          134.2
+``ring_in_*``       setup           541.0          352.3          249.9
+                    hold            31.9           30.5           27.5
+``ring_out_*``      clock to output 248.1 to 340.5 173.6 to 229.2 130.9 to 167.1
 =================== =============== ============== ============== ==============
 
 Setup and hold are the largest of the group, and each clock-to-output
 range runs from the earliest to the latest time of any port in the group,
 with propagated clocks, no input transition and 5 fF beyond each output
-pin's own capacitance. Release 1.4's table gave the largest early time of
-each group as the lower end instead, which a hold check at the top must
-not use. ``sounding_tready``'s latest time grew from 674.7 ps in release 1.4
-to 851.6 ps at SS. Its path runs from the core reset synchronizer's last
-stage through its scan bypass to the port, and meets the port's 400 ps
-budget with 25 ps to spare (timed on run t1's layout at SS with the
-router's extraction).
+pin's own capacitance. A hold check at the top must use the earliest time
+of a group, not its largest early time. ``sounding_tready``'s latest path
+runs from the core reset synchronizer's last stage through its scan bypass
+to the port.
 
-The block's own side of each interface meets its budget with the slack
-that run s2 found on the flat layout (sign-off's ``sdc`` and ``slack``
-checks), so the models show at least the room that the budgets give.
+The block's own side of each interface meets its budget on the flat layout
+of run s7 (sign-off's ``sdc`` and ``slack`` checks, worst setup slack
++21.2 ps at SS and hold slack +7.5 ps at FF over every path), so the models
+show at least the room that the budgets give.
 Note that the budgets of two linked instances do not add up. One
 instance may drive ``ring_out_*`` as late as 5.5 ns by its budget, while
 the next counts on ``ring_in_*`` by 4.5 ns. Time the ring links with the
-models, which give far shorter times (at most 386 ps from ``ring_clk`` to
-``ring_out_*`` at SS, run s2).
+models, which give far shorter times (at most 340.5 ps from ``ring_clk``
+to ``ring_out_*`` at SS, run s7's models).
 
 The reset pins carry only a setup arc to their own clock in the models
 (``rst_n`` to ``clk``, ``ring_rst_n`` to ``ring_clk``). The scan bypass of
@@ -346,8 +355,8 @@ One broadcast writes a register at all eight instances, and a broadcast to
 ``commit`` commits all eight, each core taking the set at its own next slot
 boundary. The packet comes back to the master unchanged. An instance of
 release 1.0 passes a broadcast and writes nothing, so read the id register of
-every instance after start-up (0xC0B1 for release 1.0, 0xC0B2 for releases
-1.1 to 1.4) and write any 1.0 instance with addressed packets.
+every instance after start-up (0xC0B1 for release 1.0, 0xC0B2 for release
+1.1 and later) and write any 1.0 instance with addressed packets.
 
 Power and supply
 ----------------
@@ -355,38 +364,37 @@ Power and supply
 Power is that of the workload run of the testbench (two slots of 64 PRBs,
 four symbols and 12 users, back to back, 86.4 us at 1.0 GHz with four
 lanes) on the final netlist with its extracted parasitics. Sign-off gives
-the SS column (run s3, whose layout the release run v15 rebuilt), and the
-project's power script (``scripts/power_corner.tcl``) gives TT and FF from
+the SS column (run s7), and the project's power script (``scripts/power_corner.tcl``) gives TT and FF from
 the same activity by the same method; run at SS, it gives sign-off's total
 to the last digit. Glitches are not counted. The last two columns are
 release 1.4 (three lanes, 115.4 us) and release 1.3 at 1.2 GHz:
 
 ===================== ========== ========== ========== ============ ============
-Figure                SS (s3)    TT (t1)    FF (t1)    SS (v14)     SS (v13)
+Figure                SS (s7)    TT (s7)    FF (s7)    SS (v14)     SS (v13)
 ===================== ========== ========== ========== ============ ============
 supply                0.63 V     0.70 V     0.77 V     0.63 V       0.63 V
 SRAMs                 43.9 mW    43.9 mW    43.9 mW    41.7 mW      43.8 mW
-clock tree            4.6 mW     5.7 mW     7.6 mW     4.5 mW       9.1 mW
+clock tree            5.1 mW     6.3 mW     8.4 mW     4.5 mW       9.1 mW
 registers             10.4 mW    12.8 mW    16.4 mW    9.9 mW       16.9 mW
-combinational logic   10.5 mW    12.6 mW    16.4 mW    9.4 mW       12.2 mW
-total                 69.4 mW    75.0 mW    84.4 mW    65.4 mW      82.0 mW
-of it leakage         1.9 mW     1.4 mW     1.3 mW     1.9 mW       2.2 mW
-mean supply current   110 mA     107 mA     110 mA     104 mA       130 mA
+combinational logic   10.6 mW    12.7 mW    16.6 mW    9.4 mW       12.2 mW
+total                 70.0 mW    75.7 mW    85.3 mW    65.4 mW      82.0 mW
+of it leakage         2.0 mW     1.4 mW     1.4 mW     1.9 mW       2.2 mW
+mean supply current   111 mA     108 mA     111 mA     104 mA       130 mA
 ===================== ========== ========== ========== ============ ============
 
 The SRAMs have a typical Liberty view only, at every corner, and each
 carries the specification's additional 3.5 mW (256x128) or 1.2 mW
 (256x64), so their power and every total are estimates. The most power is
-drawn at FF, so size the chip's supply for 84.4 mW an instance, 675 mW for
-all eight (run t1's layout and activity, ``scripts/power_corner.tcl``).
+drawn at FF, so size the chip's supply for 85.3 mW an instance, 682 mW for
+all eight (run s7's layout and activity, ``scripts/power_corner.tcl``).
 
 Supply straps
 ~~~~~~~~~~~~~
 
 The block is fed on its M9 straps, which are its ``VDD`` and ``VSS`` pins.
 They are vertical and run the height of the core (y = 2.151 to 187.929 um
-on VDD and 2.120 to 187.960 um on VSS in releases 1.4 and 1.5). The regular straps
-are 1.6 um wide on a 10.8 um pitch for each net. Release 1.5 adds four
+on VDD and 2.120 to 187.960 um on VSS in releases 1.4 to 1.6). The regular straps
+are 1.6 um wide on a 10.8 um pitch for each net. Releases 1.5 and 1.6 add four
 narrow straps of each net, 0.544 um wide, where a rail ends at an SRAM
 keep-out or the core edge ("Corvo-BFW layout flow", Power grid); release
 1.4 added three. Your grid must land on every strap.
@@ -395,8 +403,8 @@ keep-out or the core edge ("Corvo-BFW layout flow", Power grid); release
 Release Net    Regular strap centres, x      Narrow strap centres, x         Straps
                in the die                    in the die
 ======= ====== ============================= =============================== =============
-1.5     VSS    4.32 + 10.8 k um, k = 0 to 23 17.82, 88.02, 212.22, 255.42 um 28
-1.5     VDD    9.72 + 10.8 k um, k = 0 to 23 7.02, 39.42, 217.62, 260.82 um  28
+1.5/1.6 VSS    4.32 + 10.8 k um, k = 0 to 23 17.82, 88.02, 212.22, 255.42 um 28
+1.5/1.6 VDD    9.72 + 10.8 k um, k = 0 to 23 7.02, 39.42, 217.62, 260.82 um  28
 1.4     VSS    4.32 + 10.8 k um, k = 0 to 23 17.82, 88.02, 255.42 um         27
 1.4     VDD    9.72 + 10.8 k um, k = 0 to 23 7.02, 39.42, 212.22 um          27
 ======= ====== ============================= =============================== =============
@@ -405,18 +413,19 @@ The pitch and the offset of the first VSS strap from the core edge
 (2.16 um, set by the grid script) stay with any later layout, but the
 number of regular straps follows the core width, and the narrow straps
 follow the rows' ends. In release 1.4 the last VDD strap, at x = 258.12 um,
-reaches 0.58 um past the core, which ends at 258.336 um; in release 1.5 the
-core ends at 262.224 um and every strap lies inside it. If you mirror an
+reaches 0.58 um past the core, which ends at 258.336 um; in releases 1.5
+and 1.6 the core ends at 262.224 um and every strap lies inside it. If you mirror an
 instance, the centres mirror with it.
 
 The static drop within the block, from ideal supplies at the M9 straps, is
-4.48 mV (0.71%) on VDD and 4.09 mV (0.65%) on VSS at SS, against the
-specification's 3% (run t1; release 1.4 0.78% and 0.73%, run s2; 1.15% and
+3.93 mV (0.62%) on VDD and 4.02 mV (0.64%) on VSS at SS, against the
+specification's 3% (run s7; release 1.5 0.71% and 0.65%, run t1; release
+1.4 0.78% and 0.73%, run s2; 1.15% and
 1.40% in release 1.3, run v13, and 0.94% and 1.58% in release 1.2, run
 v12). No bump map was given, so the drop from your bumps to the straps is
 yours and adds to these. The figures rest on the SRAMs' estimated power.
-At SS the straps of one instance carry about 110 mA on each net (69.4 mW
-at 0.63 V), about 3.9 mA a strap (run t1).
+At SS the straps of one instance carry about 111 mA on each net (70.0 mW
+at 0.63 V), about 4.0 mA a strap (run s7).
 
 Test
 ----
@@ -478,13 +487,13 @@ Estimates and known limits
 - From release 1.4 the block holds one finished vector in front of the
   weight port, so a long stall of ``weight_tready`` stops the eigen passes
   sooner than in release 1.2.
-- A slot with no user enabled, whose successor's configuration is committed
-  while it streams, can send four weight vectors that are not due, in every
-  release (design review, row 65). Commit the next configuration after a
-  slot with no user has drained, or enable a user in every slot.
+- Up to release 1.5, a slot with no user enabled, whose successor's
+  configuration is committed while it streams, can send four weight vectors
+  that are not due (design review, row 65). Release 1.6 fixes it.
 - The SRAMs have typical timing and power views only. Paths through them,
   the SRAM power at every corner, the total power and the IR drop are
-  estimates. Their timing carries 10% derate each way in its place.
+  estimates. Their delays carry 10% derate each way in its place, and their
+  setup and hold checks 10% more.
 - The IR drop is static, with ideal supplies at the M9 straps.
 - The GDS holds no SRAM layout, and the kit has no LVS deck or antenna
   rules. Sign-off's DRC judged 108 of the die's 540 windows (run s05).

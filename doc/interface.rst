@@ -23,7 +23,13 @@ beat, weight and register is the same, but the weights of a slot leave
 sooner (17,418 cycles after the last sounding beat on the workload, against
 23,313) and ``sounding_tready`` holds beats off less often (see Sounding
 stream). A ring master cannot tell releases 1.4 and 1.5 apart by the id or
-by any register.
+by any register. Release 1.6 is release 1.5 with three port rules mended.
+The second eigenvector of every single-update matrix (8 PRBs and one
+symbol) leaves flagged invalid, a slot with no user sends no vector when
+the next set is committed during it, and the last beat of a slot of up to
+four groups is held until the previous slot's eigen passes have ended (see
+Framing and Weight stream). Every other beat and weight is the same, and
+its id is 0xC0B2.
 
 Ports
 -----
@@ -87,7 +93,8 @@ Framing and malformed slots
 
 Outside a slot the receiver drops beats until one carries ``tuser[0]``. That
 beat starts a slot, even in the middle of another one, which is then
-dropped. A slot is dropped, with no weights for it, when:
+dropped. The new slot runs under the configuration in force, and a waiting
+set is copied after it. A slot is dropped, with no weights for it, when:
 
 - ``tlast`` arrives at a beat count other than ``96 * n_prb``, or the count
   is reached without ``tlast``,
@@ -100,15 +107,19 @@ the slot in the status register's dropped-slot field.
 ``sounding_tready`` is low while the core is in reset, until a configuration
 has been copied into the core after the reset, while a committed
 configuration waits to be copied at a slot boundary, and while both sample
-buffer halves are busy.
+buffer halves are busy. It is also low at the last beat of a slot (the last
+beat of its last symbol) until the eigen passes of the previous slot have
+ended (a dropped slot has none). A slot of up to four groups of REs
+(``n_prb x n_sym`` up to 16) fits whole in the buffers, so without this hold
+its deadline would start while the core still works on the earlier slot.
 
 The buffers fill when the covariance updates lag the input. Within a slot
 that follows an idle block, ``sounding_tready`` is low in about 5% of the
-slot's cycles at full input rate in release 1.5 and about 28% in release
-1.4. A slot that arrives while the previous slot's eigenvectors are still
-computed is held off, once its first four groups of REs are buffered,
-until that computation ends (42% of its cycles on the workload in release
-1.5, 57% in release 1.4).
+slot's cycles at full input rate at four lanes and about 28% at three
+(releases 1.4 and earlier). A slot that arrives while the previous slot's
+eigenvectors are still computed is held off, once its first four groups of
+REs are buffered, until that computation ends (42% of its cycles on the
+workload at four lanes, 57% at three).
 
 Weight stream
 -------------
@@ -126,12 +137,20 @@ weight_tuser bits Content
 6                 invalid: the vector is all zeros
 ================= ==============================
 
-An invalid vector is sent when the matrix has no eigenvector that the fixed
-point can resolve. This is the case for the second eigenvector of a matrix
-with a single update (8 PRBs and one symbol), for both eigenvectors of a
-cyclic shift in the mask with no signal, and can be the case for a second
-eigenvalue below 1/100 of the first. The beamformer must not use an invalid
-vector. ``weight_tuser[6]`` is the same on all eight beats.
+An invalid vector is sent when the fixed point cannot resolve the
+eigenvector. That is the case for:
+
+- the second eigenvector of every matrix in a slot of 8 PRBs and one
+  symbol, whose matrices have a single update,
+- both eigenvectors of a matrix whose rounded entries are all zero, such as
+  that of a cyclic shift in the mask with no signal,
+- a second eigenvector whose last power-method pass leaves a squared norm
+  below 2^18. This can happen for a second eigenvalue below 1/100 of the
+  first, and for a matrix whose entries are a few LSB (matrix exponent 0)
+  even when its two eigenvalues are equal.
+
+The beamformer must not use an invalid vector. ``weight_tuser[6]`` is the
+same on all eight beats.
 
 For each user of the mask, in increasing order, the vectors leave as subband
 0 first, subband 1 first, subband 0 second, subband 1 second.
@@ -192,8 +211,8 @@ Registers
 ======= ========== ====== ================================================
 Address Name       Access Content
 ======= ========== ====== ================================================
-0x00    id         R      0xC0B1 in release 1.0, 0xC0B2 in releases 1.1
-                          to 1.3
+0x00    id         R      0xC0B1 in release 1.0, 0xC0B2 in release 1.1
+                          and later
 0x01    prb        RW     bits 2:0, n_prb / 8 - 1
 0x02    symbols    RW     bits 1:0, n_sym - 1
 0x03    comb       RW     bits 1:0, comb offset
@@ -214,7 +233,16 @@ acknowledgement is seen, so a write taken at that same edge is not in the
 set. The acknowledgement's timing cannot be seen at the ring ports, so
 commit again after a write that you send while a commit waits. A commit
 written while the core is in reset also waits, and is sent once the core
-has left reset. Commit bit 0 reads 1 while a commit is in flight or waits.
+has left reset. A commit that waits when the core leaves reset is sent in
+place of the committed set, so the core copies one set. Commit bit 0 reads 1
+while a commit is in flight or waits. The set sent again after a core reset
+is a copy, counted in status bits 15:12, and commit bit 0 reads 1 until the
+core has copied it (and for up to 3 ``ring_clk`` cycles after). A committed
+set waits in the core at most 4 ``ring_clk`` and 3 ``clk`` cycles after the
+``ring_clk`` edge that takes the commit's data word, once any earlier set
+has been copied, and a slot whose first beat is taken sooner may run under
+either set. A new status word shows in the status register within 8
+``ring_clk`` cycles of the change.
 Unused bits read 0. The id and status registers ignore writes, and
 unmapped addresses read 0 and ignore writes.
 
@@ -230,14 +258,14 @@ Broadcast write
 ~~~~~~~~~~~~~~~
 
 A write header with done 1 and hop count 63 is a broadcast write. A node of
-release 1.1, 1.2 or 1.3 writes the addressed register from the data word, exactly
+release 1.1 or later writes the addressed register from the data word, exactly
 as it does for a served write, and forwards both words unchanged. One packet thus
 writes the register at every node, and a broadcast to ``commit`` commits at
 every node. A node of release 1.0 passes a broadcast unchanged and writes
 nothing. Read the id register to tell the two apart.
 
 ======================== ================= ==========================
-Header                   Release 1.0       Release 1.1
+Header                   Release 1.0       Release 1.1 and later
 ======================== ================= ==========================
 done 0, hop count 0      served            served
 done 0, hop count 1..63  count decremented count decremented
@@ -298,7 +326,9 @@ Reset            Effect
 rst_n alone      The core's data path restarts empty. ``sounding_tready``,
                  ``weight_tvalid`` go low. The ring keeps its registers and
                  sends the committed set again once the core is out of
-                 reset; the core then raises ``sounding_tready`` and drops
+                 reset (nothing, if a ring reset has cleared it since:
+                 ``sounding_tready`` then stays low until a commit has been
+                 copied); the core then raises ``sounding_tready`` and drops
                  beats until a slot start. The status register then shows
                  the core's new status word, which restarts from zero.
                  ``ring_out_ready`` stays high.
@@ -306,7 +336,10 @@ ring_rst_n alone Shadow and committed registers clear, ``ring_out_valid``
                  and ``ring_out_ready`` go low. Words on ``ring_in_*`` are
                  ignored and a packet in progress is lost.
                  ``ring_out_ready`` rises when the node can take a header.
-                 The core keeps its configuration and data path.
+                 The status register reads 0 until the core's status word
+                 arrives again, at most 8 ``ring_clk`` cycles after
+                 ``ring_out_ready`` rises. The core keeps its configuration
+                 and data path.
                  No transfer is started or completed by either side while
                  the other is in reset.
 both             Power-up state: no configuration, ``sounding_tready`` low

@@ -132,7 +132,8 @@ five passes of ``v = normalize(block(R v))`` from ``v0``. The second is five
 passes of ``v = normalize(block(orth(block(R v), u1)))``, again from ``v0``.
 
 ``R v`` is exact (37-bit components). ``block(y)`` finds the bit length
-``B`` of the largest component magnitude and returns
+``B`` of the largest component's magnitude bits (``x XOR sign``, as for the
+exponent) and returns
 ``sat(rne(y, max(0, B - 15)), 16)``.
 
 ``orth(y, u)`` removes the projection on ``u`` (norm 2^14)::
@@ -156,15 +157,18 @@ with ``T[i] = round(16384 / sqrt((i + 0.5) / 64))`` for ``i = 16..63``.
 The last pass of each run compares its squared norm with ``N_min = 2^18``.
 Below it, ``y`` is rounding residue: the reciprocal square root is skipped,
 the eigenvector leaves as zeros, and ``weight_tuser[6]`` flags it invalid.
-This happens for the second eigenvector of a rank-one matrix (one update, as
-with 8 PRBs and one symbol), where ``y`` is parallel to ``u1`` and ``orth``
-leaves only its own rounding error, and for both eigenvectors of a matrix
-whose rounded entries are all zero, such as that of a quiet cyclic shift.
-Earlier passes normalize any vector with a non-zero ``n``, and a zero ``n``
-gives a zero vector. The threshold must not act on them, because the second
-run starts from the first run's start column, so its first residue shrinks
-with ``(l2 / l1)^2`` and can lie far below ``N_min`` for a usable second
-eigenvector.
+This happens for both eigenvectors of a matrix whose rounded entries are all
+zero, such as that of a quiet cyclic shift. Earlier passes normalize any
+vector with a non-zero ``n``, and a zero ``n`` gives a zero vector. The
+threshold must not act on them, because the second run starts from the
+first run's start column, so its first residue shrinks with ``(l2 / l1)^2``
+and can lie far below ``N_min`` for a usable second eigenvector.
+
+The second run of a matrix that received one update in the slot (8 PRBs
+and one symbol) leaves as zeros and invalid at its last pass, whatever its
+squared norm. Such a matrix is ``h h^H`` with rounded entries, so its second
+run holds rounding alone. Every slot's matrices receive ``n_sym * n_prb / 8``
+updates, so the core takes the count from the slot's configuration.
 
 Threshold derivation
 ~~~~~~~~~~~~~~~~~~~~
@@ -187,17 +191,42 @@ total                                                                 281
 The last row is for random rounding of the 256 entries (spectral norm about
 3.3), which gives about 79,000 for ``|z|^2``. With the rounding of ``R`` at
 its bound of 11.3 together with every other bound, the total is 372 LSB, or
-138,000 squared. ``N_min = 2^18`` (262,144) is 1.9 times that bound, so a
-rank-one or zero matrix always gives an invalid second eigenvector, and it is
-98 times the largest value that ``model/eigen_tolerances.py`` finds for 4,000
-random rank-one matrices (2,684). As a power of two the threshold is a test
-of the top 18 bits of ``n``.
+138,000 squared. ``N_min = 2^18`` (262,144) is 1.9 times that bound. As a
+power of two the threshold is a test of the top 18 bits of ``n``.
 
-Over 4,000 random matrices of each class below, no second eigenvector with
-``l2 >= l1 / 100`` was flagged invalid. Below that ratio a second eigenvector
-can leave valid or invalid, and its inner product with the first can reach
-5% of 2^28, because five passes in 16-bit arithmetic do not resolve it. Treat
-a second eigenvector below ``l1 / 100`` as a hint only.
+The bound holds for the first pass of the second run only. Each later pass
+normalizes the residue to a norm of 2^14, so ``R v`` is then the rounding
+error of the entries (spectral norm up to 11.3 LSB) times a unit vector,
+plus the leak of the residue's small component along ``u1``. The block
+shift scales that by only 0 to 2 bits, and ``orth`` leaves a residue that
+grows pass by pass, often far above ``N_min`` by the last pass. ``N_min``
+therefore flags a zero matrix always but a rank-one matrix only by chance,
+which is why a single update is flagged from its count.
+
+``model/eigen_tolerances.py`` measures 4,000 random matrices of each class:
+
+=========== ======================================= ============== ==============
+Class       Updates                                 Second flagged l2 >= l1 / 100
+                                                                   and flagged
+=========== ======================================= ============== ==============
+full rank   16, 24 or 32 random vectors             0              0
+two paths   a strong and a weak vector              467            0
+rank one    one vector                              4,000          (rank one)
+one antenna one vector on one antenna               4,000          (rank one)
+equal       one vector repeated 2 to 32 times       2,562          0
+few LSB     2 to 32 vectors of amplitude 2 to 8     259            168
+=========== ======================================= ============== ==============
+
+No second eigenvector of a matrix of several updates with ``l2 >= l1 / 100``
+was flagged invalid, except where the entries are a few LSB (matrix exponent
+0): there a second eigenvalue equal to the first can leave a residue below
+``N_min``. A matrix of several equal or nearly equal updates has rank one
+before rounding, like a single update, and 1,438 of the 4,000 of class
+equal left a valid second eigenvector of rounding residue. Below
+``l2 = l1 / 100`` a second eigenvector can leave valid or invalid, and its
+inner product with the first can reach 5.7% of 2^28, because five passes in
+16-bit arithmetic do not resolve it. Treat a second eigenvector below
+``l1 / 100`` as a hint only.
 
 Sizing
 ------
@@ -333,31 +362,32 @@ Deadline
 --------
 
 The last weight must leave within ``6,000 + 61,440 / L`` cycles of the last
-sounding beat with ``weight_tready`` held high. Release 1.5 has four lanes
+sounding beat with ``weight_tready`` held high. Release 1.6 has four lanes
 (see Sizing). The work after the last beat is:
 
 ============================================================ ====== ======
 Item                                                         L = 3  L = 4
 ============================================================ ====== ======
 IDFT of the last group (two passes of three bin pairs)       300    300
-updates still pending, three groups of 12 with both buffers  1,670  1,240
-full
+updates still pending, four groups of 12 with both buffers   2,264  1,675
+full and one update in work
 diagonal searches and start-column loads, 80 a user          960    960
+waits for the normalizer at the 11 user boundaries           121    121
 240 passes of ``ceil(256 / L)`` cycles                       20,640 15,360
 last turnaround and the last eigenvector's 8 beats           100    100
-total                                                        23,670 17,960
+total                                                        24,385 18,516
 allowed                                                      26,480 21,360
 ============================================================ ====== ======
 
-The figures are estimates, rounded up. The 36 pending updates take
-``ceil(136 / L)`` cycles each, and the write-backs of the last end 56 cycles
-after its start at L = 3 and 43 at L = 4 (``35 x 46 + 56`` and
-``35 x 34 + 43``). At three lanes the estimate leaves about 2,810 cycles of
-the 26,480 allowed, and the workload run measured 23,229
-cycles (margin 3,251, run r12). At four lanes it measured 17,333 (run s04).
-Release 1.4's longer normalizer turnaround adds 84 cycles: 23,313 at three
-lanes (margin 3,167, release 1.4) and 17,418 at four (margin 3,942, release
-1.5; see Area recovery).
+The figures are estimates, rounded up. The 47 pending updates after the one
+in work take ``ceil(136 / L)`` cycles each, and the write-backs of the last
+end 56 cycles after its start at L = 3 and 43 at L = 4 (``47 x 46 + 56 +
+46`` and ``47 x 34 + 43 + 34``). Four groups wait only in a slot of up to
+four groups whose last beat was held until the previous slot's eigen passes
+ended (see Framing in the interface); a larger slot's last beat finds at
+most three. The workload run measures 23,313 cycles at three lanes (margin
+3,167) and 17,418 at four (margin 3,942), and the ``ports`` case's worst
+slot, a short slot held behind its predecessor, 23,879 and 18,021.
 The passes alone need two matrices in flight: with 240 exposed turnarounds
 of about 40 cycles the eigen phase would take 9,600 cycles more and miss the
 deadline at either lane count.
@@ -370,7 +400,9 @@ absorb about four groups, not a whole symbol, and each later group adds its
 lag as hold. A slot whose beats arrive during the previous slot's eigen
 phase waits longer, since the banks hold that slot's matrices: once the
 buffers are full, ``sounding_tready`` stays low until the eigen phase ends.
-The deadline counts from the last beat. The ``workload`` run offers its two
+A slot of up to four groups fits whole in the buffers, so its last beat is
+held instead, until the previous slot's eigen passes have ended. The
+deadline counts from the last beat. The ``workload`` run offers its two
 slots back to back at full rate and checks the deadline at the product's
 lane count. ``make pacing`` measures the share of each slot's cycles, from
 its first beat to its last, in which a beat was held off:
@@ -466,13 +498,15 @@ idle and the normalizer has no job and no vector waiting. While a committed
 set waits, ``sounding_tready`` stays low outside a slot, so the next slot's
 first beat waits for the copy. Every group of a slot is therefore
 accumulated, and every eigenvector computed, under the configuration that
-the slot started with, even when the next slot follows without a gap. One
-case breaks this rule: after a slot with no user enabled, the MAC array's
-idle flag is a register and still reads idle in the cycle after the
-accumulate sequencer takes the slot's end token, so a waiting set is copied
-just as the eigen sequencer loads its user mask, and the empty slot's
-eigen phase runs the new set's users. It is open in every release (design
-review, row 65; ``make zero-user-case``).
+the slot started with, even when the next slot follows without a gap. The
+MAC array's idle flag is a register and still reads idle in the cycle after
+the accumulate sequencer takes a slot's end token, so a waiting set can be
+copied before that slot's eigen phase starts (after a slot with no user
+enabled, in the very cycle in which the eigen sequencer loads its user
+mask). The MAC array therefore takes the user mask and the single-update
+flag from the configuration in the cycle in which the token is taken, and
+the eigen sequencer, the normalizer and the weight transmitter read no
+other configuration.
 
 The modes are ``func`` and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1,
 both clocks at 10 ns). Clock gates, each an ASAP7 ``ICG`` cell behind
@@ -995,6 +1029,17 @@ guide (``doc/flow.rst``). The bank map and schedules are in
 
 RTL freeze
 ----------
+
+Release 1.6 changes release 1.5's RTL for three rules at its ports, each
+with a failing case run (``runs/r14_port_rules.rst``): the second
+eigenvector of a single-update matrix is always flagged invalid, the MAC
+array keeps the slot's user mask and update count from its end token, and
+the receiver holds a slot's last beat until the previous slot's eigen
+passes have ended. The 25 units that these changes leave alone are proved
+equal to release 1.5 (``make equiv-units``), and the six that they touch
+(the top, the front end, the receiver, the MAC array, the eigen sequencer
+and the normalizer) rest on the bench. Release 1.6 keeps release 1.5's
+outline, pins and start DEF.
 
 Release 1.5's RTL is release 1.4's with ``LANES = 4``, and it is frozen at
 the commit that sets its outline in ``flow/outline.py``. Its netlist has
