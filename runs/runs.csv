@@ -91,3 +91,7 @@ s3,2026-12-21,3e03f5c,signoff,21.4,0.0,6.0,0,0,12162.6,78068,make signoff-record
 v15,2026-12-21,6300a61,signoff,21.4,0.0,6.0,0,0,12162.6,78068,release 1.5: make signoff with --release on a fresh clone; SIGNOFF PASS 32 passed in 66 min beside CI run ci15; figures equal to s3's (record check 21 of 21); routed picture equal to t1's; power 69.40 mW; energy 5995 nJ; die 50254 um2
 ci15,2026-12-21,6300a61,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the release run: pass in 32.7 min
 ci15b,2026-12-21,6300a61,ci,,,,,,,,.ci/run on a clean clone with an empty HOME, alone: pass in 23.7 min
+p1,2026-12-21,025497e+items-1-2+sdc,final,9.5,0.0,7.3,0,0,,,trial layout of the single-update flag and the slot's user mask with the SRAM check derate (release 1.5's receiver); flow's final report: SRAM setup +41.1 ps at SS and hold +21.6 ps at FF (runs/r14_port_rules.rst)
+p2,2026-12-21,756d3c4,final,8.7,0.0,7.5,0,0,,,trial layout of the whole release 1.6 RTL; worst setup a scan_in port path; routed DEF equal to s7's (runs/r14_port_rules.rst)
+s6,2026-12-21,d9254a4+views,signoff,,,,,,,,make signoff-record with sixteen bench runs: design FAIL (bench/runs: 16 runs (at most 12)); stopped after gatesim
+s7,2026-12-21,648c048,signoff,21.2,0.0,7.5,0,0,12253.8,78768,make signoff-record in the working tree: SIGNOFF PASS 31 passed (record written); power 70.00 mW; energy 6047 nJ; IR 0.62% VDD / 0.64% VSS; SRAM setup +42.9 ps (SS) and hold +23.6 ps (FF) at the pins (runs/r14_port_rules.rst)
