@@ -95,3 +95,5 @@ p1,2026-12-21,025497e+items-1-2+sdc,final,9.5,0.0,7.3,0,0,,,trial layout of the 
 p2,2026-12-21,756d3c4,final,8.7,0.0,7.5,0,0,,,trial layout of the whole release 1.6 RTL; worst setup a scan_in port path; routed DEF equal to s7's (runs/r14_port_rules.rst)
 s6,2026-12-21,d9254a4+views,signoff,,,,,,,,make signoff-record with sixteen bench runs: design FAIL (bench/runs: 16 runs (at most 12)); stopped after gatesim
 s7,2026-12-21,648c048,signoff,21.2,0.0,7.5,0,0,12253.8,78768,make signoff-record in the working tree: SIGNOFF PASS 31 passed (record written); power 70.00 mW; energy 6047 nJ; IR 0.62% VDD / 0.64% VSS; SRAM setup +42.9 ps (SS) and hold +23.6 ps (FF) at the pins (runs/r14_port_rules.rst)
+v16,2026-12-21,6ce5109,signoff,21.2,0.0,7.5,0,0,12253.8,78768,release 1.6: make signoff with --release on a fresh clone; SIGNOFF PASS 32 passed in 26 min beside CI run ci16; record check 21 of 21 against s7; routed DEF equal to s7's (runs/v16_release.rst)
+ci16,2026-12-21,6ce5109,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and a bare environment beside the release run: pass in 13 min
