@@ -174,13 +174,13 @@ changed only where that test failed.
        single update, whatever its norm. The threshold lies above the
        rank-one residue of the second run's first pass only: later passes
        renormalize it and it can grow past 2^18, which left 27 of 96 second
-       eigenvectors of the ``single_update`` case valid until release 1.6.
+       eigenvectors of four single-update slots valid until release 1.6.
        No second eigenvector of several updates whose eigenvalue is at least
        1% of the first is flagged, except for entries of a few LSB.
      - bench: norm and orthogonality of every vector in every run (failed
        on ten runs of the earlier design); ``rank_one`` case in the
-       ``extremes`` run; ``single_update`` run, whose every second
-       eigenvector must be flagged
+       ``extremes`` run; the single-update slots of the ``ports`` run, whose
+       every second eigenvector must be flagged
    * - 19
      - Words sent in the first ``ring_clk`` cycles after ``ring_rst_n``
        rises are lost while the node is still in reset, and a lost header
@@ -781,8 +781,8 @@ fault of every release up to 1.5 and is fixed in release 1.6.
        the cycle in which the accumulate sequencer takes the token and gives
        that copy to the eigen sequencer (12 registers). Release 1.5 and
        earlier keep the fault.
-     - bench run ``zero_user`` (a zero-user slot and a commit during its
-       stream), which fails on release 1.5
+     - bench run ``ports`` (a zero-user slot and a commit during its
+       stream, among its slots), whose zero-user case fails on release 1.5
    * - 66
      - The plan's share of cycles with ``sounding_tready`` low (30% at
        three lanes, 6% at four) is the steady share within one slot, while

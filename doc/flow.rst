@@ -538,15 +538,16 @@ left out. The SRAM words are registers there, so an SRAM clock gate is
 proved as the enable of every word. A clone without that commit cannot run
 the check, and it fails.
 
-``make equiv-units`` proves, unit by unit, that every unit is equal to
-release 1.4 (commit a8ec058) at four lanes. Each unit in both releases'
-file lists is synthesized as top from that commit and from the working
-tree, both without the gates that synthesis adds and both with the package's
-``LANES`` line set to ``UNITS_LANES`` (4 by default), and the equivalence
-checker compares the two netlists register by register. Release 1.5 changes
-no unit, so ``EQUIV_UNITS_CHANGED`` is empty and no unit is a black box.
-``make equiv-units-three`` runs the same check at three lanes, which proves
-that the working tree still builds release 1.4 when ``LANES`` is 3.
+``make equiv-units`` proves, unit by unit, that every unit that release
+1.6 leaves alone is equal to release 1.5 (commit 6300a61) at four lanes.
+Each unit in both releases' file lists is synthesized as top from that
+commit and from the working tree, both without the gates that synthesis
+adds and both with the package's ``LANES`` line set to ``UNITS_LANES`` (4 by
+default), and the equivalence checker compares the two netlists register by
+register. ``EQUIV_UNITS_CHANGED`` lists the six units that release 1.6
+changes (the top, the front end, the receiver, the MAC array, the eigen
+sequencer and the normalizer), which the bench covers instead. ``make
+equiv-units-three`` runs the same check at three lanes.
 
 A unit listed in ``EQUIV_UNITS_CHANGED`` is a black box inside the units
 that hold it and is compared at its pins, so the MAC array, for example, can

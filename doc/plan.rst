@@ -1050,12 +1050,11 @@ aspect rule, and the width rounded to its grid leaves the start utilization
 at 47.98%. The pins keep release 1.1's names, edges, order and layers at
 places scaled to this die, and sign-off holds die, rows and pins to
 ``signoff/release_1_5_start.def`` (see the layout guide, "Releases and the
-frozen outline"). Every unit at four lanes is proved equal to release 1.4's
-RTL built at four lanes, and the whole design at three lanes to release 1.4
-itself (``make equiv-units`` and ``make equiv-units-three``), so release
-1.4 is what the head builds at ``LANES = 3``. From now on an RTL change
-needs a reason from a report, a review or a failing test, written in its
-commit.
+frozen outline"). Every unit of release 1.5 at four lanes was proved
+equal to release 1.4's RTL built at four lanes, and the whole design at
+three lanes to release 1.4 itself, so release 1.5 built release 1.4 at
+``LANES = 3``. Every RTL change after the freeze needs a reason from a
+report, a review or a failing test, written in its commit.
 
 Release 1.4's RTL was frozen with three lanes in a core of 256.176 x
 185.760 um inside a die of 260.496 x 190.080 um (49,515 um2), from
