@@ -137,8 +137,7 @@ weight_tuser bits Content
 6                 invalid: the vector is all zeros
 ================= ==============================
 
-An invalid vector is sent when the fixed point cannot resolve the
-eigenvector. That is the case for:
+An invalid vector is sent in these cases:
 
 - the second eigenvector of every matrix in a slot of 8 PRBs and one
   symbol, whose matrices have a single update,
@@ -148,6 +147,10 @@ eigenvector. That is the case for:
   below 2^18. This can happen for a second eigenvalue below 1/100 of the
   first, and for a matrix whose entries are a few LSB (matrix exponent 0)
   even when its two eigenvalues are equal.
+
+A second eigenvector whose eigenvalue is below 1/100 of the first, such as
+that of a matrix of several equal or nearly equal updates, can also leave
+valid holding rounding residue. Treat it as a hint only.
 
 The beamformer must not use an invalid vector. ``weight_tuser[6]`` is the
 same on all eight beats.
